@@ -1,0 +1,23 @@
+// ============================================================================
+// rnc_sram_tag.sv : one tag way, 64 sets by 28 bits
+// ============================================================================
+
+module rnc_sram_tag (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
