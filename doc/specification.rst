@@ -1,0 +1,369 @@
+===============================
+Klangor-RNC specification
+===============================
+
+1. Design
+=========
+
+Klangor-RNC is the remote tree-node cache of the tree-code accelerator. Each
+chip of the cluster holds part of the octree, and each of its walker
+clusters reads remote nodes through one instance of this block. Four walker
+ports send a 36-bit node pointer and a 16-bit walk tag, and receive the
+256-bit node with its tag. Eight cache banks hold remote nodes. A miss sends
+a 64-bit request flit over the link to the node's home chip, and the fill
+returns as five 64-bit flits.
+
+The design is implemented on ASAP7 at 900 MHz at the slow corner (SS,
+0.63 V, 100 C) with on-chip variation. It has two levels:
+
+===========  ==============================================================
+Level        Content
+===========  ==============================================================
+``rnc``      walker ports, request crossbar, response lanes, own-slot
+             queues, link FIFOs, framer, fill assembler, miss-flit arbiter,
+             configuration decoder, reset synchronizers
+``rnc_bank`` one cache bank; hardened once and placed eight times as
+             ``u_bank0`` to ``u_bank7``, mirrored where its pin edge must
+             face the other way
+===========  ==============================================================
+
+Ports, flit formats, registers and the outcome of every collision are
+given in the interface manual (Klangor-RNC interface and register manual).
+This document gives the plan behind them.
+
+2. Function
+===========
+
+2.1 Addressing
+--------------
+
+A node pointer holds the home chip in bits 35:28 and the node index below.
+The bank is ``ptr[2:0] ^ ptr[11:9]``, so the eight children of a node, which
+differ in their low bits, go to eight different banks. The set index is
+``ptr[8:3]`` and the tag is ``ptr[35:9]``. Within a bank, the tag and the set
+give back the whole pointer.
+
+2.2 Hits
+--------
+
+A request is accepted into its port's input queue, granted a slot in its
+bank, and looked up in the four tag ways. On a hit the bank reads the node
+from the hit way and returns it on the response lane of the request's port.
+The top schedules every bank slot and every response slot at the grant, so
+the response path has no arbitration, and a hit takes exactly six cycles
+without contention.
+
+2.3 Misses, fills and replays
+-----------------------------
+
+A miss allocates one of 16 miss-table entries, one pending-pool entry and a
+victim way, and sends a request flit. A later miss to the same pointer
+appends its walk to the entry's list in the pending pool. The fill is
+assembled at the top and written into the reserved way in one of the
+bank's own slots. The bank then replays the parked walks one per own slot,
+each as a hit on the reserved line, and frees the entry with the last one.
+
+A miss that finds no free entry, no free pool entry or four reserved ways
+in its set is retried: the walk returns to its port, which reissues it
+ahead of new requests. Retries never reach the walker.
+
+2.4 Configuration
+-----------------
+
+Configuration flits from the link write the chip ID and epoch (register 0)
+or start an invalidate (register 1). An invalidate closes the walker ports,
+waits for every walk and miss to finish, sweeps every bank's tags, opens
+the ports and sends an acknowledge flit.
+
+3. Pipeline
+===========
+
+3.1 Hit stages
+--------------
+
+The hit pipeline is given below, with the edge numbers of the interface
+manual. E0 is the edge at which the request is accepted, and the walker
+first samples the response at E6.
+
+=====  ==========  ====================================================  =====
+Stage  Cycle       Work                                                  Level
+=====  ==========  ====================================================  =====
+X      E0 to E1    port queue head, per-bank grant, request broadcast    top
+I      E1 to E2    tag macro address, miss-table match                   bank
+T      E2 to E3    tag compare, way select, data address and enable;     bank
+                   miss-table append or allocation
+D      E3 to E4    data read, row-bank 2:1 mux, bank output register     bank
+R      E4 to E5    response lanes, port response queue                   top
+out    E5 to E6    response queue head at the walker port                top
+=====  ==========  ====================================================  =====
+
+3.2 The single-cycle loops
+--------------------------
+
+Three paths must close in one cycle, and the plan places them as follows.
+
+- Tag read and way compare (stage T). The tag macros latch the set at E2.
+  Their outputs are compared with the request's tag, the hit way selects
+  the row bank and the address ``{way[0], set}``, and the data macros latch
+  it at E3. Only the hit row bank's four macros are enabled.
+- Pending merge (stage T). The pointer is matched against the 16 entries
+  in stage I and registered, with a bypass of the entry that stage T
+  changes in the same cycle. Stage T then gates the match with the tag
+  result and appends the walk to the entry's list, or allocates an entry.
+  The pool's next free index is kept in a register, so the append is one
+  write to the tail's link and one to the entry.
+- Data read (stage D). Each quarter's row-bank mux and output register
+  stand in the channel between that quarter's two facing macros, so the
+  mux adds one gate level and a short wire.
+
+3.3 Scheduling
+--------------
+
+Each cycle, each bank takes at most one slot and each port at most one
+grant. A bank's own-slot queue head (replay, fill write or tag sweep) goes
+before walker requests. A replay also takes its port's response slot, so
+the walker request of that port waits. The interface manual (section 6.3)
+gives the full rule.
+
+3.4 Derived queue sizes
+-----------------------
+
+The sizes below follow from the loops that each queue covers.
+
+=======================  ====  ==============================================================
+Queue                    Size  Derivation
+=======================  ====  ==============================================================
+port input queue         2     the registered ready lags one cycle, so one entry more than the
+                               one in the port register sustains one request per cycle
+response queue           6     a credit taken at E0 returns when the walker takes the response
+                               at E6: six cycles of credit loop at one grant per cycle
+retry queue              6     matches the response credits, so retries never stall a port
+                               that has response credits
+own-slot queue (per bank) 4    push, top register, grant and the bank's grant register make a
+                               three-cycle credit loop; four credits sustain one replay per
+                               cycle
+link FIFOs               8     two-stage pointer synchronizers on each side make a round trip
+                               of about six cycles of the slower clock
+pending pool             64    sizing parameter, 32 to 80 (section 5)
+miss table               16    fixed by the 4-bit index field of the request flit
+=======================  ====  ==============================================================
+
+3.5 Throughput
+--------------
+
+With every port busy, uniformly spread pointers and round-robin grants, the
+head of each port's input queue blocks the port when its bank is taken.
+The plan's estimate is about 3.3 nodes per cycle against a target of 3.0.
+The workload run of the testbench measures it.
+
+4. Bank organization
+====================
+
+The bank holds the structures below.
+
+================  ==================================================================
+Structure         Organization
+================  ==================================================================
+Tags              four ``fakeram7_64x28``, one per way; bit 27 valid, bits 26:0 tag
+Data              eight ``fakeram7_128x64`` in two row banks; row bank r holds ways
+                  2r and 2r+1, macro q holds node bits 64q+63:64q, address
+                  ``{way[0], set}``
+Miss table        16 entries in flip-flops: state, pointer, list head and tail, set,
+                  reserved way, 3-bit generation, resend flag
+Pending pool      ``POOL_ENTRIES`` entries in flip-flops (walk tag, port, next index),
+                  a free list, one linked list per miss-table entry
+Own-slot FIFO     four entries, the bank's copy of its queue at the top
+Fill buffer       one assembled fill
+Replacement       tree pseudo-LRU, three bits per set in flip-flops
+================  ==================================================================
+
+4.1 Replacement and way reservation
+-----------------------------------
+
+The victim way is chosen when a miss-table entry is allocated. The tree
+pseudo-LRU is descended from the root, and at each node the pseudo-LRU
+direction is taken unless every way under it is reserved. A way reserved by
+an entry that is waiting, filling or replaying is never chosen. The
+pseudo-LRU is updated on every hit and every fill write. A miss whose set
+has four reserved ways is retried.
+
+4.2 Generations and epochs
+--------------------------
+
+A fill is matched to its request by bank, entry, pointer, generation and
+epoch. Each entry's 3-bit generation is incremented at every allocation and
+at every resend after a link reset, so a fill of an earlier request of the
+same entry is dropped. The 4-bit epoch is written by the host with the chip
+ID after every core reset and is carried by every request, so fills
+requested before a core reset are dropped. A stale fill is accepted only if
+it arrives after eight further allocations or resends of its entry within
+one epoch. The link must therefore deliver or drop a fill within that time,
+which the home chip's bounded service time ensures.
+
+5. Size
+=======
+
+The statement of work estimates about 26,000 cells per partition and 18,000
+at the top. The top's own count, from the response queues (6,528 flops),
+the lane AND-OR (about 4,400 cells) and the queue read muxes (about 2,200),
+is expected near 25,000. The pending pool moves the partition's size most,
+and its size is set within 32 to 80 entries after trial synthesis to come
+nearest 26,000 cells. Section 10 records the counts.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are given below.
+
+==============  ==========  =================  =====================================
+Clock           Period      Uncertainty        Domain
+                            (setup, hold)
+==============  ==========  =================  =====================================
+``core_clk``    1.111 ns    35 ps, 8 ps        everything but the link side of the
+                                               FIFOs and the framer
+``link_clk``    1.428 ns    40 ps, 8 ps        link ports, framer, link side of the
+                                               two FIFOs
+both, shift     10 ns       as in ``func``     scan shift
+==============  ==========  =================  =====================================
+
+The clocks meet only in the two asynchronous FIFOs, whose Gray pointers
+cross through two-stage synchronizers, and in the reset synchronizers.
+Clock gates are the kit's ICG cells behind a wrapper, with the test enable
+on ``scan_en``.
+
+6.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own domain, which ``test_mode`` bypasses. Every other
+flip-flop is a scan flip-flop with synchronous reset. Each bank receives the
+core reset from a register at the top.
+
+Every port's ready or valid output toward the walkers is gated by the
+asynchronously asserted core reset, so no walker handshake completes in the
+cycle in which a reset starts. The walker cluster is reset with the block.
+The link ports are different, because the router samples them up to 715 ps
+after they leave the block. ``link_in_ready`` and ``link_out_valid`` come
+from ``link_clk`` registers. The link reset, which also resets the router's
+end, gates them at once. The core reset reaches them through a
+``link_clk`` synchronizer, closes them at one edge and resets the FIFOs'
+link sides at the next, so that both ends always agree on every transfer
+and the framer stays aligned.
+
+6.3 Minimum reset length
+------------------------
+
+The minimum length covers the longest chain that a reset must clear, with
+both clocks running:
+
+====================================================  ================
+Chain                                                 Cycles
+====================================================  ================
+core synchronizer, bank reset register, pipeline      2 + 1 + 5 core
+core reset into the link domain, close, FIFO reset    2 + 1 + 1 link
+link reset into the core domain, FIFO core side       2 + 1 core
+====================================================  ================
+
+The core chain takes 8 core cycles (8.9 ns) and the link chain 4 link
+cycles (5.7 ns). Each reset must therefore stay low for at least 8 cycles of
+``link_clk`` and 8 of ``core_clk``, 11.5 ns in ``func``, which covers both
+with margin.
+
+6.4 Modes
+---------
+
+====================  ============================================================
+Mode                  Setting
+====================  ============================================================
+``func``              ``scan_en`` = 0, ``test_mode`` = 0, clocks as section 6.1
+``shift``             ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
+====================  ============================================================
+
+Scan is full. ASAP7 has no scan flip-flop with asynchronous reset, so only
+the reset synchronizers have one, and ``test_mode`` bypasses them. The top
+has eight chains, and chain ``b`` passes through bank ``b``'s two chains. A
+chain never mixes clock domains without a lock-up latch, and never ends on a
+synchronizer's first stage.
+
+7. Floorplan
+============
+
+The floorplan and its wire plan are given in the floorplan document
+(Klangor-RNC floorplan and wire plan). In short, the top is a 2:1 rectangle
+of about 650 um by 325 um with its northeast quarter notched out for the
+chip's network router. Banks 0 to 5 stand in two columns by three rows in
+the west leg, and banks 6 and 7 in the south leg's bottom row. The walker
+hub is a strip on the west edge, and the link hub a strip under the
+notch's south edge. Channels between partitions are 12 um wide at most.
+Inside the bank, the data macros stand in four facing pairs and the tag
+macros beside the compare and miss-table logic, with the pins on the long
+edge that faces the lanes.
+
+8. Timing budget
+================
+
+8.1 SRAM timing
+---------------
+
+The SRAM views are typical only, so sign-off derates them by 10%. Clock to
+output is 218 ps (240 ps derated), and setup and hold 50 ps (55 ps
+derated).
+
+8.2 Main paths
+--------------
+
+The main single-cycle paths at the slow corner are estimated below, with
+35 ps of uncertainty and 5% OCV included, against 1,111 ps.
+
+=============================================================  ========
+Path                                                           Estimate
+=============================================================  ========
+Stage T: tag macro, compare, data macro address and enable     620 ps
+Stage T: miss-table match and append, gated by tag hit         700 ps
+Stage D: data macro, row-bank mux, output register             450 ps
+Stage X: arbiter, grant from port 3 to bank 7 over about 760 um  770 ps
+Stage R: bank 7 to port 3 over about 820 um                    750 ps
+=============================================================  ========
+
+Repeated wires cost about 0.55 ps/um at the slow corner. Walker ports have
+445 ps of input and output delay and link ports 715 ps, so every port is
+registered at the boundary.
+
+8.3 Partition port budgets
+--------------------------
+
+The partition's ports are timed against the mean arrival of ``core_clk``
+at its registers. Their budgets come from the top's wire plan and are
+derived in the floorplan document.
+
+9. Power
+========
+
+The power model takes 1.5 mW for each ``fakeram7_128x64`` and 0.6 mW for
+each ``fakeram7_64x28`` at full rate, 14.4 mW per bank. The static drop
+budget of 2.5% per rail is shared: 0.5% in the partition and 2.0% in the
+top, because the drops of the two levels add. The partition's grid ends on
+M6, where its supply pins lie. The top carries power on an M8 and M9 mesh
+joined to the partitions' M6 pins through M7. At the top, each bank's power
+is that of its own sign-off run on the workload, SRAMs included.
+
+10. Verification
+================
+
+The plan is checked in this order: two Murphi models of the protocol
+(Klangor-RNC protocol models), a Python reference model of the whole block,
+and a self-checking top-level testbench, written from this specification
+and the interface manual, that compares every response and every request
+flit with the reference model. The partition is tested where it stands, in
+the top's testbench. The testbench's workload run prints
+``FIGURE hit_nodes_per_cycle`` and gives the activity for power. Every run
+that measures uncontended hits prints ``FIGURE hit_latency_cycles`` as the
+largest such latency it saw.
+
+Flat timing across the hierarchy, the scan-shift simulation, the
+four-state reset simulation, the Vt mix, the starting utilization, the
+channel widths and the withdrawn-shape check are the project's own scripts.
+Every other check is the sign-off command's.
