@@ -1,0 +1,101 @@
+// ============================================================================
+// rnc_bank_plru.sv : tree pseudo-LRU and victim choice
+// ============================================================================
+
+module rnc_bank_plru
+  import rnc_pkg::*;
+(
+  input  logic             clk,
+
+  // stage I read
+  input  logic [SET_W-1:0] lookup_set,
+
+  // stage T update
+  input  logic             touch,
+  input  logic             clear,
+  input  logic [SET_W-1:0] update_set,
+  input  logic [1:0]       touch_way,
+
+  // stage T victim
+  input  logic [WAYS-1:0]  reserved,
+  output logic [1:0]       victim_way,
+  output logic             victim_ok
+);
+
+  // Bit 0 picks the half (1 for ways 2 and 3), bit 1 the way within ways 0
+  // and 1, bit 2 the way within ways 2 and 3. Every bit points at the victim.
+  logic [2:0] bits_q [SETS];
+  logic [2:0] lookup_bits;
+  logic [2:0] t_bits_q;
+
+  logic       write_root;
+  logic       write_low;
+  logic       write_high;
+  logic       root_value;
+  logic       pair_value;
+
+  // update: point away from the used way, or clear on a sweep
+  assign write_root = touch | clear;
+  assign write_low  = clear | (touch & ~touch_way[1]);
+  assign write_high = clear | (touch & touch_way[1]);
+  assign root_value = ~clear & ~touch_way[1];
+  assign pair_value = ~clear & ~touch_way[0];
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < SETS; set++) begin
+      if (update_set == SET_W'(set)) begin
+        if (write_root) begin
+          bits_q[set][0] <= root_value;
+        end
+        if (write_low) begin
+          bits_q[set][1] <= pair_value;
+        end
+        if (write_high) begin
+          bits_q[set][2] <= pair_value;
+        end
+      end
+    end
+  end
+
+  // stage I read with bypass of the stage T update
+  always_comb begin
+    lookup_bits = bits_q[lookup_set];
+    if (update_set == lookup_set) begin
+      if (write_root) begin
+        lookup_bits[0] = root_value;
+      end
+      if (write_low) begin
+        lookup_bits[1] = pair_value;
+      end
+      if (write_high) begin
+        lookup_bits[2] = pair_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_bits_q <= lookup_bits;
+  end
+
+  // victim descent
+  // Each node follows its bit unless every way below that side is reserved.
+  logic low_full;
+  logic high_full;
+  logic go_high;
+  logic pair_bit;
+  logic pair_low_reserved;
+  logic pair_high_reserved;
+  logic pick_high;
+
+  assign low_full           = reserved[0] & reserved[1];
+  assign high_full          = reserved[2] & reserved[3];
+  assign go_high            = t_bits_q[0] ? ~high_full : low_full;
+  assign pair_bit           = go_high ? t_bits_q[2] : t_bits_q[1];
+  assign pair_low_reserved  = go_high ? reserved[2] : reserved[0];
+  assign pair_high_reserved = go_high ? reserved[3] : reserved[1];
+  assign pick_high          = pair_bit ? ~pair_high_reserved : pair_low_reserved;
+
+  assign victim_way = {go_high, pick_high};
+  assign victim_ok  = ~(low_full & high_full);
+
+endmodule
