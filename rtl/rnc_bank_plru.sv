@@ -24,15 +24,22 @@ module rnc_bank_plru
 
   // Bit 0 picks the half (1 for ways 2 and 3), bit 1 the way within ways 0
   // and 1, bit 2 the way within ways 2 and 3. Every bit points at the victim.
-  logic [2:0] bits_q [SETS];
-  logic [2:0] lookup_bits;
-  logic [2:0] t_bits_q;
+  logic [2:0]       bits_q [SETS];
+  logic [2:0]       lookup_bits;
+  logic [2:0]       t_bits_q;
 
-  logic       write_root;
-  logic       write_low;
-  logic       write_high;
-  logic       root_value;
-  logic       pair_value;
+  logic             write_root;
+  logic             write_low;
+  logic             write_high;
+  logic             root_value;
+  logic             pair_value;
+
+  logic             late_root_q;
+  logic             late_low_q;
+  logic             late_high_q;
+  logic             late_root_value_q;
+  logic             late_pair_value_q;
+  logic [SET_W-1:0] late_set_q;
 
   // update: point away from the used way, or clear on a sweep
   assign write_root = touch | clear;
@@ -41,25 +48,47 @@ module rnc_bank_plru
   assign root_value = ~clear & ~touch_way[1];
   assign pair_value = ~clear & ~touch_way[0];
 
+  // The array is written one cycle after stage T, so the tag hit drives a
+  // few flip-flops instead of the write enables of every set.
+  always_ff @(posedge clk) begin
+    late_root_q       <= write_root;
+    late_low_q        <= write_low;
+    late_high_q       <= write_high;
+    late_root_value_q <= root_value;
+    late_pair_value_q <= pair_value;
+    late_set_q        <= update_set;
+  end
+
   always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
-      if (update_set == SET_W'(set)) begin
-        if (write_root) begin
-          bits_q[set][0] <= root_value;
+      if (late_set_q == SET_W'(set)) begin
+        if (late_root_q) begin
+          bits_q[set][0] <= late_root_value_q;
         end
-        if (write_low) begin
-          bits_q[set][1] <= pair_value;
+        if (late_low_q) begin
+          bits_q[set][1] <= late_pair_value_q;
         end
-        if (write_high) begin
-          bits_q[set][2] <= pair_value;
+        if (late_high_q) begin
+          bits_q[set][2] <= late_pair_value_q;
         end
       end
     end
   end
 
-  // stage I read with bypass of the stage T update
+  // stage I read, with bypass of the delayed write and then of stage T
   always_comb begin
     lookup_bits = bits_q[lookup_set];
+    if (late_set_q == lookup_set) begin
+      if (late_root_q) begin
+        lookup_bits[0] = late_root_value_q;
+      end
+      if (late_low_q) begin
+        lookup_bits[1] = late_pair_value_q;
+      end
+      if (late_high_q) begin
+        lookup_bits[2] = late_pair_value_q;
+      end
+    end
     if (update_set == lookup_set) begin
       if (write_root) begin
         lookup_bits[0] = root_value;

@@ -30,6 +30,7 @@ module rnc_bank_pool
   output logic [1:0]         slot_port,
 
   // replay cursor
+  input  logic               cursor_valid,
   input  logic [INDEX_W-1:0] cursor_index,
   output logic [1:0]         cursor_port,
   output logic [INDEX_W-1:0] cursor_next
@@ -87,6 +88,34 @@ module rnc_bank_pool
   assign ready       = ready_q;
   assign ready_index = ready_index_q;
 
+  // delayed writes
+  // Parked walks and links reach the entries one cycle after stage T, so the
+  // tag hit drives one staging register instead of every entry's enable. No
+  // entry is read within two cycles of being written.
+  logic               park_q;
+  logic [INDEX_W-1:0] park_index_q;
+  logic [WTAG_W-1:0]  park_tag_q;
+  logic [1:0]         park_port_q;
+  logic               link_q;
+  logic [INDEX_W-1:0] link_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_q <= 1'b0;
+      link_q <= 1'b0;
+    end else begin
+      park_q <= write;
+      link_q <= link;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_index_q <= ready_index_q;
+    park_tag_q   <= write_tag;
+    park_port_q  <= write_port;
+    link_index_q <= link_index;
+  end
+
   // entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic              entry_clk;
@@ -95,14 +124,14 @@ module rnc_bank_pool
 
     rnc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write & (ready_index_q == INDEX_W'(entry))),
+      .enable    (park_q & (park_index_q == INDEX_W'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      tag_q  <= write_tag;
-      port_q <= write_port;
+      tag_q  <= park_tag_q;
+      port_q <= park_port_q;
     end
 
     assign entry_tag[entry]  = tag_q;
@@ -111,8 +140,8 @@ module rnc_bank_pool
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (link & (link_index == INDEX_W'(entry))) begin
-        next_q[entry] <= ready_index_q;
+      if (link_q & (link_index_q == INDEX_W'(entry))) begin
+        next_q[entry] <= park_index_q;
       end
     end
   end
@@ -126,8 +155,12 @@ module rnc_bank_pool
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) (write || link) |-> ready_q)
     else $error("pool write without a ready entry");
+  assert property (@(posedge clk) disable iff (!rst_n) release_valid && park_q |-> slot_index != park_index_q)
+    else $error("replay reads a pool entry before its delayed write");
   assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> !free_q[slot_index])
     else $error("pool entry released twice");
+  assert property (@(posedge clk) disable iff (!rst_n) cursor_valid && park_q |-> cursor_index != park_index_q)
+    else $error("replay cursor reads a pool entry before its delayed write");
   assert property (@(posedge clk) disable iff (!rst_n) ready_q |-> !free_q[ready_index_q])
     else $error("ready pool entry still on the free list");
 
