@@ -119,8 +119,8 @@ module rnc_bank
   logic [MT_W-1:0]         replay_entry;
   logic [POOL_INDEX_W-1:0] replay_head;
   logic [POOL_INDEX_W-1:0] replay_tail;
-  logic                    check_valid;
-  logic                    check_keep;
+  logic                    check_match;
+  logic                    fill_keep;
   logic [1:0]              check_way;
   logic                    table_busy;
 
@@ -495,11 +495,11 @@ module rnc_bank
     .replay_entry (replay_entry),
     .replay_head  (replay_head),
     .replay_tail  (replay_tail),
-    .check_valid  (check_valid),
     .check_index  (buffer_index),
     .check_ptr    (buffer_ptr),
     .check_gen    (buffer_gen),
-    .check_keep   (check_keep),
+    .check_match  (check_match),
+    .keep         (fill_keep),
     .check_way    (check_way),
     .resend       (resend_q),
     .miss_valid   (miss_valid),
@@ -527,6 +527,7 @@ module rnc_bank
     .slot_index    (i_pool_index),
     .slot_tag      (slot_tag),
     .slot_port     (slot_port),
+    .cursor_valid  (replay_request),
     .cursor_index  (replay_cursor),
     .cursor_port   (cursor_port),
     .cursor_next   (cursor_next)
@@ -554,8 +555,8 @@ module rnc_bank
     .fill_gen     (fill_gen),
     .fill_ptr     (fill_ptr),
     .fill_node    (fill_node),
-    .check_valid  (check_valid),
-    .check_keep   (check_keep),
+    .check_match  (check_match),
+    .keep         (fill_keep),
     .check_way    (check_way),
     .push_request (fill_push_request),
     .push_accept  (fill_push_accept),

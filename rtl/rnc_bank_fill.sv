@@ -17,9 +17,9 @@ module rnc_bank_fill
   input  logic [PTR_W-1:0]  fill_ptr,
   input  logic [NODE_W-1:0] fill_node,
 
-  // check against the miss table, one cycle after acceptance
-  output logic              check_valid,
-  input  logic              check_keep,
+  // check against the miss table: compare, then keep or drop
+  input  logic              check_match,
+  output logic              keep,
   input  logic [1:0]        check_way,
 
   // fill-write slot
@@ -39,9 +39,14 @@ module rnc_bank_fill
 
   logic              ready_q;
   logic              full_q;
+  logic              checked_q;
+  logic              match_q;
   logic              kept_q;
   logic              pushed_q;
   logic              accept;
+  logic              compare;
+  logic              decide;
+  logic              drop;
   logic              full_d;
   logic              buffer_clk;
 
@@ -51,7 +56,11 @@ module rnc_bank_fill
   logic [NODE_W-1:0] node_q;
   logic [1:0]        way_q;
 
-  assign accept = fill_valid & ready_q;
+  assign accept  = fill_valid & ready_q;
+  assign compare = full_q & ~checked_q;
+  assign decide  = checked_q & ~kept_q;
+  assign keep    = decide & match_q;
+  assign drop    = decide & ~match_q;
 
   // buffer
   rnc_clock_gate u_gate (
@@ -69,19 +78,25 @@ module rnc_bank_fill
   end
 
   always_ff @(posedge clk) begin
-    if (check_valid & check_keep) begin
+    if (compare) begin
+      match_q <= check_match;
+    end
+    if (keep) begin
       way_q <= check_way;
     end
   end
 
   // control
-  // A fill that fails the check is dropped here, one cycle after its transfer.
+  // The compare is registered before the entry is updated, so a fill that
+  // fails it is dropped two cycles after its transfer. Only this buffer moves
+  // a waiting entry on, and a resend in between keeps the match because the
+  // fill arrived first.
   always_comb begin
     full_d = full_q;
     if (accept) begin
       full_d = 1'b1;
     end
-    if (check_valid & ~check_keep) begin
+    if (drop) begin
       full_d = 1'b0;
     end
     if (written) begin
@@ -91,18 +106,23 @@ module rnc_bank_fill
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q  <= 1'b0;
-      full_q   <= 1'b0;
-      kept_q   <= 1'b0;
-      pushed_q <= 1'b0;
+      ready_q   <= 1'b0;
+      full_q    <= 1'b0;
+      checked_q <= 1'b0;
+      kept_q    <= 1'b0;
+      pushed_q  <= 1'b0;
     end else begin
       ready_q <= ~full_d;
       full_q  <= full_d;
-      if (written) begin
-        kept_q   <= 1'b0;
-        pushed_q <= 1'b0;
+      if (written | drop) begin
+        checked_q <= 1'b0;
+        kept_q    <= 1'b0;
+        pushed_q  <= 1'b0;
       end else begin
-        if (check_valid & check_keep) begin
+        if (compare) begin
+          checked_q <= 1'b1;
+        end
+        if (keep) begin
           kept_q <= 1'b1;
         end
         if (push_accept) begin
@@ -113,7 +133,6 @@ module rnc_bank_fill
   end
 
   assign fill_ready   = ready_q;
-  assign check_valid  = full_q & ~kept_q;
   assign push_request = kept_q & ~pushed_q;
   assign busy         = full_q;
 

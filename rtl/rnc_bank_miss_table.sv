@@ -40,11 +40,11 @@ module rnc_bank_miss_table
   output logic [POOL_INDEX_W-1:0] replay_tail,
 
   // fill check
-  input  logic                    check_valid,
   input  logic [MT_W-1:0]         check_index,
   input  logic [PTR_W-1:0]        check_ptr,
   input  logic [GEN_W-1:0]        check_gen,
-  output logic                    check_keep,
+  output logic                    check_match,
+  input  logic                    keep,
   output logic [1:0]              check_way,
 
   input  logic                    resend,
@@ -110,7 +110,7 @@ module rnc_bank_miss_table
       append_here[entry]   = append & t_match_one[entry];
       release_here[entry]  = last_replay & (t_entry == MT_W'(entry));
       written_here[entry]  = fill_written & (t_entry == MT_W'(entry));
-      keep_here[entry]     = check_keep & (check_index == MT_W'(entry));
+      keep_here[entry]     = keep & (check_index == MT_W'(entry));
       load_here[entry]     = load & (pending_index == MT_W'(entry));
       resend_here[entry]   = resend & (state_q[entry] == WAITING);
       live[entry]          = ~free_entries[entry] & ~release_here[entry];
@@ -240,8 +240,8 @@ module rnc_bank_miss_table
   assign replay_head = entry_head[replay_entry];
   assign replay_tail = tail_q[replay_entry];
 
-  assign check_keep = check_valid & (state_q[check_index] == WAITING) & (entry_ptr[check_index] == check_ptr) & (gen_q[check_index] == check_gen);
-  assign check_way  = entry_way[check_index];
+  assign check_match = (state_q[check_index] == WAITING) & (entry_ptr[check_index] == check_ptr) & (gen_q[check_index] == check_gen);
+  assign check_way   = entry_way[check_index];
 
   // --------------------------------------------------------------------------
   // Miss port
@@ -320,6 +320,8 @@ module rnc_bank_miss_table
     else $error("append to an entry that is not waiting or filling");
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(t_match_one))
     else $error("pointer matches two miss-table entries");
+  assert property (@(posedge clk) disable iff (!rst_n) keep |-> state_q[check_index] == WAITING)
+    else $error("fill kept for an entry that is not waiting");
   assert property (@(posedge clk) disable iff (!rst_n) fill_written |-> state_q[t_entry] == FILLING)
     else $error("fill write for an entry that is not filling");
   assert property (@(posedge clk) disable iff (!rst_n) last_replay |-> state_q[t_entry] == REPLAYING)
