@@ -68,13 +68,13 @@ module rnc_bank_miss_table
   // Entries
   // --------------------------------------------------------------------------
 
-  logic [1:0]              state_q  [MT_ENTRIES];
-  logic [GEN_W-1:0]        gen_q    [MT_ENTRIES];
+  logic [1:0]              state_q    [MT_ENTRIES];
+  logic [GEN_W-1:0]        gen_q      [MT_ENTRIES];
   logic [MT_ENTRIES-1:0]   needed_q;
   logic [PTR_W-1:0]        entry_ptr  [MT_ENTRIES];
   logic [1:0]              entry_way  [MT_ENTRIES];
   logic [POOL_INDEX_W-1:0] entry_head [MT_ENTRIES];
-  logic [POOL_INDEX_W-1:0] tail_q   [MT_ENTRIES];
+  logic [POOL_INDEX_W-1:0] tail_q     [MT_ENTRIES];
 
   logic [MT_ENTRIES-1:0]   free_entries;
   logic [MT_W-1:0]         free_index;
