@@ -45,7 +45,8 @@ module rnc_bank
 
   input  logic                 scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Scan chains are stitched in the layout, which also connects these inputs.
+  // The layout stitches the chains onto scan_in, and test_mode has no use in
+  // the bank, so both stay unread here.
   input  logic                 test_mode,
   input  logic [1:0]           scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
