@@ -5,7 +5,7 @@
 module rnc_bank
   import rnc_pkg::*;
 #(
-  parameter int POOL_ENTRIES = 64
+  parameter int POOL_ENTRIES = 80
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
