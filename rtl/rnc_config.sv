@@ -98,36 +98,28 @@ module rnc_config
     state_next      = state_q;
     wait_next       = wait_q;
     invalidate_next = 1'b0;
-    case (state_q)
-      SWEEP: begin
-        if (wait_q != SWEEP_SETTLE) begin
-          wait_next = wait_q + 4'd1;
-        end else if (!sweeping_q) begin
-          state_next = RUN;
-        end
+    if (state_q == SWEEP) begin
+      if (wait_q != SWEEP_SETTLE) begin
+        wait_next = wait_q + 4'd1;
+      end else if (!sweeping_q) begin
+        state_next = RUN;
       end
-      RUN: begin
-        if (request_q && !ack_pending_q) begin
-          state_next = DRAIN;
-          wait_next  = '0;
-        end
-      end
-      DRAIN: begin
-        if (!idle_q) begin
-          wait_next = '0;
-        end else if (wait_q != IDLE_HOLD) begin
-          wait_next = wait_q + 4'd1;
-        end else begin
-          state_next      = SWEEP;
-          wait_next       = '0;
-          invalidate_next = 1'b1;
-        end
-      end
-      default: begin
-        state_next = SWEEP;
+    end else if (state_q == RUN) begin
+      if (request_q && !ack_pending_q) begin
+        state_next = DRAIN;
         wait_next  = '0;
       end
-    endcase
+    end else begin
+      if (!idle_q) begin
+        wait_next = '0;
+      end else if (wait_q != IDLE_HOLD) begin
+        wait_next = wait_q + 4'd1;
+      end else begin
+        state_next      = SWEEP;
+        wait_next       = '0;
+        invalidate_next = 1'b1;
+      end
+    end
   end
 
   // A core reset starts in SWEEP, so the ports stay closed until every bank
