@@ -394,15 +394,17 @@ module rnc_tb;
 
   task automatic host_op(input int kind, input logic [15:0] data, input bit wait_done);
     int mine;
-    wait (op_taken == op_seq);
+    while (op_taken != op_seq)
+      @(posedge link_clk);
     op_kind = kind;
     op_data = data;
     op_seq  = op_seq + 1;
     ops_issued++;
     mine = ops_issued;
-    wait (op_taken == op_seq);
-    if (wait_done)
-      wait (op_done >= mine);
+    while (op_taken != op_seq)
+      @(posedge link_clk);
+    while (wait_done && op_done < mine)
+      @(posedge link_clk);
   endtask
 
   task automatic invalidate();
@@ -479,7 +481,8 @@ module rnc_tb;
     found = 1'b0;
     case (int'(st.reset_trigger))
       AT_TIME: begin
-        wait (walk_step == number);
+        while (walk_step != number)
+          core_cycles(1);
         core_cycles(int'(st.reset_param));
         wait_phase(int'(st.reset_phase));
         found = 1'b1;
@@ -559,17 +562,20 @@ module rnc_tb;
 
   task automatic invalidate_control(input int number);
     int writes;
+    int mine;
     core_cycles(2);
     wait_gated();
     writes = invalidate_writes;
-    fork
-      host_op(1, 16'h0000, 1'b1);
-    join_none
+    host_op(1, 16'h0000, 1'b0);
+    mine = ops_issued;
+
     // fills held well past the time a sweep takes
-    wait (invalidate_writes != writes);
+    while (invalidate_writes == writes)
+      @(posedge link_clk);
     core_cycles(250);
     release_seq = release_seq + 1;
-    wait fork;
+    while (op_done < mine)
+      @(posedge link_clk);
     core_cycles(200);
     hold_busy = 1'b0;
   endtask
@@ -627,14 +633,17 @@ module rnc_tb;
     end
 
     core_cycles(3);
-    wait (!reset_busy && !hold_busy);
+    while (reset_busy || hold_busy)
+      core_cycles(1);
     core_cycles(2);
-    wait (all_walkers(walker_done));
-    wait (home_idle);
-    repeat (2) @(posedge link_clk);
-    wait (home_idle && all_walkers(walker_done));
+    while (!all_walkers(walker_done))
+      core_cycles(1);
+    do
+      repeat (2) @(posedge link_clk);
+    while (!home_idle || !all_walkers(walker_done));
     check_seq = number;
-    wait (checked_seq == number);
+    while (checked_seq != number)
+      @(posedge link_clk);
     window_on = 1'b0;
 
     // step checks
