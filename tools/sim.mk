@@ -71,6 +71,7 @@ $(SIM_VERILATOR_BIN): $(SIM_FILES)
 	mkdir -p $(SIM_VERILATOR_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -O1 -j $(SIM_THREADS) \
+	  --output-groups 2 --output-split-cfuncs 1000 \
 	  --Mdir $(SIM_VERILATOR_DIR)/obj --top-module rnc_tb -o ../rnc_tb \
 	  $(SIM_FILES) > $(SIM_VERILATOR_DIR)/build.log 2>&1 \
 	  || { tail -40 $(SIM_VERILATOR_DIR)/build.log; exit 1; }
