@@ -443,13 +443,16 @@ def self_check():
     # five misses to one set
     ptrs = [(tag << 9) | (17 << 3) for tag in range(1, 6)]
     ptrs = [ptr ^ bank_of(ptr) for ptr in ptrs]
-    outcomes = [rnc.request(3, ptr, 20 + n)[0] for n, ptr in enumerate(ptrs)]
-    expect(outcomes == ["alloc"] * 4 + ["retry"], "four reserved ways, fifth retries")
+    results = [rnc.request(3, ptr, 20 + n) for n, ptr in enumerate(ptrs)]
+    expect([outcome for outcome, _ in results] == ["alloc"] * 4 + ["retry"],
+           "four reserved ways, fifth retries")
 
     # link reset resends with a new generation, old fill dropped
+    first = results[0][1][0][1]
     flits = rnc.link_reset()
     expect(len(flits) == 4, "every waiting entry resends")
-    old = fill_header(3, bank_of(ptrs[0]), 1, 1, ptrs[0])
+    old = fill_header(3, field(first, 49, 47), field(first, 46, 43), field(first, 42, 40),
+                      ptrs[0])
     expect(deliver(rnc, fill_packet(old, 0)) == [], "earlier generation dropped")
     for event in flits:
         home.take(event[1])
