@@ -493,9 +493,10 @@ def config():
     run.step("invalidate", run.spread(old), flags=INVALIDATE | MUST)
 
     # invalidate written while misses wait for their fills
-    run.step("invalidate_outstanding", run.spread(run.fresh(12), flags=GATE),
+    waited = run.fresh(12)
+    run.step("invalidate_outstanding", run.spread(waited, flags=GATE),
              flags=MUST | HOLD | INV_MID, delay=(20, 60))
-    run.step("invalidate_outstanding", run.spread(old[:16]), flags=MUST)
+    run.step("invalidate_outstanding", run.spread(waited + old[:16]), flags=MUST)
 
     # invalidate lost at a link reset, then repeated by the host
     run.step("invalidate_lost_link_reset", run.spread(run.fresh(4)), flags=INVALIDATE | MUST
@@ -525,7 +526,7 @@ def reset_run(name, seed, kind):
     label = {CORE: "core", LINK: "link", BOTH: "both"}[kind]
 
     def traffic(misses=6, hits=6, gaps=(2, 6), flags=0):
-        ptrs = run.fresh(misses)
+        ptrs = run.fresh(misses // 2) + run.fresh(misses - misses // 2, poison=True)
         walks = [(ptr, flags) for ptr in ptrs] + [(run.rng.choice(warm), 0) for _ in range(hits)]
         lists = [[] for _ in range(rm.PORTS)]
         for n, (ptr, walk_flags) in enumerate(walks):
