@@ -26,7 +26,10 @@ module rnc_link_in
   logic [2:0] remaining_q;
   logic       first;
 
-  // ready from a register, dropped at once by the link reset
+  // ready from registers, dropped at once by the link reset
+  // The synchronized core reset closes the port at the edge at which it
+  // shows, because the read pointer of a FIFO whose core side is being reset
+  // can reach this side at that same edge.
   always_ff @(posedge link_clk) begin
     if (!link_reset_n || !link_core_reset_n) begin
       ready_q <= 1'b0;
@@ -35,7 +38,7 @@ module rnc_link_in
     end
   end
 
-  assign link_in_ready = ready_q & link_reset_n;
+  assign link_in_ready = ready_q & link_reset_n & link_core_reset_n;
   assign fifo_push     = link_in_valid & link_in_ready;
 
   // framer

@@ -27,7 +27,9 @@ module rnc_link_out
   logic              flit_clk;
   logic [FLIT_W-1:0] flit_q;
 
-  assign link_out_valid = valid_q & link_reset_n;
+  // valid from registers, dropped at once by the link reset and at the
+  // edge at which the synchronized core reset shows
+  assign link_out_valid = valid_q & link_reset_n & link_core_reset_n;
   assign taken          = link_out_valid & link_out_ready;
 
   // No new flit is loaded once a synchronized core reset has closed the port.
