@@ -1,0 +1,48 @@
+# =============================================================================
+# rnc.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/rnc.limits.toml"
+design  = "designs/rnc.json"
+
+[files]
+synth = "build/rnc/synth/rnc.v"
+def   = "build/rnc/final/rnc.def"
+gds   = "build/rnc/final/rnc.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func/rnc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift/rnc.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "rnc_bank"
+lef  = "build/rnc_bank/views/rnc_bank.lef"
+gds  = "build/rnc_bank/final/rnc_bank.gds"
+lib  = { slow = "build/rnc_bank/views/rnc_bank_slow.lib", typical = "build/rnc_bank/views/rnc_bank_typical.lib", fast = "build/rnc_bank/views/rnc_bank_fast.lib" }
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
