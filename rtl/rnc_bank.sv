@@ -650,15 +650,15 @@ module rnc_bank
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(req_valid_q && own_grant_q))
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(req_valid_q && own_grant_q))
     else $error("walker request and own grant in one slot");
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) $onehot0(rsp_valid_q))
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) $onehot0(rsp_valid_q))
     else $error("response valid on more than one port");
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) t_request_q |-> $onehot0(tag_hit))
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) t_request_q |-> $onehot0(tag_hit))
     else $error("pointer hits in two ways");
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) req_valid_q |-> !status_sweeping)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) req_valid_q |-> !status_sweeping)
     else $error("walker request during a tag sweep");
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) rsp_valid_q == '0 |-> rsp_node_q == '0 && rsp_tag_q == '0 && !rsp_retry_q)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) rsp_valid_q == '0 |-> rsp_node_q == '0 && rsp_tag_q == '0 && !rsp_retry_q)
     else $error("response fields not zero outside a response");
 
 endmodule

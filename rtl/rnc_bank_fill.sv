@@ -143,11 +143,11 @@ module rnc_bank_fill
   assign buffer_way   = way_q;
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) written |-> pushed_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) written |-> pushed_q)
     else $error("fill write executed without a pushed request");
-  assert property (@(posedge clk) disable iff (!rst_n) push_accept |-> push_request)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_accept |-> push_request)
     else $error("fill-write push without a request");
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> !full_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !full_q)
     else $error("fill accepted into a full buffer");
 
 endmodule

@@ -312,21 +312,21 @@ module rnc_bank_miss_table
     return found;
   endfunction
 
-  assert property (@(posedge clk) disable iff (!rst_n) !clash())
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !clash())
     else $error("two live miss-table entries share a pointer or a way");
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> t_free && !t_match)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> t_free && !t_match)
     else $error("allocation without a free entry or with a match");
-  assert property (@(posedge clk) disable iff (!rst_n) append |-> t_match_open)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) append |-> t_match_open)
     else $error("append to an entry that is not waiting or filling");
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(t_match_one))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(t_match_one))
     else $error("pointer matches two miss-table entries");
-  assert property (@(posedge clk) disable iff (!rst_n) keep |-> state_q[check_index] == WAITING)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) keep |-> state_q[check_index] == WAITING)
     else $error("fill kept for an entry that is not waiting");
-  assert property (@(posedge clk) disable iff (!rst_n) fill_written |-> state_q[t_entry] == FILLING)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_written |-> state_q[t_entry] == FILLING)
     else $error("fill write for an entry that is not filling");
-  assert property (@(posedge clk) disable iff (!rst_n) last_replay |-> state_q[t_entry] == REPLAYING)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) last_replay |-> state_q[t_entry] == REPLAYING)
     else $error("last replay for an entry that is not replaying");
-  assert property (@(posedge clk) disable iff (!rst_n) miss_valid_q && !miss_ready |=> miss_valid_q && $stable(miss_index_q) && $stable(miss_gen_q) && $stable(miss_ptr_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) miss_valid_q && !miss_ready |=> miss_valid_q && $stable(miss_index_q) && $stable(miss_gen_q) && $stable(miss_ptr_q))
     else $error("miss request changed before its transfer");
 
 endmodule

@@ -123,9 +123,9 @@ module rnc_bank_own_fifo
   // checks
   // The top sees a push one edge after it is made and grants from the next
   // cycle, so the pushes of the last two edges cannot be granted yet.
-  assert property (@(posedge clk) disable iff (!rst_n) grant |-> count_q > 3'(valid_q) + 3'($past(valid_q)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant |-> count_q > 3'(valid_q) + 3'($past(valid_q)))
     else $error("own_grant without a pushed own-slot request");
-  assert property (@(posedge clk) disable iff (!rst_n) count_q <= 3'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_q <= 3'(DEPTH))
     else $error("own-slot mirror over four entries");
 
 endmodule

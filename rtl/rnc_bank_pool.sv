@@ -153,15 +153,15 @@ module rnc_bank_pool
   assign cursor_next = next_q[cursor_index];
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) (write || link) |-> ready_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write || link) |-> ready_q)
     else $error("pool write without a ready entry");
-  assert property (@(posedge clk) disable iff (!rst_n) release_valid && park_q |-> slot_index != park_index_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid && park_q |-> slot_index != park_index_q)
     else $error("replay reads a pool entry before its delayed write");
-  assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> !free_q[slot_index])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> !free_q[slot_index])
     else $error("pool entry released twice");
-  assert property (@(posedge clk) disable iff (!rst_n) cursor_valid && park_q |-> cursor_index != park_index_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cursor_valid && park_q |-> cursor_index != park_index_q)
     else $error("replay cursor reads a pool entry before its delayed write");
-  assert property (@(posedge clk) disable iff (!rst_n) ready_q |-> !free_q[ready_index_q])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready_q |-> !free_q[ready_index_q])
     else $error("ready pool entry still on the free list");
 
 endmodule

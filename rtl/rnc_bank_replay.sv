@@ -83,9 +83,9 @@ module rnc_bank_replay
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> request)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> request)
     else $error("replay push without a queued entry");
-  assert property (@(posedge clk) disable iff (!rst_n) count_q <= (MT_W+1)'(MT_ENTRIES))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_q <= (MT_W+1)'(MT_ENTRIES))
     else $error("replay queue over the miss-table size");
 
 endmodule

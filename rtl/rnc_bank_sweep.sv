@@ -48,9 +48,9 @@ module rnc_bank_sweep
 
   assign sweeping = sweeping_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> request)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> request)
     else $error("sweep push without a pending set");
-  assert property (@(posedge clk) disable iff (!rst_n) done |-> sweeping_q && count_q[SET_W])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) done |-> sweeping_q && count_q[SET_W])
     else $error("last sweep executed before every set was pushed");
 
 endmodule
