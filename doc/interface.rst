@@ -162,6 +162,8 @@ Bits     Field     Content
 
 An inbound packet of type ``2'b00`` or ``2'b01`` is one flit long and is
 dropped. A configuration flit with an unknown register number is dropped.
+The fill assembler takes a marked first flit that arrives while data flits
+are still due as the start of a new packet, and drops the partial fill.
 
 4. Registers
 ============
@@ -173,7 +175,8 @@ Register  Name         Bits   Reset value  Function
 ========  ===========  =====  ===========  ==================================================
 0         chip ID      7:0    0            source field of every request flit
 0         epoch        11:8   0            epoch field of every request flit; a fill whose
-                                           epoch differs is dropped
+                                           epoch differs is dropped; data bits 15:12 are
+                                           ignored
 1         invalidate   none   none         a write starts an invalidate (section 6.6)
 ========  ===========  =====  ===========  ==================================================
 
@@ -318,18 +321,22 @@ For each bank, in priority order:
 
 1. the oldest entry of the bank's own-slot queue. A replay is granted only if
    its port holds a response credit and no other bank's replay takes that
-   port in the same cycle (lowest bank number first, rotating each cycle);
-   a replay that cannot be granted holds the bank's own slot and blocks the
-   entries behind it;
+   port in the same cycle. Among banks whose replays want one port, a 3-bit
+   counter that steps every cycle picks the first requesting bank at or
+   above it. A replay that cannot be granted stays at the head of its queue
+   and blocks the entries behind it, but the bank's slot in that cycle goes
+   to walker requests;
 2. an eligible candidate whose bank hash is this bank, picked round-robin
-   over the ports, and only from a port that no replay takes in the cycle.
+   over the ports starting after the last port granted, and only from a
+   port that no replay takes in the cycle.
 
-Each port has six response credits and six retry credits. A grant takes one
-of each, except that a grant from the retry queue pops its entry and takes no
-retry credit. At E5 the slot gives back the credit it does not use: a hit
-keeps the response credit until the walker takes the response, a retry keeps
-the retry credit until it is granted again, and a merged miss gives back
-both.
+Each port has six response credits and six retry credits. A candidate from
+the input queue needs one of each. A candidate from the retry queue needs
+only a response credit, because its grant pops its retry entry and so takes
+no retry credit. At E5 the slot gives back the credit it does not use: a hit
+keeps the response credit until the walker takes the response, a retry
+keeps the retry credit until it is granted again, and a merged miss gives
+back both. A credit given back at E5 can be used from E6.
 
 6.4 Misses
 ----------
@@ -341,6 +348,8 @@ Tag         Miss table                             Action
 ==========  =====================================  =======================================
 hit         any                                    response
 miss        matching entry waiting or filling      append the walk to the entry's list
+miss        matching entry waiting or filling,     retry
+            no free pool entry
 miss        matching entry replaying               retry
 miss        no match, entry, pool entry and an     allocate the entry, a pool entry and
             unreserved way free                    the victim way; send a request flit
@@ -379,15 +388,23 @@ its last replay.
 6.6 Invalidate
 --------------
 
-A write of register 1 closes the walker ports. Walks already accepted
-complete normally. When every input and retry queue is empty, no slot is in
-the pipeline and every bank reports ``status_idle``, the top pulses
+A write of register 1 closes the walker ports within three cycles of its
+decode. Walks already accepted complete normally. When every input queue,
+retry queue, slot tracker and own-slot queue is empty and every bank
+reports ``status_idle``, for eight cycles in a row, the top pulses
 ``cfg_invalidate``. Each bank then writes invalid tags into its 64 sets, one
-set per own slot. When no bank reports ``status_sweeping``, the ports open
-again and the top sends an acknowledge flit (register 1, chip ID in bits
-7:0) on ``link_out``. Walkers must start the new tree step only after the
-acknowledge. A host that sees a link reset before the acknowledge repeats
-the invalidate.
+set per own slot, once no miss-table entry is in use. The top waits eight
+cycles before it reads ``status_sweeping``, and when no bank reports it, the
+ports open again and the top sends an acknowledge flit (register 1, chip ID
+in bits 7:0) on ``link_out``. Walkers must start the new tree step only
+after the acknowledge. A register 1 write during an invalidate is merged
+into one further invalidate, which starts after the pending acknowledge has
+been sent. A link reset cancels a pending acknowledge, so a host that sees a
+link reset before the acknowledge repeats the invalidate. An invalidate
+before register 0 is written still runs, and acknowledges with chip ID 0.
+
+A ``cfg_invalidate`` pulse that arrives while a bank is sweeping is ignored
+by that bank. The pseudo-LRU bits of a set are cleared by its sweep.
 
 6.7 Order where requests meet
 -----------------------------
@@ -480,8 +497,11 @@ sweep, and the ports open after register 0 is written.
 
 A walker request presented in the first cycle after a core reset ends is not
 accepted until the sweeps are done and register 0 is written. A flit
-presented on ``link_in`` in the first cycle after a reset ends is accepted
-once ``link_in_ready`` rises, two to three ``link_clk`` cycles later.
+presented on ``link_in`` in the first cycle after a link reset ends is
+accepted once ``link_in_ready`` rises, two to three ``link_clk`` cycles
+later. After a core reset, ``link_in_ready`` rises about two ``core_clk``
+and three ``link_clk`` edges after the release, when both sides of the
+FIFOs have left reset.
 
 7.8 Link backpressure
 ---------------------
