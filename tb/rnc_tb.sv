@@ -423,11 +423,16 @@ module rnc_tb;
   always @(posedge link_clk)
     last_link_edge = $realtime;
 
-  task automatic apply_reset(input int kind);
-    // never on a clock edge, where the order of events would decide
+  // Reset edges never fall on a clock edge, where the order of events in
+  // the simulator would decide the outcome.
+  task automatic off_edge();
     if ($realtime - last_core_edge < 0.002 || last_core_edge + core_period - $realtime < 0.002
         || $realtime - last_link_edge < 0.002 || last_link_edge + link_period - $realtime < 0.002)
       #0.01;
+  endtask
+
+  task automatic apply_reset(input int kind);
+    off_edge();
     if (kind & RESET_CORE)
       core_rst_n = 1'b0;
     if (kind & RESET_LINK)
@@ -436,6 +441,7 @@ module rnc_tb;
     if ($test$plusargs("trace"))
       $display("TRACE %0t reset %0d for %0.1f ns", $time, kind, reset_length);
     #(reset_length);
+    off_edge();
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
   endtask
