@@ -166,6 +166,7 @@ module rnc_tb;
   int          ack_count, invalidate_writes;
   int          in_stall_cycles, out_stall_cycles;
   int          fills_sent, stale_sent, bogus_sent, junk_sent, resends, same_entry_count;
+  int          first_flit_count;
   int          version;
 
   rnc_tb_home u_home (
@@ -206,6 +207,7 @@ module rnc_tb;
     .junk_sent         (junk_sent),
     .resends           (resends),
     .same_entry_count  (same_entry_count),
+    .first_flit_count  (first_flit_count),
     .version           (version)
   );
 
@@ -360,6 +362,7 @@ module rnc_tb;
   int    case_lost    [MAX_CASES];
   int    case_resets  [MAX_CASES];
   int    case_first   [MAX_CASES];
+  int    case_flits   [MAX_CASES];
   string case_note    [MAX_CASES];
   int    resets_applied = 0;
 
@@ -374,6 +377,7 @@ module rnc_tb;
       case_lost[n]   = 0;
       case_resets[n] = 0;
       case_first[n]  = 0;
+      case_flits[n]  = 0;
       case_note[n]   = "";
     end
     test_name = "workload";
@@ -596,6 +600,7 @@ module rnc_tb;
     int    walks_before;
     int    lost_before;
     int    first_before;
+    int    flits_before;
     int    acks_before;
     int    stall_before;
     int    resets_before;
@@ -606,6 +611,7 @@ module rnc_tb;
     walks_before  = sum4(walker_accepted);
     lost_before   = sum4(walker_lost);
     first_before  = sum4(walker_first);
+    flits_before  = first_flit_count;
     acks_before   = ack_count;
     stall_before  = in_stall_cycles;
     resets_before = resets_applied;
@@ -673,6 +679,7 @@ module rnc_tb;
     case_walks[id]  += sum4(walker_accepted) - walks_before;
     case_lost[id]   += sum4(walker_lost) - lost_before;
     case_first[id]  += sum4(walker_first) - first_before;
+    case_flits[id]  += first_flit_count - flits_before;
     if (st.flags[S_NEED_IN_BP])
       case_note[id] = $sformatf("link_in held back %0d cycles, link_out %0d",
                                 in_stall_cycles - stall_before, out_stall_cycles);
@@ -723,14 +730,16 @@ module rnc_tb;
       if (case_names[id] == '0)
         continue;
       note = case_note[id];
-      if (trim(case_names[id]) == "hit_latency" || trim(case_names[id]) == "r1_back_to_back")
-        note = $sformatf("hit latency %0d to %0d cycles over %0d hits, %0d back to back",
-                         lat_min, lat_max, lat_count, sum4(burst_count));
+      if (trim(case_names[id]) == "hit_latency")
+        note = $sformatf("hit latency %0d to %0d cycles over %0d uncontended hits", lat_min,
+                         lat_max, lat_count);
+      if (trim(case_names[id]) == "r1_back_to_back")
+        note = $sformatf("%0d hits accepted back to back", sum4(burst_count));
       if (trim(case_names[id]) == "workload_throughput")
         note = $sformatf("%0d nodes in %0d cycles", window_nodes, window_cycles);
       if (case_resets[id] > 0 && note == "")
-        note = $sformatf("%0d resets, %0d walks lost, %0d requests in the first cycle after",
-                         case_resets[id], case_lost[id], case_first[id]);
+        note = $sformatf("%0d resets, %0d walks lost, first cycle after: %0d requests, %0d flits",
+                         case_resets[id], case_lost[id], case_first[id], case_flits[id]);
       $display("CASE %s %s steps %3d walks %5d %s", string'(case_names[id]),
                case_errors[id] > 0 || case_steps[id] == 0 ? "FAIL" : "pass", case_steps[id],
                case_walks[id], note);

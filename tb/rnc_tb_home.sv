@@ -50,6 +50,7 @@ module rnc_tb_home
   output int          junk_sent,
   output int          resends,
   output int          same_entry_count,
+  output int          first_flit_count,
   output int          version
 );
 
@@ -190,6 +191,7 @@ module rnc_tb_home
     junk_sent         = 0;
     resends           = 0;
     same_entry_count  = 0;
+    first_flit_count  = 0;
     version           = 0;
     settings          = '0;
     for (int k = 0; k < 128; k++) begin
@@ -724,6 +726,7 @@ module rnc_tb_home
         release_edges++;
         if (release_edges > 1 && accepted_flit) begin
           release_watch = 1'b0;
+          first_flit_count <= first_flit_count + 1;
         end else if (release_edges == 1 && packet_length == 0 && !(ops.size() > 0 && !op_sent)
                      && next_fill() < 0) begin
           packet[0]       = {2'b00, 62'($urandom)};
