@@ -48,7 +48,7 @@ set_input_delay  {*}$core_outside -min 0               [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_out_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0               [get_ports scan_out*]
 
-# Left free by the flow only; in sign-off both pins are held by case analysis.
+# Both are held by case analysis in sign-off; the flow leaves scan_en free.
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 

@@ -31,24 +31,53 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# walker slot from the request crossbar
+# Each budget lies midway between the top's longest path to or from the
+# partition and the period less the partition's own path behind the pin, as
+# the floorplan and wire plan derive them.
+
+# walker slots from the request crossbar
 set slot_inputs [get_ports {req_* own_grant}]
-set_input_delay {*}$outside -max 720 $slot_inputs
+set_input_delay {*}$outside -max 810 $slot_inputs
 set_input_delay {*}$outside -min 0   $slot_inputs
 
-# fills, miss handshake, configuration and the registered reset
-set hub_inputs [get_ports {fill_valid fill_index* fill_gen* fill_ptr* fill_node* miss_ready cfg_* core_rst_n}]
-set_input_delay {*}$outside -max 550 $hub_inputs
-set_input_delay {*}$outside -min 0   $hub_inputs
+# fills from the link hub
+set fill_inputs [get_ports {fill_valid fill_index* fill_gen* fill_ptr* fill_node*}]
+set_input_delay {*}$outside -max 660 $fill_inputs
+set_input_delay {*}$outside -min 0   $fill_inputs
+
+# configuration pulses
+set cfg_inputs [get_ports cfg_*]
+set_input_delay {*}$outside -max 670 $cfg_inputs
+set_input_delay {*}$outside -min 0   $cfg_inputs
+
+# miss handshake from the miss-flit arbiter
+set miss_inputs [get_ports miss_ready]
+set_input_delay {*}$outside -max 600 $miss_inputs
+set_input_delay {*}$outside -min 0   $miss_inputs
+
+# reset from the partition's register beside it
+set reset_inputs [get_ports core_rst_n]
+set_input_delay {*}$outside -max 450 $reset_inputs
+set_input_delay {*}$outside -min 0   $reset_inputs
 
 # response lanes
 set lane_outputs [get_ports rsp_*]
-set_output_delay {*}$outside -max 700 $lane_outputs
+set_output_delay {*}$outside -max 710 $lane_outputs
 set_output_delay {*}$outside -min 0   $lane_outputs
 
-# own-slot pushes, misses and status
-set hub_outputs [get_ports {own_req_* miss_valid miss_index* miss_gen* miss_ptr* status_* fill_ready}]
-set_output_delay {*}$outside -max 600 $hub_outputs
+# miss requests to the miss-flit arbiter
+set miss_outputs [get_ports {miss_valid miss_index* miss_gen* miss_ptr*}]
+set_output_delay {*}$outside -max 620 $miss_outputs
+set_output_delay {*}$outside -min 0   $miss_outputs
+
+# fill handshake to the fill assembler
+set fill_outputs [get_ports fill_ready]
+set_output_delay {*}$outside -max 700 $fill_outputs
+set_output_delay {*}$outside -min 0   $fill_outputs
+
+# own-slot pushes and status to the hub
+set hub_outputs [get_ports {own_req_* status_*}]
+set_output_delay {*}$outside -max 640 $hub_outputs
 set_output_delay {*}$outside -min 0   $hub_outputs
 
 # scan chains
@@ -57,6 +86,6 @@ set_input_delay  {*}$outside -min 0               [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0               [get_ports scan_out*]
 
-# Left free by the flow only; in sign-off both pins are held by case analysis.
+# Both are held by case analysis in sign-off; the flow leaves scan_en free.
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]

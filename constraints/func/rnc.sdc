@@ -16,16 +16,19 @@ set_clock_uncertainty -hold   8 [get_clocks link_clk]
 # ------------------------------------------------------------------------------
 # Test pins
 # ------------------------------------------------------------------------------
-# Scan is off in functional mode, so the scan enable and the reset bypass are
-# held low for sign-off. The flow sets RNC_SCAN_FREE to leave them free, so
-# that it buffers scan_en and repairs hold on the shift paths as well.
+# Scan is off in functional mode, so test_mode is held low and the reset
+# synchronizers are in use. scan_en is held low for sign-off; the flow sets
+# RNC_SCAN_FREE to leave it free, so that it buffers the enable and repairs
+# hold on the shift paths as well.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(RNC_SCAN_FREE)]} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
-# The scan pins carry no data in this mode and get the whole cycle inside.
-set scan_in_delay  0
-set scan_out_delay 0
+# The scan pins carry no data in this mode; they get 40% of the period
+# outside, as in shift mode.
+set scan_in_delay  445
+set scan_out_delay 445
 
 # Crossings and reset inputs are bounded below the core_clk period.
 set async_bound 1000

@@ -12,16 +12,18 @@ set_clock_uncertainty -hold   8 [get_clocks core_clk]
 # ------------------------------------------------------------------------------
 # Test pins
 # ------------------------------------------------------------------------------
-# Scan is off in functional mode, so the scan enable and test mode are held
-# low for sign-off. The flow sets RNC_SCAN_FREE to leave them free, so that it
-# buffers scan_en and repairs hold on the shift paths as well.
+# Scan is off in functional mode, so test_mode is held low, and so is
+# scan_en for sign-off. The flow sets RNC_SCAN_FREE to leave scan_en free, so
+# that it buffers the enable and repairs hold on the shift paths as well.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(RNC_SCAN_FREE)]} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
-# The scan pins carry no data in this mode and get the whole cycle inside.
-set scan_in_delay  0
-set scan_out_delay 0
+# The scan pins carry no data in this mode; they get 40% of the period
+# outside, as in shift mode.
+set scan_in_delay  445
+set scan_out_delay 445
 
 # The flow reads a copy of this file from its results folder, where the shared
 # part is found from the project root instead.
