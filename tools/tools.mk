@@ -1,0 +1,40 @@
+# ============================================================================
+# tools.mk : the team's tools and their options
+# ============================================================================
+
+TOOLS_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOOL_THREADS  ?= 6
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# synth.tcl reads SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_LIBS,
+# SYNTH_MACRO_LIBS, SYNTH_DONT_USE, SYNTH_BLACKBOXES and SYNTH_OUT_DIR.
+SYNTH_EXE     ?= gatesyn
+SYNTH_RUN      = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+# The flow scripts take OpenROAD's commands, which this tool runs.
+PNR_EXE       ?= /usr/local/bin/laypnr
+PNR_RUN        = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# equiv.sh TOP NETLIST OUT_DIR STAGES_DIR SOURCES..., with EQUIV_LIBS,
+# EQUIV_CLOCKS, EQUIV_RESET, EQUIV_CONSTANTS, EQUIV_REMOVE_PORTS and
+# EQUIV_IGNORED_CELLS
+EQUIV_EXE     ?= eqcheck
+EQUIV_BUDGET  ?= 1800
+EQUIV_RUN      = EQUIV_EXE=$(EQUIV_EXE) SYNTH_EXE=$(SYNTH_EXE) EQUIV_THREADS=$(TOOL_THREADS) \
+                 EQUIV_BUDGET=$(EQUIV_BUDGET) $(TOOLS_DIR)/equiv.sh
+
+.PHONY: eqcheck-rnc_bank
+eqcheck-rnc_bank: equiv-rnc_bank
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM_EXE       ?= poppy
