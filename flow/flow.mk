@@ -1,0 +1,247 @@
+# ============================================================================
+# flow.mk : partition flow stages as make targets
+# ============================================================================
+
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR    ?= $(abspath $(FLOW_MK_DIR)/..)
+BUILD_DIR   ?= $(ROOT_DIR)/build
+include $(ROOT_DIR)/flow/common/platform.mk
+ifndef TOOLS_DIR
+include $(ROOT_DIR)/tools/tools.mk
+endif
+
+PYTHON      ?= python3
+OPENROAD    ?= openroad
+STAMP        = $(PYTHON) $(ROOT_DIR)/flow/common/stamp.py
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+.PHONY: platform
+platform: $(PLATFORM_DIR)/.inputs.sha256
+
+# ============================================================================
+# Withdrawn shapes
+# ============================================================================
+.PHONY: check-withdrawn-selftest
+check-withdrawn-selftest:
+	@if $(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(ROOT_DIR)/tests/cases/withdrawn_bad.v; then \
+	  echo "check_withdrawn.py passed a netlist that holds a withdrawn SRAM"; exit 1; \
+	else \
+	  echo "check_withdrawn.py failed on tests/cases/withdrawn_bad.v, as it must"; \
+	fi
+
+# ============================================================================
+# Partition sources
+# ============================================================================
+BANK_DIR       = $(BUILD_DIR)/rnc_bank
+BANK_PLACED_DEF = $(BANK_DIR)/rnc_bank_placed.def
+BANK_SOURCES   = $(addprefix $(ROOT_DIR)/rtl/,rnc_pkg.sv rnc_clock_gate.sv rnc_sync.sv rnc_reset_sync.sv \
+                   rnc_sram_tag.sv rnc_sram_data.sv) $(sort $(wildcard $(ROOT_DIR)/rtl/rnc_bank*.sv))
+BANK_SDC       = $(ROOT_DIR)/constraints/func/rnc_bank.sdc
+BANK_SHIFT_SDC = $(ROOT_DIR)/constraints/shift/rnc_bank.sdc
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+BANK_SYNTH     = $(BANK_DIR)/synth
+BANK_NETLIST   = $(BANK_SYNTH)/rnc_bank.v
+BANK_SYNTH_ENV = SYNTH_TOP=rnc_bank SYNTH_OUT_DIR=$(BANK_SYNTH) \
+                 SYNTH_FILES="$(BANK_SOURCES)" SYNTH_SDC=$(BANK_SDC) \
+                 SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+                 SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" RNC_ROOT=$(ROOT_DIR) \
+                 SYNTH_SDC_DIRS="$(ROOT_DIR)/constraints/common $(SIGNOFF_SDC_DIR)"
+
+$(BANK_DIR)/stamps/synth: FORCE | platform
+	@$(STAMP) $@ --text '$(BANK_SYNTH_ENV)' $(BANK_SOURCES) $(BANK_SDC) $(wildcard $(ROOT_DIR)/constraints/common/rnc_bank.sdc) $(TOOLS_DIR)/synth.tcl \
+	  $(PLATFORM_DIR)/.inputs.sha256
+
+$(BANK_NETLIST): $(BANK_DIR)/stamps/synth
+	mkdir -p $(BANK_SYNTH)
+	$(BANK_SYNTH_ENV) $(SYNTH_RUN) > $(BANK_SYNTH)/synth.log 2>&1 || (tail -30 $(BANK_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|^cells|^registers|^area|^worst|^total" $(BANK_SYNTH)/synth.log
+
+$(BANK_SYNTH)/counts.txt: $(BANK_NETLIST)
+	$(PYTHON) $(ROOT_DIR)/flow/common/cell_counts.py $< --max-slvt 0.32 > $@ || (cat $@; exit 1)
+	cat $@
+
+.PHONY: synth-rnc_bank
+synth-rnc_bank: $(BANK_NETLIST) $(BANK_SYNTH)/counts.txt
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# Each stage is rerun when the content of its inputs changes. The stock
+# flow's own date checks are bypassed through its do- targets. The flow leaves
+# scan_en and test_mode free (RNC_SCAN_FREE), so that scan_en is buffered and
+# the shift paths get hold repair.
+BANK_CONFIG    = $(ROOT_DIR)/flow/rnc_bank/config.mk
+BANK_WORK      = $(BANK_DIR)/orfs
+BANK_RESULTS   = $(BANK_WORK)/results/asap7/rnc_bank/base
+BANK_REPORTS   = $(BANK_WORK)/reports/asap7/rnc_bank/base
+BANK_LOGS      = $(BANK_WORK)/logs/asap7/rnc_bank/base
+BANK_ORFS      = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) FLOW_VARIANT=base \
+                   PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+                   SYNTH_NETLIST_FILES=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC) \
+                   DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)"
+BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/platform.mk \
+                   $(wildcard $(ROOT_DIR)/flow/rnc_bank/*.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl
+BANK_PLACE_INPUTS = $(ROOT_DIR)/flow/common/scan_stitch.tcl
+
+$(BANK_DIR)/stamps/floorplan: FORCE $(BANK_NETLIST)
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOORPLAN_INPUTS)
+
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_DIR)/stamps/floorplan
+	rm -f $(BANK_RESULTS)/1_* $(BANK_RESULTS)/2_*
+	$(BANK_ORFS) do-yosys do-1_synth do-floorplan
+
+$(BANK_DIR)/stamps/place: FORCE $(BANK_RESULTS)/2_floorplan.odb
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACE_INPUTS)
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_DIR)/stamps/place
+	rm -f $(BANK_RESULTS)/3_*
+	$(BANK_ORFS) do-place
+
+.PHONY: floorplan-rnc_bank place-rnc_bank
+floorplan-rnc_bank: $(BANK_RESULTS)/2_floorplan.odb
+place-rnc_bank: $(BANK_PLACED_DEF)
+
+# ============================================================================
+# Placed views and timing
+# ============================================================================
+# The placed DEF, netlist and database are the hand-off of this stage.
+BANK_PLACED_ENV = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) DESIGN_ODB=$(BANK_RESULTS)/3_place.odb DESIGN_SDC=$(BANK_SDC) \
+                  SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+                  PLATFORM_DIR=$(PLATFORM_DIR) OUT_PREFIX=$(BANK_DIR)/rnc_bank_placed
+
+$(BANK_PLACED_DEF): $(BANK_RESULTS)/3_place.odb $(ROOT_DIR)/flow/common/export_placed.tcl
+	$(BANK_PLACED_ENV) $(PNR_RUN) $(ROOT_DIR)/flow/common/export_placed.tcl > $(BANK_DIR)/export_placed.log 2>&1 \
+	  || (tail -30 $(BANK_DIR)/export_placed.log; exit 1)
+	cat $(BANK_DIR)/rnc_bank_placed.timing.txt | head -40
+
+# ============================================================================
+# Gates of the placed partition
+# ============================================================================
+.PHONY: ci-place-rnc_bank check-withdrawn-rnc_bank check-floorplan-rnc_bank
+ci-place-rnc_bank: $(BANK_PLACED_DEF)
+	$(BANK_PLACED_ENV) GATE_LAYOUT=1 $(PNR_RUN) $(ROOT_DIR)/flow/common/gates.tcl > $(BANK_DIR)/gates_func.log 2>&1 \
+	  || (grep -A3 "GATE\|matches nothing\|Error" $(BANK_DIR)/gates_func.log | head -60; exit 1)
+	grep "^GATE" $(BANK_DIR)/gates_func.log
+	$(BANK_PLACED_ENV) DESIGN_SDC=$(BANK_SHIFT_SDC) OUT_PREFIX=$(BANK_DIR)/rnc_bank_placed_shift \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/gates.tcl > $(BANK_DIR)/gates_shift.log 2>&1 \
+	  || (grep -A3 "GATE\|matches nothing\|Error" $(BANK_DIR)/gates_shift.log | head -60; exit 1)
+	grep "^GATE" $(BANK_DIR)/gates_shift.log
+	head -3 $(BANK_DIR)/rnc_bank_placed.timing.txt
+
+# The gates must fail on constraints that match nothing, a stacked macro and
+# a floating supply pin.
+.PHONY: check-gates-selftest
+check-gates-selftest: $(BANK_PLACED_DEF)
+	@if $(BANK_PLACED_ENV) DESIGN_SDC="$(BANK_SDC) $(ROOT_DIR)/tests/cases/gates_bad.sdc" GATE_LAYOUT=1 \
+	  GATE_BREAK=$(ROOT_DIR)/tests/cases/gates_bad.tcl OUT_PREFIX=$(BANK_DIR)/gates_bad \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/gates.tcl > $(BANK_DIR)/gates_bad.log 2>&1; then \
+	  echo "gates.tcl passed a broken layout"; exit 1; \
+	fi
+	grep "^GATE\|matches nothing\|overlaps" $(BANK_DIR)/gates_bad.log
+	@for gate in sdc_objects legal_placement legal_macros supply_pins; do \
+	  grep -q "^GATE $$gate .*FAIL" $(BANK_DIR)/gates_bad.log || { echo "gate $$gate did not fail"; exit 1; }; \
+	done
+	@echo "gates.tcl failed on the broken layout, as it must"
+
+check-withdrawn-rnc_bank: $(BANK_PLACED_DEF)
+	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(BANK_NETLIST) $(BANK_DIR)/rnc_bank_placed.v $(BANK_PLACED_DEF)
+
+check-floorplan-rnc_bank: $(BANK_PLACED_DEF)
+	$(PYTHON) $(ROOT_DIR)/flow/common/check_floorplan.py $(BANK_FLOORPLAN_CHECK)
+
+BANK_FLOORPLAN_CHECK = --def $(BANK_DIR)/rnc_bank_placed.def --config $(BANK_CONFIG) \
+                   --size $(BANK_REPORTS)/floorplan_size.txt --limits $(ROOT_DIR)/signoff/rnc_bank.limits.toml \
+                   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
+                   $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(BANK_PLACED_DEF)
+	$(PYTHON) $(ROOT_DIR)/tests/cases/floorplan_bad.py $< $(BANK_DIR)/floorplan_bad.def
+	@if $(PYTHON) $(ROOT_DIR)/flow/common/check_floorplan.py $(subst $<,$(BANK_DIR)/floorplan_bad.def,$(BANK_FLOORPLAN_CHECK)); then \
+	  echo "check_floorplan.py passed a broken floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed on the broken floorplan, as it must"; \
+	fi
+
+# ============================================================================
+# Congestion
+# ============================================================================
+.PHONY: congestion-rnc_bank
+congestion-rnc_bank: $(BANK_DIR)/rnc_bank_placed.congestion.txt
+
+$(BANK_DIR)/rnc_bank_placed.congestion.txt: $(BANK_PLACED_DEF) $(ROOT_DIR)/flow/common/congestion.tcl
+	DESIGN_ODB=$(BANK_DIR)/rnc_bank_placed.odb OUT_PREFIX=$(BANK_DIR)/rnc_bank_placed PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/congestion.tcl > $(BANK_DIR)/congestion.log 2>&1 \
+	  || (tail -20 $(BANK_DIR)/congestion.log; exit 1)
+	grep -A12 "Final congestion report" $(BANK_DIR)/congestion.log | tee $@
+
+# ============================================================================
+# Picture
+# ============================================================================
+.PHONY: picture-rnc_bank
+picture-rnc_bank: $(BANK_DIR)/rnc_bank_placed.png
+
+$(BANK_DIR)/rnc_bank_placed.png: $(BANK_PLACED_DEF) $(ROOT_DIR)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_LEFS="$(MACRO_LEFS) $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  $(OPENROAD) -exit -no_init $(ROOT_DIR)/flow/common/picture.tcl > $(BANK_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(BANK_DIR)/picture.log; exit 1)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# Scan is held off and the scan outputs, which the stitch takes over, are
+# compared nowhere.
+BANK_EQUIV_ENV = EQUIV_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" EQUIV_CLOCKS=core_clk EQUIV_RESET=core_rst_n=0 \
+                 EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE_PORTS="scan_out" \
+                 EQUIV_IGNORED_CELLS="TAPCELL_ASAP7_75t_*"
+
+.PHONY: equiv-rnc_bank equiv-synth-rnc_bank
+equiv-rnc_bank: $(BANK_PLACED_DEF)
+	$(BANK_EQUIV_ENV) $(EQUIV_RUN) rnc_bank $(BANK_DIR)/rnc_bank_placed.v $(BANK_DIR)/equiv_placed \
+	  $(BANK_SYNTH)/stages $(BANK_SOURCES)
+
+equiv-synth-rnc_bank: $(BANK_NETLIST)
+	$(BANK_EQUIV_ENV) $(EQUIV_RUN) rnc_bank $(BANK_NETLIST) $(BANK_DIR)/equiv_synth $(BANK_SYNTH)/stages $(BANK_SOURCES)
+
+# ============================================================================
+# Top synthesis
+# ============================================================================
+# The top is synthesized with the partition as a black box. Its reset
+# synchronizers keep the asynchronous flop, which has no scan twin.
+TOP_DIR        = $(BUILD_DIR)/rnc
+TOP_SYNTH      = $(TOP_DIR)/synth
+TOP_SYNTH_NETLIST = $(TOP_SYNTH)/rnc.v
+TOP_SOURCES    = $(ROOT_DIR)/rtl/rnc_pkg.sv $(filter-out $(ROOT_DIR)/rtl/rnc_pkg.sv $(ROOT_DIR)/rtl/rnc_bank_%.sv, \
+                   $(sort $(wildcard $(ROOT_DIR)/rtl/rnc*.sv)))
+TOP_SDC        = $(ROOT_DIR)/constraints/func/rnc.sdc
+TOP_SYNTH_ENV  = SYNTH_TOP=rnc SYNTH_OUT_DIR=$(TOP_SYNTH) SYNTH_BLACKBOXES=rnc_bank \
+                 SYNTH_FILES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) \
+                 SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS=none \
+                 SYNTH_DONT_USE="$(filter-out DFFASRHQN*_*,$(SYNTH_DONT_USE_CELLS))" RNC_ROOT=$(ROOT_DIR) \
+                 SYNTH_SDC_DIRS="$(ROOT_DIR)/constraints/common $(SIGNOFF_SDC_DIR)"
+
+$(TOP_DIR)/stamps/synth: FORCE | platform
+	@$(STAMP) $@ --text '$(TOP_SYNTH_ENV)' $(TOP_SOURCES) $(TOP_SDC) $(wildcard $(ROOT_DIR)/constraints/common/rnc.sdc) \
+	  $(TOOLS_DIR)/synth.tcl $(PLATFORM_DIR)/.inputs.sha256
+
+$(TOP_SYNTH_NETLIST): $(TOP_DIR)/stamps/synth
+	mkdir -p $(TOP_SYNTH)
+	$(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|^cells|^registers|^area|^worst|^total" $(TOP_SYNTH)/synth.log
+
+$(TOP_SYNTH)/counts.txt: $(TOP_SYNTH_NETLIST)
+	$(PYTHON) $(ROOT_DIR)/flow/common/cell_counts.py $< --max-slvt 0.32 > $@ || (cat $@; exit 1)
+	cat $@
+
+.PHONY: synth-rnc check-withdrawn-rnc
+synth-rnc: $(TOP_SYNTH_NETLIST) $(TOP_SYNTH)/counts.txt
+
+check-withdrawn-rnc: $(TOP_SYNTH_NETLIST)
+	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(TOP_SYNTH_NETLIST)
