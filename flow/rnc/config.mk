@@ -1,0 +1,81 @@
+# ============================================================================
+# config.mk : flow settings of the top level
+# ============================================================================
+
+RNC_FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR      ?= $(abspath $(RNC_FLOW_DIR)/../..)
+include $(ROOT_DIR)/flow/common/platform.mk
+export RNC_FLOW_DIR
+export ROOT_DIR
+
+export DESIGN_NAME      = rnc
+export DESIGN_NICKNAME  = rnc
+export PLATFORM         = asap7
+export PLATFORM_DIR
+
+# ----------------------------------------------------------------------------
+# Netlist, partition views and constraints
+# ----------------------------------------------------------------------------
+# SYNTH_NETLIST_FILES, SDC_FILE and the partition's views (BANK_LEF,
+# BANK_SLOW_LIB, BANK_FAST_LIB) are passed in by rnc.mk.
+export ASAP7_USE_VT     = $(VT_FLAVORS)
+export CORNER           = WC
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS += $(BANK_LEF)
+export SLOW_LIB_FILES   = $(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)
+export FAST_LIB_FILES   = $(FAST_CELL_LIBS) $(BANK_FAST_LIB)
+export ADDITIONAL_LIBS  = $(BANK_SLOW_LIB)
+export TOP_SDC_FILE     = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows from the partition's size and the strips and channels
+# below (um); doc/floorplan.rst derives them. The planned partition size
+# stands until its abstract exists.
+export RNC_BANK_WIDTH      = 136.08
+export RNC_BANK_HEIGHT     = 90.18
+export RNC_SOUTH_STRIP     = 24
+export RNC_NORTH_STRIP     = 22
+export RNC_ROW_CHANNEL_1   = 12
+export RNC_ROW_CHANNEL_2   = 12
+export RNC_COLUMN_CHANNEL  = 12
+export RNC_NOTCH_STRIP     = 20
+export RNC_LEG_CHANNEL     = 12
+export RNC_DIE_SHAPE      ?= polygon
+
+export PRE_FLOORPLAN_TCL   = $(RNC_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(RNC_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RNC_FLOW_DIR)/partitions.tcl
+export TAPCELL_TCL         = $(RNC_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(RNC_FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_PLACE_HALO    = 1.08 1.08
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# M1 to M7 carry signals; over a partition only M7 is free. M8 and M9 carry
+# the supply mesh.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M7 straps land on the partitions' M6 supply pins and carry the M8 and M9
+# mesh down to the cell rails (um).
+export RNC_M7_STRAP_WIDTH  = 0.544
+export RNC_M7_STRAP_PITCH  = 10.8
+export RNC_MESH_WIDTH      = 1.6
+export RNC_MESH_PITCH      = 21.6

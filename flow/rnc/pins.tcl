@@ -1,0 +1,122 @@
+# ============================================================================
+# pins.tcl : walker pins on the west edge, link pins on the notch
+# ============================================================================
+
+source $::env(RNC_FLOW_DIR)/geometry.tcl
+
+namespace eval pins {
+  variable block [ord::get_db_block]
+  variable track 0.048
+  variable first 0.012
+  variable step  [expr {3 * 0.048}]
+}
+
+# Bits of a port vector by name; each bit is a bus index, since the
+# netlist flattens the packed walker arrays.
+proc pins::bits {name} {
+  variable block
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set bterm_name [$bterm getName]
+    if {$bterm_name eq $name} {
+      return [list $bterm_name]
+    }
+    if {[regexp "^${name}\\\[(\\d+)\\\]\$" $bterm_name -> index]} {
+      lappend found [list $index $bterm_name]
+    }
+  }
+  if {![llength $found]} {
+    utl::error FLW 821 "no port $name"
+  }
+  return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+# Bits of walker port p out of a packed vector of width bits a port.
+proc pins::port_slice {name port width} {
+  return [lrange [bits $name] [expr {$port * $width}] [expr {($port + 1) * $width - 1}]]
+}
+
+proc pins::on_track {value} {
+  variable track
+  variable first
+  return [expr {$first + round(($value - $first) / $track) * $track}]
+}
+
+# A run of pins along a vertical edge (x fixed) upwards from y, on M4.
+proc pins::up {names x y} {
+  variable step
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list $x [on_track $y]] -pin_size {0.288 0.024}
+    set y [expr {$y + $step}]
+  }
+  return $y
+}
+
+# A run of pins along a horizontal edge (y fixed) eastwards from x, on M5.
+proc pins::east {names x y} {
+  variable step
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -pin_size {0.024 0.288}
+    set x [expr {$x + $step}]
+  }
+  return $x
+}
+
+# ----------------------------------------------------------------------------
+# Walker ports, west edge
+# ----------------------------------------------------------------------------
+# Port p is centred on the strip or channel that carries lane p, port 0 in
+# the south, so that each lane ends at its own port's registers.
+set placed 0
+foreach port {0 1 2 3} {
+  set names [concat \
+    [pins::port_slice walker_req_valid $port 1] \
+    [pins::port_slice walker_req_ready $port 1] \
+    [pins::port_slice walker_req_ptr   $port 36] \
+    [pins::port_slice walker_req_tag   $port 16] \
+    [pins::port_slice walker_rsp_valid $port 1] \
+    [pins::port_slice walker_rsp_ready $port 1] \
+    [pins::port_slice walker_rsp_tag   $port 16] \
+    [pins::port_slice walker_rsp_node  $port 256]]
+  set span [expr {[llength $names] * $pins::step}]
+  set y [expr {[lindex $plan::corridor_y $port] - $span / 2}]
+  set y [expr {min(max($y, 1.0), $plan::height - 1.0 - $span)}]
+  pins::up $names 0.0 $y
+  incr placed [llength $names]
+}
+
+# core clock and reset between ports 1 and 2
+set y [expr {([lindex $plan::corridor_y 1] + [lindex $plan::corridor_y 2]) / 2}]
+pins::up {core_clk core_rst_n} 0.0 $y
+incr placed 2
+
+# ----------------------------------------------------------------------------
+# Link ports, inner edges of the notch
+# ----------------------------------------------------------------------------
+# Inbound flits on the notch's south edge and outbound flits on its west
+# edge, both from the inner corner, where the link hub meets the notch strip.
+set names [concat link_clk link_rst_n link_in_valid link_in_ready [pins::bits link_in_flit]]
+pins::east $names [expr {$plan::notch_x + 2.0}] $plan::notch_y
+incr placed [llength $names]
+
+set names [concat link_out_valid link_out_ready [pins::bits link_out_flit]]
+pins::up $names $plan::notch_x [expr {$plan::notch_y + 2.0}]
+incr placed [llength $names]
+
+# ----------------------------------------------------------------------------
+# Test ports, south edge under the walker strip
+# ----------------------------------------------------------------------------
+set names [concat scan_en test_mode [pins::bits scan_in] [pins::bits scan_out]]
+pins::east $names 2.0 0.0
+incr placed [llength $names]
+
+set unplaced {}
+foreach bterm [$pins::block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 822 "[llength $unplaced] pins have no place, such as [lrange $unplaced 0 4]"
+}
+puts "Pins: $placed placed"

@@ -1,0 +1,151 @@
+# ============================================================================
+# rnc.mk : top-level flow stages as make targets
+# ============================================================================
+
+RNC_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR     ?= $(abspath $(RNC_FLOW_DIR)/../..)
+BUILD_DIR    ?= $(ROOT_DIR)/build
+ifeq ($(origin SLOW_CELL_LIBS),undefined)
+include $(ROOT_DIR)/flow/common/platform.mk
+endif
+ifeq ($(origin TOOLS_DIR),undefined)
+include $(ROOT_DIR)/tools/tools.mk
+endif
+
+PYTHON          ?= python3
+OPENROAD        ?= openroad
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# ============================================================================
+# Sources and constraints
+# ============================================================================
+TOP_DIR        = $(BUILD_DIR)/rnc
+TOP_SOURCES    = $(addprefix $(ROOT_DIR)/rtl/,rnc_pkg.sv rnc_clock_gate.sv rnc_sync.sv rnc_reset_sync.sv) \
+                 $(filter-out $(addprefix $(ROOT_DIR)/rtl/,rnc_pkg.sv rnc_clock_gate.sv rnc_sync.sv \
+                   rnc_reset_sync.sv rnc_sram_tag.sv rnc_sram_data.sv rnc_bank%), \
+                   $(sort $(wildcard $(ROOT_DIR)/rtl/rnc*.sv)))
+TOP_SDC        = $(ROOT_DIR)/constraints/func/rnc.sdc
+TOP_SDC_PARTS  = $(ROOT_DIR)/constraints/common/rnc.sdc
+
+# ============================================================================
+# Partition views
+# ============================================================================
+# The partition's own abstract is used once its flow has written it. Until
+# then a provisional one of the planned size, pin edge and port budgets
+# stands in, so that the floorplan can be worked on.
+BANK_VIEW_DIR ?= $(BUILD_DIR)/rnc_bank/views
+ifneq ($(wildcard $(BANK_VIEW_DIR)/rnc_bank.lef),)
+BANK_LEF       = $(BANK_VIEW_DIR)/rnc_bank.lef
+BANK_SLOW_LIB  = $(BANK_VIEW_DIR)/rnc_bank_slow.lib
+BANK_FAST_LIB  = $(BANK_VIEW_DIR)/rnc_bank_fast.lib
+else
+BANK_LEF       = $(TOP_DIR)/provisional/rnc_bank.lef
+BANK_SLOW_LIB  = $(TOP_DIR)/provisional/rnc_bank_slow.lib
+BANK_FAST_LIB  = $(TOP_DIR)/provisional/rnc_bank_fast.lib
+endif
+
+$(TOP_DIR)/provisional/rnc_bank.lef: $(RNC_FLOW_DIR)/provisional_bank.py $(RNC_FLOW_DIR)/config.mk \
+    $(ROOT_DIR)/constraints/common/rnc_bank.sdc
+	$(PYTHON) $< --config $(RNC_FLOW_DIR)/config.mk --sdc $(ROOT_DIR)/constraints/common/rnc_bank.sdc \
+	  --out $(TOP_DIR)/provisional
+
+$(TOP_DIR)/provisional/rnc_bank_slow.lib $(TOP_DIR)/provisional/rnc_bank_fast.lib \
+    $(TOP_DIR)/provisional/rnc_bank_typical.lib: $(TOP_DIR)/provisional/rnc_bank.lef
+
+# ============================================================================
+# Wire plan
+# ============================================================================
+.PHONY: rnc-wire-plan rnc-wire-plan-bad
+rnc-wire-plan: $(BANK_LEF)
+	$(PYTHON) $(RNC_FLOW_DIR)/wire_plan.py --config $(RNC_FLOW_DIR)/config.mk --lef $(BANK_LEF) --check
+
+# A north strip of 10 um cannot carry lane 3 with the north row's fill.
+rnc-wire-plan-bad: $(BANK_LEF)
+	@if $(PYTHON) $(RNC_FLOW_DIR)/wire_plan.py --config $(RNC_FLOW_DIR)/config.mk --lef $(BANK_LEF) --check \
+	    --set RNC_NORTH_STRIP=10 > /dev/null; then \
+	  echo "wire_plan.py passed a north strip of 10 um"; exit 1; \
+	else \
+	  echo "wire_plan.py failed on a north strip of 10 um, as it must"; \
+	fi
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The partitions are black boxes here; the layout takes them from their views.
+# The reset synchronizers need the flop with asynchronous clear, which has no
+# scan twin; test_mode bypasses them and the chains leave them out.
+TOP_SYNTH_DONT_USE = $(filter-out DFFASRHQN*_*,$(SYNTH_DONT_USE_CELLS))
+TOP_PNR_DONT_USE   = $(filter-out DFFASRHQN*_*,$(PNR_DONT_USE_CELLS))
+TOP_SYNTH      = $(TOP_DIR)/synth
+TOP_SYNTH_NETLIST ?= $(TOP_SYNTH)/rnc.v
+TOP_SYNTH_ENV  = SYNTH_TOP=rnc SYNTH_OUT_DIR=$(TOP_SYNTH) SYNTH_BLACKBOXES=rnc_bank \
+                 SYNTH_FILES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) \
+                 SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(BANK_SLOW_LIB)" \
+                 SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1 \
+                 SYNTH_SDC_DIRS="$(ROOT_DIR)/constraints/common $(SIGNOFF_SDC_DIR)"
+
+$(TOP_SYNTH_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_SDC_PARTS) $(BANK_SLOW_LIB) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(TOP_SYNTH)
+	$(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|^cells|^registers|^area|^worst|^total" $(TOP_SYNTH)/synth.log || true
+
+.PHONY: rnc-synth
+rnc-synth: $(TOP_SYNTH_NETLIST)
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# The stock flow runs from the netlist above to global placement. Its own
+# date checks are bypassed through its do- targets.
+TOP_CONFIG     = $(RNC_FLOW_DIR)/config.mk
+TOP_WORK       = $(TOP_DIR)/orfs
+TOP_RESULTS    = $(TOP_WORK)/results/asap7/rnc/base
+TOP_LOGS       = $(TOP_WORK)/logs/asap7/rnc/base
+TOP_REPORTS    = $(TOP_WORK)/reports/asap7/rnc/base
+TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+                   PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+                   SYNTH_NETLIST_FILES=$(TOP_SYNTH_NETLIST) SDC_FILE=$(TOP_SDC) \
+                   BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
+                   DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1
+TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_CONFIG) $(BANK_LEF) \
+                   $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(addprefix $(RNC_FLOW_DIR)/,geometry.tcl outline.tcl \
+                   pins.tcl partitions.tcl tapcell.tcl pdn.tcl)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
+	rm -rf $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
+
+# Placement ends with the stock flow's design repair and legalization, so
+# that its timing counts repeated wires.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	rm -f $(TOP_RESULTS)/3_*
+	$(TOP_ORFS) do-place
+
+.PHONY: rnc-floorplan rnc-place
+rnc-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+rnc-place: $(TOP_RESULTS)/3_place.odb
+
+# ============================================================================
+# Placed timing, trial global route and picture
+# ============================================================================
+TOP_PLACED     = $(TOP_DIR)/rnc_placed
+TOP_CELL_LEFS  = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(TOP_PLACED).def: $(TOP_RESULTS)/3_place.odb $(RNC_FLOW_DIR)/report_place.tcl
+	SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" PLACED_ODB=$< TOP_SDC_FILE=$(TOP_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_PREFIX=$(TOP_PLACED) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1 \
+	  $(PNR_RUN) $(RNC_FLOW_DIR)/report_place.tcl > $(TOP_PLACED).log 2>&1 || (tail -30 $(TOP_PLACED).log; exit 1)
+	cat $(TOP_PLACED).summary.txt
+	grep -E "GRT-0096|GRT-0097|GRT-0115|overflow" $(TOP_PLACED).log | tail -12 || true
+
+$(TOP_PLACED).png: $(TOP_PLACED).def $(RNC_FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(BANK_LEF)" \
+	  $(OPENROAD) -exit -no_init $(RNC_FLOW_DIR)/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/picture.log; exit 1)
+
+.PHONY: rnc-report rnc-picture
+rnc-report: $(TOP_PLACED).def
+rnc-picture: $(TOP_PLACED).png
