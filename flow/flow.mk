@@ -74,6 +74,7 @@ synth-rnc_bank: $(BANK_NETLIST) $(BANK_SYNTH)/counts.txt
 # scan_en and test_mode free (RNC_SCAN_FREE), so that scan_en is buffered and
 # the shift paths get hold repair.
 BANK_CONFIG    = $(ROOT_DIR)/flow/rnc_bank/config.mk
+BANK_PIN_EDGE ?= north
 BANK_WORK      = $(BANK_DIR)/orfs
 BANK_RESULTS   = $(BANK_WORK)/results/asap7/rnc_bank/base
 BANK_REPORTS   = $(BANK_WORK)/reports/asap7/rnc_bank/base
@@ -82,7 +83,7 @@ BANK_ORFS      = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) $(MAKE) --no-print-directo
                    DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) FLOW_VARIANT=base \
                    PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
                    SYNTH_NETLIST_FILES=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC) \
-                   DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)"
+                   DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)" PIN_EDGE=$(BANK_PIN_EDGE)
 BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/platform.mk \
                    $(wildcard $(ROOT_DIR)/flow/rnc_bank/*.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl
 BANK_PLACE_INPUTS = $(ROOT_DIR)/flow/common/scan_stitch.tcl
@@ -154,7 +155,7 @@ check-withdrawn-rnc_bank: $(BANK_PLACED_DEF)
 check-floorplan-rnc_bank: $(BANK_PLACED_DEF)
 	$(PYTHON) $(ROOT_DIR)/flow/common/check_floorplan.py $(BANK_FLOORPLAN_CHECK)
 
-BANK_FLOORPLAN_CHECK = --def $(BANK_DIR)/rnc_bank_placed.def --config $(BANK_CONFIG) \
+BANK_FLOORPLAN_CHECK = --def $(BANK_DIR)/rnc_bank_placed.def --config $(BANK_CONFIG) --pin-edge $(BANK_PIN_EDGE) \
                    --size $(BANK_REPORTS)/floorplan_size.txt --limits $(ROOT_DIR)/signoff/rnc_bank.limits.toml \
                    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MACRO_LEFS) \
                    $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

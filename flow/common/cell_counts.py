@@ -26,6 +26,8 @@ VT_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}
 
 
 def classify(master):
+    if not VT.search(master) and not master.startswith("fake"):
+        return "block"
     for name, pattern in CLASSES:
         if pattern.search(master):
             return name
@@ -63,11 +65,11 @@ def main():
         classes[kind] += count
         if kind == "logic" and master.startswith("INV"):
             inverters += count
-        if kind not in ("macro", "physical"):
+        if kind not in ("macro", "physical", "block"):
             match = VT.search(master)
             vts[VT_NAMES[match.group(1)] if match else "other"] += count
 
-    cells = sum(count for kind, count in classes.items() if kind not in ("macro", "physical"))
+    cells = sum(count for kind, count in classes.items() if kind not in ("macro", "physical", "block"))
     rows = [
         ("synth_cells", cells),
         ("logic_cells", classes["logic"]),
@@ -78,6 +80,7 @@ def main():
         ("latches", classes["latch"]),
         ("clock_gates", classes["clock_gate"]),
         ("macros", classes["macro"]),
+        ("blocks", classes["block"]),
         ("physical_cells", classes["physical"]),
     ]
     print(f"netlist {args.netlist}")

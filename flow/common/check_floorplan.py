@@ -110,9 +110,12 @@ def main():
     parser.add_argument("--size", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pin-edge", choices=("north", "south"), help="in place of the setting")
     args = parser.parse_args()
 
     config = read_config(args.config)
+    if args.pin_edge:
+        config["PIN_EDGE"] = args.pin_edge
     size = read_size(args.size)
     limits = tomllib.loads(Path(args.limits).read_text())
     lef = read_lef_sizes(args.lef)

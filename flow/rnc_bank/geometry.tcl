@@ -96,7 +96,7 @@ array unset tag_site
 set way 0
 foreach inst $tag_insts {
   set tag_y [expr {round(($tag_y0 + $way * ($tag_height + $tag_gap)) / 0.048) * 0.048}]
-  set tag_site($way) [list $tag_x $tag_y R0]
+  set tag_site($way) [list $tag_x $tag_y [expr {$north ? "R0" : "MX"}]]
   incr way
 }
 if {$tag_x - $data_right < 10.0} {
