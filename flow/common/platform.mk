@@ -12,7 +12,9 @@ PLATFORM_LIBS  = $(PLATFORM_DIR)/lib/NLDM
 # Threshold voltages
 # ----------------------------------------------------------------------------
 # LVT first: it gives the flops, clock buffers, taps and ties. SLVT follows for
-# late paths, held to 32% of cells by check_vt.
+# late paths, held to 32% of cells by cell_counts.py. RVT is left out, because
+# synthesis then builds nearly every cell in RVT and the placed bank loses
+# about 100 ps of its 170 ps margin, and no limit asks for less leakage.
 VT_FLAVORS    ?= LVT SLVT
 VT_TAGS        = $(patsubst %VT,%,$(VT_FLAVORS))
 
