@@ -55,6 +55,7 @@ foreach box [setting SYNTH_BLACKBOXES none] {
 }
 read_rtl {*}$rtl_options {*}[setting SYNTH_FILES]
 link_design $top
+
 # The constraints source a shared part and the sign-off helper.
 set sdc_options {}
 foreach folder [setting SYNTH_SDC_DIRS none] {
