@@ -23,3 +23,29 @@ if {$placed != 8} {
 }
 
 puts "Partitions: $placed banks placed"
+
+# ----------------------------------------------------------------------------
+# Channels between partitions
+# ----------------------------------------------------------------------------
+# The channels carry the lanes and the partitions' pins. Soft blockages keep
+# global placement out of them; repeaters and legalization may still use
+# them.
+set channels {}
+foreach row {0 1} {
+  set y0 [expr {[lindex $plan::row_y $row] + $plan::bank_h}]
+  set y1 [lindex $plan::row_y [expr {$row + 1}]]
+  lappend channels [list $plan::walker_strip $y0 [expr {$plan::notch_x - $plan::notch_strip}] $y1]
+}
+set x0 [expr {[lindex $plan::column_x 0] + $plan::bank_w}]
+set y1 [expr {[lindex $plan::row_y 2] + $plan::bank_h}]
+lappend channels [list $x0 [lindex $plan::row_y 0] [lindex $plan::column_x 1] $y1]
+foreach x [list [expr {[lindex $plan::column_x 1] + $plan::bank_w}] [expr {[lindex $plan::south_x 0] + $plan::bank_w}]] \
+        x_end $plan::south_x {
+  lappend channels [list $x [lindex $plan::row_y 0] $x_end [expr {[lindex $plan::row_y 0] + $plan::bank_h}]]
+}
+foreach box $channels {
+  lassign [lmap value $box {expr {round($value * $plan::dbu)}}] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+}
+puts "Partitions: [llength $channels] channels kept for wires"
