@@ -2,84 +2,81 @@
 # config.mk : flow settings of the cache-bank partition
 # ============================================================================
 
-FLOW_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-ROOT_DIR      ?= $(abspath $(FLOW_DIR)/../..)
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR ?= $(abspath $(FLOW_DIR)/../..)
 include $(ROOT_DIR)/flow/common/platform.mk
 export FLOW_DIR
 export ROOT_DIR
 
-export DESIGN_NAME      = rnc_bank
-export DESIGN_NICKNAME  = rnc_bank
-export PLATFORM         = asap7
+export DESIGN_NAME            = rnc_bank
+export DESIGN_NICKNAME        = rnc_bank
+export PLATFORM               = asap7
 export PLATFORM_DIR
 
 # ----------------------------------------------------------------------------
-# Netlist and constraints
+# Netlist and libraries
 # ----------------------------------------------------------------------------
 # SYNTH_NETLIST_FILES and SDC_FILE are passed in by flow.mk.
-export ASAP7_USE_VT     = $(VT_FLAVORS)
-export CORNER           = WC
-export CORNERS          = slow fast
-export ADDITIONAL_LEFS += $(MACRO_LEFS)
-export SLOW_LIB_FILES   = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
-export FAST_LIB_FILES   = $(FAST_CELL_LIBS) $(MACRO_LIBS)
-export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export ASAP7_USE_VT           = $(VT_FLAVORS)
+export CORNER                 = WC
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+export FAST_LIB_FILES         = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+export ADDITIONAL_LIBS        = $(MACRO_LIBS)
+export ADDITIONAL_LEFS       += $(MACRO_LEFS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # The outline is sized from the netlist by floorplan_size.tcl.
-export START_UTILIZATION = 0.52
-export OUTLINE_ASPECT    = 1.511
-export PIN_EDGE         ?= north
-export PIN_LAYER         = M5
-export PIN_PITCH_TRACKS  = 3
-export NODE_PIN_PITCH_TRACKS = 3
-export DATA_CHANNEL      = 10.0
-export DATA_BACK_GAP     = 2.0
-export TAG_GAP           = 1.08
-export MACRO_ROWS_HALO_X = 2.0
-export MACRO_ROWS_HALO_Y = 1.08
-export MACRO_PLACE_HALO  = 2.0 1.08
-export DATA_MACRO        = fakeram7_128x64
-export TAG_MACRO         = fakeram7_64x28
+export START_UTILIZATION      = 0.52
+export OUTLINE_ASPECT         = 1.511
+export DATA_MACRO             = fakeram7_128x64
+export TAG_MACRO              = fakeram7_64x28
+export DATA_CHANNEL           = 10.0
+export DATA_BACK_GAP          = 2.0
+export TAG_GAP                = 1.08
+export MACRO_ROWS_HALO_X      = 2.0
+export MACRO_ROWS_HALO_Y      = 1.08
+export MACRO_PLACE_HALO       = 2.0 1.08
+export PIN_EDGE              ?= north
+export PIN_LAYER              = M5
+export PIN_PITCH_TRACKS       = 3
+export NODE_PIN_PITCH_TRACKS  = 3
 
-export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
-export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
-export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
-export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/post_floorplan.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 
-# ----------------------------------------------------------------------------
-# Routing layers
-# ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER     = M6
+# Each M5 strap pair (0.12 + 0.072 + 0.12 um) repeats every 5.4 um, and
+# pins.tcl keeps the pins off it.
+export PDN_STRAP_PITCH        = 5.4
+export PDN_STRAP_OFFSET       = 0.300
+export PDN_STRAP_SPAN         = 0.312
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 export SCAN_FLOP_MAP
 export SCAN_FLOP_MASTERS
-export SCAN_ENABLE_PORT = scan_en
-export SCAN_IN_PORTS    = scan_in[0] scan_in[1]
-export SCAN_OUT_PORTS   = scan_out[0] scan_out[1]
-export SCAN_NOT_LAST    =
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export SCAN_ENABLE_PORT       = scan_en
+export SCAN_IN_PORTS          = scan_in[0] scan_in[1]
+export SCAN_OUT_PORTS         = scan_out[0] scan_out[1]
+export SCAN_NOT_LAST          =
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY      = 0.60
-export GPL_TIMING_DRIVEN  = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SKIP_REPORT_METRICS = 0
 
 # ----------------------------------------------------------------------------
-# Power grid
+# Routing layers
 # ----------------------------------------------------------------------------
-# M5 strap pair (0.12 + 0.072 + 0.12 um) every 5.4 um; pins.tcl keeps off it.
-export PDN_STRAP_PITCH  = 5.4
-export PDN_STRAP_OFFSET = 0.300
-export PDN_STRAP_SPAN   = 0.312
+export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M4
+export MAX_ROUTING_LAYER      = M6
