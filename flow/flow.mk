@@ -212,37 +212,21 @@ equiv-synth-rnc_bank: $(BANK_NETLIST)
 	$(BANK_EQUIV_ENV) $(EQUIV_RUN) rnc_bank $(BANK_NETLIST) $(BANK_DIR)/equiv_synth $(BANK_SYNTH)/stages $(BANK_SOURCES)
 
 # ============================================================================
-# Top synthesis
+# Top level
 # ============================================================================
-# The top is synthesized with the partition as a black box. Its reset
-# synchronizers keep the asynchronous flop, which has no scan twin.
-TOP_DIR        = $(BUILD_DIR)/rnc
-TOP_SYNTH      = $(TOP_DIR)/synth
-TOP_SYNTH_NETLIST = $(TOP_SYNTH)/rnc.v
-TOP_SOURCES    = $(ROOT_DIR)/rtl/rnc_pkg.sv $(filter-out $(ROOT_DIR)/rtl/rnc_pkg.sv $(ROOT_DIR)/rtl/rnc_bank_%.sv, \
-                   $(sort $(wildcard $(ROOT_DIR)/rtl/rnc*.sv)))
-TOP_SDC        = $(ROOT_DIR)/constraints/func/rnc.sdc
-TOP_SYNTH_ENV  = SYNTH_TOP=rnc SYNTH_OUT_DIR=$(TOP_SYNTH) SYNTH_BLACKBOXES=rnc_bank \
-                 SYNTH_FILES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) \
-                 SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS=none \
-                 SYNTH_DONT_USE="$(filter-out DFFASRHQN*_*,$(SYNTH_DONT_USE_CELLS))" RNC_ROOT=$(ROOT_DIR) \
-                 SYNTH_SDC_DIRS="$(ROOT_DIR)/constraints/common $(SIGNOFF_SDC_DIR)"
+# The top's stages, its synthesis with the partition as a black box among
+# them, are in flow/rnc/rnc.mk. Its cell counts and withdrawn-shape check are
+# kept here beside the partition's.
+ifndef RNC_FLOW_DIR
+-include $(ROOT_DIR)/flow/rnc/rnc.mk
+endif
 
-$(TOP_DIR)/stamps/synth: FORCE | platform
-	@$(STAMP) $@ --text '$(TOP_SYNTH_ENV)' $(TOP_SOURCES) $(TOP_SDC) $(wildcard $(ROOT_DIR)/constraints/common/rnc.sdc) \
-	  $(TOOLS_DIR)/synth.tcl $(PLATFORM_DIR)/.inputs.sha256
-
-$(TOP_SYNTH_NETLIST): $(TOP_DIR)/stamps/synth
-	mkdir -p $(TOP_SYNTH)
-	$(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1 || (tail -30 $(TOP_SYNTH)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|^cells|^registers|^area|^worst|^total" $(TOP_SYNTH)/synth.log
+.PHONY: synth-rnc check-withdrawn-rnc
+synth-rnc: $(TOP_SYNTH_NETLIST) $(TOP_SYNTH)/counts.txt
 
 $(TOP_SYNTH)/counts.txt: $(TOP_SYNTH_NETLIST)
 	$(PYTHON) $(ROOT_DIR)/flow/common/cell_counts.py $< --max-slvt 0.32 > $@ || (cat $@; exit 1)
 	cat $@
-
-.PHONY: synth-rnc check-withdrawn-rnc
-synth-rnc: $(TOP_SYNTH_NETLIST) $(TOP_SYNTH)/counts.txt
 
 check-withdrawn-rnc: $(TOP_SYNTH_NETLIST)
 	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(TOP_SYNTH_NETLIST)
