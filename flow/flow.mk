@@ -195,6 +195,29 @@ $(BANK_DIR)/rnc_bank_placed.png: $(BANK_PLACED_DEF) $(ROOT_DIR)/flow/common/pict
 	  || (tail -20 $(BANK_DIR)/picture.log; exit 1)
 
 # ============================================================================
+# Views for the top
+# ============================================================================
+# Abstract and timing models of the placed partition, with ideal clocks and
+# estimated wires, for the top to start on. They go to views_placed/, apart
+# from the views of the finished partition.
+BANK_VIEW_OUT ?= $(BANK_DIR)/views_placed
+BANK_VIEW_ENV  = RNC_NO_DRIVERS=1 RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) DESIGN_ODB=$(BANK_DIR)/rnc_bank_placed.odb \
+                 DESIGN_SDC=$(BANK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CELL=rnc_bank \
+                 VIEW_PREFIX=$(BANK_VIEW_OUT)/rnc_bank
+
+.PHONY: views-rnc_bank
+views-rnc_bank: $(BANK_VIEW_OUT)/rnc_bank.lef
+
+$(BANK_VIEW_OUT)/rnc_bank.lef: $(BANK_PLACED_DEF) $(ROOT_DIR)/flow/common/write_views.tcl
+	mkdir -p $(BANK_VIEW_OUT)
+	$(BANK_VIEW_ENV) VIEW_CORNER=slow VIEW_LEF=1 VIEW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(BANK_VIEW_OUT)/slow.log 2>&1 \
+	  || (tail -20 $(BANK_VIEW_OUT)/slow.log; exit 1)
+	$(BANK_VIEW_ENV) VIEW_CORNER=fast VIEW_LEF=0 VIEW_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(BANK_VIEW_OUT)/fast.log 2>&1 \
+	  || (tail -20 $(BANK_VIEW_OUT)/fast.log; exit 1)
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 # Scan is held off and the scan outputs, which the stitch takes over, are
