@@ -39,8 +39,11 @@ module rnc_bank_pool
   logic [ENTRIES-1:0] free_q;
   logic               ready_q;
   logic [INDEX_W-1:0] ready_index_q;
-  logic [WTAG_W-1:0]  entry_tag  [ENTRIES];
-  logic [1:0]         entry_port [ENTRIES];
+  localparam int SLOTS = 1 << INDEX_W;
+
+  logic [WTAG_W-1:0]  entry_tag  [SLOTS];
+  logic [1:0]         entry_port [SLOTS];
+  logic [INDEX_W-1:0] entry_next [SLOTS];
   logic [INDEX_W-1:0] next_q [ENTRIES];
 
   logic               take;
@@ -146,11 +149,23 @@ module rnc_bank_pool
     end
   end
 
+  // Indices past the last entry read zero, so that every read of an
+  // 80-entry pool through a 7-bit index is defined.
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_read
+    if (entry < ENTRIES) begin : g_entry
+      assign entry_next[entry] = next_q[entry];
+    end else begin : g_unused
+      assign entry_tag[entry]  = '0;
+      assign entry_port[entry] = '0;
+      assign entry_next[entry] = '0;
+    end
+  end
+
   // reads
   assign slot_tag    = entry_tag[slot_index];
   assign slot_port   = entry_port[slot_index];
   assign cursor_port = entry_port[cursor_index];
-  assign cursor_next = next_q[cursor_index];
+  assign cursor_next = entry_next[cursor_index];
 
   // checks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write || link) |-> ready_q)
