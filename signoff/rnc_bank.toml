@@ -40,3 +40,90 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Port budgets from the top's wire plan (floorplan document)
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name      = "req_*"
+input_ns  = [0.0, 0.810]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "own_grant"
+input_ns  = [0.0, 0.810]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "fill_*"
+input_ns  = [0.0, 0.660]
+output_ns = [0.0, 0.700]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 0.670]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "miss_*"
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.620]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "core_rst_n"
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "rsp_*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.710]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "own_req_*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.640]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "status_*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.640]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "core_clk"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
