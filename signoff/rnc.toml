@@ -46,3 +46,62 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the specification's functional ones
+# -----------------------------------------------------------------------------
+# Shift mode keeps the functional budgets of the walker and link ports.
+[[timing.port]]
+name      = "walker_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "link_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.715]
+output_ns = [0.0, 0.715]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 8.0
+
+# The tester's scan pins: 40% of the period outside.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+# clocks, resets and test pins
+[[timing.port]]
+name      = "*_clk"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*_rst_n"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
