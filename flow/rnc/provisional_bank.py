@@ -2,11 +2,9 @@
 # ==============================================================================
 # provisional_bank.py : planning abstract of the partition
 # ==============================================================================
-"""Writes a LEF and per-corner Liberty views of rnc_bank at its planned size.
+"""Planning abstract of rnc_bank at its planned size.
 
-They stand in for the partition's own abstract until its flow has written
-one. Pins lie on the north edge on M5, node bits west over the data macros
-and control east, as the partition places them; supply pins are M6 straps.
+It stands in for the partition's own views until its flow has written them.
 Each port's timing arc leaves the top exactly its budget from the
 partition's constraints.
 """

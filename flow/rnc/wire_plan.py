@@ -2,11 +2,7 @@
 # ==============================================================================
 # wire_plan.py : top-level wire budget from the floorplan settings
 # ==============================================================================
-"""Prints the top's outline, partition sites and wire budget tables.
-
-The floorplan settings are read from config.mk beside this file, and the
-partition size from its LEF when one is given.
-"""
+"""Wire budget of the top-level floorplan."""
 
 import argparse
 import math
