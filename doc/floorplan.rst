@@ -36,7 +36,8 @@ scripts apply, and the sizes of section 2 follow from them.
 The partition is planned at 136.080 um by 90.180 um (2,520 sites by 334
 rows), long edge horizontal, 1.51:1. All signal pins lie on M5 on its north
 edge in its own frame, node bits of the response and the fill interleaved
-over the west 64% of the edge and the control pins over the east part. Its
+over the data macros in the west two thirds of the edge and the control
+pins over the east third. Its
 supply pins are the M6 straps of its grid, 0.288 um wide every 5.4 um. The
 top owns M7 and above over the partition. The inside of the partition is
 described in the cache-bank partition floorplan notes.
