@@ -11,6 +11,7 @@ BUILD := build
 -include tools/tools.mk
 -include flow/flow.mk
 -include tools/sim.mk
+-include tools/checks.mk
 
 # -----------------------------------------------------------------------------
 # help

@@ -73,7 +73,7 @@ Every walker port must eventually accept its responses, whatever the other
 ports or its own requests are doing. A port whose ``walker_rsp_ready`` stays
 low holds its own-slot replays, and through the in-order own-slot queues and
 the single fill buffer of each bank it can stall the misses of every port
-(section 7.9).
+(section 7.8).
 
 2.3 Link ports
 --------------
@@ -275,7 +275,9 @@ high. The bank accepts every fill offered while its buffer is empty. A fill
 is kept only if its entry is waiting for exactly that pointer and generation
 (section 6.4); otherwise it is dropped at acceptance. ``miss_valid`` and
 ``miss_ready`` transfer alike. ``miss_valid``, once high, stays high with its
-fields unchanged until the transfer, except across a core reset.
+fields unchanged until the transfer, except across a core reset. The
+fields of ``own_req_`` and ``miss_`` are undefined while their valid is
+low.
 
 6. Operation
 ============
@@ -503,7 +505,7 @@ later. After a core reset, ``link_in_ready`` rises about two ``core_clk``
 and three ``link_clk`` edges after the release, when both sides of the
 FIFOs have left reset.
 
-7.8 Link backpressure
+7.7 Link backpressure
 ---------------------
 
 ``link_in_ready`` falls when the inbound FIFO is full, and the fill assembler
@@ -511,7 +513,7 @@ stops when the addressed bank's fill buffer is full. ``link_out_ready`` low
 fills the outbound FIFO, after which the miss-flit arbiter stops taking
 ``miss_`` transfers and the banks hold their requests.
 
-7.9 Liveness rule
+7.8 Liveness rule
 -----------------
 
 The own-slot queue of a bank is granted in order. A replay whose port has no
