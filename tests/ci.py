@@ -20,9 +20,14 @@ STEPS = [
     ("partition floorplan and scan targets", "check-floorplan-rnc_bank"),
     ("partition equivalence to the RTL", "eqcheck-rnc_bank"),
     ("sign-off early, partition", "ci-early-rnc_bank"),
+    ("scan-shift check fails on a cut chain", "scan-selftest"),
+    ("reset check fails on a tied-off reset", "reset-selftest"),
+    ("scan shift through the partition's chains", "scan-rnc_bank"),
+    ("no unknown control output after reset, partition", "reset-rnc_bank"),
     ("top synthesis", "synth-rnc"),
     ("withdrawn shapes in the top netlist", "check-withdrawn-rnc"),
     ("sign-off early, top", "ci-early-rnc"),
+    ("no unknown control output after reset, top", "reset-rnc"),
     ("sign-off mutants", "ci-mutants"),
 ]
 
