@@ -20,6 +20,12 @@ SYNTH_RUN      = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.t
 PNR_EXE       ?= /usr/local/bin/laypnr
 PNR_RUN        = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 
+# Clock tree options, passed to the stock flow as CTS_ARGS. Without a skew
+# bound the tree builder spends skew on data paths. Clock gates are not
+# copied, so every gate of the netlist stays as it is. Skew in ps.
+PNR_CTS_SKEW  ?= 25
+PNR_CTS_ARGS   = -max_skew $(PNR_CTS_SKEW) -no_gate_clones
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
