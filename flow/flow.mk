@@ -82,11 +82,16 @@ BANK_LOGS      = $(BANK_WORK)/logs/asap7/rnc_bank/base
 BANK_ORFS      = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) FLOW_VARIANT=base \
                    PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
-                   SYNTH_NETLIST_FILES=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC) \
-                   DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)" PIN_EDGE=$(BANK_PIN_EDGE)
-BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/platform.mk \
-                   $(wildcard $(ROOT_DIR)/flow/rnc_bank/*.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl
-BANK_PLACE_INPUTS = $(ROOT_DIR)/flow/common/scan_stitch.tcl
+                   SYNTH_NETLIST_FILES=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC) RNC_FLOW_SDC=$(BANK_SDC) \
+                   DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)" PIN_EDGE=$(BANK_PIN_EDGE) CTS_ARGS="$(PNR_CTS_ARGS)"
+BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/platform.mk $(ROOT_DIR)/flow/common/scan_swap.tcl \
+                   $(addprefix $(ROOT_DIR)/flow/rnc_bank/,floorplan_size.tcl geometry.tcl macros.tcl pins.tcl \
+                     post_floorplan.tcl tapcell.tcl pdn.tcl)
+BANK_PLACE_INPUTS = $(ROOT_DIR)/flow/common/scan_stitch.tcl $(ROOT_DIR)/flow/rnc_bank/post_global_place.tcl
+BANK_CTS_INPUTS   = $(BANK_CONFIG) $(addprefix $(ROOT_DIR)/flow/rnc_bank/,pre_cts.tcl post_cts.tcl)
+BANK_ROUTE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/overflow.py $(ROOT_DIR)/flow/rnc_bank/pre_global_route.tcl
+BANK_FINAL_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py
+BANK_FINAL     = $(BANK_DIR)/final
 
 $(BANK_DIR)/stamps/floorplan: FORCE $(BANK_NETLIST)
 	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOORPLAN_INPUTS)
@@ -102,9 +107,74 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_DIR)/stamps/place
 	rm -f $(BANK_RESULTS)/3_*
 	$(BANK_ORFS) do-place
 
-.PHONY: floorplan-rnc_bank place-rnc_bank
+# Clock tree, from the placed database
+$(BANK_DIR)/stamps/cts: FORCE $(BANK_RESULTS)/3_place.odb
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/3_place.odb $(BANK_CTS_INPUTS)
+
+$(BANK_RESULTS)/4_cts.odb: $(BANK_DIR)/stamps/cts
+	rm -f $(BANK_RESULTS)/4_*
+	$(BANK_ORFS) do-cts
+	cat $(BANK_REPORTS)/sram_clock.txt
+
+# Routing, from the clock tree. Global routing must end without overflow,
+# or detailed routing is not started.
+$(BANK_DIR)/stamps/route: FORCE $(BANK_RESULTS)/4_cts.odb
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/4_cts.odb $(BANK_ROUTE_INPUTS)
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_DIR)/stamps/route
+	rm -f $(BANK_RESULTS)/5_*
+	$(BANK_ORFS) do-5_1_grt
+	$(PYTHON) $(ROOT_DIR)/flow/common/overflow.py $(BANK_LOGS)/5_1_grt.log
+	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist, the flow's GDS and the SPEF of each corner
+$(BANK_DIR)/stamps/final: FORCE $(BANK_RESULTS)/5_route.odb
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/5_route.odb $(BANK_FINAL_INPUTS)
+
+$(BANK_FINAL)/rnc_bank.def: $(BANK_DIR)/stamps/final
+	rm -f $(BANK_RESULTS)/6_*
+	$(BANK_ORFS) do-finish do-gds
+	mkdir -p $(BANK_FINAL)
+	cp $(BANK_RESULTS)/6_final.v $(BANK_FINAL)/rnc_bank.v
+	DESIGN_ODB=$(BANK_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_CORNERS="slow typical fast" \
+	  OUT_PREFIX=$(BANK_FINAL)/rnc_bank $(PNR_RUN) $(ROOT_DIR)/flow/common/export_final.tcl > $(BANK_FINAL)/export.log 2>&1 \
+	  || (tail -20 $(BANK_FINAL)/export.log; exit 1)
+	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(BANK_RESULTS)/6_final.gds $(BANK_FINAL)/rnc_bank.gds
+	cp $(BANK_RESULTS)/6_final.def $@
+
+.PHONY: floorplan-rnc_bank place-rnc_bank cts-rnc_bank route-rnc_bank final-rnc_bank
 floorplan-rnc_bank: $(BANK_RESULTS)/2_floorplan.odb
 place-rnc_bank: $(BANK_PLACED_DEF)
+cts-rnc_bank: $(BANK_DIR)/timing/cts_func.txt
+route-rnc_bank: $(BANK_RESULTS)/5_route.odb
+final-rnc_bank: $(BANK_DIR)/timing/final_func.txt $(BANK_DIR)/timing/final_shift.txt
+
+# ============================================================================
+# Stage timing
+# ============================================================================
+# Slack at every corner and the clock tree's figures, with the constraints
+# read as sign-off reads them: the tree built and the scan pins held. The
+# tree stage is timed on placement estimates, the final stage on its SPEF.
+BANK_TIMING_ENV = RNC_ROOT=$(ROOT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TIMING_CORNERS="slow typical fast" \
+                  SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" \
+                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)"
+BANK_TIMING_INPUTS = $(ROOT_DIR)/flow/common/stage_timing.tcl $(BANK_SDC) $(BANK_SHIFT_SDC) \
+                  $(ROOT_DIR)/constraints/common/rnc_bank.sdc
+
+$(BANK_DIR)/timing/cts_%.txt: $(BANK_RESULTS)/4_cts.odb $(BANK_TIMING_INPUTS)
+	mkdir -p $(dir $@)
+	$(BANK_TIMING_ENV) TIMING_MODE=$* DESIGN_ODB=$< DESIGN_SDC=$(ROOT_DIR)/constraints/$*/rnc_bank.sdc \
+	  OUT_PREFIX=$(basename $@) $(PNR_RUN) $(ROOT_DIR)/flow/common/stage_timing.tcl > $(basename $@).log 2>&1 \
+	  || (tail -20 $(basename $@).log; exit 1)
+	sed -n '1,/^$$/p;/^corner/,/^$$/p' $@
+
+$(BANK_DIR)/timing/final_%.txt: $(BANK_FINAL)/rnc_bank.def $(BANK_TIMING_INPUTS)
+	mkdir -p $(dir $@)
+	$(BANK_TIMING_ENV) TIMING_MODE=$* DESIGN_ODB=$(BANK_RESULTS)/6_final.odb DESIGN_SPEF=$(BANK_FINAL)/rnc_bank_slow.spef \
+	  DESIGN_SDC=$(ROOT_DIR)/constraints/$*/rnc_bank.sdc \
+	  OUT_PREFIX=$(basename $@) $(PNR_RUN) $(ROOT_DIR)/flow/common/stage_timing.tcl > $(basename $@).log 2>&1 \
+	  || (tail -20 $(basename $@).log; exit 1)
+	sed -n '1,/^$$/p;/^corner/,/^$$/p' $@
 
 # ============================================================================
 # Placed views and timing
@@ -152,6 +222,11 @@ check-gates-selftest: $(BANK_PLACED_DEF)
 check-withdrawn-rnc_bank: $(BANK_PLACED_DEF)
 	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(BANK_NETLIST) $(BANK_DIR)/rnc_bank_placed.v $(BANK_PLACED_DEF)
 
+.PHONY: check-withdrawn-final-rnc_bank
+check-withdrawn-final-rnc_bank: $(BANK_FINAL)/rnc_bank.def
+	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(BANK_FINAL)/rnc_bank.v $(BANK_FINAL)/rnc_bank.def \
+	  $(BANK_FINAL)/rnc_bank.gds
+
 check-floorplan-rnc_bank: $(BANK_PLACED_DEF)
 	$(PYTHON) $(ROOT_DIR)/flow/common/check_floorplan.py $(BANK_FLOORPLAN_CHECK)
 
@@ -182,40 +257,86 @@ $(BANK_DIR)/rnc_bank_placed.congestion.txt: $(BANK_PLACED_DEF) $(ROOT_DIR)/flow/
 	  || (tail -20 $(BANK_DIR)/congestion.log; exit 1)
 	grep -A12 "Final congestion report" $(BANK_DIR)/congestion.log | tee $@
 
+# The overflow check must fail on a route log whose last table shows
+# overflow, made from the real log by writing a count into its total line.
+.PHONY: check-overflow-selftest
+check-overflow-selftest: $(BANK_RESULTS)/5_route.odb
+	sed '/^Total /s/0 *\/ *0 *\/ *0 *$$/0 \/  0 \/  7/' $(BANK_LOGS)/5_1_grt.log > $(BANK_DIR)/overflow_bad.log
+	@if $(PYTHON) $(ROOT_DIR)/flow/common/overflow.py $(BANK_DIR)/overflow_bad.log; then \
+	  echo "overflow.py passed a global route with overflow"; exit 1; \
+	else \
+	  echo "overflow.py failed on a global route with overflow, as it must"; \
+	fi
+
 # ============================================================================
 # Picture
 # ============================================================================
-.PHONY: picture-rnc_bank
+.PHONY: picture-rnc_bank picture-final-rnc_bank
 picture-rnc_bank: $(BANK_DIR)/rnc_bank_placed.png
+picture-final-rnc_bank: $(BANK_DIR)/rnc_bank_final.png
 
 $(BANK_DIR)/rnc_bank_placed.png: $(BANK_PLACED_DEF) $(ROOT_DIR)/flow/common/picture.tcl
+$(BANK_DIR)/rnc_bank_final.png: $(BANK_FINAL)/rnc_bank.def $(ROOT_DIR)/flow/common/picture.tcl
+$(BANK_DIR)/rnc_bank_placed.png $(BANK_DIR)/rnc_bank_final.png:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PICTURE_LEFS="$(MACRO_LEFS) $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
-	  $(OPENROAD) -exit -no_init $(ROOT_DIR)/flow/common/picture.tcl > $(BANK_DIR)/picture.log 2>&1 \
-	  || (tail -20 $(BANK_DIR)/picture.log; exit 1)
+	  $(OPENROAD) -exit -no_init $(ROOT_DIR)/flow/common/picture.tcl > $(basename $@).log 2>&1 \
+	  || (tail -20 $(basename $@).log; exit 1)
 
 # ============================================================================
 # Views for the top
 # ============================================================================
-# Abstract and timing models of the placed partition, with ideal clocks and
-# estimated wires, for the top to start on. They go to views_placed/, apart
-# from the views of the finished partition.
-BANK_VIEW_OUT ?= $(BANK_DIR)/views_placed
-BANK_VIEW_ENV  = RNC_NO_DRIVERS=1 RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) DESIGN_ODB=$(BANK_DIR)/rnc_bank_placed.odb \
-                 DESIGN_SDC=$(BANK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CELL=rnc_bank \
-                 VIEW_PREFIX=$(BANK_VIEW_OUT)/rnc_bank
+# The abstract and the timing model of each corner, each corner in a session
+# of its own, from the constraints without port drivers. Scan is left free,
+# so that the models keep the scan arcs for the top's shift mode.
+BANK_VIEW_ENV  = RNC_NO_DRIVERS=1 RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) DESIGN_SDC=$(BANK_SDC) \
+                 PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CELL=rnc_bank
+BANK_VIEW_INPUTS = $(ROOT_DIR)/flow/common/write_views.tcl $(BANK_SDC) $(ROOT_DIR)/constraints/common/rnc_bank.sdc
+
+# views of the routed partition, for sign-off of the top
+BANK_VIEWS     = $(BANK_DIR)/views
+BANK_ROUTED_VIEW_ENV = $(BANK_VIEW_ENV) DESIGN_ODB=$(BANK_RESULTS)/6_final.odb \
+                 DESIGN_SPEF=$(BANK_FINAL)/rnc_bank_$$corner.spef VIEW_PREFIX=$(BANK_VIEWS)/rnc_bank
+
+$(BANK_DIR)/stamps/views: FORCE $(BANK_FINAL)/rnc_bank.def
+	@$(STAMP) $@ --text '$(BANK_ROUTED_VIEW_ENV)' $(BANK_FINAL)/rnc_bank.def $(BANK_FINAL)/rnc_bank_slow.spef \
+	  $(BANK_VIEW_INPUTS)
+
+$(BANK_VIEWS)/rnc_bank.lef: $(BANK_DIR)/stamps/views
+	mkdir -p $(BANK_VIEWS)
+	for corner in slow typical fast; do \
+	  libraries="$(MACRO_LIBS)"; lef=0; \
+	  case $$corner in \
+	    slow) libraries="$(SLOW_CELL_LIBS) $$libraries"; lef=1;; \
+	    typical) libraries="$(TYPICAL_CELL_LIBS) $$libraries";; \
+	    fast) libraries="$(FAST_CELL_LIBS) $$libraries";; \
+	  esac; \
+	  $(BANK_ROUTED_VIEW_ENV) VIEW_CORNER=$$corner VIEW_LEF=$$lef VIEW_LIB_FILES="$$libraries" \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(BANK_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(BANK_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	ls -l $(BANK_VIEWS)
 
 .PHONY: views-rnc_bank
-views-rnc_bank: $(BANK_VIEW_OUT)/rnc_bank.lef
+views-rnc_bank: $(BANK_VIEWS)/rnc_bank.lef
 
-$(BANK_VIEW_OUT)/rnc_bank.lef: $(BANK_PLACED_DEF) $(ROOT_DIR)/flow/common/write_views.tcl
-	mkdir -p $(BANK_VIEW_OUT)
-	$(BANK_VIEW_ENV) VIEW_CORNER=slow VIEW_LEF=1 VIEW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
-	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(BANK_VIEW_OUT)/slow.log 2>&1 \
-	  || (tail -20 $(BANK_VIEW_OUT)/slow.log; exit 1)
-	$(BANK_VIEW_ENV) VIEW_CORNER=fast VIEW_LEF=0 VIEW_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
-	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(BANK_VIEW_OUT)/fast.log 2>&1 \
-	  || (tail -20 $(BANK_VIEW_OUT)/fast.log; exit 1)
+# views of the placed partition, with ideal clocks and estimated wires, for
+# the top to start on before the partition is routed
+BANK_PLACED_VIEWS = $(BANK_DIR)/views_placed
+BANK_PLACED_VIEW_ENV = $(BANK_VIEW_ENV) DESIGN_ODB=$(BANK_DIR)/rnc_bank_placed.odb \
+                 VIEW_PREFIX=$(BANK_PLACED_VIEWS)/rnc_bank
+
+.PHONY: views-placed-rnc_bank
+views-placed-rnc_bank: $(BANK_PLACED_VIEWS)/rnc_bank.lef
+
+$(BANK_PLACED_VIEWS)/rnc_bank.lef: $(BANK_PLACED_DEF) $(BANK_VIEW_INPUTS)
+	mkdir -p $(BANK_PLACED_VIEWS)
+	$(BANK_PLACED_VIEW_ENV) VIEW_CORNER=slow VIEW_LEF=1 VIEW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(BANK_PLACED_VIEWS)/slow.log 2>&1 \
+	  || (tail -20 $(BANK_PLACED_VIEWS)/slow.log; exit 1)
+	$(BANK_PLACED_VIEW_ENV) VIEW_CORNER=fast VIEW_LEF=0 VIEW_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(BANK_PLACED_VIEWS)/fast.log 2>&1 \
+	  || (tail -20 $(BANK_PLACED_VIEWS)/fast.log; exit 1)
 
 # ============================================================================
 # Equivalence

@@ -25,8 +25,9 @@ cell_libs      = $(foreach vt,$(VT_TAGS), \
                    $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
                    $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 
-SLOW_CELL_LIBS = $(call cell_libs,SS)
-FAST_CELL_LIBS = $(call cell_libs,FF)
+SLOW_CELL_LIBS    = $(call cell_libs,SS)
+TYPICAL_CELL_LIBS = $(call cell_libs,TT)
+FAST_CELL_LIBS    = $(call cell_libs,FF)
 
 # ----------------------------------------------------------------------------
 # SRAM macros

@@ -137,15 +137,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [scan::output_net $inst QN]
   }
 
-  # The RTL ties the scan output low: drop that driver and take the last flop.
+  # The RTL ties the scan output low: drop that driver and take the last
+  # flop, through a buffer beside the pin, as every other output has one.
   set out_name  [lindex $::env(SCAN_OUT_PORTS) $chain]
   set out_bterm [$scan::block findBTerm $out_name]
   set old_net   [$out_bterm getNet]
   $out_bterm disconnect
-  $out_bterm connect $previous
   if {$old_net ne "NULL"} {
     scan::sweep $old_net
   }
+  set buffer [odb::dbInst_create $scan::block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+  set out_net [odb::dbNet_create $scan::block scan_out_buffered_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $out_bterm connect $out_net
+  set pin_box [$out_bterm getBBox]
+  set core    [$scan::block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   puts "Scan chain $chain: [llength $order] flops from [lindex $::env(SCAN_IN_PORTS) $chain] to $out_name"
   puts $report "chain $chain [lindex $::env(SCAN_IN_PORTS) $chain] $out_name [llength $order]"
@@ -154,3 +165,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 close $report
+global_connect

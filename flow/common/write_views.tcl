@@ -11,9 +11,19 @@ foreach library $::env(VIEW_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(DESIGN_ODB)
-read_sdc $::env(DESIGN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed level is timed through its built tree on its extracted wires, a
+# placed one with ideal clocks on estimated wires.
+if {[info exists ::env(DESIGN_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(DESIGN_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(DESIGN_SPEF)
+} else {
+  read_sdc $::env(DESIGN_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set prefix $::env(VIEW_PREFIX)
 write_timing_model -library_name ${::env(VIEW_CELL)}_$corner -cell_name $::env(VIEW_CELL) ${prefix}_$corner.lib

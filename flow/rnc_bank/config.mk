@@ -65,6 +65,7 @@ export SCAN_ENABLE_PORT       = scan_en
 export SCAN_IN_PORTS          = scan_in[0] scan_in[1]
 export SCAN_OUT_PORTS         = scan_out[0] scan_out[1]
 export SCAN_NOT_LAST          =
+export SCAN_OUT_BUFFER        = BUFx4_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 
 # ----------------------------------------------------------------------------
@@ -77,6 +78,36 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
+# Clock wires run on M5 and M6 only, the layers at which the tree is estimated.
 export MIN_ROUTING_LAYER      = M2
-export MIN_CLK_ROUTING_LAYER  = M4
+export MIN_CLK_ROUTING_LAYER  = M5
 export MAX_ROUTING_LAYER      = M6
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder's own options (skew bound, slew aim, gates kept) are in
+# tools/tools.mk. RNC_FLOW_SDC is passed in by flow.mk, because SDC_FILE is
+# gone by the time post_cts.tcl reads the constraints again.
+export PRE_CTS_TCL             = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export SRAM_CLOCK_BUFFER       = BUFx6f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_DELAY = 20
+export SRAM_CLOCK_LEAD         = 60
+export SRAM_CLOCK_TOLERANCE    = 10
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Times in ps. The hold margin covers the few ps by which the top's flat
+# timing reads hold inside the partition worse than the partition alone.
+export SETUP_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN       = 10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# The SRAMs have no layout in the kit, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY         = fakeram7_.*

@@ -1,0 +1,134 @@
+# ============================================================================
+# post_cts.tcl : SRAM clocks on the register tree, constraints, repair
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree nets that an SRAM may hang on
+# ----------------------------------------------------------------------------
+# Only buffers of the ungated trunk qualify: their input traces back to the
+# clock port through buffers alone. Arrivals are the late ones at the slow
+# corner, where the tree was built.
+set clock_net [[$block findBTerm core_clk] getNet]
+set trunk [list $clock_net]
+set candidates {}
+for {set index 0} {$index < [llength $trunk]} {incr index} {
+  set net [lindex $trunk $index]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set driven [$output getNet]
+    lappend trunk $driven
+    lappend candidates [list $driven $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+  }
+}
+
+# The SRAM clock pins are on no net yet, so only flops count here.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && $arrival > -1e9 && $arrival < 1e9} {
+    lappend arrivals $arrival
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffers
+# ----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own, midway between its clock pin and a trunk
+# net, so that the trunk net carries one more pin and little more wire. The
+# SRAM clock aims SRAM_CLOCK_LEAD ahead of the registers' mean, so that the
+# flops that feed an SRAM meet its hold time with few delay cells. The trunk
+# net is chosen by its arrival plus the delay that the buffer and its wires
+# were last seen to add, with the distance priced at 1 ps/um, until the clock
+# pin lands within SRAM_CLOCK_TOLERANCE of the aim.
+set target    [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+set tolerance $::env(SRAM_CLOCK_TOLERANCE)
+set report [open $::env(REPORTS_DIR)/sram_clock.txt w]
+puts $report [format "registers                            %d" [llength $arrivals]]
+puts $report [format "register mean arrival, slow, late   %.1f ps" $register_mean]
+puts $report [format "SRAM clock pin arrival aimed at      %.1f ps" $target]
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm old_net
+  set macro      [$iterm getInst]
+  set macro_name [$macro getName]
+  set name       [string map {. _} $macro_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  $iterm connect $clock_net
+  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list $macro_name/clk] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
+  set buffer_input [$buffer findITerm A]
+  set added $::env(SRAM_CLOCK_BUFFER_DELAY)
+  set tried {}
+  set best_error 1e30
+  for {set try 0} {$try < 6} {incr try} {
+    set chosen ""
+    set chosen_cost 1e30
+    foreach candidate $candidates {
+      lassign $candidate net inst arrival
+      if {[$net getName] in $tried} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set cost [expr {abs($arrival + $added - $target) + $distance}]
+      if {$cost < $chosen_cost} {
+        set chosen_cost $cost
+        set chosen [list $net $x $y $arrival]
+      }
+    }
+    lassign $chosen net x y trunk_arrival
+    lappend tried [$net getName]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
+    set added [expr {$arrival - $trunk_arrival}]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $x $y $arrival]
+    }
+    if {$error <= $tolerance} {
+      break
+    }
+  }
+  lassign $best net x y arrival
+  $buffer_input disconnect
+  $buffer_input connect $net
+  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  puts $report [format "%-24s on %-28s clock pin arrival %6.1f ps" $macro_name [$net getName] $arrival]
+}
+close $report
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+# The port budgets follow the tree's mean arrival, which the constraints take
+# only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(RNC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

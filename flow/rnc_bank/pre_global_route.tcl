@@ -1,0 +1,34 @@
+# ============================================================================
+# pre_global_route.tcl : pin-edge strips over the SRAMs kept for M5 and M6
+# ============================================================================
+
+# Between an SRAM and the pin edge lies a strip of about 0.3 um, with a few
+# M4 and M2 tracks. Node nets whose pins stand over the SRAM took it as a
+# short cut to the data channel and overflowed M4 at the channel's corner.
+# Below M5 the strip is closed, so those nets run over the SRAM on M5 and M6,
+# which have room. The stock flow removes the obstructions before the final
+# DEF is written.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set closed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$::env(PIN_EDGE) eq "north" && [$core yMax] - [$box yMax] < $reach} {
+    set strip [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  } elseif {$::env(PIN_EDGE) eq "south" && [$box yMin] - [$core yMin] < $reach} {
+    set strip [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+  } else {
+    continue
+  }
+  foreach name {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $name] {*}$strip
+  }
+  incr closed
+}
+puts "Pin-edge strips closed below M5 over $closed SRAMs"
