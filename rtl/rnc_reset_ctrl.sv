@@ -71,16 +71,15 @@ module rnc_reset_ctrl
   assign link_fifo_reset_n = link_reset_n & (link_core_reset_n | link_core_reset_d_n);
 
   // registered core reset, one flop per bank and one for the top
-  // The synchronizer output drives only the gates on the walker ports, which
-  // must close at once, the link-side synchronizer and these registers. The
-  // top's copy is also asserted with the synchronizer output, so it is known
-  // from the first edge, and released one edge after it with the banks.
+  // Each copy is asserted with the synchronizer output, so the top and every
+  // bank enter reset together at once, before any clock edge, and each is
+  // released one edge after the synchronizer.
   always_ff @(posedge core_clk) begin
     logic_reset_q <= core_reset_n;
     bank_reset_q  <= {NUM_BANKS{core_reset_n}};
   end
 
   assign core_logic_reset_n = logic_reset_q & core_reset_n;
-  assign bank_reset_n       = bank_reset_q;
+  assign bank_reset_n       = bank_reset_q & {NUM_BANKS{core_reset_n}};
 
 endmodule
