@@ -18,8 +18,16 @@ module rnc_tb;
 
   logic core_clk   = 1'b0;
   logic link_clk   = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic link_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic link_rst_n = 1'b1;
+
+  // Both resets fall just after time zero, so that their asynchronous
+  // assertion reaches every reset synchronizer before the first clock edge.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+  end
 
   longint cycle = 0;
 
