@@ -59,9 +59,15 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=hits",
       "+test=misses",
-      "+test=config"
+      "+test=retries",
+      "+test=config",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=reset_link +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=stall"
     ],
     "instance": "dut.u_bank0"
   },
