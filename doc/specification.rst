@@ -204,11 +204,33 @@ which the home chip's bounded service time ensures.
 =======
 
 The statement of work estimates about 26,000 cells per partition and 18,000
-at the top. The top's own count, from the response queues (6,528 flops),
-the lane AND-OR (about 4,400 cells) and the queue read muxes (about 2,200),
-is expected near 25,000. The pending pool moves the partition's size most,
-and its size is set within 32 to 80 entries after trial synthesis to come
-nearest 26,000 cells. Section 10 records the counts.
+at the top, and the plan expected the top near 25,000. Trial synthesis at
+the slow corner, with registers kept for the equivalence check and every
+flip-flop of a kind that has a scan twin, gives the counts below. The
+pending pool moves the partition's size most, so it is set to 80 entries,
+the largest accepted size and the one nearest the estimate.
+
+==========================  ============  ============  ==============
+Level                       Pool entries  Cells         Flip-flops
+==========================  ============  ============  ==============
+``rnc_bank``                32            9,483         2,860
+``rnc_bank``                64            11,661        3,732
+``rnc_bank``                80            13,181        4,252
+``rnc`` (own logic)         none          30,152        10,428
+==========================  ============  ============  ==============
+
+The 80-entry partition counts 13,181 cells after synthesis (run P1) and
+14,455 after placement with scan flops, repair buffers and port buffers,
+without its 1,678 tap cells. The planned sizes are therefore corrected to
+about 14,500 cells per partition and 30,000 at the top, about 146,000 in
+all. The partition's cells are simple: about a third of its logic is the
+pool and the miss table in flip-flops, and the SRAMs hold the cache
+itself. The counts at 32 and 64 entries come from trial synthesis of the
+partition alone.
+
+The sign-off limits keep twice the first estimates as their size bounds
+(52,000 cells for the partition and 36,000 for the top), so both levels lie
+within them.
 
 6. Clocks, resets and modes
 ===========================
