@@ -55,6 +55,8 @@ export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 export PDN_STRAP_PITCH        = 5.4
 export PDN_STRAP_OFFSET       = 0.300
 export PDN_STRAP_SPAN         = 0.312
+export TAG_STRAP_WIDTH        = 0.216
+export TAG_STRAP_PITCH        = 1.08
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -26,8 +26,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# SRAM grid
+# SRAM grids
 # ----------------------------------------------------------------------------
+# A tag macro's supply bars are 0.096 um M4, and the core straps cross them
+# only every 5.4 um, which dropped 8 mV at its centre against a budget of
+# 3.5 mV. Its own M5 straps every TAG_STRAP_PITCH join the bars to the M6
+# straps above.
+define_pdn_grid -name tag -voltage_domains CORE -macro -cells $::env(TAG_MACRO) \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid tag -layer M5 -width $::env(TAG_STRAP_WIDTH) -spacing 0.072 \
+  -pitch $::env(TAG_STRAP_PITCH) -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
+
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid sram -layers {M4 M5}

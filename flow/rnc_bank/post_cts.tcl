@@ -52,6 +52,31 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 # net is chosen by its arrival plus the delay that the buffer and its wires
 # were last seen to add, with the distance priced at 1 ps/um, until the clock
 # pin lands within SRAM_CLOCK_TOLERANCE of the aim.
+# The buffers switch the SRAMs' large clock pins every cycle, so each one
+# stands on the nearest VDD strap of M5 rather than at a row's far end.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia]} {
+      continue
+    }
+    if {[[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
+      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+}
+set straps [lsort -integer -unique $straps]
+
+proc nearest_strap {x straps} {
+  set best [lindex $straps 0]
+  foreach strap $straps {
+    if {abs($strap - $x) < abs($best - $x)} {
+      set best $strap
+    }
+  }
+  return $best
+}
+
 set target    [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
 set tolerance $::env(SRAM_CLOCK_TOLERANCE)
 set report [open $::env(REPORTS_DIR)/sram_clock.txt w]
@@ -108,7 +133,10 @@ foreach entry $::sram_clock_pins {
   lassign $best net x y arrival
   $buffer_input disconnect
   $buffer_input connect $net
-  $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {[nearest_strap [expr {($x + $pin_x) / 2}] $straps] - $width / 2}] [expr {($y + $pin_y) / 2}]
+  estimate_parasitics -placement
+  set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
   puts $report [format "%-24s on %-28s clock pin arrival %6.1f ps" $macro_name [$net getName] $arrival]
 }
 close $report

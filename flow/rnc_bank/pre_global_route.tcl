@@ -32,3 +32,9 @@ foreach inst [$block getInsts] {
   incr closed
 }
 puts "Pin-edge strips closed below M5 over $closed SRAMs"
+
+# Over the SRAMs only M5 and M6 route, and no pin is reached there, so the
+# platform's reserve of 25% of their tracks for pin access is cut to 15%.
+# The node nets of the near quarters cross the SRAMs' corner at the channel
+# on M6, where one gcell edge was one track over the reserve.
+set_global_routing_layer_adjustment M5-M6 0.15
