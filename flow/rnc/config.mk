@@ -30,11 +30,12 @@ export TOP_SDC_FILE     = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline follows from the partition's size and the strips and channels
-# below (um); doc/floorplan.rst derives them. The planned partition size
-# stands until its abstract exists.
-export RNC_BANK_WIDTH      = 136.08
-export RNC_BANK_HEIGHT     = 90.18
+# The outline follows from the partition's size, read from its LEF, and the
+# strips and channels below (um); doc/floorplan.rst derives them. The
+# partition size here is that of its routed abstract, for the provisional
+# views and the wire plan when no abstract exists.
+export RNC_BANK_WIDTH      = 126.144
+export RNC_BANK_HEIGHT     = 83.43
 export RNC_SOUTH_STRIP     = 24
 export RNC_NORTH_STRIP     = 22
 export RNC_ROW_CHANNEL_1   = 12
