@@ -79,6 +79,12 @@ class Pointers:
     def new_lifetime(self):
         self.lines = {}
 
+    def empty_set(self, bank):
+        while True:
+            set_index = self.rng.randrange(64)
+            if self.lines.get((bank, set_index), 0) == 0:
+                return set_index
+
     def make(self, bank=None, set_index=None, poison=False, limit=3):
         while True:
             chosen_bank = self.rng.randrange(8) if bank is None else bank
@@ -226,9 +232,6 @@ class Run:
                           allocated)
         while self.home.pending:
             self.take(self.deliver(self.home.next_fill(fill_order)), responses, allocated)
-        if flags & INV_MID:
-            self.home.version += 1
-            self.new_lifetime()
         record.pop("invalidate", None)
 
         # every walk returns the home node of its version
@@ -238,14 +241,23 @@ class Run:
         # expected request flits
         step_ptrs = sorted(set(walks.values()))
         for ptr in step_ptrs:
+            # Outside crowded sets the model evicts exactly as the pseudo-LRU
+            # must, so a line it evicted is requested again.
             flit_flags = 0
-            if ptr in allocated and ptr not in self.seen and ptr not in self.uncertain \
-                    and flags & MUST and reset not in (CORE, BOTH):
+            crowded = (rm.bank_of(ptr), rm.set_of(ptr)) in self.crowded
+            if ptr in allocated and ptr not in self.uncertain and flags & MUST \
+                    and reset not in (CORE, BOTH) and (ptr not in self.seen or not crowded):
                 flit_flags |= MUST_SEE
-            if (rm.bank_of(ptr), rm.set_of(ptr)) in self.crowded:
+                if ptr in self.seen:
+                    assert case == "plru_victim", "unplanned eviction in %s" % case
+                    flit_flags |= MAY_REPEAT
+            if crowded:
                 flit_flags |= MAY_REPEAT
             self.flits.append(dict(step=number, flags=flit_flags, ptr=ptr))
         self.seen |= set(allocated)
+        if flags & INV_MID:
+            self.home.version += 1
+            self.new_lifetime()
 
         # a core reset leaves the cache unknown to the model
         if reset in (CORE, BOTH):
@@ -418,6 +430,28 @@ def misses():
         run.step("r6_five_misses_one_set", traffic, flags=MUST | HOLD |
                  (REVERSE if order == "reverse" else 0), delay=(2, 120), fill_order=order)
 
+    # five lines of one set in every bank, slow ports, fills at once
+    sets = [run.rng.randrange(64) for _ in range(8)]
+    ptrs = [run.pointers.make(bank=bank, set_index=sets[bank], limit=0)
+            for bank in range(8) for _ in range(5)]
+    run.crowd(ptrs)
+    walks = [ptr for ptr in ptrs for _ in range(2)]
+    run.rng.shuffle(walks)
+    run.step("r6_five_misses_one_set", run.spread(walks, gaps=(0, 1), flags=GATE),
+             flags=MUST | HOLD, delay=(1, 30), ready_pct=(30, 40, 50, 60))
+
+    # a replay list in every bank, the lists interleaved on every port
+    targets = [run.pointers.make(bank=bank) for bank in range(8)]
+    walks = [ptr for ptr in targets for _ in range(12)]
+    run.rng.shuffle(walks)
+    run.step("r3_replay_mixed_ports", run.spread(walks, gaps=(0, 1), flags=GATE),
+             flags=MUST | HOLD, delay=(1, 6), ready_pct=(50, 70, 60, 80))
+
+    # requests racing the fill write of every entry in every bank
+    ptrs = [run.pointers.make(bank=bank) for bank in range(8) for _ in range(16)]
+    run.step("fill_write_vs_request", run.random_walks(ptrs, 250, gaps=(0, 0)),
+             flags=MUST, delay=(10, 300))
+
     # walker backpressure on every port
     ptrs = run.fresh(40)
     run.step("walker_backpressure", run.random_walks(ptrs + warm, 60, gaps=(0, 2)),
@@ -455,6 +489,59 @@ def retries():
     run.step("full_pool", run.spread(walks, gaps=(0, 0), flags=GATE), flags=MUST | HOLD,
              delay=(2, 40))
 
+    # a full pool in every bank
+    ptrs = [run.pointers.make(bank=bank) for bank in range(8) for _ in range(4)]
+    walks = [ptr for ptr in ptrs for _ in range(24)]
+    run.rng.shuffle(walks)
+    run.step("full_pool", run.spread(walks, gaps=(0, 0), flags=GATE), flags=MUST | HOLD,
+             delay=(2, 40))
+
+    # a full miss table behind other ports, then six misses from one port
+    for port in range(rm.PORTS):
+        bank = run.rng.randrange(8)
+        traffic = [[] for _ in range(rm.PORTS)]
+        others = [other for other in range(rm.PORTS) if other != port]
+        for n, ptr in enumerate(run.fresh(16, bank=bank)):
+            traffic[others[n % 3]].append((ptr, GATE, 0))
+        traffic[port] = [(ptr, GATE, 0) for ptr in run.fresh(8, bank=bank)]
+        run.step("retry_queue_full", traffic, flags=MUST | HOLD, delay=(2, 30))
+
+    # pseudo-LRU victims, one request per bank at a time
+    lines = [[run.pointers.make(bank=bank, set_index=set_index, limit=0) for _ in range(5)]
+             for bank, set_index in ((b, run.rng.randrange(64)) for b in range(8))]
+
+    def one_per_bank(column, flags=0, port_of=lambda bank: bank % 4):
+        traffic = [[] for _ in range(rm.PORTS)]
+        for bank in range(8):
+            traffic[port_of(bank)].append((lines[bank][column], flags, 0))
+        return traffic
+
+    for column in range(4):
+        run.step("plru_victim", one_per_bank(column), flags=MUST)
+
+    # back-to-back hits to one set, so the update bypass matters
+    traffic = [[] for _ in range(rm.PORTS)]
+    for bank in range(8):
+        for column in run.rng.sample(range(4), 3):
+            traffic[bank % 4].append((lines[bank][column], 0, 0))
+    run.step("plru_victim", traffic, flags=MUST)
+    run.step("plru_victim", one_per_bank(4), flags=MUST)
+    for column in range(5):
+        run.step("plru_victim", one_per_bank(column, port_of=lambda bank: (bank + 1) % 4),
+                 flags=MUST)
+
+    # four lines of one set allocated together take four ways, so none is
+    # ever requested again
+    lines = [run.pointers.make(bank=bank, set_index=run.pointers.empty_set(bank), limit=0)
+             for bank in range(8)]
+    lines = [run.pointers.make(bank=rm.bank_of(first), set_index=rm.set_of(first), limit=0)
+             for first in lines for _ in range(3)] + lines
+    walks = [ptr for ptr in lines for _ in range(2)]
+    run.rng.shuffle(walks)
+    run.step("four_ways_one_set", run.spread(walks, gaps=(0, 1), flags=GATE),
+             flags=MUST | HOLD, delay=(1, 40))
+    run.step("four_ways_one_set", run.spread(lines, gaps=(0, 2)), flags=MUST)
+
     # four reserved ways, with hits in the same bank
     bank, set_index = run.rng.randrange(8), run.rng.randrange(64)
     ptrs = [run.pointers.make(bank=bank, set_index=set_index, limit=0) for _ in range(7)]
@@ -491,6 +578,15 @@ def config():
     # invalidate and acknowledge, then the old lines miss with the new tree
     old = ptrs + run.fresh(8)
     run.step("invalidate", run.spread(old), flags=INVALIDATE | MUST)
+
+    # one line in every set of every bank, read again after an invalidate
+    every = [run.pointers.make(bank=bank, set_index=set_index, limit=0)
+             for bank in range(8) for set_index in range(64)]
+    run.rng.shuffle(every)
+    run.step("invalidate_every_set", run.spread(every, gaps=(0, 0)), flags=MUST,
+             in_gap_pct=0, delay=(1, 20))
+    run.step("invalidate_every_set", run.spread(every, gaps=(0, 0)), flags=INVALIDATE | MUST,
+             in_gap_pct=0, delay=(1, 20))
 
     # invalidate written while misses wait for their fills
     waited = run.fresh(12)
@@ -539,7 +635,8 @@ def reset_run(name, seed, kind):
         ptrs = run.fresh(24) + warm
         return run.random_walks(ptrs, per_port, gaps=(0, 0))
 
-    settings = dict(reset=kind, flags=MUST, post_delay=run.rng.randint(0, 30), delay=(2, 16))
+    settings = dict(reset=kind, flags=MUST, post_delay=run.rng.randint(0, 30), delay=(2, 16),
+                    out_ready_pct=40)
 
     # in mid-traffic, at the minimum length
     for cycles in (20, 40):
