@@ -33,20 +33,19 @@ scripts apply, and the sizes of section 2 follow from them.
 2.1 Partition
 -------------
 
-The partition is planned at 136.080 um by 90.180 um (2,520 sites by 334
-rows), long edge horizontal, 1.51:1. All signal pins lie on M5 on its north
-edge in its own frame, node bits of the response and the fill interleaved
-over the data macros in the west two thirds of the edge and the control
-pins over the east third. Its
-supply pins are the M6 straps of its grid, 0.288 um wide every 5.4 um. The
-top owns M7 and above over the partition. The inside of the partition is
-described in the cache-bank partition floorplan notes.
+The partition's routed abstract is 126.144 um by 83.430 um (2,336 sites by
+309 rows), long edge horizontal, 1.51:1, for a netlist of about 14,500 cells
+at 52% start. All signal pins lie on M5 on its north edge in its own frame,
+node bits of the response and the fill interleaved over the data macros in
+the west two thirds of the edge and the control pins over the east third.
+Its supply pins are the M6 straps of its grid. The abstract obstructs M1 to
+M6 over its whole outline, so the top owns M7 and above over the partition.
+The inside of the partition is described in the cache-bank partition
+floorplan notes.
 
-The partition's first floorplan, from its synthesized netlist of about
-13,200 cells at 52% start, has a core of 125.118 um by 82.890 um, smaller than
-planned because the netlist is half the planned 26,000 cells. Section 5.5
-gives the top at that size. The scripts read the partition's size from its
-LEF, so the top follows the partition once its abstract exists.
+The plan had estimated 136.080 um by 90.180 um for 26,000 cells. The
+scripts read the partition's size from its LEF, so the top follows the
+partition, and section 5.5 gives the top at the planned size.
 
 2.2 Top
 -------
@@ -62,13 +61,13 @@ from south to north.
 Band                Height um  Reason
 ==================  =========  ==============================================
 south strip         24.030     lane 0, fill, slots and misses; section 5.4
-south row           90.180     partition
+south row           83.430     partition
 channel 1           11.880     lane 1; at most 12 um
-middle row          90.180     partition
+middle row          83.430     partition
 channel 2           11.880     lane 2; at most 12 um
-north row           90.180     partition
-north strip         21.870     lane 3, the north row's fill; section 5.4
-total               340.200    1,260 rows
+north row           83.430     partition
+north strip         22.140     lane 3, the north row's fill; section 5.4
+total               320.220    1,186 rows
 ==================  =========  ==============================================
 
 The west leg is as wide as the die is tall. The table below derives its
@@ -78,18 +77,18 @@ width from west to east.
 Band                Width um   Reason
 ==================  =========  ==============================================
 walker strip        35.856     what the leg leaves; walker hub
-column A            136.080    banks 0, 2 and 4
+column A            126.144    banks 0, 2 and 4
 column channel      11.664     at most 12 um, on the 0.432 um grid
-column B            136.080    banks 1, 3 and 5
-notch strip         20.520     lanes 2 and 3 of banks 6 and 7; 16 um or more
-total               340.200
+column B            126.144    banks 1, 3 and 5
+notch strip         20.412     lanes 2 and 3 of banks 6 and 7; 16 um or more
+total               320.220
 ==================  =========  ==============================================
 
-The die is therefore 680.400 um by 340.200 um with the notch from
-(340.200, 170.100) to the northeast corner, 173,604 um2 of L. The south leg
-holds banks 6 and 7 behind channels of 11.664 um, the link hub of 55.9 um
-between their north edge and the notch, and an east strip of 65.2 um
-beyond bank 7.
+The die is therefore 640.440 um by 320.220 um with the notch from
+(320.220, 160.110) to the northeast corner, 153,811 um2 of L. The north
+strip gains one row so that the height is even. The south leg holds banks
+6 and 7 behind channels of 11.664 um, the link hub of 52.7 um between their
+north edge and the notch, and an east strip of 65.0 um beyond bank 7.
 
 The floorplan, placement and global routing steps of the flow take a
 polygon die, so the notch is no blockage but lies outside the die. One part needed a workaround: the grid
@@ -109,13 +108,13 @@ north row faces the north strip, and banks 6 and 7 face the link hub.
 Instance  x um      y um      Orientation  Pins face
 ========  ========  ========  ===========  ==============
 u_bank0   35.856    24.030    MX           south strip
-u_bank1   183.600   24.030    MX           south strip
-u_bank2   35.856    126.090   MX           channel 1
-u_bank3   183.600   126.090   MX           channel 1
-u_bank4   35.856    228.150   R0           north strip
-u_bank5   183.600   228.150   R0           north strip
-u_bank6   331.344   24.030    R0           link hub
-u_bank7   479.088   24.030    R0           link hub
+u_bank1   173.664   24.030    MX           south strip
+u_bank2   35.856    119.340   MX           channel 1
+u_bank3   173.664   119.340   MX           channel 1
+u_bank4   35.856    214.650   R0           north strip
+u_bank5   173.664   214.650   R0           north strip
+u_bank6   311.472   24.030    R0           link hub
+u_bank7   449.280   24.030    R0           link hub
 ========  ========  ========  ===========  ==============
 
 Every channel between two partitions is 11.880 um (rows) or 11.664 um
@@ -146,7 +145,7 @@ walker port ``p``: request, then response  west edge, centred on lane       47.2
 =========================================  ===============================  ==========
 
 Port 0 lies from 1.0 um to 48.2 um above the south edge, port 1 is
-centred at 120.2 um, port 2 at 222.2 um, and port 3 ends 1.0 um below the
+centred at 113.4 um, port 2 at 208.7 um, and port 3 ends 1.0 um below the
 north edge. The core reset gates the walker handshakes at once, so it
 enters beside them. The link reset gates the link handshakes, so it enters
 with the link.
@@ -174,8 +173,8 @@ M7     up         0.064       15.6       8.6
 
 A strip or channel therefore carries 35.3 usable tracks per micrometre in
 each direction (M2, M4 and M6 across; M3, M5 and M7 up). Over a partition
-only M7 is free, 8.6 tracks per micrometre, or 1,169 tracks over a column
-136.08 um wide. The M7 supply straps take 11% of the raw M7 tracks and lie
+only M7 is free, 8.6 tracks per micrometre, or 1,084 tracks over a column
+126.144 um wide. The M7 supply straps take 11% of the raw M7 tracks and lie
 within the 45% that is not counted.
 
 5.2 Buses and routes
@@ -215,13 +214,13 @@ to south. It is the M7 load that the design review's finding R7 asked for.
 ======  ==========  ==========  ==============  ==========  ===========
 Row     Walker hub  Column A    Column channel  Column B    Notch strip
 ======  ==========  ==========  ==============  ==========  ===========
-south   216 (17%)   952 (81%)   303 (74%)       952 (81%)   none
-middle  216 (17%)   823 (70%)   303 (74%)       823 (70%)   636 (88%)
-north   216 (17%)   595 (51%)   303 (74%)       595 (51%)   273 (38%)
+south   216 (17%)   952 (88%)   303 (74%)       952 (88%)   none
+middle  216 (17%)   823 (76%)   303 (74%)       823 (76%)   636 (88%)
+north   216 (17%)   595 (55%)   303 (74%)       595 (55%)   273 (38%)
 ======  ==========  ==========  ==============  ==========  ===========
 
-The usable tracks are 1,267 in the walker strip, 1,169 over each column,
-412 in the column channel and 725 in the notch strip. Over the middle row,
+The usable tracks are 1,267 in the walker strip, 1,084 over each column,
+412 in the column channel and 721 in the notch strip. Over the middle row,
 each column carries the lane 2 and 3 taps of the two rows below (546) and
 the response of the north row (277). Over the south row it carries the
 response of the south row (277), the lane 0 taps of the rows above (273),
@@ -232,8 +231,8 @@ are counted in the walker strip (216).
 
 In the south leg, the leg channel carries the fill down to the south strip
 (311 of 412 tracks, 75%), M7 over bank 6 carries its own lane 0 riser, the
-slots and the misses of banks 0 to 3 (457 of 1,169, 39%), and M7 over bank 7
-its lane 0 riser (277, 24%).
+slots and the misses of banks 0 to 3 (457 of 1,084, 42%), and M7 over bank 7
+its lane 0 riser (277, 26%).
 
 5.4 Horizontal cuts
 -------------------
@@ -248,8 +247,8 @@ Corridor     Height um  Tracks  At column A   At column       At column B
 south strip  24.03      849     347 (41%)     748 (88%)       674 (79%)
 channel 1    11.88      420     367 (87%)     367 (87%)       355 (85%)
 channel 2    11.88      420     273 (65%)     318 (76%)       318 (76%)
-north strip  21.87      773     359 (46%)     662 (86%)       273 (35%)
-all          69.66      2,462   1,346 (55%)   2,095 (85%)     1,620 (66%)
+north strip  22.14      782     359 (46%)     662 (85%)       273 (35%)
+all          69.93      2,471   1,346 (54%)   2,095 (85%)     1,620 (66%)
 ===========  =========  ======  ============  ==============  ============
 
 The cut at the column channel is the fullest. It carries all four lanes
@@ -257,20 +256,19 @@ The cut at the column channel is the fullest. It carries all four lanes
 of column A and the own-slot and control wires. The design review's count
 of 1,650 wires for this cut left out the fill, slot and miss buses. With
 them the cut holds 2,095 wires, which need 59 um of strips and channels
-at 100% of the usable tracks and 66 um at 90%. An outline of 650 um by
-325 um leaves 54.5 um, so the strips are widened to 69.66 um and the die
-grows to 680.400 um by 340.200 um. Every strip, channel and column then
-stays at 88% of its usable tracks or below.
+at 100% of the usable tracks and 66 um at 90%. With the partition's
+routed outline, the plan's height of about 325 um would leave 74.7 um; the
+strips and channels take 69.93 um, and the die is 640.440 um by 320.220 um.
+Every strip, channel and column stays at 88% of its usable tracks or
+below.
 
-5.5 Outline at the partition's trial size
+5.5 Outline at the planned partition size
 -----------------------------------------
 
-With the partition's first outline of 125.118 um by 82.890 um and the same
-strips and channels, the die is 637.200 um by 318.600 um and the walker
-strip 36.288 um. The horizontal cuts do not change, M7 over the south row
-of each column is at 89% of its 1,075 tracks and over the middle row at
-77%, and the notch strip at 89%. The port budgets of section 6 move by
-10 ps or less.
+With the planned partition of 136.080 um by 90.180 um and the same strips
+and channels, the die is 680.400 um by 340.200 um. The horizontal cuts do
+not change, M7 over the south row of each column is at 81% of its 1,169
+tracks and over the middle row at 70%, and the notch strip at 88%.
 
 6. Partition port budgets
 =========================
@@ -287,29 +285,34 @@ partition's path is 150 ps for an input registered at the pin, 250 ps for
 ps for the reset, which fans out to every register, and 200 ps for an
 output from a register. The table below gives the derivation.
 
-===================  ======================  =====  ========  =========  ======
-Ports                Longest route           um     Top path  Partition  Budget
-                                                    ps        path ps    ps
-===================  ======================  =====  ========  =========  ======
-req_*, own_grant     port 3 to bank 7        738    696       150        810
-fill_* inputs        link hub to bank 4      684    496       250        660
-cfg_*                hub to bank 7           580    409       150        670
-miss_ready           miss arbiter to bank 4  402    371       250        600
-core_rst_n           reset register beside   50     118       300        450
+===================  ======================  =====  ========  =========  ======  ========
+Ports                Longest route           um     Top path  Partition  Budget  Routed
+                                                    ps        path ps    ps      size ps
+===================  ======================  =====  ========  =========  ======  ========
+req_*, own_grant     port 3 to bank 7        738    696       150        810     800
+fill_* inputs        link hub to bank 4      684    496       250        660     650
+cfg_*                hub to bank 7           580    409       150        670     660
+miss_ready           miss arbiter to bank 4  402    371       250        600     590
+core_rst_n           reset register beside   50     118       300        450     450
                      the partition
-rsp_*                bank 7 to port 3        744    549       200        710
-miss_* outputs       bank 4 to miss arbiter  402    371       200        620
-fill_ready           bank 4 to fill          684    526       200        700
+rsp_*                bank 7 to port 3        744    549       200        710     700
+miss_* outputs       bank 4 to miss arbiter  402    371       200        620     620
+fill_ready           bank 4 to fill          684    526       200        700     690
                      assembler
-own_req_*, status_*  bank 7 to hub           580    409       200        640
-===================  ======================  =====  ========  =========  ======
+own_req_*, status_*  bank 7 to hub           580    409       200        640     630
+===================  ======================  =====  ========  =========  ======  ========
+
+The budgets were set at the planned partition size, and the SDC keeps
+them. At the routed size the routes are 40 um to 50 um shorter and the
+midpoints fall by 10 ps or less (last column), which leaves the top that
+much more margin.
 
 The logic allowances are 290 ps for the slot (port register, bank hash
 compare, round-robin grant and broadcast), 140 ps for the lane (AND-OR of
 eight banks and the queue's setup), 120 ps for the fill register, 150 ps
 for the miss arbiter and the fill assembler, and 90 ps for the own-slot
-queues and configuration. All inputs and outputs have a minimum delay of
-0. The scan pins get 445 ps in ``func`` and 4,000 ps in ``shift``.
+queues and configuration. Every input and output has a minimum delay of
+zero. The scan pins get 445 ps in ``func`` and 4,000 ps in ``shift``.
 
 7. Power grid
 =============
@@ -342,16 +345,14 @@ first.
 -------
 
 The run below is ``make -f flow/rnc/rnc.mk rnc-wire-plan rnc-picture`` on
-the RTL, constraints and scripts of commit 9523188, with four threads. The
-partition is the provisional abstract that ``flow/rnc/provisional_bank.py``
-writes at the planned size, with the pin edge of section 2.1 and timing
-arcs that leave the top exactly the budgets of section 6, because the
-partition's own views do not exist yet. Every figure here therefore rests
-on that abstract and is an estimate. The run synthesizes the top with the
-partitions as black boxes, builds the floorplan, places with the stock
-flow's global placement, design repair and legalization, and then routes
-globally once, before any clock tree or timing repair, to see where the
-wires crowd.
+the RTL, constraints and scripts of commit d7faf5b, with four threads, and
+with the partition's routed abstract and its slow, typical and fast
+Liberty views from the partition's own flow. The run synthesizes the top
+with the partitions as black boxes, builds the floorplan, places with the
+stock flow's global placement, design repair and legalization, and then
+routes globally once, before any clock tree or timing repair, to see where
+the wires crowd. The SRAM views behind the partition's views are typical
+only, so its figures are estimates.
 
 8.2 Results
 -----------
@@ -361,38 +362,43 @@ The table below gives the results of the run.
 =========================================  ========================================
 Quantity                                   Value
 =========================================  ========================================
-top cells after synthesis                  30,160, of which 10,428 registers
-taps and endcaps                           4,472 and 3,882
+top cells after synthesis                  29,821, of which 10,428 registers
+taps and endcaps                           4,071 and 3,634
 global placement overflow                  0.099
-global placement wire length               1,826,089 um
-design repair                              6,042 buffers on 4,058 nets,
-                                           2,642 cells resized
-worst setup slack, placement wires         -898.0 ps (slow corner, ideal clocks)
-total negative slack, placement wires      -2,160.5 ns
-worst setup slack after global route       -1,088.3 ps
-area of the die over 100% at global route  8.6%, at most 459% near (183.5, 23.9) um
-global route usage, M2 to M7               49.5, 40.3, 57.9, 37.3, 65.4, 35.0%
+global placement wire length               1,756,853 um
+design repair                              13,885 buffers on 5,428 nets,
+                                           4,061 cells resized
+worst setup slack, placement wires         -1,205.5 ps (slow corner, ideal clocks)
+total negative slack, placement wires      -2,345.9 ns
+worst setup slack after global route       -1,650.2 ps
+area of the die over 100% at global route  11.2%, at most 1,010% near (173.3, 23.9) um
+global route usage, M2 to M7               55.4, 47.4, 62.3, 44.4, 67.6, 36.9%
 =========================================  ========================================
 
-The worst paths are of two kinds. The first runs from ``core_rst_n``
-through the walker reset gate into the registers of port 2's response
-queue (-898 ps against the reset's bound of 1,000 ps). The second is
-stage R, from the response of bank 4 along lane 2 into port 2's response
-queue (-796 ps). Neither has had timing repair, which the flow runs after
-the clock tree. The global route holds back 45% of each layer's tracks, as
-the wire plan does, so 100% there is the plan's 55%. Its crowded cells lie
-mostly in the walker strip (wires up and down), in the south strip and
-channel 1 (wires across) and in the leg channel, where the walker hub's
-registers, the slot and fill buses and the middle row's pins meet.
+The worst paths are of two kinds. The first is stage R, from the response
+of bank 6 along lane 0 into port 0's registered response head
+(-1,205.5 ps). Design repair has strung that wire of about 600 um with
+small buffers, which timing repair, run after the clock tree, would size
+up. The second runs from ``core_rst_n`` through the walker reset gate to
+``walker_req_ready[2]`` and into port 2's response queue (-950.9 ps against
+the reset's bound of 1,000 ps). The global route holds back 45% of each
+layer's tracks, as the wire plan does, so 100% there is the plan's 55%. Its
+crowded cells lie mostly in the walker strip (wires up and down), in the
+south strip and channel 1 (wires across) and in the leg channel, where the
+walker hub's registers, the slot and fill buses and the middle row's pins
+meet. The global route is therefore not yet free of overflow, which the
+design review's finding R7 requires of the routed top.
 
 8.3 Placement trials
 --------------------
 
-Two other placements were run on the same netlist and floorplan. The table
-below compares them with the one kept.
+The floorplan was first worked out with provisional partition views of the
+planned size (``flow/rnc/provisional_bank.py``, which obstruct M1 to M6
+and leave the top exactly the budgets of section 6), on the netlist of
+commit 9523188. The table below compares the placements tried then.
 
 =======================================  ============  ===========  ============  ========
-Trial                                    Worst slack,  Total slack  Die over      Worst
+Trial, planned partition size            Worst slack,  Total slack  Die over      Worst
                                          placement     ns           100% at       crowding
                                                                     route
 =======================================  ============  ===========  ============  ========
@@ -408,14 +414,18 @@ but fill channel 1 and the column channel with gates and crowd 14% of the
 die. The soft blockages keep those channels for the lanes and pins. Holding
 each port's registers in its quarter of the walker strip crowds the strip's
 east edge, where the lanes arrive, so the walker hub is left to placement.
+The run of section 8.2 differs from the kept trial in the partition's
+views, the smaller die and the netlist together. The smaller die is more
+crowded (11.2% against 8.6%), and design repair added twice the buffers.
 
 8.4 Not yet done
 ----------------
 
 The following has not been run or checked:
 
-* the partition's own abstract, in place of the provisional one;
 * clock tree, timing repair, detailed routing and the top's scan chains;
+* a global route of the top without overflow;
 * static drop of the M7 to M9 grid;
-* the routability of the pins against the partition's real pin order;
-* hold at the fast corner, and timing in ``shift`` mode.
+* hold at the fast corner, and timing in ``shift`` mode;
+* sign-off checks on the polygon die, which so far only the floorplan,
+  placement and global routing steps have read.
