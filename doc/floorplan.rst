@@ -427,5 +427,6 @@ The following has not been run or checked:
 * a global route of the top without overflow;
 * static drop of the M7 to M9 grid;
 * hold at the fast corner, and timing in ``shift`` mode;
-* sign-off checks on the polygon die, which so far only the floorplan,
-  placement and global routing steps have read.
+* the sign-off checks after placement on the polygon die. The early
+  sign-off run has read the placed DEF of section 8.2 and passed its
+  constraint checks and the tap rule on all 66,017 cells.
