@@ -1,0 +1,34 @@
+================
+Klangor-RNC runs
+================
+
+1. Run table
+============
+
+Every run that decided something is listed below, failed ones too, with a
+record of its own where the last column names one. Slack is the worst setup
+slack at the slow corner with OCV and uncertainty, from the flow's own
+report at the stage reached; hold is the worst hold slack at the fast
+corner. Overflow is that of the global route at the stage reached (a trial
+global route for placed runs). Area is the core area.
+
+====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
+Run   Level        Stage reached        WNS (ps)  TNS (ns)    Hold (ps)   Overflow       DRC    Area (um2)   Record
+====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
+S1    rnc_bank     synthesis            +190      0           n/a         n/a            n/a    n/a          pool size (this table, 2)
+P0    rnc_bank     placement (RVT)      +72       0           n/a         n/a            n/a    10,371       P0_bank_rvt.rst
+P1    rnc_bank     placement            +168.1    0           -10.2       0 (20.4% use)  n/a    10,371       P1_bank_place.rst
+T1    rnc          placement, trials    -898      n/a         n/a         8.6% of die    n/a    n/a          T1_top_trials.rst
+T2    rnc          placement            -1,205.5  -2,345.9    n/a         11.2% of die   n/a    153,811      T2_top_place.rst
+M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a    n/a          M1_mutants.rst
+====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
+
+2. Pool size
+============
+
+Run S1 synthesized the partition alone at the slow corner with pools of 32,
+64 and 80 entries (9,483, 11,661 and 12,620 cells). Its slack is the
+synthesis tool's estimate of the layout at 64 entries. Every size lies far
+under the planned 26,000 cells, so the pool is set to 80 entries, the
+accepted size nearest the plan, and the specification's planned sizes are
+corrected (Klangor-RNC specification, section 5).
