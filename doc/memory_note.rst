@@ -54,13 +54,14 @@ bit in bit 27 and the 27-bit tag below it.
 
 Before the withdrawal, each 64-bit quarter of the node was one 42 um tall
 ``fakeram_256x64`` holding all four ways at address ``{way, set}``, with the
-quarter's output register beside its pin edge and no row-bank mux. After it, the eight data macros stand in four facing pairs,
-one pair per 64-bit quarter. Each pair's pin edges face a shared channel
+quarter's output register beside its pin edge and no row-bank mux. After
+it, the eight data macros stand in four facing pairs, one pair per 64-bit
+quarter. Each pair's pin edges face a shared channel
 that holds that quarter's row-bank mux and output register, so each output
 bit is fed from two macros at a short and equal distance. The four tag
 macros sit together beside the compare and miss-table logic. The placed
-coordinates are given in the floorplan document (Klangor-RNC floorplan and
-wire plan, section on the partition).
+coordinates are given in the partition's floorplan notes (Cache-bank
+partition floorplan).
 
 5. Power
 ========
