@@ -496,15 +496,22 @@ def retries():
     run.step("full_pool", run.spread(walks, gaps=(0, 0), flags=GATE), flags=MUST | HOLD,
              delay=(2, 40))
 
-    # a full miss table behind other ports, then six misses from one port
+    # A full miss table and pool from three ports, then eight misses from the
+    # fourth, which holds its responses back. Replays of its walks parked in
+    # another bank take its last response credits, so its retries cannot be
+    # reissued and fill its retry queue.
     for port in range(rm.PORTS):
         bank = run.rng.randrange(8)
-        traffic = [[] for _ in range(rm.PORTS)]
         others = [other for other in range(rm.PORTS) if other != port]
-        for n, ptr in enumerate(run.fresh(16, bank=bank)):
-            traffic[others[n % 3]].append((ptr, GATE, 0))
-        traffic[port] = [(ptr, GATE, 0) for ptr in run.fresh(8, bank=bank)]
-        run.step("retry_queue_full", traffic, flags=MUST | HOLD, delay=(2, 30))
+        ptrs = run.fresh(16, bank=bank)
+        walks = [ptr for ptr in ptrs[:10] for _ in range(8)] + ptrs[10:]
+        run.rng.shuffle(walks)
+        traffic = run.spread(walks, gaps=(0, 0), flags=GATE, ports=others)
+        parked = run.pointers.make(bank=(bank + 1) % 8)
+        traffic[port] = [(parked, 0, 40 if n == 0 else 0) for n in range(8)]
+        traffic[port] += [(ptr, GATE, 0) for ptr in run.fresh(8, bank=bank)]
+        run.step("retry_queue_full", traffic, flags=MUST | HOLD, delay=(60, 80), in_gap_pct=0,
+                 stall_port=port, stall_cycles=400)
 
     # pseudo-LRU victims, one request per bank at a time
     lines = [[run.pointers.make(bank=bank, set_index=set_index, limit=0) for _ in range(5)]
