@@ -57,6 +57,7 @@ export PDN_STRAP_OFFSET       = 0.300
 export PDN_STRAP_SPAN         = 0.312
 export TAG_STRAP_WIDTH        = 0.216
 export TAG_STRAP_PITCH        = 1.08
+export DATA_STRAP_PITCH       = 2.16
 
 # ----------------------------------------------------------------------------
 # Scan

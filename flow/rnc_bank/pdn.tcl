@@ -28,10 +28,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # SRAM grids
 # ----------------------------------------------------------------------------
-# A tag macro's supply bars are 0.096 um M4, and the core straps cross them
-# only every 5.4 um, which dropped 8 mV at its centre against a budget of
-# 3.5 mV. Its own M5 straps every TAG_STRAP_PITCH join the bars to the M6
-# straps above.
+# An SRAM's supply bars are 0.096 um M4, and the core straps cross them only
+# every 5.4 um, which dropped 8 mV at a tag macro's centre against a budget
+# of 3.5 mV. Each SRAM has M5 straps of its own that join the bars to the M6
+# straps above, narrower and sparser over the data macros, where the node
+# nets cross on M5.
 define_pdn_grid -name tag -voltage_domains CORE -macro -cells $::env(TAG_MACRO) \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_stripe -grid tag -layer M5 -width $::env(TAG_STRAP_WIDTH) -spacing 0.072 \
@@ -41,4 +42,7 @@ add_pdn_connect -grid tag -layers {M5 M6}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(DATA_STRAP_PITCH) -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
