@@ -127,3 +127,11 @@ input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition holds no reset synchronizer or test multiplexer; test_mode completes its scan port set and is read only at the top"

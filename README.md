@@ -1,0 +1,60 @@
+# Klangor-RNC
+
+Klangor-RNC is the remote tree-node cache of a Barnes-Hut tree-code
+accelerator, on ASAP7 at 900 MHz. Four walker ports send 36-bit node
+pointers and receive 256-bit nodes. Eight cache banks (`rnc_bank`, each with
+four `fakeram7_64x28` tag macros and eight `fakeram7_128x64` data macros, 96
+macros in all) hold remote nodes, and misses go to the node's home chip over
+a 64-bit link. The design has two levels: the partition `rnc_bank`, hardened
+once and placed eight times, and the top `rnc`.
+
+![Placed partition rnc_bank, run P1](doc/images/rnc_bank_placed.png)
+
+**Status: not signed off.** The RTL, testbench, constraints and both
+levels' placement exist; the partition's placed timing meets its target,
+the top's does not yet. No whole sign-off run has passed.
+
+## Targets and results
+
+Each figure names its run (runs/runs.rst) and the commit it was measured at.
+
+| Target | Limit | Result | Run, commit | State |
+|---|---|---|---|---|
+| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, see below | met |
+| Hit latency without contention | 6 cycles or less | 6 | bench, see below | met |
+| Core clock, slow corner, partition placed | -55 ps or better | +168.1 ps | P1 | met |
+| Core clock, slow corner, top placed | -55 ps or better | -1,205.5 ps | T2 | open |
+| Partition starting utilization | 52% | 51.98% | P1 | met |
+| SLVT share | 32% or less | 0.0% partition, 1.3% top (synthesis) | P1, T2 | met |
+| Top channels | 12 um or less | 11.88 um rows, 11.664 um columns | T2 | met |
+| Top global route | no overflow | 11.2% of the die over capacity | T2 | open |
+| Withdrawn SRAM shapes | none | none in the partition's netlists and DEF | P1 | met |
+| Sign-off (SIGNOFF PASS) | both levels | not run whole | none | open |
+
+## Build and test
+
+The README's test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks on both
+levels, the partition's flow through placement with its gates, the
+equivalence check of the placed partition, the early sign-off of both
+levels, the project's own checks and their failure cases, and the mutants.
+`make model` runs the two Murphi protocol models (outside CI), and
+`make signoff` is to rebuild both levels to GDS and sign them off.
+
+Needed tools: the machine's `signoff` command (the project's sign-off; only
+SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
+equivalence tools named in tools/README.rst, OpenROAD-flow-scripts with the
+ASAP7 platform, Verilator, Yosys and KLayout. tools/ holds everything that
+names the team's tools.
+
+## Documents
+
+- doc/specification.rst: the plan, with sizes, clocking and budgets
+- doc/interface.rst: ports, flits, registers, and the outcome where requests meet
+- doc/floorplan.rst: the top's floorplan and wire plan
+- doc/memory_note.rst: SRAM shapes before and after the withdrawal
+- doc/design_review.rst: review findings and what covers each
+- runs/runs.rst: the run table and records
