@@ -51,3 +51,22 @@ ci-early-rnc:
 
 ci-mutants:
 	signoff run signoff/rnc.toml --only mutants
+
+# -----------------------------------------------------------------------------
+# sign-off of both levels from a clean checkout
+# -----------------------------------------------------------------------------
+# The partition is built and signed off first, because the top reads its
+# views and the top's levels check reads its whole run. A failing step stops
+# the target; its failures are the next work.
+.PHONY: signoff signoff-rnc_bank signoff-rnc
+signoff: signoff-rnc_bank signoff-rnc
+
+signoff-rnc_bank:
+	$(MAKE) final-rnc_bank views-rnc_bank check-withdrawn-final-rnc_bank
+	signoff run signoff/rnc_bank.toml
+	$(MAKE) checks-selftest checks-rnc_bank
+
+signoff-rnc:
+	$(MAKE) rnc-final
+	signoff run signoff/rnc.toml
+	$(MAKE) checks-rnc
