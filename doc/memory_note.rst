@@ -19,18 +19,18 @@ The table below gives each bank's SRAM shapes before and after the
 withdrawal. Areas are the macros' LEF outlines. They are estimates, because
 the fakeram views are abstracts without a drawn array.
 
-============================  =====  ===================  ==============  ===================
+============================  =====  ===================  ===============  ===================
 Shape                         Count  Outline (um)         Area each (um2)  Area per bank (um2)
-============================  =====  ===================  ==============  ===================
+============================  =====  ===================  ===============  ===================
 **Before**
-``fakeram_256x64`` (data)     4      16.72 x 42.00        702.2 (est.)    2,809 (est.)
-``fakeram7_64x28`` (tags)     4      14.63 x 6.00         87.8 (est.)     351 (est.)
-Total                         8                                           3,160 (est.)
+``fakeram_256x64`` (data)     4      16.72 x 42.00        702.2 (est.)     2,809 (est.)
+``fakeram7_64x28`` (tags)     4      14.63 x 6.00         87.8 (est.)      351 (est.)
+Total                         8                                            3,160 (est.)
 **After**
-``fakeram7_128x64`` (data)    8      16.72 x 21.60        361.2 (est.)    2,889 (est.)
-``fakeram7_64x28`` (tags)     4      14.63 x 6.00         87.8 (est.)     351 (est.)
-Total                         12                                          3,240 (est.)
-============================  =====  ===================  ==============  ===================
+``fakeram7_128x64`` (data)    8      16.72 x 21.60        361.2 (est.)     2,889 (est.)
+``fakeram7_64x28`` (tags)     4      14.63 x 6.00         87.8 (est.)      351 (est.)
+Total                         12                                           3,240 (est.)
+============================  =====  ===================  ===============  ===================
 
 The design holds eight banks, so 96 macros in all: 64 data macros and 32
 tag macros. The data array grows by 80 um2 per bank (2.8%), and the macro

@@ -16,16 +16,16 @@ returns as five 64-bit flits.
 The design is implemented on ASAP7 at 900 MHz at the slow corner (SS,
 0.63 V, 100 C) with on-chip variation. It has two levels:
 
-===========  ==============================================================
-Level        Content
-===========  ==============================================================
-``rnc``      walker ports, request crossbar, response lanes, own-slot
-             queues, link FIFOs, framer, fill assembler, miss-flit arbiter,
-             configuration decoder, reset synchronizers
-``rnc_bank`` one cache bank; hardened once and placed eight times as
-             ``u_bank0`` to ``u_bank7``, mirrored where its pin edge must
-             face the other way
-===========  ==============================================================
+============  ==============================================================
+Level         Content
+============  ==============================================================
+``rnc``       walker ports, request crossbar, response lanes, own-slot
+              queues, link FIFOs, framer, fill assembler, miss-flit arbiter,
+              configuration decoder, reset synchronizers
+``rnc_bank``  one cache bank; hardened once and placed eight times as
+              ``u_bank0`` to ``u_bank7``, mirrored where its pin edge must
+              face the other way
+============  ==============================================================
 
 Ports, flit formats, registers and the outcome of every collision are
 given in the interface manual (Klangor-RNC interface and register manual).
@@ -130,23 +130,24 @@ gives the full rule.
 
 The sizes below follow from the loops that each queue covers.
 
-=======================  ====  ==============================================================
-Queue                    Size  Derivation
-=======================  ====  ==============================================================
-port input queue         2     the registered ready lags one cycle, so one entry more than the
-                               one in the port register sustains one request per cycle
-response queue           6     a credit taken at E0 returns when the walker takes the response
-                               at E6: six cycles of credit loop at one grant per cycle
-retry queue              6     matches the response credits, so retries never stall a port
-                               that has response credits
-own-slot queue (per bank) 4    push, top register, grant and the bank's grant register make a
-                               three-cycle credit loop; four credits sustain one replay per
-                               cycle
-link FIFOs               8     two-stage pointer synchronizers on each side make a round trip
-                               of about six cycles of the slower clock
-pending pool             64    sizing parameter, 32 to 80 (section 5)
-miss table               16    fixed by the 4-bit index field of the request flit
-=======================  ====  ==============================================================
+==========================  ====  ===========================================================
+Queue                       Size  Derivation
+==========================  ====  ===========================================================
+port input queue            2     the registered ready lags one cycle, so one entry more than
+                                  the one in the port register sustains one request per cycle
+response queue              6     a credit taken at E0 returns when the walker takes the
+                                  response at E6: six cycles of credit loop at one grant per
+                                  cycle
+retry queue                 6     matches the response credits, so retries never stall a
+                                  port that has response credits
+own-slot queue, per bank    4     push, top register, grant and the bank's grant register
+                                  make a three-cycle credit loop; four credits sustain one
+                                  replay per cycle
+link FIFOs                  8     two-stage pointer synchronizers on each side make a round
+                                  trip of about six cycles of the slower clock
+pending pool                80    sizing parameter, 32 to 80 (section 5)
+miss table                  16    fixed by the 4-bit index field of the request flit
+==========================  ====  ===========================================================
 
 3.5 Throughput
 --------------

@@ -1,6 +1,6 @@
-=====================
+======================
 M1: mutants at the top
-=====================
+======================
 
 ``signoff run signoff/rnc.toml --only mutants`` drew 30 mutants over all
 modules and 20 more in control logic, with the nine testbench runs of that

@@ -1,6 +1,6 @@
-=====================================
+======================================
 P0: partition placement with RVT cells
-=====================================
+======================================
 
 The partition was synthesized and placed with RVT cells allowed beside LVT
 and SLVT, to learn whether the slower flavour could take most of the cells

@@ -1,6 +1,6 @@
-=================================
+====================================
 P1: partition synthesis to placement
-=================================
+====================================
 
 The partition ``rnc_bank`` at 80 pool entries was synthesized at the slow
 corner with registers kept, floorplanned at 52% starting utilization,

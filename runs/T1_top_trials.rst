@@ -1,6 +1,6 @@
-================================
+========================
 T1: top placement trials
-================================
+========================
 
 Before the partition's own views existed, the top was placed three times on
 provisional partition views of the planned size (136 um by 90 um), to

@@ -1,6 +1,6 @@
-==========================================
+============================================
 T2: top placement with the partition's views
-==========================================
+============================================
 
 The top was synthesized with the partition as a black box and placed on its
 L-shaped floorplan (640.44 um by 320.22 um, notch from 320.22, 160.11) with
