@@ -341,15 +341,15 @@ derated).
 The main single-cycle paths at the slow corner are estimated below, with
 35 ps of uncertainty and 5% OCV included, against 1,111 ps.
 
-=============================================================  ========
-Path                                                           Estimate
-=============================================================  ========
-Stage T: tag macro, compare, data macro address and enable     620 ps
-Stage T: miss-table match and append, gated by tag hit         700 ps
-Stage D: data macro, row-bank mux, output register             450 ps
+===============================================================  ========
+Path                                                             Estimate
+===============================================================  ========
+Stage T: tag macro, compare, data macro address and enable       620 ps
+Stage T: miss-table match and append, gated by tag hit           700 ps
+Stage D: data macro, row-bank mux, output register               450 ps
 Stage X: arbiter, grant from port 3 to bank 7 over about 760 um  770 ps
-Stage R: bank 7 to port 3 over about 820 um                    750 ps
-=============================================================  ========
+Stage R: bank 7 to port 3 over about 820 um                      750 ps
+===============================================================  ========
 
 Repeated wires cost about 0.55 ps/um at the slow corner. Walker ports have
 445 ps of input and output delay and link ports 715 ps, so every port is
