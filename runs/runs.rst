@@ -20,6 +20,15 @@ P0    rnc_bank     placement (RVT)      +72       0           n/a         n/a   
 P1    rnc_bank     placement            +168.1    0           -10.2       0 (20.4% use)  n/a    10,371       P1_bank_place.rst
 T1    rnc          placement, trials    -898      n/a         n/a         8.6% of die    n/a    n/a          T1_top_trials.rst
 T2    rnc          placement            -1,205.5  -2,345.9    n/a         11.2% of die   n/a    153,811      T2_top_place.rst
+R1    rnc_bank     routed               +121.4    0           +7.4        0              0      10,371       R_bank_route.rst
+R2    rnc_bank     whole sign-off       +118.8    0           +9.1        0              0      10,371       R_bank_route.rst
+R3    rnc_bank     routed               +122.4    0           +8.6        0              0      10,371       R_bank_route.rst
+R4    rnc_bank     routed, trial        n/a       n/a         n/a         1              n/a    10,371       R_bank_route.rst
+R5    rnc_bank     routed, trial        n/a       n/a         n/a         1              n/a    10,371       R_bank_route.rst
+R6    rnc_bank     whole sign-off       +106.3    0           +9.0        0              0      10,371       R_bank_route.rst
+R7    rnc_bank     routed, trial        +112.0    0           +9.5        n/a            n/a    10,371       R_bank_route.rst
+R8    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       R_bank_route.rst
+S2    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       S2_bank_signoff.rst
 M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a    n/a          M1_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
 
