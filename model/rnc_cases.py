@@ -355,6 +355,60 @@ def probes(run, ptrs, per_port=3):
         run.step("hit_latency", traffic, flags=MUST)
 
 
+def plru_round(run, targeted, every_set=False):
+    """Four lines of a set, hits, a fifth line, then the lines again: a line
+    that the pseudo-LRU evicts must miss and every other must hit. Each set
+    sees one request a step, so the order within a set is exact."""
+    flags = MUST | (INVALIDATE if every_set else 0)
+    groups = []
+    for bank in range(8):
+        sets = range(64) if every_set else [run.pointers.empty_set(bank)]
+        for set_index in sets:
+            groups.append([run.pointers.make(bank=bank, set_index=set_index, limit=0)
+                           for _ in range(5)])
+
+    def port_of(n, shift=0):
+        return (n + shift) % rm.PORTS
+
+    def one_per_set(column, shift=0):
+        traffic = [[] for _ in range(rm.PORTS)]
+        for n, lines in enumerate(groups):
+            traffic[port_of(n, shift)].append((lines[column], 0, 0))
+        return traffic
+
+    for column in range(4):
+        run.step("plru_victim", one_per_set(column), flags=flags if column == 0 else MUST)
+
+    # Back-to-back hits to one set, so the update bypass decides. A hit on
+    # the victim and then on the other pair leaves the victim's partner as the
+    # next victim only if the first update was kept.
+    traffic = [[] for _ in range(rm.PORTS)]
+    for n, lines in enumerate(groups):
+        if targeted:
+            model_bank = run.model.banks[rm.bank_of(lines[0])]
+            set_index = rm.set_of(lines[0])
+            way_of = {model_bank.tags[set_index][way]: way for way in range(rm.WAYS)}
+            by_way = {way_of[rm.tag_of(ptr)]: ptr for ptr in lines[:4]}
+            victim = model_bank.victim(set_index)
+            hits = [by_way[victim], by_way[victim ^ 2]]
+        else:
+            hits = [lines[column] for column in run.rng.sample(range(4), 3)]
+        traffic[port_of(n)] += [(ptr, 0, 0) for ptr in hits]
+    run.step("plru_victim", traffic, flags=MUST)
+    run.step("plru_victim", one_per_set(4), flags=MUST)
+
+    # every line again; in every set only the lines kept must hit
+    columns = range(5)
+    if every_set:
+        kept = [ptr for lines in groups for ptr in lines
+                if run.model.banks[rm.bank_of(ptr)].lookup(ptr) is not None]
+        traffic = run.spread(kept, gaps=(0, 0))
+        run.step("plru_victim", traffic, flags=MUST)
+        return
+    for column in columns:
+        run.step("plru_victim", one_per_set(column, shift=1), flags=MUST)
+
+
 def workload():
     run = Run("workload", 11)
     start(run)
@@ -495,6 +549,11 @@ def retries():
     run.rng.shuffle(walks)
     run.step("full_pool", run.spread(walks, gaps=(0, 0), flags=GATE), flags=MUST | HOLD,
              delay=(2, 40))
+    ptrs = [run.pointers.make(bank=bank) for bank in range(8) for _ in range(4)]
+    walks = [ptr for ptr in ptrs for _ in range(24)]
+    run.rng.shuffle(walks)
+    run.step("full_pool", run.spread(walks, gaps=(0, 0), flags=GATE), flags=MUST | HOLD,
+             delay=(2, 40))
 
     # A full miss table and pool from three ports, then eight misses from the
     # fourth, which holds its responses back. Replays of its walks parked in
@@ -513,29 +572,9 @@ def retries():
         run.step("retry_queue_full", traffic, flags=MUST | HOLD, delay=(60, 80), in_gap_pct=0,
                  stall_port=port, stall_cycles=400)
 
-    # pseudo-LRU victims, one request per bank at a time
-    lines = [[run.pointers.make(bank=bank, set_index=set_index, limit=0) for _ in range(5)]
-             for bank, set_index in ((b, run.rng.randrange(64)) for b in range(8))]
-
-    def one_per_bank(column, flags=0, port_of=lambda bank: bank % 4):
-        traffic = [[] for _ in range(rm.PORTS)]
-        for bank in range(8):
-            traffic[port_of(bank)].append((lines[bank][column], flags, 0))
-        return traffic
-
-    for column in range(4):
-        run.step("plru_victim", one_per_bank(column), flags=MUST)
-
-    # back-to-back hits to one set, so the update bypass matters
-    traffic = [[] for _ in range(rm.PORTS)]
-    for bank in range(8):
-        for column in run.rng.sample(range(4), 3):
-            traffic[bank % 4].append((lines[bank][column], 0, 0))
-    run.step("plru_victim", traffic, flags=MUST)
-    run.step("plru_victim", one_per_bank(4), flags=MUST)
-    for column in range(5):
-        run.step("plru_victim", one_per_bank(column, port_of=lambda bank: (bank + 1) % 4),
-                 flags=MUST)
+    # pseudo-LRU victims in fresh sets, one request per bank at a time
+    for targeted in (True, False):
+        plru_round(run, targeted)
 
     # four lines of one set allocated together take four ways, so none is
     # ever requested again
@@ -563,6 +602,9 @@ def retries():
     run.rng.shuffle(walks)
     run.step("retries_mixed", run.spread(walks, gaps=(0, 2)), flags=MUST, delay=(2, 150),
              ready_pct=(60, 80, 50, 90))
+
+    # pseudo-LRU victims in every set of every bank, after an invalidate
+    plru_round(run, True, every_set=True)
     return run
 
 

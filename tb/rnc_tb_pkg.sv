@@ -53,8 +53,8 @@ package rnc_tb_pkg;
   } flit_t;
 
   localparam int MAX_STEPS    = 256;
-  localparam int MAX_REQUESTS = 8192;
-  localparam int MAX_FLITS    = 4096;
+  localparam int MAX_REQUESTS = 16384;
+  localparam int MAX_FLITS    = 16384;
   localparam int MAX_CASES    = 32;
 
   localparam logic [7:0]  END_STEP    = 8'hFF;
