@@ -75,6 +75,13 @@ module rnc
   logic                                 top_idle;
 
   // response lanes
+  typedef struct packed {
+    logic              valid;
+    logic              retry;
+    logic [NODE_W-1:0] node;
+    logic [WTAG_W-1:0] tag;
+  } lane_t;
+
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]  lane_bank_valid;
   logic [NUM_PORTS-1:0]                 lane_valid;
   logic [NUM_PORTS-1:0]                 lane_retry;
@@ -170,8 +177,12 @@ module rnc
   // Walker ports
   // --------------------------------------------------------------------------
 
+  // The port queues, the own-slot queues and the arbiter are kept as
+  // modules through synthesis, so that layout can hold each port's queues
+  // level with its pins and its lane, and the arbiter between them.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
 
+    (* keep_hierarchy *)
     rnc_port_in u_port_in (
       .clk          (core_clk),
       .rst_n        (core_logic_reset_n),
@@ -189,6 +200,7 @@ module rnc
       .head_pop     (port_grant[p] & ~cand_from_retry[p])
     );
 
+    (* keep_hierarchy *)
     rnc_retry_queue u_retry_queue (
       .clk         (core_clk),
       .rst_n       (core_logic_reset_n),
@@ -213,6 +225,7 @@ module rnc
     assign cand_ptr[p]        = retry_select[p] ? retry_ptr[p] : in_ptr[p];
     assign cand_tag[p]        = retry_select[p] ? retry_tag[p] : in_tag[p];
 
+    (* keep_hierarchy *)
     rnc_slot_tracker u_slot_tracker (
       .clk              (core_clk),
       .rst_n            (core_logic_reset_n),
@@ -237,17 +250,164 @@ module rnc
       assign lane_bank_valid[p][b] = bank_rsp_valid[b][p];
     end
 
-    rnc_rsp_lane u_rsp_lane (
-      .bank_valid (lane_bank_valid[p]),
-      .bank_retry (bank_rsp_retry),
-      .bank_node  (bank_rsp_node),
-      .bank_tag   (bank_rsp_tag),
-      .lane_valid (lane_valid[p]),
-      .lane_retry (lane_retry[p]),
-      .lane_node  (lane_node[p]),
-      .lane_tag   (lane_tag[p])
+    // Response lane
+    // The lane is built in segments that stand beside the banks they read:
+    // banks 6 and 7 in the link hub, and in each column of the west leg a
+    // hub segment in channel 1, where the column's responses meet, and a
+    // near segment in the lane's own corridor, which takes the bank facing
+    // that corridor. Lane 1 runs in channel 1, so there the near segments
+    // take all three banks of their column.
+    lane_t leg;
+    lane_t near_b;
+    lane_t lane;
+
+    rnc_rsp_lane #(
+      .BANKS  (2),
+      .CHAINS (1)
+    ) u_lane_leg (
+      .bank_valid  (lane_bank_valid[p][7:6]),
+      .bank_retry  (bank_rsp_retry[7:6]),
+      .bank_node   (bank_rsp_node[7:6]),
+      .bank_tag    (bank_rsp_tag[7:6]),
+      .chain_valid (1'b0),
+      .chain_retry (1'b0),
+      .chain_node  ('0),
+      .chain_tag   ('0),
+      .lane_valid  (leg.valid),
+      .lane_retry  (leg.retry),
+      .lane_node   (leg.node),
+      .lane_tag    (leg.tag)
     );
 
+    if (p == 1) begin : g_channel
+
+      rnc_rsp_lane #(
+        .BANKS  (3),
+        .CHAINS (1)
+      ) u_lane_near_b (
+        .bank_valid  ({lane_bank_valid[p][5], lane_bank_valid[p][3], lane_bank_valid[p][1]}),
+        .bank_retry  ({bank_rsp_retry[5], bank_rsp_retry[3], bank_rsp_retry[1]}),
+        .bank_node   ({bank_rsp_node[5], bank_rsp_node[3], bank_rsp_node[1]}),
+        .bank_tag    ({bank_rsp_tag[5], bank_rsp_tag[3], bank_rsp_tag[1]}),
+        .chain_valid (leg.valid),
+        .chain_retry (leg.retry),
+        .chain_node  (leg.node),
+        .chain_tag   (leg.tag),
+        .lane_valid  (near_b.valid),
+        .lane_retry  (near_b.retry),
+        .lane_node   (near_b.node),
+        .lane_tag    (near_b.tag)
+      );
+
+      rnc_rsp_lane #(
+        .BANKS  (3),
+        .CHAINS (1)
+      ) u_lane_near_a (
+        .bank_valid  ({lane_bank_valid[p][4], lane_bank_valid[p][2], lane_bank_valid[p][0]}),
+        .bank_retry  ({bank_rsp_retry[4], bank_rsp_retry[2], bank_rsp_retry[0]}),
+        .bank_node   ({bank_rsp_node[4], bank_rsp_node[2], bank_rsp_node[0]}),
+        .bank_tag    ({bank_rsp_tag[4], bank_rsp_tag[2], bank_rsp_tag[0]}),
+        .chain_valid (near_b.valid),
+        .chain_retry (near_b.retry),
+        .chain_node  (near_b.node),
+        .chain_tag   (near_b.tag),
+        .lane_valid  (lane.valid),
+        .lane_retry  (lane.retry),
+        .lane_node   (lane.node),
+        .lane_tag    (lane.tag)
+      );
+
+    end else begin : g_corridor
+
+      // bank facing the lane's corridor, and the one at the column's far end
+      localparam int NEAR_A = (p == 0) ? 0 : 4;
+      localparam int FAR_A  = (p == 0) ? 4 : 0;
+      localparam int NEAR_B = NEAR_A + 1;
+      localparam int FAR_B  = FAR_A + 1;
+
+      lane_t hub_a;
+      lane_t hub_b;
+
+      rnc_rsp_lane #(
+        .BANKS  (2),
+        .CHAINS (1)
+      ) u_lane_hub_b (
+        .bank_valid  ({lane_bank_valid[p][FAR_B], lane_bank_valid[p][3]}),
+        .bank_retry  ({bank_rsp_retry[FAR_B], bank_rsp_retry[3]}),
+        .bank_node   ({bank_rsp_node[FAR_B], bank_rsp_node[3]}),
+        .bank_tag    ({bank_rsp_tag[FAR_B], bank_rsp_tag[3]}),
+        .chain_valid (1'b0),
+        .chain_retry (1'b0),
+        .chain_node  ('0),
+        .chain_tag   ('0),
+        .lane_valid  (hub_b.valid),
+        .lane_retry  (hub_b.retry),
+        .lane_node   (hub_b.node),
+        .lane_tag    (hub_b.tag)
+      );
+
+      rnc_rsp_lane #(
+        .BANKS  (2),
+        .CHAINS (1)
+      ) u_lane_hub_a (
+        .bank_valid  ({lane_bank_valid[p][FAR_A], lane_bank_valid[p][2]}),
+        .bank_retry  ({bank_rsp_retry[FAR_A], bank_rsp_retry[2]}),
+        .bank_node   ({bank_rsp_node[FAR_A], bank_rsp_node[2]}),
+        .bank_tag    ({bank_rsp_tag[FAR_A], bank_rsp_tag[2]}),
+        .chain_valid (1'b0),
+        .chain_retry (1'b0),
+        .chain_node  ('0),
+        .chain_tag   ('0),
+        .lane_valid  (hub_a.valid),
+        .lane_retry  (hub_a.retry),
+        .lane_node   (hub_a.node),
+        .lane_tag    (hub_a.tag)
+      );
+
+      rnc_rsp_lane #(
+        .BANKS  (1),
+        .CHAINS (2)
+      ) u_lane_near_b (
+        .bank_valid  (lane_bank_valid[p][NEAR_B]),
+        .bank_retry  (bank_rsp_retry[NEAR_B]),
+        .bank_node   (bank_rsp_node[NEAR_B]),
+        .bank_tag    (bank_rsp_tag[NEAR_B]),
+        .chain_valid ({hub_b.valid, leg.valid}),
+        .chain_retry ({hub_b.retry, leg.retry}),
+        .chain_node  ({hub_b.node, leg.node}),
+        .chain_tag   ({hub_b.tag, leg.tag}),
+        .lane_valid  (near_b.valid),
+        .lane_retry  (near_b.retry),
+        .lane_node   (near_b.node),
+        .lane_tag    (near_b.tag)
+      );
+
+      rnc_rsp_lane #(
+        .BANKS  (1),
+        .CHAINS (2)
+      ) u_lane_near_a (
+        .bank_valid  (lane_bank_valid[p][NEAR_A]),
+        .bank_retry  (bank_rsp_retry[NEAR_A]),
+        .bank_node   (bank_rsp_node[NEAR_A]),
+        .bank_tag    (bank_rsp_tag[NEAR_A]),
+        .chain_valid ({hub_a.valid, near_b.valid}),
+        .chain_retry ({hub_a.retry, near_b.retry}),
+        .chain_node  ({hub_a.node, near_b.node}),
+        .chain_tag   ({hub_a.tag, near_b.tag}),
+        .lane_valid  (lane.valid),
+        .lane_retry  (lane.retry),
+        .lane_node   (lane.node),
+        .lane_tag    (lane.tag)
+      );
+
+    end
+
+    assign lane_valid[p] = lane.valid;
+    assign lane_retry[p] = lane.retry;
+    assign lane_node[p]  = lane.node;
+    assign lane_tag[p]   = lane.tag;
+
+    (* keep_hierarchy *)
     rnc_rsp_queue u_rsp_queue (
       .clk          (core_clk),
       .rst_n        (core_logic_reset_n),
@@ -271,6 +431,7 @@ module rnc
   // --------------------------------------------------------------------------
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_own
+    (* keep_hierarchy *)
     rnc_own_queue u_own_queue (
       .clk              (core_clk),
       .rst_n            (core_logic_reset_n),
@@ -284,6 +445,7 @@ module rnc
     );
   end
 
+  (* keep_hierarchy *)
   rnc_req_arbiter u_req_arbiter (
     .clk             (core_clk),
     .rst_n           (core_logic_reset_n),
