@@ -37,11 +37,11 @@ export TOP_SDC_FILE     = $(SDC_FILE)
 export RNC_BANK_WIDTH      = 126.144
 export RNC_BANK_HEIGHT     = 83.43
 export RNC_SOUTH_STRIP     = 24
-export RNC_NORTH_STRIP     = 22
+export RNC_NORTH_STRIP     = 34
 export RNC_ROW_CHANNEL_1   = 12
 export RNC_ROW_CHANNEL_2   = 12
 export RNC_COLUMN_CHANNEL  = 12
-export RNC_NOTCH_STRIP     = 20
+export RNC_NOTCH_STRIP     = 31.5
 export RNC_LEG_CHANNEL     = 12
 export RNC_DIE_SHAPE      ?= polygon
 
@@ -50,8 +50,12 @@ export FOOTPRINT_TCL       = $(RNC_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(RNC_FLOW_DIR)/partitions.tcl
 export TAPCELL_TCL         = $(RNC_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(RNC_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(RNC_FLOW_DIR)/reset_cells.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+# The placement stage drops the floorplan's variables, so its regions read
+# the halo under a name of their own.
+export RNC_ROWS_HALO       = $(MACRO_ROWS_HALO_Y)
 export MACRO_PLACE_HALO    = 1.08 1.08
 
 # ----------------------------------------------------------------------------
@@ -70,6 +74,9 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+export PRE_GLOBAL_PLACE_TCL   = $(RNC_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL  = $(RNC_FLOW_DIR)/regions_release.tcl
+export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 
 # ----------------------------------------------------------------------------
 # Power grid

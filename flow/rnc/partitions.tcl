@@ -27,15 +27,11 @@ puts "Partitions: $placed banks placed"
 # ----------------------------------------------------------------------------
 # Channels between partitions
 # ----------------------------------------------------------------------------
-# The channels carry the lanes and the partitions' pins. Soft blockages keep
-# global placement out of them; repeaters and legalization may still use
-# them.
+# The column channel and the channels of the south leg carry buses and the
+# partitions' pins. Soft blockages keep global placement out of them;
+# repeaters and legalization may still use them. The two row channels hold
+# the response lane segments instead (regions.tcl).
 set channels {}
-foreach row {0 1} {
-  set y0 [expr {[lindex $plan::row_y $row] + $plan::bank_h}]
-  set y1 [lindex $plan::row_y [expr {$row + 1}]]
-  lappend channels [list $plan::walker_strip $y0 [expr {$plan::notch_x - $plan::notch_strip}] $y1]
-}
 set x0 [expr {[lindex $plan::column_x 0] + $plan::bank_w}]
 set y1 [expr {[lindex $plan::row_y 2] + $plan::bank_h}]
 lappend channels [list $x0 [lindex $plan::row_y 0] [lindex $plan::column_x 1] $y1]

@@ -22,6 +22,30 @@ report_checks -path_delay max -to [get_pins -of_objects [get_cells u_bank*] -fil
 report_worst_slack -max -digits 1 > $out.summary.txt
 report_tns -digits 1 >> $out.summary.txt
 
+# cells of the top, taps and partitions aside, their area and SLVT share
+set counts [dict create cells 0 slvt 0 taps 0 area 0.0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock]} {
+    continue
+  } elseif {[string match TAPCELL* $name]} {
+    dict incr counts taps
+  } else {
+    dict incr counts cells
+    dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_ASAP7_75t_SL $name]} {
+      dict incr counts slvt
+    }
+  }
+}
+set summary [open $out.summary.txt a]
+puts $summary [format "cells %d, area %.0f um2, SLVT %d (%.1f%%), taps and endcaps %d" \
+  [dict get $counts cells] [dict get $counts area] [dict get $counts slvt] \
+  [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}] [dict get $counts taps]]
+close $summary
+
 # ----------------------------------------------------------------------------
 # Global route of the placed design
 # ----------------------------------------------------------------------------

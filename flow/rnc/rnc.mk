@@ -110,15 +110,18 @@ TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_CONFIG) $(BANK_LEF) \
                    $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(addprefix $(RNC_FLOW_DIR)/,geometry.tcl outline.tcl \
-                   pins.tcl partitions.tcl tapcell.tcl pdn.tcl)
+                   pins.tcl partitions.tcl tapcell.tcl pdn.tcl reset_cells.tcl)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
 	rm -rf $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
 
-# Placement ends with the stock flow's design repair and legalization, so
-# that its timing counts repeated wires.
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+# Placement holds the walker hub and the lane segments in regions during
+# global placement, and ends with the stock flow's design repair, a setup
+# repair on estimated wires and legalization, so that its timing counts
+# repeated wires.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(RNC_FLOW_DIR)/,regions.tcl \
+    regions_release.tcl repair_placed.tcl)
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_ORFS) do-place
 
