@@ -19,7 +19,9 @@ runs in the strip or channel level with port ``p``'s pins, port 0 in the
 south. Over a partition the top can route only on M7, which is vertical, so
 every horizontal top wire runs in a strip or a channel, and each bank's
 response reaches the lanes above and below it on M7 over its own column.
-The floorplan is sized so that these wires fit at 55% of the raw tracks.
+Each lane is built in segments that stand beside the banks they read
+(section 8.1). The floorplan is sized so that these wires fit at 55% of the
+raw tracks.
 
 The outline, the partition sites, the pins and the supply grid are built by
 the scripts in ``flow/rnc`` from the settings in ``flow/rnc/config.mk`` and
@@ -66,8 +68,9 @@ channel 1           11.880     lane 1; at most 12 um
 middle row          83.430     partition
 channel 2           11.880     lane 2; at most 12 um
 north row           83.430     partition
-north strip         22.140     lane 3, the north row's fill; section 5.4
-total               320.220    1,186 rows
+north strip         34.020     lane 3, the north row's fill and slots;
+                               section 8.3
+total               332.100    1,230 rows
 ==================  =========  ==============================================
 
 The west leg is as wide as the die is tall. The table below derives its
@@ -76,19 +79,22 @@ width from west to east.
 ==================  =========  ==============================================
 Band                Width um   Reason
 ==================  =========  ==============================================
-walker strip        35.856     what the leg leaves; walker hub
+walker strip        36.288     what the leg leaves; walker hub
 column A            126.144    banks 0, 2 and 4
 column channel      11.664     at most 12 um, on the 0.432 um grid
 column B            126.144    banks 1, 3 and 5
-notch strip         20.412     lanes 2 and 3 of banks 6 and 7; 16 um or more
-total               320.220
+notch strip         31.860     lanes 2 and 3 of banks 6 and 7, the north
+                               row's fill; section 8.3
+total               332.100
 ==================  =========  ==============================================
 
-The die is therefore 640.440 um by 320.220 um with the notch from
-(320.220, 160.110) to the northeast corner, 153,811 um2 of L. The north
-strip gains one row so that the height is even. The south leg holds banks
-6 and 7 behind channels of 11.664 um, the link hub of 52.7 um between their
-north edge and the notch, and an east strip of 65.0 um beyond bank 7.
+The die is therefore 664.200 um by 332.100 um with the notch from
+(332.100, 166.050) to the northeast corner, 165,436 um2 of L. The south leg
+holds banks 6 and 7 behind channels of 11.664 um, the link hub of 58.6 um
+between their north edge and the notch, and an east strip of 88.3 um beyond
+bank 7. The north and notch strips were 22.140 um and 20.412 um wide, for a
+die of 640.440 um by 320.220 um, until the trial global route of run T5
+showed the notch strip and the column channel over capacity (section 8).
 
 The floorplan, placement and global routing steps of the flow take a
 polygon die, so the notch is no blockage but lies outside the die. One part needed a workaround: the grid
@@ -107,20 +113,22 @@ north row faces the north strip, and banks 6 and 7 face the link hub.
 ========  ========  ========  ===========  ==============
 Instance  x um      y um      Orientation  Pins face
 ========  ========  ========  ===========  ==============
-u_bank0   35.856    24.030    MX           south strip
-u_bank1   173.664   24.030    MX           south strip
-u_bank2   35.856    119.340   MX           channel 1
-u_bank3   173.664   119.340   MX           channel 1
-u_bank4   35.856    214.650   R0           north strip
-u_bank5   173.664   214.650   R0           north strip
-u_bank6   311.472   24.030    R0           link hub
-u_bank7   449.280   24.030    R0           link hub
+u_bank0   36.288    24.030    MX           south strip
+u_bank1   174.096   24.030    MX           south strip
+u_bank2   36.288    119.340   MX           channel 1
+u_bank3   174.096   119.340   MX           channel 1
+u_bank4   36.288    214.650   R0           north strip
+u_bank5   174.096   214.650   R0           north strip
+u_bank6   311.904   24.030    R0           link hub
+u_bank7   449.712   24.030    R0           link hub
 ========  ========  ========  ===========  ==============
 
 Every channel between two partitions is 11.880 um (rows) or 11.664 um
-(columns and the south leg). The channels carry wires and repeaters.
-Global placement is kept out of them by soft blockages, and legalization
-may still place repeaters there. Rows stop 1.08 um from each partition.
+(columns and the south leg). The column channel and the two channels of the
+south leg carry wires and repeaters: global placement is kept out of them
+by soft blockages, and legalization may still place repeaters there. The
+two row channels also hold the response lane segments (section 8.1). Rows
+stop 1.08 um from each partition.
 
 4. Pins
 =======
@@ -146,9 +154,10 @@ walker port ``p``: request, then response  west edge, centred on lane       47.2
 
 Port 0 lies from 1.0 um to 48.2 um above the south edge, port 1 is
 centred at 113.4 um, port 2 at 208.7 um, and port 3 ends 1.0 um below the
-north edge. The core reset gates the walker handshakes at once, so it
-enters beside them. The link reset gates the link handshakes, so it enters
-with the link.
+north edge, at 331.1 um. The core reset gates the walker handshakes at once,
+so it enters beside them, and its synchronizer is fixed beside the pin
+(section 8.1). The link reset gates the link handshakes, so it enters with
+the link.
 
 5. Wire plan
 ============
@@ -210,17 +219,21 @@ own-slot push and control   12      per bank, along the corridor that its pins f
 The table below gives the vertical wires that cross each row of the west
 leg, on M7 over each column and in the strips and channels that run north
 to south. It is the M7 load that the design review's finding R7 asked for.
+The notch strip is counted where it exists at the middle of a row, which
+with the notch at 166.05 um leaves out the middle row.
 
 ======  ==========  ==========  ==============  ==========  ===========
 Row     Walker hub  Column A    Column channel  Column B    Notch strip
 ======  ==========  ==========  ==============  ==========  ===========
 south   216 (17%)   952 (88%)   303 (74%)       952 (88%)   none
-middle  216 (17%)   823 (76%)   303 (74%)       823 (76%)   636 (88%)
-north   216 (17%)   595 (55%)   303 (74%)       595 (55%)   273 (38%)
+middle  216 (17%)   823 (76%)   303 (74%)       823 (76%)   none
+north   216 (17%)   595 (55%)   303 (74%)       595 (55%)   273 (24%)
 ======  ==========  ==========  ==============  ==========  ===========
 
-The usable tracks are 1,267 in the walker strip, 1,084 over each column,
-412 in the column channel and 721 in the notch strip. Over the middle row,
+The usable tracks are 1,282 in the walker strip, 1,084 over each column,
+412 in the column channel and 1,126 in the notch strip. Lanes 2 and 3 of
+banks 6 and 7 and the misses of banks 4 and 5 rise in the notch strip
+between the link hub and channel 2 (636 wires, 56%). Over the middle row,
 each column carries the lane 2 and 3 taps of the two rows below (546) and
 the response of the north row (277). Over the south row it carries the
 response of the south row (277), the lane 0 taps of the rows above (273),
@@ -247,8 +260,8 @@ Corridor     Height um  Tracks  At column A   At column       At column B
 south strip  24.03      849     347 (41%)     748 (88%)       674 (79%)
 channel 1    11.88      420     367 (87%)     367 (87%)       355 (85%)
 channel 2    11.88      420     273 (65%)     318 (76%)       318 (76%)
-north strip  22.14      782     359 (46%)     662 (85%)       273 (35%)
-all          69.93      2,471   1,346 (54%)   2,095 (85%)     1,620 (66%)
+north strip  34.02      1,202   359 (30%)     662 (55%)       273 (23%)
+all          81.81      2,891   1,346 (47%)   2,095 (72%)     1,620 (56%)
 ===========  =========  ======  ============  ==============  ============
 
 The cut at the column channel is the fullest. It carries all four lanes
@@ -257,16 +270,20 @@ of column A and the own-slot and control wires. The design review's count
 of 1,650 wires for this cut left out the fill, slot and miss buses. With
 them the cut holds 2,095 wires, which need 59 um of strips and channels
 at 100% of the usable tracks and 66 um at 90%. With the partition's
-routed outline, the plan's height of about 325 um would leave 74.7 um; the
-strips and channels take 69.93 um, and the die is 640.440 um by 320.220 um.
-Every strip, channel and column stays at 88% of its usable tracks or
-below.
+routed outline, the plan's height of about 325 um would leave 74.7 um.
+The strips and channels first took 69.93 um, for a die of 640.440 um by
+320.220 um, and now take 81.81 um with the wider north strip. Every strip,
+channel and column stays at 88% of its usable tracks or below in this
+count. The trial global route does not bear the count out in channel 1,
+because the slot buses are not shared and the router does not take the
+routes assumed here (section 8.3).
 
 5.5 Outline at the planned partition size
 -----------------------------------------
 
-With the planned partition of 136.080 um by 90.180 um and the same strips
-and channels, the die is 680.400 um by 340.200 um. The horizontal cuts do
+With the planned partition of 136.080 um by 90.180 um and the strips and
+channels of the first outline (north strip 22.14 um, notch strip 20 um), the
+die is 680.400 um by 340.200 um. The horizontal cuts do
 not change, M7 over the south row of each column is at 81% of its 1,169
 tracks and over the middle row at 70%, and the notch strip at 88%.
 
@@ -338,95 +355,182 @@ connection 0.114 um. Static drop has not been analysed yet. M8 and M9 have
 no resistance in the platform, so the drop analysis needs their values set
 first.
 
-8. Placement run
-================
+8. Placement
+============
 
-8.1 Run
--------
+8.1 Placement of the top
+------------------------
 
-The run below is ``make -f flow/rnc/rnc.mk rnc-wire-plan rnc-picture`` on
-the RTL, constraints and scripts of commit d7faf5b, with four threads, and
-with the partition's routed abstract and its slow, typical and fast
-Liberty views from the partition's own flow. The run synthesizes the top
-with the partitions as black boxes, builds the floorplan, places with the
-stock flow's global placement, design repair and legalization, and then
-routes globally once, before any clock tree or timing repair, to see where
-the wires crowd. The SRAM views behind the partition's views are typical
-only, so its figures are estimates.
+Each response lane is an OR chain of segments, each kept as a module
+through synthesis (``rnc_rsp_lane``) so that placement can find its cells
+by name. A segment takes a few banks and the partial lane from the east.
+The table below gives the segments of each lane.
 
-8.2 Results
------------
+====  =============  ==========================  ============================
+Lane  Corridor       Hub segments, channel 1     Near segments, own corridor
+====  =============  ==========================  ============================
+0     south strip    banks 2 and 4, 3 and 5      bank 0, bank 1
+1     channel 1      none                        banks 0, 2, 4 and 1, 3, 5
+2     channel 2      banks 0 and 2, 1 and 3      bank 4, bank 5
+3     north strip    banks 0 and 2, 1 and 3      bank 4, bank 5
+====  =============  ==========================  ============================
 
-The table below gives the results of the run.
+Every lane also has a segment of banks 6 and 7 along their pins, which
+feeds the near segment of column B. The port queues, slot trackers,
+own-slot queues and arbiter are kept as modules as well.
 
-=========================================  ========================================
-Quantity                                   Value
-=========================================  ========================================
-top cells after synthesis                  29,821, of which 10,428 registers
-taps and endcaps                           4,071 and 3,634
-global placement overflow                  0.099
-global placement wire length               1,756,853 um
-design repair                              13,885 buffers on 5,428 nets,
-                                           4,061 cells resized
-worst setup slack, placement wires         -1,205.5 ps (slow corner, ideal clocks)
-total negative slack, placement wires      -2,345.9 ns
-worst setup slack after global route       -1,650.2 ps
-area of the die over 100% at global route  11.2%, at most 1,010% near (173.3, 23.9) um
-global route usage, M2 to M7               55.4, 47.4, 62.3, 44.4, 67.6, 36.9%
-=========================================  ========================================
+Before global placement, ``flow/rnc/regions.tcl`` puts these modules in
+placement regions, which the table below gives (um).
 
-The worst paths are of two kinds. The first is stage R, from the response
-of bank 6 along lane 0 into port 0's registered response head
-(-1,205.5 ps). Design repair has strung that wire of about 600 um with
-small buffers, which timing repair, run after the clock tree, would size
-up. The second runs from ``core_rst_n`` through the walker reset gate to
-``walker_req_ready[2]`` and into port 2's response queue (-950.9 ps against
-the reset's bound of 1,000 ps). The global route holds back 45% of each
-layer's tracks, as the wire plan does, so 100% there is the plan's 55%. Its
-crowded cells lie mostly in the walker strip (wires up and down), in the
-south strip and channel 1 (wires across) and in the leg channel, where the
-walker hub's registers, the slot and fill buses and the middle row's pins
-meet. The global route is therefore not yet free of overflow, which the
-design review's finding R7 requires of the routed top.
+============  ==================================  ===================================
+Region        Box                                 Contents
+============  ==================================  ===================================
+port0 to 3    walker strip, 60 high, centred on   queues and slot tracker of the port
+              the port's corridor
+arbiter       walker strip, 30 high, between      arbiter and own-slot queues
+              ports 1 and 2
+channel1_a/b  channel 1 over column A or B        lane 1 near and lane 0, 2, 3 hub
+                                                  segments of that column
+south, north  5 um bands along the pins of the    lane 0 or lane 3 near segments
+              south and north rows
+channel2_a/b  channel 2 over column A or B        lane 2 near segments
+leg           5 um band above banks 6 and 7       segments of banks 6 and 7
+link          south strip at the foot of the      fill assembler and miss arbiter
+              leg channel
+============  ==================================  ===================================
 
-8.3 Placement trials
---------------------
+Placement counts a region as taken for all other cells, so the bands are
+no larger than their segments need. Repairs put the buffers of a net into
+its driver's region, which keeps the repeaters of every net that leaves a
+region inside it. ``flow/rnc/regions_release.tcl`` therefore removes the
+regions once global placement has run, and the cells stay where it put
+them. The core reset synchronizer, its bypass gate and the inverter
+between its stages are fixed beside ``core_rst_n`` before placement
+(``flow/rnc/reset_cells.tcl``). After the stock flow's design repair and
+legalization, ``flow/rnc/repair_placed.tcl`` repairs setup on estimated
+wires and legalizes again. The trial global route of
+``flow/rnc/report_place.tcl`` keeps 55% of each layer's tracks, as the
+wire plan does.
 
-The floorplan was first worked out with provisional partition views of the
-planned size (``flow/rnc/provisional_bank.py``, which obstruct M1 to M6
-and leave the top exactly the budgets of section 6), on the netlist of
-commit 9523188. The table below compares the placements tried then.
+8.2 Runs
+--------
 
-=======================================  ============  ===========  ============  ========
-Trial, planned partition size            Worst slack,  Total slack  Die over      Worst
-                                         placement     ns           100% at       crowding
-                                                                    route
-=======================================  ============  ===========  ============  ========
-soft blockages in the channels (kept)    -898.0 ps     -2,160.5     8.6%          459%
-cells free in the channels               -600.0 ps     -1,067.4     14.1%         541%
-soft blockages, and each walker port's   -853.4 ps     -2,799.4     25.2%         4,467%
-registers held in its quarter of the
-walker strip
-=======================================  ============  ===========  ============  ========
+Each run below is ``make -f flow/rnc/rnc.mk rnc-report rnc-picture`` with
+six threads, on the partition's routed abstract and its slow and fast
+views from the partition's own flow. The SRAM views behind those views are
+typical only, so the figures are estimates. Run T0 is the run on the RTL,
+constraints and scripts of commit d7faf5b, with four threads. Each later run adds the change in its row to
+the run before it, except where the row says otherwise. Slacks are at the
+slow corner with ideal clocks, OCV and uncertainty, on placement wires and
+then on the trial global route; cells exclude taps, endcaps and the
+partitions.
 
-Cells free in the channels give 300 ps of slack back before timing repair,
-but fill channel 1 and the column channel with gates and crowd 14% of the
-die. The soft blockages keep those channels for the lanes and pins. Holding
-each port's registers in its quarter of the walker strip crowds the strip's
-east edge, where the lanes arrive, so the walker hub is left to placement.
-The run of section 8.2 differs from the kept trial in the partition's
-views, the smaller die and the netlist together. The smaller die is more
-crowded (11.2% against 8.6%), and design repair added twice the buffers.
+===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
+Run  Change                                  Placed     Placed TNS  Routed     Die over    Cells   Area    SLVT    Width
+                                             WNS ps     ns          WNS ps     100%                um2             um
+===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
+T0   starting point                          -1,205.5   -2,345.9    -1,650.2   11.2%       n/c     n/c     n/c     640
+T1   setup repair after legalization,        -86.0      -19.4       -465.5     18.0%       n/c     n/c     n/c     640
+     synchronizer fixed beside its pin
+T2   lane segments in regions over the       -742.7     -1,167.5    -1,433.2   32.4%       74,355  8,832   13.8%   640
+     whole corridor width; row channels
+     not blocked
+T3   strip and leg regions cut to 5 um       -1,032.6   -2,226.1    -1,510.4   21.4%       68,787  8,401   10.1%   640
+     bands
+T4   port queues and arbiter kept and        -671.8     -1,395.4    -1,220.2   19.6%       71,149  8,557   10.4%   640
+     held in walker strip regions
+T5   regions released after global           +33.2      0.0         -374.4     13.6%       55,409  8,214   21.5%   640
+     placement
+T6   fill assembler and miss arbiter at      +65.3      0.0         -317.3     10.5%       56,339  7,920   23.9%   664
+     the leg channel's foot; north strip
+     34 um, notch strip 31.9 um
+T7   T6 with banks 6 and 7 facing the south  -61.9      -0.1        -334.3     10.6%       57,369  7,740   17.8%   676
+     strip and a 30 um south strip
+T8   T6 again, on the committed scripts      +65.3      0.0         -317.3     10.5%       56,339  7,920   23.9%   664
+===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
+
+In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
+loads, through 600 ps of small slew buffers to port 0's response head
+(-1,205.5 ps), and the next was ``core_rst_n`` through the synchronizer's
+bypass to ``walker_req_ready[2]`` (-950.9 ps against the reset's bound of
+1,000 ps). The synchronizer stood at the notch corner, 300 um from its
+pin. Synthesis had merged the responses of banks at opposite ends of the
+die into single gates (banks 4, 7 and 5 in one AO332 of lane 0), and port
+0's response store stood 300 um east of its pins. Setup repair alone
+(T1) closed most of the placed timing, but the lane gates still gathered
+near the walker hub, and 18% of the die was over capacity.
+
+The lane segments of T2 to T4 kept their place, but the regions cost the
+rest of the design its room and kept every repeater of a net that leaves
+a region inside it: in T4 the setup repair ended worse than it began and
+was taken back. Releasing the regions after global placement (T5) let the
+repair take out 18,583 slew buffers, and the placed timing met. The trial
+global route of T5 still crowded channel 1, the column channel and the
+notch strip, where the fill and the hub segments' partial lanes rose.
+Moving the fill source to the south strip and widening the north and
+notch strips (T6) took the fill out of channel 1 and the overflow down to
+10.5%. Facing banks 6 and 7 south (T7) took their slots out of channel 1,
+but sent the partial lanes of banks 6 and 7 through the leg channel and
+crowded the south strip under bank 6 instead, so it was undone.
+
+8.3 Final placement
+-------------------
+
+The final placement is T8. Its three worst setup endpoints are given
+below.
+
+=========================================  ==============  ========
+Path                                       Group           Slack ps
+=========================================  ==============  ========
+``link_rst_n`` to ``link_in_ready``        reset bound     +65.3
+``link_rst_n`` to ``link_out_valid``       reset bound     +70.2
+``u_bank7`` to ``scan_out[7]``             ``core_clk``    +82.9
+=========================================  ==============  ========
+
+Stage R has +117.6 ps (``u_bank2/rsp_node[86]`` to port 3's response head),
+``scan_en`` to ``u_bank7`` +92.9 ps, and the core reset into ``u_bank2``
++95.9 ps. Hold reads -4.8 ps (TNS -0.04 ns) at placement with ideal
+clocks, before any hold repair. The SLVT share is 23.9%, within the
+specification's 32%.
+
+The trial global route overflows on 10.5% of the die and reads -317.3 ps
+(TNS -382.7 ns) on its wires. The table below gives the nets that cross a
+vertical cut through each corridor of the west leg in that route,
+against the usable tracks.
+
+===========  ======  ====================  ====================
+Corridor     Tracks  Cut under column A    Cut under column B
+===========  ======  ====================  ====================
+south strip  849     596 (70%)             680 (80%)
+channel 1    420     599 (143%)            601 (143%)
+channel 2    420     279 (66%)             284 (68%)
+north strip  1,202   577 (48%)             567 (47%)
+===========  ======  ====================  ====================
+
+Channel 1 holds 57% of the overflow that the route lists. Under column A it carries lane 1
+(251 nets), the slot buses of banks 2, 3, 6 and 7 (225) and part of the
+fill (77). Section 5 counts one 58-wire slot bus for banks 6 and 7, but
+the arbiter drives 54 wires to each bank, and the router takes the middle
+row's slots and part of its fill along channel 1 instead of over the south
+row on M7, where the middle of each column stays nearly empty. The rest of
+the overflow lies in the column channel and the leg channel, where partial
+lanes and bank responses climb beside the columns instead of over them.
+
+``make -f flow/rnc/rnc.mk rnc-picture`` draws the placement to
+``build/rnc/rnc_placed.png``.
 
 8.4 Not yet done
 ----------------
 
 The following has not been run or checked:
 
-* clock tree, timing repair, detailed routing and the top's scan chains;
-* a global route of the top without overflow;
+* a global route of the top without overflow, which the design review's
+  finding R7 requires; channel 1 needs some 180 fewer wires, and the wire
+  plan of section 5 has not been brought into line with the per-bank slot
+  buses and the routes measured above;
+* clock tree, hold repair, detailed routing and the top's scan chains;
 * static drop of the M7 to M9 grid;
-* hold at the fast corner, and timing in ``shift`` mode;
-* the sign-off checks after placement on the polygon die. The early
-  sign-off run has read the placed DEF of section 8.2 and passed its
-  constraint checks and the tap rule on all 66,017 cells.
+* hold at the fast corner behind a clock tree, and timing in ``shift``
+  mode;
+* the sign-off checks on the new outline. The early sign-off run last read
+  the placed DEF of run T0.
