@@ -157,7 +157,8 @@ Bits     Field     Content
 63:62    type      ``2'b11``
 61:58    register  register number (section 4)
 57:16    zero      reserved; ignored inbound, zero outbound
-15:0     data      register data; outbound, bits 7:0 carry the chip ID
+15:0     data      register data; outbound, bits 15:8 carry the token of the
+                   latest invalidate write and bits 7:0 the chip ID
 =======  ========  ===================================================
 
 An inbound packet of type ``2'b00`` or ``2'b01`` is one flit long and is
@@ -177,13 +178,20 @@ Register  Name         Bits   Reset value  Function
 0         epoch        11:8   0            epoch field of every request flit; a fill whose
                                            epoch differs is dropped; data bits 15:12 are
                                            ignored
-1         invalidate   none   none         a write starts an invalidate (section 6.6)
+1         invalidate   15:8   0            a write starts an invalidate (section 6.6);
+                                           the token is returned in the acknowledge
 ========  ===========  =====  ===========  ==================================================
 
 Writing register 0 also sets the configured flag. The flag is cleared by a
 core reset, and the walker ports stay closed while it is clear. The chip ID
 and the epoch must be written again after every core reset, with an epoch
-that differs from the one in use before the reset. Register 0 must not be
+that differs from the one in use before the reset.
+
+After a core reset the host writes register 0 and then register 1, and the
+walkers start once the acknowledge has returned. The host makes the token
+of register 1 new for every invalidate it starts, and a repeat of an
+invalidate reuses its token. If a link reset comes before the
+acknowledge, the host repeats both writes. Register 0 must not be
 written while misses are outstanding, because their fills would carry the
 old epoch and be dropped.
 
@@ -397,8 +405,8 @@ reports ``status_idle``, for eight cycles in a row, the top pulses
 ``cfg_invalidate``. Each bank then writes invalid tags into its 64 sets, one
 set per own slot, once no miss-table entry is in use. The top waits eight
 cycles before it reads ``status_sweeping``, and when no bank reports it, the
-ports open again and the top sends an acknowledge flit (register 1, chip ID
-in bits 7:0) on ``link_out``. Walkers must start the new tree step only
+ports open again and the top sends an acknowledge flit (register 1, token
+in bits 15:8, chip ID in bits 7:0) on ``link_out``. Walkers must start the new tree step only
 after the acknowledge. A register 1 write during an invalidate is merged
 into one further invalidate, which starts after the pending acknowledge has
 been sent. A link reset cancels a pending acknowledge, so a host that sees a

@@ -123,13 +123,14 @@ module rnc
   // configuration and status
   logic                                 cfg_write;
   logic [3:0]                           cfg_register;
-  logic [11:0]                          cfg_data;
+  logic [15:0]                          cfg_data;
   logic [CHIP_W-1:0]                    chip_id;
   logic [EPOCH_W-1:0]                   epoch;
   logic                                 ports_open;
   logic                                 cfg_invalidate;
   logic                                 cfg_resend;
   logic                                 ack_valid;
+  logic [7:0]                           ack_token;
   logic                                 ack_taken;
   logic [NUM_BANKS-1:0]                 bank_idle;
   logic [NUM_BANKS-1:0]                 bank_sweeping;
@@ -564,6 +565,7 @@ module rnc
     .miss_gen        (miss_gen),
     .miss_ptr        (miss_ptr),
     .ack_valid       (ack_valid),
+    .ack_token       (ack_token),
     .ack_taken       (ack_taken),
     .chip_id         (chip_id),
     .epoch           (epoch),
@@ -588,6 +590,7 @@ module rnc
     .cfg_invalidate (cfg_invalidate),
     .cfg_resend     (cfg_resend),
     .ack_valid      (ack_valid),
+    .ack_token      (ack_token),
     .ack_taken      (ack_taken)
   );
 

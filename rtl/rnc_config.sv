@@ -12,7 +12,7 @@ module rnc_config
   // register write from the fill assembler
   input  logic                 cfg_write,
   input  logic [3:0]           cfg_register,
-  input  logic [11:0]          cfg_data,
+  input  logic [15:0]          cfg_data,
 
   // activity
   input  logic                 top_idle,
@@ -28,6 +28,7 @@ module rnc_config
 
   // acknowledge flit
   output logic                 ack_valid,
+  output logic [7:0]           ack_token,
   input  logic                 ack_taken
 );
 
@@ -48,6 +49,7 @@ module rnc_config
   logic [CHIP_W-1:0]   chip_id_q;
   logic [EPOCH_W-1:0]  epoch_q;
   logic                configured_q;
+  logic [7:0]          token_q;
   logic                idle_q;
   logic                sweeping_q;
   state_t              state_q;
@@ -84,6 +86,19 @@ module rnc_config
 
   assign chip_id = chip_id_q;
   assign epoch   = epoch_q;
+
+  // The acknowledge returns the token of the latest invalidate write, so
+  // that the host can tell the acknowledge of a repeated invalidate from
+  // that of a later one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_q <= '0;
+    end else if (write_invalidate) begin
+      token_q <= cfg_data[15:8];
+    end
+  end
+
+  assign ack_token = token_q;
 
   // --------------------------------------------------------------------------
   // Invalidate sequence

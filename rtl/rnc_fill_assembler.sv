@@ -28,7 +28,7 @@ module rnc_fill_assembler
   // register write
   output logic                 cfg_write,
   output logic [3:0]           cfg_register,
-  output logic [11:0]          cfg_data
+  output logic [15:0]          cfg_data
 );
 
   localparam int         WORDS     = NODE_W / FLIT_W;
@@ -58,7 +58,7 @@ module rnc_fill_assembler
   logic [WORDS-1:0][FLIT_W-1:0] word_q;
   logic                    cfg_write_q;
   logic [3:0]              cfg_register_q;
-  logic [11:0]             cfg_data_q;
+  logic [15:0]             cfg_data_q;
 
   // flit decode
   assign first     = fifo_data[FLIT_W];
@@ -170,7 +170,7 @@ module rnc_fill_assembler
   always_ff @(posedge clk) begin
     if (take_config) begin
       cfg_register_q <= flit[F_REG_HI:F_REG_LO];
-      cfg_data_q     <= flit[F_DATA_LO +: 12];
+      cfg_data_q     <= flit[F_DATA_HI:F_DATA_LO];
     end
   end
 

@@ -17,6 +17,7 @@ module rnc_miss_arbiter
 
   // invalidate acknowledge
   input  logic                              ack_valid,
+  input  logic [7:0]                        ack_token,
   output logic                              ack_taken,
 
   // register 0
@@ -99,7 +100,7 @@ module rnc_miss_arbiter
     for (int b = 0; b < NUM_BANKS; b++) begin
       source_flit[b] = {FLIT_REQUEST, chip_id, epoch, 3'(b), miss_index[b], miss_gen[b], 4'b0000, miss_ptr[b]};
     end
-    source_flit[ACK] = {FLIT_CONFIG, REG_INVALIDATE, 42'd0, 8'd0, chip_id};
+    source_flit[ACK] = {FLIT_CONFIG, REG_INVALIDATE, 42'd0, ack_token, chip_id};
   end
 
   always_comb begin
