@@ -142,8 +142,10 @@ The models leave out the following:
 4. Decisions where the manuals are silent
 =========================================
 
-The models needed the behaviour below, which neither manual gives. Each
+The models needed the behaviour below, which neither manual gave. Each
 choice is the simplest consistent one, and the model is written with it.
+The first two rows are now part of the interface manual (sections 3.3, 4
+and 6.6), and the design returns the token in the acknowledge.
 
 =============================================  =============================================
 Case                                           Behaviour in the models
