@@ -64,7 +64,7 @@ top-level testbench; the models are the two Murphi protocol models.
      - The top's own cells exceed 18,000.
      - minor
      - The plan estimates about 25,000; trial synthesis corrects the size.
-     - Cell counts of the first synthesis in the specification, section 5 (30,152 cells, run T2).
+     - Cell counts of the first synthesis in the specification, section 5 (32,142 cells in synthesis, run T8).
    * - R10
      - Partition outline off the site grid and under 52%; derated SRAM setup is 55 ps.
      - minor

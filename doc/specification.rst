@@ -217,14 +217,16 @@ Level                       Pool entries  Cells         Flip-flops
 ``rnc_bank``                32            9,483         2,860
 ``rnc_bank``                64            11,661        3,732
 ``rnc_bank``                80            13,181        4,252
-``rnc`` (own logic)         none          30,152        10,428
+``rnc`` (own logic)         none          32,142        10,428
 ==========================  ============  ============  ==============
 
 The 80-entry partition counts 13,181 cells after synthesis (run P1) and
 14,455 after placement with scan flops, repair buffers and port buffers,
 without its 1,678 tap cells. The planned sizes are therefore corrected to
-about 14,500 cells per partition and 30,000 at the top, about 146,000 in
-all. The partition's cells are simple: about a third of its logic is the
+about 14,500 cells per partition and 32,000 at the top after synthesis,
+about 148,000 in all. Placement adds repair buffers: the top held 56,339
+cells after placement in run T8, most of them repeaters on the lanes and
+buses between the hubs and the banks, for 7,920 um2. The partition's cells are simple: about a third of its logic is the
 pool and the miss table in flip-flops, and the SRAMs hold the cache
 itself. The counts at 32 and 64 entries come from trial synthesis of the
 partition alone.

@@ -18,8 +18,16 @@ Run   Level        Stage reached        WNS (ps)  TNS (ns)    Hold (ps)   Overfl
 S1    rnc_bank     synthesis            +190      0           n/a         n/a            n/a    n/a          pool size (this table, 2)
 P0    rnc_bank     placement (RVT)      +72       0           n/a         n/a            n/a    10,371       P0_bank_rvt.rst
 P1    rnc_bank     placement            +168.1    0           -10.2       0 (20.4% use)  n/a    10,371       P1_bank_place.rst
-T1    rnc          placement, trials    -898      n/a         n/a         8.6% of die    n/a    n/a          T1_top_trials.rst
-T2    rnc          placement            -1,205.5  -2,345.9    n/a         11.2% of die   n/a    153,811      T2_top_place.rst
+TP    rnc          placement, trials    -898      n/a         n/a         8.6% of die    n/a    n/a          TP_top_trials.rst
+T0    rnc          placement            -1,205.5  -2,345.9    n/a         11.2% of die   n/a    153,811      T0_top_place.rst
+T1    rnc          placement            -86.0     -19.4       n/a         18.0% of die   n/a    153,811      T_top_closure.rst
+T2    rnc          placement            -742.7    -1,167.5    n/a         32.4% of die   n/a    153,811      T_top_closure.rst
+T3    rnc          placement            -1,032.6  -2,226.1    n/a         21.4% of die   n/a    153,811      T_top_closure.rst
+T4    rnc          placement            -671.8    -1,395.4    n/a         19.6% of die   n/a    153,811      T_top_closure.rst
+T5    rnc          placement            +33.2     0           n/a         13.6% of die   n/a    153,811      T_top_closure.rst
+T6    rnc          placement            +65.3     0           n/a         10.5% of die   n/a    165,436      T_top_closure.rst
+T7    rnc          placement            -61.9     -0.08       n/a         10.6% of die   n/a    165,436      T_top_closure.rst
+T8    rnc          placement            +65.3     0           -4.8        10.5% of die   n/a    165,436      T_top_closure.rst
 R1    rnc_bank     routed               +121.4    0           +7.4        0              0      10,371       R_bank_route.rst
 R2    rnc_bank     whole sign-off       +118.8    0           +9.1        0              0      10,371       R_bank_route.rst
 R3    rnc_bank     routed               +122.4    0           +8.6        0              0      10,371       R_bank_route.rst

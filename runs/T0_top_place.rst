@@ -1,5 +1,5 @@
 ============================================
-T2: top placement with the partition's views
+T0: top placement with the partition's views
 ============================================
 
 The top was synthesized with the partition as a black box and placed on its
@@ -8,7 +8,7 @@ the partition's routed abstract and Liberty views, and given a trial global
 route.
 
 ================================  ================
-Figure                            T2
+Figure                            T0
 ================================  ================
 Top cells                         29,821
 Design repair buffers             13,885
@@ -37,6 +37,5 @@ clear to ``walker_req_ready`` (-951 ps against the 1000 ps bound), because
 the reset pin and the synchronizer sit far from the walker pins. The third
 group is ``scan_en`` (-397 ps).
 
-The fixes follow in the next top run: reset pins beside the walker hub,
-lane gates held near the pins that they qualify, and a timing repair after
-global placement. The target of -55 ps is not met by this run.
+The fixes follow in runs T1 to T8 (T_top_closure.rst). The target of
+-55 ps is not met by this run.

@@ -1,5 +1,5 @@
 ========================
-T1: top placement trials
+TP: top placement trials
 ========================
 
 Before the partition's own views existed, the top was placed three times on

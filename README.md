@@ -11,25 +11,33 @@ once and placed eight times, and the top `rnc`.
 ![Placed partition rnc_bank, run P1](doc/images/rnc_bank_placed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both
-levels' placement exist; the partition's placed timing meets its target,
-the top's does not yet. No whole sign-off run has passed.
+levels' placement exist, and both levels' placed timing meets its target.
+The partition has reached GDS, and its whole sign-off run is open on its
+mutant score alone (run S2). The top's global route still overflows, and
+the top has no clock tree, routing or sign-off run yet.
 
 ## Targets and results
 
 Each figure names its run (runs/runs.rst) and the commit it was measured at.
 
-| Target | Limit | Result | Run, commit | State |
+| Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, see below | met |
-| Hit latency without contention | 6 cycles or less | 6 | bench, see below | met |
-| Core clock, slow corner, partition placed | -55 ps or better | +168.1 ps | P1 | met |
-| Core clock, slow corner, top placed | -55 ps or better | -1,205.5 ps | T2 | open |
+| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, run S2 | met |
+| Hit latency without contention | 6 cycles or less | 6 | bench, run S2 | met |
+| Core clock, partition placed, slow corner | -55 ps or better | +168.1 ps | P1 | met |
+| Core clock, partition routed, every mode and corner | 0 or better | +118.0 ps setup, +8.7 ps hold | S2 | met |
+| Core clock, top placed, slow corner | -55 ps or better | +65.3 ps | T8 | met |
 | Partition starting utilization | 52% | 51.98% | P1 | met |
-| SLVT share | 32% or less | 0.0% partition, 1.3% top (synthesis) | P1, T2 | met |
-| Top channels | 12 um or less | 11.88 um rows, 11.664 um columns | T2 | met |
-| Top global route | no overflow | 11.2% of the die over capacity | T2 | open |
-| Withdrawn SRAM shapes | none | none in the partition's netlists and DEF | P1 | met |
-| Sign-off (SIGNOFF PASS) | both levels | not run whole | none | open |
+| SLVT share | 32% or less | partition 0.0%, top 23.9% | P1, T8 | met |
+| Top channels | 12 um or less | 11.880 um rows, 11.664 um columns | T8 | met |
+| Top global route | no overflow | 10.5% of the die over capacity | T8 | open |
+| Static drop, partition | 0.5% | 0.39% | S2 | met |
+| Withdrawn SRAM shapes | none | none in the partition's netlists, DEF and GDS | S2 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 23 of 30 (85% needed) | S2 | open |
+| Sign-off, top | SIGNOFF PASS | not run | none | open |
+
+The figures come from commit e8cb4f9 for the top's runs and 986be4d for the
+partition's sign-off run; runs/runs.rst has each run's record.
 
 ## Build and test
 
