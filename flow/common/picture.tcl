@@ -9,7 +9,11 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins, without the supply grid and rows
-save_image -resolution 0.08 \
+set resolution 0.08
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

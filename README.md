@@ -8,7 +8,10 @@ macros in all) hold remote nodes, and misses go to the node's home chip over
 a 64-bit link. The design has two levels: the partition `rnc_bank`, hardened
 once and placed eight times, and the top `rnc`.
 
-![Placed partition rnc_bank, run P1](doc/images/rnc_bank_placed.png)
+![Routed partition rnc_bank, run R8](doc/images/rnc_bank_final.png)
+
+The placed top (run T8) is in doc/images/rnc_placed.png; both pictures are
+written by `make doc-pictures`.
 
 **Status: not signed off.** The RTL, testbench, constraints and both
 levels' placement exist, and both levels' placed timing meets its target.
