@@ -204,12 +204,12 @@ fill                        299     link hub, down the leg channel, west in the 
                                     strip; M7 over the south row to the middle row;
                                     up the column channel to the north strip
 fill valid and ready        2       with the fill, per bank
-walker slot                 54      south strip, M7 over the south row to the middle
-                                    row; north strip; channel 1 to banks 6 and 7
+walker slot                 54      per bank, along the corridor that its pins face;
+                                    channel 2 and the notch strip to banks 6 and 7
 slot valid, own grant       2       with the slot, per bank
 miss request and ready      45      per bank: south and middle rows along the south
-                                    strip and over bank 6; north row down to channel
-                                    2, along it and down the notch strip
+                                    strip and over bank 6; north row east along the
+                                    north strip and down the notch strip
 own-slot push and control   12      per bank, along the corridor that its pins face
 ==========================  ======  ==================================================
 
@@ -225,19 +225,19 @@ with the notch at 166.05 um leaves out the middle row.
 ======  ==========  ==========  ==============  ==========  ===========
 Row     Walker hub  Column A    Column channel  Column B    Notch strip
 ======  ==========  ==========  ==============  ==========  ===========
-south   216 (17%)   952 (88%)   303 (74%)       952 (88%)   none
+south   216 (17%)   896 (83%)   303 (74%)       896 (83%)   none
 middle  216 (17%)   823 (76%)   303 (74%)       823 (76%)   none
-north   216 (17%)   595 (55%)   303 (74%)       595 (55%)   273 (24%)
+north   216 (17%)   550 (51%)   303 (74%)       550 (51%)   363 (32%)
 ======  ==========  ==========  ==============  ==========  ===========
 
 The usable tracks are 1,282 in the walker strip, 1,084 over each column,
 412 in the column channel and 1,126 in the notch strip. Lanes 2 and 3 of
-banks 6 and 7 and the misses of banks 4 and 5 rise in the notch strip
-between the link hub and channel 2 (636 wires, 56%). Over the middle row,
-each column carries the lane 2 and 3 taps of the two rows below (546) and
-the response of the north row (277). Over the south row it carries the
-response of the south row (277), the lane 0 taps of the rows above (273),
-and the fill, slot and miss wires of the middle row (402). Lanes 2 and 3 of
+banks 6 and 7, the misses of banks 4 and 5 and the slots of banks 6 and 7
+share the notch strip between the link hub and channel 2 (748 wires, 66%).
+Over the middle row, each column carries the lane 2 and 3 taps of the two
+rows below (546) and the response of the north row (277). Over the south
+row it carries the response of the south row (277), the lane 0 taps of the
+rows above (273), and the fill and miss wires of the middle row (346). Lanes 2 and 3 of
 banks 6 and 7 rise in the notch strip and not over column B, so M7 over
 column B is no fuller than over column A. The crossbar's port candidates
 are counted in the walker strip (216).
@@ -257,26 +257,30 @@ through the west leg, in each strip and channel.
 Corridor     Height um  Tracks  At column A   At column       At column B
                                               channel
 ===========  =========  ======  ============  ==============  ============
-south strip  24.03      849     347 (41%)     748 (88%)       674 (79%)
-channel 1    11.88      420     367 (87%)     367 (87%)       355 (85%)
-channel 2    11.88      420     273 (65%)     318 (76%)       318 (76%)
-north strip  34.02      1,202   359 (30%)     662 (55%)       273 (23%)
-all          81.81      2,891   1,346 (47%)   2,095 (72%)     1,620 (56%)
+south strip  24.03      849     341 (40%)     742 (87%)       674 (79%)
+channel 1    11.88      420     365 (87%)     365 (87%)       297 (71%)
+channel 2    11.88      420     385 (92%)     385 (92%)       385 (92%)
+north strip  34.02      1,202   357 (30%)     705 (59%)       318 (26%)
+all          81.81      2,891   1,448 (50%)   2,197 (76%)     1,674 (58%)
 ===========  =========  ======  ============  ==============  ============
 
 The cut at the column channel is the fullest. It carries all four lanes
-(1,092), the fill westward to column A (311), both slot buses, the misses
-of column A and the own-slot and control wires. The design review's count
-of 1,650 wires for this cut left out the fill, slot and miss buses. With
-them the cut holds 2,095 wires, which need 59 um of strips and channels
-at 100% of the usable tracks and 66 um at 90%. With the partition's
+(1,092), the fill westward to column A (311), the slot buses of six banks
+and both buses of banks 6 and 7, the misses of the north row and of
+column A, and the own-slot and control wires. Each bank has a slot bus of
+its own (56 wires with valid and grant). The design review's count of
+1,650 wires for this cut left out the fill, slot and miss buses. With
+them the cut holds 2,197 wires, which need 62 um of strips and channels
+at 100% of the usable tracks and 69 um at 90%. With the partition's
 routed outline, the plan's height of about 325 um would leave 74.7 um.
 The strips and channels first took 69.93 um, for a die of 640.440 um by
 320.220 um, and now take 81.81 um with the wider north strip. Every strip,
 channel and column stays at 88% of its usable tracks or below in this
-count. The trial global route does not bear the count out in channel 1,
-because the slot buses are not shared and the router does not take the
-routes assumed here (section 8.3).
+count. The routes of this section are those that the trial global route
+of run T9 measured (section 8.3), with two held by buffers: the slots of
+banks 6 and 7 along channel 2, and the fill and misses of the middle row
+over the south row. The router splits the north row's fill between the
+column channel and the notch strip, which this count does not.
 
 5.5 Outline at the planned partition size
 -----------------------------------------
@@ -306,14 +310,14 @@ output from a register. The table below gives the derivation.
 Ports                Longest route           um     Top path  Partition  Budget  Routed
                                                     ps        path ps    ps      size ps
 ===================  ======================  =====  ========  =========  ======  ========
-req_*, own_grant     port 3 to bank 7        738    696       150        810     800
+req_*, own_grant     port 3 to bank 7        745    700       150        810     800
 fill_* inputs        link hub to bank 4      684    496       250        660     650
 cfg_*                hub to bank 7           580    409       150        670     660
-miss_ready           miss arbiter to bank 4  402    371       250        600     590
+miss_ready           miss arbiter to bank 4  425    384       250        600     600
 core_rst_n           reset register beside   50     118       300        450     450
                      the partition
 rsp_*                bank 7 to port 3        744    549       200        710     700
-miss_* outputs       bank 4 to miss arbiter  402    371       200        620     620
+miss_* outputs       bank 4 to miss arbiter  425    384       200        620     630
 fill_ready           bank 4 to fill          684    526       200        700     690
                      assembler
 own_req_*, status_*  bank 7 to hub           580    409       200        640     630
@@ -322,7 +326,10 @@ own_req_*, status_*  bank 7 to hub           580    409       200        640    
 The budgets were set at the planned partition size, and the SDC keeps
 them. At the routed size the routes are 40 um to 50 um shorter and the
 midpoints fall by 10 ps or less (last column), which leaves the top that
-much more margin.
+much more margin. The misses of the north row run along the north strip
+and not along channel 2, 23 um further, so their midpoints rise by 10 ps.
+The partition is closed against the budgets in the table, which are kept,
+and the top's miss paths stay 236 ps inside them in the estimate.
 
 The logic allowances are 290 ps for the slot (port register, bank hash
 compare, round-robin grant and broadcast), 140 ps for the lane (AND-OR of

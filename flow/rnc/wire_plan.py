@@ -196,27 +196,26 @@ class Plan:
         rise("column channel", corridor_y[0], corridor_y[3], FILL + 2 * FILL_CONTROL, "fill of the north row")
         run(3, column_x[0], column_x[1], FILL + 2 * FILL_CONTROL, "fill of the north row")
 
-        # Walker slots from the hub: the south strip for the south and middle
-        # rows, channel 1 for banks 6 and 7, the north strip for the north row.
-        run(0, hub_x, column_x[1], SLOT + 4 * SLOT_CONTROL, "slots")
-        for column in columns:
-            rise(column, corridor_y[0], corridor_y[1], SLOT + SLOT_CONTROL, "slots of the middle row")
-        run(1, hub_x, south_x[1], SLOT + 2 * SLOT_CONTROL, "slots of banks 6, 7")
-        run(3, hub_x, column_x[1], SLOT + 2 * SLOT_CONTROL, "slots")
+        # Walker slots from the hub, one bus to each bank along the corridor
+        # that its pins face. Those of banks 6 and 7 run along channel 2 and
+        # down the notch strip to the link hub, held there by buffers.
+        for corridor, first in ((0, 0), (1, 2), (3, 4)):
+            for column in range(2):
+                run(corridor, hub_x, column_x[column], SLOT + SLOT_CONTROL, f"slot of bank {first + column}")
+        run(2, hub_x, notch_x, 2 * (SLOT + SLOT_CONTROL), "slots of banks 6, 7")
+        rise("notch strip", corridor_y[2], link_y, 2 * (SLOT + SLOT_CONTROL), "slots of banks 6, 7")
 
         # Misses to the link hub: the south and middle rows along the south
-        # strip and up over bank 6; the north row down to channel 2, along it
+        # strip and up over bank 6; the north row east along the north strip
         # and down the notch strip.
         for column in columns:
             rise(column, corridor_y[1], corridor_y[0], MISS, "miss of the middle row")
         run(0, column_x[0], south_x[0], 2 * MISS, "misses of banks 0, 2")
         run(0, column_x[1], south_x[0], 2 * MISS, "misses of banks 1, 3")
         rise("bank 6", corridor_y[0], link_y, 4 * MISS, "misses of banks 0 to 3")
-        for column in columns:
-            rise(column, corridor_y[3], corridor_y[2], MISS, "miss of the north row")
-        run(2, column_x[0], notch_x, MISS, "miss of bank 4")
-        run(2, column_x[1], notch_x, MISS, "miss of bank 5")
-        rise("notch strip", corridor_y[2], link_y, 2 * MISS, "misses of banks 4, 5")
+        run(3, column_x[0], notch_x, MISS, "miss of bank 4")
+        run(3, column_x[1], notch_x, MISS, "miss of bank 5")
+        rise("notch strip", corridor_y[3], link_y, 2 * MISS, "misses of banks 4, 5")
 
         # Own-slot pushes and bank control to the hub, each along the
         # corridor that its pins face
@@ -244,20 +243,22 @@ class Plan:
         south_top = self.rows[0][1]
         north_top = self.rows[2][1]
         bank_7 = self.center(self.south_banks[1])
-        slots = (corridor_y[3] - corridor_y[1]) + (bank_7 - hub_x)
+        slots = ((corridor_y[3] - corridor_y[2]) + (notch_x - hub_x) + (corridor_y[2] - south_top)
+                 + (bank_7 - notch_x))
         responses = (bank_7 - notch_x) + (corridor_y[3] - south_top) + (notch_x - hub_x)
         fills = ((self.notch_x - leg_x) + (link_y - corridor_y[0]) + (leg_x - channel_x)
                  + (corridor_y[3] - corridor_y[0]) + (channel_x - column_x[0]))
-        misses = (north_top - corridor_y[2]) + (notch_x - column_x[0]) + (corridor_y[2] - link_y)
+        misses = (corridor_y[3] - north_top) + (notch_x - column_x[0]) + (corridor_y[3] - link_y)
         hub = (bank_7 - hub_x) + (hub_middle - corridor_y[1])
         return {
-            # port 3 registers down the hub, east in channel 1 to bank 7
+            # port 3 registers down the hub, east in channel 2, down the notch
+            # strip and east to bank 7
             "port 3 to bank 7": slots,
             # bank 7 west to the notch strip, up to the north strip, west to port 3
             "bank 7 to port 3": responses,
             # from the inner corner down the leg channel, west, up the column channel, west to bank 4
             "corner to bank 4": fills,
-            # bank 4 down to channel 2, east to the notch strip, down to the inner corner
+            # bank 4 east in the north strip, down the notch strip to the inner corner
             "bank 4 to corner": misses,
             "arbiter to bank 4": misses,
             # back along the fill bus
