@@ -423,7 +423,7 @@ wire plan does.
 --------
 
 Each run below is ``make -f flow/rnc/rnc.mk rnc-report rnc-picture`` with
-six threads, on the partition's routed abstract and its slow and fast
+six threads (eight from run T9), on the partition's routed abstract and its slow and fast
 views from the partition's own flow. The SRAM views behind those views are
 typical only, so the figures are estimates. Run T0 is the run on the RTL,
 constraints and scripts of commit d7faf5b, with four threads. Each later run adds the change in its row to
@@ -454,6 +454,16 @@ T6   fill assembler and miss arbiter at      +65.3      0.0         -317.3     1
 T7   T6 with banks 6 and 7 facing the south  -61.9      -0.1        -334.3     10.6%       57,369  7,740   17.8%   676
      strip and a 30 um south strip
 T8   T6 again, on the committed scripts      +65.3      0.0         -317.3     10.5%       56,339  7,920   23.9%   664
+T9   buffers that hold the slots of banks    +62.4      0.0         -269.0     9.8%        57,932  8,045   10.1%   664
+     6 and 7 to channel 2 and the fill and
+     misses of the middle row over the
+     south row
+T10  T9 with the fill of banks 6 and 7 and   +56.8      0.0         -206.4     10.3%       59,858  8,211   10.9%   664
+     their lane 0 held over their own
+     partitions
+T11  T9 with lane 0's hub segments in the    +51.4      0.0         -302.6     11.8%       61,644  8,334   11.0%   664
+     south strip
+T12  T9 again, on the committed scripts      +62.4      0.0         -269.0     9.8%        57,932  8,045   10.1%   664
 ===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
 
 In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
@@ -480,48 +490,93 @@ notch strips (T6) took the fill out of channel 1 and the overflow down to
 but sent the partial lanes of banks 6 and 7 through the leg channel and
 crowded the south strip under bank 6 instead, so it was undone.
 
+The trial route of T8 showed that the router takes every bus the shortest
+way, whatever the wire plan assumes. Channel 1 carried lane 1 (250 nets
+under column A), the slot buses of banks 2, 3, 6 and 7 (224), the fill of
+the middle row (76) and, under column B, the misses of the middle row on
+their way to the leg channel (45). From T9 on, ``flow/rnc/bus_routes.tcl``
+inserts buffers at fixed points before design repair, so that repair
+buffers the legs between them and the router follows: three on each slot
+wire of banks 6 and 7 (walker strip at channel 2, notch strip at channel
+2, link hub above bank 6), and one on each fill and miss wire of banks 2
+and 3, in the south strip under the same pin of banks 0 and 1, from where
+the wire rises straight over the south row on M7. That is 1,026 buffers,
+held from removal and resizing. Channel 1 fell from 599 to 428 nets under
+column A and from 605 to 393 under column B, and the routed slack rose by
+48 ps. The overflow moved to the leg channel beside the south row, the
+south strip under column B and channel 2, and the share of the die over
+capacity fell only from 10.5% to 9.8%. The SLVT share fell from 23.9% to
+10.1%, because the setup repair after legalization had less to do.
+
+T10 held the fill of banks 6 and 7 and their lane 0 over their own
+partitions, where M7 carried 370 and 0 nets. The leg channel did not
+empty: the fill in it rose from 178 to 262 nets, because the router also
+takes the north row's fill up the leg channel and the notch strip. The
+routed slack rose by 63 ps, but the share over capacity rose to 10.3%, so
+the change was undone. T11 took lane 0's hub segments out of channel 1 on
+the guess that they crowded its rows. Channel 1's regions held only 1,103
+cells, so the guess was wrong, the share over capacity rose to 11.8%, and
+the change was undone.
+
 8.3 Final placement
 -------------------
 
-The final placement is T8. Its three worst setup endpoints are given
+The final placement is T12. Its three worst setup endpoints are given
 below.
 
 =========================================  ==============  ========
 Path                                       Group           Slack ps
 =========================================  ==============  ========
-``link_rst_n`` to ``link_in_ready``        reset bound     +65.3
-``link_rst_n`` to ``link_out_valid``       reset bound     +70.2
-``u_bank7`` to ``scan_out[7]``             ``core_clk``    +82.9
+``link_rst_n`` to ``link_in_ready``        reset bound     +62.4
+``link_rst_n`` to ``link_out_valid``       reset bound     +62.5
+core reset to ``walker_rsp_valid[0]``      ``core_clk``    +72.9
 =========================================  ==============  ========
 
-Stage R has +117.6 ps (``u_bank2/rsp_node[86]`` to port 3's response head),
-``scan_en`` to ``u_bank7`` +92.9 ps, and the core reset into ``u_bank2``
-+95.9 ps. Hold reads -4.8 ps (TNS -0.04 ns) at placement with ideal
-clocks, before any hold repair. The SLVT share is 23.9%, within the
-specification's 32%.
+``u_bank7`` to ``scan_out[7]`` has +83.9 ps and port 0's retry queue to
+``u_bank6`` +91.6 ps. The SLVT share is 10.1%, within the specification's
+32%.
 
-The trial global route overflows on 10.5% of the die and reads -317.3 ps
-(TNS -382.7 ns) on its wires. The table below gives the nets that cross a
-vertical cut through each corridor of the west leg in that route,
+The trial global route overflows on 9.8% of the die and reads -269.0 ps
+(TNS -311.1 ns) on its wires. The table below gives the nets that cross a
+vertical cut through each corridor of the west leg, in T8 and in T12,
 against the usable tracks.
 
-===========  ======  ====================  ====================
-Corridor     Tracks  Cut under column A    Cut under column B
-===========  ======  ====================  ====================
-south strip  849     596 (70%)             680 (80%)
-channel 1    420     599 (143%)            601 (143%)
-channel 2    420     279 (66%)             284 (68%)
-north strip  1,202   577 (48%)             567 (47%)
-===========  ======  ====================  ====================
+===========  ======  ==============  ==============  ==============  ==============
+Corridor     Tracks  T8, column A    T8, column B    T12, column A   T12, column B
+===========  ======  ==============  ==============  ==============  ==============
+south strip  849     596 (70%)       680 (80%)       626 (74%)       816 (96%)
+channel 1    420     599 (143%)      601 (143%)      428 (102%)      393 (94%)
+channel 2    420     279 (66%)       284 (68%)       387 (92%)       386 (92%)
+north strip  1,202   577 (48%)       567 (47%)       582 (48%)       591 (49%)
+===========  ======  ==============  ==============  ==============  ==============
 
-Channel 1 holds 57% of the overflow that the route lists. Under column A it carries lane 1
-(251 nets), the slot buses of banks 2, 3, 6 and 7 (225) and part of the
-fill (77). Section 5 counts one 58-wire slot bus for banks 6 and 7, but
-the arbiter drives 54 wires to each bank, and the router takes the middle
-row's slots and part of its fill along channel 1 instead of over the south
-row on M7, where the middle of each column stays nearly empty. The rest of
-the overflow lies in the column channel and the leg channel, where partial
-lanes and bank responses climb beside the columns instead of over them.
+The router's congestion report lists its first 20,000 edges over
+capacity. The table below sums their overflow (tracks) by area, for the
+areas that hold most of it.
+
+==================================  ========  ========
+Area                                T8        T12
+==================================  ========  ========
+channel 1 under column B            75,934    35,832
+channel 1 under column A            71,338    38,266
+column channel beside middle row    32,106    25,714
+leg channel beside south row        31,977    46,466
+south strip under column B          under     18,830
+                                    400
+column channel beside south row     1,847     18,307
+channel 2 under column A            792       12,360
+==================================  ========  ========
+
+In T12 the leg channel beside the south row carries 646 nets on 412
+tracks: the fill rising to banks 6 and 7 and to the north row (178),
+lane 0 of banks 6 and 7 coming down (134), partial lanes of the hub
+segments (70), the misses of banks 2 and 3 (77) and bank 1's responses
+(48). M7 over bank 6 carries 370 nets and over bank 7 none. The column
+channels carry the partial lanes of the hub segments and the north row's
+responses, because design repair moves the hub segments' gates out of
+channel 1 into the column channel beside the middle row (739 of them after
+repair, none after global placement), and their wires then climb beside
+the columns.
 
 ``make -f flow/rnc/rnc.mk rnc-picture`` draws the placement to
 ``build/rnc/rnc_placed.png``.
@@ -532,10 +587,11 @@ lanes and bank responses climb beside the columns instead of over them.
 The following has not been run or checked:
 
 * a global route of the top without overflow, which the design review's
-  finding R7 requires; channel 1 needs some 180 fewer wires, and the wire
-  plan of section 5 has not been brought into line with the per-bank slot
-  buses and the routes measured above;
-* clock tree, hold repair, detailed routing and the top's scan chains;
+  finding R7 requires. The leg channel, the column channels and the south
+  strip under column B are the areas to clear next, and the cause of the
+  hub segments' move in design repair has not been found;
+* clock tree, hold repair, detailed routing, the M8 and M9 mesh and the
+  top's scan chains, and their make targets;
 * static drop of the M7 to M9 grid;
 * hold at the fast corner behind a clock tree, and timing in ``shift``
   mode;

@@ -76,6 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export PRE_GLOBAL_PLACE_TCL   = $(RNC_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(RNC_FLOW_DIR)/regions_release.tcl
+export PRE_RESIZE_TCL         = $(RNC_FLOW_DIR)/bus_routes.tcl
 export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 
 # ----------------------------------------------------------------------------

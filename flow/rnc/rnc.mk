@@ -121,7 +121,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
 # repair on estimated wires and legalization, so that its timing counts
 # repeated wires.
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(RNC_FLOW_DIR)/,regions.tcl \
-    regions_release.tcl repair_placed.tcl)
+    regions_release.tcl bus_routes.tcl repair_placed.tcl)
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_ORFS) do-place
 
