@@ -464,6 +464,10 @@ T10  T9 with the fill of banks 6 and 7 and   +56.8      0.0         -206.4     1
 T11  T9 with lane 0's hub segments in the    +51.4      0.0         -302.6     11.8%       61,644  8,334   11.0%   664
      south strip
 T12  T9 again, on the committed scripts      +62.4      0.0         -269.0     9.8%        57,932  8,045   10.1%   664
+T13  T12 with the lane segments locked       +62.8      0.0         -303.5     9.9%        58,009  7,961   11.8%   664
+     through design repair
+T14  T12 with vertical wires estimated as    +10.6      0.0         -295.0     9.9%        61,142  8,556   7.3%    664
+     M7 and horizontal ones as M4 and M6
 ===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
 
 In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
@@ -517,6 +521,19 @@ the change was undone. T11 took lane 0's hub segments out of channel 1 on
 the guess that they crowded its rows. Channel 1's regions held only 1,103
 cells, so the guess was wrong, the share over capacity rose to 11.8%, and
 the change was undone.
+
+After T12 the column channel beside the middle row held 739 cells named
+in the hub segments, none of which stood there after global placement.
+T13 locked the segments through design repair, and the cells were still
+there: they are repeaters that repair adds inside the segments' modules on
+the partial lanes that climb to lanes 2 and 3, and the column channel has
+the only rows beside that climb. T14 priced vertical wires at M7's
+12.5 ohm/um in place of the platform's mean of 32 ohm/um, so that a row
+crossing needs no repeater. Design repair then inserted 9,168 buffers in
+place of 23,019, but the setup repair after legalization added them back,
+the placed slack fell to +10.6 ps and the overflow did not change. Both
+changes were undone. The router keeps the climbs in the channels with or
+without repeaters there, while M7 over the columns stays half empty.
 
 8.3 Final placement
 -------------------
@@ -573,10 +590,10 @@ lane 0 of banks 6 and 7 coming down (134), partial lanes of the hub
 segments (70), the misses of banks 2 and 3 (77) and bank 1's responses
 (48). M7 over bank 6 carries 370 nets and over bank 7 none. The column
 channels carry the partial lanes of the hub segments and the north row's
-responses, because design repair moves the hub segments' gates out of
-channel 1 into the column channel beside the middle row (739 of them after
-repair, none after global placement), and their wires then climb beside
-the columns.
+responses. The router takes these climbs in the channels on M3 and M5,
+although M7 over the columns carries 471 and 623 nets over the south row
+and 350 or fewer over the middle and north rows, of 1,084 usable tracks
+(section 8.2, runs T13 and T14).
 
 ``make -f flow/rnc/rnc.mk rnc-picture`` draws the placement to
 ``build/rnc/rnc_placed.png``.
@@ -588,8 +605,9 @@ The following has not been run or checked:
 
 * a global route of the top without overflow, which the design review's
   finding R7 requires. The leg channel, the column channels and the south
-  strip under column B are the areas to clear next, and the cause of the
-  hub segments' move in design repair has not been found;
+  strip under column B are the areas to clear next. Why the router keeps
+  the row crossings in the channels while M7 over the columns has room
+  has not been found;
 * clock tree, hold repair, detailed routing, the M8 and M9 mesh and the
   top's scan chains, and their make targets;
 * static drop of the M7 to M9 grid;

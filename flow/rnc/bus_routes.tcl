@@ -6,7 +6,7 @@ source $::env(RNC_FLOW_DIR)/geometry.tcl
 
 # The router takes the shortest way for every bus, and in the trial route of
 # run T8 that was channel 1 for the slots of banks 6 and 7 and for the fill
-# and misses of the middle row, 250 wires over lane 1 in a channel of 420
+# and misses of the middle row, some 230 wires over lane 1 in a channel of 420
 # usable tracks. Each of those wires gets buffers at fixed points of the
 # way that the wire plan gives it, before design repair, so that repair
 # buffers the legs between them and the router follows them. The buffers
