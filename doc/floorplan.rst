@@ -468,6 +468,9 @@ T13  T12 with the lane segments locked       +62.8      0.0         -303.5     9
      through design repair
 T14  T12 with vertical wires estimated as    +10.6      0.0         -295.0     9.9%        61,142  8,556   7.3%    664
      M7 and horizontal ones as M4 and M6
+T15  T12 with the fill of the north row and  +48.3      0.0         -335.4     14.7%       62,212  8,416   12.4%   664
+     of banks 6 and 7 held on M7 from the
+     south strip
 ===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
 
 In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
@@ -534,6 +537,12 @@ place of 23,019, but the setup repair after legalization added them back,
 the placed slack fell to +10.6 ps and the overflow did not change. Both
 changes were undone. The router keeps the climbs in the channels with or
 without repeaters there, while M7 over the columns stays half empty.
+
+T15 sent the whole fill of the north row and of banks 6 and 7 from under
+the south row's pins straight up on M7 (2,226 held buffers). The fill
+then ran along the south strip to every one of those points, the south
+strip under column B and the column channel beside the south row filled
+up, and the share over capacity rose to 14.7%, so the change was undone.
 
 8.3 Final placement
 -------------------
