@@ -471,6 +471,8 @@ T14  T12 with vertical wires estimated as    +10.6      0.0         -295.0     9
 T15  T12 with the fill of the north row and  +48.3      0.0         -335.4     14.7%       62,212  8,416   12.4%   664
      of banks 6 and 7 held on M7 from the
      south strip
+T16  T12 with the column and leg channels    failed     n/a         n/a        n/a         n/a     n/a     n/a     664
+     closed to repeaters
 ===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
 
 In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
@@ -543,6 +545,15 @@ the south row's pins straight up on M7 (2,226 held buffers). The fill
 then ran along the south strip to every one of those points, the south
 strip under column B and the column channel beside the south row filled
 up, and the share over capacity rose to 14.7%, so the change was undone.
+
+The climbs that T12 keeps in the column channel end on repeaters that
+stand halfway up it (nets from channel 1 at 114 um to cells at 162 um to
+182 um). T16 turned the channels' soft blockages into hard ones before
+design repair, so that the repeaters would stand at the ends of the
+climbs. Legalization stopped, because the channels' endcaps and taps are
+fixed under the blockages (3,120 cells), so the run gave no route. Moving
+the repeaters out of the channels needs blockages that leave those cells
+out, or a step of its own after repair.
 
 8.3 Final placement
 -------------------
