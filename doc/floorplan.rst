@@ -125,8 +125,9 @@ u_bank7   449.712   24.030    R0           link hub
 
 Every channel between two partitions is 11.880 um (rows) or 11.664 um
 (columns and the south leg). The column channel and the two channels of the
-south leg carry wires and repeaters: global placement is kept out of them
-by soft blockages, and legalization may still place repeaters there. The
+south leg carry wires: global placement is kept out of them by soft
+blockages, and their free sites are blocked before design repair, so that
+no repeater stands there (section 8.2). The
 two row channels also hold the response lane segments (section 8.1). Rows
 stop 1.08 um from each partition.
 
@@ -473,6 +474,11 @@ T15  T12 with the fill of the north row and  +48.3      0.0         -335.4     1
      south strip
 T16  T12 with the column and leg channels    failed     n/a         n/a        n/a         n/a     n/a     n/a     664
      closed to repeaters
+T17  T12 with the free sites of those        +51.4      0.0         -287.8     9.6%        60,000  8,324   10.8%   664
+     channels blocked row by row
+T18  T17 with lane 0 of banks 6 and 7 held   +54.3      0.0         -280.8     9.9%        60,393  8,330   10.9%   664
+     over them to the south strip
+T19  T17 again, on the committed scripts     +51.4      0.0         -287.8     9.6%        60,000  8,324   10.8%   664
 ===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
 
 In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
@@ -551,40 +557,49 @@ stand halfway up it (nets from channel 1 at 114 um to cells at 162 um to
 182 um). T16 turned the channels' soft blockages into hard ones before
 design repair, so that the repeaters would stand at the ends of the
 climbs. Legalization stopped, because the channels' endcaps and taps are
-fixed under the blockages (3,120 cells), so the run gave no route. Moving
-the repeaters out of the channels needs blockages that leave those cells
-out, or a step of its own after repair.
+fixed under the blockages (3,120 cells), so the run gave no route. T17
+blocks only the free sites between those cells, row by row (1,632
+blockages). The column channel beside the middle row fell from 585 nets
+in T8 to 439 and from 25,714 to 6,344 tracks of overflow, but the
+repeaters went to channels 1 and 2, which gained overflow, and the routed
+slack fell by 19 ps. The share over capacity fell from 9.8% to 9.6%, so
+the change was kept. The leg channel beside the south row did not change
+(651 nets): it carries lane 0 of banks 6 and 7 down to the south strip
+(201) and the fill up from the assembler (191), with no repeaters in it.
+T18 held lane 0 of banks 6 and 7 over them to the south strip, as T10
+had. The leg channel fell to 41,441 tracks of overflow, but the south
+strip under column B rose to 41,821 and the share to 9.9%, so the change
+was undone.
 
 8.3 Final placement
 -------------------
 
-The final placement is T12. Its three worst setup endpoints are given
+The final placement is T19. Its three worst setup endpoints are given
 below.
 
 =========================================  ==============  ========
 Path                                       Group           Slack ps
 =========================================  ==============  ========
-``link_rst_n`` to ``link_in_ready``        reset bound     +62.4
-``link_rst_n`` to ``link_out_valid``       reset bound     +62.5
-core reset to ``walker_rsp_valid[0]``      ``core_clk``    +72.9
+``link_rst_n`` to ``link_out_valid``       reset bound     +51.4
+``link_rst_n`` to ``link_in_ready``        reset bound     +57.5
+``scan_en`` to ``u_bank5``                 ``core_clk``    +71.9
 =========================================  ==============  ========
 
-``u_bank7`` to ``scan_out[7]`` has +83.9 ps and port 0's retry queue to
-``u_bank6`` +91.6 ps. The SLVT share is 10.1%, within the specification's
-32%.
+``u_bank7`` to ``scan_out[7]`` has +73.4 ps. The SLVT share is 10.8%,
+within the specification's 32%.
 
-The trial global route overflows on 9.8% of the die and reads -269.0 ps
-(TNS -311.1 ns) on its wires. The table below gives the nets that cross a
-vertical cut through each corridor of the west leg, in T8 and in T12,
+The trial global route overflows on 9.6% of the die and reads -287.8 ps
+(TNS -301.9 ns) on its wires. The table below gives the nets that cross a
+vertical cut through each corridor of the west leg, in T8 and in T19,
 against the usable tracks.
 
 ===========  ======  ==============  ==============  ==============  ==============
-Corridor     Tracks  T8, column A    T8, column B    T12, column A   T12, column B
+Corridor     Tracks  T8, column A    T8, column B    T19, column A   T19, column B
 ===========  ======  ==============  ==============  ==============  ==============
-south strip  849     596 (70%)       680 (80%)       626 (74%)       816 (96%)
-channel 1    420     599 (143%)      601 (143%)      428 (102%)      393 (94%)
-channel 2    420     279 (66%)       284 (68%)       387 (92%)       386 (92%)
-north strip  1,202   577 (48%)       567 (47%)       582 (48%)       591 (49%)
+south strip  849     596 (70%)       680 (80%)       629 (74%)       808 (95%)
+channel 1    420     599 (143%)      601 (143%)      422 (100%)      396 (94%)
+channel 2    420     279 (66%)       284 (68%)       391 (93%)       387 (92%)
+north strip  1,202   577 (48%)       567 (47%)       583 (49%)       635 (53%)
 ===========  ======  ==============  ==============  ==============  ==============
 
 The router's congestion report lists its first 20,000 edges over
@@ -592,25 +607,25 @@ capacity. The table below sums their overflow (tracks) by area, for the
 areas that hold most of it.
 
 ==================================  ========  ========
-Area                                T8        T12
+Area                                T8        T19
 ==================================  ========  ========
-channel 1 under column B            75,934    35,832
-channel 1 under column A            71,338    38,266
-column channel beside middle row    32,106    25,714
-leg channel beside south row        31,977    46,466
-south strip under column B          under     18,830
+channel 1 under column B            75,934    42,234
+channel 1 under column A            71,338    39,347
+column channel beside middle row    32,106    6,344
+leg channel beside south row        31,977    46,193
+south strip under column B          under     24,103
                                     400
-column channel beside south row     1,847     18,307
-channel 2 under column A            792       12,360
+column channel beside south row     1,847     17,304
+channel 2 under column A            792       15,754
 ==================================  ========  ========
 
-In T12 the leg channel beside the south row carries 646 nets on 412
-tracks: the fill rising to banks 6 and 7 and to the north row (178),
-lane 0 of banks 6 and 7 coming down (134), partial lanes of the hub
-segments (70), the misses of banks 2 and 3 (77) and bank 1's responses
-(48). M7 over bank 6 carries 370 nets and over bank 7 none. The column
-channels carry the partial lanes of the hub segments and the north row's
-responses. The router takes these climbs in the channels on M3 and M5,
+In T19 the leg channel beside the south row carries 651 nets on 412
+tracks: lane 0 of banks 6 and 7 coming down (201), the fill rising to
+banks 6 and 7 and to the north row (191), partial lanes of the hub
+segments (47), bank 1's responses (46) and the misses of banks 0, 2 and 3
+(80). M7 over bank 6 carries 337 nets and over bank 7 none. The column
+channel beside the south row carries the fill and partial lanes. The
+router takes these climbs in the channels on M3 and M5,
 although M7 over the columns carries 471 and 623 nets over the south row
 and 350 or fewer over the middle and north rows, of 1,084 usable tracks
 (section 8.2, runs T13 and T14).
@@ -624,7 +639,7 @@ and 350 or fewer over the middle and north rows, of 1,084 usable tracks
 The following has not been run or checked:
 
 * a global route of the top without overflow, which the design review's
-  finding R7 requires. The leg channel, the column channels and the south
+  finding R7 requires. The leg channel, channels 1 and 2 and the south
   strip under column B are the areas to clear next. Why the router keeps
   the row crossings in the channels while M7 over the columns has room
   has not been found;

@@ -103,3 +103,51 @@ foreach name $routes::buffers {
   [$routes::block findInst $name] setDoNotTouch 1
 }
 puts "Bus routes: [llength $routes::buffers] via-point buffers"
+
+# ----------------------------------------------------------------------------
+# Channels beside the rows closed to repeaters
+# ----------------------------------------------------------------------------
+# Repeaters of the wires that cross a row stood halfway up the column and
+# leg channels beside it, and the wires climbed in the channel to them. The
+# free sites of those channels are blocked, row by row between the fixed
+# endcaps and taps, so that repair and legalization put the repeaters at
+# the ends of the climb.
+set routes::channels {}
+set x0 [expr {[lindex $plan::column_x 0] + $plan::bank_w}]
+lappend routes::channels [list $x0 [lindex $plan::row_y 0] [lindex $plan::column_x 1] \
+  [expr {[lindex $plan::row_y 2] + $plan::bank_h}]]
+foreach x [list [expr {[lindex $plan::column_x 1] + $plan::bank_w}] [expr {[lindex $plan::south_x 0] + $plan::bank_w}]] \
+        x_end $plan::south_x {
+  lappend routes::channels [list $x [lindex $plan::row_y 0] $x_end [expr {[lindex $plan::row_y 0] + $plan::bank_h}]]
+}
+set routes::fixed {}
+foreach inst [$routes::block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend routes::fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set routes::closed 0
+foreach channel $routes::channels {
+  lassign [lmap value $channel {expr {round($value * $plan::dbu)}}] cx0 cy0 cx1 cy1
+  foreach row [$routes::block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {$y0 < $cy0 || $y1 > $cy1 || [$box xMax] <= $cx0 || [$box xMin] >= $cx1} {
+      continue
+    }
+    set x [expr {max($cx0, [$box xMin])}]
+    set end [expr {min($cx1, [$box xMax])}]
+    set taken [lsort -integer -index 0 [lsearch -all -inline -exact -index 1 \
+      [lmap cell $routes::fixed {expr {[lindex $cell 1] < $y1 && [lindex $cell 3] > $y0 && [lindex $cell 2] > $x && [lindex $cell 0] < $end ? $cell : [list 0 -1 0 0]}}] $y0]]
+    foreach cell [concat $taken [list [list $end $y0 $end $y1]]] {
+      if {[lindex $cell 0] > $x} {
+        odb::dbBlockage_create $routes::block $x $y0 [lindex $cell 0] $y1
+        incr routes::closed
+      }
+      set x [expr {max($x, [lindex $cell 2])}]
+    }
+  }
+}
+puts "Bus routes: $routes::closed blockages close the column and leg channels"
