@@ -403,8 +403,8 @@ south, north  5 um bands along the pins of the    lane 0 or lane 3 near segments
               south and north rows
 channel2_a/b  channel 2 over column A or B        lane 2 near segments
 leg           5 um band above banks 6 and 7       segments of banks 6 and 7
-link          south strip at the foot of the      fill assembler and miss arbiter
-              leg channel
+link          south strip under the west of bank  fill assembler and miss arbiter
+              6
 ============  ==================================  ===================================
 
 Placement counts a region as taken for all other cells, so the bands are
@@ -479,6 +479,8 @@ T17  T12 with the free sites of those        +51.4      0.0         -287.8     9
 T18  T17 with lane 0 of banks 6 and 7 held   +54.3      0.0         -280.8     9.9%        60,393  8,330   10.9%   664
      over them to the south strip
 T19  T17 again, on the committed scripts     +51.4      0.0         -287.8     9.6%        60,000  8,324   10.8%   664
+T20  T19 with the fill assembler and miss    +55.7      0.0         -339.7     9.4%        60,374  8,339   9.1%    664
+     arbiter under the west of bank 6
 ===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
 
 In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
@@ -571,35 +573,45 @@ had. The leg channel fell to 41,441 tracks of overflow, but the south
 strip under column B rose to 41,821 and the share to 9.9%, so the change
 was undone.
 
+T20 moved the fill assembler and the miss arbiter from the foot of the
+leg channel to the south strip under the west of bank 6 (x from 332 um to
+384 um), so that the fill to banks 6 and 7 rises over bank 6. The leg
+channel fell from 46,193 to 42,736 tracks of overflow and the share over
+capacity to 9.4%, but channel 1 rose by 9,413 tracks, the routed slack
+fell by 52 ps, and the fill now runs 30 um further to banks 0 to 5. The
+change was kept for the overflow. The runs from T17 on move the share by
+0.2 to 0.3 points, about what any small change of placement moves it, so
+none of them is a step towards a route without overflow.
+
 8.3 Final placement
 -------------------
 
-The final placement is T19. Its three worst setup endpoints are given
+The final placement is T20. Its three worst setup endpoints are given
 below.
 
 =========================================  ==============  ========
 Path                                       Group           Slack ps
 =========================================  ==============  ========
-``link_rst_n`` to ``link_out_valid``       reset bound     +51.4
-``link_rst_n`` to ``link_in_ready``        reset bound     +57.5
-``scan_en`` to ``u_bank5``                 ``core_clk``    +71.9
+``link_rst_n`` to ``link_out_valid``       reset bound     +55.7
+``link_rst_n`` to ``link_in_ready``        reset bound     +58.5
+``u_bank7`` to ``scan_out[7]``             ``core_clk``    +79.7
 =========================================  ==============  ========
 
-``u_bank7`` to ``scan_out[7]`` has +73.4 ps. The SLVT share is 10.8%,
-within the specification's 32%.
+``scan_en`` to ``u_bank7`` has +83.8 ps. The SLVT share is 9.1%, within
+the specification's 32%.
 
-The trial global route overflows on 9.6% of the die and reads -287.8 ps
-(TNS -301.9 ns) on its wires. The table below gives the nets that cross a
-vertical cut through each corridor of the west leg, in T8 and in T19,
+The trial global route overflows on 9.4% of the die and reads -339.7 ps
+(TNS -284.9 ns) on its wires. The table below gives the nets that cross a
+vertical cut through each corridor of the west leg, in T8 and in T20,
 against the usable tracks.
 
 ===========  ======  ==============  ==============  ==============  ==============
-Corridor     Tracks  T8, column A    T8, column B    T19, column A   T19, column B
+Corridor     Tracks  T8, column A    T8, column B    T20, column A   T20, column B
 ===========  ======  ==============  ==============  ==============  ==============
-south strip  849     596 (70%)       680 (80%)       629 (74%)       808 (95%)
-channel 1    420     599 (143%)      601 (143%)      422 (100%)      396 (94%)
-channel 2    420     279 (66%)       284 (68%)       391 (93%)       387 (92%)
-north strip  1,202   577 (48%)       567 (47%)       583 (49%)       635 (53%)
+south strip  849     596 (70%)       680 (80%)       617 (73%)       785 (92%)
+channel 1    420     599 (143%)      601 (143%)      428 (102%)      406 (97%)
+channel 2    420     279 (66%)       284 (68%)       389 (93%)       387 (92%)
+north strip  1,202   577 (48%)       567 (47%)       584 (49%)       644 (54%)
 ===========  ======  ==============  ==============  ==============  ==============
 
 The router's congestion report lists its first 20,000 edges over
@@ -607,28 +619,27 @@ capacity. The table below sums their overflow (tracks) by area, for the
 areas that hold most of it.
 
 ==================================  ========  ========
-Area                                T8        T19
+Area                                T8        T20
 ==================================  ========  ========
-channel 1 under column B            75,934    42,234
-channel 1 under column A            71,338    39,347
-column channel beside middle row    32,106    6,344
-leg channel beside south row        31,977    46,193
-south strip under column B          under     24,103
+channel 1 under column B            75,934    48,254
+channel 1 under column A            71,338    42,740
+column channel beside middle row    32,106    2,296
+leg channel beside south row        31,977    42,736
+south strip under column B          under     17,984
                                     400
-column channel beside south row     1,847     17,304
-channel 2 under column A            792       15,754
+column channel beside south row     1,847     20,805
+channel 2 under column A            792       11,972
 ==================================  ========  ========
 
-In T19 the leg channel beside the south row carries 651 nets on 412
-tracks: lane 0 of banks 6 and 7 coming down (201), the fill rising to
-banks 6 and 7 and to the north row (191), partial lanes of the hub
-segments (47), bank 1's responses (46) and the misses of banks 0, 2 and 3
-(80). M7 over bank 6 carries 337 nets and over bank 7 none. The column
-channel beside the south row carries the fill and partial lanes. The
-router takes these climbs in the channels on M3 and M5,
-although M7 over the columns carries 471 and 623 nets over the south row
-and 350 or fewer over the middle and north rows, of 1,084 usable tracks
-(section 8.2, runs T13 and T14).
+In T20 the leg channel beside the south row carries 629 nets on 412
+tracks: lane 0 of banks 6 and 7 coming down (211), the fill rising to the
+link hub and the north row (183), the misses of bank 3 (41), bank 1's
+responses (32) and partial lanes of the hub segments (27). M7 over bank 6
+carries 370 nets and over bank 7 none. The column channel beside the
+south row carries the fill and partial lanes. The router takes these
+climbs in the channels on M3 and M5, although in T12 M7 over the columns
+carried 471 and 623 nets over the south row and 350 or fewer over the
+middle and north rows, of 1,084 usable tracks.
 
 ``make -f flow/rnc/rnc.mk rnc-picture`` draws the placement to
 ``build/rnc/rnc_placed.png``.

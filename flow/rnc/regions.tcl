@@ -75,14 +75,15 @@ regions::region arbiter [list 0.0 [expr {$y_middle - 15.0}] $regions::hub_x [exp
 # ----------------------------------------------------------------------------
 # Fill assembler and miss arbiter
 # ----------------------------------------------------------------------------
-# Both stand in the south strip at the foot of the leg channel, not under the
-# notch. From there the fill reaches banks 0, 1, 6 and 7 along the south
-# strip and banks 2 and 3 straight up over the south row on M7; from the
-# link hub its shortest way to banks 2 and 3 was along channel 1, which lane
-# 1 and the slots of four banks already fill. The misses of six banks arrive
-# the same ways.
-set x0 [expr {[lindex $plan::column_x 1] + $plan::bank_w}]
-regions::region link [list $x0 0.0 [expr {[lindex $plan::south_x 0] + 40.0}] [expr {$plan::south - $regions::halo}]] \
+# Both stand in the south strip under the west of bank 6, not under the
+# notch. From there the fill reaches banks 0 and 1 along the south strip,
+# banks 2 and 3 straight up over the south row on M7 (bus_routes.tcl), and
+# banks 6 and 7 up over bank 6; from the link hub its shortest way to banks
+# 2 and 3 was along channel 1, which lane 1 and the slots already fill. At
+# the foot of the leg channel, the fill rose in the leg channel beside the
+# south row, which lane 0 of banks 6 and 7 already fills.
+set x0 [expr {[lindex $plan::south_x 0] + 20.0}]
+regions::region link [list $x0 0.0 [expr {$x0 + 52.0}] [expr {$plan::south - $regions::halo}]] \
   [list {^u_fill_assembler\.} {^u_miss_arbiter\.}]
 
 # ----------------------------------------------------------------------------
