@@ -36,6 +36,16 @@ R5    rnc_bank     routed, trial        n/a       n/a         n/a         1     
 R6    rnc_bank     whole sign-off       +106.3    0           +9.0        0              0      10,371       R_bank_route.rst
 R7    rnc_bank     routed, trial        +112.0    0           +9.5        n/a            n/a    10,371       R_bank_route.rst
 R8    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       R_bank_route.rst
+T9    rnc          placement            +62.4     0           n/a         9.8% of die    n/a    165,436      T_top_route.rst
+T10   rnc          placement            +56.8     0           n/a         10.3% of die   n/a    165,436      T_top_route.rst
+T11   rnc          placement            +51.4     0           n/a         11.8% of die   n/a    165,436      T_top_route.rst
+T13   rnc          placement            +62.8     0           n/a         9.9% of die    n/a    165,436      T_top_route.rst
+T14   rnc          placement            +10.6     0           n/a         9.9% of die    n/a    165,436      T_top_route.rst
+T15   rnc          placement            +48.3     0           n/a         14.7% of die   n/a    165,436      T_top_route.rst
+T16   rnc          legalization failed  n/a       n/a         n/a         n/a            n/a    165,436      T_top_route.rst
+T17   rnc          placement            +51.4     0           n/a         9.6% of die    n/a    165,436      T_top_route.rst
+T18   rnc          placement            +54.3     0           n/a         9.9% of die    n/a    165,436      T_top_route.rst
+T20   rnc          placement            +55.7     0           n/a         9.4% of die    n/a    165,436      T_top_route.rst
 S2    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       S2_bank_signoff.rst
 M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a    n/a          M1_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================

@@ -10,7 +10,7 @@ once and placed eight times, and the top `rnc`.
 
 ![Routed partition rnc_bank, run R8](doc/images/rnc_bank_final.png)
 
-The placed top (run T8) is in doc/images/rnc_placed.png; both pictures are
+The placed top (run T20) is in doc/images/rnc_placed.png; both pictures are
 written by `make doc-pictures`.
 
 **Status: not signed off.** The RTL, testbench, constraints and both
@@ -29,18 +29,19 @@ Each figure names its run (runs/runs.rst) and the commit it was measured at.
 | Hit latency without contention | 6 cycles or less | 6 | bench, run S2 | met |
 | Core clock, partition placed, slow corner | -55 ps or better | +168.1 ps | P1 | met |
 | Core clock, partition routed, every mode and corner | 0 or better | +118.0 ps setup, +8.7 ps hold | S2 | met |
-| Core clock, top placed, slow corner | -55 ps or better | +65.3 ps | T8 | met |
+| Core clock, top placed, slow corner | -55 ps or better | +55.7 ps | T20 | met |
 | Partition starting utilization | 52% | 51.98% | P1 | met |
-| SLVT share | 32% or less | partition 0.0%, top 23.9% | P1, T8 | met |
-| Top channels | 12 um or less | 11.880 um rows, 11.664 um columns | T8 | met |
-| Top global route | no overflow | 10.5% of the die over capacity | T8 | open |
+| SLVT share | 32% or less | partition 0.0%, top 9.1% | P1, T20 | met |
+| Top channels | 12 um or less | 11.880 um rows, 11.664 um columns | T20 | met |
+| Top global route | no overflow | 9.4% of the die over capacity, after three series of attempts | T20 | open |
 | Static drop, partition | 0.5% | 0.39% | S2 | met |
 | Withdrawn SRAM shapes | none | none in the partition's netlists, DEF and GDS | S2 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 23 of 30 (85% needed) | S2 | open |
 | Sign-off, top | SIGNOFF PASS | not run | none | open |
 
-The figures come from commit e8cb4f9 for the top's runs and 986be4d for the
-partition's sign-off run; runs/runs.rst has each run's record.
+The figures come from commit 6089e1b for the
+top's runs (T20) and commit 986be4d for the partition's layout and sign-off
+run (R8, S2); runs/runs.rst has each run's record.
 
 ## Build and test
 
