@@ -34,7 +34,7 @@ PROBE, BURST, LOAD, TRIGGER, GATE = 1, 2, 4, 8, 16
 
 # step flags
 CONFIG, INVALIDATE, HOLD, MUST, WINDOW, STALE, JUNK, INV_MID = 1, 2, 4, 8, 16, 32, 64, 128
-NEED_IN_BP, INJECT_STALE, REVERSE, ONE_ACK = 256, 512, 1024, 2048
+NEED_IN_BP, INJECT_STALE, REVERSE, ONE_ACK, ALL_IN = 256, 512, 1024, 2048, 4096
 
 # resets and triggers
 NO_RESET, CORE, LINK, BOTH = 0, 1, 2, 3
@@ -121,6 +121,7 @@ class Run:
         self.tags = [0] * rm.PORTS
         self.chip_id = 0
         self.epoch = 0
+        self.token = 0
         self.seen = set()
         self.uncertain = set()
         self.crowded = set()
@@ -228,8 +229,8 @@ class Run:
             if flags & INV_MID and not any(pending) and not self.model.invalidate_pending \
                     and "invalidate" not in record:
                 record["invalidate"] = True
-                self.take(self.deliver([rm.config_flit(rm.REG_INVALIDATE, 0)]), responses,
-                          allocated)
+                self.take(self.deliver([rm.config_flit(rm.REG_INVALIDATE, self.new_token())]),
+                          responses, allocated)
         while self.home.pending:
             self.take(self.deliver(self.home.next_fill(fill_order)), responses, allocated)
         record.pop("invalidate", None)
@@ -249,7 +250,7 @@ class Run:
                     and reset not in (CORE, BOTH) and (ptr not in self.seen or not crowded):
                 flit_flags |= MUST_SEE
                 if ptr in self.seen:
-                    assert case == "plru_victim", "unplanned eviction in %s" % case
+                    assert case.startswith("plru_victim"), "unplanned eviction in %s" % case
                     flit_flags |= MAY_REPEAT
             if crowded:
                 flit_flags |= MAY_REPEAT
@@ -283,9 +284,14 @@ class Run:
                 allocated.append(rm.field(flit, 35, 0))
                 self.home.take(flit)
 
+    def new_token(self):
+        self.token = (self.token + 0x4D) & 0xFF or 0x4D
+        return self.token << 8
+
     def invalidate(self):
-        events = self.deliver([rm.config_flit(rm.REG_INVALIDATE, 0)])
+        events = self.deliver([rm.config_flit(rm.REG_INVALIDATE, self.new_token())])
         assert events and events[-1][0] == "ack", "invalidate with the block busy"
+        assert rm.field(events[-1][1], 15, 0) == (self.token << 8) | self.chip_id
         self.home.version += 1
         self.new_lifetime()
 
@@ -409,6 +415,51 @@ def plru_round(run, targeted, every_set=False):
         run.step("plru_victim", one_per_set(column, shift=1), flags=MUST)
 
 
+def plru_reserved(run):
+    """Four lines of a fresh set allocated one after another while their
+    fills are held, so every victim after the first is chosen with the
+    earlier ways reserved. The fills return in reverse order, then a fifth
+    line evicts one, and all five are read again one a step."""
+    groups = []
+    for bank in range(8):
+        set_index = run.pointers.empty_set(bank)
+        groups.append([run.pointers.make(bank=bank, set_index=set_index, limit=0)
+                       for _ in range(5)])
+    traffic = [[] for _ in range(rm.PORTS)]
+    for column in range(4):
+        for n, lines in enumerate(groups):
+            traffic[n % rm.PORTS].append((lines[column], GATE, 2))
+    run.step("plru_victim_reserved", traffic, flags=MUST | HOLD | REVERSE, delay=(2, 8),
+             fill_order="reverse")
+    for shift, columns in ((0, [4]), (1, range(5))):
+        for column in columns:
+            traffic = [[] for _ in range(rm.PORTS)]
+            for n, lines in enumerate(groups):
+                traffic[(n + shift) % rm.PORTS].append((lines[column], 0, 0))
+            run.step("plru_victim_reserved", traffic, flags=MUST)
+
+
+def entry_eight_way(run):
+    """One line of a fresh set fills a way, then eight misses in other sets
+    take entries 0 to 7, and a second line of the set takes entry 8 and a
+    way of the other pair. Both lines must hit afterwards."""
+    firsts = [run.pointers.make(bank=bank, set_index=run.pointers.empty_set(bank), limit=0)
+              for bank in range(8)]
+    run.step("reserved_way_entry_8", run.spread(firsts), flags=MUST)
+    seconds = [run.pointers.make(bank=rm.bank_of(ptr), set_index=rm.set_of(ptr), limit=0)
+               for ptr in firsts]
+    traffic = [[] for _ in range(rm.PORTS)]
+    for bank in range(8):
+        others = []
+        while len(others) < 8:
+            ptr = run.pointers.make(bank=bank)
+            if rm.set_of(ptr) != rm.set_of(firsts[bank]):
+                others.append(ptr)
+        traffic[bank % rm.PORTS] += [(ptr, GATE, 1) for ptr in others + [seconds[bank]]]
+    run.step("reserved_way_entry_8", traffic, flags=MUST | HOLD, delay=(2, 20))
+    run.step("reserved_way_entry_8", run.spread(firsts + seconds), flags=MUST)
+
+
 def workload():
     run = Run("workload", 11)
     start(run)
@@ -521,6 +572,20 @@ def misses():
     run.step("link_backpressure", run.spread(walks, gaps=(0, 1), flags=GATE),
              flags=MUST | HOLD | NEED_IN_BP, in_gap_pct=0, delay=(1, 2),
              ready_pct=(3, 3, 3, 3))
+
+    # Walks that find their entry waiting merge and give back their retry
+    # credit, so one port takes more walks to a held miss than it has retry
+    # credits. Then the same on each even entry of bank 0 with the entry
+    # above it free.
+    targets = [run.pointers.make(bank=bank) for bank in range(8)]
+    traffic = [[] for _ in range(rm.PORTS)]
+    for bank, target in enumerate(targets):
+        traffic[bank % rm.PORTS] += [(target, GATE, 0) for _ in range(16)]
+    run.step("merge_waiting_entry", traffic, flags=MUST | HOLD | ALL_IN, delay=(2, 8))
+    for count in range(1, 17, 2):
+        ptrs = [run.pointers.make(bank=0) for _ in range(count)]
+        traffic = [[(ptr, GATE, 1) for ptr in ptrs] + [(ptrs[-1], GATE, 0)] * 10, [], [], []]
+        run.step("merge_waiting_entry", traffic, flags=MUST | HOLD | ALL_IN, delay=(2, 8))
     return run
 
 
@@ -605,6 +670,20 @@ def retries():
 
     # pseudo-LRU victims in every set of every bank, after an invalidate
     plru_round(run, True, every_set=True)
+
+    # every set empty again, pseudo-LRU cleared
+    run.step("plru_victim_reserved", [[], [], [], []], flags=INVALIDATE)
+    plru_reserved(run)
+    entry_eight_way(run)
+
+    # P1: four reserved ways in one set of bank 0, then one port sends six
+    # walks to other lines of that set, which all retry until the fills return
+    set_index = run.pointers.empty_set(0)
+    lines = [run.pointers.make(bank=0, set_index=set_index, limit=0) for _ in range(10)]
+    run.crowd(lines)
+    traffic = [[], [(ptr, GATE, 0) for ptr in lines[:4]], [], []]
+    traffic[0] = [(ptr, GATE, 30 if n == 0 else 0) for n, ptr in enumerate(lines[4:])]
+    run.step("p1_retries_one_port", traffic, flags=MUST | HOLD, delay=(2, 40))
     return run
 
 
@@ -723,6 +802,13 @@ def reset_run(name, seed, kind):
         for _ in range(2):
             run.step("r5_core_reset_chip_id", traffic(), trigger=AT_TIME, param=30,
                      reset=CORE, flags=MUST, post_delay=220, delay=(2, 16))
+
+        # L3: core reset while an invalidate flit is in the inbound FIFO, then
+        # register 0 and register 1 again give one acknowledge and open the ports
+        for post_delay in (5, 40):
+            run.step("l3_core_reset_invalidate", [[], [], [], []], flags=INVALIDATE | ONE_ACK,
+                     reset=CORE, trigger=AT_CONFIG_FLIT, param=1, post_delay=post_delay)
+            run.step("l3_core_reset_invalidate", traffic(), flags=MUST, delay=(2, 16))
     return run
 
 

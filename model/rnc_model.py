@@ -214,6 +214,7 @@ class Rnc:
         self.chip_id = 0
         self.epoch = 0
         self.configured = False
+        self.token = 0
         self.closed = False
         self.invalidate_pending = False
         self.retry_queues = [[] for _ in range(PORTS)]
@@ -324,6 +325,7 @@ class Rnc:
             self.configured = True
             return []
         if register == REG_INVALIDATE:
+            self.token = (data >> 8) & 0xFF
             self.closed = True
             self.invalidate_pending = True
             return self.try_invalidate()
@@ -339,7 +341,7 @@ class Rnc:
         self.invalidate_pending = False
         self.closed = False
         self.stats["ack"] += 1
-        return [("ack", config_flit(REG_INVALIDATE, self.chip_id))]
+        return [("ack", config_flit(REG_INVALIDATE, (self.token << 8) | self.chip_id))]
 
     def fill(self, packet):
         header = packet[0]
@@ -477,12 +479,21 @@ def self_check():
 
     # invalidate waits for outstanding misses
     flit = rnc.request(1, 0x21_0000_101, 50)[1][0][1]
-    expect(deliver(rnc, [config_flit(REG_INVALIDATE, 0)]) == [], "invalidate waits")
+    expect(deliver(rnc, [config_flit(REG_INVALIDATE, 0x5A00)]) == [], "invalidate waits")
     expect(not rnc.ports_open(), "invalidate closes the ports")
     home.take(flit)
     events = deliver(rnc, home.next_fill())
     expect([event[0] for event in events] == ["response", "ack"], "replay, then acknowledge")
     expect(field(events[1][1], 7, 0) == 9, "acknowledge carries the chip ID")
+    expect(field(events[1][1], 15, 8) == 0x5A, "acknowledge carries the token")
+
+    # invalidate lost in a core reset, written again after register 0
+    rnc.core_reset()
+    expect(rnc.token == 0, "core reset clears the token")
+    deliver(rnc, [config_flit(REG_CHIP_ID, 0x409)])
+    events = deliver(rnc, [config_flit(REG_INVALIDATE, 0x5A00)])
+    expect([event[0] for event in events] == ["ack"] and field(events[0][1], 15, 0) == 0x5A09,
+           "register 0 then register 1 give one acknowledge")
     expect(rnc.request(1, 0x21_0000_101, 51)[0] == "alloc", "swept line misses")
 
     # unknown register and reserved types

@@ -419,8 +419,18 @@ module rnc_tb;
       @(posedge link_clk);
   endtask
 
+  // a new token for every invalidate started, never zero
+  logic [7:0] token = 8'h00;
+
+  function automatic logic [15:0] new_token();
+    token = token + 8'h4D;
+    if (token == 8'h00)
+      token = 8'h4D;
+    return {token, 8'h00};
+  endfunction
+
   task automatic invalidate();
-    host_op(1, 16'h0000, 1'b1);
+    host_op(1, new_token(), 1'b1);
 
     // a repeated invalidate may be acknowledged twice
     core_cycles(200);
@@ -573,7 +583,23 @@ module rnc_tb;
   task automatic hold_control(input int number);
     core_cycles(2);
     wait_gated();
+    if (steps[number].flags[S_ALL_IN] && !all_walkers(walker_gate_done))
+      fail($sformatf("step %0d: walks that merge were not all taken while their fills were held",
+                     number));
     core_cycles(10);
+
+    // fills in reverse order only once every request of the step is out
+    if (steps[number].flags[S_REVERSE]) begin
+      int quiet;
+      int last;
+      quiet = 0;
+      last  = request_count;
+      while (quiet < 60) begin
+        core_cycles(1);
+        quiet = request_count == last ? quiet + 1 : 0;
+        last  = request_count;
+      end
+    end
     release_seq = release_seq + 1;
     hold_busy = 1'b0;
   endtask
@@ -584,7 +610,7 @@ module rnc_tb;
     core_cycles(2);
     wait_gated();
     writes = invalidate_writes;
-    host_op(1, 16'h0000, 1'b0);
+    host_op(1, new_token(), 1'b0);
     mine = ops_issued;
 
     // fills held well past the time a sweep takes

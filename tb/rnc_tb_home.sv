@@ -117,6 +117,7 @@ module rnc_tb_home
   bit          reg0_confirmed = 1'b0;
   logic [7:0]  old_chip_id    = '0;
   logic [3:0]  old_epoch      = '0;
+  logic [7:0]  ack_token      = '0;
 
   // requests seen, by pointer and by miss-table entry
   logic [6:0]  waiting    [logic [35:0]];
@@ -198,7 +199,7 @@ module rnc_tb_home
       entry_busy[k]  = 1'b0;
       entry_ptr[k]   = '0;
       entry_gen[k]   = '0;
-      entry_known[k] = 1'b0;
+      entry_known[k] = 1'b1;
       entry_reset[k] = 1'b0;
     end
     for (int k = 0; k < 5; k++)
@@ -406,6 +407,8 @@ module rnc_tb_home
       fail($sformatf("acknowledge flit %h: reserved bits not zero", flit));
     if (flit[7:0] != chip_id)
       fail($sformatf("acknowledge flit %h: chip ID %h, expected %h", flit, flit[7:0], chip_id));
+    if (flit[15:8] != ack_token)
+      fail($sformatf("acknowledge flit %h: token %h, expected %h", flit, flit[15:8], ack_token));
     if (waiting.num() > 0)
       fail($sformatf("acknowledge with %0d misses outstanding", waiting.num()));
     ack_count <= ack_count + 1;
@@ -473,6 +476,7 @@ module rnc_tb_home
       finish_op();
     end else begin
       invalidate_writes <= invalidate_writes + 1;
+      ack_token    = ops[0].data[15:8];
       inv_write_at = now;
       op_accepted  = 1'b1;
     end
@@ -537,10 +541,19 @@ module rnc_tb_home
     seen.delete();
     filled_at.delete();
     recent_ok.delete();
+    // the core reset clears every generation
     for (int k = 0; k < 128; k++) begin
       entry_busy[k]  = 1'b0;
-      entry_known[k] = 1'b0;
+      entry_gen[k]   = '0;
+      entry_known[k] = 1'b1;
       entry_reset[k] = 1'b0;
+    end
+    ack_token = '0;
+
+    // an invalidate lost in the reset is written again after register 0
+    if (ops.size() > 0 && ops[0].kind == OP_INVALIDATE) begin
+      op_sent     = 1'b0;
+      op_accepted = 1'b0;
     end
     foreach (held[n])
       schedule.push_back(held[n]);
@@ -588,11 +601,17 @@ module rnc_tb_home
     packet_length = 0;
   endtask
 
+  // Register 0 is written before register 1 after a core reset.
+  function automatic bit op_ready();
+    return ops.size() > 0 && !op_sent && !(ops[0].kind == OP_CHIP_ID && !core_rst_n)
+           && !(ops[0].kind == OP_INVALIDATE && !chip_known);
+  endfunction
+
   task automatic begin_packet();
     int chosen;
 
     // host operation first
-    if (ops.size() > 0 && !op_sent && !(ops[0].kind == OP_CHIP_ID && !core_rst_n)) begin
+    if (op_ready()) begin
       packet[0] = config_flit(ops[0].kind == OP_CHIP_ID ? 4'd0 : 4'd1, ops[0].data,
                               {$urandom, $urandom});
       packet_length = 1;
@@ -649,7 +668,10 @@ module rnc_tb_home
       op.internal = 1'b0;
       op.kind     = 2'(op_kind);
       op.data     = op_data;
-      ops.push_back(op);
+      if (op.kind == OP_CHIP_ID && !chip_known && !op_sent)
+        ops.push_front(op);
+      else
+        ops.push_back(op);
       op_taken <= op_seq;
     end
     if (release_seq != release_taken) begin
@@ -727,8 +749,7 @@ module rnc_tb_home
         if (release_edges > 1 && accepted_flit) begin
           release_watch = 1'b0;
           first_flit_count <= first_flit_count + 1;
-        end else if (release_edges == 1 && packet_length == 0 && !(ops.size() > 0 && !op_sent)
-                     && next_fill() < 0) begin
+        end else if (release_edges == 1 && packet_length == 0 && !op_ready() && next_fill() < 0) begin
           packet[0]       = {2'b00, 62'($urandom)};
           packet_length   = 1;
           packet_kind     = PACKET_JUNK;

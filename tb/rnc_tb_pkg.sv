@@ -80,6 +80,7 @@ package rnc_tb_pkg;
   localparam int S_INJECT_STALE = 9;
   localparam int S_REVERSE      = 10;
   localparam int S_ONE_ACK      = 11;
+  localparam int S_ALL_IN       = 12;
 
   // resets and triggers
   localparam int RESET_CORE = 1;
