@@ -80,7 +80,8 @@
       "+test=reset_link +verilator+rand+reset+2 +verilator+seed+22",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+23",
       "+test=stall"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rnc_model.py",

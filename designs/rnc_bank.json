@@ -69,7 +69,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+23",
       "+test=stall"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rnc_model.py",
