@@ -575,17 +575,26 @@ def misses():
 
     # Walks that find their entry waiting merge and give back their retry
     # credit, so one port takes more walks to a held miss than it has retry
-    # credits. Then the same on each even entry of bank 0 with the entry
-    # above it free.
+    # credits. Then the same on each entry of bank 0 in turn, with the
+    # entries above it free.
     targets = [run.pointers.make(bank=bank) for bank in range(8)]
     traffic = [[] for _ in range(rm.PORTS)]
     for bank, target in enumerate(targets):
         traffic[bank % rm.PORTS] += [(target, GATE, 0) for _ in range(16)]
     run.step("merge_waiting_entry", traffic, flags=MUST | HOLD | ALL_IN, delay=(2, 8))
-    for count in range(1, 17, 2):
+    for count in range(1, 17):
         ptrs = [run.pointers.make(bank=0) for _ in range(count)]
         traffic = [[(ptr, GATE, 1) for ptr in ptrs] + [(ptrs[-1], GATE, 0)] * 10, [], [], []]
         run.step("merge_waiting_entry", traffic, flags=MUST | HOLD | ALL_IN, delay=(2, 8))
+
+    # A line whose walks wait for port 0's responses keeps its entry until
+    # the last replay, so a later miss in the bank from port 1 takes another
+    # entry and both lists return whole.
+    for bank in (0, 5):
+        first, second = run.fresh(1, bank=bank)[0], run.fresh(1, bank=bank)[0]
+        traffic = [[(first, 0, 0)] * 10, [(second, 0, 150)] + [(second, 0, 2)] * 3, [], []]
+        run.step("replay_entry_reuse", traffic, flags=MUST, delay=(2, 8), stall_port=0,
+                 stall_cycles=500)
     return run
 
 
@@ -803,12 +812,20 @@ def reset_run(name, seed, kind):
             run.step("r5_core_reset_chip_id", traffic(), trigger=AT_TIME, param=30,
                      reset=CORE, flags=MUST, post_delay=220, delay=(2, 16))
 
+        # every entry of bank 0 in use before and after the core resets below
+        ptrs = run.fresh(16, bank=0)
+        run.step("generation_after_core_reset", run.spread(ptrs, flags=GATE), flags=MUST | HOLD,
+                 delay=(2, 16))
+
         # L3: core reset while an invalidate flit is in the inbound FIFO, then
         # register 0 and register 1 again give one acknowledge and open the ports
         for post_delay in (5, 40):
             run.step("l3_core_reset_invalidate", [[], [], [], []], flags=INVALIDATE | ONE_ACK,
                      reset=CORE, trigger=AT_CONFIG_FLIT, param=1, post_delay=post_delay)
             run.step("l3_core_reset_invalidate", traffic(), flags=MUST, delay=(2, 16))
+        ptrs = run.fresh(16, bank=0)
+        run.step("generation_after_core_reset", run.spread(ptrs, flags=GATE), flags=MUST | HOLD,
+                 delay=(2, 16))
     return run
 
 
