@@ -100,7 +100,7 @@ plan and is listed with its fix.
      - The host cannot tell when an invalidate has taken effect, or that it was lost at a link reset.
      - serious
      - Acknowledge flit on link_out when the ports open, returning the token of the latest register 1 write; walkers start the new step after it; the host repeats an unacknowledged invalidate with its token, and writes both registers again after a core reset.
-     - Bench run config (cases invalidate, invalidate_lost_link_reset); link messages model (counterexamples L1 to L3).
+     - Bench run config (cases invalidate, invalidate_lost_link_reset) and run reset_core (case l3_core_reset_invalidate), with the token checked in every acknowledge; link messages model (counterexamples L1 to L3).
    * - N4
      - The top's drop check has no power figure for the hardened banks.
      - minor

@@ -242,6 +242,16 @@ L5   Without a bound on fill lifetime, an    the generation assumption of sectio
      (first version of the model)
 ===  ======================================  ======================================  ======================================
 
+The top-level testbench holds the directed tests as follows. P1 is the
+case ``p1_retries_one_port`` of the retries run and P2 the stalled-port run.
+For L1, every acknowledge in every run is checked against the token of the
+latest register 1 write, and the case ``invalidate_lost_link_reset`` of the
+configuration run repeats an invalidate with its token after a link reset.
+L3 is the case ``l3_core_reset_invalidate`` of the core reset run, and L4 the
+case ``core_reset_before_link_edge``. L2 has no directed test yet, because
+the home agent does not hold configuration flits at the router across a
+core reset.
+
 6. Running the models
 =====================
 
