@@ -1,0 +1,432 @@
+# ============================================================================
+# flat_timing.tcl : one mode and corner of the top with its partitions
+# ============================================================================
+
+package require json
+
+set mode       $::env(FLAT_MODE)
+set corner     $::env(FLAT_CORNER)
+set stage      $::env(FLAT_STAGE)
+set out        $::env(FLAT_OUT_PREFIX)
+set path_count $::env(FLAT_PATH_COUNT)
+
+set start [clock seconds]
+proc step {text} {
+  puts [format "%4d s  %s" [expr {[clock seconds] - $::start}] $text]
+}
+
+proc ps {seconds} {
+  format %.1f [sta::time_sta_ui $seconds]
+}
+
+proc partition_of {name partitions} {
+  foreach partition $partitions {
+    if {[string first $partition/ $name] == 0} {
+      return $partition
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Libraries, netlists and link
+# ----------------------------------------------------------------------------
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+link_design $::env(FLAT_TOP)
+
+step "linked"
+
+# Each copy of the partition must be its own netlist, not a black box.
+set module $::env(FLAT_PARTITION)
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $module" *] {get_full_name $cell}]]
+if {$partitions ne [lsort -dictionary $::env(FLAT_PARTITIONS)]} {
+  error "instances of $module are {$partitions}, not {$::env(FLAT_PARTITIONS)}"
+}
+foreach partition $partitions {
+  if {![get_property [get_cells $partition] is_hierarchical]} {
+    error "$partition is not linked to the netlist of $module"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of both levels
+# ----------------------------------------------------------------------------
+read_spef $::env(FLAT_TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
+}
+
+step "parasitics read"
+
+# Only drivers without a load may lack parasitics (a full adder's unused
+# carry, for example).
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set dangling 0
+set partial -1
+foreach line [split $annotation \n] {
+  if {[regexp {Found (\d+) partially unannotated drivers} $line -> count]} {
+    set partial $count
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $partial < 0} {
+    incr unannotated
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq "" || [llength [get_pins -of_objects $net]] == 1} {
+      incr dangling
+    } else {
+      puts "unannotated driver with loads: $name"
+    }
+  }
+}
+if {$partial != 0 || $unannotated != $dangling} {
+  error "parasitics incomplete: [expr {$unannotated - $dangling}] unannotated and $partial partially annotated drivers with loads"
+}
+
+# ----------------------------------------------------------------------------
+# Stand-in for the top's clock tree
+# ----------------------------------------------------------------------------
+# Before the top has a tree, its clock nets reach thousands of pins unbuffered.
+# Their wires are annotated away instead: every register and clock gate of the
+# top gets the clock at the partitions' mean insertion delay, every partition
+# pin gets it at zero, and each such pin gets the partitions' mean leaf slew.
+# The partitions' own trees are timed as built. The stand-in keeps the 5%
+# derate with no common path beyond the port, as a tree without a shared
+# trunk would.
+proc wire_loads {pin} {
+  set loads {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        lappend loads [$edge to_pin]
+      }
+    }
+    $edges finish
+  }
+  return $loads
+}
+
+proc clock_outputs {inst} {
+  set outputs {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      lappend outputs $pin
+    }
+  }
+  return $outputs
+}
+
+# Pins of the partitions' registers that the tree reaches, macros and clock
+# gates aside, and the mean of their arrival and slew
+proc partition_leaves {partitions} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[partition_of [get_full_name $pin] $partitions] eq ""} continue
+    set inst [$pin instance]
+    if {[get_property $inst is_memory] || [get_property $inst is_macro] || [llength [clock_outputs $inst]]} continue
+    lappend leaves $pin
+  }
+  return $leaves
+}
+
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+proc leaf_means {leaves} {
+  set latency 0.0
+  set slew 0.0
+  set count 0
+  foreach pin $leaves {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![finite $early] || ![finite $late]} continue
+    set latency [expr {$latency + ($early + $late) / 2.0}]
+    set slew [expr {$slew + [get_property $pin slew_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of the partitions has a clock"
+  }
+  list [expr {$latency / $count}] [expr {$slew / $count}]
+}
+
+set standin_latency ""
+set standin_slew ""
+if {$stage eq "placed"} {
+  set clock_ports $::env(FLAT_CLOCK_PORTS)
+  foreach port $clock_ports {
+    create_clock -name flat_probe_$port -period 1000 [get_ports $port]
+  }
+  set_propagated_clock [all_clocks]
+
+  # Trace each top clock net from its port through the top's clock gates.
+  set first {}
+  set later {}
+  set gates {}
+  set entries {}
+  set pending {}
+  foreach port $clock_ports {
+    lappend pending [list [sta::get_port_pin [get_ports $port]] 1]
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item driver level
+    foreach load [wire_loads $driver] {
+      if {[partition_of [get_full_name $load] $partitions] ne ""} {
+        dict lappend entries $driver $load
+        continue
+      }
+      if {$level == 1} {
+        dict lappend first $driver $load
+      } else {
+        dict lappend later $driver $load
+      }
+      foreach output [clock_outputs [$load instance]] {
+        lappend gates [list $load $output]
+        lappend pending [list $output [expr {$level + 1}]]
+      }
+    }
+  }
+
+  set standin_pins {}
+  foreach table [list $first $later $entries] {
+    dict for {driver loads} $table {
+      set_assigned_delay -net -from $driver -to $loads 0
+      lappend standin_pins {*}$loads
+    }
+  }
+  foreach gate $gates {
+    set_assigned_delay -cell -from [lindex $gate 0] -to [lindex $gate 1] 0
+  }
+
+  # The leaf slew is measured from a first guess of 30 ps, then the latency
+  # with that slew.
+  set leaves [partition_leaves $partitions]
+  if {![llength $leaves]} {
+    error "no register of the partitions is reached by [join $clock_ports {, }]"
+  }
+  set_assigned_transition 30 $standin_pins
+  lassign [leaf_means $leaves] standin_latency standin_slew
+  set_assigned_transition $standin_slew $standin_pins
+  lassign [leaf_means $leaves] standin_latency standin_slew
+  dict for {driver loads} $first {
+    set_assigned_delay -net -from $driver -to $loads $standin_latency
+  }
+  puts [format "stand-in tree: %d top sinks, %d partition pins, %d clock gates, %.1f ps, slew %.1f ps" \
+    [llength [concat {*}[dict values $first] {*}[dict values $later]]] \
+    [llength [concat {*}[dict values $entries]]] [llength $gates] $standin_latency $standin_slew]
+  delete_clock [all_clocks]
+  step "stand-in clock tree"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode
+# ----------------------------------------------------------------------------
+# Sign-off holds scan_en by case analysis, so the flow's free enable is not
+# wanted here. Port budgets count from the mean arrival of the registers.
+unset -nocomplain ::env(RNC_SCAN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The kit's clock gate passes no rising edge in this timer while its test
+# enable (SE) is held at 1, as in shift mode, which leaves every register
+# behind it untimed. The gate's rising clock arc has no condition on SE, so
+# SE is held at 0 instead and the functional enable is left free.
+suppress_msg 1521
+set held_enables {}
+set gates [get_cells -quiet -hierarchical -filter "is_clock_gate" *]
+foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held_enables $pin
+  }
+}
+if {[llength $held_enables]} {
+  set_case_analysis 0 $held_enables
+}
+
+set untimed 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {![finite [get_property $pin arrival_max_rise]] && ![finite [get_property $pin arrival_max_fall]]} {
+    incr untimed
+  }
+}
+
+set leaves [partition_leaves $partitions]
+lassign [leaf_means $leaves] partition_latency partition_slew
+step "constraints read"
+
+# ----------------------------------------------------------------------------
+# Worst slack of each kind of path
+# ----------------------------------------------------------------------------
+proc worst_slack {side args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set top_registers {}
+set partition_registers {}
+foreach cell [all_registers -cells] {
+  if {[partition_of [get_full_name $cell] $partitions] eq ""} {
+    lappend top_registers $cell
+  } else {
+    lappend partition_registers $cell
+  }
+}
+set boundary [get_pins -of_objects [get_cells $partitions]]
+set kinds [dict create \
+  top       [list -from [concat $top_registers [all_inputs]] -to [concat $top_registers [all_outputs]]] \
+  partition [list -from $partition_registers -to $partition_registers] \
+  crossing  [list -through $boundary]]
+
+set figures [dict create stage $stage mode $mode corner $corner \
+  setup_ps [ps [sta::worst_slack_cmd max]] hold_ps [ps [sta::worst_slack_cmd min]] \
+  setup_tns_ps [ps [sta::total_negative_slack_cmd max]] hold_tns_ps [ps [sta::total_negative_slack_cmd min]] \
+  setup_violations [sta::endpoint_violation_count max] hold_violations [sta::endpoint_violation_count min] \
+  partition_latency_ps [format %.1f $partition_latency] partition_slew_ps [format %.1f $partition_slew] \
+  untimed_registers $untimed held_test_enables [llength $held_enables]]
+if {$stage eq "placed"} {
+  dict set figures standin_latency_ps [format %.1f $standin_latency]
+  dict set figures standin_slew_ps [format %.1f $standin_slew]
+}
+dict for {kind arguments} $kinds {
+  foreach {side name} {max setup min hold} {
+    set slack [worst_slack $side {*}$arguments]
+    dict set figures ${name}_${kind}_ps [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+  }
+}
+
+step "worst slack by kind of path"
+
+# ----------------------------------------------------------------------------
+# Partition port groups and their budgets
+# ----------------------------------------------------------------------------
+# The groups, budgets and clock are those of the partition's constraints, and
+# only paths of that clock count here (a reset's bound shows among the
+# crossings above). The time outside the partition is counted from the
+# partitions' mean clock arrival, as the budgets are: for an input, the
+# arrival at the first cell inside, and for an output, what remains of the
+# cycle after the first cell outside.
+set file [open $::env(FLAT_PARTITION_SDC)]
+set text [read $file]
+close $file
+set patterns [dict create]
+foreach {- name list} [regexp -all -inline {set (\w+) +\[get_ports +\{?([^\]\}]*)\}?\]} $text] {
+  dict set patterns $name $list
+}
+set groups {}
+foreach {- direction budget name} [regexp -all -inline {set_(input|output)_delay +\{\*\}\$outside +-max +([0-9.]+) +\$(\w+)} $text] {
+  if {![dict exists $patterns $name]} {
+    error "budget group $name has no port list in $::env(FLAT_PARTITION_SDC)"
+  }
+  lappend groups [list $name $direction $budget [dict get $patterns $name]]
+}
+if {![llength $groups] || ![regexp {at_mean_arrival +(\w+)} $text -> budget_clock]} {
+  error "no port budget found in $::env(FLAT_PARTITION_SDC)"
+}
+
+proc json_report {args} {
+  set file [file tempfile name]
+  close $file
+  report_checks {*}$args -format json > $name
+  set file [open $name]
+  set text [read $file]
+  close $file
+  file delete $name
+  set start [string first "\{\"checks\"" $text]
+  if {$start < 0} {
+    error "no path report for $args"
+  }
+  lindex [dict get [json::json2dict [string range $text $start end]] checks] 0
+}
+
+proc outside_time {check direction partitions partition_latency} {
+  if {![dict exists $check source_clock_path]} {
+    return none
+  }
+  set edge [sta::time_sta_ui [dict get [lindex [dict get $check source_clock_path] 0] arrival]]
+  set inside 0
+  foreach point [dict get $check source_path] {
+    set here [expr {[partition_of [dict get $point pin] $partitions] ne ""}]
+    set arrival [sta::time_sta_ui [dict get $point arrival]]
+    if {$direction eq "input" && $here} {
+      return [format %.1f [expr {$arrival - $edge - $partition_latency}]]
+    }
+    if {$direction eq "output" && $inside && !$here} {
+      set capture_path [dict get $check target_clock_path]
+      set capture [sta::time_sta_ui [dict get [lindex $capture_path 0] arrival]]
+      set clock_pin [sta::time_sta_ui [dict get [lindex $capture_path end] arrival]]
+      set uncertainty [expr {$clock_pin + [sta::time_sta_ui [dict get $check crpr]] \
+        - [sta::time_sta_ui [dict get $check margin]] - [sta::time_sta_ui [dict get $check required_time]]}]
+      set required [expr {$arrival + [sta::time_sta_ui [dict get $check slack]]}]
+      return [format %.1f [expr {$capture + $partition_latency - $uncertainty - $required}]]
+    }
+    set inside $here
+  }
+  return none
+}
+
+set budget_rows {}
+foreach group $groups {
+  lassign $group name direction budget list
+  set pins {}
+  foreach partition $partitions {
+    foreach pattern $list {
+      lappend pins {*}[get_pins $partition/$pattern]
+    }
+  }
+  set setup [worst_slack max -through $pins -path_group $budget_clock]
+  set hold [worst_slack min -through $pins -path_group $budget_clock]
+  set outside none
+  if {$setup ne ""} {
+    set check [json_report -through $pins -path_delay max -path_group $budget_clock]
+    set outside [outside_time $check $direction $partitions $partition_latency]
+  }
+  lappend budget_rows [list $name $direction $budget $outside \
+    [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+  dict set group_pins $name $pins
+}
+
+step "port groups"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set fields {-fields {slew cap fanout} -digits 1 -format full_clock_expanded}
+set report $out.paths.txt
+report_checks -path_delay max -through $boundary -group_path_count $path_count {*}$fields > $report
+report_checks -path_delay min -through $boundary -group_path_count $path_count {*}$fields >> $report
+foreach group $groups {
+  set pins [dict get $group_pins [lindex $group 0]]
+  report_checks -path_delay max -through $pins -path_group $budget_clock {*}$fields >> $report
+  report_checks -path_delay min -through $pins -path_group $budget_clock {*}$fields >> $report
+}
+foreach kind {partition top} {
+  report_checks -path_delay max {*}[dict get $kinds $kind] {*}$fields >> $report
+  report_checks -path_delay min {*}[dict get $kinds $kind] {*}$fields >> $report
+}
+
+step "path reports"
+
+set file [open $out.summary.tmp w]
+dict for {name value} $figures {
+  puts $file [format "%-22s %s" $name $value]
+}
+foreach row $budget_rows {
+  puts $file [format "budget %-14s %-6s %8s %8s %8s %8s" {*}$row]
+}
+puts $file "complete"
+close $file
+file rename -force $out.summary.tmp $out.summary.txt
+puts "flat timing $mode $corner ($stage): setup [dict get $figures setup_ps] ps, hold [dict get $figures hold_ps] ps"
