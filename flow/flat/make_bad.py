@@ -73,18 +73,21 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    try:
-        vt(args.partition_netlist, out / "slvt_partition.v")
-        channel(args.top_def, out / "wide_channel.def", "u_bank1", 1.0)
-        layer(args.partition_def, out / "signal_on_m7.def", "M7")
-        drop(args.partition_report, out / "partition_drop.json", 0.62)
-        drop(args.partition_report, out / "top_drop.json", 1.95)
-        spef(args.partition_spef, out / "partition_slow.spef", "clknet_0_core_clk")
-    except (OSError, ValueError, KeyError, AttributeError) as error:
-        print(f"make_bad.py: {error}", file=sys.stderr)
-        return 1
-    for path in sorted(out.iterdir()):
-        print(f"bad input {path}")
+    made = [
+        (vt, args.partition_netlist, "slvt_partition.v", ()),
+        (channel, args.top_def, "wide_channel.def", ("u_bank1", 1.0)),
+        (layer, args.partition_def, "signal_on_m7.def", ("M7",)),
+        (drop, args.partition_report, "partition_drop.json", (0.62,)),
+        (drop, args.partition_report, "top_drop.json", (1.95,)),
+        (spef, args.partition_spef, "partition_slow.spef", ("clknet_0_core_clk",)),
+    ]
+    for make, source, name, extra in made:
+        try:
+            make(source, out / name, *extra)
+        except (OSError, ValueError, KeyError, AttributeError) as error:
+            print(f"make_bad.py: {name}: {error}", file=sys.stderr)
+            return 1
+        print(f"bad input {out / name} from {source}")
     return 0
 
 
