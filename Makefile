@@ -12,6 +12,7 @@ BUILD := build
 -include flow/flow.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include flow/flat/flat.mk
 
 # -----------------------------------------------------------------------------
 # help
