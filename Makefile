@@ -70,7 +70,7 @@ signoff-rnc_bank:
 signoff-rnc:
 	$(MAKE) rnc-final
 	signoff run signoff/rnc.toml
-	$(MAKE) checks-rnc
+	$(MAKE) checks-rnc flat
 
 # -----------------------------------------------------------------------------
 # small layout pictures for the documents

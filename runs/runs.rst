@@ -47,6 +47,7 @@ T17   rnc          placement            +51.4     0           n/a         9.6% o
 T18   rnc          placement            +54.3     0           n/a         9.9% of die    n/a    165,436      T_top_route.rst
 T20   rnc          placement            +55.7     0           n/a         9.4% of die    n/a    165,436      T_top_route.rst
 S2    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       S2_bank_signoff.rst
+F1    both         flat timing, placed  -8.7      n/a         -32.5       n/a            n/a    n/a          F1_flat_timing.rst
 M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a    n/a          M1_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
 
