@@ -49,6 +49,7 @@ T20   rnc          placement            +55.7     0           n/a         9.4% o
 S2    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       S2_bank_signoff.rst
 F1    both         flat timing, placed  -8.7      n/a         -32.5       n/a            n/a    n/a          F1_flat_timing.rst
 M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a    n/a          M1_mutants.rst
+M2    both         mutants              n/a       n/a         n/a         n/a            n/a    n/a          M2_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
 
 2. Pool size

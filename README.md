@@ -15,8 +15,8 @@ written by `make doc-pictures`.
 
 **Status: not signed off.** The RTL, testbench, constraints and both
 levels' placement exist, and both levels' placed timing meets its target.
-The partition has reached GDS, and its whole sign-off run is open on its
-mutant score alone (run S2). The top's global route still overflows, and
+The partition has reached GDS, and its whole sign-off run was open on its
+mutant score alone (run S2), which the later testbench meets (run M2). The top's global route still overflows, and
 the top has no clock tree, routing or sign-off run yet.
 
 ## Targets and results
@@ -36,7 +36,7 @@ Each figure names its run (runs/runs.rst) and the commit it was measured at.
 | Top global route | no overflow | 9.4% of the die over capacity, after three series of attempts | T20 | open |
 | Static drop, partition | 0.5% | 0.39% | S2 | met |
 | Withdrawn SRAM shapes | none | none in the partition's netlists, DEF and GDS | S2 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: mutants 23 of 30 (85% needed) | S2 | open |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN in S2 on mutants alone (23 of 30); the later bench catches 29 of 30 (M2), and no whole run has been repeated since | S2, M2 | open |
 | Sign-off, top | SIGNOFF PASS | not run | none | open |
 
 The figures come from commit 6089e1b for the
