@@ -16,8 +16,9 @@ written by `make doc-pictures`.
 **Status: not signed off.** The RTL, testbench, constraints and both
 levels' placement exist, and both levels' placed timing meets its target.
 The partition has reached GDS, and its whole sign-off run was open on its
-mutant score alone (run S2), which the later testbench meets (run M2). The top's global route still overflows, and
-the top has no clock tree, routing or sign-off run yet.
+mutant score alone (run S2), which the later testbench meets (run M2).
+The top's global route still overflows, and the top has no clock tree,
+routing or sign-off run yet.
 
 ## Targets and results
 
@@ -39,9 +40,24 @@ Each figure names its run (runs/runs.rst) and the commit it was measured at.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN in S2 on mutants alone (23 of 30); the later bench catches 29 of 30 (M2), and no whole run has been repeated since | S2, M2 | open |
 | Sign-off, top | SIGNOFF PASS | not run | none | open |
 
-The figures come from commit 6089e1b for the
-top's runs (T20) and commit 986be4d for the partition's layout and sign-off
-run (R8, S2); runs/runs.rst has each run's record.
+The figures come from commit 6089e1b for the top's runs (T20), commit
+986be4d for the partition's layout and sign-off run (R8, S2) and commit
+cc57851 for the mutant run M2; runs/runs.rst has each run's record.
+
+## Open items
+
+Each open item stands in signoff/pending with its figure:
+
+- the top's global route overflows on 9.4% of the die (run T20), after
+  three series of attempts; the row crossings stay in the channels while M7
+  over the columns has room, and the cause is not found yet;
+- the top has no clock tree, routing, GDS or sign-off run, and its own
+  flops are not yet on the scan chains;
+- the first flat timing (run F1) misses setup by 8.7 ps and hold by
+  32.5 ps on the placed top, before the top's clock tree and hold repair;
+- the rule that every walker port takes its responses within bounded time
+  (interface manual, section 7.8) rests on the walker cluster;
+- the RTL is not frozen, and coverage joins CI at the freeze.
 
 ## Build and test
 
