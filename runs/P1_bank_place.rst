@@ -16,7 +16,7 @@ Lines from the reports::
   setup_tns_slow_ps  0.0
   hold_wns_fast_ps   -10.2
   Total          1024097        208807           20.39%             0 /  0 /  0
-  [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
+  equivalence of the placed netlist to the RTL: EQUIVALENT
 
 The three worst paths start at the replay queue's read pointer and end at
 the replay counter and cursor (+168.1 ps, +168.5 ps, +169.8 ps), about

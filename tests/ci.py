@@ -18,7 +18,7 @@ STEPS = [
     ("floorplan check fails on a bad placement", "check-floorplan-selftest"),
     ("withdrawn shapes in the placed partition", "check-withdrawn-rnc_bank"),
     ("partition floorplan and scan targets", "check-floorplan-rnc_bank"),
-    ("partition equivalence to the RTL", "eqcheck-rnc_bank"),
+    ("partition equivalence to the RTL", "equiv-rnc_bank"),
     ("sign-off early, partition", "ci-early-rnc_bank"),
     ("scan-shift check fails on a cut chain", "scan-selftest"),
     ("reset check fails on a tied-off reset", "reset-selftest"),
