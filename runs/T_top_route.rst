@@ -63,3 +63,11 @@ target of a global route without overflow (the design review's R7) is
 missed after three series of attempts (T0, T1 to T8, T9 to T20) and stays
 open with its best figure, 9.4% of the die over capacity in run T20. The
 clock tree, routing and sign-off of the top wait for it.
+
+The top's scan stitching is not built yet. It has 9,810 ``core_clk`` flops,
+624 ``link_clk`` flops and 20 synchronizer first stages, so the shared stitch
+script needs two additions before the top can use it: a lock-up latch
+(``DLLx1_ASAP7_75t_L``) where a chain passes from the ``link_clk`` flops to
+the ``core_clk`` flops, and chains that end on a partition's ``scan_in``
+pin rather than on a port, with no chain ending on a synchronizer's first
+stage.
