@@ -59,6 +59,23 @@ export RNC_ROWS_HALO       = $(MACRO_ROWS_HALO_Y)
 export MACRO_PLACE_HALO    = 1.08 1.08
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chain p runs from scan_in[p] through a share of the top's flops into bank
+# p's chain 0, and the bank drives scan_out[p]. The reset synchronizers'
+# flops have no scan twin and stay off the chains.
+export SCAN_FLOP_MAP
+export SCAN_FLOP_MASTERS
+export SCAN_ENABLE_PORT    = scan_en
+export SCAN_EXEMPT         = u_reset_ctrl.u_*_sync.stage*
+export SCAN_IN_PORTS       = $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)])
+export SCAN_OUT_PORTS      = $(foreach chain,0 1 2 3 4 5 6 7,scan_out[$(chain)])
+export SCAN_END_PINS       = $(foreach chain,0 1 2 3 4 5 6 7,u_bank$(chain)/scan_in[0])
+export SCAN_DOMAINS        = link_clk core_clk
+export SCAN_LOCKUP_LATCH   = DLLx1_ASAP7_75t_L
+export SCAN_NOT_LAST       = *_sync.stage1_q*
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 # M1 to M7 carry signals; over a partition only M7 is free. M8 and M9 carry
