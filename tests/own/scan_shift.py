@@ -14,6 +14,9 @@ from harness import level_settings, load_design, model_files, port_literal, port
 from netlist import NetlistError  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+LATCH = re.compile(r"^(DHL|DLL)")
+FALLING = re.compile(r"^(DFFL|SDFL)")
+CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 MARGIN = 16
@@ -52,6 +55,8 @@ class Tracer:
         self.design = design
         self.driven = design.drivers()
         self.pins = design.cell_pins
+        self.index_of = {path: index for index, (path, _, _) in enumerate(design.cells)}
+        self.clocks = {}
 
     def single_input(self, master):
         inputs = [pin for pin, direction in self.pins[master].items() if direction == "input"]
@@ -68,42 +73,96 @@ class Tracer:
         return drivers[0], None
 
     def chain(self, out_bit, in_bit):
-        """Walks back from a scan output to its scan input."""
+        """Walks back from a scan output to its scan input.
+
+        Returns the flops in shift order, the inversions, the break if any,
+        and the latches passed, each as (position, path) with the latch just
+        ahead of flops[position].
+        """
         net = self.design.port_nets[out_bit]
         flops = []
+        latches = []
         inversions = 0
         seen = set()
         where = out_bit
+
+        def result(broken):
+            return (flops[::-1], inversions, broken,
+                    [(len(flops) - after, path) for after, path in reversed(latches)])
+
         while True:
             if net in seen:
-                return flops[::-1], inversions, f"loop at {where}"
+                return result(f"loop at {where}")
             seen.add(net)
             found, problem = self.driver(net)
             if problem:
-                return flops[::-1], inversions, f"net at {where} is {problem}"
+                return result(f"net at {where} is {problem}")
             kind, item, pin = found
             if kind == "port":
                 if item == in_bit:
-                    return flops[::-1], inversions, None
-                return flops[::-1], inversions, f"reaches input {item} at {where}"
+                    return result(None)
+                return result(f"reaches input {item} at {where}")
             path, master, pins = self.design.cells[item]
             if SEQUENTIAL.match(master) and "SI" in self.pins[master] and pin in ("Q", "QN"):
                 flops.append(path)
                 inversions += pin == "QN"
                 where = f"{path}/SI"
                 if "SI" not in pins:
-                    return flops[::-1], inversions, f"{where} is open"
+                    return result(f"{where} is open")
                 net = pins["SI"]
+                continue
+            if LATCH.match(master) and pin == "Q":
+                latches.append((len(flops), path))
+                where = f"{path}/D"
+                if "D" not in pins:
+                    return result(f"{where} is open")
+                net = pins["D"]
                 continue
             through = self.single_input(master)
             if through and (BUFFER.match(master) or INVERTER.match(master)):
                 inversions += bool(INVERTER.match(master))
                 where = f"{path}/{through}"
                 if through not in pins:
-                    return flops[::-1], inversions, f"{where} is open"
+                    return result(f"{where} is open")
                 net = pins[through]
                 continue
-            return flops[::-1], inversions, f"{where} is driven by {path}/{pin} ({master})"
+            return result(f"{where} is driven by {path}/{pin} ({master})")
+
+    def clock(self, path):
+        """Clock port behind a cell's CLK pin, through clock gates, buffers and
+        inverters: (port, inversions, problem)."""
+        if path in self.clocks:
+            return self.clocks[path]
+        _, master, pins = self.design.cells[self.index_of[path]]
+        net = pins.get("CLK")
+        where = f"{path}/CLK"
+        answer = (None, 0, f"clock of {path} not traced within 64 cells")
+        inversions = 0
+        for _ in range(64):
+            if net is None:
+                answer = (None, 0, f"{where} is open")
+                break
+            found, problem = self.driver(net)
+            if problem:
+                answer = (None, 0, f"clock at {where} is {problem}")
+                break
+            kind, item, pin = found
+            if kind == "port":
+                answer = (item, inversions, None)
+                break
+            driver_path, driver_master, driver_pins = self.design.cells[item]
+            if CLOCK_GATE.match(driver_master):
+                through = "CLK"
+            elif BUFFER.match(driver_master) or INVERTER.match(driver_master):
+                through = self.single_input(driver_master)
+                inversions += bool(INVERTER.match(driver_master))
+            else:
+                answer = (None, 0, f"clock at {where} is driven by {driver_path} ({driver_master})")
+                break
+            where = f"{driver_path}/{through}"
+            net = driver_pins.get(through)
+        self.clocks[path] = answer
+        return answer
 
     def reaches_port(self, net, port_bit, memo):
         """Whether a net comes from port_bit through buffers and inverter pairs."""
@@ -135,6 +194,73 @@ def bit_name(module, port, index):
 
 
 # ----------------------------------------------------------------------------
+# Clock domains and synchronizers along a chain
+# ----------------------------------------------------------------------------
+def domain_faults(tracer, chain, flops, latches, broken):
+    """A change of clock domain between two flops needs one lock-up latch,
+    clocked by the launching flop's clock and shut in the half period after
+    its active edge. Returns the faults and the number of changes."""
+    faults = []
+    changes = 0
+    ahead_of = {}
+    for position, path in latches:
+        ahead_of.setdefault(position, []).append(path)
+        if position == len(flops) or (position == 0 and not broken):
+            faults.append(f"chain {chain}: lock-up latch {path} at an end of the chain")
+    for position in range(1, len(flops)):
+        launch, capture = flops[position - 1], flops[position]
+        found = ahead_of.get(position, [])
+        launch_port, launch_inversions, problem = tracer.clock(launch)
+        capture_port, _, capture_problem = tracer.clock(capture)
+        if problem or capture_problem:
+            faults.append(f"chain {chain}: {problem or capture_problem}")
+            continue
+        if launch_port == capture_port:
+            if found:
+                faults.append(f"chain {chain}: lock-up latch {found[0]} between two {launch_port} flops")
+            continue
+        changes += 1
+        if len(found) != 1:
+            faults.append(f"chain {chain}: {launch} ({launch_port}) to {capture} ({capture_port}) "
+                          f"with {len(found) or 'no'} lock-up latch{'es' if len(found) > 1 else ''}")
+            continue
+        latch = found[0]
+        latch_port, latch_inversions, problem = tracer.clock(latch)
+        launch_master = tracer.design.cells[tracer.index_of[launch]][1]
+        latch_master = tracer.design.cells[tracer.index_of[latch]][1]
+        launch_falls = bool(FALLING.match(launch_master)) ^ bool(launch_inversions % 2)
+        open_while_high = latch_master.startswith("DHL") ^ bool(latch_inversions % 2)
+        if problem:
+            faults.append(f"chain {chain}: {problem}")
+        elif latch_port != launch_port:
+            faults.append(f"chain {chain}: lock-up latch {latch} clocked by {latch_port}, "
+                          f"not by the launching {launch_port}")
+        elif open_while_high != launch_falls:
+            faults.append(f"chain {chain}: lock-up latch {latch} is transparent in the half period "
+                          f"after {launch}'s active edge")
+    return faults, changes
+
+
+def first_stage_faults(chain, flops, latches, first_stages, level_of, broken):
+    """A synchronizer's first stage must hand on to another flop of its own
+    level, never to a lock-up latch, a partition or the scan output."""
+    faults = []
+    latch_ahead = {position for position, _ in latches}
+    for position, path in enumerate(flops):
+        if not any(fnmatch.fnmatchcase(path, glob) for glob in first_stages):
+            continue
+        if position + 1 == len(flops):
+            if not broken:
+                faults.append(f"chain {chain}: synchronizer first stage {path} ends the chain")
+        elif position + 1 in latch_ahead:
+            faults.append(f"chain {chain}: synchronizer first stage {path} ends a run at a lock-up latch")
+        elif level_of(flops[position + 1]) != level_of(path):
+            faults.append(f"chain {chain}: synchronizer first stage {path} ends a run at "
+                          f"{flops[position + 1]}")
+    return faults
+
+
+# ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
 def write_bench(path, module, args, settings, lengths, inverting, hold):
@@ -142,6 +268,14 @@ def write_bench(path, module, args, settings, lengths, inverting, hold):
     longest = max([length for length in lengths if length > 0] or [1])
     segment = longest + MARGIN
     cycles = 4 * segment + longest
+    lags = settings.get("lag_ns", {})
+    for name, lag in lags.items():
+        if name not in settings["clocks"] or not 0 < lag < settings["period_ns"] / 2:
+            raise NetlistError(f"lag of {name} must be a shift clock's and under half the period")
+    lagged = "".join(f"""
+  reg               lagged_{name} = 1'b0;
+  always @(shift_clock) lagged_{name} <= #({lag}) shift_clock;
+""" for name, lag in lags.items())
     connections = []
     for name in module.port_order:
         direction = module.directions[name]
@@ -150,6 +284,8 @@ def write_bench(path, module, args, settings, lengths, inverting, hold):
             connections.append(f".{name}(scan_in_drive)" if width else f".{name}(scan_in_drive[0])")
         elif name == args.scan_out:
             connections.append(f".{name}(scan_out_seen)" if width else f".{name}(scan_out_seen[0])")
+        elif name in lags:
+            connections.append(f".{name}(lagged_{name})")
         elif name in settings["clocks"]:
             connections.append(f".{name}(shift_clock)")
         elif direction == "input":
@@ -168,7 +304,7 @@ module scan_shift_tb;
   reg               shift_clock = 1'b0;
   reg  [CHAINS-1:0] scan_in_drive;
   wire [CHAINS-1:0] scan_out_seen;
-
+{lagged}
   {module.name} dut (
     {(","+chr(10)+"    ").join(connections)}
   );
@@ -293,28 +429,48 @@ def check(args):
     for chain in range(chain_count):
         in_bit = bit_name(module, args.scan_in, chain)
         out_bit = bit_name(module, args.scan_out, chain)
-        flops, inversions, broken = tracer.chain(out_bit, in_bit)
-        traced.append((flops, inversions, broken))
+        flops, inversions, broken, latches = tracer.chain(out_bit, in_bit)
+        traced.append((flops, inversions, broken, latches))
         if broken:
             failures.append(f"chain {chain} broken: {broken}, {len(flops)} flops traced back from {out_bit}")
             report.append(f"chain {chain} {in_bit} -> {out_bit}: broken, {broken}")
         else:
             report.append(f"chain {chain} {in_bit} -> {out_bit}: {len(flops)} flops, "
-                          f"{inversions} inversions")
+                          f"{inversions} inversions, {len(latches)} lock-up latches")
+
+    # clock domains and synchronizer first stages
+    partitions = tuple(instance + "/" for paths in design.instances_of.values() for instance in paths)
+
+    def level_of(path):
+        return next((prefix for prefix in partitions if path.startswith(prefix)), "")
+
+    first_stages = settings.get("first_stages", [])
+    for chain, (flops, _, broken, latches) in enumerate(traced):
+        faults, changes = domain_faults(tracer, chain, flops, latches, broken)
+        faults += first_stage_faults(chain, flops, latches, first_stages, level_of, broken)
+        failures.extend(faults)
+        report.append(f"chain {chain}: {changes} changes of clock domain, {len(latches)} lock-up latches, "
+                      f"{len(faults)} faults of domain or synchronizer")
 
     # every flop on exactly one chain
     sequential = [(path, master) for path, master, _ in design.cells if SEQUENTIAL.match(master)]
     on_chain = {}
-    for chain, (flops, _, _) in enumerate(traced):
+    lockups = {}
+    for chain, (flops, _, _, latches) in enumerate(traced):
         for path in flops:
             if path in on_chain:
                 failures.append(f"{path} is on chains {on_chain[path]} and {chain}")
             on_chain[path] = chain
+        for _, path in latches:
+            if path in lockups:
+                failures.append(f"{path} is on chains {lockups[path]} and {chain}")
+            lockups[path] = chain
     exempt = [path for path, master in sequential
               if path not in on_chain and any(fnmatch.fnmatch(master, glob) for glob in settings["exempt"])]
     missing = [f"{path} ({master})" for path, master in sequential
-               if path not in on_chain and path not in set(exempt)]
+               if path not in on_chain and path not in lockups and path not in set(exempt)]
     report.append(f"flops: {len(sequential)} in the netlist, {len(on_chain)} on chains, "
+                  f"{len(lockups)} lock-up latches on chains, "
                   f"{len(exempt)} exempt ({', '.join(settings['exempt']) or 'none'}), {len(missing)} on no chain")
     if missing:
         failures.append(f"{len(missing)} flops on no chain, first {', '.join(missing[:5])}")
@@ -341,8 +497,8 @@ def check(args):
         sub_lists[name] = read_chain_list(path)
     if top_chains is None and not sub_lists:
         report.append("no chain list given: lengths are taken from the netlist")
-    for chain, (flops, inversions, broken) in enumerate(traced):
-        own = [path for path in flops if "/" not in path]
+    for chain, (flops, inversions, broken, _) in enumerate(traced):
+        own = [path for path in flops if not level_of(path)]
         partitioned = len(own) != len(flops)
         entry = None
         if top_chains is not None:
@@ -375,7 +531,7 @@ def check(args):
         for instance in instances:
             prefix = instance + "/"
             runs = []
-            for flops, _, broken in traced:
+            for flops, _, broken, _ in traced:
                 current = None
                 for path in flops:
                     if path.startswith(prefix):
@@ -405,7 +561,7 @@ def check(args):
 
     # Every SDFH link inverts once, so a chain of n flops inverts when n is odd.
     inverting = [length > 0 and length % 2 == 1 for length in lengths]
-    for chain, (flops, inversions, broken) in enumerate(traced):
+    for chain, (flops, inversions, broken, _) in enumerate(traced):
         if not broken and lengths[chain] > 0 and inversions % 2 != lengths[chain] % 2:
             failures.append(f"chain {chain}: {inversions} inversions on {lengths[chain]} flops")
         if lengths[chain] <= 0:
@@ -418,7 +574,9 @@ def check(args):
                                   out, args.timeout)
     shift_lines = [line for line in log.splitlines() if line.startswith("SHIFT ")]
     report.extend(shift_lines)
-    report.append(f"simulation: {cycles} shift cycles in {seconds:.0f} s, exit {code}")
+    lags = ", ".join(f"{name} {lag} ns behind" for name, lag in settings.get("lag_ns", {}).items())
+    report.append(f"simulation: {cycles} shift cycles in {seconds:.0f} s, exit {code}"
+                  + (f", {lags} the other clocks" if lags else ""))
     verdict = shift_lines[-1] if shift_lines else ""
     if code is None:
         failures.append(f"simulation timed out after {args.timeout} s")
