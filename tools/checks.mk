@@ -44,7 +44,7 @@ TOP_SCAN_NETLIST  ?= $(TOP_DIR)/rnc_placed.v
 TOP_SCAN_CHAINS   ?= $(TOP_REPORTS)/scan_chains.txt
 TOP_SCAN_DEPS     ?=
 
-.PHONY: scan-rnc_bank scan-rnc scan-selftest
+.PHONY: scan-rnc_bank scan-rnc scan-selftest scan-selftest-rnc
 scan-rnc_bank: $(CHECKS_MODELS) $(BANK_SCAN_DEPS)
 	$(PYTHON) $(CHECKS_OWN)/scan_shift.py --top rnc_bank --netlist $(BANK_SCAN_NETLIST) \
 	  --chains $(BANK_SCAN_CHAINS) $(CHECKS_RUN) --out $(CHECKS_DIR)/scan_rnc_bank
@@ -70,6 +70,43 @@ scan-selftest: $(CHECKS_MODELS) $(BANK_SCAN_DEPS)
 	  grep -q "^SHIFT chain 0 .* mismatches 0" $(SCAN_SELFTEST)/check.log || \
 	  { echo "scan_shift.py failed, but not on the cut chain alone"; exit 1; }
 	@echo "scan_shift.py failed on the cut chain, as it must"
+
+# Three faults on the first top chain through a lock-up latch: the latch
+# taken out, the latch made transparent while its clock is high, and a
+# synchronizer's first stage moved ahead of the latch, with the chain list
+# in the new order. Each must fail on its own rule and on nothing else. The
+# two latch faults must also lose a bit in the shift, where core_clk lags,
+# and the moved first stage must still shift.
+TOP_SCAN_SELFTEST = $(CHECKS_DIR)/scan_selftest_rnc
+
+# fault, chain list of the run, expected fault line, fault lines, chains that miss
+define top_scan_fault
+	mkdir -p $(TOP_SCAN_SELFTEST)/$(1)
+	$(PYTHON) $(CHECKS_OWN)/break_netlist.py $(1) --netlist $(TOP_SCAN_NETLIST) --partition-netlist $(BANK_SCAN_NETLIST) \
+	  --top rnc --models $(CHECKS_MODELS) --chains $(TOP_SCAN_CHAINS) --out-chains $(TOP_SCAN_SELFTEST)/$(1)/scan_chains.txt \
+	  --out $(TOP_SCAN_SELFTEST)/$(1)/rnc.v > $(TOP_SCAN_SELFTEST)/$(1)/fault.txt \
+	  || { cat $(TOP_SCAN_SELFTEST)/$(1)/fault.txt; exit 1; }
+	cat $(TOP_SCAN_SELFTEST)/$(1)/fault.txt
+	@if $(PYTHON) $(CHECKS_OWN)/scan_shift.py --top rnc --netlist $(TOP_SCAN_SELFTEST)/$(1)/rnc.v \
+	    --netlist $(BANK_SCAN_NETLIST) --chains $(2) --sub-chains rnc_bank=$(BANK_SCAN_CHAINS) $(CHECKS_RUN) \
+	    --out $(TOP_SCAN_SELFTEST)/$(1) > $(TOP_SCAN_SELFTEST)/$(1)/check.log 2>&1; then \
+	  cat $(TOP_SCAN_SELFTEST)/$(1)/check.log; echo "scan_shift.py passed the top with fault $(1)"; exit 1; \
+	fi
+	@grep -E "^(FAIL|SCAN FAIL|SHIFT chain .* mismatches [1-9])" $(TOP_SCAN_SELFTEST)/$(1)/check.log
+	@log=$(TOP_SCAN_SELFTEST)/$(1)/check.log; \
+	  chain=$$(sed -n 's/^faulty copy [^:]*: chain \([0-9]*\):.*/\1/p' $(TOP_SCAN_SELFTEST)/$(1)/fault.txt); \
+	  test -n "$$chain" && grep -q "^FAIL chain $$chain: $(3)" $$log && \
+	  test "$$(grep -c '^FAIL' $$log)" = "$(4)" && \
+	  test "$$(grep -E -c '^SHIFT chain [0-9]+ .* mismatches [1-9]' $$log)" = "$(5)" && \
+	  { test "$(5)" = 0 || grep -q "^SHIFT chain $$chain .* mismatches [1-9]" $$log; } || \
+	  { echo "scan_shift.py failed, but not on fault $(1) alone"; exit 1; }
+	@echo "scan_shift.py failed on fault $(1), as it must"
+endef
+
+scan-selftest-rnc: $(CHECKS_MODELS) $(BANK_SCAN_DEPS) $(TOP_SCAN_DEPS)
+	$(call top_scan_fault,lockup-bypass,$(TOP_SCAN_CHAINS),.* with no lock-up latch,2,1)
+	$(call top_scan_fault,lockup-phase,$(TOP_SCAN_CHAINS),lock-up latch .* is transparent,2,1)
+	$(call top_scan_fault,first-stage-last,$(TOP_SCAN_SELFTEST)/first-stage-last/scan_chains.txt,synchronizer first stage .* ends a run at a lock-up latch,1,0)
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -108,6 +145,6 @@ reset-selftest: $(CHECKS_MODELS) $(BANK_RESET_NETLIST)
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-rnc_bank checks-rnc checks-selftest
 checks-rnc_bank: scan-rnc_bank reset-rnc_bank
-checks-rnc: scan-rnc reset-rnc
+checks-rnc: scan-rnc scan-selftest-rnc reset-rnc
 checks-selftest: scan-selftest reset-selftest
 checks: checks-selftest checks-rnc_bank checks-rnc
