@@ -45,7 +45,12 @@ model = ["tb/models/fakeram7_64x28.v"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched ahead of the clock tree; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latch of a scan chain between its link_clk and core_clk flops, transparent while link_clk is low"
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's functional ones

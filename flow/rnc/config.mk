@@ -97,6 +97,42 @@ export PRE_RESIZE_TCL         = $(RNC_FLOW_DIR)/bus_routes.tcl
 export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# RNC_FLOW_SDC is passed in by rnc.mk, because SDC_FILE is gone by the time
+# post_cts.tcl reads the constraints again. The partition's mean insertion
+# delay at the slow corner (187.2 ps in its final timing report, ps) is used
+# only to report where its flops are clocked against the top's.
+export PRE_CTS_TCL                   = $(RNC_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL                  = $(RNC_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING        = 1
+export RNC_PARTITION_CLOCK_LEAD      = 187
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Times in ps.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The global route is allowed to end with overflow, so that the first pass
+# reaches a GDS; the overflow check of rnc.mk records it. Detailed routing
+# is bounded in its iterations for the same reason.
+export GLOBAL_ROUTE_ARGS           = -allow_congestion -congestion_iterations 30 -verbose
+export DETAILED_ROUTE_END_ITERATION ?= 12
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# The partitions' GDS is merged in; their SRAMs are empty cells there.
+export ADDITIONAL_GDS       = $(BANK_GDS)
+export GDS_ALLOW_EMPTY      = fakeram7_.*
+export PRE_FINAL_REPORT_TCL = $(RNC_FLOW_DIR)/pre_final_report.tcl
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 # M7 straps land on the partitions' M6 supply pins and carry the M8 and M9

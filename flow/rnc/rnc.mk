@@ -14,6 +14,7 @@ endif
 
 PYTHON          ?= python3
 OPENROAD        ?= openroad
+STAMP           ?= $(PYTHON) $(ROOT_DIR)/flow/common/stamp.py
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # ============================================================================
@@ -107,27 +108,89 @@ TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
                    SYNTH_NETLIST_FILES=$(TOP_SYNTH_NETLIST) SDC_FILE=$(TOP_SDC) \
                    BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
-                   DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1
+                   DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1 \
+                   RNC_FLOW_SDC=$(TOP_SDC) CTS_ARGS="$(PNR_CTS_ARGS)" BANK_GDS=$(BANK_GDS) \
+                   RNC_SCAN_TCL=$(TOP_SCAN_TCL)
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_CONFIG) $(BANK_LEF) \
                    $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(addprefix $(RNC_FLOW_DIR)/,geometry.tcl outline.tcl \
                    pins.tcl partitions.tcl tapcell.tcl pdn.tcl reset_cells.tcl)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOORPLAN_INPUTS)
-	rm -rf $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+$(TOP_DIR)/stamps/floorplan: FORCE $(TOP_SYNTH_NETLIST) $(BANK_LEF)
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_FLOORPLAN_INPUTS)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	rm -rf $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_*
 	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
 
 # Placement holds the walker hub and the lane segments in regions during
 # global placement, and ends with the stock flow's design repair, a setup
 # repair on estimated wires and legalization, so that its timing counts
 # repeated wires.
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(RNC_FLOW_DIR)/,regions.tcl \
-    regions_release.tcl bus_routes.tcl repair_placed.tcl)
+$(TOP_DIR)/stamps/place: FORCE $(TOP_RESULTS)/2_floorplan.odb
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(RNC_FLOW_DIR)/,regions.tcl \
+	  regions_release.tcl bus_routes.tcl repair_placed.tcl)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/stamps/place
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_ORFS) do-place
 
-.PHONY: rnc-floorplan rnc-place
+# Clock tree, from the placed database. Scan is inserted ahead of the tree
+# (pre_cts.tcl sources scan_insert.tcl), so that the swapped flops are on it
+# and the placement stays as it was judged.
+TOP_SCAN_TCL   ?= $(RNC_FLOW_DIR)/scan_insert.tcl
+TOP_CTS_INPUTS  = $(TOP_CONFIG) $(TOP_SDC) $(TOP_SDC_PARTS) $(addprefix $(RNC_FLOW_DIR)/,pre_cts.tcl post_cts.tcl \
+                  scan_swap.tcl scan_stitch.tcl repair_placed.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl $(TOP_SCAN_TCL)
+
+$(TOP_DIR)/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/stamps/cts
+	rm -f $(TOP_RESULTS)/4_*
+	$(TOP_ORFS) do-cts
+	cat $(TOP_REPORTS)/partition_clock.txt
+
+# Routing, from the clock tree. The overflow of the global route is
+# recorded and does not stop the stage (see config.mk).
+$(TOP_DIR)/stamps/route: FORCE $(TOP_RESULTS)/4_cts.odb
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/stamps/route
+	rm -f $(TOP_RESULTS)/5_*
+	$(TOP_ORFS) do-5_1_grt
+	$(PYTHON) $(ROOT_DIR)/flow/common/overflow.py $(TOP_LOGS)/5_1_grt.log > $(TOP_DIR)/route_overflow.txt 2>&1 \
+	  || echo "global route ends with overflow, recorded in $(TOP_DIR)/route_overflow.txt"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist, the merged GDS and the SPEF of each corner
+TOP_FINAL      = $(TOP_DIR)/final
+BANK_GDS       = $(BUILD_DIR)/rnc_bank/final/rnc_bank.gds
+
+$(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/5_route.odb $(BANK_GDS) $(TOP_CONFIG) \
+	  $(RNC_FLOW_DIR)/pre_final_report.tcl $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py
+
+$(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-finish do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/rnc.v
+	DESIGN_ODB=$(TOP_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_CORNERS="slow typical fast" \
+	  OUT_PREFIX=$(TOP_FINAL)/rnc $(PNR_RUN) $(ROOT_DIR)/flow/common/export_final.tcl > $(TOP_FINAL)/export.log 2>&1 \
+	  || (tail -20 $(TOP_FINAL)/export.log; exit 1)
+	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/rnc.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# The scan-shift check reads the routed top and its chain list.
+TOP_SCAN_NETLIST = $(TOP_FINAL)/rnc.v
+TOP_SCAN_CHAINS  = $(TOP_REPORTS)/scan_chains.txt
+TOP_SCAN_DEPS    = $(TOP_FINAL)/rnc.def
+
+.PHONY: rnc-floorplan rnc-place rnc-cts rnc-route rnc-final
 rnc-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 rnc-place: $(TOP_RESULTS)/3_place.odb
+rnc-cts: $(TOP_RESULTS)/4_cts.odb
+rnc-route: $(TOP_RESULTS)/5_route.odb
+rnc-final: $(TOP_FINAL)/rnc.def
 
 # ============================================================================
 # Placed timing, trial global route and picture
