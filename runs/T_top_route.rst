@@ -71,3 +71,78 @@ script needs two additions before the top can use it: a lock-up latch
 the ``core_clk`` flops, and chains that end on a partition's ``scan_in``
 pin rather than on a port, with no chain ending on a synchronizer's first
 stage.
+
+Cause of the overflow
+=====================
+
+A fourth look read the router's own capacity and usage rather than moving
+cells. The router's gcell grid (0.57 um) was rebuilt with the supply grid
+and the partitions' outlines as obstructions; it matched the capacities of
+the router's congestion report on 85% of the 20,000 listed edges and came
+within one track on the rest. All runs below are global routes only, on
+copies of the T20 database with four threads; the base run repeats T20.
+
+Two findings explain most of the figure. First, 87% of the gcells over
+raw capacity (31,568 of 36,469) are horizontal M2, M4 and M6 wires laid over
+partitions, where the abstract leaves no track. They fill wedges beside the
+walker strip, the column channel and channel 1 (picture below, red). The
+same 2,741 nets routed alone cover only 829 such gcells, so they lie there
+because the corridors beside them are full. Second, the corridors are full
+at the plan's own loads. The trial route kept 39% to 48% of each layer's
+raw tracks instead of the planned 55%, because the router takes the straps
+out first and rounds every gcell down, and several cuts carry more nets than
+even 55% allows:
+
+====================================  ======  ======  ======  ===========
+Cut                                   Plan    55%     Raw     T20 usage
+                                      load    tracks  tracks
+====================================  ======  ======  ======  ===========
+channel 1 under column A              365     420     656     423
+channel 2 under column A              385     420     668     393
+south strip at the column channel     742     849     1,257   824
+column channel beside the south row   303     412     695     476
+leg channel beside the south row      311     412     685     636
+====================================  ======  ======  ======  ===========
+
+The nets that cross the column and leg channels are driven by repair
+buffers (100% and 98% of them). The channels hold no cells since T17, so
+the repeaters stand at their ends, 544 of them in the south strip at the
+foot of the column channel. The lane segments' gates gather within about
+40 um of the column edges, which leaves M7 over the middle of each column
+unused. The ends of channel 1 carry more nets than raw tracks (716 nets on
+587 tracks at x = 38 um).
+
+====================================================  ===========  =======  ==========
+Global route only, on T20                             Overflow     Die      Routed
+                                                      tracks       over     WNS ps
+                                                                   100%
+====================================================  ===========  =======  ==========
+base (T20 repeated)                                   548,151      9.4%     -309.7
+M7 supply straps removed                              515,228      8.3%     -294.5
+55% of raw tracks kept on every layer                 262,543      10.1%    -375.5
+repair buffers removed (a bound, not a design)        320,661      7.6%     -5,993
+lane gates moved to their bank pins' x, no repair     524,906      8.3%     -1,248.9
+====================================================  ===========  =======  ==========
+
+Neither the abstract (it obstructs M1 to M6 only), the M7 straps (6% of the
+overflow), the partitions' pin edges (about 1%), timing-driven routing nor
+track snapping is the cause. The overflow is a property of the wire plan:
+channels 1 and 2 would need about 80 to 100 fewer wires each, and the leg
+channel's shortest-path demand alone is 91% of its raw tracks. The
+candidates for a later floorplan are the slot buses of banks 2, 3, 6 and 7
+moved onto M7 by via-point buffers, as ``bus_routes.tcl`` does for banks 6
+and 7, and repeaters of row-crossing nets kept out of the corridors' ends.
+Neither was tried here.
+
+The trial route of ``report_place.tcl`` now keeps 55% of each layer's raw
+tracks, as the floorplan document says it does, with adjustments of 0.305
+(M2), 0.375 (M3 and M4), 0.36 (M5) and 0.33 (M6 and M7). That halves the
+router's overflow tracks but not the share of the die over raw capacity,
+which does not depend on the adjustment.
+
+.. image:: ../doc/images/rnc_congestion_t20.png
+
+Global route of T20 against raw capacity: red gcells carry more horizontal
+wires than raw tracks, blue more vertical ones, magenta both, and light grey
+gcells are over the router's allowance only. Partitions are outlined in
+green; the notch is dark.

@@ -52,7 +52,13 @@ close $summary
 # Routed before the clock tree and repair, only to see whether the channels
 # and strips carry the buses as the wire plan counts them.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.45
+# The router takes the supply straps out first and rounds each gcell's
+# tracks down, so a flat 0.45 kept only 39% to 48% of the raw tracks. These
+# values keep 55% of each layer's raw tracks on the placed top's gcell grid,
+# as the wire plan counts them.
+foreach {layer adjustment} {M2 0.305 M3 0.375 M4 0.375 M5 0.36 M6 0.33 M7 0.33} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $out.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> $out.summary.txt
