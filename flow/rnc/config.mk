@@ -120,9 +120,11 @@ export HOLD_SLACK_MARGIN  = 10
 # ----------------------------------------------------------------------------
 # The global route is allowed to end with overflow, so that the first pass
 # reaches a GDS; the overflow check of rnc.mk records it. Detailed routing
-# is bounded in its iterations for the same reason.
+# is bounded in its iterations for the same reason, and its wiring is kept
+# with whatever violations and open nets it leaves.
 export GLOBAL_ROUTE_ARGS           = -allow_congestion -congestion_iterations 30 -verbose
 export DETAILED_ROUTE_END_ITERATION ?= 12
+export POST_DETAIL_ROUTE_TCL        = $(RNC_FLOW_DIR)/post_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Finish

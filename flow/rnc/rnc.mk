@@ -150,16 +150,20 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/stamps/cts
 	cat $(TOP_REPORTS)/partition_clock.txt
 
 # Routing, from the clock tree. The overflow of the global route is
-# recorded and does not stop the stage (see config.mk).
+# recorded and does not stop the stage (see config.mk). The detailed route
+# stops with an error while nets stay open; post_detail_route.tcl has then
+# written its wiring and the count of open nets, and the stage goes on.
 $(TOP_DIR)/stamps/route: FORCE $(TOP_RESULTS)/4_cts.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG)
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/stamps/route
 	rm -f $(TOP_RESULTS)/5_*
 	$(TOP_ORFS) do-5_1_grt
 	$(PYTHON) $(ROOT_DIR)/flow/common/overflow.py $(TOP_LOGS)/5_1_grt.log > $(TOP_DIR)/route_overflow.txt 2>&1 \
 	  || echo "global route ends with overflow, recorded in $(TOP_DIR)/route_overflow.txt"
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route || test -f $(TOP_RESULTS)/5_2_route.odb
+	cat $(TOP_REPORTS)/route_open_nets.txt
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist, the merged GDS and the SPEF of each corner
 TOP_FINAL      = $(TOP_DIR)/final
@@ -169,14 +173,19 @@ $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
 	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/5_route.odb $(BANK_GDS) $(TOP_CONFIG) \
 	  $(RNC_FLOW_DIR)/pre_final_report.tcl $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py
 
+# While the route leaves shorts, extraction in the final report stops after
+# the database, DEF and netlist are written; the GDS is then merged all the
+# same, and the missing SPEF is reported. Flat timing and sign-off fail on
+# it in their turn.
 $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 	rm -f $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) do-finish || test -f $(TOP_RESULTS)/6_final.def
+	$(TOP_ORFS) do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/rnc.v
 	DESIGN_ODB=$(TOP_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_CORNERS="slow typical fast" \
 	  OUT_PREFIX=$(TOP_FINAL)/rnc $(PNR_RUN) $(ROOT_DIR)/flow/common/export_final.tcl > $(TOP_FINAL)/export.log 2>&1 \
-	  || (tail -20 $(TOP_FINAL)/export.log; exit 1)
+	  || (tail -3 $(TOP_FINAL)/export.log; echo "no SPEF of the top: extraction stopped, see $(TOP_FINAL)/export.log")
 	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/rnc.gds
 	cp $(TOP_RESULTS)/6_final.def $@
 
