@@ -25,7 +25,8 @@ STEP_FIELDS = [("case_id", 8), ("flags", 16), ("chip_id", 8), ("epoch", 8), ("va
                ("ready_pct", 32), ("stall_port", 8), ("stall_cycles", 16), ("delay_min", 16),
                ("delay_max", 16), ("out_ready_pct", 8), ("in_gap_pct", 8), ("reset_kind", 8),
                ("reset_trigger", 8), ("reset_param", 16), ("reset_phase", 8),
-               ("post_delay", 16), ("post_chip", 8), ("post_epoch", 8), ("bogus", 8)]
+               ("post_delay", 16), ("post_chip", 8), ("post_epoch", 8), ("bogus", 8),
+               ("left_chip", 8), ("left_epoch", 8)]
 
 FLIT_FIELDS = [("step", 16), ("flags", 8), ("spare", 4), ("ptr", 36)]
 
@@ -35,6 +36,7 @@ PROBE, BURST, LOAD, TRIGGER, GATE = 1, 2, 4, 8, 16
 # step flags
 CONFIG, INVALIDATE, HOLD, MUST, WINDOW, STALE, JUNK, INV_MID = 1, 2, 4, 8, 16, 32, 64, 128
 NEED_IN_BP, INJECT_STALE, REVERSE, ONE_ACK, ALL_IN = 256, 512, 1024, 2048, 4096
+HOST_WAIT, ROUTER, HOLD_LATE = 8192, 16384, 32768
 
 # resets and triggers
 NO_RESET, CORE, LINK, BOTH = 0, 1, 2, 3
@@ -44,7 +46,7 @@ AT_TIME, AT_FILL_FLIT, AT_CONFIG_FLIT, AFTER_HEADER, AFTER_MISS, BEFORE_LINK_EDG
 WRONG_EPOCH, WRONG_GEN, WRONG_PTR, NOT_WAITING = 1, 2, 4, 8
 
 # expected flit flags
-MUST_SEE, MAY_REPEAT = 1, 2
+MUST_SEE, MAY_REPEAT, LATE = 1, 2, 4
 
 END_STEP = 0xFF
 END_REQUEST = 0xFFFF
@@ -168,8 +170,9 @@ class Run:
     def step(self, case, traffic, flags=0, valid_pct=100, ready_pct=(100, 100, 100, 100),
              stall_port=0xFF, stall_cycles=0, delay=(4, 60), out_ready_pct=100, in_gap_pct=10,
              reset=NO_RESET, trigger=AT_TIME, param=0, phase=50, post_delay=10, bogus=0,
-             fill_order="random"):
-        """traffic[port] is a list of (ptr, flags, gap)."""
+             fill_order="random", late=()):
+        """traffic[port] is a list of (ptr, flags, gap). The home answers the
+        pointers in late only after the step's link reset or hold release."""
         number = len(self.steps)
         record = dict(case_id=self.case(case), flags=flags, valid_pct=valid_pct,
                       stall_port=stall_port, stall_cycles=stall_cycles, delay_min=delay[0],
@@ -254,6 +257,8 @@ class Run:
                     flit_flags |= MAY_REPEAT
             if crowded:
                 flit_flags |= MAY_REPEAT
+            if ptr in late:
+                flit_flags |= LATE
             self.flits.append(dict(step=number, flags=flit_flags, ptr=ptr))
         self.seen |= set(allocated)
         if flags & INV_MID:
@@ -265,9 +270,23 @@ class Run:
             self.uncertain |= set(step_ptrs)
             self.model.core_reset()
             self.home.pending = []
-            chip_id, epoch = self.new_config()
-            record["post_chip"], record["post_epoch"] = chip_id, epoch
-            self.deliver([rm.config_flit(rm.REG_CHIP_ID, (epoch << 8) | chip_id)])
+            if flags & ROUTER:
+                # L2: writes left at the router reach the block after a
+                # second core reset, ahead of the host's new ones
+                used = {self.epoch}
+                record["left_chip"], record["left_epoch"] = self.new_config()
+                used.add(self.epoch)
+                self.model.core_reset()
+                self.deliver([rm.config_flit(rm.REG_CHIP_ID, (self.epoch << 8) | self.chip_id),
+                              rm.config_flit(rm.REG_INVALIDATE, self.new_token())])
+                while self.epoch in used:
+                    self.new_config()
+            else:
+                self.new_config()
+            record["post_chip"], record["post_epoch"] = self.chip_id, self.epoch
+            self.deliver([rm.config_flit(rm.REG_CHIP_ID, (self.epoch << 8) | self.chip_id)])
+            if flags & HOST_WAIT:
+                self.invalidate()
             self.seen = set()
             self.pointers.new_lifetime()
         self.steps.append(record)
@@ -595,6 +614,20 @@ def misses():
         traffic = [[(first, 0, 0)] * 10, [(second, 0, 150)] + [(second, 0, 2)] * 3, [], []]
         run.step("replay_entry_reuse", traffic, flags=MUST, delay=(2, 8), stall_port=0,
                  stall_cycles=500)
+
+    # Walks to four lines whose fills are held fill the low pool entries of
+    # one bank, while other lines of the bank miss, fill and replay through
+    # the entries above them. An entry freed while still in use would be
+    # handed out again under a parked walk.
+    run.step("pool_churn", [[], [], [], []], flags=INVALIDATE)
+    for bank in range(8):
+        held = run.fresh(4, bank=bank)
+        churn = run.fresh(8, bank=bank)
+        traffic = [[(ptr, GATE, 0) for ptr in held for _ in range(4)] for _ in range(rm.PORTS)]
+        for port in range(rm.PORTS):
+            lines = churn[2 * port:2 * port + 2] * 4
+            traffic[port] += [(ptr, GATE, 20 if n == 0 else 1) for n, ptr in enumerate(lines)]
+        run.step("pool_churn", traffic, flags=MUST | HOLD_LATE, delay=(2, 8), late=held)
     return run
 
 
@@ -749,6 +782,22 @@ def config():
         traffic = [[(target, 0, 0)], [], [(target, 0, 4)], []]
         run.step("duplicate_fill_link_reset", traffic, flags=MUST | INVALIDATE | INJECT_STALE,
                  delay=(30, 40))
+
+    # A link reset while an entry's fill waits in the fill buffer must not
+    # send its request again. Port 0 holds its responses, so the replays of
+    # its ten walks to one line block bank 0's own-slot queue, and the fill
+    # write of a later line waits behind them. The other ports' misses keep
+    # the entries below it waiting until the reset.
+    for entry in (1, 12):
+        first = run.pointers.make(bank=0)
+        below = [run.pointers.make(bank=0) for _ in range(entry - 1)]
+        target = run.pointers.make(bank=0)
+        traffic = [[(first, 0, 0)] * 10, [], [], []]
+        for n, ptr in enumerate(below):
+            traffic[1 + n % 3].append((ptr, 0, 0))
+        traffic[1].append((target, 0, 60))
+        run.step("resend_filling_entry", traffic, flags=MUST, reset=LINK, trigger=AT_TIME,
+                 param=400, stall_port=0, stall_cycles=1200, delay=(2, 8), late=below)
     return run
 
 
@@ -826,6 +875,20 @@ def reset_run(name, seed, kind):
         ptrs = run.fresh(16, bank=0)
         run.step("generation_after_core_reset", run.spread(ptrs, flags=GATE), flags=MUST | HOLD,
                  delay=(2, 16))
+
+        # L2: a miss in every bank from entry 0 at generation 1, its fill held
+        # across two core resets, with the host's writes after the first left
+        # at the router until after the second. Each line is then requested
+        # again from entry 0 at generation 1, and the old fill, sent first,
+        # differs from the real one only in its epoch.
+        run.step("l2_router_core_resets", [[], [], [], []], flags=HOST_WAIT, reset=CORE,
+                 trigger=AT_TIME, param=5, post_delay=5)
+        ptrs = [run.pointers.make(bank=bank) for bank in range(8)]
+        run.step("l2_router_core_resets", run.spread(ptrs, gaps=(0, 0), flags=GATE),
+                 flags=HOLD | HOST_WAIT | ROUTER, reset=CORE, trigger=AFTER_REQUEST, param=40,
+                 post_delay=5, delay=(4, 20))
+        run.step("l2_router_core_resets", run.spread(ptrs, gaps=(0, 0)),
+                 flags=MUST | INJECT_STALE, delay=(4, 20))
     return run
 
 

@@ -163,6 +163,7 @@ module rnc_tb;
   int          op_taken;
   int          op_done;
   int          release_seq = 0;
+  logic        router_hold = 1'b0;
   int          check_seq   = -1;
   int          checked_seq;
   logic        home_idle;
@@ -188,6 +189,7 @@ module rnc_tb;
     .op_taken          (op_taken),
     .op_done           (op_done),
     .release_seq       (release_seq),
+    .router_hold       (router_hold),
     .check_seq         (check_seq),
     .checked_seq       (checked_seq),
     .link_in_valid     (link_in_valid),
@@ -279,7 +281,7 @@ module rnc_tb;
   end
 
   // The core reset reaches the link ports through a two-stage synchronizer
-  // and a closing register, so transfers are allowed at three more edges.
+  // and closes them at its second edge, so transfers are allowed at two.
   always @(posedge link_clk) begin : link_port_checks
     bit in_transfer;
     bit out_transfer;
@@ -290,7 +292,7 @@ module rnc_tb;
     if (checks_on) begin
       if (!link_rst_n && (link_in_ready !== 1'b0 || link_out_valid !== 1'b0))
         fail("link_in_ready or link_out_valid high in link reset");
-      if (link_rst_n && core_low_edges > 3 && (link_in_ready !== 1'b0 || link_out_valid !== 1'b0))
+      if (link_rst_n && core_low_edges > 2 && (link_in_ready !== 1'b0 || link_out_valid !== 1'b0))
         fail($sformatf("link_in_ready or link_out_valid high %0d link_clk edges into a core reset",
                        core_low_edges));
       if (up_edges > 0 && up_edges <= 2 && (in_transfer || out_transfer))
@@ -373,6 +375,10 @@ module rnc_tb;
   int    case_flits   [MAX_CASES];
   string case_note    [MAX_CASES];
   int    resets_applied = 0;
+
+  // step in progress, for a report cut short
+  int    running_case   = -1;
+  int    running_errors = 0;
 
   initial begin
     for (int n = 0; n < MAX_STEPS; n++)
@@ -557,9 +563,27 @@ module rnc_tb;
       reset_walking = walk_step == number;
       apply_reset(int'(st.reset_kind));
       case_resets[st.case_id]++;
+
+      // L2: the host's writes wait at the router across a second core reset,
+      // and reach the block after it, ahead of the host's new writes
+      if (st.reset_kind[0] && st.flags[S_ROUTER]) begin
+        core_cycles(int'(st.post_delay));
+        router_hold = 1'b1;
+        host_op(0, {4'h0, st.left_epoch[3:0], st.left_chip}, 1'b0);
+        host_op(1, new_token(), 1'b0);
+        core_cycles(30);
+        apply_reset(RESET_CORE);
+        case_resets[st.case_id]++;
+        router_hold = 1'b0;
+      end
+
+      // host after a core reset: register 0, then register 1 if the walkers
+      // wait for the acknowledge
       if (st.reset_kind[0]) begin
         core_cycles(int'(st.post_delay));
         host_op(0, {4'h0, st.post_epoch[3:0], st.post_chip}, 1'b1);
+        if (st.flags[S_HOST_WAIT])
+          host_op(1, new_token(), 1'b1);
       end
     end
     reset_busy = 1'b0;
@@ -651,6 +675,9 @@ module rnc_tb;
     resets_before = resets_applied;
     reset_walking = 1'b0;
     step_number   = number;
+
+    running_case   = id;
+    running_errors = errors_before;
     repeat (2) @(posedge link_clk);
     window_on = st.flags[S_WINDOW];
 
@@ -671,7 +698,8 @@ module rnc_tb;
       fork
         invalidate_control(number);
       join_none
-    end else if (st.flags[S_HOLD] && !st.flags[S_STALE]) begin
+    end else if ((st.flags[S_HOLD] || st.flags[S_HOLD_LATE]) && !st.flags[S_STALE]
+                 && !st.flags[S_ROUTER]) begin
       hold_busy = 1'b1;
       fork
         hold_control(number);
@@ -703,11 +731,12 @@ module rnc_tb;
       fail($sformatf("step %0d: %0d acknowledges for one invalidate that arrived",
                      number, ack_count - acks_before));
     if (resets_applied > resets_before && reset_walking && st.reset_kind[0]
-        && sum4(walker_first) == first_before)
+        && !st.flags[S_HOST_WAIT] && sum4(walker_first) == first_before)
       fail($sformatf("step %0d: no walker request was presented in the first cycle after the reset",
                      number));
 
     // case totals
+    running_case = -1;
     case_steps[id]++;
     case_errors[id] += total_errors() - errors_before;
     case_walks[id]  += sum4(walker_accepted) - walks_before;
@@ -721,7 +750,7 @@ module rnc_tb;
       case_note[id] = $sformatf("acknowledges %0d for %0d invalidate writes", ack_count,
                                 invalidate_writes);
     if (st.flags[S_INJECT_STALE] || st.flags[S_STALE])
-      case_note[id] = $sformatf("old-generation fills %0d, same entry reallocated %0d",
+      case_note[id] = $sformatf("old fills %0d, same entry reallocated %0d",
                                 stale_sent, same_entry_count);
     if (st.bogus != 0 || st.flags[S_JUNK])
       case_note[id] = $sformatf("bogus fills %0d, junk packets %0d", bogus_sent, junk_sent);
@@ -758,6 +787,12 @@ module rnc_tb;
       if (latency_max[p] > lat_max) lat_max = latency_max[p];
     end
     failed = aborted || total_errors() > 0;
+
+    // a step cut short by the watchdog fails its case
+    if (running_case >= 0) begin
+      case_steps[running_case]++;
+      case_errors[running_case] += total_errors() - running_errors + 1;
+    end
 
     for (int id = 0; id < MAX_CASES; id++) begin
       string note;

@@ -19,6 +19,7 @@ module rnc_tb_home
   output int          op_taken,
   output int          op_done,
   input  int          release_seq,
+  input  logic        router_hold,
   input  int          check_seq,
   output int          checked_seq,
 
@@ -135,6 +136,8 @@ module rnc_tb_home
   fill_t       schedule [$];
   fill_t       held     [$];
   fill_t       stash    [$];
+  fill_t       late     [$];
+  bit          late_sent     = 1'b0;
   bit          holding       = 1'b0;
   int          bogus_left    = 0;
   int          release_taken = 0;
@@ -154,6 +157,10 @@ module rnc_tb_home
   fill_t       packet_fill;
   int          gap_left       = 0;
   bit          junk_next      = 1'b0;
+  bit          packet_router  = 1'b0;
+
+  // configuration flits that wait at the router across a core reset
+  logic [63:0] router [$];
 
   // resets
   bit          link_in_reset  = 1'b1;
@@ -226,6 +233,7 @@ module rnc_tb_home
         expected[flits[n].ptr] = flits[n].flags;
     holding    = settings.flags[S_HOLD];
     bogus_left = settings.bogus != 0 ? 8 : 0;
+    late_sent  = 1'b0;
   endtask
 
   task automatic check_step(input int number);
@@ -254,6 +262,12 @@ module rnc_tb_home
 
   task automatic release_held();
     int count;
+    foreach (late[n]) begin
+      late[n].ready = 32'(now + random_delay());
+      schedule.push_back(late[n]);
+    end
+    late.delete();
+    late_sent = 1'b1;
     count = held.size();
     for (int n = 0; n < count; n++) begin
       fill_t fill;
@@ -291,11 +305,22 @@ module rnc_tb_home
     fill.ready   = 32'(now + random_delay());
     key = {fill.bank, fill.index};
 
-    // old fill of this entry from before a link reset
+    // Old fills kept back from an earlier step go out ahead of the real one.
+    // A fill of another epoch waits until its own entry is requested again,
+    // where only the epoch tells it from the real fill.
     if (tracked && settings.flags[S_INJECT_STALE]) begin
       for (int n = stash.size() - 1; n >= 0; n--) begin
         if ({stash[n].bank, stash[n].index} == key)
           same_entry_count <= same_entry_count + 1;
+        if (stash[n].epoch != fill.epoch) begin
+          if ({stash[n].bank, stash[n].index} == key) begin
+            stash[n].ready = 32'(now);
+            stash[n].kind  = FILL_STALE;
+            schedule.push_back(stash[n]);
+            stash.delete(n);
+          end
+          continue;
+        end
         if ({stash[n].bank, stash[n].index} != key || stash[n].gen != fill.gen) begin
           stash[n].ready = 32'(now);
           stash[n].kind  = FILL_STALE;
@@ -321,7 +346,12 @@ module rnc_tb_home
       if (fill.ready <= bogus.ready)
         fill.ready = bogus.ready + 1;
     end
-    add_fill(fill);
+
+    // late pointers are answered only after the step's link reset or hold
+    if (tracked && !late_sent && expected.exists(fill.ptr) && expected[fill.ptr][F_LATE])
+      late.push_back(fill);
+    else
+      add_fill(fill);
   endtask
 
   // ==========================================================================
@@ -430,7 +460,7 @@ module rnc_tb_home
     if (trace)
       $display("TRACE %0t out %h entry %h gen %0d ptr %h", $time, flit, flit[49:43], flit[42:40],
                flit[35:0]);
-    if (core_edges > 0 && core_edges <= 3) begin
+    if (core_edges > 0 && core_edges <= 2) begin
       // flit that left before the core reset reached the link side
       if (flit[63:62] == TYPE_REQUEST && (flit[61:54] != old_chip_id || flit[53:50] != old_epoch))
         fail($sformatf("request flit %h at a core reset: source or epoch wrong", flit));
@@ -460,6 +490,22 @@ module rnc_tb_home
   endtask
 
   task automatic config_accepted(input logic [63:0] flit);
+    if (packet_router) begin
+      // written by the block although the host has moved on
+      if (!core_rst_n) begin
+        router.push_front(flit);
+      end else if (flit[61:58] == 4'd0) begin
+        chip_id         = flit[7:0];
+        epoch           = flit[11:8];
+        chip_known      = 1'b1;
+        reg0_confirmed  = 1'b0;
+        host_configured <= 1'b1;
+      end else begin
+        invalidate_writes <= invalidate_writes + 1;
+        ack_token = flit[15:8];
+      end
+      return;
+    end
     if (!core_rst_n) begin
       // may be lost in the inbound FIFO; sent again after the reset
       op_sent = 1'b0;
@@ -491,7 +537,9 @@ module rnc_tb_home
 
     // the router's end is reset: the packet in flight is lost
     if (packet_length > 0) begin
-      if (packet_kind == PACKET_CONFIG)
+      if (packet_kind == PACKET_CONFIG && packet_router)
+        router.push_front(packet[0]);
+      else if (packet_kind == PACKET_CONFIG)
         op_sent = 1'b0;
       packet_length = 0;
     end
@@ -522,6 +570,14 @@ module rnc_tb_home
     filled_at.delete();
     for (int k = 0; k < 128; k++)
       entry_reset[k] = 1'b1;
+
+    // the late fills now carry an old generation
+    foreach (late[n]) begin
+      late[n].ready = 32'(now);
+      schedule.push_back(late[n]);
+    end
+    late.delete();
+    late_sent = 1'b1;
 
     // old-generation fills kept back for the stale-fill case
     if (settings.flags[S_STALE]) begin
@@ -555,10 +611,18 @@ module rnc_tb_home
       op_sent     = 1'b0;
       op_accepted = 1'b0;
     end
+    // held fills either follow at once or are kept back for a later step
     foreach (held[n])
-      schedule.push_back(held[n]);
+      if (settings.flags[S_ROUTER])
+        stash.push_back(held[n]);
+      else
+        schedule.push_back(held[n]);
     held.delete();
     holding = 1'b0;
+    foreach (late[n])
+      schedule.push_back(late[n]);
+    late.delete();
+    late_sent = 1'b1;
   endtask
 
   // ==========================================================================
@@ -610,8 +674,14 @@ module rnc_tb_home
   task automatic begin_packet();
     int chosen;
 
-    // host operation first
-    if (op_ready()) begin
+    // flits left at the router, then the host's own
+    packet_router = 1'b0;
+    if (router.size() > 0 && !router_hold && core_rst_n) begin
+      packet[0]     = router.pop_front();
+      packet_length = 1;
+      packet_kind   = PACKET_CONFIG;
+      packet_router = 1'b1;
+    end else if (op_ready()) begin
       packet[0] = config_flit(ops[0].kind == OP_CHIP_ID ? 4'd0 : 4'd1, ops[0].data,
                               {$urandom, $urandom});
       packet_length = 1;
@@ -668,7 +738,11 @@ module rnc_tb_home
       op.internal = 1'b0;
       op.kind     = 2'(op_kind);
       op.data     = op_data;
-      if (op.kind == OP_CHIP_ID && !chip_known && !op_sent)
+      if (router_hold) begin
+        router.push_back(config_flit(op.kind == OP_CHIP_ID ? 4'd0 : 4'd1, op.data,
+                                     {$urandom, $urandom}));
+        op_done <= op_done + 1;
+      end else if (op.kind == OP_CHIP_ID && !chip_known && !op_sent)
         ops.push_front(op);
       else
         ops.push_back(op);
@@ -749,7 +823,8 @@ module rnc_tb_home
         if (release_edges > 1 && accepted_flit) begin
           release_watch = 1'b0;
           first_flit_count <= first_flit_count + 1;
-        end else if (release_edges == 1 && packet_length == 0 && !op_ready() && next_fill() < 0) begin
+        end else if (release_edges == 1 && packet_length == 0 && !op_ready() && next_fill() < 0
+                     && (router.size() == 0 || router_hold)) begin
           packet[0]       = {2'b00, 62'($urandom)};
           packet_length   = 1;
           packet_kind     = PACKET_JUNK;
@@ -775,7 +850,8 @@ module rnc_tb_home
     end
     both_up_before = both_up;
 
-    idle <= ops.size() == 0 && packet_length == 0 && schedule.size() == 0 && held.size() == 0;
+    idle <= ops.size() == 0 && packet_length == 0 && schedule.size() == 0 && held.size() == 0
+            && late.size() == 0 && router.size() == 0;
   end
 
 endmodule

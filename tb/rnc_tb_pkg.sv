@@ -43,6 +43,8 @@ package rnc_tb_pkg;
     logic [7:0]  post_chip;
     logic [7:0]  post_epoch;
     logic [7:0]  bogus;
+    logic [7:0]  left_chip;
+    logic [7:0]  left_epoch;
   } step_t;
 
   typedef struct packed {
@@ -81,6 +83,9 @@ package rnc_tb_pkg;
   localparam int S_REVERSE      = 10;
   localparam int S_ONE_ACK      = 11;
   localparam int S_ALL_IN       = 12;
+  localparam int S_HOST_WAIT    = 13;
+  localparam int S_ROUTER       = 14;
+  localparam int S_HOLD_LATE    = 15;
 
   // resets and triggers
   localparam int RESET_CORE = 1;
@@ -103,6 +108,7 @@ package rnc_tb_pkg;
   // expected flit flags
   localparam int F_MUST   = 0;
   localparam int F_REPEAT = 1;
+  localparam int F_LATE   = 2;
 
   // inbound packet kinds, as reported to the reset triggers
   localparam int PACKET_FILL   = 1;
