@@ -53,6 +53,52 @@ names  = ["scan_lockup_*"]
 reason = "lock-up latch of a scan chain between its link_clk and core_clk flops, transparent while link_clk is low"
 
 # -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_reset_ctrl.u_core_sync.stage1_q", "u_reset_ctrl.u_core_sync.stage2_q"]
+reason = "core reset synchronizer, asserted at once and released on core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["link_rst_n"]
+to     = ["u_reset_ctrl.u_link_sync.stage1_q", "u_reset_ctrl.u_link_sync.stage2_q",
+          "u_reset_ctrl.u_core_link_sync.stage1_q", "u_reset_ctrl.u_core_link_sync.stage2_q"]
+reason = "link reset synchronizers in the link domain and, for the FIFO core sides, in the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_reset_ctrl.u_core_sync.stage2_q"]
+reason = "synchronized core reset carried into the link domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_in.read_gray_q", "u_fifo_in.write_gray_q", "u_fifo_out.read_gray_q", "u_fifo_out.write_gray_q"]
+reason = "Gray-coded pointers of the two link FIFOs, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo_in.g_entry[*].data_q"]
+reason = "link-to-core FIFO words, read only from entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo_out.g_entry[*].data_q"]
+to     = ["u_link_out.flit_q"]
+reason = "core-to-link FIFO words, read only from entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n", "link_rst_n"]
+reason = "asynchronous assertion: each synchronizer's output falls with its raw reset through the flops' clear, and the registers behind it take that level as a synchronous reset; release is synchronous (specification, section 6.2)"
+
+# -----------------------------------------------------------------------------
 # Port budgets beyond the specification's functional ones
 # -----------------------------------------------------------------------------
 # Shift mode keeps the functional budgets of the walker and link ports.
