@@ -61,17 +61,18 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chain p runs from scan_in[p] through a share of the top's flops into bank
-# p's chain 0, and the bank drives scan_out[p]. The reset synchronizers'
-# flops have no scan twin and stay off the chains.
+# Chain p runs from scan_in[p] through bank p's chains, then from the bank's
+# last scan output through a share of the top's flops to scan_out[p], so the
+# banks' scan inputs stay on the ports as in the RTL. The reset
+# synchronizers' flops have no scan twin and stay off the chains.
 export SCAN_FLOP_MAP
 export SCAN_FLOP_MASTERS
 export SCAN_ENABLE_PORT    = scan_en
 export SCAN_EXEMPT         = u_reset_ctrl.u_*_sync.stage*
 export SCAN_IN_PORTS       = $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)])
 export SCAN_OUT_PORTS      = $(foreach chain,0 1 2 3 4 5 6 7,scan_out[$(chain)])
-export SCAN_END_PINS       = $(foreach chain,0 1 2 3 4 5 6 7,u_bank$(chain)/scan_in[0])
-export SCAN_DOMAINS        = link_clk core_clk
+export SCAN_START_PINS     = $(foreach chain,0 1 2 3 4 5 6 7,u_bank$(chain)/scan_out[1])
+export SCAN_DOMAINS        = core_clk link_clk
 export SCAN_LOCKUP_LATCH   = DLLx1_ASAP7_75t_L
 export SCAN_NOT_LAST       = *_sync.stage1_q*
 

@@ -2,13 +2,14 @@
 # scan_stitch.tcl : top-level chains strung by location into the banks
 # ============================================================================
 
-# Chain p runs from scan_in[p] through an equal share of the top's scan
-# flops into bank p's chain 0, and the bank carries it on to scan_out[p].
-# Each flop joins the chain of the nearest bank pin that still has room.
-# Within a chain the flops go by clock domain, in the order of SCAN_DOMAINS,
-# and a lock-up latch sits at each change of domain. The first domain is
-# visited nearest-first from the scan input, the last backwards from the
-# bank pin, so that the chain ends beside the pin.
+# Chain p runs from scan_in[p] through bank p's two chains, which the RTL
+# links, and from the bank's last scan output through an equal share of the
+# top's scan flops to scan_out[p]. The banks' scan inputs thus stay on the
+# ports, as in the RTL. Each flop joins the chain of the nearest bank pin
+# that still has room. Within a chain the flops go by clock domain, in the
+# order of SCAN_DOMAINS, and a lock-up latch sits at each change of domain.
+# The first domain is visited nearest-first from the bank pin, the last
+# backwards from the scan output, so that the chain ends beside the port.
 namespace eval topscan {
   variable block [ord::get_db_block]
   variable dbu   [[ord::get_db_block] getDbUnitsPerMicron]
@@ -96,41 +97,46 @@ proc topscan::nearest_first {members x y} {
   return $order
 }
 
-# Frees a bank's scan input from the port and returns the net that is to
-# feed the chain. Repair buffers between the two are removed. The one
-# buffer beside the port stays, so the port keeps its buffer.
-proc topscan::release_input {end_iterm port_name} {
-  set net [$end_iterm getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 943 "[[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName] is open"
+# Frees a scan output port from the bank pin that drives it and returns
+# what the chain's last flop is to drive. Repair buffers between the two
+# are removed. The one buffer beside the port stays, so the port keeps its
+# buffer.
+proc topscan::release_output {start_iterm port_name} {
+  variable block
+  set bank_net [$start_iterm getNet]
+  if {$bank_net eq "NULL"} {
+    utl::error FLW 943 "[[$start_iterm getInst] getName]/[[$start_iterm getMTerm] getName] is open"
   }
-  $end_iterm disconnect
-  while {1} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-      break
-    }
+  set bterm [$block findBTerm $port_name]
+  set sink $bterm
+  set net [$bterm getNet]
+  while {$net ne "NULL" && [$net getName] ne [$bank_net getName]} {
     set driver [topscan::driver $net]
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 1} {
-      utl::error FLW 944 "net [$net getName] between $port_name and the bank is not a buffer chain"
+    # The buffer behind this net was removed already, so the net has one
+    # load at most.
+    if {$driver eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      utl::error FLW 944 "net [$net getName] between the bank and $port_name is not a buffer chain"
     }
     set buffer [$driver getInst]
     if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
-      utl::error FLW 944 "net [$net getName] between $port_name and the bank is driven by [$buffer getName]"
+      utl::error FLW 944 "net [$net getName] between the bank and $port_name is driven by [$buffer getName]"
     }
     set input [[$buffer findITerm A] getNet]
-    if {[llength [$input getBTerms]]} {
-      set bterms [$input getBTerms]
-      break
+    if {$sink eq $bterm} {
+      set sink [$buffer findITerm A]
+    } else {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
     set net $input
   }
-  if {[[lindex $bterms 0] getName] ne $port_name} {
-    utl::error FLW 945 "bank scan input traced to [[lindex $bterms 0] getName], not $port_name"
+  if {$net eq "NULL"} {
+    utl::error FLW 945 "$port_name not traced back to [[$start_iterm getInst] getName]"
   }
-  return $net
+  if {[$sink getNet] ne "NULL"} {
+    $sink disconnect
+  }
+  return $sink
 }
 
 # ----------------------------------------------------------------------------
@@ -154,8 +160,8 @@ foreach inst [$topscan::block getInsts] {
 }
 
 set chain_count [llength $::env(SCAN_IN_PORTS)]
-if {[llength $::env(SCAN_END_PINS)] != $chain_count || [llength $::env(SCAN_OUT_PORTS)] != $chain_count} {
-  utl::error FLW 948 "SCAN_IN_PORTS, SCAN_OUT_PORTS and SCAN_END_PINS differ in length"
+if {[llength $::env(SCAN_START_PINS)] != $chain_count || [llength $::env(SCAN_OUT_PORTS)] != $chain_count} {
+  utl::error FLW 948 "SCAN_IN_PORTS, SCAN_OUT_PORTS and SCAN_START_PINS differ in length"
 }
 
 # ----------------------------------------------------------------------------
@@ -163,15 +169,15 @@ if {[llength $::env(SCAN_END_PINS)] != $chain_count || [llength $::env(SCAN_OUT_
 # ----------------------------------------------------------------------------
 set ends {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set in_name [lindex $::env(SCAN_IN_PORTS) $chain]
-  set in_bterm [$topscan::block findBTerm $in_name]
-  lassign [split [lindex $::env(SCAN_END_PINS) $chain] /] bank_name pin_name
+  set out_name [lindex $::env(SCAN_OUT_PORTS) $chain]
+  set out_bterm [$topscan::block findBTerm $out_name]
+  lassign [split [lindex $::env(SCAN_START_PINS) $chain] /] bank_name pin_name
   set bank [$topscan::block findInst $bank_name]
-  if {$in_bterm eq "NULL" || $bank eq "NULL" || [$bank findITerm $pin_name] eq "NULL"} {
-    utl::error FLW 948 "chain $chain: no port $in_name or pin $bank_name/$pin_name"
+  if {$out_bterm eq "NULL" || $bank eq "NULL" || [$bank findITerm $pin_name] eq "NULL"} {
+    utl::error FLW 948 "chain $chain: no port $out_name or pin $bank_name/$pin_name"
   }
-  set end_iterm [$bank findITerm $pin_name]
-  lappend ends [list $in_bterm {*}[topscan::center [$in_bterm getBBox]] $end_iterm {*}[topscan::center [$end_iterm getBBox]]]
+  set start_iterm [$bank findITerm $pin_name]
+  lappend ends [list $out_bterm {*}[topscan::center [$out_bterm getBBox]] $start_iterm {*}[topscan::center [$start_iterm getBBox]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -190,8 +196,8 @@ foreach flop $flops {
   lassign $flop inst x y
   set chain 0
   foreach end $ends {
-    lassign $end - - - - end_x end_y
-    lappend pairs [list [topscan::distance $x $y $end_x $end_y] $index $chain]
+    lassign $end - - - - pin_x pin_y
+    lappend pairs [list [topscan::distance $x $y $pin_x $pin_y] $index $chain]
     incr chain
   }
   incr index
@@ -217,7 +223,7 @@ if {$latch_master eq "NULL"} {
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set latch_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lassign [lindex $ends $chain] in_bterm in_x in_y end_iterm end_x end_y
+  lassign [lindex $ends $chain] out_bterm out_x out_y start_iterm start_x start_y
 
   set segments {}
   foreach domain $::env(SCAN_DOMAINS) {
@@ -227,19 +233,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  set x $in_x
-  set y $in_y
+  set x $start_x
+  set y $start_y
   set ordered {}
   foreach segment $segments {
     lassign $segment domain group
     if {[llength $ordered] == [llength $segments] - 1} {
-      set order [lreverse [topscan::nearest_first $group $end_x $end_y]]
+      set order [lreverse [topscan::nearest_first $group $out_x $out_y]]
     } else {
       set order [topscan::nearest_first $group $x $y]
     }
 
     # A synchronizer's first stage must hand on to another flop of the top,
-    # never to a latch or a bank, so the flop nearest the end that is not
+    # never to a latch or a port, so the flop nearest the end that is not
     # one goes last.
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
       if {![string match $::env(SCAN_NOT_LAST) [[lindex $order $last 0] getName]]} {
@@ -255,9 +261,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # link the segments
-  set previous [topscan::release_input $end_iterm [$in_bterm getName]]
+  set sink [topscan::release_output $start_iterm [$out_bterm getName]]
+  set previous [$start_iterm getNet]
   set wire 0
-  lassign [list $in_x $in_y] x y
+  lassign [list $start_x $start_y] x y
   set names {}
   set latches {}
   set counts {}
@@ -291,14 +298,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend counts "[llength $order] $domain"
   }
-  $end_iterm connect $previous
-  set wire [expr {$wire + [topscan::distance $x $y $end_x $end_y]}]
+  $sink connect $previous
+  set wire [expr {$wire + [topscan::distance $x $y $out_x $out_y]}]
 
-  set out_name [lindex $::env(SCAN_OUT_PORTS) $chain]
+  set in_name [lindex $::env(SCAN_IN_PORTS) $chain]
   puts [format "Scan chain %d: %d flops (%s), lock-up latches {%s}, %s to %s, %.0f um point to point" \
-          $chain [llength $names] [join $counts ", "] [join $latches " "] [$in_bterm getName] \
-          [lindex $::env(SCAN_END_PINS) $chain] [expr {double($wire) / $topscan::dbu}]]
-  puts $report "chain $chain [$in_bterm getName] $out_name [llength $names]"
+          $chain [llength $names] [join $counts ", "] [join $latches " "] \
+          [lindex $::env(SCAN_START_PINS) $chain] [$out_bterm getName] [expr {double($wire) / $topscan::dbu}]]
+  puts $report "chain $chain $in_name [$out_bterm getName] [llength $names]"
   foreach inst $names {
     puts $report "  [$inst getName]"
   }
