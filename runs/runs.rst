@@ -51,6 +51,7 @@ F1    both         flat timing, placed  -8.7      n/a         -32.5       n/a   
 M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a    n/a          M1_mutants.rst
 M2    both         mutants              n/a       n/a         n/a         n/a            n/a    n/a          M2_mutants.rst
 S3    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       S3_bank_signoff.rst
+M3    both         mutants              n/a       n/a         n/a         n/a            n/a    n/a          M3_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
 
 2. Pool size
