@@ -375,8 +375,9 @@ reserves. Each entry holds a 3-bit generation, which is incremented at every
 allocation and at every resend. A fill is accepted into the fill buffer only
 if its entry is waiting and its pointer and generation equal the entry's.
 
-A walk that merges onto an entry is parked in the pending pool, 64 entries
-in one linked list per miss-table entry, in arrival order.
+A walk that merges onto an entry is parked in the pending pool, 80 entries
+(specification, section 3.4) in one linked list per miss-table entry, in
+arrival order.
 
 6.5 Fills and replays
 ---------------------

@@ -248,9 +248,10 @@ For L1, every acknowledge in every run is checked against the token of the
 latest register 1 write, and the case ``invalidate_lost_link_reset`` of the
 configuration run repeats an invalidate with its token after a link reset.
 L3 is the case ``l3_core_reset_invalidate`` of the core reset run, and L4 the
-case ``core_reset_before_link_edge``. L2 has no directed test yet, because
-the home agent does not hold configuration flits at the router across a
-core reset.
+case ``core_reset_before_link_edge``. L2 is the case
+``l2_router_core_resets`` of the core reset run: the host's writes after a
+first core reset are held at the router until after a second one, and an
+old fill that differs from the new line only in its epoch must be dropped.
 
 6. Running the models
 =====================
