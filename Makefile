@@ -34,7 +34,8 @@ model:
 # -----------------------------------------------------------------------------
 # landing checks
 # -----------------------------------------------------------------------------
-.PHONY: ci ci-bench-rnc_bank ci-bench-rnc ci-early-rnc_bank ci-early-rnc ci-mutants
+.PHONY: ci ci-bench-rnc_bank ci-bench-rnc ci-early-rnc_bank ci-early-rnc ci-mutants ci-coverage-rnc_bank \
+        ci-coverage-rnc
 ci:
 	python3 tests/ci.py
 
@@ -52,6 +53,13 @@ ci-early-rnc:
 
 ci-mutants:
 	signoff run signoff/rnc.toml --only mutants
+
+# Coverage joins CI at the RTL freeze (specification, section 11).
+ci-coverage-rnc_bank:
+	signoff run signoff/rnc_bank.toml --only coverage --out build/signoff/coverage_rnc_bank
+
+ci-coverage-rnc:
+	signoff run signoff/rnc.toml --only coverage --out build/signoff/coverage_rnc
 
 # -----------------------------------------------------------------------------
 # sign-off of both levels from a clean checkout
@@ -75,7 +83,7 @@ signoff-rnc:
 # -----------------------------------------------------------------------------
 # small layout pictures for the documents
 # -----------------------------------------------------------------------------
-# Written from the partition's final DEF and the top's placed DEF, at a
+# Written from the partition's final DEF and the top's placed and final DEF, at a
 # resolution that keeps each picture small enough to commit.
 .PHONY: doc-pictures
 doc-pictures:
@@ -88,3 +96,7 @@ doc-pictures:
 	  PICTURE_DEF=$(TOP_PLACED).def PICTURE_PNG=doc/images/rnc_placed.png \
 	  PICTURE_LEFS="$(TOP_CELL_LEFS) $(BANK_LEF)" \
 	  $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/doc_picture_top.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_DEF=$(TOP_FINAL)/rnc.def PICTURE_PNG=doc/images/rnc_final.png \
+	  PICTURE_LEFS="$(TOP_CELL_LEFS) $(BANK_LEF)" \
+	  $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/doc_picture_top_final.log 2>&1

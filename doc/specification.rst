@@ -392,3 +392,23 @@ Flat timing across the hierarchy, the scan-shift simulation, the
 four-state reset simulation, the Vt mix, the starting utilization, the
 channel widths and the withdrawn-shape check are the project's own scripts.
 Every other check is the sign-off command's.
+
+11. RTL freeze
+==============
+
+The RTL is frozen. The outlines of both levels are fixed with it, as given
+below.
+
+==============  ===================================================================
+Level           Outline
+==============  ===================================================================
+``rnc_bank``    rectangle of 126.144 um by 83.430 um (2,336 sites by 309 rows),
+                signal pins on M5 along one long edge
+``rnc``         L of 664.200 um by 332.100 um with the notch from
+                (332.100 um, 166.050 um) to the northeast corner, 165,436 um2
+==============  ===================================================================
+
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and the reason is written in its commit message. The
+sign-off command's coverage check (90% of lines and of branches on both
+levels) runs in CI.

@@ -12,6 +12,8 @@ import time
 STEPS = [
     ("sign-off lock, design and bench, partition", "ci-bench-rnc_bank"),
     ("sign-off lock, design and bench, top", "ci-bench-rnc"),
+    ("sign-off coverage, partition", "ci-coverage-rnc_bank"),
+    ("sign-off coverage, top", "ci-coverage-rnc"),
     ("withdrawn-shape check fails on a bad netlist", "check-withdrawn-selftest"),
     ("partition synthesis and placement gates", "ci-place-rnc_bank"),
     ("placement gates fail on bad constraints", "check-gates-selftest"),
