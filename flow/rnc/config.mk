@@ -124,6 +124,10 @@ export HOLD_SLACK_MARGIN  = 10
 # is bounded in its iterations for the same reason, and its wiring is kept
 # with whatever violations and open nets it leaves.
 export GLOBAL_ROUTE_ARGS           = -allow_congestion -congestion_iterations 30 -verbose
+# No repair on global-route parasitics while the route overflows: its
+# detours are artefacts of the overflow, and design repair against them
+# added 144,749 buffers in one run and overfilled the rows in the next.
+export SKIP_INCREMENTAL_REPAIR     = 1
 export DETAILED_ROUTE_END_ITERATION ?= 12
 export POST_DETAIL_ROUTE_TCL        = $(RNC_FLOW_DIR)/post_detail_route.tcl
 
