@@ -1,6 +1,6 @@
-==============================================
+===============================================
 S3: whole sign-off of the partition, signed off
-==============================================
+===============================================
 
 ``signoff run signoff/rnc_bank.toml --record`` on the layout of run R8, the
 same layout as run S2, after the bench cases of run M2. The layout was

@@ -12,47 +12,53 @@ report at the stage reached; hold is the worst hold slack at the fast
 corner. Overflow is that of the global route at the stage reached (a trial
 global route for placed runs). Area is the core area.
 
-====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
-Run   Level        Stage reached        WNS (ps)  TNS (ns)    Hold (ps)   Overflow       DRC    Area (um2)   Record
-====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
-S1    rnc_bank     synthesis            +190      0           n/a         n/a            n/a    n/a          pool size (this table, 2)
-P0    rnc_bank     placement (RVT)      +72       0           n/a         n/a            n/a    10,371       P0_bank_rvt.rst
-P1    rnc_bank     placement            +168.1    0           -10.2       0 (20.4% use)  n/a    10,371       P1_bank_place.rst
-TP    rnc          placement, trials    -898      n/a         n/a         8.6% of die    n/a    n/a          TP_top_trials.rst
-T0    rnc          placement            -1,205.5  -2,345.9    n/a         11.2% of die   n/a    153,811      T0_top_place.rst
-T1    rnc          placement            -86.0     -19.4       n/a         18.0% of die   n/a    153,811      T_top_closure.rst
-T2    rnc          placement            -742.7    -1,167.5    n/a         32.4% of die   n/a    153,811      T_top_closure.rst
-T3    rnc          placement            -1,032.6  -2,226.1    n/a         21.4% of die   n/a    153,811      T_top_closure.rst
-T4    rnc          placement            -671.8    -1,395.4    n/a         19.6% of die   n/a    153,811      T_top_closure.rst
-T5    rnc          placement            +33.2     0           n/a         13.6% of die   n/a    153,811      T_top_closure.rst
-T6    rnc          placement            +65.3     0           n/a         10.5% of die   n/a    165,436      T_top_closure.rst
-T7    rnc          placement            -61.9     -0.08       n/a         10.6% of die   n/a    165,436      T_top_closure.rst
-T8    rnc          placement            +65.3     0           -4.8        10.5% of die   n/a    165,436      T_top_closure.rst
-R1    rnc_bank     routed               +121.4    0           +7.4        0              0      10,371       R_bank_route.rst
-R2    rnc_bank     whole sign-off       +118.8    0           +9.1        0              0      10,371       R_bank_route.rst
-R3    rnc_bank     routed               +122.4    0           +8.6        0              0      10,371       R_bank_route.rst
-R4    rnc_bank     routed, trial        n/a       n/a         n/a         1              n/a    10,371       R_bank_route.rst
-R5    rnc_bank     routed, trial        n/a       n/a         n/a         1              n/a    10,371       R_bank_route.rst
-R6    rnc_bank     whole sign-off       +106.3    0           +9.0        0              0      10,371       R_bank_route.rst
-R7    rnc_bank     routed, trial        +112.0    0           +9.5        n/a            n/a    10,371       R_bank_route.rst
-R8    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       R_bank_route.rst
-T9    rnc          placement            +62.4     0           n/a         9.8% of die    n/a    165,436      T_top_route.rst
-T10   rnc          placement            +56.8     0           n/a         10.3% of die   n/a    165,436      T_top_route.rst
-T11   rnc          placement            +51.4     0           n/a         11.8% of die   n/a    165,436      T_top_route.rst
-T13   rnc          placement            +62.8     0           n/a         9.9% of die    n/a    165,436      T_top_route.rst
-T14   rnc          placement            +10.6     0           n/a         9.9% of die    n/a    165,436      T_top_route.rst
-T15   rnc          placement            +48.3     0           n/a         14.7% of die   n/a    165,436      T_top_route.rst
-T16   rnc          legalization failed  n/a       n/a         n/a         n/a            n/a    165,436      T_top_route.rst
-T17   rnc          placement            +51.4     0           n/a         9.6% of die    n/a    165,436      T_top_route.rst
-T18   rnc          placement            +54.3     0           n/a         9.9% of die    n/a    165,436      T_top_route.rst
-T20   rnc          placement            +55.7     0           n/a         9.4% of die    n/a    165,436      T_top_route.rst
-S2    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       S2_bank_signoff.rst
-F1    both         flat timing, placed  -8.7      n/a         -32.5       n/a            n/a    n/a          F1_flat_timing.rst
-M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a    n/a          M1_mutants.rst
-M2    both         mutants              n/a       n/a         n/a         n/a            n/a    n/a          M2_mutants.rst
-S3    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0      10,371       S3_bank_signoff.rst
-M3    both         mutants              n/a       n/a         n/a         n/a            n/a    n/a          M3_mutants.rst
-====  ===========  ===================  ========  ==========  ==========  =============  =====  ===========  ==========================
+====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
+Run   Level        Stage reached        WNS (ps)  TNS (ns)    Hold (ps)   Overflow       DRC      Area (um2)   Record
+====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
+S1    rnc_bank     synthesis            +190      0           n/a         n/a            n/a      n/a          pool size (this table, 2)
+P0    rnc_bank     placement (RVT)      +72       0           n/a         n/a            n/a      10,371       P0_bank_rvt.rst
+P1    rnc_bank     placement            +168.1    0           -10.2       0 (20.4% use)  n/a      10,371       P1_bank_place.rst
+TP    rnc          placement, trials    -898      n/a         n/a         8.6% of die    n/a      n/a          TP_top_trials.rst
+T0    rnc          placement            -1,205.5  -2,345.9    n/a         11.2% of die   n/a      153,811      T0_top_place.rst
+T1    rnc          placement            -86.0     -19.4       n/a         18.0% of die   n/a      153,811      T_top_closure.rst
+T2    rnc          placement            -742.7    -1,167.5    n/a         32.4% of die   n/a      153,811      T_top_closure.rst
+T3    rnc          placement            -1,032.6  -2,226.1    n/a         21.4% of die   n/a      153,811      T_top_closure.rst
+T4    rnc          placement            -671.8    -1,395.4    n/a         19.6% of die   n/a      153,811      T_top_closure.rst
+T5    rnc          placement            +33.2     0           n/a         13.6% of die   n/a      153,811      T_top_closure.rst
+T6    rnc          placement            +65.3     0           n/a         10.5% of die   n/a      165,436      T_top_closure.rst
+T7    rnc          placement            -61.9     -0.08       n/a         10.6% of die   n/a      165,436      T_top_closure.rst
+T8    rnc          placement            +65.3     0           -4.8        10.5% of die   n/a      165,436      T_top_closure.rst
+R1    rnc_bank     routed               +121.4    0           +7.4        0              0        10,371       R_bank_route.rst
+R2    rnc_bank     whole sign-off       +118.8    0           +9.1        0              0        10,371       R_bank_route.rst
+R3    rnc_bank     routed               +122.4    0           +8.6        0              0        10,371       R_bank_route.rst
+R4    rnc_bank     routed, trial        n/a       n/a         n/a         1              n/a      10,371       R_bank_route.rst
+R5    rnc_bank     routed, trial        n/a       n/a         n/a         1              n/a      10,371       R_bank_route.rst
+R6    rnc_bank     whole sign-off       +106.3    0           +9.0        0              0        10,371       R_bank_route.rst
+R7    rnc_bank     routed, trial        +112.0    0           +9.5        n/a            n/a      10,371       R_bank_route.rst
+R8    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0        10,371       R_bank_route.rst
+T9    rnc          placement            +62.4     0           n/a         9.8% of die    n/a      165,436      T_top_route.rst
+T10   rnc          placement            +56.8     0           n/a         10.3% of die   n/a      165,436      T_top_route.rst
+T11   rnc          placement            +51.4     0           n/a         11.8% of die   n/a      165,436      T_top_route.rst
+T13   rnc          placement            +62.8     0           n/a         9.9% of die    n/a      165,436      T_top_route.rst
+T14   rnc          placement            +10.6     0           n/a         9.9% of die    n/a      165,436      T_top_route.rst
+T15   rnc          placement            +48.3     0           n/a         14.7% of die   n/a      165,436      T_top_route.rst
+T16   rnc          legalization failed  n/a       n/a         n/a         n/a            n/a      165,436      T_top_route.rst
+T17   rnc          placement            +51.4     0           n/a         9.6% of die    n/a      165,436      T_top_route.rst
+T18   rnc          placement            +54.3     0           n/a         9.9% of die    n/a      165,436      T_top_route.rst
+T20   rnc          placement            +55.7     0           n/a         9.4% of die    n/a      165,436      T_top_route.rst
+S2    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0        10,371       S2_bank_signoff.rst
+F1    both         flat timing, placed  -8.7      n/a         -32.5       n/a            n/a      n/a          F1_flat_timing.rst
+M1    rnc          mutants              n/a       n/a         n/a         n/a            n/a      n/a          M1_mutants.rst
+M2    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M2_mutants.rst
+S3    rnc_bank     whole sign-off       +118.0    0           +8.7        0              0        10,371       S3_bank_signoff.rst
+M3    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M3_mutants.rst
+U1    rnc          detailed route       n/a       n/a         n/a         13.3% of die   n/a      220,401      U_top_first_pass.rst
+U2    rnc          detailed route       n/a       n/a         n/a         12.5% of die   420,355  220,401      U_top_first_pass.rst
+U3    rnc          GDS, not routed      n/a       n/a         n/a         12.5% of die   420,355  220,401      U_top_first_pass.rst
+S4    rnc          whole sign-off       n/a       n/a         n/a         12.5% of die   FAIL     220,401      U_top_first_pass.rst
+U4    rnc          global route         n/a       n/a         n/a         13.6% of die   n/a      220,401      U_top_first_pass.rst
+U5    rnc          GDS, not routed      n/a       n/a         n/a         13.6% of die   288,583  220,401      U_top_first_pass.rst
+====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
 ============
