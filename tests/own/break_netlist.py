@@ -32,6 +32,9 @@ def replace_pin(text, name, pin, value):
     connection = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(([^()]*)\)", statement)
     if connection is None:
         raise NetlistError(f"{name} has no connection on {pin}")
+    # An escaped identifier ends at white space, so it keeps one before ')'.
+    if value.startswith("\\") and not value.endswith(" "):
+        value += " "
     changed = statement[:connection.start(1)] + value + statement[connection.end(1):]
     return text[:start] + changed + text[end:], connection.group(1).strip()
 
