@@ -75,7 +75,7 @@ scan-selftest: $(CHECKS_MODELS) $(BANK_SCAN_DEPS)
 # taken out, the latch made transparent while its clock is high, and a
 # synchronizer's first stage moved ahead of the latch, with the chain list
 # in the new order. Each must fail on its own rule and on nothing else. The
-# two latch faults must also lose a bit in the shift, where core_clk lags,
+# two latch faults must also lose a bit in the shift, where link_clk lags,
 # and the moved first stage must still shift.
 TOP_SCAN_SELFTEST = $(CHECKS_DIR)/scan_selftest_rnc
 
