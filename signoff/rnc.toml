@@ -95,6 +95,13 @@ reason = "core-to-link FIFO words, read only from entries that the synchronized 
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
+from   = ["u_fifo_out.u_write_ptr_sync.stage2_q"]
+to     = ["scan_out"]
+reason = "chain 3 ends on this link_clk flop; its scan output is read only in shift mode, where one tester clock drives both domains"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
 from   = ["core_rst_n", "link_rst_n"]
 reason = "asynchronous assertion: each synchronizer's output falls with its raw reset through the flops' clear, and the registers behind it take that level as a synchronous reset; release is synchronous (specification, section 6.2)"
 
