@@ -65,8 +65,9 @@ ci-coverage-rnc:
 # sign-off of both levels from a clean checkout
 # -----------------------------------------------------------------------------
 # The partition is built and signed off first, because the top reads its
-# views and the top's levels check reads its whole run. A failing step stops
-# the target; its failures are the next work.
+# views and the top's levels check reads its whole run. The top's own checks
+# run even when its sign-off fails; the target then fails, and its failures
+# are the next work.
 .PHONY: signoff signoff-rnc_bank signoff-rnc
 signoff: signoff-rnc_bank signoff-rnc
 
@@ -76,9 +77,9 @@ signoff-rnc_bank:
 	$(MAKE) checks-selftest checks-rnc_bank
 
 signoff-rnc:
-	$(MAKE) rnc-final
-	signoff run signoff/rnc.toml
-	$(MAKE) checks-rnc flat
+	$(MAKE) rnc-final check-withdrawn-final-rnc
+	status=0; signoff run signoff/rnc.toml || status=1; \
+	$(MAKE) checks-rnc || status=1; $(MAKE) flat || status=1; exit $$status
 
 # -----------------------------------------------------------------------------
 # small layout pictures for the documents

@@ -374,3 +374,7 @@ $(TOP_SYNTH)/counts.txt: $(TOP_SYNTH_NETLIST)
 
 check-withdrawn-rnc: $(TOP_SYNTH_NETLIST)
 	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(TOP_SYNTH_NETLIST)
+
+.PHONY: check-withdrawn-final-rnc
+check-withdrawn-final-rnc: $(TOP_FINAL)/rnc.def
+	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(TOP_FINAL)/rnc.v $(TOP_FINAL)/rnc.def $(TOP_FINAL)/rnc.gds
