@@ -54,12 +54,12 @@ top-level testbench; the models are the two Murphi protocol models.
      - M7 over the second column and the horizontal cut there are over capacity.
      - serious
      - Top of about 650 um by 325 um; banks 6 and 7 reach lanes 2 and 3 through a strip of 16 um or more on the notch's west edge.
-     - Floorplan document's wire budget; global routing of the top without overflow (open: run T2 has 11.2% of the die over capacity).
+     - Floorplan document's wire budget; global routing of the top without overflow (open: 13.6% of the die over capacity in run U5, and its detailed route does not close).
    * - R8
      - Stage X and R distances understated.
      - minor
      - Register-to-register distances quoted (760 um and 820 um).
-     - Placed top timing (open: run T2) and flat timing across the hierarchy (not run yet).
+     - Placed top timing (+55.7 ps in run T20) and flat timing across the hierarchy (run F1 on the placed top; open on the routed top, which has no SPEF in run U5).
    * - R9
      - The top's own cells exceed 18,000.
      - minor
@@ -105,7 +105,7 @@ plan and is listed with its fix.
      - The top's drop check has no power figure for the hardened banks.
      - minor
      - At the top each bank counts with its own sign-off run's power, SRAMs included, which is the sign-off command's rule for a hardened block.
-     - Top sign-off power and drop report (not run yet).
+     - Top sign-off power and drop report (open: run S5 stops before power, as the routed top's parasitics cannot be extracted).
    * - N5
      - A walker port that never takes responses holds its replays and stalls every port's misses.
      - minor

@@ -647,17 +647,17 @@ middle and north rows, of 1,084 usable tracks.
 8.4 Not yet done
 ----------------
 
-The following has not been run or checked:
+The top has been taken through scan, its clock tree, routing and a merged
+GDS (runs U1 to U5, in the run records), but its route does not close, so
+the following is still open:
 
 * a global route of the top without overflow, which the design review's
-  finding R7 requires. The leg channel, channels 1 and 2 and the south
-  strip under column B are the areas to clear next. Why the router keeps
-  the row crossings in the channels while M7 over the columns has room
-  has not been found;
-* clock tree, hold repair, detailed routing, the M8 and M9 mesh and the
-  top's scan chains, and their make targets;
-* static drop of the M7 to M9 grid;
-* hold at the fast corner behind a clock tree, and timing in ``shift``
-  mode;
-* the sign-off checks on the new outline. The early sign-off run last read
-  the placed DEF of run T0.
+  finding R7 requires. The corridors carry more nets than their tracks at
+  this wire plan's own loads (channels 1 and 2 need about 80 to 100 fewer
+  wires each, and the leg channel's shortest-path demand is 91% of its raw
+  tracks), and the row crossings are driven by repeaters at the channels'
+  ends. The wiring of run U5 fills M7 over the west leg while the south
+  leg's east half carries almost none, which a later wire plan can use;
+* a detailed route without violations (288,583 and 224 open nets in U5),
+  and with it the top's extraction, timing behind its clock tree, static
+  drop of the M7 to M9 grid and the sign-off checks that need them.
