@@ -1,8 +1,8 @@
-==============================================
-U2 to U5: first pass of the top to its GDS
-==============================================
+==========================================
+U1 to U5: first pass of the top to its GDS
+==========================================
 
-Runs U2 to U5 took the placed top of run T20 through scan, the clock tree,
+Runs U1 to U5 took the placed top of run T20 through scan, the clock tree,
 routing and the final stage with ``make rnc-final``, six threads, on the
 partition's routed views of run R8. The placement is that of T20, repeated
 exactly from the committed scripts.
@@ -136,3 +136,39 @@ from the ports. The rest follows from the route: the extracted SPEF holds
 nets without connections, which stops every timing check, and the shorts
 and opens fail LVS, routing and DRC. The partition's own run (S3) is the
 one that the top's levels check reads, and it passes.
+
+4. Sign-off run S5 on U5
+========================
+
+``signoff run signoff/rnc.toml --record`` in a clean clone of commit
+8cac084, with the build folder linked in; the lock item was checked apart
+in the working tree (``--only lock``, 2 of 2 passed). It wrote the top's
+figures to runs/signoff.csv.
+
+::
+
+  PASS  size, structure, placement, design, bench, coverage, equiv, rtl, grid,
+        macros, gatesim, mutants, levels, goals
+  FAIL  crossings    8 of 9 items passed
+          fail unlisted/func: 1 crossings with no [[crossing]] entry:
+          u_fifo_out.u_write_ptr_sync.stage2_q[1] (link_clk) to scan_out[3] (core_clk)
+  ERROR parasitics, slack, clocks, electrical, sdc, exceptions, constrained, corners, power, ir
+          error run: [ERROR STA-1670] .../parasitics/SS.spef line 608130, syntax error
+  FAIL  lvs          5 of 7 items passed
+          fail shorts: 447 shorts; fail opens: 1926 of 74528 nets open
+  FAIL  routing      3 of 48 items passed
+          fail opens: 2033 of 74526 signal nets open; rules on M2 to V6
+  FAIL  drc          3 of 17 items passed
+          M4.S.2 6,453, M5.S.2 3,910, V4.S.1-2-3 3,572, M6.S.2 3,046, M7.S.2 1,258 and 9 more rules
+  SIGNOFF FAIL rnc (not signed off): 14 passed; failed: crossings, routing, power, ir, drc,
+    lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+
+The chain order and the crossing entries cleared equiv and rtl, and all
+crossings but one. The remaining one is made by the stitch: chain 3 ends
+on a ``link_clk`` flop, and its scan output is timed against ``core_clk``
+in functional mode. It is now listed with its reason (commit c28dc93), and
+the crossings check passes on U5 alone with it. Everything else that fails
+follows from the route. The extracted SPEF again holds nets without
+connections, which stops every timing, power and drop check, so neither
+the top's slack behind its tree, its hold, nor its drop has been measured.
+The levels check passes on the partition's run S3.

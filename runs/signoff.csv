@@ -1,4 +1,13 @@
 name,figure,value
+rnc,bench_hit_latency_cycles,6
+rnc,bench_hit_nodes_per_cycle,3.18
+rnc,bench_workload_end_ns,2199.2
+rnc,bench_workload_start_ns,1259.3
+rnc,cell_area_um2,10173.4
+rnc,core_area_um2,220581
+rnc,die_area_um2,220581
+rnc,synth_cells,31837
+rnc,wire_length_um,2.40938e+06
 rnc_bank,bench_hit_latency_cycles,6
 rnc_bank,bench_hit_nodes_per_cycle,3.18
 rnc_bank,bench_workload_end_ns,2199.2

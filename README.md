@@ -10,15 +10,20 @@ once and placed eight times, and the top `rnc`.
 
 ![Routed partition rnc_bank, run R8](doc/images/rnc_bank_final.png)
 
-The placed top (run T20) is in doc/images/rnc_placed.png; both pictures are
+![First pass of the top to its GDS, run U5: the route does not close](doc/images/rnc_final.png)
+
+The placed top (run T20) is in doc/images/rnc_placed.png; the pictures are
 written by `make doc-pictures`.
 
-**Status: not signed off.** The RTL, testbench, constraints and both
-levels' placement exist, and both levels' placed timing meets its target.
-The partition has reached GDS, and its whole sign-off run was open on its
-mutant score alone (run S2), which the later testbench meets (run M2).
-The top's global route still overflows, and the top has no clock tree,
-routing or sign-off run yet.
+**Status: the partition is signed off, the top is not.** The partition
+`rnc_bank` reached SIGNOFF PASS in its whole sign-off run (S3). The top has
+scan, a clock tree, a detailed route and a merged GDS (run U5), but its
+route does not close: the global route overflows on 13.6% of the die and
+the detailed route leaves 288,583 violations and 224 open nets, so its
+sign-off run (S5) fails on routing, DRC, LVS and on everything that needs
+extracted parasitics; 14 of its checks pass, among them equivalence to the
+synthesized netlist and to the RTL, the bench, coverage, mutants and the
+levels check. The RTL is frozen (specification, section 11).
 
 ## Targets and results
 
@@ -26,38 +31,48 @@ Each figure names its run (runs/runs.rst) and the commit it was measured at.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, run S2 | met |
-| Hit latency without contention | 6 cycles or less | 6 | bench, run S2 | met |
-| Core clock, partition placed, slow corner | -55 ps or better | +168.1 ps | P1 | met |
-| Core clock, partition routed, every mode and corner | 0 or better | +118.0 ps setup, +8.7 ps hold | S2 | met |
+| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, S3 | met |
+| Hit latency without contention | 6 cycles or less | 6 | bench, S3 | met |
+| Core clock, partition routed, every mode and corner | 0 or better | +118.0 ps setup, +8.7 ps hold | S3 | met |
 | Core clock, top placed, slow corner | -55 ps or better | +55.7 ps | T20 | met |
+| Core clock, top routed | 0 or better | not measured: extraction stops on the route's shorts | U5, S5 | open |
 | Partition starting utilization | 52% | 51.98% | P1 | met |
-| SLVT share | 32% or less | partition 0.0%, top 9.1% | P1, T20 | met |
+| SLVT share | 32% or less per level and in total | partition 0.4%, top 28.7%, whole design 10.1% | U5 | met |
 | Top channels | 12 um or less | 11.880 um rows, 11.664 um columns | T20 | met |
-| Top global route | no overflow | 9.4% of the die over capacity, after three series of attempts | T20 | open |
-| Static drop, partition | 0.5% | 0.39% | S2 | met |
-| Withdrawn SRAM shapes | none | none in the partition's netlists, DEF and GDS | S2 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN in S2 on mutants alone (23 of 30); the later bench catches 29 of 30 (M2), and no whole run has been repeated since | S2, M2 | open |
-| Sign-off, top | SIGNOFF PASS | not run | none | open |
+| Top global route | no overflow | 13.6% of the die over capacity | U5 | open |
+| Top detailed route | no violation | 288,583 violations, 224 of 74,526 nets open | U5 | open |
+| Static drop, partition | 0.5% | 0.39% | S3 | met |
+| Static drop, top | 2.0% | not measured | S5 | open |
+| Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.2% | M3 | met |
+| Mutants, all modules | 26 of 30 | partition 29, top 28 | M3 | met |
+| Withdrawn SRAM shapes | none | none in either level's netlists, DEF and GDS | S3, U5 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | S3 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL | S5 | open |
 
-The figures come from commit 6089e1b for the top's runs (T20), commit
-986be4d for the partition's layout and sign-off run (R8, S2) and commit
-cc57851 for the mutant run M2; runs/runs.rst has each run's record.
+The figures come from commit 1168452 for the partition's sign-off run (S3,
+on the layout of run R8), commit 73c1ee9 for the mutant and coverage run M3,
+commit 6089e1b for the top's placement (T20) and commit 8cac084 for the
+top's first pass (U5) and its sign-off run (S5).
 
 ## Open items
 
-Each open item stands in signoff/pending with its figure:
+Each open item but the last stands in signoff/pending with its figure:
 
-- the top's global route overflows on 9.4% of the die (run T20), after
-  three series of attempts; the row crossings stay in the channels while M7
-  over the columns has room, and the cause is not found yet;
-- the top has no clock tree, routing, GDS or sign-off run, and its own
-  flops are not yet on the scan chains;
-- the first flat timing (run F1) misses setup by 8.7 ps and hold by
-  32.5 ps on the placed top, before the top's clock tree and hold repair;
+- the top's global route overflows on 13.6% of the die (run U5; 9.4% in the
+  trial route of T20) after four series of attempts; the corridors carry
+  more nets than their tracks at the wire plan's own loads, and the row
+  crossings are driven by repeaters at the channels' ends (runs/T_top_route.rst);
+- the top's detailed route does not close (288,583 violations, 224 open
+  nets in U5), so its GDS is not a routed design and its sign-off run S5
+  fails on routing, DRC, LVS and on every check that needs parasitics; its
+  one unlisted crossing is listed since (commit c28dc93);
+- flat timing across the levels cannot run on the routed top, which has no
+  SPEF; the last figures are those of the placed top (run F1);
 - the rule that every walker port takes its responses within bounded time
   (interface manual, section 7.8) rests on the walker cluster;
-- the RTL is not frozen, and coverage joins CI at the freeze.
+- mutant survivors 8, 90, 97, 101 and 104 of the partition's draw and 12,
+  14, 99, 100, 107 and 108 of the top's are read as unobservable at the
+  ports or equivalent, which is not proved (runs/M3_mutants.rst).
 
 ## Build and test
 
@@ -65,12 +80,33 @@ The README's test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on both
-levels, the partition's flow through placement with its gates, the
+It runs the sign-off command's lock, design, bench and coverage checks on
+both levels, the partition's flow through placement with its gates, the
 equivalence check of the placed partition, the early sign-off of both
 levels, the project's own checks and their failure cases, and the mutants.
-`make model` runs the two Murphi protocol models (outside CI), and
-`make signoff` is to rebuild both levels to GDS and sign them off.
+`make model` runs the two Murphi protocol models (outside CI).
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the partition and then on the top, one whole run at a
+time, and then the project's own checks: the scan-shift simulation through
+every chain of both levels, the four-state reset simulation, the SLVT
+share, the channel widths, the routing layers, the static drop share, the
+withdrawn-shape check and flat timing (`make checks`, `make flat`). The
+top's own checks run even when its sign-off fails, and the target then
+fails; today it fails on the top's sign-off run (S5), the drop share and
+flat timing. On the top of run U5 the own checks gave:
+
+| Check | Result |
+|---|---|
+| Scan shift, top, 8 chains of 5,556 or 5,557 flops through the banks | pass; each of the three faulty copies fails as it must |
+| Scan shift, partition | pass (CI) |
+| No control output unknown after reset, both levels | pass |
+| SLVT share | partition 0.4%, top 28.7%, whole design 10.1%: pass |
+| Channel widths | 11.880 um at most: pass |
+| Routing layers | partition M1 to M6, top M1 to M7: pass |
+| Withdrawn SRAM shapes | none in the top's final netlist, DEF and GDS: pass |
+| Static drop share | fails: the top's sign-off run gives no drop |
+| Flat timing | fails: the top has no SPEF, as extraction stops on the route's shorts |
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
