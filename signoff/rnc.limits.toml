@@ -71,3 +71,8 @@ min = 3.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: the 664.2 um by 332.1 um rectangle's box, northeast quarter notched
+[[goal]]
+figure = "die_area_um2"
+max = 220581

@@ -26,3 +26,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 126.144 um by 83.430 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10525
