@@ -2,72 +2,94 @@
 Klangor-RNC memory note
 ==========================
 
-1. Withdrawal
-=============
+1. Memory of a bank
+===================
 
-The current memory release withdraws every single-port SRAM shape of 256
-words or more, and the 64x256, after a bitline yield finding. The
-withdrawal is applied at build time: a script builds a run-time copy of the
-installed ASAP7 platform without the withdrawn shapes, and the flow reads
-only that copy. A check fails on any netlist, DEF or GDS that names a
-withdrawn shape.
+Each cache bank keeps its tags in four ``fakeram7_64x28`` macros, one per
+way, and its node data in eight ``fakeram7_128x64`` macros in two row banks.
+Row bank ``r`` holds ways ``2r`` and ``2r+1``, and its macro ``q`` holds node
+bits ``64q+63:64q`` at address ``{way[0], set}``. A read enables the four
+macros of one row bank. The data stage gains a 2:1 row-bank mux, and the hit
+latency stays at six core cycles.
 
-2. Shapes per bank
-==================
+The data array was planned as four ``fakeram_256x64`` macros, one per
+64-bit quarter of the node, each holding all four ways at address
+``{way, set}``. The current memory release withdraws every single-port shape
+of 256 words or more, and the 64x256, after a bitline yield finding, so that
+arrangement was dropped before any layout was made. The flow reads only a
+run-time copy of the installed ASAP7 platform from which a script has
+removed the withdrawn shapes.
+
+2. Shapes and counts
+====================
 
 The table below gives each bank's SRAM shapes before and after the
-withdrawal. Areas are the macros' LEF outlines. They are estimates, because
-the fakeram views are abstracts without a drawn array.
+withdrawal. Areas are the outlines of the macros' LEF views. They are
+estimates, because the SRAM models are abstracts without a drawn array.
 
-============================  =====  ===================  ===============  ===================
-Shape                         Count  Outline (um)         Area each (um2)  Area per bank (um2)
-============================  =====  ===================  ===============  ===================
-**Before**
-``fakeram_256x64`` (data)     4      16.72 x 42.00        702.2 (est.)     2,809 (est.)
-``fakeram7_64x28`` (tags)     4      14.63 x 6.00         87.8 (est.)      351 (est.)
-Total                         8                                            3,160 (est.)
-**After**
-``fakeram7_128x64`` (data)    8      16.72 x 21.60        361.2 (est.)     2,889 (est.)
-``fakeram7_64x28`` (tags)     4      14.63 x 6.00         87.8 (est.)      351 (est.)
-Total                         12                                           3,240 (est.)
-============================  =====  ===================  ===============  ===================
+===========================  =============  =====================  ========  ========
+Shape                        Outline (um)   Area each (um2, est.)  Before    After
+===========================  =============  =====================  ========  ========
+``fakeram_256x64`` (data)    16.72 x 42.00  702.2                  4         none
+``fakeram7_128x64`` (data)   16.72 x 21.60  361.2                  none      8
+``fakeram7_64x28`` (tags)    14.63 x 6.00   87.8                   4         4
+Macro area (um2, est.)                                             3,160.1   3,240.3
+===========================  =============  =====================  ========  ========
 
-The design holds eight banks, so 96 macros in all: 64 data macros and 32
-tag macros. The data array grows by 80 um2 per bank (2.8%), and the macro
-count per bank rises from eight to twelve.
+The eight banks hold 96 macros, 64 for data and 32 for tags. The withdrawal
+adds four macros and 80.3 um2 (2.9%) of estimated data-array area to each
+bank.
 
-3. Organization after the withdrawal
-====================================
-
-Each bank's data array is split into two row banks. Row bank ``r`` holds
-ways ``2r`` and ``2r+1``. Within a row bank, macro ``q`` holds node bits
-``64q+63:64q``, addressed by ``{way[0], set}``. A read enables the four
-macros of the hit way's row bank only, so the read power per access is that
-of four macros, as before. The data stage gains a 2:1 row-bank mux in front
-of the output register, and the hit latency stays at six cycles.
-
-The tag array is unchanged: one ``fakeram7_64x28`` per way, with the valid
-bit in bit 27 and the 27-bit tag below it.
-
-4. Placement
+3. Placement
 ============
 
-Before the withdrawal, each 64-bit quarter of the node was one 42 um tall
-``fakeram_256x64`` holding all four ways at address ``{way, set}``, with the
-quarter's output register beside its pin edge and no row-bank mux. After
-it, the eight data macros stand in four facing pairs, one pair per 64-bit
-quarter. Each pair's pin edges face a shared channel
-that holds that quarter's row-bank mux and output register, so each output
-bit is fed from two macros at a short and equal distance. The four tag
-macros sit together beside the compare and miss-table logic. The placed
-coordinates are given in the partition's floorplan notes (Cache-bank
-partition floorplan).
+The data macros stand in four facing pairs, one per quarter. Row bank 0 is
+mirrored (DEF orientation FN) with its pins to the east, and row bank 1 is
+not (N) with its pins to the west, so both face a 10.0 um channel. Quarters
+0 and 1 lie along the north edge, which carries the partition's pins, and
+the pairs of one row back onto each other across 2.0 um. The table below
+gives the lower-left corners in um from the final DEF of run S3, whose die
+is 126.144 um by 83.430 um.
 
-5. Power
-========
+=======  ==============  ==============  ================
+Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
+=======  ==============  ==============  ================
+0        0.540, 61.536   27.260, 61.536  17.260 to 27.260
+1        45.980, 61.536  72.700, 61.536  62.700 to 72.700
+2        0.540, 0.288    27.260, 0.288   17.260 to 27.260
+3        45.980, 0.288   72.700, 0.288   62.700 to 72.700
+=======  ==============  ==============  ================
 
-The power model takes 1.5 mW for each ``fakeram7_128x64`` and 0.6 mW for
-each ``fakeram7_64x28`` at full rate, so one bank's SRAMs take
-8 x 1.5 + 4 x 0.6 = 14.4 mW and the eight banks 115 mW, before standard
-cells. These figures are estimates from the specification, not from the
-macro views.
+The tag macros of ways 0 to 3 stand in one column on the east edge at
+x = 110.974 um and y = 28.080, 35.136, 42.240 and 49.296 um, orientation N,
+with their pins to the west and the way compare just beside them. Every
+quarter's row-bank mux stands in its channel. The response registers of
+quarters 0 and 1 stand beside their channels, about 3 um from the mux
+(median), but those of quarters 2 and 3 are drawn to the pins on the north
+edge, about 60 um from the mux.
+
+4. Withdrawn-shape check
+========================
+
+The check reads every name in a netlist or DEF and every cell name in a
+GDS, and fails on a withdrawn shape or on a file that it cannot read. The
+GDS holds each SRAM as an empty cell of its own name. The table below gives
+the results. The partition's column comes from run W1, which ran the check
+through its make targets on the files of run S3, and will be replaced by
+the release run's. The top's column is to be filled from the release run.
+
+===================  ======================================  ====================
+File                 ``rnc_bank``, run W1                    ``rnc``, release run
+===================  ======================================  ====================
+synthesized netlist  pass, 22,526 identifiers                to be filled
+placed netlist       pass, 26,685 identifiers                not checked
+placed DEF           pass, 16,091 components of 74 masters   not checked
+final netlist        pass, 31,017 identifiers                to be filled
+final DEF            pass, 42,313 components of 101 masters  to be filled
+final GDS            pass, 124 cells                         to be filled
+===================  ======================================  ====================
+
+The top's placed files are not checked because no make target reads them.
+In run W1 the check failed, as it must, on the netlist case kept for it and
+on copies of the final netlist, DEF and GDS into which a withdrawn shape
+had been written.
