@@ -23,6 +23,7 @@ help:
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make bench       testbench runs in the simulators"
 	@echo "make signoff     both levels from a clean checkout to GDS, then sign-off"
+	@echo "make views       hand-off views of both levels under build/views"
 
 # -----------------------------------------------------------------------------
 # protocol models
@@ -67,7 +68,7 @@ ci-coverage-rnc:
 # The partition is built and signed off first, because the top reads its
 # views and the top's levels check reads its whole run. The top's own checks
 # run even when its sign-off fails; the target then fails, and its failures
-# are the next work.
+# are the next work. The hand-off views of each level are written with it.
 .PHONY: signoff signoff-rnc_bank signoff-rnc
 signoff: signoff-rnc_bank signoff-rnc
 
@@ -78,8 +79,14 @@ signoff-rnc_bank:
 
 signoff-rnc:
 	$(MAKE) rnc-final check-withdrawn-final-rnc
-	status=0; signoff run signoff/rnc.toml || status=1; \
+	status=0; signoff run signoff/rnc.toml || status=1; $(MAKE) views-rnc || status=1; \
 	$(MAKE) checks-rnc || status=1; $(MAKE) flat || status=1; exit $$status
+
+# -----------------------------------------------------------------------------
+# hand-off views for chip integration
+# -----------------------------------------------------------------------------
+.PHONY: views
+views: views-rnc_bank views-rnc
 
 # -----------------------------------------------------------------------------
 # small layout pictures for the documents

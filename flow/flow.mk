@@ -378,3 +378,125 @@ check-withdrawn-rnc: $(TOP_SYNTH_NETLIST)
 .PHONY: check-withdrawn-final-rnc
 check-withdrawn-final-rnc: $(TOP_FINAL)/rnc.def
 	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(TOP_FINAL)/rnc.v $(TOP_FINAL)/rnc.def $(TOP_FINAL)/rnc.gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Chip integration takes from each level's final database its GDS, abstract,
+# netlist, timing models and SPEF of the slow and fast corners, and the SDC
+# of each mode, one file each under build/views/LEVEL. The partition hands
+# off the abstract and models that the top is built with.
+VIEWS_DIR      = $(BUILD_DIR)/views
+VIEWS_WORK     = $(VIEWS_DIR)/work
+BANK_HANDOFF   = $(VIEWS_DIR)/rnc_bank
+TOP_HANDOFF    = $(VIEWS_DIR)/rnc
+BANK_HANDOFF_FILES = $(addprefix $(BANK_HANDOFF)/rnc_bank,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+                   _func.sdc _shift.sdc)
+TOP_HANDOFF_FILES  = $(addprefix $(TOP_HANDOFF)/rnc,.gds .v .lef _slow.spef _fast.spef _func.sdc _shift.sdc \
+                   _slow.lib _fast.lib)
+
+# The partition's hand-off joins its views target, which make signoff runs.
+views-rnc_bank: $(BANK_HANDOFF_FILES)
+
+.PHONY: views-rnc
+views-rnc: $(TOP_HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+$(addprefix $(BANK_HANDOFF)/rnc_bank,.gds .v _slow.spef _fast.spef): $(BANK_HANDOFF)/%: $(BANK_FINAL)/rnc_bank.def
+	mkdir -p $(BANK_HANDOFF)
+	cp $(BANK_FINAL)/$* $@
+
+$(addprefix $(BANK_HANDOFF)/rnc_bank,.lef _slow.lib _fast.lib): $(BANK_HANDOFF)/%: $(BANK_VIEWS)/rnc_bank.lef
+	mkdir -p $(BANK_HANDOFF)
+	cp $(BANK_VIEWS)/$* $@
+
+# Each mode's constraints as sign-off reads them, with drivers and the scan
+# pins held, resolved on the slow corner's SPEF
+BANK_SDC_VIEW_ENV = RNC_ROOT=$(ROOT_DIR) DESIGN_ODB=$(BANK_RESULTS)/6_final.odb \
+                 DESIGN_SPEF=$(BANK_FINAL)/rnc_bank_slow.spef VIEW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"
+
+$(VIEWS_WORK)/stamps/rnc_bank_sdc: FORCE $(BANK_FINAL)/rnc_bank.def
+	@$(STAMP) $@ --text '$(BANK_SDC_VIEW_ENV)' $(BANK_FINAL)/rnc_bank.def $(BANK_FINAL)/rnc_bank_slow.spef \
+	  $(BANK_SDC) $(BANK_SHIFT_SDC) $(ROOT_DIR)/constraints/common/rnc_bank.sdc $(ROOT_DIR)/flow/common/write_mode_sdc.tcl
+
+$(BANK_HANDOFF)/rnc_bank_%.sdc: $(VIEWS_WORK)/stamps/rnc_bank_sdc
+	mkdir -p $(BANK_HANDOFF)
+	rm -f $@
+	$(BANK_SDC_VIEW_ENV) DESIGN_SDC=$(ROOT_DIR)/constraints/$*/rnc_bank.sdc SDC_OUT=$@ \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_mode_sdc.tcl > $(VIEWS_WORK)/rnc_bank_$*_sdc.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/rnc_bank_$*_sdc.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# The GDS is the one with the partitions merged in.
+$(addprefix $(TOP_HANDOFF)/rnc,.gds .v): $(TOP_HANDOFF)/%: $(TOP_FINAL)/rnc.def
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_FINAL)/$* $@
+
+# The final stage goes on when extraction stops on a route's shorts, and
+# then leaves no SPEF, or an older one, so only a SPEF written after the
+# final database is taken.
+$(TOP_HANDOFF)/rnc_%.spef: $(TOP_FINAL)/rnc.def
+	@test $(TOP_FINAL)/rnc_$*.spef -nt $(TOP_RESULTS)/6_final.odb || { \
+	  echo "no SPEF of the top's final database at the $* corner: extraction stopped, see $(TOP_FINAL)/export.log"; \
+	  exit 1; }
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_FINAL)/rnc_$*.spef $@
+
+# The abstract's obstructions are cut to the L, so the notch stays free.
+$(VIEWS_WORK)/stamps/rnc_lef: FORCE $(TOP_FINAL)/rnc.def
+	@$(STAMP) $@ $(TOP_FINAL)/rnc.def $(ROOT_DIR)/flow/common/write_abstract.tcl \
+	  $(ROOT_DIR)/flow/common/abstract_outline.py
+
+$(TOP_HANDOFF)/rnc.lef: $(VIEWS_WORK)/stamps/rnc_lef
+	mkdir -p $(TOP_HANDOFF)
+	DESIGN_ODB=$(TOP_RESULTS)/6_final.odb LEF_OUT=$(VIEWS_WORK)/rnc_box.lef \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_abstract.tcl > $(VIEWS_WORK)/rnc_lef.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/rnc_lef.log; exit 1)
+	$(PYTHON) $(ROOT_DIR)/flow/common/abstract_outline.py --def $(TOP_FINAL)/rnc.def $(VIEWS_WORK)/rnc_box.lef $@
+
+TOP_SDC_VIEW_ENV = RNC_ROOT=$(ROOT_DIR) DESIGN_ODB=$(TOP_RESULTS)/6_final.odb \
+                 DESIGN_SPEF=$(TOP_HANDOFF)/rnc_slow.spef VIEW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)"
+
+$(VIEWS_WORK)/stamps/rnc_sdc: FORCE $(TOP_HANDOFF)/rnc_slow.spef
+	@$(STAMP) $@ --text '$(TOP_SDC_VIEW_ENV)' $(TOP_FINAL)/rnc.def $(TOP_HANDOFF)/rnc_slow.spef $(BANK_SLOW_LIB) \
+	  $(TOP_SDC) $(ROOT_DIR)/constraints/shift/rnc.sdc $(TOP_SDC_PARTS) $(ROOT_DIR)/flow/common/write_mode_sdc.tcl
+
+$(TOP_HANDOFF)/rnc_%.sdc: $(VIEWS_WORK)/stamps/rnc_sdc
+	rm -f $@
+	$(TOP_SDC_VIEW_ENV) DESIGN_SDC=$(ROOT_DIR)/constraints/$*/rnc.sdc SDC_OUT=$@ \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_mode_sdc.tcl > $(VIEWS_WORK)/rnc_$*_sdc.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/rnc_$*_sdc.log; exit 1)
+
+# Timing models of the top, one corner a session, as the partition's are:
+# functional constraints with the scan pins free and no driving cells. The
+# top's constraints always name a driving cell, so those lines are taken
+# out of the resolved copy.
+TOP_MODEL_SDC  = $(VIEWS_WORK)/rnc_model.sdc
+TOP_LIB_VIEW_ENV = RNC_ROOT=$(ROOT_DIR) DESIGN_ODB=$(TOP_RESULTS)/6_final.odb DESIGN_SDC=$(TOP_MODEL_SDC) \
+                 PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CELL=rnc VIEW_PREFIX=$(TOP_HANDOFF)/rnc VIEW_LEF=0
+
+$(VIEWS_WORK)/stamps/rnc_lib: FORCE $(TOP_HANDOFF)/rnc_slow.spef $(TOP_HANDOFF)/rnc_fast.spef
+	@$(STAMP) $@ --text '$(TOP_SDC_VIEW_ENV) $(TOP_LIB_VIEW_ENV)' $(TOP_FINAL)/rnc.def $(TOP_HANDOFF)/rnc_slow.spef \
+	  $(TOP_HANDOFF)/rnc_fast.spef $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(TOP_SDC) $(TOP_SDC_PARTS) \
+	  $(ROOT_DIR)/flow/common/write_mode_sdc.tcl $(ROOT_DIR)/flow/common/write_views.tcl
+
+$(TOP_HANDOFF)/rnc_slow.lib: $(VIEWS_WORK)/stamps/rnc_lib
+	$(TOP_SDC_VIEW_ENV) RNC_SCAN_FREE=1 DESIGN_SDC=$(TOP_SDC) SDC_OUT=$(TOP_MODEL_SDC).drivers \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/write_mode_sdc.tcl > $(VIEWS_WORK)/rnc_model_sdc.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/rnc_model_sdc.log; exit 1)
+	sed '/^set_driving_cell/d' $(TOP_MODEL_SDC).drivers > $(TOP_MODEL_SDC)
+	for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libraries="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)";; \
+	    fast) libraries="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)";; \
+	  esac; \
+	  $(TOP_LIB_VIEW_ENV) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libraries" DESIGN_SPEF=$(TOP_HANDOFF)/rnc_$$corner.spef \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/common/write_views.tcl > $(VIEWS_WORK)/rnc_$${corner}_lib.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/rnc_$${corner}_lib.log; exit 1; }; \
+	done
+
+$(TOP_HANDOFF)/rnc_fast.lib: $(TOP_HANDOFF)/rnc_slow.lib
