@@ -1,0 +1,382 @@
+==============================
+Klangor-RNC integration notes
+==============================
+
+1. Design
+=========
+
+Klangor-RNC is the remote tree-node cache of one walker cluster. It is
+delivered as the hardened top ``rnc``, an L-shaped block that holds eight
+copies of the hardened cache bank ``rnc_bank`` (``u_bank0`` to
+``u_bank7``). Four walker ports on the west edge serve the walker cluster,
+and the link to the chip's network router enters on the two inner edges of
+the notch, which the router occupies. The block runs on two asynchronous
+clocks, ``core_clk`` at 900 MHz and ``link_clk`` at 700 MHz, and is timed
+at the slow corner (SS, 0.63 V, 100 C) with on-chip variation.
+
+Ports, flits and registers are given in the interface manual (Klangor-RNC
+interface and register manual), and the floorplan in the floorplan
+document (Klangor-RNC floorplan and wire plan). The placement facts of
+sections 3 and 4 below are those of the floorplan document's current
+revision.
+
+2. Outline
+==========
+
+The die and the core are the same polygon, a 664.200 um by 332.100 um
+rectangle whose northeast quarter is cut out. Its corners are listed below,
+counter-clockwise from the origin.
+
+======  ==========  ==========
+Corner  x um        y um
+======  ==========  ==========
+1       0.000       0.000
+2       664.200     0.000
+3       664.200     166.050
+4       332.100     166.050
+5       332.100     332.100
+6       0.000       332.100
+======  ==========  ==========
+
+The L covers 165,436 um2. The notch, 332.100 um by 166.050 um from corner 4
+to the die's northeast corner, is kept free for the router on every layer.
+Only the link pins reach into it, by half their length (0.144 um). In the
+merged GDS of run U5 no other shape lies in the notch. The abstract
+obstructs every layer over the L and nothing over the notch. A LEF macro
+cannot have a polygonal size, so its SIZE is the 664.200 um by 332.100 um
+box, and a block placed in the notch overlaps that box.
+
+The partition ``rnc_bank`` is a 126.144 um by 83.430 um rectangle with its
+signal pins on M5 along its north edge, in its own frame. Its supply pins
+are its M6 straps, and its abstract obstructs M1 to M6 over its whole
+outline.
+
+3. Pins
+=======
+
+Every signal pin is 0.288 um long and 0.024 um wide and straddles its
+edge, and neighbouring pins are three tracks (0.144 um) apart. Pins on vertical edges are
+on M4, pins on horizontal edges on M5. The table below gives each edge's
+pins in order, with bit 0 of a bus first.
+
+================  =====  ===============================================  ===============================
+Edge              Layer  Pins, in order                                   Position
+================  =====  ===============================================  ===============================
+west              M4     for each port ``p`` from 0 to 3, northwards:     port 0 from 1.0 um to 48.2 um,
+                         ``walker_req_valid``, ``walker_req_ready``,      port 1 centred at 113.4 um,
+                         ``walker_req_ptr`` (36), ``walker_req_tag``      port 2 at 208.7 um, port 3
+                         (16), ``walker_rsp_valid``,                      ending at 331.1 um
+                         ``walker_rsp_ready``, ``walker_rsp_tag`` (16),
+                         ``walker_rsp_node`` (256), 328 pins a port
+west              M4     ``core_clk``, ``core_rst_n``, northwards         midway between ports 1 and 2
+notch, south      M5     ``link_clk``, ``link_rst_n``,                    eastwards from x = 334.1 um,
+                         ``link_in_valid``, ``link_in_ready``,            2 um off the inner corner
+                         ``link_in_flit`` (64)
+notch, west       M4     ``link_out_valid``, ``link_out_ready``,          northwards from y = 168.05 um,
+                         ``link_out_flit`` (64)                           2 um off the inner corner
+south             M5     ``scan_en``, ``test_mode``, ``scan_in`` (8),     eastwards from x = 2.0 um
+                         ``scan_out`` (8)
+================  =====  ===============================================  ===============================
+
+The north edge, the east edge and the outer edges of the notch carry no
+signal pin. Each walker port is centred on the corridor that carries its
+response lane, so its order follows the walker cluster's port numbers from
+south to north.
+
+4. Partition sites
+==================
+
+The table below gives each partition's lower-left corner in the top's frame
+and its orientation, from the floorplan document, section 3.
+
+========  ========  ========  ===========  ==============
+Instance  x um      y um      Orientation  Pins face
+========  ========  ========  ===========  ==============
+u_bank0   36.288    24.030    MX           south strip
+u_bank1   174.096   24.030    MX           south strip
+u_bank2   36.288    119.340   MX           channel 1
+u_bank3   174.096   119.340   MX           channel 1
+u_bank4   36.288    214.650   R0           north strip
+u_bank5   174.096   214.650   R0           north strip
+u_bank6   311.904   24.030    R0           link hub
+u_bank7   449.712   24.030    R0           link hub
+========  ========  ========  ===========  ==============
+
+The partitions are placed by the top and are part of its GDS, so the chip
+places only ``rnc``.
+
+5. Supply
+=========
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are
+the M9 straps of its mesh, which the chip must join. The grid that the chip
+sees is given below.
+
+=====  ==========  ===========================================  ==============================
+Layer  Direction   Straps                                       Joined to
+=====  ==========  ===========================================  ==============================
+M9     vertical    1.6 um, a VDD and a VSS strap every 21.6 um  the chip's grid (supply pins)
+M8     horizontal  1.6 um, a VDD and a VSS strap every 21.6 um  M9 and M7
+M7     vertical    0.544 um, VDD and VSS every 10.8 um          M8, the partitions' M6 straps
+                                                                and the top's lower grid
+=====  ==========  ===========================================  ==============================
+
+The strap positions are those of the abstract's supply pins.
+
+The static drop limit of 2.5% per rail, at full rate with 1.5 mW for each
+``fakeram7_128x64`` and 0.6 mW for each ``fakeram7_64x28``, is shared
+between the levels as below. Each level's drop is judged with its supply
+pins held at the supply over their whole length, so the drop of the chip's
+grid up to the M9 straps is not part of the 2.5% and must be budgeted by
+the chip.
+
+===============  ======  ===================================================
+Level            Budget  Result
+===============  ======  ===================================================
+``rnc_bank``     0.5%    0.39% on VSS and 0.32% on VDD (run S3), at 49.2 mW
+                         a bank on the testbench's workload
+``rnc``          2.0%    to be measured on the routed top
+===============  ======  ===================================================
+
+6. Clocks
+=========
+
+The block's clocks are given below. They are asynchronous to each other in
+functional mode, and the chip must not assume any phase between them.
+
+=============  =========  =========  ===========  ==================  ==================
+Clock          Period     Period     Uncertainty  Insertion delay     Skew at port
+               func       shift      setup, hold                      registers
+=============  =========  =========  ===========  ==================  ==================
+``core_clk``   1.111 ns   10 ns      35 ps, 8 ps  to be measured on   to be measured on
+                                                  the routed top      the routed top
+``link_clk``   1.428 ns   10 ns      40 ps, 8 ps  to be measured on   to be measured on
+                                                  the routed top      the routed top
+=============  =========  =========  ===========  ==================  ==================
+
+Inside the top, each partition's ``core_clk`` pin is a sink of the top's
+tree, which balances the partition's own insertion delay against the top's
+registers. The partition's figures from its sign-off run S3 are given below.
+The insertion delay is the mean arrival at its registers, and the port skew
+is the largest distance from that mean among the 903 registers behind its
+ports.
+
+=======  ===============  =========
+Corner   Insertion delay  Port skew
+=======  ===============  =========
+slow     185.4 ps         15.7 ps
+typical  135.5 ps         10.9 ps
+fast     107.3 ps         8.3 ps
+=======  ===============  =========
+
+The same run gives a skew of 26.0 ps across all of the partition's flops.
+
+The timing models carry each level's insertion delay as its clock tree
+paths. The chip's tree must treat each clock pin of ``rnc`` as a sink with
+that delay, so that the chip's registers on a port path are clocked with
+the block's registers.
+
+7. Port budgets
+===============
+
+Every walker and link port is registered at the boundary. Its external
+delay is counted from the mean arrival of its clock at the top's registers,
+and its minimum delay is zero. The budgets that the chip must meet are
+given below.
+
+===========================  ===========  =====================================  ======
+Ports                        Clock        Maximum external delay                 Load
+===========================  ===========  =====================================  ======
+``walker_*``                 core_clk     445 ps                                 4 fF
+``link_in_*``,               link_clk     715 ps                                 8 fF
+``link_out_*``
+``scan_in``, ``scan_out``    core_clk     445 ps in func, 4,000 ps in shift      4 fF
+``core_rst_n``,              none         bound inside the block, 1,000 ps in    none
+``link_rst_n``                            func and 9,000 ps in shift
+``scan_en``, ``test_mode``   core_clk     none, held by case analysis            none
+===========================  ===========  =====================================  ======
+
+The constraints drive each input from a ``BUFx4_ASAP7_75t_L``. A reset is
+bounded from its pin to every register that it reaches, with clock latency
+ignored and no hold check, because each release passes a synchronizer. The
+partition's own budgets are internal to the top and are derived in the
+floorplan document, section 6.
+
+8. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in each domain that they reach. The table below
+gives what each clears and its minimum length.
+
+================  ====================================  =================================
+Reset             Clears                                Minimum length
+================  ====================================  =================================
+``core_rst_n``    every core register, both sides of    8 cycles of ``core_clk`` and 8 of
+                  both link FIFOs, the configured       ``link_clk``, both running
+                  flag, chip ID and epoch               (11.5 ns in func)
+``link_rst_n``    framer, both link FIFOs, fill         as above
+                  assembler and miss-flit arbiter;
+                  waiting misses are sent again
+================  ====================================  =================================
+
+The walker cluster must be reset with ``core_rst_n``, because walks in
+flight are lost and their responses never come. The router's end of the
+link must be reset with ``link_rst_n``, because the block's framer restarts
+on a packet boundary, and a router still inside a packet would have its
+next data flit taken for a header. ``walker_req_ready`` and
+``walker_rsp_valid`` fall as soon as ``core_rst_n`` is asserted, and
+``link_in_ready`` and ``link_out_valid`` as soon as ``link_rst_n`` is.
+In shift mode ``test_mode`` bypasses every synchronizer.
+
+9. Scan
+=======
+
+Scan is full, and the modes are set by two pins as below.
+
+=========  ===========  =============  ===================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ===================================
+func       0            0              as section 6
+shift      1            1              both at 100 MHz
+=========  ===========  =============  ===================================
+
+There are eight chains. Chain ``p`` enters at ``scan_in[p]``, runs through
+the two chains of ``u_bank<p>``, then through a share of the top's flops,
+and leaves at ``scan_out[p]``. The table below gives their lengths in run
+U5. The top's share is strung by location with each layout, so the chains
+that hold one flop more, and the chain that holds the ``link_clk`` flops,
+can change when the top is laid out again.
+
+=======  =============  ==============  ==========  ==========  ========
+Chain    Bank chain 0   Bank chain 1    Top flops   Total       Output
+=======  =============  ==============  ==========  ==========  ========
+0, 1     2,126          2,126           1,305       5,557       inverted
+2 to 7   2,126          2,126           1,304       5,556       true
+=======  =============  ==============  ==========  ==========  ========
+
+Every scan flop has only an inverted output, so a chain of odd length
+returns its bits inverted. Within a chain the ``core_clk`` flops come
+first. Chain 3 then holds the 624 ``link_clk`` flops, behind the block's
+only lock-up latch (``scan_lockup_3_0``, a ``DLLx1_ASAP7_75t_L``). The
+latch is clocked by ``core_clk`` and transparent while it is low, so it
+holds each bit from the rising edge to the falling edge. The shift
+constraints time both clocks in phase, and the tester may offset
+``link_clk`` from ``core_clk`` by up to just under half a shift period
+either way. The scan-shift check shifts every chain with ``link_clk`` 2.5 ns
+behind.
+
+10. Configuration after a reset
+===============================
+
+The host configures the block with inbound configuration flits (interface
+manual, section 4). The table below gives what it must do after each
+reset.
+
+==================  ===========================================  ============================================
+Reset               Host                                         Block
+==================  ===========================================  ============================================
+``core_rst_n``,     writes register 0 with the chip ID and an    sweeps the 64 sets of every bank, opens the
+alone or with       epoch other than the one in use before the   walker ports once the sweeps are done and
+``link_rst_n``      reset, then register 1 with a new token,     register 0 is written, and acknowledges the
+                    and starts the walkers when the              invalidate
+                    acknowledge with that token arrives
+``link_rst_n``      repeats, with its token, an invalidate       sends every waiting request again with a new
+alone               whose acknowledge had not arrived            generation and keeps every line
+==================  ===========================================  ============================================
+
+A link reset during the sequence after a core reset makes the host repeat
+both writes. Register 0 must not be written while misses are outstanding,
+because their fills would carry the old epoch and be dropped. Until
+register 0 is written the walker ports stay closed. If the epoch is not
+changed, a fill requested before the core reset can be taken for a new
+request. An
+invalidate that the core reset cleared is never acknowledged, and a host
+that waits for it waits forever.
+
+11. Conditions of use
+=====================
+
+11.1 Walker ports take their responses
+--------------------------------------
+
+Every walker port must take each response within a bounded time, whatever
+the other ports do (interface manual, sections 2.2 and 7.8). The block
+never drops or times out a response.
+
+The rule is needed because each bank's own-slot queue is granted in order.
+A replay whose port holds no response credit waits at the head, and the
+fill writes and replays behind it wait too. In the case that deadlocks,
+port 1 stops taking responses. Once all six of its response credits are
+held by responses that it has not taken, a replay of one of its walks
+reaches the head of a bank's queue and stays there.
+The fill write of a line that port 0 waits on is queued behind it and never
+runs, so port 0's walk never returns, although port 0 takes every response
+(protocol model counterexample P2). The bank's single fill buffer stays
+full, the fill assembler stops at the next fill for that bank, and the
+inbound link backs up, so misses in every bank stall. Hits on lines
+already present are still served.
+
+The block recovers without loss once the port takes its responses again.
+The testbench's stall run (case ``rsp_stall_release``) holds
+``walker_rsp_ready`` of port 2 low for 2,000 cycles and of port 0 for 1,200
+cycles under misses on every port, and every walk then completes. It passes
+in the sign-off runs S3 and S5. A port that never takes its responses
+leaves the block deadlocked.
+
+11.2 Fill lifetime
+------------------
+
+The network and the home chip must deliver or drop every fill before its
+miss-table entry has been allocated or resent eight more times within one
+epoch (specification, section 4.2). Each entry's generation has 3 bits, so
+a fill that is older than that can carry the generation of the entry's
+current request. If its pointer also matches, it is taken as the fill, and
+the walks parked on the entry receive the node as the home chip held it
+when it answered the old request, which can be from an earlier tree step.
+A core reset changes the epoch, so fills from before it are always dropped.
+No test covers a breach, because the bound belongs to the home chips'
+service time. The protocol model shows the case (counterexample L5).
+
+12. Hand-off views
+==================
+
+Each level's views are written from its final database into
+``build/views/rnc_bank`` and ``build/views/rnc``, one file for each view.
+``make views-rnc_bank`` writes the partition's, ``make views-rnc`` the
+top's, and ``make views`` both. ``make signoff`` writes them with each
+level. The table below lists the views with the corner or mode that each
+holds. ``LEVEL`` stands for ``rnc_bank`` or ``rnc``.
+
+==================  ======================  ==================  ===============================================
+View                File                    Corner or mode      Content
+==================  ======================  ==================  ===============================================
+GDS                 ``LEVEL.gds``           none                final layout, the top's with the partitions'
+                                                                merged in
+LEF abstract        ``LEVEL.lef``           none                pins and obstructions over the outline, the
+                                                                top's cut to the L
+Liberty, slow       ``LEVEL_slow.lib``      slow (SS)           timing model on the extracted wires
+Liberty, fast       ``LEVEL_fast.lib``      fast (FF)           timing model on the extracted wires
+netlist             ``LEVEL.v``             none                final netlist, without fill and tap cells
+SPEF, slow          ``LEVEL_slow.spef``     slow                extraction of the final stage
+SPEF, fast          ``LEVEL_fast.spef``     fast                the same extraction
+SDC, functional     ``LEVEL_func.sdc``      func                the block's constraints with their reference
+                                                                pins resolved
+SDC, shift          ``LEVEL_shift.sdc``     shift               as above
+==================  ======================  ==================  ===============================================
+
+Each timing model is written in a session of its own, from the functional
+constraints without driving cells and with the scan pins free, so that it
+keeps the scan arcs for shift mode. The platform's extraction rules hold
+one model, so the slow and fast SPEF are the same extraction under each
+corner's name. The top's SPEF holds the top's own nets, and the
+partition's SPEF is read once for each instance. The SDC of each mode holds
+the constraints as sign-off reads them. The port budgets refer to the register clock pin nearest the mean
+arrival, chosen on the slow SPEF, which the file names.
+
+The partition's abstract and models are the ones that the top is built
+with. Its full set is written from the layout that passed its sign-off run
+S3. The top's GDS, abstract and netlist are written from its final
+database. Its SPEF, SDC and models need the extraction of its final stage,
+which stops on the shorts of the route of run U5, so ``make views-rnc``
+fails at the top's SPEF until its route closes.
