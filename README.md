@@ -68,11 +68,18 @@ Each open item but the last stands in signoff/pending with its figure:
   one unlisted crossing is listed since (commit c28dc93);
 - flat timing across the levels cannot run on the routed top, which has no
   SPEF; the last figures are those of the placed top (run F1);
-- the rule that every walker port takes its responses within bounded time
-  (interface manual, section 7.8) rests on the walker cluster;
 - mutant survivors 8, 90, 97, 101 and 104 of the partition's draw and 12,
   14, 99, 100, 107 and 108 of the top's are read as unobservable at the
   ports or equivalent, which is not proved (runs/M3_mutants.rst).
+
+The block also relies on one condition of use that it cannot check itself:
+every walker port must take its responses within a bounded time, whatever
+the other ports do (interface manual, section 7.8). A port that stops
+taking them holds its replays at the head of a bank's in-order own-slot
+queue, and the misses of every port then stall until it takes them again,
+as the testbench's stall run and the protocol model's counterexample P2
+show. The rule binds the walker cluster and not the block, so it is stated
+in the integration notes (section 11.1) rather than listed as open.
 
 ## Build and test
 
