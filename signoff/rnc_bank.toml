@@ -33,6 +33,17 @@ name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
 # -----------------------------------------------------------------------------
+# Partition bench
+# -----------------------------------------------------------------------------
+# The top ORs the banks' status, so its bench cannot see one bank's. This
+# bench drives one bank as the top does and checks the partition's own ports.
+[[extra_bench]]
+top       = "rnc_bank_tb"
+files     = ["tb/rnc_tb_pkg.sv", "tb/rnc_bank_tb.sv"]
+plusargs  = ["+test=status", "+test=limits"]
+timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
