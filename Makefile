@@ -21,6 +21,7 @@ BUILD := build
 help:
 	@echo "make ci          landing checks (what CI runs)"
 	@echo "make model       Murphi protocol models (outside CI)"
+	@echo "make proofs      equivalence proofs of surviving mutants"
 	@echo "make bench       testbench runs in the simulators"
 	@echo "make signoff     both levels from a clean checkout to GDS, then sign-off"
 	@echo "make views       hand-off views of both levels under build/views"
@@ -31,6 +32,13 @@ help:
 .PHONY: model
 model:
 	bash model/murphi/run_models.sh
+
+# -----------------------------------------------------------------------------
+# equivalence proofs of surviving mutants
+# -----------------------------------------------------------------------------
+.PHONY: proofs
+proofs:
+	python3 tests/proofs/run_proofs.py
 
 # -----------------------------------------------------------------------------
 # landing checks

@@ -31,6 +31,7 @@ STEPS = [
     ("sign-off early, top", "ci-early-rnc"),
     ("no unknown control output after reset, top", "reset-rnc"),
     ("sign-off mutants", "ci-mutants"),
+    ("equivalence proofs of surviving mutants", "proofs"),
 ]
 
 

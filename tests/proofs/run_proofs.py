@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# =============================================================================
+# run_proofs.py : equivalence proofs of mutants against the RTL
+# =============================================================================
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import tomllib
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+PROOFS = os.path.join(ROOT, "tests", "proofs")
+
+
+def make_mutant(proof, run, folder):
+    source = os.path.join(ROOT, run["file"])
+    with open(source) as handle:
+        text = handle.read()
+    old = run["old"].strip("\n")
+    new = run["new"].strip("\n")
+    if text.count(old) != 1:
+        raise RuntimeError(f"{run['file']}: the text to change is found {text.count(old)} times, not once")
+    text = text.replace(old, new)
+    header = f"module {proof['module']}\n"
+    if text.count(header) != 1:
+        raise RuntimeError(f"{run['file']}: module {proof['module']} not found once")
+    text = text.replace(header, f"module {proof['module']}_mutant\n")
+    path = os.path.join(folder, "mutant.sv")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def write_script(proof, run, folder, miter, mutant):
+    module = proof["module"]
+    files = " ".join(os.path.join(ROOT, name) for name in proof["files"])
+    params = " ".join(f"-G {value}" for value in proof.get("params", []))
+    lines = [
+        f"read_slang --ignore-assertions {params} --top {module} --top {module}_mutant {files} {mutant}",
+        f"read_verilog -formal -sv {miter}",
+    ]
+    for setting in run.get("miter_params", []):
+        name, value = setting.split("=")
+        lines.append(f"chparam -set {name} {value} miter")
+    lines += [
+        "hierarchy -check -top miter",
+        "proc",
+        "flatten",
+        "memory_map",
+        "opt_clean",
+        "setundef -init -zero",
+        # The clock gates hold latches, so every register samples a clock
+        # that is an ordinary signal here.
+        "clk2fflogic",
+        "setundef -init -zero",
+        "miter -assert -flatten miter proof",
+        "hierarchy -top proof",
+        "techmap",
+        "opt -fast",
+        "dffunmap",
+        "aigmap",
+        "opt_clean",
+        "stat",
+        "write_aiger -zinit proof.aig",
+    ]
+    path = os.path.join(folder, "proof.ys")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+def run_one(name, proof, run, build, limit):
+    folder = os.path.join(os.path.abspath(build), name, run["name"])
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    miter = os.path.join(PROOFS, name, "miter.sv")
+    start = time.time()
+    try:
+        mutant = make_mutant(proof, run, folder)
+        script = write_script(proof, run, folder, miter, mutant)
+        with open(os.path.join(folder, "yosys.log"), "w") as log:
+            result = subprocess.run(["yosys", "-q", "-l", "yosys.log.full", "-s", script], cwd=folder,
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=limit)
+        if result.returncode != 0 or not os.path.isfile(os.path.join(folder, "proof.aig")):
+            return "error", f"the miter was not built (see {folder}/yosys.log)", time.time() - start
+        abc = "read_aiger proof.aig; print_stats; strash; dprove -v"
+        with open(os.path.join(folder, "abc.log"), "w") as log:
+            result = subprocess.run(["yosys-abc", "-c", abc], cwd=folder, stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=max(1, limit - (time.time() - start)))
+    except subprocess.TimeoutExpired:
+        return "timed out", f"no answer within {limit} s", time.time() - start
+    except (OSError, RuntimeError) as problem:
+        return "error", str(problem), time.time() - start
+    with open(os.path.join(folder, "abc.log")) as log:
+        text = log.read()
+    seconds = time.time() - start
+    if result.returncode != 0:
+        return "error", f"the prover stopped with code {result.returncode}", seconds
+    if re.search(r"^Networks are equivalent\.", text, re.M):
+        return "equivalent", "", seconds
+    match = re.search(r"^Networks are not equivalent\..*$", text, re.M | re.I)
+    if match:
+        frame = re.search(r"was asserted in frame (\d+)", text)
+        detail = f"outputs differ at step {frame.group(1)}, two steps a clock cycle" if frame else match.group(0)
+        return "different", detail, seconds
+    return "undecided", "the prover gave no verdict", seconds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="proof folders to run, default all")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "proofs"))
+    parser.add_argument("--limit", type=int, default=600, help="seconds for each run")
+    options = parser.parse_args()
+
+    names = options.names or sorted(entry for entry in os.listdir(PROOFS)
+                                    if os.path.isfile(os.path.join(PROOFS, entry, "proof.toml")))
+    if not names:
+        print("PROOF FAIL: no proofs found")
+        return 1
+
+    passed = 0
+    failed = 0
+    for name in names:
+        with open(os.path.join(PROOFS, name, "proof.toml"), "rb") as handle:
+            proof = tomllib.load(handle)
+        if not any(run["expect"] == "different" for run in proof["run"]):
+            print(f"FAIL {name}: no run that must fail")
+            failed += 1
+        for run in proof["run"]:
+            verdict, detail, seconds = run_one(name, proof, run, options.build, options.limit)
+            good = verdict == run["expect"]
+            passed += good
+            failed += not good
+            note = f", {detail}" if detail else ""
+            print(f"{'PASS' if good else 'FAIL'} {name}/{run['name']}: {verdict}, expected {run['expect']}"
+                  f" ({seconds:.0f} s{note})", flush=True)
+
+    print(f"{passed} passed, {failed} failed")
+    print("PROOF PASS" if failed == 0 else "PROOF FAIL")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
