@@ -59,6 +59,7 @@ S4    rnc          whole sign-off       n/a       n/a         n/a         12.5% 
 U4    rnc          global route         n/a       n/a         n/a         13.6% of die   n/a      220,401      U_top_first_pass.rst
 U5    rnc          GDS, not routed      n/a       n/a         n/a         13.6% of die   288,583  220,401      U_top_first_pass.rst
 S5    rnc          whole sign-off       n/a       n/a         n/a         13.6% of die   FAIL     220,401      U_top_first_pass.rst
+M4    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M4_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size

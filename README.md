@@ -68,9 +68,13 @@ Each open item but the last stands in signoff/pending with its figure:
   one unlisted crossing is listed since (commit c28dc93);
 - flat timing across the levels cannot run on the routed top, which has no
   SPEF; the last figures are those of the placed top (run F1);
-- mutant survivors 8, 90, 97, 101 and 104 of the partition's draw and 12,
-  14, 99, 100, 107 and 108 of the top's are read as unobservable at the
-  ports or equivalent, which is not proved (runs/M3_mutants.rst).
+- mutant survivor 90 of the partition's draw and 12, 14, 99, 107 and 108
+  of the top's are neither caught nor proved: 12 only moves the
+  acknowledge by two cycles, which no rule of the interface manual bounds,
+  and the others are read as equivalent, which is not proved
+  (runs/M4_mutants.rst). Survivors 8, 101 and 104 of M3 are caught by the
+  partition's own bench, and 97 and 100 are proved equivalent
+  (`make proofs`).
 
 The block also relies on one condition of use that it cannot check itself:
 every walker port must take its responses within a bounded time, whatever
