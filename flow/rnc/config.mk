@@ -36,13 +36,13 @@ export TOP_SDC_FILE     = $(SDC_FILE)
 # views and the wire plan when no abstract exists.
 export RNC_BANK_WIDTH      = 126.144
 export RNC_BANK_HEIGHT     = 83.43
-export RNC_SOUTH_STRIP     = 24
-export RNC_NORTH_STRIP     = 34
-export RNC_ROW_CHANNEL_1   = 12
-export RNC_ROW_CHANNEL_2   = 12
-export RNC_COLUMN_CHANNEL  = 12
-export RNC_NOTCH_STRIP     = 31.5
-export RNC_LEG_CHANNEL     = 12
+export RNC_SOUTH_STRIP     = 55.35
+export RNC_NORTH_STRIP     = 17.82
+export RNC_ROW_CHANNEL_1   = 2.16
+export RNC_ROW_CHANNEL_2   = 6.48
+export RNC_COLUMN_CHANNEL  = 2.16
+export RNC_NOTCH_STRIP     = 17.28
+export RNC_LEG_CHANNEL     = 2.16
 export RNC_DIE_SHAPE      ?= polygon
 
 export PRE_FLOORPLAN_TCL   = $(RNC_FLOW_DIR)/outline.tcl
@@ -51,11 +51,15 @@ export MACRO_PLACEMENT_TCL = $(RNC_FLOW_DIR)/partitions.tcl
 export TAPCELL_TCL         = $(RNC_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(RNC_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(RNC_FLOW_DIR)/reset_cells.tcl
+# Rows stop 2.16 um below and above a partition, so that channel 1 holds
+# no row, channel 2 only the repeaters of its own buses, and the strips
+# keep room for the partitions' pin access.
 export MACRO_ROWS_HALO_X   = 1.08
-export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_ROWS_HALO_Y   = 2.16
 # The placement stage drops the floorplan's variables, so its regions read
 # the halo under a name of their own.
 export RNC_ROWS_HALO       = $(MACRO_ROWS_HALO_Y)
+export RNC_ROWS_HALO_X     = $(MACRO_ROWS_HALO_X)
 export MACRO_PLACE_HALO    = 1.08 1.08
 
 # ----------------------------------------------------------------------------
@@ -77,13 +81,19 @@ export SCAN_LOCKUP_LATCH   = DLLx1_ASAP7_75t_L
 export SCAN_NOT_LAST       = *_sync.stage1_q*
 
 # ----------------------------------------------------------------------------
-# Routing layers
+# Routing layers and capacity
 # ----------------------------------------------------------------------------
 # M1 to M7 carry signals; over a partition only M7 is free. M8 and M9 carry
-# the supply mesh.
+# the supply mesh. The router takes out the supply straps itself; the
+# adjustments take out M2's pin access in the cell rows and the via stacks
+# of the wires that turn between layers (doc/floorplan.rst, section 5.1).
+# The wire plan counts with the same figures.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export RNC_PIN_ACCESS        = 0.5
+export RNC_CLIMB_VIAS        = 0.1
+export FASTROUTE_TCL         = $(RNC_FLOW_DIR)/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -94,7 +104,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export PRE_GLOBAL_PLACE_TCL   = $(RNC_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(RNC_FLOW_DIR)/regions_release.tcl
-export PRE_RESIZE_TCL         = $(RNC_FLOW_DIR)/bus_routes.tcl
+export PRE_RESIZE_TCL         = $(RNC_FLOW_DIR)/row_crossings.tcl
 export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 
 # ----------------------------------------------------------------------------
@@ -119,16 +129,15 @@ export HOLD_SLACK_MARGIN  = 10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The global route is allowed to end with overflow, so that the first pass
-# reaches a GDS; the overflow check of rnc.mk records it. Detailed routing
-# is bounded in its iterations for the same reason, and its wiring is kept
-# with whatever violations and open nets it leaves.
+# The global route is allowed to end with overflow, so that a run reaches
+# its end and the overflow check of rnc.mk records what is left.
+export PRE_GLOBAL_ROUTE_TCL        = $(RNC_FLOW_DIR)/fastroute.tcl
 export GLOBAL_ROUTE_ARGS           = -allow_congestion -congestion_iterations 30 -verbose
-# No repair on global-route parasitics while the route overflows: its
-# detours are artefacts of the overflow, and design repair against them
-# added 144,749 buffers in one run and overfilled the rows in the next.
+# The stock design repair after global routing is skipped; the hook below
+# repairs setup and hold on the route's parasitics.
 export SKIP_INCREMENTAL_REPAIR     = 1
-export DETAILED_ROUTE_END_ITERATION ?= 12
+export POST_GLOBAL_ROUTE_TCL       = $(RNC_FLOW_DIR)/post_global_route.tcl
+export DETAILED_ROUTE_END_ITERATION ?= 30
 export POST_DETAIL_ROUTE_TCL        = $(RNC_FLOW_DIR)/post_detail_route.tcl
 
 # ----------------------------------------------------------------------------

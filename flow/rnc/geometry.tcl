@@ -87,24 +87,20 @@ if {[lindex $plan::row_y 0] + $plan::bank_h > $plan::notch_y} {
 # ----------------------------------------------------------------------------
 # Sites: lower-left corner and orientation of each bank
 # ----------------------------------------------------------------------------
-# Pins lie on the partition's north edge. The south row is mirrored to face
-# the south strip and the north row faces the north strip, where the buses
-# run. The middle row is mirrored to face channel 1 alone, and banks 6 and 7
-# face the link hub.
+# Pins lie on the partition's north edge. The south row, banks 6 and 7
+# included, is mirrored to face the south strip, where the four response
+# lanes run. The middle row faces channel 2 and the north row the north
+# strip, from which the fill, slots and misses of both rows are fed.
 array unset plan::sites
 foreach row {0 1 2} {
   foreach column {0 1} {
     set bank [expr {2 * $row + $column}]
-    set orient [expr {$row == 2 ? "R0" : "MX"}]
+    set orient [expr {$row == 0 ? "MX" : "R0"}]
     set plan::sites($bank) [list [lindex $plan::column_x $column] [lindex $plan::row_y $row] $orient]
   }
 }
-set plan::sites(6) [list [lindex $plan::south_x 0] [lindex $plan::row_y 0] R0]
-set plan::sites(7) [list [lindex $plan::south_x 1] [lindex $plan::row_y 0] R0]
+set plan::sites(6) [list [lindex $plan::south_x 0] [lindex $plan::row_y 0] MX]
+set plan::sites(7) [list [lindex $plan::south_x 1] [lindex $plan::row_y 0] MX]
 
-# corridor centres, for pins
-set plan::corridor_y [list \
-  [expr {$plan::south / 2}] \
-  [expr {[lindex $plan::row_y 0] + $plan::bank_h + $plan::channel_1 / 2}] \
-  [expr {[lindex $plan::row_y 1] + $plan::bank_h + $plan::channel_2 / 2}] \
-  [expr {[lindex $plan::row_y 2] + $plan::bank_h + $plan::north / 2}]]
+# link hub between the south leg's banks and the notch
+set plan::link_y [list [expr {[lindex $plan::row_y 0] + $plan::bank_h}] $plan::notch_y]

@@ -25,23 +25,37 @@ if {$placed != 8} {
 puts "Partitions: $placed banks placed"
 
 # ----------------------------------------------------------------------------
-# Channels between partitions
+# Channels crossed, never followed
 # ----------------------------------------------------------------------------
-# The column channel and the channels of the south leg carry buses and the
-# partitions' pins. Soft blockages keep global placement out of them;
-# repeaters and legalization may still use them. The two row channels hold
-# the response lane segments instead (regions.tcl).
-set channels {}
-set x0 [expr {[lindex $plan::column_x 0] + $plan::bank_w}]
+# The wire plan runs no bus along channel 1 or along the channels between
+# columns, and no pin faces them. A wire that took the short way along one
+# filled it in the trial routes, so each is closed to the layers that run
+# along it and stays open to those that cross it. Channel 2 carries the
+# middle row's own buses and stays open.
+proc plan::close_channel {box layers} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  lassign [lmap value $box {expr {round($value * $plan::dbu)}}] x0 y0 x1 y1
+  foreach name $layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
+  }
+}
+
+set closed 0
+set x0 [lindex $plan::column_x 0]
+set x1 [expr {[lindex $plan::column_x 1] + $plan::bank_w}]
+set y0 [expr {[lindex $plan::row_y 0] + $plan::bank_h}]
+plan::close_channel [list $x0 $y0 $x1 [lindex $plan::row_y 1]] {M2 M4 M6}
+incr closed
+
+set y0 [lindex $plan::row_y 0]
 set y1 [expr {[lindex $plan::row_y 2] + $plan::bank_h}]
-lappend channels [list $x0 [lindex $plan::row_y 0] [lindex $plan::column_x 1] $y1]
+set x0 [expr {[lindex $plan::column_x 0] + $plan::bank_w}]
+plan::close_channel [list $x0 $y0 [lindex $plan::column_x 1] $y1] {M3 M5}
+incr closed
 foreach x [list [expr {[lindex $plan::column_x 1] + $plan::bank_w}] [expr {[lindex $plan::south_x 0] + $plan::bank_w}]] \
         x_end $plan::south_x {
-  lappend channels [list $x [lindex $plan::row_y 0] $x_end [expr {[lindex $plan::row_y 0] + $plan::bank_h}]]
+  plan::close_channel [list $x $y0 $x_end [expr {$y0 + $plan::bank_h}]] {M3 M5}
+  incr closed
 }
-foreach box $channels {
-  lassign [lmap value $box {expr {round($value * $plan::dbu)}}] x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setSoft
-}
-puts "Partitions: [llength $channels] channels kept for wires"
+puts "Partitions: $closed channels closed to the layers along them"

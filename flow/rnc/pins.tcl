@@ -9,6 +9,8 @@ namespace eval pins {
   variable track 0.048
   variable first 0.012
   variable step  [expr {3 * 0.048}]
+  # walker pins on every other M4 track
+  variable walker_step [expr {2 * 0.048}]
 }
 
 # Bits of a port vector by name; each bit is a bus index, since the
@@ -43,8 +45,10 @@ proc pins::on_track {value} {
 }
 
 # A run of pins along a vertical edge (x fixed) upwards from y, on M4.
-proc pins::up {names x y} {
-  variable step
+proc pins::up {names x y {step ""}} {
+  if {$step eq ""} {
+    set step $pins::step
+  }
   foreach name $names {
     place_pin -pin_name $name -layer M4 -location [list $x [on_track $y]] -pin_size {0.288 0.024}
     set y [expr {$y + $step}]
@@ -65,30 +69,31 @@ proc pins::east {names x y} {
 # ----------------------------------------------------------------------------
 # Walker ports, west edge
 # ----------------------------------------------------------------------------
-# Port p is centred on the strip or channel that carries lane p, port 0 in
-# the south, so that each lane ends at its own port's registers.
+# The four lanes run west in the south strip and climb the walker strip, so
+# the ports stand one above the other from the south row's edge, port 0
+# lowest and each port's response below its request. The corner below is
+# left to the lanes' turn. The core clock and reset enter between ports 1
+# and 2.
 set placed 0
+set y [expr {$plan::south + 1.0}]
 foreach port {0 1 2 3} {
   set names [concat \
+    [pins::port_slice walker_rsp_node  $port 256] \
+    [pins::port_slice walker_rsp_tag   $port 16] \
+    [pins::port_slice walker_rsp_valid $port 1] \
+    [pins::port_slice walker_rsp_ready $port 1] \
     [pins::port_slice walker_req_valid $port 1] \
     [pins::port_slice walker_req_ready $port 1] \
     [pins::port_slice walker_req_ptr   $port 36] \
-    [pins::port_slice walker_req_tag   $port 16] \
-    [pins::port_slice walker_rsp_valid $port 1] \
-    [pins::port_slice walker_rsp_ready $port 1] \
-    [pins::port_slice walker_rsp_tag   $port 16] \
-    [pins::port_slice walker_rsp_node  $port 256]]
-  set span [expr {[llength $names] * $pins::step}]
-  set y [expr {[lindex $plan::corridor_y $port] - $span / 2}]
-  set y [expr {min(max($y, 1.0), $plan::height - 1.0 - $span)}]
-  pins::up $names 0.0 $y
+    [pins::port_slice walker_req_tag   $port 16]]
+  set y [pins::up $names 0.0 $y $pins::walker_step]
   incr placed [llength $names]
+  if {$port == 1} {
+    set y [pins::up {core_clk core_rst_n} 0.0 [expr {$y + 1.0}]]
+    set y [expr {$y + 1.0}]
+    incr placed 2
+  }
 }
-
-# core clock and reset between ports 1 and 2
-set y [expr {([lindex $plan::corridor_y 1] + [lindex $plan::corridor_y 2]) / 2}]
-pins::up {core_clk core_rst_n} 0.0 $y
-incr placed 2
 
 # ----------------------------------------------------------------------------
 # Link ports, inner edges of the notch

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source $::env(RNC_FLOW_DIR)/wire_rc.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -48,6 +49,7 @@ estimate_parasitics -placement
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 repair_timing_helper
+source $::env(RNC_FLOW_DIR)/row_crossings_check.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -8,9 +8,11 @@
 # so setup is repaired here on estimated wires and the cells are legalized
 # again. Barred cells are not kept in the database and are read again.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RNC_FLOW_DIR)/wire_rc.tcl
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+source $::env(RNC_FLOW_DIR)/row_crossings_check.tcl
 
 detailed_placement
 optimize_mirroring

@@ -8,6 +8,7 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $::env(PLACED_ODB)
 read_sdc $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RNC_FLOW_DIR)/wire_rc.tcl
 set out $::env(REPORT_PREFIX)
 
 # ----------------------------------------------------------------------------
@@ -51,17 +52,32 @@ close $summary
 # ----------------------------------------------------------------------------
 # Routed before the clock tree and repair, only to see whether the channels
 # and strips carry the buses as the wire plan counts them.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# The router takes the supply straps out first and rounds each gcell's
-# tracks down, so a flat 0.45 kept only 39% to 48% of the raw tracks. These
-# values keep 55% of each layer's raw tracks on the placed top's gcell grid,
-# as the wire plan counts them.
-foreach {layer adjustment} {M2 0.305 M3 0.375 M4 0.375 M5 0.36 M6 0.33 M7 0.33} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(RNC_FLOW_DIR)/fastroute.tcl
 global_route -congestion_report_file $out.congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> $out.summary.txt
 report_tns -digits 1 >> $out.summary.txt
+
+# ----------------------------------------------------------------------------
+# Repair on the trial route's parasitics
+# ----------------------------------------------------------------------------
+# As the flow repairs after its global route, with the upper rows'
+# responses kept free of repeaters, and legalized and routed again. Design
+# repair is left out: on these parasitics it broke the long buses into
+# chains of 20 um (run V4), and setup repair sizes and buffers them.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -repair_tns 100
+source $::env(RNC_FLOW_DIR)/row_crossings_check.tcl
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out.congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $out.summary.txt
+report_tns -digits 1 >> $out.summary.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out.route_timing.txt
+report_checks -path_delay max -from [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"] \
+  -group_path_count 3 -digits 1 >> $out.route_timing.txt
+report_checks -path_delay max -to [get_pins -of_objects [get_cells u_bank*] -filter "direction == input"] \
+  -group_path_count 3 -digits 1 >> $out.route_timing.txt
 
 write_def $out.def

@@ -113,7 +113,7 @@ TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    RNC_SCAN_TCL=$(TOP_SCAN_TCL)
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_CONFIG) $(BANK_LEF) \
                    $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(addprefix $(RNC_FLOW_DIR)/,geometry.tcl outline.tcl \
-                   pins.tcl partitions.tcl tapcell.tcl pdn.tcl reset_cells.tcl)
+                   pins.tcl partitions.tcl tapcell.tcl pdn.tcl reset_cells.tcl fastroute.tcl)
 
 $(TOP_DIR)/stamps/floorplan: FORCE $(TOP_SYNTH_NETLIST) $(BANK_LEF)
 	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_FLOORPLAN_INPUTS)
@@ -127,8 +127,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 # repair on estimated wires and legalization, so that its timing counts
 # repeated wires.
 $(TOP_DIR)/stamps/place: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(RNC_FLOW_DIR)/,regions.tcl \
-	  regions_release.tcl bus_routes.tcl repair_placed.tcl)
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(RNC_FLOW_DIR)/,regions.tcl fill_taps.tcl \
+	  regions_release.tcl wire_rc.tcl row_crossings.tcl row_crossings_check.tcl fastroute.tcl repair_placed.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/stamps/place
 	rm -f $(TOP_RESULTS)/3_*
@@ -138,7 +138,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/stamps/place
 # (pre_cts.tcl sources scan_insert.tcl), so that the swapped flops are on it
 # and the placement stays as it was judged.
 TOP_SCAN_TCL   ?= $(RNC_FLOW_DIR)/scan_insert.tcl
-TOP_CTS_INPUTS  = $(TOP_CONFIG) $(TOP_SDC) $(TOP_SDC_PARTS) $(addprefix $(RNC_FLOW_DIR)/,pre_cts.tcl post_cts.tcl \
+TOP_CTS_INPUTS  = $(TOP_CONFIG) $(TOP_SDC) $(TOP_SDC_PARTS) $(addprefix $(RNC_FLOW_DIR)/,pre_cts.tcl post_cts.tcl wire_rc.tcl row_crossings_check.tcl \
                   scan_swap.tcl scan_stitch.tcl repair_placed.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl $(TOP_SCAN_TCL)
 
 $(TOP_DIR)/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb
@@ -154,7 +154,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/stamps/cts
 # stops with an error while nets stay open; post_detail_route.tcl has then
 # written its wiring and the count of open nets, and the stage goes on.
 $(TOP_DIR)/stamps/route: FORCE $(TOP_RESULTS)/4_cts.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/post_global_route.tcl $(RNC_FLOW_DIR)/row_crossings_check.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/stamps/route
 	rm -f $(TOP_RESULTS)/5_*
@@ -207,9 +207,15 @@ rnc-final: $(TOP_FINAL)/rnc.def
 TOP_PLACED     = $(TOP_DIR)/rnc_placed
 TOP_CELL_LEFS  = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-$(TOP_PLACED).def: $(TOP_RESULTS)/3_place.odb $(RNC_FLOW_DIR)/report_place.tcl
+# The trial route reads its layers and adjustments from the flow settings.
+TOP_SETTING    = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_CONFIG))
+TOP_ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER RNC_PIN_ACCESS RNC_CLIMB_VIAS
+TOP_ROUTE_ENV  = RNC_FLOW_DIR=$(RNC_FLOW_DIR) DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" $(foreach name,$(TOP_ROUTE_VARS),$(name)=$(call TOP_SETTING,$(name)))
+
+$(TOP_PLACED).def: $(TOP_RESULTS)/3_place.odb $(addprefix $(RNC_FLOW_DIR)/,report_place.tcl fastroute.tcl \
+    wire_rc.tcl row_crossings_check.tcl config.mk)
 	SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" PLACED_ODB=$< TOP_SDC_FILE=$(TOP_SDC) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_PREFIX=$(TOP_PLACED) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_PREFIX=$(TOP_PLACED) $(TOP_ROUTE_ENV) \
 	  RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1 \
 	  $(PNR_RUN) $(RNC_FLOW_DIR)/report_place.tcl > $(TOP_PLACED).log 2>&1 || (tail -30 $(TOP_PLACED).log; exit 1)
 	cat $(TOP_PLACED).summary.txt

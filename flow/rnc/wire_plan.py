@@ -13,13 +13,46 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 # Tracks
 # ------------------------------------------------------------------------------
-# Raw tracks per micrometre from the ASAP7 pitches, and the share of them that
-# the plan counts on for signals.
+# Pitches of the signal layers, the supply shapes of flow/rnc/pdn.tcl in each
+# layer's direction (width, shapes per period, period, where), and the load
+# limits of the plan against the capacity that follows from them.
 PITCH = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
-YIELD = 0.55
-HORIZONTAL_RAW = sum(1.0 / PITCH[layer] for layer in ("M2", "M4", "M6"))
-VERTICAL_RAW = sum(1.0 / PITCH[layer] for layer in ("M3", "M5", "M7"))
-M7_RAW = 1.0 / PITCH["M7"]
+HORIZONTAL = ("M2", "M4", "M6")
+VERTICAL = ("M3", "M5", "M7")
+STRAPS = {
+    "M2": (0.018, 1, 0.270),             # one rail on every row edge
+    "M5": (0.120, 2, 5.4),
+    "M6": (0.288, 2, 5.4),
+}
+CHANNEL_LIMIT = 0.60
+STRIP_LIMIT = 0.75
+
+
+def strap_share(layer, width, count, period):
+    """Share of a layer's tracks that its supply shapes block; a shape takes
+    the tracks under it and one beside it."""
+    tracks = math.ceil(width / PITCH[layer] - 1e-9) + 1
+    return count * tracks / (period / PITCH[layer])
+
+
+class Capacity:
+    """Signal tracks per micrometre, counted once, as the router sees them
+    after fastroute.tcl: raw tracks less the supply straps, less M2's pin
+    access and every upper layer's via stacks."""
+
+    def __init__(self, settings):
+        straps = dict(STRAPS)
+        straps["M7"] = (settings["RNC_M7_STRAP_WIDTH"], 2, settings["RNC_M7_STRAP_PITCH"])
+        adjustment = {layer: settings["RNC_CLIMB_VIAS"] for layer in PITCH}
+        adjustment["M2"] = settings["RNC_PIN_ACCESS"]
+        self.per_um = {}
+        for layer, pitch in PITCH.items():
+            share = strap_share(layer, *straps[layer]) if layer in straps else 0.0
+            self.per_um[layer] = (1.0 / pitch) * (1.0 - share) * (1.0 - adjustment[layer])
+        self.horizontal = sum(self.per_um[layer] for layer in HORIZONTAL)
+        self.vertical = sum(self.per_um[layer] for layer in VERTICAL)
+        self.m7 = self.per_um["M7"]
+
 
 # ------------------------------------------------------------------------------
 # Bus widths
@@ -43,19 +76,23 @@ PERIOD = 1111
 SETUP_UNCERTAINTY = 35
 WIRE_PS_PER_UM = 0.55                    # repeated wire at the slow corner
 
-# Port groups: longest route, the top's logic on it (clock to output, gates,
-# setup) and the partition's own path behind the pin (ps).
+# Port groups: budget that the partition's SDC leaves outside it, the
+# longest route, and the top's logic on it (clock to output, gates, setup).
 BUDGETS = [
-    ("req_*, own_grant",             "port 3 to bank 7",    290, 150),
-    ("fill_* inputs",                "corner to bank 4",    120, 250),
-    ("cfg_*",                        "hub to bank 7",        90, 150),
-    ("miss_ready",                   "arbiter to bank 4",   150, 250),
-    ("core_rst_n",                   "beside the bank",      90, 300),
-    ("rsp_*",                        "bank 7 to port 3",    140, 200),
-    ("miss_* outputs",               "bank 4 to corner",    150, 200),
-    ("fill_ready",                   "bank 4 to assembler", 150, 200),
-    ("own_req_*, status_*",          "bank 7 to hub",        90, 200),
+    ("req_*, own_grant",    810, "hub to bank 7",        290),
+    ("fill_* inputs",       660, "assembler to bank 2",  120),
+    ("cfg_*",               670, "hub to bank 7",         90),
+    ("miss_ready",          600, "arbiter to bank 2",    150),
+    ("rsp_*",               710, "bank 7 to port 3",     140),
+    ("miss_* outputs",      620, "bank 2 to arbiter",    150),
+    ("fill_ready",          700, "bank 2 to assembler",  150),
+    ("own_req_*, status_*", 640, "bank 5 to hub",         90),
 ]
+
+ROW = 0.270
+COLUMN_GRID = 0.432                      # common to the sites and the M5 tracks
+WALKER_PIN_STEP = 2 * 0.048
+WALKER_PORT_PINS = 328
 
 
 def read_settings(config):
@@ -75,16 +112,16 @@ def read_lef_size(lef, macro):
     return float(match.group(1)), float(match.group(2))
 
 
-ROW = 0.270
-COLUMN_GRID = 0.432                      # common to the sites and the M5 tracks
-
-
 def down(value, grid):
     return math.floor(value / grid + 1e-6) * grid
 
 
 def nearest(value, grid):
     return round(value / grid) * grid
+
+
+def center(span):
+    return (span[0] + span[1]) / 2
 
 
 class Plan:
@@ -94,6 +131,7 @@ class Plan:
         s = settings
         self.bank_w = bank_width
         self.bank_h = bank_height
+        self.capacity = Capacity(settings)
         self.south = nearest(s["RNC_SOUTH_STRIP"], ROW)
         self.row_channels = [down(s["RNC_ROW_CHANNEL_1"], ROW), down(s["RNC_ROW_CHANNEL_2"], ROW)]
         self.north = nearest(s["RNC_NORTH_STRIP"], ROW)
@@ -105,17 +143,17 @@ class Plan:
         self.notch_x = self.height
         self.notch_y = self.height / 2
 
-        # rows and corridors (bottom y, top y)
+        # rows and the bands between them (bottom y, top y)
         y = self.south
         self.rows = []
-        self.corridors = [(0.0, self.south)]
+        self.bands = [(0.0, self.south)]
         for index in range(3):
             self.rows.append((y, y + bank_height))
             y += bank_height
             if index < 2:
-                self.corridors.append((y, y + self.row_channels[index]))
+                self.bands.append((y, y + self.row_channels[index]))
                 y += self.row_channels[index]
-        self.corridors.append((y, self.height))
+        self.bands.append((y, self.height))
 
         # columns (west x, east x); the notch strip takes the rounding
         x_a = down(self.height - 2 * bank_width - s["RNC_COLUMN_CHANNEL"] - s["RNC_NOTCH_STRIP"], COLUMN_GRID)
@@ -130,8 +168,13 @@ class Plan:
         self.south_banks = [(x_6, x_6 + bank_width), (x_7, x_7 + bank_width)]
         self.link_hub = (self.rows[0][1], self.notch_y)
 
-    def center(self, span):
-        return (span[0] + span[1]) / 2
+        # walker ports from the south corner, clock and reset between 1 and 2
+        span = WALKER_PORT_PINS * WALKER_PIN_STEP
+        self.ports = []
+        y = 1.0
+        for port in range(4):
+            self.ports.append((y, y + span))
+            y += span + (2.0 + 2 * 0.144 if port == 1 else 0.0)
 
     def sites(self):
         """Lower-left corner, orientation and pin edge of every bank."""
@@ -139,152 +182,140 @@ class Plan:
         for row in range(3):
             for column in range(2):
                 bank = 2 * row + column
-                orient, facing = ("R0", "north") if row == 2 else ("MX", "south")
+                orient, facing = ("MX", "south strip") if row == 0 else \
+                    ("R0", "channel 2" if row == 1 else "north strip")
                 sites[bank] = (self.columns[column][0], self.rows[row][0], orient, facing)
         for index, span in enumerate(self.south_banks):
-            sites[6 + index] = (span[0], self.rows[0][0], "R0", "north")
+            sites[6 + index] = (span[0], self.rows[0][0], "MX", "south strip")
         return sites
 
+    # --------------------------------------------------------------------------
+    # Named routes
+    # --------------------------------------------------------------------------
     def routes(self):
-        """Horizontal runs (corridor, x from, x to, wires) and vertical runs
-        (region, y from, y to, wires)."""
+        """Horizontal runs (band, x from, x to, wires, name) and vertical runs
+        (region, y from, y to, wires, name)."""
         horizontal = []
         vertical = []
-        corridor_y = [self.center(c) for c in self.corridors]
-        link_y = self.center(self.link_hub)
+        south_y = self.south / 2
+        channel_2_y = center(self.bands[2])
+        north_y = center(self.bands[3])
         hub_x = self.walker_strip / 2
-        column_x = [self.center(c) for c in self.columns]
-        leg_x = self.columns[1][1] + self.leg_channel / 2
+        hub_y = self.ports[3][1] + 15.0
+        column_x = [center(c) for c in self.columns]
+        bank_x = [center(s) for s in self.south_banks]
         notch_x = self.notch_x - self.notch_strip / 2
-        south_x = [self.center(s) for s in self.south_banks]
-        source_x = (leg_x + self.width) / 2
-        columns = ("column A", "column B")
+        link_y = center(self.link_hub)
+        port_y = [center(p) for p in self.ports]
+        over = {0: ("column A", "column B"), 6: ("bank 6", "bank 7")}
 
-        def run(corridor, x0, x1, wires, label):
-            horizontal.append((corridor, min(x0, x1), max(x0, x1), wires, label))
+        def run(band, x0, x1, wires, name):
+            horizontal.append((band, min(x0, x1), max(x0, x1), wires, name))
 
-        def rise(region, y0, y1, wires, label):
-            vertical.append((region, min(y0, y1), max(y0, y1), wires, label))
+        def rise(region, y0, y1, wires, name):
+            vertical.append((region, min(y0, y1), max(y0, y1), wires, name))
 
-        # Lanes. The south row's pins face the south strip, the middle row's
-        # channel 1 and the north row's the north strip. Each bank's response
-        # rises over its column; lane taps of the banks below and above a
-        # row merge before they cross it.
+        # Route R: every lane runs west in the south strip from the segments
+        # under banks 6 and 7 and climbs the walker strip to its port. The
+        # south row's responses enter it at their pins; the middle row's
+        # descend on M7 from channel 2 and the north row's from the north
+        # strip, over every row below them.
         for lane in range(4):
-            end = south_x[1] if lane < 2 else notch_x
-            run(lane, hub_x, end, LANE, f"lane {lane}")
-        for column in columns:
-            rise(column, corridor_y[0], corridor_y[1], RESPONSE, "south-row response")
-            rise(column, corridor_y[1], corridor_y[0], LANE, "lane 0 taps of the rows above")
-            rise(column, corridor_y[1], corridor_y[2], 2 * LANE, "lane 2 and 3 taps")
-            rise(column, corridor_y[2], corridor_y[3], LANE, "lane 3 taps")
-            rise(column, corridor_y[3], corridor_y[1], RESPONSE, "north-row response")
-        for bank in ("bank 6", "bank 7"):
-            rise(bank, link_y, corridor_y[0], RESPONSE, "lane 0 riser")
-        run("link", south_x[1], notch_x, 2 * LANE, "lanes 2 and 3 of banks 6, 7")
-        rise("notch strip", link_y, corridor_y[2], 2 * LANE, "lanes 2 and 3 of banks 6, 7")
-        rise("notch strip", corridor_y[2], corridor_y[3], LANE, "lane 3 of banks 6, 7")
+            run(0, hub_x, bank_x[1], LANE, f"lane {lane}")
+            rise("walker strip", south_y, port_y[lane], LANE, f"lane {lane}")
+        for column in over[0]:
+            rise(column, channel_2_y, south_y, RESPONSE, "middle-row response")
+            rise(column, north_y, south_y, RESPONSE, "north-row response")
 
-        # Fills from the link hub: down the leg channel and west in the south
-        # strip to the south row, over it to the middle row, and up the column
-        # channel to the north strip for the north row.
-        run("link", source_x, leg_x, FILL + 8 * FILL_CONTROL, "fill")
-        rise("leg channel", link_y, corridor_y[0], FILL + 6 * FILL_CONTROL, "fill")
-        run(0, leg_x, column_x[0], FILL + 6 * FILL_CONTROL, "fill")
-        for column in columns:
-            rise(column, corridor_y[0], corridor_y[1], FILL + FILL_CONTROL, "fill of the middle row")
-        rise("column channel", corridor_y[0], corridor_y[3], FILL + 2 * FILL_CONTROL, "fill of the north row")
-        run(3, column_x[0], column_x[1], FILL + 2 * FILL_CONTROL, "fill of the north row")
+        # Route F: the fill leaves the assembler at the notch's inner corner
+        # westwards. F-N climbs the notch strip and runs west in the north
+        # strip, where the north row reads it and from where the middle
+        # row's copy descends over the north row to channel 2. F-S descends
+        # over bank 6 and runs in the south strip to the south row.
+        run("link", notch_x, bank_x[0], FILL + 8 * FILL_CONTROL, "fill")
+        rise("notch strip", link_y, north_y, FILL + 4 * FILL_CONTROL, "fill F-N")
+        run(3, column_x[0], notch_x, FILL + 4 * FILL_CONTROL, "fill F-N")
+        for column in over[0]:
+            rise(column, north_y, channel_2_y, FILL + FILL_CONTROL, "fill of the middle row")
+        rise("bank 6", link_y, south_y, FILL + 4 * FILL_CONTROL, "fill F-S")
+        run(0, column_x[0], bank_x[1], FILL + 4 * FILL_CONTROL, "fill F-S")
 
-        # Walker slots from the hub, one bus to each bank along the corridor
-        # that its pins face. Those of banks 6 and 7 run along channel 2 and
-        # down the notch strip to the link hub, held there by buffers.
-        for corridor, first in ((0, 0), (1, 2), (3, 4)):
-            for column in range(2):
-                run(corridor, hub_x, column_x[column], SLOT + SLOT_CONTROL, f"slot of bank {first + column}")
-        run(2, hub_x, notch_x, 2 * (SLOT + SLOT_CONTROL), "slots of banks 6, 7")
-        rise("notch strip", corridor_y[2], link_y, 2 * (SLOT + SLOT_CONTROL), "slots of banks 6, 7")
+        # Route S: one slot bus to each bank from the arbiter above port 3,
+        # down the walker strip and east in the south strip to the south
+        # row, up it and east in the north strip to the others; the middle
+        # row's descend over the north row.
+        slot = SLOT + SLOT_CONTROL
+        rise("walker strip", hub_y, south_y, 4 * slot, "slots of the south row")
+        rise("walker strip", hub_y, north_y, 4 * slot, "slots of the middle and north rows")
+        for x in column_x + bank_x:
+            run(0, hub_x, x, slot, "slot")
+        for x in column_x:
+            run(3, hub_x, x, 2 * slot, "slots")
+        for column in over[0]:
+            rise(column, north_y, channel_2_y, slot, "slot of the middle row")
 
-        # Misses to the link hub: the south and middle rows along the south
-        # strip and up over bank 6; the north row east along the north strip
-        # and down the notch strip.
-        for column in columns:
-            rise(column, corridor_y[1], corridor_y[0], MISS, "miss of the middle row")
-        run(0, column_x[0], south_x[0], 2 * MISS, "misses of banks 0, 2")
-        run(0, column_x[1], south_x[0], 2 * MISS, "misses of banks 1, 3")
-        rise("bank 6", corridor_y[0], link_y, 4 * MISS, "misses of banks 0 to 3")
-        run(3, column_x[0], notch_x, MISS, "miss of bank 4")
-        run(3, column_x[1], notch_x, MISS, "miss of bank 5")
-        rise("notch strip", corridor_y[3], link_y, 2 * MISS, "misses of banks 4, 5")
+        # Route M: misses of the south row run east in the south strip and
+        # climb over bank 6 to the arbiter, and bank 7's over itself; the
+        # middle row's climb over the north row, and both rows' run east in
+        # the north strip and down the notch strip.
+        run(0, column_x[0], bank_x[0], MISS, "miss of bank 0")
+        run(0, column_x[1], bank_x[0], MISS, "miss of bank 1")
+        rise("bank 6", south_y, link_y, 3 * MISS, "misses of banks 0, 1, 6")
+        rise("bank 7", south_y, link_y, MISS, "miss of bank 7")
+        run("link", bank_x[1], notch_x, MISS, "miss of bank 7")
+        for column in over[0]:
+            rise(column, channel_2_y, north_y, MISS, "miss of the middle row")
+        for x in column_x:
+            run(3, x, notch_x, 2 * MISS, "misses")
+        rise("notch strip", north_y, link_y, 4 * MISS, "misses of the middle and north rows")
 
-        # Own-slot pushes and bank control to the hub, each along the
-        # corridor that its pins face
-        run(0, hub_x, column_x[0], OWN + CONTROL + SHARED_CONTROL, "own slots, control of bank 0")
-        run(0, hub_x, column_x[1], OWN + CONTROL, "own slots, control of bank 1")
-        run(1, hub_x, column_x[0], OWN + CONTROL + SHARED_CONTROL, "own slots, control of bank 2")
-        run(1, hub_x, column_x[1], OWN + CONTROL, "own slots, control of bank 3")
-        run(1, hub_x, south_x[1], 2 * (OWN + CONTROL), "own slots, control of banks 6, 7")
-        run(3, hub_x, column_x[1], 2 * (OWN + CONTROL) + SHARED_CONTROL, "own slots, control of banks 4, 5")
+        # Route C: own-slot pushes, status and bank control to the hub along
+        # the strip that each bank's pins face
+        own = OWN + CONTROL
+        for x in column_x + bank_x:
+            run(0, hub_x, x, own, "own slots and control")
+        run(0, hub_x, bank_x[1], SHARED_CONTROL, "shared control")
+        rise("walker strip", hub_y, south_y, 4 * own + SHARED_CONTROL, "own slots and control")
+        for x in column_x:
+            run(3, hub_x, x, 2 * own + SHARED_CONTROL, "own slots and control")
+        for column in over[0]:
+            rise(column, north_y, channel_2_y, own + SHARED_CONTROL, "control of the middle row")
+        rise("walker strip", hub_y, north_y, 4 * own + SHARED_CONTROL, "own slots and control")
 
-        # walker hub: port candidates to the slot buses of both strips
-        rise("walker hub", 0.0, self.height, CROSSBAR, "crossbar")
+        # walker hub: port candidates between the ports and the arbiter
+        rise("walker strip", port_y[0], hub_y, CROSSBAR, "crossbar")
         return horizontal, vertical
 
     def longest_paths(self):
         """Longest top-side route of each partition port group, in um."""
-        corridor_y = [self.center(c) for c in self.corridors]
+        south_y = self.south / 2
+        north_y = center(self.bands[3])
+        channel_2_y = center(self.bands[2])
         hub_x = self.walker_strip / 2
-        hub_middle = (corridor_y[1] + corridor_y[2]) / 2
-        column_x = [self.center(c) for c in self.columns]
-        channel_x = self.columns[0][1] + self.column_channel / 2
-        leg_x = self.columns[1][1] + self.leg_channel / 2
+        hub_y = self.ports[3][1] + 15.0
+        column_b = center(self.columns[1])
+        column_a = center(self.columns[0])
         notch_x = self.notch_x - self.notch_strip / 2
-        link_y = self.center(self.link_hub)
-        south_top = self.rows[0][1]
-        north_top = self.rows[2][1]
-        bank_7 = self.center(self.south_banks[1])
-        slots = ((corridor_y[3] - corridor_y[2]) + (notch_x - hub_x) + (corridor_y[2] - south_top)
-                 + (bank_7 - notch_x))
-        responses = (bank_7 - notch_x) + (corridor_y[3] - south_top) + (notch_x - hub_x)
-        fills = ((self.notch_x - leg_x) + (link_y - corridor_y[0]) + (leg_x - channel_x)
-                 + (corridor_y[3] - corridor_y[0]) + (channel_x - column_x[0]))
-        misses = (corridor_y[3] - north_top) + (notch_x - column_x[0]) + (corridor_y[3] - link_y)
-        hub = (bank_7 - hub_x) + (hub_middle - corridor_y[1])
+        link_y = center(self.link_hub)
+        bank_7 = center(self.south_banks[1])
+        bank_6 = center(self.south_banks[0])
+        assembler_x = self.south_banks[0][0] + 30.0
+        fill_north = (assembler_x - notch_x) + (north_y - link_y) + (notch_x - column_a) \
+            + (north_y - channel_2_y)
+        fill_south = (link_y - south_y) + (assembler_x - column_a)
         return {
-            # port 3 registers down the hub, east in channel 2, down the notch
-            # strip and east to bank 7
-            "port 3 to bank 7": slots,
-            # bank 7 west to the notch strip, up to the north strip, west to port 3
-            "bank 7 to port 3": responses,
-            # from the inner corner down the leg channel, west, up the column channel, west to bank 4
-            "corner to bank 4": fills,
-            # bank 4 east in the north strip, down the notch strip to the inner corner
-            "bank 4 to corner": misses,
-            "arbiter to bank 4": misses,
-            # back along the fill bus
-            "bank 4 to assembler": fills,
-            # bank 7 west in channel 1, up the hub to its middle
-            "hub to bank 7": hub,
-            "bank 7 to hub": hub,
-            # the partition's reset register stands beside it
-            "beside the bank": 50.0,
+            # arbiter down the walker strip and east in the south strip
+            "hub to bank 7": (hub_y - south_y) + (bank_7 - hub_x),
+            # bank 7 west in the south strip, up the walker strip to port 3
+            "bank 7 to port 3": (bank_7 - hub_x) + (center(self.ports[3]) - south_y),
+            # up the notch strip, west in the north strip, down to channel 2
+            "assembler to bank 2": max(fill_north, fill_south),
+            "bank 2 to assembler": max(fill_north, fill_south),
+            "arbiter to bank 2": max(fill_north, fill_south),
+            "bank 2 to arbiter": max(fill_north, fill_south),
+            # bank 5 west in the north strip and down the walker strip
+            "bank 5 to hub": (column_b - hub_x) + (north_y - hub_y),
         }
-
-    def capacity(self, region):
-        if isinstance(region, int):
-            low, high = self.corridors[region]
-            return (high - low) * HORIZONTAL_RAW * YIELD
-        widths = {
-            "column A": self.bank_w * M7_RAW * YIELD,
-            "column B": self.bank_w * M7_RAW * YIELD,
-            "bank 6": self.bank_w * M7_RAW * YIELD,
-            "bank 7": self.bank_w * M7_RAW * YIELD,
-            "column channel": self.column_channel * VERTICAL_RAW * YIELD,
-            "leg channel": self.leg_channel * VERTICAL_RAW * YIELD,
-            "notch strip": self.notch_strip * VERTICAL_RAW * YIELD,
-            "walker hub": self.walker_strip * VERTICAL_RAW * YIELD,
-        }
-        return widths[region]
 
 
 def table(headers, rows):
@@ -301,7 +332,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", type=Path, default=Path(__file__).with_name("config.mk"))
     parser.add_argument("--lef", type=Path, help="partition LEF; default: the planned size")
-    parser.add_argument("--check", action="store_true", help="exit 1 if a region is over its tracks")
+    parser.add_argument("--check", action="store_true", help="exit 1 if a region is over its limit")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override one floorplan setting")
     args = parser.parse_args()
@@ -310,86 +341,123 @@ def main():
     for item in args.set:
         name, value = item.split("=")
         settings[name] = float(value)
+    missing = [name for name in ("RNC_PIN_ACCESS", "RNC_CLIMB_VIAS", "RNC_M7_STRAP_WIDTH",
+                                 "RNC_M7_STRAP_PITCH") if name not in settings]
+    if missing:
+        sys.exit(f"wire_plan: no setting {', '.join(missing)} in {args.config}")
     if args.lef:
         bank_w, bank_h = read_lef_size(args.lef, "rnc_bank")
     else:
         bank_w, bank_h = settings["RNC_BANK_WIDTH"], settings["RNC_BANK_HEIGHT"]
     plan = Plan(settings, bank_w, bank_h)
+    capacity = plan.capacity
     horizontal, vertical = plan.routes()
     over = []
 
     print(f"Outline {plan.width:.2f} x {plan.height:.2f} um, notch from ({plan.notch_x:.2f}, {plan.notch_y:.2f}), "
-          f"partition {bank_w:.3f} x {bank_h:.3f} um, walker strip {plan.walker_strip:.2f} um\n")
+          f"partition {bank_w:.3f} x {bank_h:.3f} um\n")
+    print("Signal tracks per um after straps, pin access and via stacks\n")
+    print(table(["Layer", "Raw /um", "Counted /um"],
+                [[layer, f"{1 / PITCH[layer]:.1f}", f"{capacity.per_um[layer]:.1f}"] for layer in PITCH]))
+    print(f"\nAcross: {capacity.horizontal:.1f} /um; up: {capacity.vertical:.1f} /um; "
+          f"M7 over a partition: {capacity.m7:.1f} /um")
+
+    def check(name, load, tracks, limit):
+        share = load / tracks if tracks > 0 else float("inf")
+        if share > limit:
+            over.append(f"{name} at {100 * share:.0f}% (limit {100 * limit:.0f}%)")
+        return f"{load} ({100 * share:.0f}%)"
 
     # horizontal wires across vertical cuts
-    cuts = [("column A", plan.center(plan.columns[0])),
+    cuts = [("column A", center(plan.columns[0])),
             ("column channel", plan.columns[0][1] + plan.column_channel / 2),
-            ("column B", plan.center(plan.columns[1]))]
+            ("column B", center(plan.columns[1])),
+            ("leg channel", plan.columns[1][1] + plan.leg_channel / 2),
+            ("bank 6", center(plan.south_banks[0])),
+            ("bank 7", center(plan.south_banks[1]))]
     rows = []
-    for index, (low, high) in enumerate(plan.corridors):
-        name = ["south strip", "channel 1", "channel 2", "north strip"][index]
-        row = [name, f"{high - low:.1f}", f"{plan.capacity(index):.0f}"]
-        for _, x in cuts:
-            load = sum(w for c, x0, x1, w, _ in horizontal if c == index and x0 < x < x1)
-            share = load / plan.capacity(index)
-            row.append(f"{load} ({100 * share:.0f}%)")
-            if share > 1.0:
-                over.append(f"corridor {name} at x = {x:.1f}")
-        rows.append(row)
-    print("Horizontal wires across cuts through the west leg\n")
-    print(table(["Corridor", "Height um", "Tracks"] + [f"At {name}" for name, _ in cuts], rows))
-
-    # vertical wires across horizontal cuts
-    regions = ["walker hub", "column A", "column channel", "column B", "notch strip"]
-    rows = []
-    for row_index, (low, high) in enumerate(plan.rows):
-        y = (low + high) / 2
-        row = [f"row {row_index}"]
-        for region in regions:
-            if region == "notch strip" and y < plan.notch_y:
+    names = ["south strip", "channel 1", "channel 2", "north strip"]
+    for index, (low, high) in enumerate(plan.bands):
+        limit = CHANNEL_LIMIT if index in (1, 2) else STRIP_LIMIT
+        tracks = (high - low) * capacity.horizontal
+        row = [names[index], f"{high - low:.2f}", f"{tracks:.0f}", f"{100 * limit:.0f}%"]
+        for cut, x in cuts:
+            if index > 0 and x > plan.notch_x:
                 row.append("none")
                 continue
-            load = sum(w for r, y0, y1, w, _ in vertical if r == region and y0 < y < y1)
-            share = load / plan.capacity(region)
-            row.append(f"{load} ({100 * share:.0f}%)")
-            if share > 1.0:
-                over.append(f"{region} at row {row_index}")
+            load = sum(w for band, x0, x1, w, _ in horizontal if band == index and x0 < x < x1)
+            row.append(check(f"{names[index]} at {cut}", load, tracks, limit))
         rows.append(row)
-    print("\nVertical wires across the rows of the west leg\n")
-    print(table(["Cut"] + regions, rows))
-    print("\nTracks: " + ", ".join(f"{r} {plan.capacity(r):.0f}" for r in regions))
+    link_tracks = (plan.link_hub[1] - plan.link_hub[0]) * capacity.horizontal
+    row = ["link hub", f"{plan.link_hub[1] - plan.link_hub[0]:.2f}", f"{link_tracks:.0f}", "75%"]
+    for cut, x in cuts:
+        if x < plan.notch_x - plan.notch_strip:
+            row.append("none")
+            continue
+        load = sum(w for band, x0, x1, w, _ in horizontal if band == "link" and x0 < x < x1)
+        row.append(check(f"link hub at {cut}", load, link_tracks, STRIP_LIMIT))
+    rows.append(row)
+    print("\nHorizontal wires across vertical cuts\n")
+    print(table(["Band", "Height um", "Tracks", "Limit"] + [f"At {name}" for name, _ in cuts], rows))
+
+    # vertical wires across horizontal cuts
+    widths = {
+        "walker strip": (plan.walker_strip * capacity.vertical, STRIP_LIMIT),
+        "column A": (bank_w * capacity.m7, STRIP_LIMIT),
+        "column channel": (plan.column_channel * capacity.vertical, CHANNEL_LIMIT),
+        "column B": (bank_w * capacity.m7, STRIP_LIMIT),
+        "notch strip": (plan.notch_strip * capacity.vertical, STRIP_LIMIT),
+        "leg channel": (plan.leg_channel * capacity.vertical, CHANNEL_LIMIT),
+        "bank 6": (bank_w * capacity.m7, STRIP_LIMIT),
+        "bank 7": (bank_w * capacity.m7, STRIP_LIMIT),
+    }
+    regions = ["walker strip", "column A", "column channel", "column B", "notch strip"]
+    cut_rows = [("port 1 pins", center(plan.ports[1])), ("port 3 pins", center(plan.ports[3]))]
+    cut_rows += [(f"{name} row", center(span)) for name, span in zip(("south", "middle", "north"), plan.rows)]
+    rows = []
+    for name, y in cut_rows:
+        row = [name, f"{y:.1f}"]
+        for region in regions:
+            if region == "notch strip" and y < plan.link_hub[1]:
+                row.append("none")
+                continue
+            tracks, limit = widths[region]
+            load = sum(w for r, y0, y1, w, _ in vertical if r == region and y0 < y < y1)
+            row.append(check(f"{region} at {name}", load, tracks, limit))
+        rows.append(row)
+    print("\nVertical wires across horizontal cuts through the west leg\n")
+    print(table(["Cut", "y um"] + regions, rows))
+    print("\nTracks: " + ", ".join(f"{r} {widths[r][0]:.0f} at {100 * widths[r][1]:.0f}%" for r in regions))
 
     rows = []
+    y = center(plan.rows[0])
     for region in ("leg channel", "bank 6", "bank 7"):
-        y = plan.center(plan.rows[0])
+        tracks, limit = widths[region]
         load = sum(w for r, y0, y1, w, _ in vertical if r == region and y0 < y < y1)
-        share = load / plan.capacity(region)
-        rows.append([region, f"{plan.capacity(region):.0f}", f"{load} ({100 * share:.0f}%)"])
-        if share > 1.0:
-            over.append(f"{region}")
+        rows.append([region, f"{tracks:.0f}", f"{100 * limit:.0f}%", check(region, load, tracks, limit)])
     print("\nVertical wires in the south leg\n")
-    print(table(["Region", "Tracks", "Wires"], rows))
+    print(table(["Region", "Tracks", "Limit", "Wires"], rows))
 
-    # partition port budgets: each lies midway between the top's path and
-    # the period less the partition's own path
+    # named routes against the port budgets the partition's SDC leaves
     rows = []
     lengths = plan.longest_paths()
-    for ports, route, top_logic, partition in BUDGETS:
+    for ports, budget, route, top_logic in BUDGETS:
         length = lengths[route]
         top = top_logic + WIRE_PS_PER_UM * length
-        latest = PERIOD - SETUP_UNCERTAINTY - partition
-        budget = 10 * round((top + latest) / 20)
-        rows.append([ports, route, f"{length:.0f}", f"{top:.0f}", partition, budget])
-        if top > latest:
+        rows.append([ports, route, f"{length:.0f}", f"{top:.0f}", budget, f"{budget - top:+.0f}"])
+        if top > budget:
             over.append(f"budget of {ports}")
-    print("\nPartition port budgets (ps)\n")
-    print(table(["Ports", "Longest route", "um", "Top path", "Partition path", "Budget"], rows))
+    print("\nLongest routes against the partition's port budgets (ps)\n")
+    print(table(["Ports", "Longest route", "um", "Top path", "Budget", "Margin"], rows))
 
     print("\nSites\n")
-    print(table(["Bank", "x um", "y um", "Orientation", "Pin edge"],
+    print(table(["Bank", "x um", "y um", "Orientation", "Pins face"],
                 [[f"u_bank{b}", f"{x:.3f}", f"{y:.3f}", o, f] for b, (x, y, o, f) in sorted(plan.sites().items())]))
+    print("\nBands: " + ", ".join(f"{n} {h - l:.2f} um" for n, (l, h) in zip(names, plan.bands))
+          + f"; walker strip {plan.walker_strip:.3f}, column channel {plan.column_channel:.3f}, "
+          f"notch strip {plan.notch_strip:.3f}, leg channel {plan.leg_channel:.3f} um")
     if over:
-        print("\nOver the tracks: " + "; ".join(over))
+        print("\nOver the limits: " + "; ".join(over))
         if args.check:
             return 1
     return 0
