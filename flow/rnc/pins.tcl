@@ -100,12 +100,16 @@ foreach port {0 1 2 3} {
 # ----------------------------------------------------------------------------
 # Inbound flits on the notch's south edge and outbound flits on its west
 # edge, both from the inner corner, where the link hub meets the notch strip.
+# The notch is outside the die, so each pin stands wholly inside the edge,
+# half its length in from it; centred on the edge, 134 pins touched the
+# notch in the detailed route of run V6.
+set inset 0.144
 set names [concat link_clk link_rst_n link_in_valid link_in_ready [pins::bits link_in_flit]]
-pins::east $names [expr {$plan::notch_x + 2.0}] $plan::notch_y
+pins::east $names [expr {$plan::notch_x + 2.0}] [expr {$plan::notch_y - $inset}]
 incr placed [llength $names]
 
 set names [concat link_out_valid link_out_ready [pins::bits link_out_flit]]
-pins::up $names $plan::notch_x [expr {$plan::notch_y + 2.0}]
+pins::up $names [expr {$plan::notch_x - $inset}] [expr {$plan::notch_y + 2.0}]
 incr placed [llength $names]
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ source $::env(RNC_FLOW_DIR)/fill_taps.tcl
 namespace eval regions {
   variable block [ord::get_db_block]
   variable halo  $::env(RNC_ROWS_HALO)
-  variable band  10.0
+  variable band  30.0
 }
 
 # A region over box (um) holding every instance whose name matches one of
@@ -73,23 +73,23 @@ proc regions::pin_span {pattern} {
 # Walker hub
 # ----------------------------------------------------------------------------
 # Each port's queues and slot tracker stand level with its pins, where its
-# lane arrives from the south strip. The arbiter and the own-slot queues
-# stand level with channel 2, along which the middle row's slots leave;
-# those of the north row climb to the north strip and those of the south
-# row descend to the south strip.
+# lane arrives from the south strip, in the west of the walker strip. The
+# arbiter and the own-slot queues stand east of ports 1 and 2, beside the
+# core clock and reset pins, in the middle of the ports' requests; level
+# with channel 2 they added 155 um to every slot from port 0.
 set regions::hub_x  [expr {$plan::walker_strip - $::env(RNC_ROWS_HALO_X)}]
+set regions::port_x [expr {$regions::hub_x - 20.0}]
 set regions::ports {}
 foreach port {0 1 2 3} {
   lassign [regions::pin_span "walker_rsp_node\\\[[expr {$port * 256}]\\\]"] y0
   lassign [regions::pin_span "walker_req_tag\\\[[expr {$port * 16 + 15}]\\\]"] - y1
   lappend regions::ports [list $y0 $y1]
-  regions::region port$port [list 0.0 $y0 $regions::hub_x $y1] \
+  regions::region port$port [list 0.0 $y0 $regions::port_x $y1] \
     [list [regions::port_pattern $port port_in|retry_queue|slot_tracker|rsp_queue]]
 }
 
-set y0 [expr {[lindex $plan::row_y 1] + $plan::bank_h + $plan::channel_2 / 2 - 15.0}]
-regions::region arbiter [list 0.0 $y0 $regions::hub_x [expr {$y0 + 30.0}]] \
-  [list {^u_req_arbiter/} {^g_own\\\[\d\\\]\.u_own_queue/}]
+regions::region arbiter [list $regions::port_x [lindex $regions::ports 1 0] $regions::hub_x \
+  [lindex $regions::ports 2 1]] [list {^u_req_arbiter/} {^g_own\\\[\d\\\]\.u_own_queue/}]
 
 # ----------------------------------------------------------------------------
 # Fill assembler and miss arbiter
@@ -109,7 +109,9 @@ regions::region link [list $x0 [expr {$y0 + $regions::halo}] [expr {$x0 + 60.0}]
 # Every segment of a column, whatever its lane, stands in a band of the
 # south strip under that column, where the south row's response and the
 # responses of the rows above arrive; the segments of banks 6 and 7 stand
-# under them.
+# under them. In a band of 10 um their pins and the responses' via stacks
+# left 17,000 violations in the detailed route of run V6, so the band takes
+# 30 um of the strip.
 set y1 [expr {$plan::south - $regions::halo}]
 set y0 [expr {$y1 - $regions::band}]
 foreach column {a b} x0 $plan::column_x {

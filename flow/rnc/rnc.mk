@@ -60,7 +60,7 @@ $(TOP_DIR)/provisional/rnc_bank_slow.lib $(TOP_DIR)/provisional/rnc_bank_fast.li
 rnc-wire-plan: $(BANK_LEF)
 	$(PYTHON) $(RNC_FLOW_DIR)/wire_plan.py --config $(RNC_FLOW_DIR)/config.mk --lef $(BANK_LEF) --check
 
-# A north strip of 10 um cannot carry lane 3 with the north row's fill.
+# A north strip of 10 um cannot carry the north row's fill, slots and misses.
 rnc-wire-plan-bad: $(BANK_LEF)
 	@if $(PYTHON) $(RNC_FLOW_DIR)/wire_plan.py --config $(RNC_FLOW_DIR)/config.mk --lef $(BANK_LEF) --check \
 	    --set RNC_NORTH_STRIP=10 > /dev/null; then \

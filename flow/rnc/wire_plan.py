@@ -86,7 +86,7 @@ BUDGETS = [
     ("rsp_*",               710, "bank 7 to port 3",     140),
     ("miss_* outputs",      620, "bank 2 to arbiter",    150),
     ("fill_ready",          700, "bank 2 to assembler",  150),
-    ("own_req_*, status_*", 640, "bank 5 to hub",         90),
+    ("own_req_*, status_*", 640, "bank 7 to hub",         90),
 ]
 
 ROW = 0.270
@@ -171,7 +171,7 @@ class Plan:
         # walker ports from the south corner, clock and reset between 1 and 2
         span = WALKER_PORT_PINS * WALKER_PIN_STEP
         self.ports = []
-        y = 1.0
+        y = self.south + 1.0
         for port in range(4):
             self.ports.append((y, y + span))
             y += span + (2.0 + 2 * 0.144 if port == 1 else 0.0)
@@ -201,7 +201,7 @@ class Plan:
         channel_2_y = center(self.bands[2])
         north_y = center(self.bands[3])
         hub_x = self.walker_strip / 2
-        hub_y = self.ports[3][1] + 15.0
+        hub_y = channel_2_y
         column_x = [center(c) for c in self.columns]
         bank_x = [center(s) for s in self.south_banks]
         notch_x = self.notch_x - self.notch_strip / 2
@@ -227,60 +227,60 @@ class Plan:
             rise(column, channel_2_y, south_y, RESPONSE, "middle-row response")
             rise(column, north_y, south_y, RESPONSE, "north-row response")
 
-        # Route F: the fill leaves the assembler at the notch's inner corner
-        # westwards. F-N climbs the notch strip and runs west in the north
-        # strip, where the north row reads it and from where the middle
-        # row's copy descends over the north row to channel 2. F-S descends
-        # over bank 6 and runs in the south strip to the south row.
+        # Route F: the fill leaves the assembler at the notch's inner corner.
+        # F-N climbs the notch strip and runs west in the north strip, where
+        # the north row reads it and where one tap over each column drives
+        # the middle row's copy down M7 over the north row to channel 2. F-S
+        # descends over bank 6 and runs in the south strip to the south row.
         run("link", notch_x, bank_x[0], FILL + 8 * FILL_CONTROL, "fill")
         rise("notch strip", link_y, north_y, FILL + 4 * FILL_CONTROL, "fill F-N")
-        run(3, column_x[0], notch_x, FILL + 4 * FILL_CONTROL, "fill F-N")
+        run(3, column_x[0], notch_x, FILL + 2 * FILL_CONTROL, "fill F-N")
+        run(2, column_x[0], notch_x, 2 * FILL_CONTROL, "fill valid and ready of the middle row")
         for column in over[0]:
-            rise(column, north_y, channel_2_y, FILL + FILL_CONTROL, "fill of the middle row")
+            rise(column, north_y, channel_2_y, FILL, "fill of the middle row from its tap")
         rise("bank 6", link_y, south_y, FILL + 4 * FILL_CONTROL, "fill F-S")
         run(0, column_x[0], bank_x[1], FILL + 4 * FILL_CONTROL, "fill F-S")
 
-        # Route S: one slot bus to each bank from the arbiter above port 3,
-        # down the walker strip and east in the south strip to the south
-        # row, up it and east in the north strip to the others; the middle
-        # row's descend over the north row.
+        # Route S: one slot bus to each bank from the arbiter, which stands
+        # level with channel 2: east along channel 2 to the middle row, up
+        # the walker strip and east in the north strip to the north row,
+        # down it and east in the south strip to the south row.
         slot = SLOT + SLOT_CONTROL
         rise("walker strip", hub_y, south_y, 4 * slot, "slots of the south row")
-        rise("walker strip", hub_y, north_y, 4 * slot, "slots of the middle and north rows")
+        rise("walker strip", hub_y, north_y, 2 * slot, "slots of the north row")
         for x in column_x + bank_x:
             run(0, hub_x, x, slot, "slot")
         for x in column_x:
-            run(3, hub_x, x, 2 * slot, "slots")
-        for column in over[0]:
-            rise(column, north_y, channel_2_y, slot, "slot of the middle row")
+            run(3, hub_x, x, slot, "slot of the north row")
+            run(2, hub_x, x, slot, "slot of the middle row")
 
         # Route M: misses of the south row run east in the south strip and
         # climb over bank 6 to the arbiter, and bank 7's over itself; the
-        # middle row's climb over the north row, and both rows' run east in
-        # the north strip and down the notch strip.
+        # middle row's run east along channel 2 and the north row's along
+        # the north strip, and both descend the notch strip.
         run(0, column_x[0], bank_x[0], MISS, "miss of bank 0")
         run(0, column_x[1], bank_x[0], MISS, "miss of bank 1")
         rise("bank 6", south_y, link_y, 3 * MISS, "misses of banks 0, 1, 6")
         rise("bank 7", south_y, link_y, MISS, "miss of bank 7")
         run("link", bank_x[1], notch_x, MISS, "miss of bank 7")
-        for column in over[0]:
-            rise(column, channel_2_y, north_y, MISS, "miss of the middle row")
         for x in column_x:
-            run(3, x, notch_x, 2 * MISS, "misses")
+            run(3, x, notch_x, MISS, "miss of the north row")
+            run(2, x, notch_x, MISS, "miss of the middle row")
         rise("notch strip", north_y, link_y, 4 * MISS, "misses of the middle and north rows")
 
         # Route C: own-slot pushes, status and bank control to the hub along
-        # the strip that each bank's pins face
+        # the strip or channel that each bank's pins face
         own = OWN + CONTROL
         for x in column_x + bank_x:
             run(0, hub_x, x, own, "own slots and control")
         run(0, hub_x, bank_x[1], SHARED_CONTROL, "shared control")
         rise("walker strip", hub_y, south_y, 4 * own + SHARED_CONTROL, "own slots and control")
         for x in column_x:
-            run(3, hub_x, x, 2 * own + SHARED_CONTROL, "own slots and control")
-        for column in over[0]:
-            rise(column, north_y, channel_2_y, own + SHARED_CONTROL, "control of the middle row")
-        rise("walker strip", hub_y, north_y, 4 * own + SHARED_CONTROL, "own slots and control")
+            run(3, hub_x, x, own, "own slots and control of the north row")
+            run(2, hub_x, x, own, "own slots and control of the middle row")
+        run(2, hub_x, column_x[1], SHARED_CONTROL, "shared control")
+        run(3, hub_x, column_x[1], SHARED_CONTROL, "shared control")
+        rise("walker strip", hub_y, north_y, 2 * own + SHARED_CONTROL, "own slots and control")
 
         # walker hub: port candidates between the ports and the arbiter
         rise("walker strip", port_y[0], hub_y, CROSSBAR, "crossbar")
@@ -292,7 +292,7 @@ class Plan:
         north_y = center(self.bands[3])
         channel_2_y = center(self.bands[2])
         hub_x = self.walker_strip / 2
-        hub_y = self.ports[3][1] + 15.0
+        hub_y = center(self.bands[2])
         column_b = center(self.columns[1])
         column_a = center(self.columns[0])
         notch_x = self.notch_x - self.notch_strip / 2
@@ -313,8 +313,8 @@ class Plan:
             "bank 2 to assembler": max(fill_north, fill_south),
             "arbiter to bank 2": max(fill_north, fill_south),
             "bank 2 to arbiter": max(fill_north, fill_south),
-            # bank 5 west in the north strip and down the walker strip
-            "bank 5 to hub": (column_b - hub_x) + (north_y - hub_y),
+            # bank 7 west in the south strip and up the walker strip
+            "bank 7 to hub": (bank_7 - hub_x) + (hub_y - south_y),
         }
 
 
@@ -363,6 +363,8 @@ def main():
           f"M7 over a partition: {capacity.m7:.1f} /um")
 
     def check(name, load, tracks, limit):
+        if load == 0:
+            return "0"
         share = load / tracks if tracks > 0 else float("inf")
         if share > limit:
             over.append(f"{name} at {100 * share:.0f}% (limit {100 * limit:.0f}%)")
@@ -379,7 +381,8 @@ def main():
     names = ["south strip", "channel 1", "channel 2", "north strip"]
     for index, (low, high) in enumerate(plan.bands):
         limit = CHANNEL_LIMIT if index in (1, 2) else STRIP_LIMIT
-        tracks = (high - low) * capacity.horizontal
+        # channel 1 is closed to the layers along it
+        tracks = 0.0 if index == 1 else (high - low) * capacity.horizontal
         row = [names[index], f"{high - low:.2f}", f"{tracks:.0f}", f"{100 * limit:.0f}%"]
         for cut, x in cuts:
             if index > 0 and x > plan.notch_x:
@@ -404,10 +407,10 @@ def main():
     widths = {
         "walker strip": (plan.walker_strip * capacity.vertical, STRIP_LIMIT),
         "column A": (bank_w * capacity.m7, STRIP_LIMIT),
-        "column channel": (plan.column_channel * capacity.vertical, CHANNEL_LIMIT),
+        "column channel": (plan.column_channel * capacity.m7, CHANNEL_LIMIT),
         "column B": (bank_w * capacity.m7, STRIP_LIMIT),
         "notch strip": (plan.notch_strip * capacity.vertical, STRIP_LIMIT),
-        "leg channel": (plan.leg_channel * capacity.vertical, CHANNEL_LIMIT),
+        "leg channel": (plan.leg_channel * capacity.m7, CHANNEL_LIMIT),
         "bank 6": (bank_w * capacity.m7, STRIP_LIMIT),
         "bank 7": (bank_w * capacity.m7, STRIP_LIMIT),
     }
