@@ -54,7 +54,7 @@ top-level testbench; the models are the two Murphi protocol models.
      - M7 over the second column and the horizontal cut there are over capacity.
      - serious
      - Top of about 650 um by 325 um; banks 6 and 7 reach lanes 2 and 3 through a strip of 16 um or more on the notch's west edge.
-     - Floorplan document's wire budget; global routing of the top without overflow (open: 13.6% of the die over capacity in run U5, and its detailed route does not close).
+     - Floorplan document's wire budget; global routing of the top without overflow (first floorplan: 13.6% of the die over capacity in run U5; second floorplan: see section 3, finding F1).
    * - R8
      - Stage X and R distances understated.
      - minor
@@ -111,3 +111,90 @@ plan and is listed with its fix.
      - minor
      - Liveness rule in the interface manual: each port takes its responses within bounded time.
      - Bench run stall (case rsp_stall_release); bank pipeline model (counterexample P2).
+
+3. Review of the second top floorplan
+=====================================
+
+The top's first floorplan did not route (run U5), so its floorplan and wire
+plan were drawn again from a count (floorplan document, sections 2 to 6)
+and reviewed before their flow runs. The first five findings below are
+those of the review that asked for the new plan; the rest come from the
+review of the new plan itself, each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Lanes split between the north and south strips put 1,169 wires on M7 over the south row and 823 over the others, above 75% of the usable tracks; a wider outline adds no M7 over a column.
+     - serious
+     - All four lanes in one south strip; the middle row faces channel 2 and the north row the north strip, so M7 over each row carries 554 or 576 wires of 1,564 (35% to 37%).
+     - Wire plan, section 5.3; trial routes V4 and V5 (no M7 overflow); flow run W2.
+   * - F2
+     - A capacity taken after the router's layer adjustments and then derated again leaves 33% to 41% of the raw tracks, so no lane or fill fits any channel on paper.
+     - serious
+     - Capacity counted once: raw tracks less straps, half of M2 for pin access and a tenth of M3 to M7 for via stacks; the router gets the same two adjustments.
+     - Wire plan, section 5.1; trial route V5 (overflow on 14 gcell edges) and flow run W2.
+   * - F3
+     - The fill from the notch has no route to the north and middle rows inside the limits, through the column channel (123%) or the notch strip with lanes in it (124%).
+     - serious
+     - Route F-N up the notch strip (50%) and west in the north strip (57% at most), with one held tap over each column for the middle row; route F-S over bank 6. The longest fill route is 551 um against the 660 ps budget.
+     - Wire plan, sections 5.2 and 6; trial route V5; fill input timing on the routed top (open).
+   * - F4
+     - At the column-channel cut the plan must carry about 2,197 wires, and the frozen outline does not grow.
+     - serious
+     - The cut now carries 1,652 wires in the south strip (73%), 121 in channel 2 (46%) and 420 in the north strip (57%), inside the frozen L.
+     - Wire plan, section 5.4; trial routes V4 and V5.
+   * - F5
+     - Placed slack lost 263 ps to 408 ps on every trial route (T5, T9, T10, T20), so placed slack alone is no gate for detailed routing.
+     - minor
+     - The trial route repairs setup on its own parasitics, as the flow does, and its figure gates detailed routing.
+     - Trial routes V4 and V5 (placed +83.9 ps, routed -153.5 ps after repair) and W2 (+64.4 ps, -116.4 ps); the gate of -20 ps is not met (open).
+   * - F6
+     - The response of the north row reaches port 3 over 701 um, and each bank's port valid fans out to 273 lane gates (at least three buffer levels); with clock OCV the path uses the whole 710 ps budget, not 481 ps as first counted. The trial routes' worst path is this one.
+     - serious
+     - Budget table recounted over every bank with the fan-out and OCV terms; gating each lane from registers beside its segments that hold the port scheduled at the grant would take the valid out of the path (a change of the top's RTL, not made).
+     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path); open.
+   * - F7
+     - The slot route started at the arbiter, level with channel 2, and left out the 155 um from port 0's register to it; with it the margin was about +40 ps before OCV.
+     - serious
+     - Arbiter and own-slot queues moved east of ports 1 and 2; the route is counted from port 0's register (658 um, +108 ps with OCV).
+     - Wire plan, section 6; trial route W2.
+   * - F8
+     - The budgets leave out clock OCV, although the hub's flops and a far bank's clock pin share only the root of a tree about 520 ps deep on each side (about 50 ps).
+     - minor
+     - 50 ps of clock OCV added to every row of the budget table.
+     - Wire plan, section 6; flow timing of the routed top (open).
+   * - F9
+     - The core reset reaches each partition from the synchronizer beside its pin, through the AND that forms bank_reset_n, up to 600 um, and no exception or budget row covers it; the trial route of V5 missed it by 12.6 ps at bank 0.
+     - minor
+     - A setup exception through the AND with its written reason and a testbench assertion, or a register beside each partition (not made).
+     - Open.
+   * - F10
+     - The responses' tag, valid and retry wires of two rows (42) share a window that an M7 strap pair crosses, 28 counted tracks over column A.
+     - minor
+     - The jogs beside the window in the north strip and channel 2 are stated; they are not in the count.
+     - Wire plan, section 5.5; trial route V5 (no M7 overflow).
+   * - F11
+     - The wire plan took one named bank and column centres for each budget row, and used the fill route for the misses.
+     - minor
+     - Each row now takes the maximum over all banks on its own route to the farthest pin.
+     - Wire plan, section 6.
+   * - F12
+     - A changed strip silently gives another outline, so the wire plan's failing case tested a different die.
+     - minor
+     - The wire plan fails when the outline is not the frozen 664.2 um by 332.1 um; its failing case now moves 15 um from the south strip to the north strip.
+     - ``make -f flow/rnc/rnc.mk rnc-wire-plan-bad``.
+
+Four document errors of the same review (a fill count of 301 for 307, a tap
+net of 88 um for 93 um, the halo given only across rows, and the lanes'
+climb given as 128 um for 141 um) were corrected in the floorplan
+document. The review found the capacity per layer, the horizontal and
+vertical counts, the lane assignment, the fill against its budget, the
+west edge's pins, the power vias and the scripts against the document as
+the plan states them.

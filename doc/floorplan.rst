@@ -7,27 +7,32 @@ Klangor-RNC floorplan and wire plan
 
 The top ``rnc`` is an L: a 2:1 rectangle with its northeast quarter cut out
 for the chip's network router. The eight partitions ``u_bank0`` to
-``u_bank7`` stand in the two legs of the L. Banks 0 to 5 fill two columns
-by three rows in the west leg, and banks 6 and 7 stand in the south leg in
-line with the west leg's south row. The walker hub lies along the west
-edge, where the four walker ports enter, and the link hub lies under the
-notch, where the link enters on the notch's two inner edges.
+``u_bank7`` stand in three rows. Banks 0 to 5 fill two columns by three
+rows in the west leg, and banks 6 and 7 stand in the south leg in line
+with the south row. The walker hub lies along the west edge, where the
+four walker ports enter, and the link hub lies under the notch, where the
+link enters on the notch's two inner edges.
 
 Each walker port has a lane, a 273-bit response bus (node, tag and retry)
-that collects the responses of all eight banks for that port. Lane ``p``
-runs in the strip or channel level with port ``p``'s pins, port 0 in the
-south. Over a partition the top can route only on M7, which is vertical, so
-every horizontal top wire runs in a strip or a channel, and each bank's
-response reaches the lanes above and below it on M7 over its own column.
-Each lane is built in segments that stand beside the banks they read
-(section 8.1). The floorplan is sized so that these wires fit at 55% of the
-raw tracks.
+that collects the responses of all eight banks for that port. All four
+lanes run west in one south strip under the south row and climb the walker
+strip to their ports, which stand one above the other from the south row's
+edge. Over a partition the top can route only on M7, which is vertical, so
+every horizontal wire runs in a strip or in channel 2. The south row faces
+the south strip, so its responses enter the lanes at its pins. The middle
+row faces channel 2 and the north row the north strip, and their responses
+run on M7 straight down over the rows below them to the lane gates in the
+south strip. The fill, slots and misses of the north row run in the north
+strip, those of the middle row in channel 2, except the fill, which
+reaches the middle row from the north strip over the north row.
 
 The outline, the partition sites, the pins and the supply grid are built by
 the scripts in ``flow/rnc`` from the settings in ``flow/rnc/config.mk`` and
-the partition's abstract. The tables of sections 3, 5 and 6 are printed by
+the partition's abstract. The tables of sections 3 and 5 are printed by
 ``flow/rnc/wire_plan.py`` from the same settings, with the rounding that the
-scripts apply, and the sizes of section 2 follow from them.
+scripts apply (``make -f flow/rnc/rnc.mk rnc-wire-plan``). The first
+floorplan, with a lane in each of four corridors, is kept in the run record
+of runs T0 to T20 and U1 to U5.
 
 2. Outlines
 ===========
@@ -36,113 +41,86 @@ scripts apply, and the sizes of section 2 follow from them.
 -------------
 
 The partition's routed abstract is 126.144 um by 83.430 um (2,336 sites by
-309 rows), long edge horizontal, 1.51:1, for a netlist of about 14,500 cells
-at 52% start. All signal pins lie on M5 on its north edge in its own frame,
-node bits of the response and the fill interleaved over the data macros in
-the west two thirds of the edge and the control pins over the east third.
+309 rows), long edge horizontal, 1.51:1. All signal pins lie on M5 on its
+north edge in its own frame: the node bits of the response and the fill
+interleaved from 2.0 um to 87.1 um, and the slot, response tag and valid,
+fill control, miss, configuration and scan pins from 92.9 um to 121.1 um.
 Its supply pins are the M6 straps of its grid. The abstract obstructs M1 to
-M6 over its whole outline, so the top owns M7 and above over the partition.
-The inside of the partition is described in the cache-bank partition
-floorplan notes.
-
-The plan had estimated 136.080 um by 90.180 um for 26,000 cells. The
-scripts read the partition's size from its LEF, so the top follows the
-partition, and section 5.5 gives the top at the planned size.
+M6 over its whole outline, so the top owns M7 and above over it.
 
 2.2 Top
 -------
 
-The die is the L itself, a polygon of six corners, and the core is the same
-polygon. Heights are whole rows of 0.27 um, the height is an even number of
-rows so that the notch starts on a row edge, and partition sites lie on a
-grid of 0.432 um, common to the 0.054 um sites and the 0.048 um M5 tracks of
-the partitions' pins. The table below derives the height of the west leg,
-from south to north.
+The outline is fixed at 664.200 um by 332.100 um with the notch from
+(332.100, 166.050) to the northeast corner, 165,436 um2 of L. The die is
+the L itself, a polygon of six corners, and the core is the same polygon.
+Heights are whole rows of 0.27 um, and partition sites lie on a grid of
+0.432 um, common to the 0.054 um sites and the 0.048 um M5 tracks of the
+partitions' pins. The table below derives the height of the west leg, from
+south to north.
 
-==================  =========  ==============================================
-Band                Height um  Reason
-==================  =========  ==============================================
-south strip         24.030     lane 0, fill, slots and misses; section 5.4
-south row           83.430     partition
-channel 1           11.880     lane 1; at most 12 um
-middle row          83.430     partition
-channel 2           11.880     lane 2; at most 12 um
-north row           83.430     partition
-north strip         34.020     lane 3, the north row's fill and slots;
-                               section 8.3
-total               332.100    1,230 rows
-==================  =========  ==============================================
+===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
+Band         Height um  Tracks  Limit  At column A  At column channel  At column B  At leg channel  At bank 6   At bank 7
+===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
+south strip  55.35      2269    75%    1300 (57%)   1652 (73%)         1584 (70%)   1629 (72%)      1471 (65%)  0
+channel 1    2.16       0       60%    0            0                  0            0               none        none
+channel 2    6.48       266     60%    72 (27%)     121 (46%)          49 (18%)     94 (35%)        none        none
+north strip  17.82      731     75%    72 (10%)     420 (57%)          348 (48%)    393 (54%)       none        none
+link hub     27.27      1118    75%    none         none               none         0               45 (4%)     0
+===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
 
-The west leg is as wide as the die is tall. The table below derives its
-width from west to east.
+Rows stop 2.16 um below and above a partition and 1.08 um beside it, so
+channel 1 and the column channels hold no row and channel 2 holds 2.16 um
+of rows for the repeaters of its own buses. The table below derives the west leg's width from west to east.
 
 ==================  =========  ==============================================
 Band                Width um   Reason
 ==================  =========  ==============================================
-walker strip        36.288     what the leg leaves; walker hub
+walker strip        60.048     what the leg leaves; ports, arbiter and
+                               the lanes' climb
 column A            126.144    banks 0, 2 and 4
-column channel      11.664     at most 12 um, on the 0.432 um grid
+column channel      2.160      crossed only; closed to M3 and M5
 column B            126.144    banks 1, 3 and 5
-notch strip         31.860     lanes 2 and 3 of banks 6 and 7, the north
-                               row's fill; section 8.3
+notch strip         17.604     the fill up and the misses down between the
+                               link hub and the north strip
 total               332.100
 ==================  =========  ==============================================
 
-The die is therefore 664.200 um by 332.100 um with the notch from
-(332.100, 166.050) to the northeast corner, 165,436 um2 of L. The south leg
-holds banks 6 and 7 behind channels of 11.664 um, the link hub of 58.6 um
-between their north edge and the notch, and an east strip of 88.3 um beyond
-bank 7. The north and notch strips were 22.140 um and 20.412 um wide, for a
-die of 640.440 um by 320.220 um, until the trial global route of run T5
-showed the notch strip and the column channel over capacity (section 8).
-
-The floorplan, placement and global routing steps of the flow take a
-polygon die, so the notch is no blockage but lies outside the die. One part needed a workaround: the grid
-generator draws no rail along the notch's south edge, which left the cells
-of the row under it in the south leg without ground. The row under that
-edge is removed before the taps are placed.
+Banks 6 and 7 follow column B behind channels of 2.160 um, also closed to
+M3 and M5. The link hub is the 27.27 um between their north edge and the
+notch, and an east strip of 93.1 um lies beyond bank 7. The grid generator
+draws no rail along the notch's south edge, so the row under that edge in
+the south leg is removed before the taps are placed.
 
 3. Partition sites
 ==================
 
 The table below gives each partition's lower-left corner and orientation.
-The south and middle rows are mirrored (MX) so that the south row's pins
-face the south strip and the middle row's pins face channel 1 alone. The
-north row faces the north strip, and banks 6 and 7 face the link hub.
 
-========  ========  ========  ===========  ==============
-Instance  x um      y um      Orientation  Pins face
-========  ========  ========  ===========  ==============
-u_bank0   36.288    24.030    MX           south strip
-u_bank1   174.096   24.030    MX           south strip
-u_bank2   36.288    119.340   MX           channel 1
-u_bank3   174.096   119.340   MX           channel 1
-u_bank4   36.288    214.650   R0           north strip
-u_bank5   174.096   214.650   R0           north strip
-u_bank6   311.904   24.030    R0           link hub
-u_bank7   449.712   24.030    R0           link hub
-========  ========  ========  ===========  ==============
-
-Every channel between two partitions is 11.880 um (rows) or 11.664 um
-(columns and the south leg). The column channel and the two channels of the
-south leg carry wires: global placement is kept out of them by soft
-blockages, and their free sites are blocked before design repair, so that
-no repeater stands there (section 8.2). The
-two row channels also hold the response lane segments (section 8.1). Rows
-stop 1.08 um from each partition.
+=======  =======  =======  ===========  ===========
+Bank     x um     y um     Orientation  Pins face
+=======  =======  =======  ===========  ===========
+u_bank0  60.048   55.350   MX           south strip
+u_bank1  188.352  55.350   MX           south strip
+u_bank2  60.048   140.940  R0           channel 2
+u_bank3  188.352  140.940  R0           channel 2
+u_bank4  60.048   230.850  R0           north strip
+u_bank5  188.352  230.850  R0           north strip
+u_bank6  316.656  55.350   MX           south strip
+u_bank7  444.960  55.350   MX           south strip
+=======  =======  =======  ===========  ===========
 
 4. Pins
 =======
 
 The table below gives the pin groups. Pins on the west edge and on the
-notch's west edge lie on M4, those on horizontal edges on M5, three tracks
-(0.144 um) apart.
+notch's west edge lie on M4, those on horizontal edges on M5.
 
 =========================================  ===============================  ==========
 Pins                                       Place                            Span um
 =========================================  ===============================  ==========
-walker port ``p``: request, then response  west edge, centred on lane       47.2 each
-(328 pins)                                 ``p``'s strip or channel
+walker port ``p``: response, then request  west edge, every other M4        31.5 each
+(328 pins)                                 track, port 0 from 56.35 um
 ``core_clk``, ``core_rst_n``               west edge, between ports 1 and   0.3
                                            2
 ``link_clk``, ``link_rst_n``,              notch's south edge, eastwards    9.8
@@ -153,144 +131,167 @@ walker port ``p``: request, then response  west edge, centred on lane       47.2
 ``scan_out``                               strip
 =========================================  ===============================  ==========
 
-Port 0 lies from 1.0 um to 48.2 um above the south edge, port 1 is
-centred at 113.4 um, port 2 at 208.7 um, and port 3 ends 1.0 um below the
-north edge, at 331.1 um. The core reset gates the walker handshakes at once,
-so it enters beside them, and its synchronizer is fixed beside the pin
-(section 8.1). The link reset gates the link handshakes, so it enters with
-the link.
+The ports stand from 56.35 um to 184.5 um above the south edge, port 0
+lowest, so that the lanes turn north above the south strip's corner. From
+the south strip's centre a lane climbs at most 141 um, to port 3. The core reset gates the walker handshakes at once,
+so it enters beside them, and its synchronizer is fixed beside the pin.
+The link reset gates the link handshakes, so it enters with the link.
 
 5. Wire plan
 ============
 
-5.1 Tracks
-----------
+5.1 Capacity
+------------
 
-Signal tracks are counted at 55% of the raw tracks of each layer. The table
-below gives the raw and usable tracks per micrometre of the layers that the
-top uses for signals.
+A band's capacity is counted once: the raw tracks of each signal layer,
+less the tracks under the supply straps and beside them (M2 rails, M5 and
+M6 straps in the strips, M7 straps everywhere), less half of M2 for the
+cells' pin access, and less a tenth of M3 to M7 for the via stacks of the
+wires that turn between layers. No other derate is applied. The router is
+given the same figures, since it removes the straps itself and
+``flow/rnc/fastroute.tcl`` sets the two adjustments for both the trial
+route and the flow's global route. The plan keeps the load of channel 2 at
+60% of its capacity or less, and that of every strip, hub and M7 over a
+partition at 75% or less. The table below gives the signal tracks per
+micrometre.
 
-=====  =========  ==========  =========  ===============
-Layer  Direction  Pitch um    Raw /um    At 55% /um
-=====  =========  ==========  =========  ===============
-M2     across     0.036       27.8       15.3
-M3     up         0.036       27.8       15.3
-M4     across     0.048       20.8       11.5
-M5     up         0.048       20.8       11.5
-M6     across     0.064       15.6       8.6
-M7     up         0.064       15.6       8.6
-=====  =========  ==========  =========  ===============
+=====  =======  ===========
+Layer  Raw /um  Counted /um
+=====  =======  ===========
+M2     27.8     10.2
+M3     27.8     25.0
+M4     20.8     18.8
+M5     20.8     17.4
+M6     15.6     12.1
+M7     15.6     12.4
+=====  =======  ===========
 
-A strip or channel therefore carries 35.3 usable tracks per micrometre in
-each direction (M2, M4 and M6 across; M3, M5 and M7 up). Over a partition
-only M7 is free, 8.6 tracks per micrometre, or 1,084 tracks over a column
-126.144 um wide. The M7 supply straps take 11% of the raw M7 tracks and lie
-within the 45% that is not counted.
+A strip therefore carries 41.0 tracks per micrometre across (M2, M4, M6)
+and 54.8 up (M3, M5, M7); M7 over a partition carries 12.4 per
+micrometre, 1,564 tracks over a column. Channel 1 and the channels between
+columns are closed by routing obstructions to the layers that run along
+them, since no bus follows them and a wire that took the short way along
+one filled it in the trial routes of runs V1 to V3; their capacity along
+them is zero.
 
 5.2 Buses and routes
 --------------------
 
-The table below gives the buses that cross the floorplan and their widths.
+Each bus has one named route, which the count of sections 5.3 and 5.4
+follows and the trial route of run V5 confirmed.
 
 ==========================  ======  ==================================================
 Bus                         Wires   Route
 ==========================  ======  ==================================================
-lane ``p``                  273     strip or channel of port ``p``, east to west
-response of one bank        277     M7 over its own column to the lanes above and
-                                    below; taps of one lane from several banks are
-                                    merged before they cross a row
-lanes 2 and 3 of banks 6,   546     west along the link hub, up the notch strip
-7
-fill                        299     link hub, down the leg channel, west in the south
-                                    strip; M7 over the south row to the middle row;
-                                    up the column channel to the north strip
-fill valid and ready        2       with the fill, per bank
-walker slot                 54      per bank, along the corridor that its pins face;
-                                    channel 2 and the notch strip to banks 6 and 7
-slot valid, own grant       2       with the slot, per bank
-miss request and ready      45      per bank: south and middle rows along the south
-                                    strip and over bank 6; north row east along the
-                                    north strip and down the notch strip
-own-slot push and control   12      per bank, along the corridor that its pins face
+lane ``p`` (R)              273     west in the south strip from the segments under
+                                    banks 6 and 7, through those under columns B and
+                                    A, then up the walker strip to port ``p``
+response of the middle and  277     M7 straight down over the rows below to the lane
+north rows                          gates in the south strip
+fill (F-N)                  299     from the assembler at the notch's inner corner up
+                                    the notch strip and west in the north strip; the
+                                    middle row's copy from one tap over each column,
+                                    down M7 over the north row to channel 2
+fill (F-S)                  299     down M7 over bank 6, west and east in the south
+                                    strip to the south row
+fill valid and ready        2       per bank, with the fill; the middle row's along
+                                    channel 2
+walker slot (S)             56      per bank from the arbiter east of ports 1 and 2:
+                                    up the walker strip and east along channel 2 to
+                                    the middle row, on up and east in the north strip
+                                    to the north row, down and east in the south strip
+                                    to the south row
+miss request and ready (M)  45      the south row's east in the south strip and up
+                                    over bank 6 (bank 7 over itself); the middle
+                                    row's east along channel 2, the north row's along
+                                    the north strip, both down the notch strip
+own-slot push and control   12      per bank, along the strip or channel that its
+(C)                                 pins face, to the walker hub
 ==========================  ======  ==================================================
 
-5.3 M7 over the columns
------------------------
+5.3 Vertical wires
+------------------
 
-The table below gives the vertical wires that cross each row of the west
-leg, on M7 over each column and in the strips and channels that run north
-to south. It is the M7 load that the design review's finding R7 asked for.
-The notch strip is counted where it exists at the middle of a row, which
-with the notch at 166.05 um leaves out the middle row.
+The table below gives the vertical wires that cross horizontal cuts through
+the west leg: in the walker strip at the height of ports 1 and 3 and at
+the middle of each row, on M7 over each column, in the column channel and
+in the notch strip. It is the M7 count over each row that the design
+review asked for.
 
-======  ==========  ==========  ==============  ==========  ===========
-Row     Walker hub  Column A    Column channel  Column B    Notch strip
-======  ==========  ==========  ==============  ==========  ===========
-south   216 (17%)   896 (83%)   303 (74%)       896 (83%)   none
-middle  216 (17%)   823 (76%)   303 (74%)       823 (76%)   none
-north   216 (17%)   550 (51%)   303 (74%)       550 (51%)   363 (32%)
-======  ==========  ==========  ==============  ==========  ===========
+===========  =====  ============  =========  ==============  =========  ===========
+Cut          y um   walker strip  column A   column channel  column B   notch strip
+===========  =====  ============  =========  ==============  =========  ===========
+port 1 pins  103.6  1038 (32%)    554 (35%)  0               554 (35%)  none
+port 3 pins  168.8  276 (8%)      554 (35%)  0               554 (35%)  487 (50%)
+south row    97.1   1311 (40%)    554 (35%)  0               554 (35%)  none
+middle row   182.7  276 (8%)      554 (35%)  0               554 (35%)  487 (50%)
+north row    272.6  140 (4%)      576 (37%)  0               576 (37%)  487 (50%)
+===========  =====  ============  =========  ==============  =========  ===========
 
-The usable tracks are 1,282 in the walker strip, 1,084 over each column,
-412 in the column channel and 1,126 in the notch strip. Lanes 2 and 3 of
-banks 6 and 7, the misses of banks 4 and 5 and the slots of banks 6 and 7
-share the notch strip between the link hub and channel 2 (748 wires, 66%).
-Over the middle row, each column carries the lane 2 and 3 taps of the two
-rows below (546) and the response of the north row (277). Over the south
-row it carries the response of the south row (277), the lane 0 taps of the
-rows above (273), and the fill and miss wires of the middle row (346). Lanes 2 and 3 of
-banks 6 and 7 rise in the notch strip and not over column B, so M7 over
-column B is no fuller than over column A. The crossbar's port candidates
-are counted in the walker strip (216).
+M7 over each row carries the responses of the two rows above the south
+row's (554), and over the north row the middle row's fill from its taps
+with the north row's own responses (576). The table below gives the south
+leg, where the fill descends over bank 6 and the south row's misses climb
+over it.
 
-In the south leg, the leg channel carries the fill down to the south strip
-(311 of 412 tracks, 75%), M7 over bank 6 carries its own lane 0 riser, the
-slots and the misses of banks 0 to 3 (457 of 1,084, 42%), and M7 over bank 7
-its lane 0 riser (277, 26%).
+===========  ======  =====  =========
+Region       Tracks  Limit  Wires
+===========  ======  =====  =========
+leg channel  27      60%    0
+bank 6       1564    75%    442 (28%)
+bank 7       1564    75%    45 (3%)
+===========  ======  =====  =========
 
 5.4 Horizontal cuts
 -------------------
 
-The table below gives the horizontal wires that cross three vertical cuts
-through the west leg, in each strip and channel.
+The table below gives the horizontal wires that cross vertical cuts at
+each column, channel and bank of the south row.
 
-===========  =========  ======  ============  ==============  ============
-Corridor     Height um  Tracks  At column A   At column       At column B
-                                              channel
-===========  =========  ======  ============  ==============  ============
-south strip  24.03      849     341 (40%)     742 (87%)       674 (79%)
-channel 1    11.88      420     365 (87%)     365 (87%)       297 (71%)
-channel 2    11.88      420     385 (92%)     385 (92%)       385 (92%)
-north strip  34.02      1,202   357 (30%)     705 (59%)       318 (26%)
-all          81.81      2,891   1,448 (50%)   2,197 (76%)     1,674 (58%)
-===========  =========  ======  ============  ==============  ============
+===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
+Band         Height um  Tracks  Limit  At column A  At column channel  At column B  At leg channel  At bank 6   At bank 7
+===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
+south strip  55.35      2269    75%    1300 (57%)   1652 (73%)         1584 (70%)   1629 (72%)      1471 (65%)  0        
+channel 1    2.16       0       60%    0            0                  0            0               none        none     
+channel 2    6.48       266     60%    72 (27%)     121 (46%)          49 (18%)     94 (35%)        none        none     
+north strip  17.82      731     75%    72 (10%)     420 (57%)          348 (48%)    393 (54%)       none        none     
+link hub     27.27      1118    75%    none         none               none         0               45 (4%)     0        
+===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
 
-The cut at the column channel is the fullest. It carries all four lanes
-(1,092), the fill westward to column A (311), the slot buses of six banks
-and both buses of banks 6 and 7, the misses of the north row and of
-column A, and the own-slot and control wires. Each bank has a slot bus of
-its own (56 wires with valid and grant). The design review's count of
-1,650 wires for this cut left out the fill, slot and miss buses. With
-them the cut holds 2,197 wires, which need 62 um of strips and channels
-at 100% of the usable tracks and 69 um at 90%. With the partition's
-routed outline, the plan's height of about 325 um would leave 74.7 um.
-The strips and channels first took 69.93 um, for a die of 640.440 um by
-320.220 um, and now take 81.81 um with the wider north strip. Every strip,
-channel and column stays at 88% of its usable tracks or below in this
-count. The routes of this section are those that the trial global route
-of run T9 measured (section 8.3), with two held by buffers: the slots of
-banks 6 and 7 along channel 2, and the fill and misses of the middle row
-over the south row. The router splits the north row's fill between the
-column channel and the notch strip, which this count does not.
+The south strip is the fullest band: at the column channel it carries the
+four lanes (1,092), the fill with the valid and ready of the south row
+(307), the slots of banks 1, 6 and 7 (168), the miss of bank 0 (45), the
+own-slot and control wires of three banks (36) and the shared control (4),
+1,652 wires at 73% of its capacity.
 
-5.5 Outline at the planned partition size
------------------------------------------
+5.5 Steering
+------------
 
-With the planned partition of 136.080 um by 90.180 um and the strips and
-channels of the first outline (north strip 22.14 um, notch strip 20 um), the
-die is 680.400 um by 340.200 um. The horizontal cuts do
-not change, M7 over the south row of each column is at 81% of its 1,169
-tracks and over the middle row at 70%, and the notch strip at 88%.
+The floorplan puts each bus where the plan says by pin sides, partition
+orientation, hub placement, placement regions and routing obstructions.
+Two groups need more, and each has its reason.
+
+* The responses of the middle and north rows (1,092 nets) are kept from
+  repair (``flow/rnc/row_crossings.tcl``). No row lies between their ends,
+  so a repeater on the way was legalized into the walker or notch strip,
+  60 um to the side, and pulled the wire along a channel (run V2). The
+  partition's output drives the 260 um of M7 and the four lane gates
+  within its 92 fF limit. Setup repair still rebuffers such a net, so
+  ``flow/rnc/row_crossings_check.tcl`` takes those buffers out after every
+  repair (4,711 in run V5).
+* The middle row's fill is fed by one held tap over each column in the
+  north strip (598 BUFx4f, ``flow/rnc/fill_taps.tcl``). Left to repair,
+  each fill bit's buffer tree joined the two middle-row pins along channel
+  2, which cannot take the fill beside the middle row's own buses (run
+  V3). The north row's pin stands straight above the middle row's, so each
+  tap's net is one vertical wire of 93 um from the tap to the middle row's
+  pin.
+
+The responses' tag, valid and retry pins of two rows (42 wires) share a
+window of 3.3 um of each column that an M7 strap pair crosses, 28 counted
+tracks over column A and 37 over column B. Those wires jog in the north
+strip and channel 2 to M7 tracks beside the window; the jogs are not in
+the count.
 
 6. Partition port budgets
 =========================
@@ -307,30 +308,64 @@ partition's path is 150 ps for an input registered at the pin, 250 ps for
 ps for the reset, which fans out to every register, and 200 ps for an
 output from a register. The table below gives the derivation.
 
-===================  ======================  =====  ========  =========  ======  ========
-Ports                Longest route           um     Top path  Partition  Budget  Routed
-                                                    ps        path ps    ps      size ps
-===================  ======================  =====  ========  =========  ======  ========
-req_*, own_grant     port 3 to bank 7        745    700       150        810     800
-fill_* inputs        link hub to bank 4      684    496       250        660     650
-cfg_*                hub to bank 7           580    409       150        670     660
-miss_ready           miss arbiter to bank 4  425    384       250        600     600
-core_rst_n           reset register beside   50     118       300        450     450
+===================  =====================  ===  ========  ======  ======
+Ports                Longest route          um   Top path  Budget  Margin
+===================  =====================  ===  ========  ======  ======
+req_*, own_grant     port 0 to any bank     658  702       810     +108
+fill_* inputs        assembler to any bank  551  473       660     +187
+cfg_*                hub to any bank        609  475       670     +195
+miss_ready           any bank to arbiter    329  381       600     +219
+rsp_*                any bank to port 3     701  710       710     -0
+miss_* outputs       any bank to arbiter    329  381       620     +239
+fill_ready           assembler to any bank  551  503       700     +197
+own_req_*, status_*  any bank to hub        590  464       640     +176
+===================  =====================  ===  ========  ======  ======
+req_*, own_grant     port 3 to bank 7        745    700       150        810
+fill_* inputs        link hub to bank 4      684    496       250        660
+cfg_*                hub to bank 7           580    409       150        670
+miss_ready           miss arbiter to bank 4  425    384       250        600
+core_rst_n           reset register beside   50     118       300        450
                      the partition
-rsp_*                bank 7 to port 3        744    549       200        710     700
-miss_* outputs       bank 4 to miss arbiter  425    384       200        620     630
-fill_ready           bank 4 to fill          684    526       200        700     690
+rsp_*                bank 7 to port 3        744    549       200        710
+miss_* outputs       bank 4 to miss arbiter  425    384       200        620
+fill_ready           bank 4 to fill          684    526       200        700
                      assembler
-own_req_*, status_*  bank 7 to hub           580    409       200        640     630
-===================  ======================  =====  ========  =========  ======  ========
+own_req_*, status_*  bank 7 to hub           580    409       200        640
+===================  ======================  =====  ========  =========  ======
 
-The budgets were set at the planned partition size, and the SDC keeps
-them. At the routed size the routes are 40 um to 50 um shorter and the
-midpoints fall by 10 ps or less (last column), which leaves the top that
-much more margin. The misses of the north row run along the north strip
-and not along channel 2, 23 um further, so their midpoints rise by 10 ps.
-The partition is closed against the budgets in the table, which are kept,
-and the top's miss paths stay 236 ps inside them in the estimate.
+The budgets were set at the planned partition size and the first
+floorplan, and the SDC keeps them, since the partition is closed against
+them; the misses' output budget is 620 ps, 10 ps under the midpoint, as
+the SDC gives it. The table below gives the longest routes of the present
+floorplan against them, over every bank on each group's own route and to
+the pin farthest along it, at the same 0.55 ps/um. The response's
+allowance holds the fan-out of each bank's port valid to the 273 gates of
+its lane (three buffer levels, 135 ps), and every path carries 50 ps of
+clock OCV, because the walker hub's flops and a far bank's clock pin share
+only the root of a tree about 520 ps deep on each side.
+
+===================  =====================  ===  ========  ======  ======
+Ports                Longest route          um   Top path  Budget  Margin
+===================  =====================  ===  ========  ======  ======
+req_*, own_grant     port 0 to any bank     658  702       810     +108  
+fill_* inputs        assembler to any bank  551  473       660     +187  
+cfg_*                hub to any bank        609  475       670     +195  
+miss_ready           any bank to arbiter    329  381       600     +219  
+rsp_*                any bank to port 3     701  710       710     -0    
+miss_* outputs       any bank to arbiter    329  381       620     +239  
+fill_ready           assembler to any bank  551  503       700     +197  
+own_req_*, status_*  any bank to hub        590  464       640     +176  
+===================  =====================  ===  ========  ======  ======
+
+The response of the north row to port 3 meets its budget with no margin
+on paper, and the trial routes confirm that it is the worst path (section
+8.2). The remedy is to gate each lane from registers beside its segments
+that hold the port of each bank's scheduled response, which the top knows
+at the grant, so that the port valid leaves the path; that is a change of
+the top's RTL after freeze and is not made yet. The core reset also
+reaches each partition from the synchronizer beside its pin, not from a
+register beside the partition (``bank_reset_n`` is the AND of both), a
+path of up to 600 um that no exception covers yet.
 
 The logic allowances are 290 ps for the slot (port register, bank hash
 compare, round-robin grant and broadcast), 140 ps for the lane (AND-OR of
@@ -371,293 +406,86 @@ first.
 
 Each response lane is an OR chain of segments, each kept as a module
 through synthesis (``rnc_rsp_lane``) so that placement can find its cells
-by name. A segment takes a few banks and the partial lane from the east.
-The table below gives the segments of each lane.
-
-====  =============  ==========================  ============================
-Lane  Corridor       Hub segments, channel 1     Near segments, own corridor
-====  =============  ==========================  ============================
-0     south strip    banks 2 and 4, 3 and 5      bank 0, bank 1
-1     channel 1      none                        banks 0, 2, 4 and 1, 3, 5
-2     channel 2      banks 0 and 2, 1 and 3      bank 4, bank 5
-3     north strip    banks 0 and 2, 1 and 3      bank 4, bank 5
-====  =============  ==========================  ============================
-
-Every lane also has a segment of banks 6 and 7 along their pins, which
-feeds the near segment of column B. The port queues, slot trackers,
-own-slot queues and arbiter are kept as modules as well.
-
-Before global placement, ``flow/rnc/regions.tcl`` puts these modules in
-placement regions, which the table below gives (um).
+by name. Before global placement, ``flow/rnc/regions.tcl`` puts these
+modules in placement regions, which the table below gives, and
+``flow/rnc/regions_release.tcl`` removes the regions once global placement
+has run, so that repair may put repeaters along the nets that leave them.
 
 ============  ==================================  ===================================
 Region        Box                                 Contents
 ============  ==================================  ===================================
-port0 to 3    walker strip, 60 high, centred on   queues and slot tracker of the port
-              the port's corridor
-arbiter       walker strip, 30 high, between      arbiter and own-slot queues
-              ports 1 and 2
-channel1_a/b  channel 1 over column A or B        lane 1 near and lane 0, 2, 3 hub
-                                                  segments of that column
-south, north  5 um bands along the pins of the    lane 0 or lane 3 near segments
-              south and north rows
-channel2_a/b  channel 2 over column A or B        lane 2 near segments
-leg           5 um band above banks 6 and 7       segments of banks 6 and 7
-link          south strip under the west of bank  fill assembler and miss arbiter
-              6
+port0 to 3    west 39 um of the walker strip,     queues and slot tracker of the port
+              level with port ``p``'s pins
+arbiter       east 20 um of the walker strip,     arbiter and own-slot queues
+              level with ports 1 and 2
+link          link hub, 60 um from bank 6's west  fill assembler and miss arbiter
+              edge
+south_a/b     30 um band of the south strip       every lane segment of that column
+              under column A or B
+leg           the same band under banks 6 and 7   segments of banks 6 and 7
+taps_a/b      4 um band of the north strip over   the middle row's fill taps
+              column A or B
 ============  ==================================  ===================================
 
-Placement counts a region as taken for all other cells, so the bands are
-no larger than their segments need. Repairs put the buffers of a net into
-its driver's region, which keeps the repeaters of every net that leaves a
-region inside it. ``flow/rnc/regions_release.tcl`` therefore removes the
-regions once global placement has run, and the cells stay where it put
-them. The core reset synchronizer, its bypass gate and the inverter
-between its stages are fixed beside ``core_rst_n`` before placement
-(``flow/rnc/reset_cells.tcl``). After the stock flow's design repair and
+The core reset synchronizer, its bypass gate and the inverter between its
+stages are fixed beside ``core_rst_n`` before placement. Wires are priced
+by ``flow/rnc/wire_rc.tcl`` in placement and its repairs: vertical wires
+as M7, since every vertical wire that crosses a row runs on M7, and
+horizontal ones at the platform's mean. After design repair and
 legalization, ``flow/rnc/repair_placed.tcl`` repairs setup on estimated
 wires and legalizes again. The trial global route of
-``flow/rnc/report_place.tcl`` keeps 55% of each layer's tracks, as the
-wire plan does.
+``flow/rnc/report_place.tcl`` uses the capacity of section 5.1 and repairs
+setup on its own parasitics, as the flow does after its global route.
 
 8.2 Runs
 --------
 
 Each run below is ``make -f flow/rnc/rnc.mk rnc-report rnc-picture`` with
-six threads (eight from run T9), on the partition's routed abstract and its slow and fast
-views from the partition's own flow. The SRAM views behind those views are
-typical only, so the figures are estimates. Run T0 is the run on the RTL,
-constraints and scripts of commit d7faf5b, with four threads. Each later run adds the change in its row to
-the run before it, except where the row says otherwise. Slacks are at the
-slow corner with ideal clocks, OCV and uncertainty, on placement wires and
-then on the trial global route; cells exclude taps, endcaps and the
-partitions.
+six threads on the partition's routed views, whose SRAM models are typical
+only, so the figures are estimates. Slacks are at the slow corner with
+ideal clocks, OCV and uncertainty; "routed" slack is on the trial global
+route's parasitics after its setup repair (from V4 on; before it, without
+repair). Overflow is the router's total over its gcell edges.
 
-===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
-Run  Change                                  Placed     Placed TNS  Routed     Die over    Cells   Area    SLVT    Width
-                                             WNS ps     ns          WNS ps     100%                um2             um
-===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
-T0   starting point                          -1,205.5   -2,345.9    -1,650.2   11.2%       n/c     n/c     n/c     640
-T1   setup repair after legalization,        -86.0      -19.4       -465.5     18.0%       n/c     n/c     n/c     640
-     synchronizer fixed beside its pin
-T2   lane segments in regions over the       -742.7     -1,167.5    -1,433.2   32.4%       74,355  8,832   13.8%   640
-     whole corridor width; row channels
-     not blocked
-T3   strip and leg regions cut to 5 um       -1,032.6   -2,226.1    -1,510.4   21.4%       68,787  8,401   10.1%   640
-     bands
-T4   port queues and arbiter kept and        -671.8     -1,395.4    -1,220.2   19.6%       71,149  8,557   10.4%   640
-     held in walker strip regions
-T5   regions released after global           +33.2      0.0         -374.4     13.6%       55,409  8,214   21.5%   640
-     placement
-T6   fill assembler and miss arbiter at      +65.3      0.0         -317.3     10.5%       56,339  7,920   23.9%   664
-     the leg channel's foot; north strip
-     34 um, notch strip 31.9 um
-T7   T6 with banks 6 and 7 facing the south  -61.9      -0.1        -334.3     10.6%       57,369  7,740   17.8%   676
-     strip and a 30 um south strip
-T8   T6 again, on the committed scripts      +65.3      0.0         -317.3     10.5%       56,339  7,920   23.9%   664
-T9   buffers that hold the slots of banks    +62.4      0.0         -269.0     9.8%        57,932  8,045   10.1%   664
-     6 and 7 to channel 2 and the fill and
-     misses of the middle row over the
-     south row
-T10  T9 with the fill of banks 6 and 7 and   +56.8      0.0         -206.4     10.3%       59,858  8,211   10.9%   664
-     their lane 0 held over their own
-     partitions
-T11  T9 with lane 0's hub segments in the    +51.4      0.0         -302.6     11.8%       61,644  8,334   11.0%   664
-     south strip
-T12  T9 again, on the committed scripts      +62.4      0.0         -269.0     9.8%        57,932  8,045   10.1%   664
-T13  T12 with the lane segments locked       +62.8      0.0         -303.5     9.9%        58,009  7,961   11.8%   664
-     through design repair
-T14  T12 with vertical wires estimated as    +10.6      0.0         -295.0     9.9%        61,142  8,556   7.3%    664
-     M7 and horizontal ones as M4 and M6
-T15  T12 with the fill of the north row and  +48.3      0.0         -335.4     14.7%       62,212  8,416   12.4%   664
-     of banks 6 and 7 held on M7 from the
-     south strip
-T16  T12 with the column and leg channels    failed     n/a         n/a        n/a         n/a     n/a     n/a     664
-     closed to repeaters
-T17  T12 with the free sites of those        +51.4      0.0         -287.8     9.6%        60,000  8,324   10.8%   664
-     channels blocked row by row
-T18  T17 with lane 0 of banks 6 and 7 held   +54.3      0.0         -280.8     9.9%        60,393  8,330   10.9%   664
-     over them to the south strip
-T19  T17 again, on the committed scripts     +51.4      0.0         -287.8     9.6%        60,000  8,324   10.8%   664
-T20  T19 with the fill assembler and miss    +55.7      0.0         -339.7     9.4%        60,374  8,339   9.1%    664
-     arbiter under the west of bank 6
-===  ======================================  =========  ==========  =========  ==========  ======  ======  ======  =====
+===  ==========================================  ======  ========  ==========  =========
+Run  Change                                      Placed  Routed    Overflow    Cells
+                                                 WNS ps  WNS ps    (edges)
+===  ==========================================  ======  ========  ==========  =========
+V1   new floorplan: lanes in the south strip,    +88.2   -545.1    52,713      46,047
+     ports stacked from the south corner
+V2   channel capacity cut to a tenth along       +95.7   -517.1    143,128     46,925
+     them; ports above the south strip;
+     upper rows' responses kept from repair
+V3   channel 2 widened to 6.48 um for the        +75.8   -460.4    14,436      46,895
+     middle row's buses, fill taps; buffers
+     taken off held responses
+V4   channels closed by obstructions; design     +83.9   -740.7    14          46,969
+     and setup repair on the trial route
+V5   setup repair only on the trial route        +83.9   -153.5    14          46,969
+===  ==========================================  ======  ========  ==========  =========
 
-In T0 the worst path was stage R from ``u_bank6/rsp_valid[0]``, 273
-loads, through 600 ps of small slew buffers to port 0's response head
-(-1,205.5 ps), and the next was ``core_rst_n`` through the synchronizer's
-bypass to ``walker_req_ready[2]`` (-950.9 ps against the reset's bound of
-1,000 ps). The synchronizer stood at the notch corner, 300 um from its
-pin. Synthesis had merged the responses of banks at opposite ends of the
-die into single gates (banks 4, 7 and 5 in one AO332 of lane 0), and port
-0's response store stood 300 um east of its pins. Setup repair alone
-(T1) closed most of the placed timing, but the lane gates still gathered
-near the walker hub, and 18% of the die was over capacity.
+V1 moved the overflow from the corridors into channel 2 (17,600 over
+column B), where the router took the middle row's fill from the notch
+strip, and into the walker strip's south corner, where port 0's queues
+stood among the lanes' turn. V2 raised the ports above the south strip and
+cut the channels' capacity, but the fill, slots and misses of the middle
+row still took channel 2 and overflowed it 3.5 times more: each bit's
+buffer tree joined the two middle-row pins along the channel. Repeaters
+on the upper rows' responses were legalized into the walker strip and
+pulled the wires along channel 1. V3 widened channel 2 for the middle
+row's own buses, fed the fill through taps over each column and removed
+the repeaters that setup repair still put on the held responses. V4
+closed channel 1 and the column channels to the layers along them, and
+the overflow fell to 14 edges. On the trial route's parasitics, design
+repair then broke the long buses into chains of 20 um, 40 buffers deep
+(-740.7 ps), so V5 repairs setup only, as the flow now does after its
+global route: -153.5 ps, with the worst path from bank 5's port valid
+through its fan-out to the 273 lane gates and the two lane segments to
+port 2's retry queue.
 
-The lane segments of T2 to T4 kept their place, but the regions cost the
-rest of the design its room and kept every repeater of a net that leaves
-a region inside it: in T4 the setup repair ended worse than it began and
-was taken back. Releasing the regions after global placement (T5) let the
-repair take out 18,583 slew buffers, and the placed timing met. The trial
-global route of T5 still crowded channel 1, the column channel and the
-notch strip, where the fill and the hub segments' partial lanes rose.
-Moving the fill source to the south strip and widening the north and
-notch strips (T6) took the fill out of channel 1 and the overflow down to
-10.5%. Facing banks 6 and 7 south (T7) took their slots out of channel 1,
-but sent the partial lanes of banks 6 and 7 through the leg channel and
-crowded the south strip under bank 6 instead, so it was undone.
-
-The trial route of T8 showed that the router takes every bus the shortest
-way, whatever the wire plan assumes. Channel 1 carried lane 1 (250 nets
-under column A), the slot buses of banks 2, 3, 6 and 7 (224), the fill of
-the middle row (76) and, under column B, the misses of the middle row on
-their way to the leg channel (45). From T9 on, ``flow/rnc/bus_routes.tcl``
-inserts buffers at fixed points before design repair, so that repair
-buffers the legs between them and the router follows: three on each slot
-wire of banks 6 and 7 (walker strip at channel 2, notch strip at channel
-2, link hub above bank 6), and one on each fill and miss wire of banks 2
-and 3, in the south strip under the same pin of banks 0 and 1, from where
-the wire rises straight over the south row on M7. That is 1,026 buffers,
-held from removal and resizing. Channel 1 fell from 599 to 428 nets under
-column A and from 605 to 393 under column B, and the routed slack rose by
-48 ps. The overflow moved to the leg channel beside the south row, the
-south strip under column B and channel 2, and the share of the die over
-capacity fell only from 10.5% to 9.8%. The SLVT share fell from 23.9% to
-10.1%, because the setup repair after legalization had less to do.
-
-T10 held the fill of banks 6 and 7 and their lane 0 over their own
-partitions, where M7 carried 370 and 0 nets. The leg channel did not
-empty: the fill in it rose from 178 to 262 nets, because the router also
-takes the north row's fill up the leg channel and the notch strip. The
-routed slack rose by 63 ps, but the share over capacity rose to 10.3%, so
-the change was undone. T11 took lane 0's hub segments out of channel 1 on
-the guess that they crowded its rows. Channel 1's regions held only 1,103
-cells, so the guess was wrong, the share over capacity rose to 11.8%, and
-the change was undone.
-
-After T12 the column channel beside the middle row held 739 cells named
-in the hub segments, none of which stood there after global placement.
-T13 locked the segments through design repair, and the cells were still
-there: they are repeaters that repair adds inside the segments' modules on
-the partial lanes that climb to lanes 2 and 3, and the column channel has
-the only rows beside that climb. T14 priced vertical wires at M7's
-12.5 ohm/um in place of the platform's mean of 32 ohm/um, so that a row
-crossing needs no repeater. Design repair then inserted 9,168 buffers in
-place of 23,019, but the setup repair after legalization added them back,
-the placed slack fell to +10.6 ps and the overflow did not change. Both
-changes were undone. The router keeps the climbs in the channels with or
-without repeaters there, while M7 over the columns stays half empty.
-
-T15 sent the whole fill of the north row and of banks 6 and 7 from under
-the south row's pins straight up on M7 (2,226 held buffers). The fill
-then ran along the south strip to every one of those points, the south
-strip under column B and the column channel beside the south row filled
-up, and the share over capacity rose to 14.7%, so the change was undone.
-
-The climbs that T12 keeps in the column channel end on repeaters that
-stand halfway up it (nets from channel 1 at 114 um to cells at 162 um to
-182 um). T16 turned the channels' soft blockages into hard ones before
-design repair, so that the repeaters would stand at the ends of the
-climbs. Legalization stopped, because the channels' endcaps and taps are
-fixed under the blockages (3,120 cells), so the run gave no route. T17
-blocks only the free sites between those cells, row by row (1,632
-blockages). The column channel beside the middle row fell from 585 nets
-in T8 to 439 and from 25,714 to 6,344 tracks of overflow, but the
-repeaters went to channels 1 and 2, which gained overflow, and the routed
-slack fell by 19 ps. The share over capacity fell from 9.8% to 9.6%, so
-the change was kept. The leg channel beside the south row did not change
-(651 nets): it carries lane 0 of banks 6 and 7 down to the south strip
-(201) and the fill up from the assembler (191), with no repeaters in it.
-T18 held lane 0 of banks 6 and 7 over them to the south strip, as T10
-had. The leg channel fell to 41,441 tracks of overflow, but the south
-strip under column B rose to 41,821 and the share to 9.9%, so the change
-was undone.
-
-T20 moved the fill assembler and the miss arbiter from the foot of the
-leg channel to the south strip under the west of bank 6 (x from 332 um to
-384 um), so that the fill to banks 6 and 7 rises over bank 6. The leg
-channel fell from 46,193 to 42,736 tracks of overflow and the share over
-capacity to 9.4%, but channel 1 rose by 9,413 tracks, the routed slack
-fell by 52 ps, and the fill now runs 30 um further to banks 0 to 5. The
-change was kept for the overflow. The runs from T17 on move the share by
-0.2 to 0.3 points, about what any small change of placement moves it, so
-none of them is a step towards a route without overflow.
-
-8.3 Final placement
--------------------
-
-The final placement is T20. Its three worst setup endpoints are given
-below.
-
-=========================================  ==============  ========
-Path                                       Group           Slack ps
-=========================================  ==============  ========
-``link_rst_n`` to ``link_out_valid``       reset bound     +55.7
-``link_rst_n`` to ``link_in_ready``        reset bound     +58.5
-``u_bank7`` to ``scan_out[7]``             ``core_clk``    +79.7
-=========================================  ==============  ========
-
-``scan_en`` to ``u_bank7`` has +83.8 ps. The SLVT share is 9.1%, within
-the specification's 32%.
-
-The trial global route overflows on 9.4% of the die and reads -339.7 ps
-(TNS -284.9 ns) on its wires. The table below gives the nets that cross a
-vertical cut through each corridor of the west leg, in T8 and in T20,
-against the usable tracks.
-
-===========  ======  ==============  ==============  ==============  ==============
-Corridor     Tracks  T8, column A    T8, column B    T20, column A   T20, column B
-===========  ======  ==============  ==============  ==============  ==============
-south strip  849     596 (70%)       680 (80%)       617 (73%)       785 (92%)
-channel 1    420     599 (143%)      601 (143%)      428 (102%)      406 (97%)
-channel 2    420     279 (66%)       284 (68%)       389 (93%)       387 (92%)
-north strip  1,202   577 (48%)       567 (47%)       584 (49%)       644 (54%)
-===========  ======  ==============  ==============  ==============  ==============
-
-The router's congestion report lists its first 20,000 edges over
-capacity. The table below sums their overflow (tracks) by area, for the
-areas that hold most of it.
-
-==================================  ========  ========
-Area                                T8        T20
-==================================  ========  ========
-channel 1 under column B            75,934    48,254
-channel 1 under column A            71,338    42,740
-column channel beside middle row    32,106    2,296
-leg channel beside south row        31,977    42,736
-south strip under column B          under     17,984
-                                    400
-column channel beside south row     1,847     20,805
-channel 2 under column A            792       11,972
-==================================  ========  ========
-
-In T20 the leg channel beside the south row carries 629 nets on 412
-tracks: lane 0 of banks 6 and 7 coming down (211), the fill rising to the
-link hub and the north row (183), the misses of bank 3 (41), bank 1's
-responses (32) and partial lanes of the hub segments (27). M7 over bank 6
-carries 370 nets and over bank 7 none. The column channel beside the
-south row carries the fill and partial lanes. The router takes these
-climbs in the channels on M3 and M5, although in T12 M7 over the columns
-carried 471 and 623 nets over the south row and 350 or fewer over the
-middle and north rows, of 1,084 usable tracks.
-
-``make -f flow/rnc/rnc.mk rnc-picture`` draws the placement to
-``build/rnc/rnc_placed.png``.
-
-8.4 Not yet done
+8.3 Not yet done
 ----------------
 
-The top has been taken through scan, its clock tree, routing and a merged
-GDS (runs U1 to U5, in the run records), but its route does not close, so
-the following is still open:
-
-* a global route of the top without overflow, which the design review's
-  finding R7 requires. The corridors carry more nets than their tracks at
-  this wire plan's own loads (channels 1 and 2 need about 80 to 100 fewer
-  wires each, and the leg channel's shortest-path demand is 91% of its raw
-  tracks), and the row crossings are driven by repeaters at the channels'
-  ends. The wiring of run U5 fills M7 over the west leg while the south
-  leg's east half carries almost none, which a later wire plan can use;
-* a detailed route without violations (288,583 and 224 open nets in U5),
-  and with it the top's extraction, timing behind its clock tree, static
-  drop of the M7 to M9 grid and the sign-off checks that need them.
+The trial route of V5 meets the plan's overflow target but not its timing
+target of -20 ps at the slow corner; the flow run on it is recorded in the
+run records of the top's closure.

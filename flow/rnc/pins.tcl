@@ -94,6 +94,7 @@ foreach port {0 1 2 3} {
     incr placed 2
   }
 }
+set walker_top $y
 
 # ----------------------------------------------------------------------------
 # Link ports, inner edges of the notch
@@ -102,14 +103,16 @@ foreach port {0 1 2 3} {
 # edge, both from the inner corner, where the link hub meets the notch strip.
 # The notch is outside the die, so each pin stands wholly inside the edge,
 # half its length in from it; centred on the edge, 134 pins touched the
-# notch in the detailed route of run V6.
+# notch in the detailed route of run V6. Both runs start 20 um from the
+# inner corner, where the fill rises and the misses descend the notch
+# strip; 2 um from it they left 270 violations in run W2.
 set inset 0.144
 set names [concat link_clk link_rst_n link_in_valid link_in_ready [pins::bits link_in_flit]]
-pins::east $names [expr {$plan::notch_x + 2.0}] [expr {$plan::notch_y - $inset}]
+pins::east $names [expr {$plan::notch_x + 20.0}] [expr {$plan::notch_y - $inset}]
 incr placed [llength $names]
 
 set names [concat link_out_valid link_out_ready [pins::bits link_out_flit]]
-pins::up $names [expr {$plan::notch_x - $inset}] [expr {$plan::notch_y + 2.0}]
+pins::up $names [expr {$plan::notch_x - $inset}] [expr {$plan::notch_y + 20.0}]
 incr placed [llength $names]
 
 # ----------------------------------------------------------------------------
@@ -118,6 +121,17 @@ incr placed [llength $names]
 set names [concat scan_en test_mode [pins::bits scan_in] [pins::bits scan_out]]
 pins::east $names 2.0 0.0
 incr placed [llength $names]
+
+# ----------------------------------------------------------------------------
+# Pin escape along the west edge
+# ----------------------------------------------------------------------------
+# The walker pins stand on every other M4 track, and the port queues stood
+# against them; their escapes crossed the queues' pins in run W2. No cell
+# stands within 4 um of the edge along the ports.
+set y0 [expr {$plan::south - 2.0}]
+set y1 [expr {$walker_top + 2.0}]
+set keep_out [odb::dbBlockage_create $pins::block 0 [expr {round($y0 * $plan::dbu)}] \
+  [expr {round(4.0 * $plan::dbu)}] [expr {round($y1 * $plan::dbu)}]]
 
 set unplaced {}
 foreach bterm [$pins::block getBTerms] {

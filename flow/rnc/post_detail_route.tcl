@@ -2,8 +2,20 @@
 # post_detail_route.tcl : wiring kept with its violations, open nets counted
 # ============================================================================
 
-# The top's route does not close while its global route overflows. The
-# wiring is written as it stands, so that fill, the final stage and the
+# ----------------------------------------------------------------------------
+# Route ECO
+# ----------------------------------------------------------------------------
+# The router rests once its count falls too slowly, which left 325
+# violations in two spots in run W2. A second pass on the routed database
+# with another seed reroutes the nets around the violations it finds and
+# only counts where there are none.
+detailed_route -or_seed 7 -droute_end_iter 20 -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Open nets
+# ----------------------------------------------------------------------------
+# The wiring is written as it stands, so that fill, the final stage and the
 # sign-off run can report on it, and the nets left open are counted beside
 # the router's violation report. rnc.mk goes on only when this file exists.
 set open_nets 0

@@ -60,13 +60,13 @@ $(TOP_DIR)/provisional/rnc_bank_slow.lib $(TOP_DIR)/provisional/rnc_bank_fast.li
 rnc-wire-plan: $(BANK_LEF)
 	$(PYTHON) $(RNC_FLOW_DIR)/wire_plan.py --config $(RNC_FLOW_DIR)/config.mk --lef $(BANK_LEF) --check
 
-# A north strip of 10 um cannot carry the north row's fill, slots and misses.
+# A south strip of 40 um cannot carry the four lanes with the south row's buses.
 rnc-wire-plan-bad: $(BANK_LEF)
 	@if $(PYTHON) $(RNC_FLOW_DIR)/wire_plan.py --config $(RNC_FLOW_DIR)/config.mk --lef $(BANK_LEF) --check \
-	    --set RNC_NORTH_STRIP=10 > /dev/null; then \
-	  echo "wire_plan.py passed a north strip of 10 um"; exit 1; \
+	    --set RNC_SOUTH_STRIP=40 --set RNC_NORTH_STRIP=33.17 > /dev/null; then \
+	  echo "wire_plan.py passed a south strip of 40 um"; exit 1; \
 	else \
-	  echo "wire_plan.py failed on a north strip of 10 um, as it must"; \
+	  echo "wire_plan.py failed on a south strip of 40 um, as it must"; \
 	fi
 
 # ============================================================================

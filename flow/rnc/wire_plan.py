@@ -79,17 +79,26 @@ WIRE_PS_PER_UM = 0.55                    # repeated wire at the slow corner
 # Port groups: budget that the partition's SDC leaves outside it, the
 # longest route, and the top's logic on it (clock to output, gates, setup).
 BUDGETS = [
-    ("req_*, own_grant",    810, "hub to bank 7",        290),
-    ("fill_* inputs",       660, "assembler to bank 2",  120),
-    ("cfg_*",               670, "hub to bank 7",         90),
-    ("miss_ready",          600, "arbiter to bank 2",    150),
-    ("rsp_*",               710, "bank 7 to port 3",     140),
-    ("miss_* outputs",      620, "bank 2 to arbiter",    150),
-    ("fill_ready",          700, "bank 2 to assembler",  150),
-    ("own_req_*, status_*", 640, "bank 7 to hub",         90),
+    ("req_*, own_grant",    810, "port 0 to any bank",    290),
+    ("fill_* inputs",       660, "assembler to any bank", 120),
+    ("cfg_*",               670, "hub to any bank",        90),
+    ("miss_ready",          600, "any bank to arbiter",   150),
+    ("rsp_*",               710, "any bank to port 3",    140 + 135),
+    ("miss_* outputs",      620, "any bank to arbiter",   150),
+    ("fill_ready",          700, "assembler to any bank", 150),
+    ("own_req_*, status_*", 640, "any bank to hub",        90),
 ]
+# The response's allowance holds the fan-out of each bank's port valid to the
+# 273 gates of its lane, three buffer levels. Clock OCV: the hub's and a far
+# bank's clocks share only the root, about 520 ps each side at 5%.
+CLOCK_OCV = 50
+
+# Partition pin farthest along each group's route, from the partition's west
+# edge (um)
+PIN_X = {"req": 101.5, "rsp": 105.6, "fill": 2.1, "miss": 112.6, "own": 102.2}
 
 ROW = 0.270
+OUTLINE = (664.2, 332.1)                 # frozen at RTL freeze
 COLUMN_GRID = 0.432                      # common to the sites and the M5 tracks
 WALKER_PIN_STEP = 2 * 0.048
 WALKER_PORT_PINS = 328
@@ -201,7 +210,7 @@ class Plan:
         channel_2_y = center(self.bands[2])
         north_y = center(self.bands[3])
         hub_x = self.walker_strip / 2
-        hub_y = channel_2_y
+        hub_y = (self.ports[1][0] + self.ports[2][1]) / 2
         column_x = [center(c) for c in self.columns]
         bank_x = [center(s) for s in self.south_banks]
         notch_x = self.notch_x - self.notch_strip / 2
@@ -241,13 +250,14 @@ class Plan:
         rise("bank 6", link_y, south_y, FILL + 4 * FILL_CONTROL, "fill F-S")
         run(0, column_x[0], bank_x[1], FILL + 4 * FILL_CONTROL, "fill F-S")
 
-        # Route S: one slot bus to each bank from the arbiter, which stands
-        # level with channel 2: east along channel 2 to the middle row, up
-        # the walker strip and east in the north strip to the north row,
-        # down it and east in the south strip to the south row.
+        # Route S: one slot bus to each bank from the arbiter east of ports
+        # 1 and 2: up the walker strip and east along channel 2 to the
+        # middle row, on up and east in the north strip to the north row,
+        # down and east in the south strip to the south row.
         slot = SLOT + SLOT_CONTROL
         rise("walker strip", hub_y, south_y, 4 * slot, "slots of the south row")
         rise("walker strip", hub_y, north_y, 2 * slot, "slots of the north row")
+        rise("walker strip", hub_y, channel_2_y, 2 * slot, "slots of the middle row")
         for x in column_x + bank_x:
             run(0, hub_x, x, slot, "slot")
         for x in column_x:
@@ -281,40 +291,67 @@ class Plan:
         run(2, hub_x, column_x[1], SHARED_CONTROL, "shared control")
         run(3, hub_x, column_x[1], SHARED_CONTROL, "shared control")
         rise("walker strip", hub_y, north_y, 2 * own + SHARED_CONTROL, "own slots and control")
+        rise("walker strip", hub_y, channel_2_y, 2 * own, "own slots and control of the middle row")
 
         # walker hub: port candidates between the ports and the arbiter
         rise("walker strip", port_y[0], hub_y, CROSSBAR, "crossbar")
         return horizontal, vertical
 
     def longest_paths(self):
-        """Longest top-side route of each partition port group, in um."""
+        """Longest top-side route of each partition port group, in um, over
+        every bank on the group's own route and to the pin farthest along
+        it."""
         south_y = self.south / 2
         north_y = center(self.bands[3])
         channel_2_y = center(self.bands[2])
-        hub_x = self.walker_strip / 2
-        hub_y = center(self.bands[2])
-        column_b = center(self.columns[1])
-        column_a = center(self.columns[0])
-        notch_x = self.notch_x - self.notch_strip / 2
         link_y = center(self.link_hub)
-        bank_7 = center(self.south_banks[1])
-        bank_6 = center(self.south_banks[0])
+        notch_x = self.notch_x - self.notch_strip / 2
+        hub_x = self.walker_strip / 2
+        # the arbiter stands east of ports 1 and 2
+        arbiter_x = self.walker_strip - 10.0
+        arbiter_y = (self.ports[1][0] + self.ports[2][1]) / 2
+        port_0_y = center(self.ports[0])
+        port_3_y = center(self.ports[3])
         assembler_x = self.south_banks[0][0] + 30.0
-        fill_north = (assembler_x - notch_x) + (north_y - link_y) + (notch_x - column_a) \
-            + (north_y - channel_2_y)
-        fill_south = (link_y - south_y) + (assembler_x - column_a)
+        west = {0: self.columns[0][0], 1: self.columns[1][0], 2: self.columns[0][0], 3: self.columns[1][0],
+                4: self.columns[0][0], 5: self.columns[1][0], 6: self.south_banks[0][0],
+                7: self.south_banks[1][0]}
+        row_y = {0: south_y, 1: south_y, 6: south_y, 7: south_y, 2: channel_2_y, 3: channel_2_y,
+                 4: north_y, 5: north_y}
+
+        def pin(bank, group):
+            return west[bank] + PIN_X[group]
+
+        def slot(bank):
+            climb = abs(row_y[bank] - arbiter_y) + abs(port_0_y - arbiter_y)
+            return climb + (arbiter_x - hub_x) + (pin(bank, "req") - arbiter_x)
+
+        def response(bank):
+            # down M7 from the pins of the upper rows, west in the south strip
+            return (row_y[bank] - south_y) + (pin(bank, "rsp") - hub_x) + (port_3_y - south_y)
+
+        def fill(bank):
+            if bank in (0, 1, 6, 7):
+                return (link_y - south_y) + abs(assembler_x - pin(bank, "fill"))
+            down = north_y - channel_2_y if bank in (2, 3) else 0.0
+            return (assembler_x - notch_x) + (north_y - link_y) + (notch_x - pin(bank, "fill")) + down
+
+        def miss(bank):
+            if bank in (0, 1, 6, 7):
+                return abs(self.south_banks[0][0] + 60.0 - pin(bank, "miss")) + (link_y - south_y)
+            return (notch_x - pin(bank, "miss")) + (row_y[bank] - link_y)
+
+        def own(bank):
+            return (pin(bank, "own") - arbiter_x) + abs(row_y[bank] - arbiter_y)
+
+        banks = range(8)
         return {
-            # arbiter down the walker strip and east in the south strip
-            "hub to bank 7": (hub_y - south_y) + (bank_7 - hub_x),
-            # bank 7 west in the south strip, up the walker strip to port 3
-            "bank 7 to port 3": (bank_7 - hub_x) + (center(self.ports[3]) - south_y),
-            # up the notch strip, west in the north strip, down to channel 2
-            "assembler to bank 2": max(fill_north, fill_south),
-            "bank 2 to assembler": max(fill_north, fill_south),
-            "arbiter to bank 2": max(fill_north, fill_south),
-            "bank 2 to arbiter": max(fill_north, fill_south),
-            # bank 7 west in the south strip and up the walker strip
-            "bank 7 to hub": (bank_7 - hub_x) + (hub_y - south_y),
+            "port 0 to any bank": max(slot(b) for b in banks),
+            "any bank to port 3": max(response(b) for b in banks),
+            "assembler to any bank": max(fill(b) for b in banks),
+            "any bank to arbiter": max(miss(b) for b in banks),
+            "any bank to hub": max(own(b) for b in banks),
+            "hub to any bank": max(slot(b) - abs(port_0_y - arbiter_y) for b in banks),
         }
 
 
@@ -350,6 +387,9 @@ def main():
     else:
         bank_w, bank_h = settings["RNC_BANK_WIDTH"], settings["RNC_BANK_HEIGHT"]
     plan = Plan(settings, bank_w, bank_h)
+    if abs(plan.width - OUTLINE[0]) > 1e-3 or abs(plan.height - OUTLINE[1]) > 1e-3:
+        print(f"Outline {plan.width:.3f} x {plan.height:.3f} um is not the frozen {OUTLINE[0]} x {OUTLINE[1]} um")
+        return 1
     capacity = plan.capacity
     horizontal, vertical = plan.routes()
     over = []
@@ -446,7 +486,7 @@ def main():
     lengths = plan.longest_paths()
     for ports, budget, route, top_logic in BUDGETS:
         length = lengths[route]
-        top = top_logic + WIRE_PS_PER_UM * length
+        top = top_logic + WIRE_PS_PER_UM * length + CLOCK_OCV
         rows.append([ports, route, f"{length:.0f}", f"{top:.0f}", budget, f"{budget - top:+.0f}"])
         if top > budget:
             over.append(f"budget of {ports}")
