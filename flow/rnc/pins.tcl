@@ -126,12 +126,15 @@ incr placed [llength $names]
 # Pin escape along the west edge
 # ----------------------------------------------------------------------------
 # The walker pins stand on every other M4 track, and the port queues stood
-# against them; their escapes crossed the queues' pins in run W2. No cell
-# stands within 4 um of the edge along the ports.
+# against them; their escapes crossed the queues' pins in run W2. Global
+# placement puts no cell within 4 um of the edge along the ports. The
+# blockage is soft, since the endcaps and the fixed reset cells stand
+# under it.
 set y0 [expr {$plan::south - 2.0}]
 set y1 [expr {$walker_top + 2.0}]
 set keep_out [odb::dbBlockage_create $pins::block 0 [expr {round($y0 * $plan::dbu)}] \
   [expr {round(4.0 * $plan::dbu)}] [expr {round($y1 * $plan::dbu)}]]
+$keep_out setSoft
 
 set unplaced {}
 foreach bterm [$pins::block getBTerms] {
