@@ -212,6 +212,43 @@ foreach pair [lsort -integer -index 0 $pairs] {
   }
 }
 
+# A chain whose share of a domain holds only synchronizers' first stages
+# cannot end that domain on another flop, so those flops join the chain
+# that holds the most other flops of their domain. With the second
+# floorplan's placement, chain 0 drew only such flops of link_clk.
+proc topscan::movable {group} {
+  foreach entry $group {
+    if {![string match $::env(SCAN_NOT_LAST) [[lindex $entry 0] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach domain $::env(SCAN_DOMAINS) {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set group [lsearch -all -inline -index 3 -exact $members($chain) $domain]
+    if {![llength $group] || ![topscan::movable $group]} {
+      continue
+    }
+    set target -1
+    set most 0
+    for {set other 0} {$other < $chain_count} {incr other} {
+      set others [lsearch -all -inline -index 3 -exact $members($other) $domain]
+      if {$other != $chain && [llength $others] > $most && ![topscan::movable $others]} {
+        set target $other
+        set most [llength $others]
+      }
+    }
+    if {$target < 0} {
+      utl::error FLW 950 "no chain can end the $domain flops of chain $chain"
+    }
+    lappend members($target) {*}$group
+    set members($chain) [lsearch -all -inline -not -index 3 -exact $members($chain) $domain]
+    puts "Scan stitch: [llength $group] $domain flops of chain $chain moved to chain $target"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Order, links and lock-up latches
 # ----------------------------------------------------------------------------
