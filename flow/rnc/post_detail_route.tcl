@@ -6,11 +6,20 @@
 # Route ECO
 # ----------------------------------------------------------------------------
 # The router rests once its count falls too slowly, which left 325
-# violations in two spots in run W2. A second pass on the routed database
-# with another seed reroutes the nets around the violations it finds and
-# only counts where there are none.
-detailed_route -or_seed 7 -droute_end_iter 20 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+# violations in two spots in run W2. A second pass with another seed then
+# reroutes the nets around them. It runs only when the first pass left
+# violations: on the clean route of run W3 it put 268 back.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+puts "Detailed route: $violations violations in the first pass"
+if {$violations > 0} {
+  detailed_route -or_seed 7 -droute_end_iter 20 -verbose 1 -output_drc $drc_report
+}
 
 # ----------------------------------------------------------------------------
 # Open nets

@@ -157,7 +157,7 @@ $(TOP_DIR)/stamps/route: FORCE $(TOP_RESULTS)/4_cts.odb
 	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/post_global_route.tcl $(RNC_FLOW_DIR)/row_crossings_check.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/stamps/route
-	rm -f $(TOP_RESULTS)/5_*
+	rm -f $(TOP_RESULTS)/5_* $(TOP_REPORTS)/5_route_drc.rpt
 	$(TOP_ORFS) do-5_1_grt
 	$(PYTHON) $(ROOT_DIR)/flow/common/overflow.py $(TOP_LOGS)/5_1_grt.log > $(TOP_DIR)/route_overflow.txt 2>&1 \
 	  || echo "global route ends with overflow, recorded in $(TOP_DIR)/route_overflow.txt"
