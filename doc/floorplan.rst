@@ -462,6 +462,8 @@ V3   channel 2 widened to 6.48 um for the        +75.8   -460.4    14,436      4
 V4   channels closed by obstructions; design     +83.9   -740.7    14          46,969
      and setup repair on the trial route
 V5   setup repair only on the trial route        +83.9   -153.5    14          46,969
+W2   lane band 30 um; arbiter east of ports 1    +64.4   -116.4    1           50,132
+     and 2; link pins inside the notch edges
 ===  ==========================================  ======  ========  ==========  =========
 
 V1 moved the overflow from the corridors into channel 2 (17,600 over
@@ -486,6 +488,10 @@ port 2's retry queue.
 8.3 Not yet done
 ----------------
 
-The trial route of V5 meets the plan's overflow target but not its timing
-target of -20 ps at the slow corner; the flow run on it is recorded in the
-run records of the top's closure.
+The trial route meets the plan's overflow target but not its timing
+target of -20 ps at the slow corner (-116.4 ps in W2). The flow runs on
+this floorplan (V6, W2 and W3, in their run record) reached a detailed
+route without violations in W3's first pass and a SPEF of the top, with
+setup at -387.5 ps behind the clock tree on the global route's parasitics.
+The response path of finding F6, the clock tree's detours round the
+partitions and the core reset path of finding F9 are open.

@@ -59,6 +59,10 @@ S4    rnc          whole sign-off       n/a       n/a         n/a         12.5% 
 U4    rnc          global route         n/a       n/a         n/a         13.6% of die   n/a      220,401      U_top_first_pass.rst
 U5    rnc          GDS, not routed      n/a       n/a         n/a         13.6% of die   288,583  220,401      U_top_first_pass.rst
 S5    rnc          whole sign-off       n/a       n/a         n/a         13.6% of die   FAIL     220,401      U_top_first_pass.rst
+V5    rnc          placement, trial     -153.5    -27.1       n/a         14 edges       n/a      165,436      W_top_second_floorplan.rst
+V6    rnc          GDS, not routed      -597.8    n/a         -102.4      5 edges        19,393   165,436      W_top_second_floorplan.rst
+W2    rnc          GDS, not routed      -258.9    -124.5      +7.5        20 edges       325      165,436      W_top_second_floorplan.rst
+W3    rnc          GDS, routed          -387.5    -231.1      +9.7        19 edges       268      165,436      W_top_second_floorplan.rst
 M4    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M4_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 

@@ -10,20 +10,25 @@ once and placed eight times, and the top `rnc`.
 
 ![Routed partition rnc_bank, run R8](doc/images/rnc_bank_final.png)
 
-![First pass of the top to its GDS, run U5: the route does not close](doc/images/rnc_final.png)
+![Top on its second floorplan, run W3](doc/images/rnc_final.png)
 
 The placed top (run T20) is in doc/images/rnc_placed.png; the pictures are
 written by `make doc-pictures`.
 
 **Status: the partition is signed off, the top is not.** The partition
-`rnc_bank` reached SIGNOFF PASS in its whole sign-off run (S3). The top has
-scan, a clock tree, a detailed route and a merged GDS (run U5), but its
-route does not close: the global route overflows on 13.6% of the die and
-the detailed route leaves 288,583 violations and 224 open nets, so its
-sign-off run (S5) fails on routing, DRC, LVS and on everything that needs
-extracted parasitics; 14 of its checks pass, among them equivalence to the
-synthesized netlist and to the RTL, the bench, coverage, mutants and the
-levels check. The RTL is frozen (specification, section 11).
+`rnc_bank` reached SIGNOFF PASS in its whole sign-off run (S3). The top was
+given a second floorplan, counted before it was run (doc/floorplan.rst):
+all four response lanes in one south strip, channel 1 and the column
+channels closed to the layers along them. Its global route now ends with an
+overflow of 19 gcell edges (run W3; 13.6% of the die on the first
+floorplan, run U5), and the first pass of its detailed route reached 0
+violations with every net wired, which gave the first SPEF of the top. A
+second route pass then put 268 violations back; it now runs only after a
+pass with violations, and that stage has not been run again. Setup behind
+the clock tree reads -387.5 ps on global-route parasitics, and no sign-off
+run was made on the second floorplan. The RTL is frozen (specification,
+section 11). Run records: runs/W_top_second_floorplan.rst (this floorplan)
+and runs/U_top_first_pass.rst (the first).
 
 ## Targets and results
 
@@ -35,16 +40,16 @@ Each figure names its run (runs/runs.rst) and the commit it was measured at.
 | Hit latency without contention | 6 cycles or less | 6 | bench, S3 | met |
 | Core clock, partition routed, every mode and corner | 0 or better | +118.0 ps setup, +8.7 ps hold | S3 | met |
 | Core clock, top placed, slow corner | -55 ps or better | +55.7 ps | T20 | met |
-| Core clock, top routed | 0 or better | not measured: extraction stops on the route's shorts | U5, S5 | open |
+| Core clock, top routed | 0 or better | -387.5 ps setup, +9.7 ps hold behind the tree on global-route parasitics; not signed off | W3 | open |
 | Partition starting utilization | 52% | 51.98% | P1 | met |
 | SLVT share | 32% or less per level and in total | partition 0.4%, top 28.7%, whole design 10.1% | U5 | met |
-| Top channels | 12 um or less | 11.880 um rows, 11.664 um columns | T20 | met |
-| Top global route | no overflow | 13.6% of the die over capacity | U5 | open |
-| Top detailed route | no violation | 288,583 violations, 224 of 74,526 nets open | U5 | open |
+| Top channels | 12 um or less | 6.480 um at most (channel 2) | W3 | met |
+| Top global route | no overflow | 19 gcell edges | W3 | open |
+| Top detailed route | no violation | 0 after the first pass, 268 after the second; no open net | W3 | open |
 | Static drop, partition | 0.5% | 0.39% | S3 | met |
 | Static drop, top | 2.0% | not measured | S5 | open |
 | Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.2% | M3 | met |
-| Mutants, all modules | 26 of 30 | partition 29, top 28 | M3 | met |
+| Mutants, all modules | 26 of 30 | partition 30, top 28 | M4 | met |
 | Withdrawn SRAM shapes | none | none in either level's netlists, DEF and GDS | S3, U5 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | S3 | met |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL | S5 | open |
@@ -58,16 +63,17 @@ top's first pass (U5) and its sign-off run (S5).
 
 Each open item but the last stands in signoff/pending with its figure:
 
-- the top's global route overflows on 13.6% of the die (run U5; 9.4% in the
-  trial route of T20) after four series of attempts; the corridors carry
-  more nets than their tracks at the wire plan's own loads, and the row
-  crossings are driven by repeaters at the channels' ends (runs/T_top_route.rst);
-- the top's detailed route does not close (288,583 violations, 224 open
-  nets in U5), so its GDS is not a routed design and its sign-off run S5
-  fails on routing, DRC, LVS and on every check that needs parasitics; its
-  one unlisted crossing is listed since (commit c28dc93);
-- flat timing across the levels cannot run on the routed top, which has no
-  SPEF; the last figures are those of the placed top (run F1);
+- the top's global route ends with 19 gcell edges of overflow (run W3);
+- the top's detailed route was clean after its first pass in W3, but the
+  second pass put 268 violations back; the route stage with the pass made
+  conditional has not been run again;
+- the trial route's setup after repair is -116.4 ps (run W2) against the
+  plan's gate of -20 ps, and -387.5 ps behind the clock tree (W3); the
+  worst paths are the upper rows' responses through the fan-out of their
+  port valid (design review F6), the far slots and the link FIFO words,
+  and the core reset path to the partitions has no exception (F9);
+- no sign-off run and no flat timing run were made on the second
+  floorplan; the last are S5 and F1 on the first;
 - mutant survivor 90 of the partition's draw and 12, 14, 99, 107 and 108
   of the top's are neither caught nor proved: 12 only moves the
   acknowledge by two cycles, which no rule of the interface manual bounds,
