@@ -95,9 +95,9 @@ reason = "core-to-link FIFO words, read only from entries that the synchronized 
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["u_fifo_out.u_write_ptr_sync.stage2_q"]
+from   = ["u_fifo_out.u_write_ptr_sync.stage2_q", "u_fifo_in.g_entry[*].data_q", "u_link_out.flit_q"]
 to     = ["scan_out"]
-reason = "chain 3 ends on this link_clk flop; its scan output is read only in shift mode, where one tester clock drives both domains"
+reason = "chains 3 and 6 end on a link_clk flop, which the stitch picks by placement among these; its scan output is read only in shift mode, where one tester clock drives both domains"
 
 [[crossing]]
 scheme = "other"
