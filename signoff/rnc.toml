@@ -56,6 +56,13 @@ reason = "lock-up latch of a scan chain between its link_clk and core_clk flops,
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["u_fifo_in.g_entry[*].data_q"]
+to     = ["scan_out"]
+reason = "chains 3 and 6 end on link_clk FIFO entries in this placement (the stitch picks the last flop by place, and the entry follows the placement); their scan output is read only in shift mode, where one tester clock drives both domains"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
@@ -91,13 +98,6 @@ scheme = "qualified"
 from   = ["u_fifo_out.g_entry[*].data_q"]
 to     = ["u_link_out.flit_q"]
 reason = "core-to-link FIFO words, read only from entries that the synchronized write pointer shows as written"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_fifo_out.u_write_ptr_sync.stage2_q", "u_fifo_in.g_entry[*].data_q", "u_link_out.flit_q"]
-to     = ["scan_out"]
-reason = "chains 3 and 6 end on a link_clk flop, which the stitch picks by placement among these; its scan output is read only in shift mode, where one tester clock drives both domains"
 
 [[crossing]]
 scheme = "other"
