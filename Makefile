@@ -22,6 +22,7 @@ help:
 	@echo "make ci          landing checks (what CI runs)"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make proofs      equivalence proofs of surviving mutants"
+	@echo "make exception-proofs  formal proofs of the timing exceptions inside one clock"
 	@echo "make bench       testbench runs in the simulators"
 	@echo "make signoff     both levels from a clean checkout to GDS, then sign-off"
 	@echo "make views       hand-off views of both levels under build/views"
@@ -39,6 +40,13 @@ model:
 .PHONY: proofs
 proofs:
 	python3 tests/proofs/run_proofs.py
+
+# -----------------------------------------------------------------------------
+# formal proofs of the timing exceptions inside one clock
+# -----------------------------------------------------------------------------
+.PHONY: exception-proofs
+exception-proofs:
+	python3 tests/exceptions/run_exceptions.py
 
 # -----------------------------------------------------------------------------
 # landing checks

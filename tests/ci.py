@@ -32,6 +32,7 @@ STEPS = [
     ("no unknown control output after reset, top", "reset-rnc"),
     ("sign-off mutants", "ci-mutants"),
     ("equivalence proofs of surviving mutants", "proofs"),
+    ("formal proofs of the timing exceptions", "exception-proofs"),
 ]
 
 

@@ -23,6 +23,13 @@ set_clock_uncertainty -hold   8 [get_clocks link_clk]
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(RNC_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Flow only: scan_en changes between shift and capture under the tester's
+  # 10 ns clock, and sign-off holds it constant in both modes, so no mode
+  # times its setup at this period. Cut here for setup, so that setup repair
+  # does not spend itself on the enable's paths (the worst 893 ends after
+  # global routing in run W3 were mostly these); its hold paths stay timed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # The scan pins carry no data in this mode; they get 40% of the period
@@ -40,3 +47,18 @@ if {![file isdirectory $common]} {
   set common [file join $::env(RNC_ROOT) constraints common]
 }
 source [file join $common rnc.sdc]
+
+# ------------------------------------------------------------------------------
+# Partition resets
+# ------------------------------------------------------------------------------
+# Each partition's core_rst_n is the AND of its own registered copy and the
+# core reset synchronizer's output, so that every partition enters reset at
+# once. The synchronizer's output changes at a clock edge only when it
+# releases (its assertion comes through the asynchronous clear, under the
+# reset port's bound above), and at that edge every copy still holds reset:
+# the release reaches the partitions one edge later, from the copies, on
+# paths that stay timed. The path from the synchronizer's second stage
+# through the AND gate therefore carries no change within the cycle. The
+# formal proof bank_reset_release of the exception proofs shows this with
+# test_mode low, and fails on a controller without the copies.
+set_false_path -from [get_cells u_reset_ctrl.u_core_sync.stage2_q*] -to [get_pins u_bank*/core_rst_n]
