@@ -20,6 +20,13 @@ SYNTH_RUN      = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(TOOLS_DIR)/synth.t
 PNR_EXE       ?= /usr/local/bin/laypnr
 PNR_RUN        = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 
+# The top's repair settings (the tool's own options), which the top's flow
+# hooks source ahead of each repair.
+PNR_TOP_REPAIR_VARS = RNC_REPAIR_SETTINGS=$(TOOLS_DIR)/repair_settings.tcl
+
+# Repair of a routed design, sourced by the top's timing ECO (eco.tcl).
+ECO_REPAIR_TCL ?= $(TOOLS_DIR)/routed_repair.tcl
+
 # Clock tree options, passed to the stock flow as CTS_ARGS. Without a skew
 # bound the tree builder spends skew on data paths. Clock gates are not
 # copied, so every gate of the netlist stays as it is. Skew in ps.
