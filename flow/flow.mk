@@ -37,6 +37,7 @@ BANK_PLACED_DEF = $(BANK_DIR)/rnc_bank_placed.def
 BANK_SOURCES   = $(addprefix $(ROOT_DIR)/rtl/,rnc_pkg.sv rnc_clock_gate.sv rnc_sync.sv rnc_reset_sync.sv \
                    rnc_sram_tag.sv rnc_sram_data.sv) $(sort $(wildcard $(ROOT_DIR)/rtl/rnc_bank*.sv))
 BANK_SDC       = $(ROOT_DIR)/constraints/func/rnc_bank.sdc
+BANK_SDC_PARTS = $(ROOT_DIR)/constraints/common/rnc_bank.sdc
 BANK_SHIFT_SDC = $(ROOT_DIR)/constraints/shift/rnc_bank.sdc
 
 # ============================================================================
@@ -94,14 +95,14 @@ BANK_FINAL_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/export_final.tcl $(RO
 BANK_FINAL     = $(BANK_DIR)/final
 
 $(BANK_DIR)/stamps/floorplan: FORCE $(BANK_NETLIST)
-	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOORPLAN_INPUTS)
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_NETLIST) $(BANK_SDC) $(BANK_SDC_PARTS) $(BANK_FLOORPLAN_INPUTS)
 
 $(BANK_RESULTS)/2_floorplan.odb: $(BANK_DIR)/stamps/floorplan
 	rm -f $(BANK_RESULTS)/1_* $(BANK_RESULTS)/2_*
 	$(BANK_ORFS) do-yosys do-1_synth do-floorplan
 
 $(BANK_DIR)/stamps/place: FORCE $(BANK_RESULTS)/2_floorplan.odb
-	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACE_INPUTS)
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/2_floorplan.sdc $(BANK_PLACE_INPUTS)
 
 $(BANK_RESULTS)/3_place.odb: $(BANK_DIR)/stamps/place
 	rm -f $(BANK_RESULTS)/3_*

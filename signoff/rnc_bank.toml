@@ -102,7 +102,7 @@ name      = "rsp_*"
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.710]
 driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 4.0
+load_ff   = 45.0
 
 [[timing.port]]
 name      = "own_req_*"

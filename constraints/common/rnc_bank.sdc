@@ -11,6 +11,15 @@ if {![info exists ::env(RNC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
+# The responses of the middle and north rows run straight down on M7 over
+# the rows below them to the lane gates in the south strip, with no row on
+# the way for a repeater. The partition drives them from its own pins: the
+# longest, bank 4's rsp_node[100] in run W3, carries 38.4 fF of wire and
+# 5.6 fF of gates. The wire itself adds about 140 ps of slew on the way,
+# so the pins leave with a sharp edge, and the lane gates at the far end
+# stay within the slew limit of 320 ps.
+set_load 45 [get_ports rsp_*]
+set_max_transition 100 [get_ports rsp_*]
 
 # ------------------------------------------------------------------------------
 # Derates

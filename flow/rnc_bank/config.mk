@@ -31,6 +31,9 @@ export ADDITIONAL_LEFS       += $(MACRO_LEFS)
 # The outline is sized from the netlist by floorplan_size.tcl.
 export START_UTILIZATION      = 0.52
 export OUTLINE_ASPECT         = 1.511
+# frozen outline: 2,316 sites by 307 rows, a die of 126.144 um by 83.430 um
+export BANK_CORE_SITES        = 2316
+export BANK_CORE_ROWS         = 307
 export DATA_MACRO             = fakeram7_128x64
 export TAG_MACRO              = fakeram7_64x28
 export DATA_CHANNEL           = 10.0
@@ -108,6 +111,9 @@ export SRAM_CLOCK_TOLERANCE    = 10
 # timing reads hold inside the partition worse than the partition alone.
 export SETUP_SLACK_MARGIN      = 20
 export HOLD_SLACK_MARGIN       = 10
+# Design repair keeps 10 % of each slew limit in hand: the response pins'
+# limit of 100 ps was missed by up to 7 ps on the routed wires without it.
+export SLEW_MARGIN             = 10
 
 # ----------------------------------------------------------------------------
 # Finish

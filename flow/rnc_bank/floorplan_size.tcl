@@ -27,6 +27,15 @@ set core_area   [expr {($cell_area + $macro_area) / $target}]
 set rows        [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set height      [expr {$rows * $row_height}]
 set sites       [expr {int(ceil($core_area / $height / $site_width))}]
+# The outline is frozen at the size that the starting utilization gave the
+# netlist of the freeze; later netlists keep it, and their utilization is
+# reported. Derived anew, the netlist of stronger response drivers made the
+# die one site wider.
+if {[info exists ::env(BANK_CORE_ROWS)] && [info exists ::env(BANK_CORE_SITES)]} {
+  set rows   $::env(BANK_CORE_ROWS)
+  set height [expr {$rows * $row_height}]
+  set sites  $::env(BANK_CORE_SITES)
+}
 set width       [expr {$sites * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 
