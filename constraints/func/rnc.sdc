@@ -49,16 +49,18 @@ if {![file isdirectory $common]} {
 source [file join $common rnc.sdc]
 
 # ------------------------------------------------------------------------------
-# Partition resets
+# Partition resets and miss handshakes
 # ------------------------------------------------------------------------------
 # Each partition's core_rst_n is the AND of its own registered copy and the
 # core reset synchronizer's output, so that every partition enters reset at
-# once. The synchronizer's output changes at a clock edge only when it
-# releases (its assertion comes through the asynchronous clear, under the
-# reset port's bound above), and at that edge every copy still holds reset:
-# the release reaches the partitions one edge later, from the copies, on
-# paths that stay timed. The path from the synchronizer's second stage
-# through the AND gate therefore carries no change within the cycle. The
-# formal proof bank_reset_release of the exception proofs shows this with
-# test_mode low, and fails on a controller without the copies.
-set_false_path -from [get_cells u_reset_ctrl.u_core_sync.stage2_q*] -to [get_pins u_bank*/core_rst_n]
+# once; each partition's miss_ready is gated by the link side's reset, the
+# AND of the top's registered copy and the same output. The synchronizer's
+# output changes at a clock edge only when it releases (its assertion comes
+# through the asynchronous clear, under the reset ports' bound), and at that
+# edge every copy still holds reset: the release reaches these pins one edge
+# later, from the copies, on paths that stay timed. The paths from the
+# synchronizer's second stage therefore carry no change to them within the
+# cycle. The formal proof bank_reset_release of the exception proofs shows
+# this with test_mode low, and fails on controllers without the copies.
+set_false_path -from [get_cells u_reset_ctrl.u_core_sync.stage2_q*] \
+  -to [get_pins {u_bank*/core_rst_n u_bank*/miss_ready}]

@@ -5,10 +5,12 @@
 #
 # Each folder holds check.sv, a wrapper with the assertions that make a
 # false or multicycle path of the constraints safe, and exception.toml with
-# the RTL files and one change that breaks the condition. Each proof runs
-# twice with SymbiYosys in prove mode: on the RTL, where it must pass, and
-# on the broken copy, where it must fail, so that a wrapper that asserts
-# nothing is found out. Any other ending (an error, a time-out, an unknown
+# the RTL files and the broken copies, each a set of text changes that
+# breaks the condition. The copies of the
+# RTL leave out its own concurrent checks. Each proof runs
+# with SymbiYosys in prove mode: on the RTL, where it must pass, and on each
+# broken copy, where it must fail, so that a wrapper that asserts nothing is
+# found out. Any other ending (an error, a time-out, an unknown
 # status) fails. Prints EXCEPTIONS PASS or EXCEPTIONS FAIL.
 
 import argparse
@@ -21,6 +23,7 @@ import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join(ROOT, "tests", "exceptions")
+RTL_CHECK = re.compile(r"^[ \t]*\w+[ \t]*:[ \t]*assert property[ \t]*\(.*?\);[ \t]*\n", re.S | re.M)
 
 
 def write_run(name, spec, variant, build):
@@ -29,13 +32,22 @@ def write_run(name, spec, variant, build):
         shutil.rmtree(folder)
     os.makedirs(os.path.join(folder, "src"))
     sources = []
+    changes = next((bad["changes"] for bad in spec["bad"] if bad["name"] == variant), [])
+    for change in changes:
+        if change["file"] not in spec["files"]:
+            raise RuntimeError(f"{change['file']} is not among the proof's files")
     for path in spec["files"]:
         text = open(os.path.join(ROOT, path)).read()
-        if variant == "bad" and path == spec["bad"]["file"]:
-            old, new = spec["bad"]["old"], spec["bad"]["new"]
-            if text.count(old) != 1:
-                raise RuntimeError(f"{path}: the text to break is found {text.count(old)} times, not once")
-            text = text.replace(old, new)
+        for change in changes:
+            if change["file"] != path:
+                continue
+            if text.count(change["old"]) != 1:
+                raise RuntimeError(f"{path}: the text to break is found {text.count(change['old'])} times, not once")
+            text = text.replace(change["old"], change["new"])
+        # The RTL's own concurrent checks are left out of the copies: the
+        # proof asks only what check.sv asserts, and some of them use
+        # features that the formal front end does not take.
+        text, count = RTL_CHECK.subn("", text)
         target = os.path.join(folder, "src", os.path.basename(path))
         with open(target, "w") as handle:
             handle.write(text)
@@ -84,7 +96,11 @@ def main():
     for name in names:
         with open(os.path.join(HERE, name, "exception.toml"), "rb") as handle:
             spec = tomllib.load(handle)
-        for variant, expected in (("rtl", "PASS"), ("bad", "FAIL")):
+        runs = [("rtl", "PASS")] + [(bad["name"], "FAIL") for bad in spec.get("bad", [])]
+        if len(runs) < 2:
+            print(f"MISS {name}: no broken copy is listed")
+            failed += 1
+        for variant, expected in runs:
             try:
                 folder, sby = write_run(name, spec, variant, os.path.abspath(args.build))
                 status, _ = run_sby(folder, sby, args.limit)
