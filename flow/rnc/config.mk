@@ -104,7 +104,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export PRE_GLOBAL_PLACE_TCL   = $(RNC_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(RNC_FLOW_DIR)/regions_release.tcl
-export PRE_RESIZE_TCL         = $(RNC_FLOW_DIR)/row_crossings.tcl
+export PRE_RESIZE_TCL         = $(RNC_FLOW_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 
 # ----------------------------------------------------------------------------
@@ -112,12 +112,12 @@ export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 # ----------------------------------------------------------------------------
 # RNC_FLOW_SDC is passed in by rnc.mk, because SDC_FILE is gone by the time
 # post_cts.tcl reads the constraints again. The partition's mean insertion
-# delay at the slow corner (187.2 ps in its final timing report, ps) is used
+# delay at the slow corner (175.5 ps in its final timing report, ps) is used
 # only to report where its flops are clocked against the top's.
 export PRE_CTS_TCL                   = $(RNC_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL                  = $(RNC_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING        = 1
-export RNC_PARTITION_CLOCK_LEAD      = 187
+export RNC_PARTITION_CLOCK_LEAD      = 176
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -3,6 +3,10 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+# The top's repair settings, where the tools name them
+if {[info exists ::env(RNC_REPAIR_SETTINGS)]} {
+  source $::env(RNC_REPAIR_SETTINGS)
+}
 source $::env(RNC_FLOW_DIR)/wire_rc.tcl
 estimate_parasitics -placement
 

@@ -8,6 +8,10 @@
 # upper rows' responses kept free of repeaters, and the moved cells are
 # legalized and routed again.
 set_dont_use $::env(DONT_USE_CELLS)
+# The top's repair settings, where the tools name them
+if {[info exists ::env(RNC_REPAIR_SETTINGS)]} {
+  source $::env(RNC_REPAIR_SETTINGS)
+}
 estimate_parasitics -global_routing
 repair_timing_helper
 source $::env(RNC_FLOW_DIR)/row_crossings_check.tcl

@@ -8,6 +8,10 @@
 # so setup is repaired here on estimated wires and the cells are legalized
 # again. Barred cells are not kept in the database and are read again.
 set_dont_use $::env(DONT_USE_CELLS)
+# The top's repair settings, where the tools name them
+if {[info exists ::env(RNC_REPAIR_SETTINGS)]} {
+  source $::env(RNC_REPAIR_SETTINGS)
+}
 source $::env(RNC_FLOW_DIR)/wire_rc.tcl
 
 estimate_parasitics -placement

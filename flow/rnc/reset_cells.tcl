@@ -99,6 +99,28 @@ if {[llength [lsearch -all -inline -glob [lmap inst $cells {$inst getName}] u_re
 }
 
 # ----------------------------------------------------------------------------
+# Input buffer
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer first. The stock port buffering
+# leaves this net alone, since its cells are fixed here, so the buffer is
+# put in by hand, ahead of the synchronizer.
+set port_net [$pin getNet]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 835 "no buffer master BUFx4f_ASAP7_75t_L"
+}
+set buffer [odb::dbInst_create $reset_cells::block $buffer_master core_rst_n_input_buffer]
+set buffered_net [odb::dbNet_create $reset_cells::block core_rst_n_buffered]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered_net
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $buffered_net
+set cells [linsert $cells 0 $buffer]
+global_connect
+
+# ----------------------------------------------------------------------------
 # Placement beside the pin
 # ----------------------------------------------------------------------------
 set pin_box [[lindex [$pin getBPins] 0] getBBox]

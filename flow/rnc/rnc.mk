@@ -110,7 +110,7 @@ TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
                    DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1 \
                    RNC_FLOW_SDC=$(TOP_SDC) CTS_ARGS="$(PNR_CTS_ARGS)" BANK_GDS=$(BANK_GDS) \
-                   RNC_SCAN_TCL=$(TOP_SCAN_TCL)
+                   RNC_SCAN_TCL=$(TOP_SCAN_TCL) $(PNR_TOP_REPAIR_VARS)
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_CONFIG) $(BANK_LEF) \
                    $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(addprefix $(RNC_FLOW_DIR)/,geometry.tcl outline.tcl \
                    pins.tcl partitions.tcl tapcell.tcl pdn.tcl reset_cells.tcl fastroute.tcl)
@@ -127,8 +127,9 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 # repair on estimated wires and legalization, so that its timing counts
 # repeated wires.
 $(TOP_DIR)/stamps/place: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/2_floorplan.odb $(addprefix $(RNC_FLOW_DIR)/,regions.tcl fill_taps.tcl \
-	  regions_release.tcl wire_rc.tcl row_crossings.tcl row_crossings_check.tcl fastroute.tcl repair_placed.tcl)
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(addprefix $(RNC_FLOW_DIR)/,regions.tcl fill_taps.tcl \
+	  regions_release.tcl wire_rc.tcl pre_resize.tcl row_crossings.tcl row_crossings_check.tcl fastroute.tcl repair_placed.tcl) \
+	  $(TOOLS_DIR)/repair_settings.tcl
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/stamps/place
 	rm -f $(TOP_RESULTS)/3_*
@@ -170,8 +171,21 @@ TOP_FINAL      = $(TOP_DIR)/final
 BANK_GDS       = $(BUILD_DIR)/rnc_bank/final/rnc_bank.gds
 
 $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/5_route.odb $(BANK_GDS) $(TOP_CONFIG) \
-	  $(RNC_FLOW_DIR)/pre_final_report.tcl $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py
+	@$(STAMP) $@ --text '$(TOP_ORFS) $(TOP_ECO_ENV)' $(TOP_RESULTS)/5_route.odb $(BANK_GDS) $(TOP_CONFIG) \
+	  $(RNC_FLOW_DIR)/pre_final_report.tcl $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py \
+	  $(TOP_ECO_INPUTS)
+
+# Timing ECO on the routed top (eco.tcl), between the stock flow's fill step,
+# which copies the routed database, and its final report, which reads the
+# result. It repairs with the functional constraints as sign-off reads them,
+# so scan_en is held low.
+TOP_ECO_SDC    = $(ROOT_DIR)/constraints/func/rnc.sdc
+TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+                 ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
+                 FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
+                 PLATFORM_DIR=$(PLATFORM_DIR) RNC_ROOT=$(ROOT_DIR)
+TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(ECO_REPAIR_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
 
 # While the route leaves shorts, extraction in the final report stops after
 # the database, DEF and netlist are written; the GDS is then merged all the
@@ -179,7 +193,13 @@ $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
 # it in their turn.
 $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 	rm -f $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-finish || test -f $(TOP_RESULTS)/6_final.def
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_0_pre_eco.odb
+	$(TOP_ECO_ENV) ECO_IN=$(TOP_RESULTS)/6_0_pre_eco.odb ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
+	  ECO_REPORT=$(TOP_REPORTS)/eco.txt $(PNR_RUN) $(RNC_FLOW_DIR)/eco.tcl > $(TOP_LOGS)/6_0_eco.log 2>&1 \
+	  || (tail -30 $(TOP_LOGS)/6_0_eco.log; exit 1)
+	cat $(TOP_REPORTS)/eco.txt
+	$(TOP_ORFS) do-6_report elapsed || test -f $(TOP_RESULTS)/6_final.def
 	$(TOP_ORFS) do-gds
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/rnc.v
