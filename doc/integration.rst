@@ -16,16 +16,17 @@ at the slow corner (SS, 0.63 V, 100 C) with on-chip variation.
 
 Ports, flits and registers are given in the interface manual (Klangor-RNC
 interface and register manual), and the floorplan in the floorplan
-document (Klangor-RNC floorplan and wire plan). The placement facts of
-sections 3 and 4 below are those of the floorplan document's current
-revision.
+document (Klangor-RNC floorplan and wire plan). The outline, pins and
+partition sites of sections 2 to 4 are measured in the routed DEF of run
+W3, which has the second floorplan that the floorplan document describes,
+and the scan chains of section 9 are those of the same run.
 
 2. Outline
 ==========
 
 The die and the core are the same polygon, a 664.200 um by 332.100 um
 rectangle whose northeast quarter is cut out. Its corners are listed below,
-counter-clockwise from the origin.
+counter-clockwise from the origin, as the die area of run W3 gives them.
 
 ======  ==========  ==========
 Corner  x um        y um
@@ -39,12 +40,14 @@ Corner  x um        y um
 ======  ==========  ==========
 
 The L covers 165,436 um2. The notch, 332.100 um by 166.050 um from corner 4
-to the die's northeast corner, is kept free for the router on every layer.
-Only the link pins reach into it, by half their length (0.144 um). In the
-merged GDS of run U5 no other shape lies in the notch. The abstract
-obstructs every layer over the L and nothing over the notch. A LEF macro
-cannot have a polygonal size, so its SIZE is the 664.200 um by 332.100 um
-box, and a block placed in the notch overlaps that box.
+to the die's northeast corner, is left to the network router on every
+layer. It lies outside the die, and the router of the layout flow counts it
+as an obstruction, so the block's wiring stays out of it. The routed DEF of
+run W3 holds no wire, via or cell in the notch, and the link pins end on
+its edges without entering it (section 3.2). The abstract obstructs every
+layer over the L and nothing over the notch. A LEF macro cannot have a
+polygonal size, so its SIZE is the 664.200 um by 332.100 um box, and a
+block placed in the notch overlaps that box.
 
 The partition ``rnc_bank`` is a 126.144 um by 83.430 um rectangle with its
 signal pins on M5 along its north edge, in its own frame. Its supply pins
@@ -54,56 +57,126 @@ outline.
 3. Pins
 =======
 
-Every signal pin is 0.288 um long and 0.024 um wide and straddles its
-edge, and neighbouring pins are three tracks (0.144 um) apart. Pins on vertical edges are
-on M4, pins on horizontal edges on M5. The table below gives each edge's
-pins in order, with bit 0 of a bus first.
+Every signal pin is a rectangle 0.288 um long and 0.024 um wide, at right
+angles to its edge and centred on a routing track. Pins on vertical edges
+lie on M4 and pins on horizontal edges on M5. The pins of the west and
+south edges are centred on the die edge, so half of each lies outside the
+outline. The link pins stand wholly inside the die with one end on the
+notch edge. The north edge and the east edge carry no signal pin.
 
-================  =====  ===============================================  ===============================
-Edge              Layer  Pins, in order                                   Position
-================  =====  ===============================================  ===============================
-west              M4     for each port ``p`` from 0 to 3, northwards:     port 0 from 1.0 um to 48.2 um,
-                         ``walker_req_valid``, ``walker_req_ready``,      port 1 centred at 113.4 um,
-                         ``walker_req_ptr`` (36), ``walker_req_tag``      port 2 at 208.7 um, port 3
-                         (16), ``walker_rsp_valid``,                      ending at 331.1 um
-                         ``walker_rsp_ready``, ``walker_rsp_tag`` (16),
-                         ``walker_rsp_node`` (256), 328 pins a port
-west              M4     ``core_clk``, ``core_rst_n``, northwards         midway between ports 1 and 2
-notch, south      M5     ``link_clk``, ``link_rst_n``,                    eastwards from x = 334.1 um,
-                         ``link_in_valid``, ``link_in_ready``,            2 um off the inner corner
-                         ``link_in_flit`` (64)
-notch, west       M4     ``link_out_valid``, ``link_out_ready``,          northwards from y = 168.05 um,
-                         ``link_out_flit`` (64)                           2 um off the inner corner
-south             M5     ``scan_en``, ``test_mode``, ``scan_in`` (8),     eastwards from x = 2.0 um
-                         ``scan_out`` (8)
-================  =====  ===============================================  ===============================
+The table below gives the pins of each edge in order, with bit 0 of a bus
+first. Positions are pin centres along the edge, read from the PINS section
+of the routed DEF of run W3.
 
-The north edge, the east edge and the outer edges of the notch carry no
-signal pin. Each walker port is centred on the corridor that carries its
-response lane, so its order follows the walker cluster's port numbers from
-south to north.
+===========  =====  ===========  =====  ==========================================  =========  =========  ========
+Edge         Layer  Edge at um   Pins   Pins, in order                              First um   Last um    Pitch um
+===========  =====  ===========  =====  ==========================================  =========  =========  ========
+west         M4     x 0.000      1,314  walker ports 0 and 1, ``core_clk``,         y 56.364   y 184.476  0.096
+                                        ``core_rst_n``, walker ports 2 and 3,
+                                        northwards (section 3.1)
+notch south  M5     y 166.050    68     ``link_clk``, ``link_rst_n``,               x 352.092  x 361.740  0.144
+                                        ``link_in_valid``, ``link_in_ready``,
+                                        ``link_in_flit`` (64), eastwards
+notch west   M4     x 332.100    66     ``link_out_valid``, ``link_out_ready``,     y 186.060  y 195.420  0.144
+                                        ``link_out_flit`` (64), northwards
+south        M5     y 0.000      18     ``scan_en``, ``test_mode``, ``scan_in``     x 1.980    x 4.428    0.144
+                                        (8), ``scan_out`` (8), eastwards
+===========  =====  ===========  =====  ==========================================  =========  =========  ========
+
+3.1 Walker ports
+----------------
+
+All four response lanes run west in the south strip and climb the walker
+strip, so the walker ports stand one above the other on the west edge,
+port 0 lowest. Port 0 begins 1.014 um above the south row's lower edge
+(y 55.350 um). Each port has 328 pins on every other M4 track, its
+response below its request, and spans 31.392 um from its first pin centre
+to its last. ``core_clk`` and ``core_rst_n`` enter between ports 1 and 2,
+three tracks apart, with 1.104 um to the ports on either side. The table
+below gives the pins of port ``p`` northwards, as offsets from the port's
+first pin, with the bits of the flattened port vectors.
+
+====================  ==========================  ========  =======
+Pins                  Bits                        First um  Last um
+====================  ==========================  ========  =======
+``walker_rsp_node``   ``256p`` to ``256p+255``    0.000     24.480
+``walker_rsp_tag``    ``16p`` to ``16p+15``       24.576    26.016
+``walker_rsp_valid``  ``p``                       26.112    26.112
+``walker_rsp_ready``  ``p``                       26.208    26.208
+``walker_req_valid``  ``p``                       26.304    26.304
+``walker_req_ready``  ``p``                       26.400    26.400
+``walker_req_ptr``    ``36p`` to ``36p+35``       26.496    29.856
+``walker_req_tag``    ``16p`` to ``16p+15``       29.952    31.392
+====================  ==========================  ========  =======
+
+The table below gives the first and last pin centre of each port and of
+the core clock and reset.
+
+==============================  ==========  ==========
+Pins                            First y um  Last y um
+==============================  ==========  ==========
+port 0                          56.364      87.756
+port 1                          87.852      119.244
+``core_clk``, ``core_rst_n``    120.348     120.492
+port 2                          121.596     152.988
+port 3                          153.084     184.476
+==============================  ==========  ==========
+
+3.2 Link ports
+--------------
+
+The link enters on the two inner edges of the notch, both runs starting
+about 20 um from its inner corner (corner 4). The inbound pins lie on the
+notch's south edge, the first 19.992 um east of the corner, and the
+outbound pins on its west edge, the first 20.010 um north of it. The table
+below gives the extent of each run's pin shapes.
+
+========  =====  =====  =======================  ======================
+Run       Pins   Layer  Along the edge um        Across the edge um
+========  =====  =====  =======================  ======================
+inbound   68     M5     x 352.080 to 361.752     y 165.762 to 166.050
+outbound  66     M4     y 186.048 to 195.432     x 331.812 to 332.100
+========  =====  =====  =======================  ======================
+
+Each link pin ends on the notch edge. The inbound pins' north ends lie on
+y 166.050 um and the outbound pins' east ends on x 332.100 um, and no part
+of a pin lies in the notch. The block's wiring reaches the pins from inside
+the L. The chip's wiring must reach each link pin from the notch side, on
+the pin's layer and track, and join it at the end that lies on the edge.
+
+3.3 Test ports
+--------------
+
+The test ports lie on the south edge under the walker strip, from x 1.980
+um to 4.428 um, as the first table of this section gives.
 
 4. Partition sites
 ==================
 
 The table below gives each partition's lower-left corner in the top's frame
-and its orientation, from the floorplan document, section 3.
+and its orientation, from the COMPONENTS section of the routed DEF of run
+W3, where every partition is FIXED. MX is written FS in the DEF, and R0 is
+written N. Each partition's pins lie along one long edge. The last two
+columns give what that edge faces and what the opposite long edge faces.
 
-========  ========  ========  ===========  ==============
-Instance  x um      y um      Orientation  Pins face
-========  ========  ========  ===========  ==============
-u_bank0   36.288    24.030    MX           south strip
-u_bank1   174.096   24.030    MX           south strip
-u_bank2   36.288    119.340   MX           channel 1
-u_bank3   174.096   119.340   MX           channel 1
-u_bank4   36.288    214.650   R0           north strip
-u_bank5   174.096   214.650   R0           north strip
-u_bank6   311.904   24.030    R0           link hub
-u_bank7   449.712   24.030    R0           link hub
-========  ========  ========  ===========  ==============
+========  ========  ========  ===========  ===========  =============
+Instance  x um      y um      Orientation  Pin edge     Opposite edge
+                                           faces        faces
+========  ========  ========  ===========  ===========  =============
+u_bank0   60.048    55.350    MX           south strip  channel 1
+u_bank1   188.352   55.350    MX           south strip  channel 1
+u_bank2   60.048    140.940   R0           channel 2    channel 1
+u_bank3   188.352   140.940   R0           channel 2    channel 1
+u_bank4   60.048    230.850   R0           north strip  channel 2
+u_bank5   188.352   230.850   R0           north strip  channel 2
+u_bank6   316.656   55.350    MX           south strip  link hub
+u_bank7   444.960   55.350    MX           south strip  link hub
+========  ========  ========  ===========  ===========  =============
 
-The partitions are placed by the top and are part of its GDS, so the chip
-places only ``rnc``.
+Banks 0 to 5 fill two columns of three rows in the west leg, and banks 6
+and 7 stand in the south leg in line with the south row. The partitions
+are placed by the top and are part of its GDS, so the chip places only
+``rnc``.
 
 5. Supply
 =========
@@ -241,30 +314,53 @@ func       0            0              as section 6
 shift      1            1              both at 100 MHz
 =========  ===========  =============  ===================================
 
-There are eight chains. Chain ``p`` enters at ``scan_in[p]``, runs through
-the two chains of ``u_bank<p>``, then through a share of the top's flops,
-and leaves at ``scan_out[p]``. The table below gives their lengths in run
-U5. The top's share is strung by location with each layout, so the chains
-that hold one flop more, and the chain that holds the ``link_clk`` flops,
-can change when the top is laid out again.
+There are eight chains, one for each partition. Chain ``p`` enters at
+``scan_in[p]`` and runs through the two chains of ``u_bank<p>``, which are
+joined by the top, then leaves the partition at
+``u_bank<p>/scan_out[1]``. It goes on through a share of the top's 10,434
+scan flops and leaves at ``scan_out[p]`` through a buffer at the pin. The
+six flops of the reset synchronizers have no scan twin and stay off the
+chains, since ``test_mode`` bypasses them.
 
-=======  =============  ==============  ==========  ==========  ========
-Chain    Bank chain 0   Bank chain 1    Top flops   Total       Output
-=======  =============  ==============  ==========  ==========  ========
-0, 1     2,126          2,126           1,305       5,557       inverted
-2 to 7   2,126          2,126           1,304       5,556       true
-=======  =============  ==============  ==========  ==========  ========
+The top's flops are strung by location after placement. Each joins the
+chain of the nearest partition scan output that still has room, so the
+shares are nearly equal (1,304 or 1,305 flops in run W3). Within a chain
+the ``core_clk`` flops come first and the ``link_clk`` flops follow behind
+a lock-up latch, and the flops are taken in order of distance so that the
+chain ends beside its scan output. No chain, and no run of one clock's
+flops, ends on the first stage of a synchronizer. The order therefore follows placement and is rewritten by
+each layout run, and so are the chains that hold the ``link_clk`` flops.
+The table below gives the chains of run W3, which were traced through its
+routed DEF from each partition's scan output to the scan output port.
 
-Every scan flop has only an inverted output, so a chain of odd length
-returns its bits inverted. Within a chain the ``core_clk`` flops come
-first. Chain 3 then holds the 624 ``link_clk`` flops, behind the block's
-only lock-up latch (``scan_lockup_3_0``, a ``DLLx1_ASAP7_75t_L``). The
-latch is clocked by ``core_clk`` and transparent while it is low, so it
-holds each bit from the rising edge to the falling edge. The shift
-constraints time both clocks in phase, and the tester may offset
-``link_clk`` from ``core_clk`` by up to just under half a shift period
-either way. The scan-shift check shifts every chain with ``link_clk`` 2.5 ns
-behind.
+=====  ===========  ==========  ==========  ===================  =====  ========
+Chain  Bank chains  Top         Top         Lock-up latch        Total  Output
+                    core_clk    link_clk
+=====  ===========  ==========  ==========  ===================  =====  ========
+0      4,252        1,304       0           none                 5,556  true
+1      4,252        1,305       0           none                 5,557  inverted
+2      4,252        1,304       0           none                 5,556  true
+3      4,252        916         389         ``scan_lockup_3_0``  5,557  inverted
+4      4,252        1,304       0           none                 5,556  true
+5      4,252        1,304       0           none                 5,556  true
+6      4,252        1,069       235         ``scan_lockup_6_0``  5,556  true
+7      4,252        1,304       0           none                 5,556  true
+=====  ===========  ==========  ==========  ===================  =====  ========
+
+Each partition chain holds 2,126 flops. Every scan flop has only an
+inverted output, and the links that the top adds hold no inverter, so a
+chain of odd length returns its bits inverted. In run W3 chains 3 and 6 hold the
+624 ``link_clk`` flops and end on entries of the inbound link FIFO.
+
+Each lock-up latch is a ``DLLx1_ASAP7_75t_L`` placed at the last
+``core_clk`` flop before it and clocked from that flop's clock. It is
+transparent while ``core_clk`` is low, so it holds each bit from the rising
+edge to the falling edge. The shift constraints time both clocks in phase,
+and the tester may offset ``link_clk`` from ``core_clk`` by up to just
+under half a shift period either way. The scan-shift check shifts every
+chain with ``link_clk`` 2.5 ns behind ``core_clk``. Its last run read the
+first floorplan's layout of run U5, and it has not been run on a layout of
+the second floorplan.
 
 10. Configuration after a reset
 ===============================
@@ -377,6 +473,10 @@ arrival, chosen on the slow SPEF, which the file names.
 The partition's abstract and models are the ones that the top is built
 with. Its full set is written from the layout that passed its sign-off run
 S3. The top's GDS, abstract and netlist are written from its final
-database. Its SPEF, SDC and models need the extraction of its final stage,
-which stops on the shorts of the route of run U5, so ``make views-rnc``
-fails at the top's SPEF until its route closes.
+database, and its SPEF, SDC and models need the extraction of its final
+stage. The top's views were last written from run U5 of the first
+floorplan, whose extraction stopped on the shorts of its route, so that set
+holds no SPEF, SDC or models, and its pins are those of the first
+floorplan. The final stage of run W3 extracted the whole route (a SPEF of
+73,833 nets), but the views have not yet been written from a layout of the
+second floorplan.
