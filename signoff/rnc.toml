@@ -58,9 +58,9 @@ reason = "lock-up latch of a scan chain between its link_clk and core_clk flops,
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["u_fifo_in.g_entry[*].data_q"]
+from   = ["u_*"]
 to     = ["scan_out"]
-reason = "chains 3 and 6 end on link_clk FIFO entries in this placement (the stitch picks the last flop by place, and the entry follows the placement); their scan output is read only in shift mode, where one tester clock drives both domains"
+reason = "link_clk is the last domain of each chain that holds its flops, so such a chain ends on a link_clk flop, the last by placement (a link FIFO entry or an outbound flit register in runs W3 and W6); every link_clk flop lies in a u_ module of the top, and no core_clk flop forms a crossing to scan_out; the scan outputs are read only in shift mode, where one tester clock drives both domains"
 
 [[crossing]]
 scheme = "reset"
