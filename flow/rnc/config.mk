@@ -152,8 +152,10 @@ export PRE_FINAL_REPORT_TCL = $(RNC_FLOW_DIR)/pre_final_report.tcl
 # Power grid
 # ----------------------------------------------------------------------------
 # M7 straps land on the partitions' M6 supply pins and carry the M8 and M9
-# mesh down to the cell rails (um).
+# mesh down to the cell rails (um). The mesh pitch was halved from 21.6 um
+# after run W6, whose drop at the partitions (3.7 % on VDD, 3.9 % on VSS
+# against 2 %) ran mostly along M8 from the nearest M9 strap.
 export RNC_M7_STRAP_WIDTH  = 0.544
 export RNC_M7_STRAP_PITCH  = 10.8
 export RNC_MESH_WIDTH      = 1.6
-export RNC_MESH_PITCH      = 21.6
+export RNC_MESH_PITCH      = 10.8

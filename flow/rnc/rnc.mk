@@ -184,7 +184,7 @@ TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 
 TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
-                 PLATFORM_DIR=$(PLATFORM_DIR) RNC_ROOT=$(ROOT_DIR)
+                 PLATFORM_DIR=$(PLATFORM_DIR) RNC_ROOT=$(ROOT_DIR) $(PNR_TOP_REPAIR_VARS)
 TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(ECO_REPAIR_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
 
 # While the route leaves shorts, extraction in the final report stops after

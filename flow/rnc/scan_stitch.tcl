@@ -98,9 +98,9 @@ proc topscan::nearest_first {members x y} {
 }
 
 # Frees a scan output port from the bank pin that drives it and returns
-# what the chain's last flop is to drive. Repair buffers between the two
-# are removed. The one buffer beside the port stays, so the port keeps its
-# buffer.
+# what the chain's last flop is to drive. Repair buffers and inverters
+# between the two are removed. The one cell beside the port stays, as a
+# buffer, so the port keeps its buffer.
 proc topscan::release_output {start_iterm port_name} {
   variable block
   set bank_net [$start_iterm getNet]
@@ -118,11 +118,20 @@ proc topscan::release_output {start_iterm port_name} {
       utl::error FLW 944 "net [$net getName] between the bank and $port_name is not a buffer chain"
     }
     set buffer [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [[$buffer getMaster] getName]]} {
       utl::error FLW 944 "net [$net getName] between the bank and $port_name is driven by [$buffer getName]"
     }
     set input [[$buffer findITerm A] getNet]
     if {$sink eq $bterm} {
+      # Repair may have put an inverter pair here. The cell beside the port
+      # stays as a buffer of its drive, so the chain keeps its polarity.
+      if {[regexp {^INVx([0-9p]+)_ASAP7_75t_(\w+)$} [[$buffer getMaster] getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster "BUFx${drive}_ASAP7_75t_$vt"]
+        if {$master eq "NULL"} {
+          set master [[ord::get_db] findMaster "BUFx2_ASAP7_75t_$vt"]
+        }
+        $buffer swapMaster $master
+      }
       set sink [$buffer findITerm A]
     } else {
       odb::dbInst_destroy $buffer
