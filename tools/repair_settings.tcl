@@ -10,8 +10,3 @@
 # ends missing.
 set_opt_config -area_per_period 20 -close_reachable 1
 
-# Sign-off times no crosstalk, so repairs leave out the tool's cures of nets
-# that neighbours throw (nets into and over the partitions among them). In a
-# test of the routed-top ECO on run W6 they took 16,956 buffers for 3,402
-# slew misses.
-set_signoff_parts -noise_cures 0
