@@ -52,6 +52,7 @@ export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/post_floorplan.tcl
 export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL           = $(FLOW_DIR)/post_pdn.tcl
 
 # Each M5 strap pair (0.12 + 0.072 + 0.12 um) repeats every 5.4 um, and
 # pins.tcl keeps the pins off it.

@@ -37,9 +37,7 @@ define_pdn_grid -name tag -voltage_domains CORE -macro -cells $::env(TAG_MACRO) 
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_stripe -grid tag -layer M5 -width $::env(TAG_STRAP_WIDTH) -spacing 0.072 \
   -pitch $::env(TAG_STRAP_PITCH) -offset 0.3
-# The generated via took the M4 height of 0.048 um, twice the least width,
-# which the deck's rule M4.W.3 refuses; the stock via has the least width.
-add_pdn_connect -grid tag -layers {M4 M5} -fixed_vias {VIA45}
+add_pdn_connect -grid tag -layers {M4 M5}
 add_pdn_connect -grid tag -layers {M5 M6}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
