@@ -154,8 +154,14 @@ export PRE_FINAL_REPORT_TCL = $(RNC_FLOW_DIR)/pre_final_report.tcl
 # M7 straps land on the partitions' M6 supply pins and carry the M8 and M9
 # mesh down to the cell rails (um). The mesh pitch was halved from 21.6 um
 # after run W6, whose drop at the partitions (3.7 % on VDD, 3.9 % on VSS
-# against 2 %) ran mostly along M8 from the nearest M9 strap.
+# against 2 %) ran mostly along M8 from the nearest M9 strap. In W9 (2.45 %
+# and 2.47 %) most of it ran along each partition's M6 straps, from the
+# middle of the partition, where the drop analysis draws its power, to the
+# nearest M7 strap, 2.7 um away. The partitions' middles lie 128.304 um
+# apart, twelve M7 pitches of 10.692 um, so with this offset a VDD and a VSS
+# strap stand either side of each middle.
 export RNC_M7_STRAP_WIDTH  = 0.544
-export RNC_M7_STRAP_PITCH  = 10.8
+export RNC_M7_STRAP_PITCH  = 10.692
+export RNC_M7_STRAP_OFFSET = 4.692
 export RNC_MESH_WIDTH      = 1.6
 export RNC_MESH_PITCH      = 10.8

@@ -11,7 +11,7 @@
 # of the slack before and after.
 #
 # Environment: ECO_IN, ECO_OUT, ECO_SDC, ECO_REPORT, ECO_REPAIR_TCL,
-# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_FILL_CELLS, RNC_REPAIR_SETTINGS, SLOW_LIB_FILES,
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_MAX_SLEW, ECO_FILL_CELLS, RNC_REPAIR_SETTINGS, SLOW_LIB_FILES,
 # FAST_LIB_FILES, PLATFORM_DIR, DONT_USE_CELLS, RNC_ROOT.
 
 define_corners slow fast
@@ -26,6 +26,14 @@ read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# Repair aims at a slew of ECO_MAX_SLEW ps on every net, below the cells'
+# limit of 320 ps. On the long response nets the flow's extraction reads a
+# far-end slew up to 1.56 times lower than sign-off's (292 ps against 456 ps
+# at the lane gates of bank 4's rsp_node[8] in run W9, with the same total
+# resistance and capacitance), and 500 pins passed here that sign-off
+# failed.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The top's repair settings, where the tools name them

@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $::env(RNC_M7_STRAP_WIDTH) -spacing 0.544 \
-  -pitch $::env(RNC_M7_STRAP_PITCH) -offset 2.0
+  -pitch $::env(RNC_M7_STRAP_PITCH) -offset $::env(RNC_M7_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width $::env(RNC_MESH_WIDTH) -spacing 1.6 \
   -pitch $::env(RNC_MESH_PITCH) -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width $::env(RNC_MESH_WIDTH) -spacing 1.6 \

@@ -8,8 +8,8 @@
 # ports, as in the RTL. Each flop joins the chain of the nearest bank pin
 # that still has room. Within a chain the flops go by clock domain, in the
 # order of SCAN_DOMAINS, and a lock-up latch sits at each change of domain.
-# The first domain is visited nearest-first from the bank pin, the last
-# backwards from the scan output, so that the chain ends beside the port.
+# The first domain is visited from the bank pin, the last backwards from the
+# scan output, so that the chain ends beside the port, each gate by gate.
 namespace eval topscan {
   variable block [ord::get_db_block]
   variable dbu   [[ord::get_db_block] getDbUnitsPerMicron]
@@ -93,6 +93,39 @@ proc topscan::nearest_first {members x y} {
     lassign [lindex $members $best] inst x y
     lappend order [list $inst $x $y]
     set members [lreplace $members $best $best]
+  }
+  return $order
+}
+
+# Members gate by gate: the flops under one clock gate (one net on their
+# clock pins) follow each other nearest-first, and the next gate is the one
+# with the flop nearest the last. Strung by place alone, neighbours under
+# different gates met on different leaves of the tree, and the derates on
+# the clock paths that they did not share took about 10 ps of each link's
+# hold check: 8,957 of run W6's 11,646 hold buffers sat on such links.
+proc topscan::gate_order {members x y} {
+  set groups [dict create]
+  foreach member $members {
+    set net [[[lindex $member 0] findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $member
+  }
+  set order {}
+  while {[dict size $groups]} {
+    set best ""
+    set best_distance Inf
+    dict for {key group} $groups {
+      foreach member $group {
+        set distance [topscan::distance $x $y [lindex $member 1] [lindex $member 2]]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $key
+        }
+      }
+    }
+    set part [topscan::nearest_first [dict get $groups $best] $x $y]
+    lappend order {*}$part
+    lassign [lindex $part end] - x y
+    dict unset groups $best
   }
   return $order
 }
@@ -285,9 +318,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach segment $segments {
     lassign $segment domain group
     if {[llength $ordered] == [llength $segments] - 1} {
-      set order [lreverse [topscan::nearest_first $group $out_x $out_y]]
+      set order [lreverse [topscan::gate_order $group $out_x $out_y]]
     } else {
-      set order [topscan::nearest_first $group $x $y]
+      set order [topscan::gate_order $group $x $y]
     }
 
     # A synchronizer's first stage must hand on to another flop of the top,
