@@ -64,3 +64,10 @@ source [file join $common rnc.sdc]
 # this with test_mode low, and fails on controllers without the copies.
 set_false_path -from [get_cells u_reset_ctrl.u_core_sync.stage2_q*] \
   -to [get_pins {u_bank*/core_rst_n u_bank*/miss_ready}]
+# Timed flat with the partitions' netlists, the same paths run on through
+# these pins to the partitions' registers (-68.6 ps in the flat timing of
+# run W9), so there the pins are passed through.
+if {[llength [get_cells -quiet u_bank0/*]]} {
+  set_false_path -from [get_cells u_reset_ctrl.u_core_sync.stage2_q*] \
+    -through [get_pins {u_bank*/core_rst_n u_bank*/miss_ready}]
+}
