@@ -159,7 +159,7 @@ review of the new plan itself, each with its failing case.
      - The response of the north row reaches port 3 over 701 um, and each bank's port valid fans out to 273 lane gates (at least three buffer levels); with clock OCV the path uses the whole 710 ps budget, not 481 ps as first counted. The trial routes' worst path is this one.
      - serious
      - Budget table recounted over every bank with the fan-out and OCV terms; gating each lane from registers beside its segments that hold the port scheduled at the grant would take the valid out of the path (a change of the top's RTL, not made).
-     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path); open.
+     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path). The routed top meets setup at sign-off after the routed ECO (runs W6 and W9, 42 of 42 slack items); the RTL change was not made, and the path's margin rests on the ECO's repair.
    * - F7
      - The slot route started at the arbiter, level with channel 2, and left out the 155 um from port 0's register to it; with it the margin was about +40 ps before OCV.
      - serious
@@ -169,12 +169,12 @@ review of the new plan itself, each with its failing case.
      - The budgets leave out clock OCV, although the hub's flops and a far bank's clock pin share only the root of a tree about 520 ps deep on each side (about 50 ps).
      - minor
      - 50 ps of clock OCV added to every row of the budget table.
-     - Wire plan, section 6; flow timing of the routed top (open).
+     - Wire plan, section 6; sign-off timing of the routed top with 5 % derates on every cell and net (runs W6 and W9, slack passes).
    * - F9
      - The core reset reaches each partition from the synchronizer beside its pin, through the AND that forms bank_reset_n, up to 600 um, and no exception or budget row covers it; the trial route of V5 missed it by 12.6 ps at bank 0.
      - minor
-     - A setup exception through the AND with its written reason and a testbench assertion, or a register beside each partition (not made).
-     - Open.
+     - A false path from the synchronizer's second stage to the partitions' core_rst_n and miss_ready pins, with its written reason: at the edge that releases the synchronizer every registered copy still holds reset, so the path carries no change within the cycle.
+     - Formal proof bank_reset_release (``make exception-proofs``, a landing check), which fails on two broken copies of the reset controller; sign-off runs W6 and W9 (the path was the worst at -154 ps on W3's layout before the exception).
    * - F10
      - The responses' tag, valid and retry wires of two rows (42) share a window that an M7 strap pair crosses, 28 counted tracks over column A.
      - minor

@@ -64,6 +64,14 @@ V6    rnc          GDS, not routed      -597.8    n/a         -102.4      5 edge
 W2    rnc          GDS, not routed      -258.9    -124.5      +7.5        20 edges       325      165,436      W_top_second_floorplan.rst
 W3    rnc          GDS, routed          -387.5    -231.1      +9.7        19 edges       268      165,436      W_top_second_floorplan.rst
 M4    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M4_mutants.rst
+B6    rnc_bank     whole sign-off       +119.9    0           +7.9        0              0        10,524       X_top_signoff_runs.rst
+W6    rnc          whole sign-off       +32.2     0           +5.7        16 edges       0        220,581      X_top_signoff_runs.rst
+B7    rnc_bank     whole sign-off       +119.9    0           +7.9        0              0        10,524       X_top_signoff_runs.rst
+W8    rnc          GDS, routed ECO      -205.0    -31.3       +5.3        8 edges        0        220,581      X_top_signoff_runs.rst
+W9    rnc          whole sign-off       +23.1     0           n/a         18 edges       0        220,581      X_top_signoff_runs.rst
+B8    rnc_bank     whole sign-off       n/a       n/a         n/a         0              0        10,524       X_top_signoff_runs.rst
+W12   rnc          whole sign-off       +3.0      0           +9.1        2 edges        0        220,581      X_top_signoff_runs.rst
+H     rnc          hold buffers, W6     n/a       n/a         n/a         n/a            n/a      n/a          H_top_hold_buffers.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size

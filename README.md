@@ -8,79 +8,82 @@ macros in all) hold remote nodes, and misses go to the node's home chip over
 a 64-bit link. The design has two levels: the partition `rnc_bank`, hardened
 once and placed eight times, and the top `rnc`.
 
-![Routed partition rnc_bank, run R8](doc/images/rnc_bank_final.png)
+![Routed partition rnc_bank, run B8](doc/images/rnc_bank_final.png)
 
-![Top on its second floorplan, run W3](doc/images/rnc_final.png)
+![Top on its second floorplan, run W12](doc/images/rnc_final.png)
 
 The placed top (run T20) is in doc/images/rnc_placed.png; the pictures are
 written by `make doc-pictures`.
 
-**Status: the partition is signed off, the top is not.** The partition
-`rnc_bank` reached SIGNOFF PASS in its whole sign-off run (S3). The top was
-given a second floorplan, counted before it was run (doc/floorplan.rst):
-all four response lanes in one south strip, channel 1 and the column
-channels closed to the layers along them. Its global route now ends with an
-overflow of 19 gcell edges (run W3; 13.6% of the die on the first
-floorplan, run U5), and the first pass of its detailed route reached 0
-violations with every net wired, which gave the first SPEF of the top. A
-second route pass then put 268 violations back; it now runs only after a
-pass with violations, and that stage has not been run again. Setup behind
-the clock tree reads -387.5 ps on global-route parasitics, and no sign-off
-run was made on the second floorplan. The RTL is frozen (specification,
-section 11). Run records: runs/W_top_second_floorplan.rst (this floorplan)
-and runs/U_top_first_pass.rst (the first).
+**Status: neither level is signed off; the top misses on slew alone among
+its layout checks, and on the partition's run.** The partition `rnc_bank` was reopened three times for
+causes that the top's reports showed on its side (stronger response drivers,
+a frozen outline, memory supply vias that broke the deck's rule M4.W.3). Its
+last whole sign-off run (B8) passes 27 checks and misses its drop share on
+VSS by 0.001 % (0.501 % against 0.5 %); the run before it (B7) passed. The
+top on its second floorplan routes with no open net, and its last whole
+sign-off run (W12) passes slack in both modes at every corner, clocks,
+routing, DRC, LVS, power and the static drop; it fails on 767 pins over
+the slew limit, all at lane gates of the upper rows' responses, and on its
+levels check, which reads the partition's failing run B8. Flat timing
+across both levels passes in both modes at both corners. The figures come
+from the flow and sign-off runs in the working tree at commit 9739a63 and
+its successors; no `make signoff` run from a clean checkout was made.
+Run records: runs/X_top_signoff_runs.rst (these runs),
+runs/H_top_hold_buffers.rst, runs/W_top_second_floorplan.rst and
+runs/U_top_first_pass.rst.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst) and the commit it was measured at.
+Each figure names its run (runs/runs.rst). Commits: B8 and W12 at 09e5c52
+with the constraints of 9739a63 (the flat-timing line only), S3 at 1168452,
+M3 at 73c1ee9, M4 as its record says.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, S3 | met |
-| Hit latency without contention | 6 cycles or less | 6 | bench, S3 | met |
-| Core clock, partition routed, every mode and corner | 0 or better | +118.0 ps setup, +8.7 ps hold | S3 | met |
-| Core clock, top placed, slow corner | -55 ps or better | +55.7 ps | T20 | met |
-| Core clock, top routed | 0 or better | -387.5 ps setup, +9.7 ps hold behind the tree on global-route parasitics; not signed off | W3 | open |
+| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, W12 | met |
+| Hit latency without contention | 6 cycles or less | 6 | bench, W12 | met |
+| Core clock, partition routed, every mode and corner | 0 or better | +73.3 ps setup (flow), sign-off slack passes | B8 | met |
+| Core clock, top routed, every mode and corner | 0 or better | sign-off slack 42 of 42 items; flow ECO +11.8 ps setup, +9.3 ps hold | W12 | met |
+| Flat timing across the levels, both modes and corners | 0 or better | +1.7 ps setup (func, slow), +5.9 ps hold (shift, fast) | W12 | met |
+| Slew, capacitance, fanout, top | Liberty's limits | 767 pins over the slew limit at the slow corner | W12 | open |
 | Partition starting utilization | 52% | 51.98% | P1 | met |
-| SLVT share | 32% or less per level and in total | partition 0.4%, top 28.7%, whole design 10.1% | U5 | met |
+| SLVT share | 32% or less per level and in total | partition 0.4%, top 28.7%, whole design 10.1% | U5 | not measured since |
 | Top channels | 12 um or less | 6.480 um at most (channel 2) | W3 | met |
-| Top global route | no overflow | 19 gcell edges | W3 | open |
-| Top detailed route | no violation | 0 after the first pass, 268 after the second; no open net | W3 | open |
-| Static drop, partition | 0.5% | 0.39% | S3 | met |
-| Static drop, top | 2.0% | not measured | S5 | open |
+| Top global route | no overflow | 2 gcell edges | W12 | open |
+| Top detailed route | no violation, no open net | sign-off routing check passes; the router's own report keeps 268 markers where the link pins end on the notch edge, which it counts as an obstruction | W12 | met at sign-off |
+| Static drop, partition | 0.5% | VSS 0.501% | B8 | open |
+| Static drop, top | 2.0% | passes (2 of 2 items) | W12 | met |
+| Top DRC | no class beyond a stock block's | passes (3 of 3 items, 456 of 2,278 windows drawn) | W12 | met |
+| Hold buffers, top | examined at the cause | 11,646 in W6, 8,957 on scan links across clock gates; chains strung gate by gate: 1,983 behind the tree in W12 (10,084 in W9) | H, W12 | done |
 | Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.2% | M3 | met |
 | Mutants, all modules | 26 of 30 | partition 30, top 28 | M4 | met |
-| Withdrawn SRAM shapes | none | none in either level's netlists, DEF and GDS | S3, U5 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | S3 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL | S5 | open |
-
-The figures come from commit 1168452 for the partition's sign-off run (S3,
-on the layout of run R8), commit 73c1ee9 for the mutant and coverage run M3,
-commit 6089e1b for the top's placement (T20) and commit 8cac084 for the
-top's first pass (U5) and its sign-off run (S5).
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on ir alone (B7: PASS) | B8 | open |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL | W12 | open |
 
 ## Open items
 
-Each open item but the last stands in signoff/pending with its figure:
+Each stands in signoff/pending with its figure:
 
-- the top's global route ends with 19 gcell edges of overflow (run W3);
-- the top's detailed route was clean after its first pass in W3, but the
-  second pass put 268 violations back; the route stage with the pass made
-  conditional has not been run again;
-- the trial route's setup after repair is -116.4 ps (run W2) against the
-  plan's gate of -20 ps, and -387.5 ps behind the clock tree (W3); the
-  worst paths are the upper rows' responses through the fan-out of their
-  port valid (design review F6), the far slots and the link FIFO words,
-  and the core reset path to the partitions has no exception (F9);
-- no sign-off run and no flat timing run were made on the second
-  floorplan; the last are S5 and F1 on the first;
-- mutant survivor 90 of the partition's draw and 12, 14, 99, 107 and 108
-  of the top's are neither caught nor proved: 12 only moves the
-  acknowledge by two cycles, which no rule of the interface manual bounds,
-  and the others are read as equivalent, which is not proved
-  (runs/M4_mutants.rst). Survivors 8, 101 and 104 of M3 are caught by the
-  partition's own bench, and 97 and 100 are proved equivalent
-  (`make proofs`).
+- 767 pins of the top over the slew limit (run W12): lane gates on the
+  upper rows' response nets, which the router takes round the lane band.
+  Three attempts did not close it: partition drivers for the real load
+  (B6), the nets freed for the routed ECO's design repair (W9), and the ECO
+  aimed at 205 ps (W12), whose repeaters mostly did not route. The flow's
+  extraction reads up to 1.56 times less far-end slew on these nets than
+  sign-off's, so the ECO cannot see them as sign-off does.
+- the partition's VSS drop of 0.501% against 0.5% (B8), after its memory
+  supply vias were cut to one row of cuts;
+- the top's global route ends with 2 gcell edges of overflow (W12);
+- no `make signoff` run from a clean checkout was made on these files.
+
+Also open, outside the sign-off command: the port valid's fan-out on the
+response path (design review F6) meets timing only through the ECO's
+repair; the trial route's gate of -20 ps before detailed routing was not
+met (W2, -116.4 ps) when the second floorplan was first routed; mutant
+survivor 90 of the partition's draw and 12, 14, 99, 107 and 108 of the
+top's are neither caught nor proved (runs/M4_mutants.rst); release 1.0 has
+not been made.
 
 The block also relies on one condition of use that it cannot check itself:
 every walker port must take its responses within a bounded time, whatever
