@@ -54,9 +54,13 @@ export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL           = $(FLOW_DIR)/post_pdn.tcl
 
-# Each M5 strap pair (0.12 + 0.072 + 0.12 um) repeats every 5.4 um, and
-# pins.tcl keeps the pins off it.
-export PDN_STRAP_PITCH        = 5.4
+# Each M5 strap pair (0.12 + 0.072 + 0.12 um) repeats every 2.7 um, and
+# pins.tcl keeps the pins off it. The drop peaks where the response
+# drivers gather below their pins in the 7 um of rows between two data
+# macros, which the macro halos leave one strap pair: 0.501 % on VSS at a
+# pitch of 5.4 um (run B8) and 0.504 % on VDD at 4.86 um (run B9), against
+# the limit of 0.5 %.
+export PDN_STRAP_PITCH        = 2.7
 export PDN_STRAP_OFFSET       = 0.300
 export PDN_STRAP_SPAN         = 0.312
 export TAG_STRAP_WIDTH        = 0.216
@@ -112,9 +116,11 @@ export SRAM_CLOCK_TOLERANCE    = 10
 # timing reads hold inside the partition worse than the partition alone.
 export SETUP_SLACK_MARGIN      = 20
 export HOLD_SLACK_MARGIN       = 10
-# Design repair keeps 10 % of each slew limit in hand: the response pins'
-# limit of 100 ps was missed by up to 7 ps on the routed wires without it.
-export SLEW_MARGIN             = 10
+# Design repair keeps 30 % of each slew limit in hand. The response pins'
+# limit of 100 ps was missed by up to 7 ps on the routed wires with no
+# margin, and by up to 21 ps at sign-off with 10 % once the denser M5
+# straps moved the pins (run B10).
+export SLEW_MARGIN             = 30
 
 # ----------------------------------------------------------------------------
 # Finish
