@@ -275,10 +275,18 @@ Two groups need more, and each has its reason.
   repair (``flow/rnc/row_crossings.tcl``). No row lies between their ends,
   so a repeater on the way was legalized into the walker or notch strip,
   60 um to the side, and pulled the wire along a channel (run V2). The
-  partition's output drives the 260 um of M7 and the four lane gates
-  within its 92 fF limit. Setup repair still rebuffers such a net, so
-  ``flow/rnc/row_crossings_check.tcl`` takes those buffers out after every
-  repair (4,711 in run V5).
+  partition's output drives the middle row's 190 um of M7 and the four
+  lane gates within its 92 fF limit. Setup repair still rebuffers such a
+  net, so ``flow/rnc/row_crossings_check.tcl`` takes those buffers out
+  after every repair (4,711 in run V5).
+* The north row's responses (546 nets) run about 290 um, and M7 is
+  resistive: sign-off read 7.0 kOhm and 74 fF on one of them and a slew of
+  up to 604 ps at the lane gates, against the limit of 320 ps, on 748 pins
+  (run W12). A wire's own slew grows with the square of its length, and no
+  driver changes it. Each of these responses therefore gets one held relay
+  (BUFx6f) in channel 2, the only rows between its ends, straight under
+  its pin (``flow/rnc/row_crossings.tcl``), which leaves about 90 um above
+  the relay and 200 um below it, as long as a middle-row response.
 * The middle row's fill is fed by one held tap over each column in the
   north strip (598 BUFx4f, ``flow/rnc/fill_taps.tcl``). Left to repair,
   each fill bit's buffer tree joined the two middle-row pins along channel
