@@ -71,3 +71,12 @@ if {[llength [get_cells -quiet u_bank0/*]]} {
   set_false_path -from [get_cells u_reset_ctrl.u_core_sync.stage2_q*] \
     -through [get_pins {u_bank*/core_rst_n u_bank*/miss_ready}]
 }
+
+# The core reset port's assertion reaches each partition's registers through
+# core_rst_n, whose registered copy clears them one edge after the first in
+# any case. The port's bound of one period therefore only brings those
+# registers' reset forward by an edge, and would hold 600 um of wire from the
+# west edge to bank 7 and the partition's own reset logic within 1 ns (flat
+# timing of run W14, -41.7 ps). These paths get two periods, which the
+# minimum reset length of 8 core cycles covers (specification, section 6.3).
+set_max_delay 2222 -ignore_clock_latency -from [get_ports core_rst_n] -through [get_pins u_bank*/core_rst_n]
