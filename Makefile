@@ -85,17 +85,19 @@ ci-coverage-rnc:
 # views and the top's levels check reads its whole run. The top's own checks
 # run even when its sign-off fails; the target then fails, and its failures
 # are the next work. The hand-off views of each level are written with it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs of both levels.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-rnc_bank signoff-rnc
 signoff: signoff-rnc_bank signoff-rnc
 
 signoff-rnc_bank:
 	$(MAKE) final-rnc_bank views-rnc_bank check-withdrawn-final-rnc_bank
-	signoff run signoff/rnc_bank.toml
+	signoff run signoff/rnc_bank.toml $(SIGNOFF_FLAGS)
 	$(MAKE) checks-selftest checks-rnc_bank
 
 signoff-rnc:
 	$(MAKE) rnc-final check-withdrawn-final-rnc
-	status=0; signoff run signoff/rnc.toml || status=1; $(MAKE) views-rnc || status=1; \
+	status=0; signoff run signoff/rnc.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) views-rnc || status=1; \
 	$(MAKE) checks-rnc || status=1; $(MAKE) flat || status=1; exit $$status
 
 # -----------------------------------------------------------------------------
