@@ -88,7 +88,8 @@ BANK_ORFS      = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) $(MAKE) --no-print-directo
 BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/platform.mk $(ROOT_DIR)/flow/common/scan_swap.tcl \
                    $(addprefix $(ROOT_DIR)/flow/rnc_bank/,floorplan_size.tcl geometry.tcl macros.tcl pins.tcl \
                      post_floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl)
-BANK_PLACE_INPUTS = $(ROOT_DIR)/flow/common/scan_stitch.tcl $(ROOT_DIR)/flow/rnc_bank/post_global_place.tcl
+BANK_PLACE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/scan_stitch.tcl $(ROOT_DIR)/flow/rnc_bank/post_global_place.tcl \
+                    $(ROOT_DIR)/flow/rnc_bank/pre_resize.tcl
 BANK_CTS_INPUTS   = $(BANK_CONFIG) $(addprefix $(ROOT_DIR)/flow/rnc_bank/,pre_cts.tcl post_cts.tcl)
 BANK_ROUTE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/overflow.py $(ROOT_DIR)/flow/rnc_bank/pre_global_route.tcl
 BANK_FINAL_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py

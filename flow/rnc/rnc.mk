@@ -127,7 +127,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 # repair on estimated wires and legalization, so that its timing counts
 # repeated wires.
 $(TOP_DIR)/stamps/place: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(addprefix $(RNC_FLOW_DIR)/,regions.tcl fill_taps.tcl \
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(addprefix $(RNC_FLOW_DIR)/,regions.tcl fill_taps.tcl \
 	  regions_release.tcl wire_rc.tcl pre_resize.tcl row_crossings.tcl row_crossings_check.tcl fastroute.tcl repair_placed.tcl) \
 	  $(TOOLS_DIR)/repair_settings.tcl
 

@@ -116,11 +116,14 @@ export SRAM_CLOCK_TOLERANCE    = 10
 # timing reads hold inside the partition worse than the partition alone.
 export SETUP_SLACK_MARGIN      = 20
 export HOLD_SLACK_MARGIN       = 10
-# Design repair keeps 30 % of each slew limit in hand. The response pins'
+# Design repair keeps 30 % of each slew limit in hand after the tree and
+# the route, and 10 % after placement (pre_resize.tcl). The response pins'
 # limit of 100 ps was missed by up to 7 ps on the routed wires with no
-# margin, and by up to 21 ps at sign-off with 10 % once the denser M5
-# straps moved the pins (run B10).
+# margin, and by up to 21 ps at sign-off with 10 % throughout once the
+# denser M5 straps moved the pins (run B10).
 export SLEW_MARGIN             = 30
+export PLACE_SLEW_MARGIN       = 10
+export PRE_RESIZE_TCL          = $(FLOW_DIR)/pre_resize.tcl
 
 # ----------------------------------------------------------------------------
 # Finish
