@@ -395,9 +395,10 @@ M1     rails on every row, 0.018 um                   strips, channels  vias to 
 M2     rails on every row, 0.018 um                   strips, channels  vias to M5
 M5     straps of 0.12 um in pairs every 5.4 um        strips, channels  vias to M6
 M6     straps of 0.288 um every 5.4 um                strips, channels  vias to M7
-M7     straps of 0.544 um, VDD and VSS every 10.8 um  whole die         vias to M8 and to the partitions' M6 straps
-M8     mesh of 1.6 um, VDD and VSS every 21.6 um      whole die         vias to M9
-M9     mesh of 1.6 um, VDD and VSS every 21.6 um      whole die         supply pins
+M7     straps of 0.544 um, VDD and VSS every 10.692   whole die         vias to M8 and to the partitions' M6 straps
+       um from 4.692 um
+M8     mesh of 1.6 um, VDD and VSS every 10.8 um      whole die         vias to M9
+M9     mesh of 1.6 um, VDD and VSS every 10.8 um      whole die         supply pins
 =====  =============================================  ================  ===========================================
 
 The kit's deck wants 45 nm between via cuts above M6, so the M6 to M7 and

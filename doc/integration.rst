@@ -188,9 +188,9 @@ sees is given below.
 =====  ==========  ===========================================  ==============================
 Layer  Direction   Straps                                       Joined to
 =====  ==========  ===========================================  ==============================
-M9     vertical    1.6 um, a VDD and a VSS strap every 21.6 um  the chip's grid (supply pins)
-M8     horizontal  1.6 um, a VDD and a VSS strap every 21.6 um  M9 and M7
-M7     vertical    0.544 um, VDD and VSS every 10.8 um          M8, the partitions' M6 straps
+M9     vertical    1.6 um, a VDD and a VSS strap every 10.8 um  the chip's grid (supply pins)
+M8     horizontal  1.6 um, a VDD and a VSS strap every 10.8 um  M9 and M7
+M7     vertical    0.544 um, VDD and VSS every 10.692 um        M8, the partitions' M6 straps
                                                                 and the top's lower grid
 =====  ==========  ===========================================  ==============================
 

@@ -72,6 +72,14 @@ W9    rnc          whole sign-off       +23.1     0           n/a         18 edg
 B8    rnc_bank     whole sign-off       n/a       n/a         n/a         0              0        10,524       X_top_signoff_runs.rst
 W12   rnc          whole sign-off       +3.0      0           +9.1        2 edges        0        220,581      X_top_signoff_runs.rst
 H     rnc          hold buffers, W6     n/a       n/a         n/a         n/a            n/a      n/a          H_top_hold_buffers.rst
+B9    rnc_bank     whole sign-off       +100.0    0           +9.3        0              0        10,524       Y_slew_and_partition_drop.rst
+B10   rnc_bank     whole sign-off       +84.8     0           +4.7        0              0        10,524       Y_slew_and_partition_drop.rst
+B11   rnc_bank     whole sign-off       +44.7     0           +5.0        0              0        10,524       Y_slew_and_partition_drop.rst
+W13   rnc          GDS, routed ECO      +10.8     0           +8.2        13 edges       0        220,581      Y_slew_and_partition_drop.rst
+W14   rnc          whole sign-off       +22.5     0           +8.8        23 edges       0        220,581      Y_slew_and_partition_drop.rst
+W15   rnc          GDS, routed ECO      +11.9     0           +8.8        14 edges       0        220,581      Y_slew_and_partition_drop.rst
+B12   rnc_bank     GDS, routed          +44.7     0           +5.0        0              0        10,524       Y_slew_and_partition_drop.rst
+M5    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M5_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
