@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -14,6 +15,8 @@ import tomllib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 PROOFS = os.path.join(ROOT, "tests", "proofs")
+RTL_CHECK = re.compile(r"^[ \t]*(\w+[ \t]*:[ \t]*)?assert property[ \t]*\(.*?\)\s*(else\s*\$error\(.*?\))?;[ \t]*\n",
+                       re.S | re.M)
 
 
 def make_mutant(proof, run, folder):
@@ -111,11 +114,90 @@ def run_one(name, proof, run, build, limit):
     return "undecided", "the prover gave no verdict", seconds
 
 
+def write_property(name, spec, run, folder):
+    changes = run.get("changes", [])
+    for change in changes:
+        if change["file"] not in spec["files"]:
+            raise RuntimeError(f"{change['file']} is not among the proof's files")
+    os.makedirs(os.path.join(folder, "src"))
+    sources = []
+    for path in spec["files"]:
+        with open(os.path.join(ROOT, path)) as handle:
+            text = handle.read()
+        for change in changes:
+            if change["file"] != path:
+                continue
+            old = change["old"].strip("\n")
+            if text.count(old) != 1:
+                raise RuntimeError(f"{path}: the text to change is found {text.count(old)} times, not once")
+            text = text.replace(old, change["new"].strip("\n"))
+        # The RTL's own concurrent checks stay out: the proof asks only what
+        # its wrapper asserts.
+        text = RTL_CHECK.sub("", text)
+        with open(os.path.join(folder, "src", os.path.basename(path)), "w") as handle:
+            handle.write(text)
+        sources.append(os.path.basename(path))
+    for own in spec.get("own_files", []) + [spec["check"]]:
+        shutil.copy(os.path.join(PROOFS, name, own), os.path.join(folder, "src", own))
+        sources.append(own)
+    # Files with the formal front end's own constructs, such as a clock
+    # driven by the solver's steps, are read first.
+    formal = spec.get("formal_files", [])
+    for own in formal:
+        shutil.copy(os.path.join(PROOFS, name, own), os.path.join(folder, "src", own))
+    check = run.get("check", -1)
+    lines = [
+        "[options]", "mode prove", "multiclock on", f"depth {run.get('depth', spec.get('depth', 2))}", "",
+        "[engines]", "smtbmc yices", "",
+        "[script]",
+    ] + [f"read_verilog -formal {own}" for own in formal] + [
+        f"read_slang -G CHECK={check} --top {spec['top']} {' '.join(sources)}",
+        f"hierarchy -top {spec['top']}",
+        "cutpoint -blackbox",
+        f"prep -top {spec['top']}", "",
+        "[files]",
+    ] + [f"src/{source}" for source in formal + sources]
+    path = os.path.join(folder, "proof.sby")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+def run_property(name, spec, run, build, limit):
+    folder = os.path.join(os.path.abspath(build), name, run["name"])
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    start = time.time()
+    try:
+        script = write_property(name, spec, run, folder)
+        result = subprocess.run(["sby", "-f", script], cwd=folder, capture_output=True, text=True,
+                                timeout=limit)
+    except subprocess.TimeoutExpired:
+        return "timed out", f"no answer within {limit} s", time.time() - start
+    except (OSError, RuntimeError) as problem:
+        return "error", str(problem), time.time() - start
+    seconds = time.time() - start
+    with open(os.path.join(folder, "sby.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    match = re.search(r"DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)", result.stdout)
+    if not match:
+        return "error", f"no verdict (see {folder}/sby.log)", seconds
+    status = match.group(1)
+    if status == "PASS":
+        return "proved", "", seconds
+    if status == "FAIL":
+        failed = re.search(r"failed assertion \S+ at (\S+)", result.stdout)
+        return "failed", f"trace fails {failed.group(1)}" if failed else "", seconds
+    return "undecided" if status == "UNKNOWN" else "error", f"the prover ended {status}", seconds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="proof folders to run, default all")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "proofs"))
     parser.add_argument("--limit", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--jobs", type=int, default=3, help="runs at a time")
     options = parser.parse_args()
 
     names = options.names or sorted(entry for entry in os.listdir(PROOFS)
@@ -129,11 +211,29 @@ def main():
     for name in names:
         with open(os.path.join(PROOFS, name, "proof.toml"), "rb") as handle:
             proof = tomllib.load(handle)
-        if not any(run["expect"] == "different" for run in proof["run"]):
+        runs = [(run, run_one, proof) for run in proof.get("run", [])]
+        if "property" in proof:
+            spec = proof["property"]
+            # Each invariant is proved in a run of its own, from a state in
+            # which all of them held, so the count comes from the wrapper
+            # that assumes them.
+            with open(os.path.join(PROOFS, name, spec["check"])) as handle:
+                count = re.search(r"localparam int INVARIANTS = (\d+);", handle.read())
+            if not count:
+                print(f"FAIL {name}: {spec['check']} gives no INVARIANTS count")
+                failed += 1
+                continue
+            runs += [(run, run_property, spec) for run in spec.get("run", [])]
+            runs += [({"name": f"invariant_{number:02d}", "expect": "proved", "check": number}, run_property, spec)
+                     for number in range(int(count.group(1)))]
+        if not any(run["expect"] in ("different", "failed") for run, _, _ in runs):
             print(f"FAIL {name}: no run that must fail")
             failed += 1
-        for run in proof["run"]:
-            verdict, detail, seconds = run_one(name, proof, run, options.build, options.limit)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+            results = [pool.submit(runner, name, spec, run, options.build, options.limit)
+                       for run, runner, spec in runs]
+        for (run, _, _), result in zip(runs, results):
+            verdict, detail, seconds = result.result()
             good = verdict == run["expect"]
             passed += good
             failed += not good
