@@ -37,7 +37,7 @@ runs/U_top_first_pass.rst.
 
 Each figure names its run (runs/runs.rst). Commits: B8 and W12 at 09e5c52
 with the constraints of 9739a63 (the flat-timing line only), S3 at 1168452,
-M3 at 73c1ee9, M4 as its record says.
+M3 at 73c1ee9, M4 and M5 as their records say.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -57,7 +57,7 @@ M3 at 73c1ee9, M4 as its record says.
 | Top DRC | no class beyond a stock block's | passes (3 of 3 items, 456 of 2,278 windows drawn) | W12 | met |
 | Hold buffers, top | examined at the cause | 11,646 in W6, 8,957 on scan links across clock gates; chains strung gate by gate: 1,983 behind the tree in W12 (10,084 in W9) | H, W12 | done |
 | Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.2% | M3 | met |
-| Mutants, all modules | 26 of 30 | partition 30, top 28 | M4 | met |
+| Mutants, all modules | 26 of 30 | partition 30, top 28 | M5 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on ir alone (B7: PASS) | B8 | open |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL | W12 | open |
 
@@ -80,10 +80,24 @@ Each stands in signoff/pending with its figure:
 Also open, outside the sign-off command: the port valid's fan-out on the
 response path (design review F6) meets timing only through the ECO's
 repair; the trial route's gate of -20 ps before detailed routing was not
-met (W2, -116.4 ps) when the second floorplan was first routed; mutant
-survivor 90 of the partition's draw and 12, 14, 99, 107 and 108 of the
-top's are neither caught nor proved (runs/M4_mutants.rst); release 1.0 has
-not been made.
+met (W2, -116.4 ps) when the second floorplan was first routed; release
+1.0 has not been made.
+
+Five mutant survivors of the top are neither caught nor proved
+(runs/M5_mutants.rst). Each was examined for a test and for a proof:
+
+- top 12 acknowledges an invalidate two cycles early. The interface manual
+  bounds that latency only from below, and both meet the bound, so no bench
+  check could be written from it. The mutant is not equivalent.
+- top 14 drops bank 6's sweep status early while every bank sweeps in step,
+  and no output of the block shows one bank's status. A proof that the
+  eight banks sweep in step was not attempted.
+- top 99, 107 and 108 change only a miss that finds its entry replaying,
+  which the manual's rule for a request behind a fill write excludes. The
+  proof, which needs invariants over the tag contents, was not attempted.
+
+Partition mutant 90, the sixth survivor of run M4, is proved equivalent by
+`make proofs`.
 
 The block also relies on one condition of use that it cannot check itself:
 every walker port must take its responses within a bounded time, whatever
