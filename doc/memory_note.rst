@@ -48,8 +48,8 @@ mirrored (DEF orientation FN) with its pins to the east, and row bank 1 is
 not (N) with its pins to the west, so both face a 10.0 um channel. Quarters
 0 and 1 lie along the north edge, which carries the partition's pins, and
 the pairs of one row back onto each other across 2.0 um. The table below
-gives the lower-left corners in um from the final DEF of run S3, whose die
-is 126.144 um by 83.430 um.
+gives the lower-left corners in um from the final DEF of the release run
+C1, whose die is 126.144 um by 83.430 um. They are the same as in run S3.
 
 =======  ==============  ==============  ================
 Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
@@ -62,34 +62,39 @@ Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
 
 The tag macros of ways 0 to 3 stand in one column on the east edge at
 x = 110.974 um and y = 28.080, 35.136, 42.240 and 49.296 um, orientation N,
-with their pins to the west and the way compare just beside them. Every
-quarter's row-bank mux stands in its channel. The response registers of
-quarters 0 and 1 stand beside their channels, about 3 um from the mux
-(median), but those of quarters 2 and 3 are drawn to the pins on the north
-edge, about 60 um from the mux.
+with their pins to the west and the way compare just beside them. In run
+C1 each quarter's row-bank mux stands in its channel, except 7 of the 64
+bits of quarter 1, which lie just below the row bank 0 macro within 1.2 um
+of the channel. The response registers of quarters 0 and 1 stand beside
+their channels, 4 to 6 um from the mux (median), but those of quarters 2
+and 3 are drawn to the pins on the north edge, 54 to 62 um from the mux.
 
 4. Withdrawn-shape check
 ========================
 
 The check reads every name in a netlist or DEF and every cell name in a
 GDS, and fails on a withdrawn shape or on a file that it cannot read. The
-GDS holds each SRAM as an empty cell of its own name. The table below gives
-the results. The partition's column comes from run W1, which ran the check
-through its make targets on the files of run S3, and will be replaced by
-the release run's. The top's column is to be filled from the release run.
+GDS holds each SRAM as an empty cell of its own name. The table below
+gives the results of the release run C1, whose ``make signoff`` runs the
+check on each level's final files (``check-withdrawn-final-rnc_bank`` and
+``check-withdrawn-final-rnc``).
 
-===================  ======================================  ====================
-File                 ``rnc_bank``, run W1                    ``rnc``, release run
-===================  ======================================  ====================
-synthesized netlist  pass, 22,526 identifiers                to be filled
-placed netlist       pass, 26,685 identifiers                not checked
-placed DEF           pass, 16,091 components of 74 masters   not checked
-final netlist        pass, 31,017 identifiers                to be filled
-final DEF            pass, 42,313 components of 101 masters  to be filled
-final GDS            pass, 124 cells                         to be filled
-===================  ======================================  ====================
+===================  ======================================  =======================================
+File                 ``rnc_bank``, run C1                    ``rnc``, run C1
+===================  ======================================  =======================================
+synthesized netlist  not checked                             not checked
+placed netlist       not checked                             not checked
+placed DEF           not checked                             not checked
+final netlist        pass, 32,448 identifiers                pass, 64,849 identifiers
+final DEF            pass, 42,401 components of 100 masters  pass, 310,338 components of 192 masters
+final GDS            pass, 123 cells                         pass, 231 cells
+===================  ======================================  =======================================
 
-The top's placed files are not checked because no make target reads them.
+The synthesized and placed files were not checked in run C1 because
+``make signoff`` runs no target that reads them. The partition's are read
+by ``check-withdrawn-rnc_bank``, which last passed in run W1 on the files
+of run S3, and the top's synthesized netlist by ``check-withdrawn-rnc``.
+No target reads the top's placed files.
 In run W1 the check failed, as it must, on the netlist case kept for it and
 on copies of the final netlist, DEF and GDS into which a withdrawn shape
 had been written.
