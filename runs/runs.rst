@@ -79,6 +79,9 @@ W13   rnc          GDS, routed ECO      +10.8     0           +8.2        13 edg
 W14   rnc          whole sign-off       +22.5     0           +8.8        23 edges       0        220,581      Y_slew_and_partition_drop.rst
 W15   rnc          GDS, routed ECO      +11.9     0           +8.8        14 edges       0        220,581      Y_slew_and_partition_drop.rst
 B12   rnc_bank     GDS, routed          +44.7     0           +5.0        0              0        10,524       Y_slew_and_partition_drop.rst
+C1    rnc_bank     make signoff         +44.7     0           +5.0        0              0        10,524       C1_clean_checkout.rst
+C1    rnc          make signoff         +11.9     0           +8.8        14 edges       0        220,581      C1_clean_checkout.rst
+W16   rnc          global route         n/a       n/a         n/a         2,645 edges    n/a      220,581      C1_clean_checkout.rst
 M5    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M5_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
