@@ -75,7 +75,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     made = [
         (vt, args.partition_netlist, "slvt_partition.v", ()),
-        (channel, args.top_def, "wide_channel.def", ("u_bank1", 1.0)),
+        # The easternmost partition moves 12 um east, so that the channel to
+        # its west passes the 12 um limit whatever its planned width.
+        (channel, args.top_def, "wide_channel.def", ("u_bank7", 12.0)),
         (layer, args.partition_def, "signal_on_m7.def", ("M7",)),
         (drop, args.partition_report, "partition_drop.json", (0.62,)),
         (drop, args.partition_report, "top_drop.json", (1.95,)),
