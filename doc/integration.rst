@@ -17,16 +17,17 @@ at the slow corner (SS, 0.63 V, 100 C) with on-chip variation.
 Ports, flits and registers are given in the interface manual (Klangor-RNC
 interface and register manual), and the floorplan in the floorplan
 document (Klangor-RNC floorplan and wire plan). The outline, pins and
-partition sites of sections 2 to 4 are measured in the routed DEF of run
-W3, which has the second floorplan that the floorplan document describes,
-and the scan chains of section 9 are those of the same run.
+partition sites of sections 2 to 4 are measured in the final DEF of the
+release run C1, which has the second floorplan that the floorplan document
+describes, and the scan chains of section 9 are those of the same run.
+The outline, pins and partition sites are the same as in run W3.
 
 2. Outline
 ==========
 
 The die and the core are the same polygon, a 664.200 um by 332.100 um
 rectangle whose northeast quarter is cut out. Its corners are listed below,
-counter-clockwise from the origin, as the die area of run W3 gives them.
+counter-clockwise from the origin, as the die area of run C1 gives them.
 
 ======  ==========  ==========
 Corner  x um        y um
@@ -42,8 +43,8 @@ Corner  x um        y um
 The L covers 165,436 um2. The notch, 332.100 um by 166.050 um from corner 4
 to the die's northeast corner, is left to the network router on every
 layer. It lies outside the die, and the router of the layout flow counts it
-as an obstruction, so the block's wiring stays out of it. The routed DEF of
-run W3 holds no wire, via or cell in the notch, and the link pins end on
+as an obstruction, so the block's wiring stays out of it. The final DEF of
+run C1 holds no wire, via or cell in the notch, and the link pins end on
 its edges without entering it (section 3.2). The abstract obstructs every
 layer over the L and nothing over the notch. A LEF macro cannot have a
 polygonal size, so its SIZE is the 664.200 um by 332.100 um box, and a
@@ -66,7 +67,7 @@ notch edge. The north edge and the east edge carry no signal pin.
 
 The table below gives the pins of each edge in order, with bit 0 of a bus
 first. Positions are pin centres along the edge, read from the PINS section
-of the routed DEF of run W3.
+of the final DEF of run C1.
 
 ===========  =====  ===========  =====  ==========================================  =========  =========  ========
 Edge         Layer  Edge at um   Pins   Pins, in order                              First um   Last um    Pitch um
@@ -154,8 +155,8 @@ um to 4.428 um, as the first table of this section gives.
 ==================
 
 The table below gives each partition's lower-left corner in the top's frame
-and its orientation, from the COMPONENTS section of the routed DEF of run
-W3, where every partition is FIXED. MX is written FS in the DEF, and R0 is
+and its orientation, from the COMPONENTS section of the final DEF of run
+C1, where every partition is FIXED. MX is written FS in the DEF, and R0 is
 written N. Each partition's pins lie along one long edge. The last two
 columns give what that edge faces and what the opposite long edge faces.
 
@@ -201,15 +202,21 @@ The static drop limit of 2.5% per rail, at full rate with 1.5 mW for each
 between the levels as below. Each level's drop is judged with its supply
 pins held at the supply over their whole length, so the drop of the chip's
 grid up to the M9 straps is not part of the 2.5% and must be budgeted by
-the chip.
+the chip. The results are the worst drop on each rail from the ``ir``
+check of each level's sign-off report of run C1, with its place in that
+level's frame. They are estimates, because the SRAMs' power is the assumed
+figure above. On the testbench's workload at the typical corner the
+partition draws 49.96 mW, and the top 420.2 mW with each partition counted
+at that figure.
 
-===============  ======  ===================================================
-Level            Budget  Result
-===============  ======  ===================================================
-``rnc_bank``     0.5%    0.39% on VSS and 0.32% on VDD (run S3), at 49.2 mW
-                         a bank on the testbench's workload
-``rnc``          2.0%    to be measured on the routed top
-===============  ======  ===================================================
+============  ======  ====  ================  ===================================
+Level         Budget  Rail  Worst drop        Place (um)
+============  ======  ====  ================  ===================================
+``rnc_bank``  0.5%    VDD   0.332%, 2.32 mV   ``u_tag1`` macro (118.289, 38.256)
+``rnc_bank``  0.5%    VSS   0.411%, 2.88 mV   ``u_tag0`` macro (118.289, 30.816)
+``rnc``       2.0%    VDD   1.414%, 9.9 mV    in ``u_bank5`` (251.424, 272.517)
+``rnc``       2.0%    VSS   1.840%, 12.9 mV   in ``u_bank7`` (508.032, 97.497)
+============  ======  ====  ================  ===================================
 
 6. Clocks
 =========
@@ -217,32 +224,51 @@ Level            Budget  Result
 The block's clocks are given below. They are asynchronous to each other in
 functional mode, and the chip must not assume any phase between them.
 
-=============  =========  =========  ===========  ==================  ==================
-Clock          Period     Period     Uncertainty  Insertion delay     Skew at port
-               func       shift      setup, hold                      registers
-=============  =========  =========  ===========  ==================  ==================
-``core_clk``   1.111 ns   10 ns      35 ps, 8 ps  to be measured on   to be measured on
-                                                  the routed top      the routed top
-``link_clk``   1.428 ns   10 ns      40 ps, 8 ps  to be measured on   to be measured on
-                                                  the routed top      the routed top
-=============  =========  =========  ===========  ==================  ==================
+=============  =========  =========  ===========
+Clock          Period     Period     Uncertainty
+               func       shift      setup, hold
+=============  =========  =========  ===========
+``core_clk``   1.111 ns   10 ns      35 ps, 8 ps
+``link_clk``   1.428 ns   10 ns      40 ps, 8 ps
+=============  =========  =========  ===========
+
+The insertion delay and skew at the top's port registers are given below
+for each corner, from the ``clocks`` check of the top's sign-off report of
+run C1. The insertion delay is the mean clock arrival at the port
+registers of that clock (1,660 for ``core_clk`` and 599 for ``link_clk``),
+and the skew is the largest distance from that mean among them. Shift mode
+gives the same figures.
+
+=============  =======  ===============  =========
+Clock          Corner   Insertion delay  Port skew
+=============  =======  ===============  =========
+``core_clk``   slow     580.4 ps         8.8 ps
+``core_clk``   typical  446.0 ps         10.4 ps
+``core_clk``   fast     369.8 ps         12.6 ps
+``link_clk``   slow     179.0 ps         4.3 ps
+``link_clk``   typical  131.7 ps         3.7 ps
+``link_clk``   fast     104.6 ps         3.9 ps
+=============  =======  ===============  =========
 
 Inside the top, each partition's ``core_clk`` pin is a sink of the top's
 tree, which balances the partition's own insertion delay against the top's
-registers. The partition's figures from its sign-off run S3 are given below.
-The insertion delay is the mean arrival at its registers, and the port skew
-is the largest distance from that mean among the 903 registers behind its
-ports.
+registers. The partition's figures of run C1 are given below. The first
+two columns come from the ``clocks`` check of its sign-off report, where
+the insertion delay is the mean arrival at the 903 registers behind its
+ports and the port skew is the largest distance from that mean among them.
+The last two come from the partition flow's timing table of its final
+stage, over all 4,252 flops, where the skew is the latest arrival less the
+earliest.
 
-=======  ===============  =========
-Corner   Insertion delay  Port skew
-=======  ===============  =========
-slow     185.4 ps         15.7 ps
-typical  135.5 ps         10.9 ps
-fast     107.3 ps         8.3 ps
-=======  ===============  =========
-
-The same run gives a skew of 26.0 ps across all of the partition's flops.
+=======  ===============  =========  ===============  ==========
+Corner   Insertion delay  Port skew  Mean arrival,    Skew, all
+         at port                     all flops        flops
+         registers
+=======  ===============  =========  ===============  ==========
+slow     173.3 ps         19.1 ps    175.2 ps         36.2 ps
+typical  127.8 ps         14.3 ps    128.9 ps         27.1 ps
+fast     102.4 ps         11.5 ps    103.1 ps         23.0 ps
+=======  ===============  =========  ===============  ==========
 
 The timing models carry each level's insertion delay as its clock tree
 paths. The chip's tree must treat each clock pin of ``rnc`` as a sink with
@@ -324,43 +350,57 @@ chains, since ``test_mode`` bypasses them.
 
 The top's flops are strung by location after placement. Each joins the
 chain of the nearest partition scan output that still has room, so the
-shares are nearly equal (1,304 or 1,305 flops in run W3). Within a chain
-the ``core_clk`` flops come first and the ``link_clk`` flops follow behind
-a lock-up latch, and the flops are taken in order of distance so that the
-chain ends beside its scan output. No chain, and no run of one clock's
-flops, ends on the first stage of a synchronizer. The order therefore follows placement and is rewritten by
-each layout run, and so are the chains that hold the ``link_clk`` flops.
-The table below gives the chains of run W3, which were traced through its
-routed DEF from each partition's scan output to the scan output port.
+shares are nearly equal. A share of one clock that holds only first stages
+of synchronizers is moved to the chain with the most flops of that clock,
+which in run C1 moved one ``link_clk`` flop from chain 2 to chain 3 and
+left shares of 1,303 to 1,305 flops. Within a chain the ``core_clk`` flops
+come first and the ``link_clk`` flops follow behind a lock-up latch, and
+the flops are taken in order of distance so that the chain ends beside its
+scan output. No chain, and no run of one clock's flops, ends on the first
+stage of a synchronizer. The order therefore follows placement and is
+rewritten by each layout run, and so are the chains that hold the
+``link_clk`` flops. The table below gives the chains of run C1 in their
+order from ``scan_in[p]``. The partition's two chains come first and the
+top's flops follow. The counts are those of the chain report of the top's
+layout, and each chain was traced through the final DEF from the scan input
+port to the scan output port in the same order.
 
 =====  ===========  ==========  ==========  ===================  =====  ========
 Chain  Bank chains  Top         Top         Lock-up latch        Total  Output
                     core_clk    link_clk
 =====  ===========  ==========  ==========  ===================  =====  ========
-0      4,252        1,304       0           none                 5,556  true
+0      4,252        1,305       0           none                 5,557  inverted
 1      4,252        1,305       0           none                 5,557  inverted
-2      4,252        1,304       0           none                 5,556  true
-3      4,252        916         389         ``scan_lockup_3_0``  5,557  inverted
+2      4,252        1,303       0           none                 5,555  inverted
+3      4,252        920         385         ``scan_lockup_3_0``  5,557  inverted
 4      4,252        1,304       0           none                 5,556  true
 5      4,252        1,304       0           none                 5,556  true
-6      4,252        1,069       235         ``scan_lockup_6_0``  5,556  true
+6      4,252        1,065       239         ``scan_lockup_6_0``  5,556  true
 7      4,252        1,304       0           none                 5,556  true
 =====  ===========  ==========  ==========  ===================  =====  ========
 
 Each partition chain holds 2,126 flops. Every scan flop has only an
-inverted output, and the links that the top adds hold no inverter, so a
-chain of odd length returns its bits inverted. In run W3 chains 3 and 6 hold the
-624 ``link_clk`` flops and end on entries of the inbound link FIFO.
+inverted output, the links that the top adds hold no inverter, and the
+links inside the partition hold an even number (6 and 2 in its two
+chains), so a chain of odd length returns its bits inverted. In run C1
+chains 3 and 6 hold the 624 ``link_clk`` flops. Chain 3 ends on the second
+stage of the outbound link FIFO's write-pointer synchronizer, and chain 6
+on an entry of the inbound link FIFO.
 
-Each lock-up latch is a ``DLLx1_ASAP7_75t_L`` placed at the last
-``core_clk`` flop before it and clocked from that flop's clock. It is
+Each lock-up latch is a ``DLLx1_ASAP7_75t_L`` placed beside the last
+``core_clk`` flop before it (one row below it in run C1) and clocked from
+that flop's clock gate, through a leaf buffer of its own. It is
 transparent while ``core_clk`` is low, so it holds each bit from the rising
 edge to the falling edge. The shift constraints time both clocks in phase,
 and the tester may offset ``link_clk`` from ``core_clk`` by up to just
 under half a shift period either way. The scan-shift check shifts every
-chain with ``link_clk`` 2.5 ns behind ``core_clk``. Its last run read the
-first floorplan's layout of run U5, and it has not been run on a layout of
-the second floorplan.
+chain with ``link_clk`` 2.5 ns behind ``core_clk``. In run C1 it read the
+top's final netlist with the partition's placed netlist and passed. Every
+chain returned its patterns with the length and polarity of the table
+above, in 27,849 shift cycles, and every one of the 44,450 scan flops was
+found on a chain. The partition's final netlist was not part of that
+simulation, but its two chains traced through its final DEF hold the same
+2,126 flops each in the order of its chain report.
 
 10. Configuration after a reset
 ===============================
@@ -417,7 +457,7 @@ The block recovers without loss once the port takes its responses again.
 The testbench's stall run (case ``rsp_stall_release``) holds
 ``walker_rsp_ready`` of port 2 low for 2,000 cycles and of port 0 for 1,200
 cycles under misses on every port, and every walk then completes. It passes
-in the sign-off runs S3 and S5. A port that never takes its responses
+in the sign-off runs S3, S5 and C1. A port that never takes its responses
 leaves the block deadlocked.
 
 11.2 Fill lifetime
@@ -471,12 +511,30 @@ the constraints as sign-off reads them. The port budgets refer to the register c
 arrival, chosen on the slow SPEF, which the file names.
 
 The partition's abstract and models are the ones that the top is built
-with. Its full set is written from the layout that passed its sign-off run
-S3. The top's GDS, abstract and netlist are written from its final
+with. The top's GDS, abstract and netlist are written from its final
 database, and its SPEF, SDC and models need the extraction of its final
-stage. The top's views were last written from run U5 of the first
-floorplan, whose extraction stopped on the shorts of its route, so that set
-holds no SPEF, SDC or models, and its pins are those of the first
-floorplan. The final stage of run W3 extracted the whole route (a SPEF of
-73,833 nets), but the views have not yet been written from a layout of the
-second floorplan.
+stage. The top's models leave out the path exceptions that name
+``-through`` or ``-to`` points, so they can be tighter than the block.
+
+Run C1 wrote both full sets. ``make signoff`` wrote the partition's set
+from its final stage before the partition's sign-off, which passed, and
+the top's set after the top's sign-off, which failed its electrical check
+on the slew of 50 pins at the slow corner (446 ps at worst against a limit
+of 320 ps). The final stage of the top extracted the whole route (a SPEF
+of 55,929 nets, against 19,111 in the partition's). The table below lists
+the files of run C1 with the corner or mode of each.
+
+==============  ==============================  =========================
+Corner or mode  ``build/views/rnc_bank``,       ``build/views/rnc``,
+                ``make views-rnc_bank``         ``make views-rnc``
+==============  ==============================  =========================
+none            ``rnc_bank.gds``                ``rnc.gds``
+none            ``rnc_bank.lef``                ``rnc.lef``
+none            ``rnc_bank.v``                  ``rnc.v``
+slow (SS)       ``rnc_bank_slow.lib``           ``rnc_slow.lib``
+fast (FF)       ``rnc_bank_fast.lib``           ``rnc_fast.lib``
+slow            ``rnc_bank_slow.spef``          ``rnc_slow.spef``
+fast            ``rnc_bank_fast.spef``          ``rnc_fast.spef``
+func            ``rnc_bank_func.sdc``           ``rnc_func.sdc``
+shift           ``rnc_bank_shift.sdc``          ``rnc_shift.sdc``
+==============  ==============================  =========================
