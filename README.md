@@ -8,80 +8,85 @@ macros in all) hold remote nodes, and misses go to the node's home chip over
 a 64-bit link. The design has two levels: the partition `rnc_bank`, hardened
 once and placed eight times, and the top `rnc`.
 
-![Routed partition rnc_bank, run B8](doc/images/rnc_bank_final.png)
+![Routed partition rnc_bank, run C1](doc/images/rnc_bank_final.png)
 
-![Top on its second floorplan, run W12](doc/images/rnc_final.png)
+![Routed top, run C1](doc/images/rnc_final.png)
 
 The placed top (run T20) is in doc/images/rnc_placed.png; the pictures are
 written by `make doc-pictures`.
 
-**Status: neither level is signed off; the top misses on slew alone among
-its layout checks, and on the partition's run.** The partition `rnc_bank` was reopened three times for
-causes that the top's reports showed on its side (stronger response drivers,
-a frozen outline, memory supply vias that broke the deck's rule M4.W.3). Its
-last whole sign-off run (B8) passes 27 checks and misses its drop share on
-VSS by 0.001 % (0.501 % against 0.5 %); the run before it (B7) passed. The
-top on its second floorplan routes with no open net, and its last whole
-sign-off run (W12) passes slack in both modes at every corner, clocks,
-routing, DRC, LVS, power and the static drop; it fails on 767 pins over
-the slew limit, all at lane gates of the upper rows' responses, and on its
-levels check, which reads the partition's failing run B8. Flat timing
-across both levels passes in both modes at both corners. The figures come
-from the flow and sign-off runs in the working tree at commit 9739a63 and
-its successors; no `make signoff` run from a clean checkout was made.
-Run records: runs/X_top_signoff_runs.rst (these runs),
-runs/H_top_hold_buffers.rst, runs/W_top_second_floorplan.rst and
-runs/U_top_first_pass.rst.
+**Status: the partition is signed off; the top is not, and release 1.0 has
+not been made.** Run C1 is `make signoff` from a clean checkout of commit
+172d89d with an empty build folder (runs/C1_clean_checkout.rst). In it the
+partition `rnc_bank` passes all 28 of its sign-off checks (SIGNOFF PASS).
+The top `rnc` passes 28 checks, among them slack in both modes at every
+corner, clocks, crossings, routing, DRC, LVS, power, the static drop and
+the levels check, and fails one: 50 pins over the slew limit at the slow
+corner, at lane gates of the middle row's responses and of the north row's
+relays and at the middle row's fill pins. Run W14, the same design before
+the reset constraint of run record Y, section 4, passed every check of the
+top, so the slew margin on these wires is a few tens of ps and not
+robust. Run records: runs/C1_clean_checkout.rst,
+runs/Y_slew_and_partition_drop.rst, runs/X_top_signoff_runs.rst and
+runs/W_top_second_floorplan.rst.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). Commits: B8 and W12 at 09e5c52
-with the constraints of 9739a63 (the flat-timing line only), S3 at 1168452,
-M3 at 73c1ee9, M4 and M5 as their records say.
+Each figure names its run (runs/runs.rst). C1 was built from commit
+172d89d; S3 at 1168452, M3 at 73c1ee9, M4 and M5 as their records say.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, W12 | met |
-| Hit latency without contention | 6 cycles or less | 6 | bench, W12 | met |
-| Core clock, partition routed, every mode and corner | 0 or better | +73.3 ps setup (flow), sign-off slack passes | B8 | met |
-| Core clock, top routed, every mode and corner | 0 or better | sign-off slack 42 of 42 items; flow ECO +11.8 ps setup, +9.3 ps hold | W12 | met |
-| Flat timing across the levels, both modes and corners | 0 or better | +1.7 ps setup (func, slow), +5.9 ps hold (shift, fast) | W12 | met |
-| Slew, capacitance, fanout, top | Liberty's limits | 767 pins over the slew limit at the slow corner | W12 | open |
+| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, C1 | met |
+| Hit latency without contention | 6 cycles or less | 6 | bench, C1 | met |
+| Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +82.9 ps, hold +8.7 ps | C1 | met |
+| Core clock, top routed, every mode and corner | 0 or better | sign-off setup +0.4 ps, hold +8.8 ps (42 of 42 items) | C1 | met |
+| Flat timing across the levels, both modes and corners | 0 or better | +11.9 ps setup (func, slow), +8.8 ps hold (fast, both modes) | C1 | met |
+| Slew, capacitance, fanout, partition | Liberty's and the SDC's limits | 0 pins over; response pins 94.9 ps against 100 ps | C1 | met |
+| Slew, capacitance, fanout, top | Liberty's limits | 50 pins over the slew limit at the slow corner, worst 446 ps against 320 ps (W14: 0 over, worst 299 ps) | C1 | open |
 | Partition starting utilization | 52% | 51.98% | P1 | met |
-| SLVT share | 32% or less per level and in total | partition 0.4%, top 28.7%, whole design 10.1% | U5 | not measured since |
-| Top channels | 12 um or less | 6.480 um at most (channel 2) | W3 | met |
-| Top global route | no overflow | 2 gcell edges | W12 | open |
-| Top detailed route | no violation, no open net | sign-off routing check passes; the router's own report keeps 268 markers where the link pins end on the notch edge, which it counts as an obstruction | W12 | met at sign-off |
-| Static drop, partition | 0.5% | VSS 0.501% | B8 | open |
-| Static drop, top | 2.0% | passes (2 of 2 items) | W12 | met |
-| Top DRC | no class beyond a stock block's | passes (3 of 3 items, 456 of 2,278 windows drawn) | W12 | met |
+| SLVT share | 32% or less per level and in total | partition 1.2%, top 23.3%, whole design 7.1% | C1 | met |
+| Top channels | 12 um or less | 6.480 um at most (channel 2) | C1 | met |
+| Top global route | no overflow | 14 gcell edges | C1 | open |
+| Top detailed route | no violation, no open net | sign-off routing check: 0 violations, 0 of 55,929 nets open; the router's own report keeps 268 markers where the link pins end on the notch edge, which it counts as an obstruction | C1 | met at sign-off |
+| Static drop, partition | 0.5% | VDD 0.332%, VSS 0.411% | C1 | met |
+| Static drop, top | 2.0% | VDD 1.41%, VSS 1.84% | C1 | met |
+| Static drop share, both levels | 2.5% per rail | VDD 1.746%, VSS 2.251% | C1 | met |
+| Top DRC | no class beyond a stock block's | passes (3 of 3 items, 456 of 2,278 windows drawn) | C1 | met |
+| LVS, both levels | pass | passes (7 of 7 items each) | C1 | met |
 | Hold buffers, top | examined at the cause | 11,646 in W6, 8,957 on scan links across clock gates; chains strung gate by gate: 1,983 behind the tree in W12 (10,084 in W9) | H, W12 | done |
-| Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.2% | M3 | met |
-| Mutants, all modules | 26 of 30 | partition 30, top 28 | M5 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on ir alone (B7: PASS) | B8 | open |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL | W12 | open |
+| Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C1 | met |
+| Mutants, all modules | 26 of 30 | partition 30, top 28 | C1 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | C1 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on electrical alone, 28 checks pass | C1 | open |
 
 ## Open items
 
 Each stands in signoff/pending with its figure:
 
-- 767 pins of the top over the slew limit (run W12): lane gates on the
-  upper rows' response nets, which the router takes round the lane band.
-  Three attempts did not close it: partition drivers for the real load
-  (B6), the nets freed for the routed ECO's design repair (W9), and the ECO
-  aimed at 205 ps (W12), whose repeaters mostly did not route. The flow's
-  extraction reads up to 1.56 times less far-end slew on these nets than
-  sign-off's, so the ECO cannot see them as sign-off does.
-- the partition's VSS drop of 0.501% against 0.5% (B8), after its memory
-  supply vias were cut to one row of cuts;
-- the top's global route ends with 2 gcell edges of overflow (W12);
-- no `make signoff` run from a clean checkout was made on these files.
+- 50 pins of the top over the slew limit in C1, worst 446 ps against
+  320 ps. Most are lane gates on the middle row's responses and on the
+  north row's relay outputs (up to 368 ps), which run 190 to 200 um of
+  M7 with no row between their ends, and the middle row's fill pins. Four
+  attempts: partition drivers for the real load (B6), the nets freed for
+  the routed ECO (W9), the ECO aimed at 205 ps (W12), and relays in
+  channel 2 on the north row's responses (W14, which passed with 299 ps at
+  worst). The routed ECO's repeaters do not route (798 of its changed
+  cells were put back in C1's first round). A fifth attempt, M7 at
+  0.16 um on the middle row's responses (W16), overflowed 2,645 gcell
+  edges at the middle row's pins and was stopped at global route.
+  Shorter wires need the middle row to face channel 1, a change of the
+  floorplan and wire plan.
+- the top's global route ends with 14 gcell edges of overflow beside the
+  walker strip's south end (C1); the detailed route has no open net and
+  sign-off's routing check passes.
 
 Also open, outside the sign-off command: the port valid's fan-out on the
 response path (design review F6) meets timing only through the ECO's
 repair; the trial route's gate of -20 ps before detailed routing was not
 met (W2, -116.4 ps) when the second floorplan was first routed; release
-1.0 has not been made.
+1.0 has not been made, and `signoff run --release` was not run, since the
+top does not pass.
 
 Five mutant survivors of the top are neither caught nor proved
 (runs/M5_mutants.rst). Each was examined for a test and for a proof:
@@ -125,22 +130,26 @@ sign-off command on the partition and then on the top, one whole run at a
 time, and then the project's own checks: the scan-shift simulation through
 every chain of both levels, the four-state reset simulation, the SLVT
 share, the channel widths, the routing layers, the static drop share, the
-withdrawn-shape check and flat timing (`make checks`, `make flat`). The
-top's own checks run even when its sign-off fails, and the target then
-fails; today it fails on the top's sign-off run (S5), the drop share and
-flat timing. On the top of run U5 the own checks gave:
+withdrawn-shape check and flat timing (`make checks`, `make flat`).
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv from its runs. The top's
+own checks run even when its sign-off fails, and the target then fails.
+In run C1 the recipe was cut after the top's sign-off run, and the top's
+views, own checks and flat timing were run by hand on the same build
+(runs/C1_clean_checkout.rst, section 3). They gave:
 
 | Check | Result |
 |---|---|
-| Scan shift, top, 8 chains of 5,556 or 5,557 flops through the banks | pass; each of the three faulty copies fails as it must |
-| Scan shift, partition | pass (CI) |
-| No control output unknown after reset, both levels | pass |
-| SLVT share | partition 0.4%, top 28.7%, whole design 10.1%: pass |
-| Channel widths | 11.880 um at most: pass |
+| Scan shift, partition, 2 chains | pass; the cut chain fails as it must |
+| Scan shift, top, 8 chains through the banks | pass; the three faulty copies (a lock-up latch bypassed, one of the wrong phase, a synchronizer first stage moved ahead of a latch) fail as they must |
+| No control output unknown after reset, partition | pass; the tied-off reset fails as it must |
+| No control output unknown after reset, top | pass |
+| SLVT share | partition 1.2%, top 23.3%, whole design 7.1%: pass |
+| Channel widths | 6.480 um at most: pass |
 | Routing layers | partition M1 to M6, top M1 to M7: pass |
-| Withdrawn SRAM shapes | none in the top's final netlist, DEF and GDS: pass |
-| Static drop share | fails: the top's sign-off run gives no drop |
-| Flat timing | fails: the top has no SPEF, as extraction stops on the route's shorts |
+| Withdrawn SRAM shapes | none in either level's final netlist, DEF and GDS: pass |
+| Static drop share, both levels | VDD 1.746%, VSS 2.251% against 2.5%: pass |
+| pass in all four sessions: +11.9 ps setup (func, slow), +8.8 ps hold (fast); the bad SPEF fails as it must |
+| Failure cases of the flat checks | the channel check passed its bad input (bank 1 moved 1 um, still under 12 um on the second floorplan); the case now moves bank 7 12 um, and the check fails it on C1's DEF as it must (commit 90109e1, after C1) |
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
