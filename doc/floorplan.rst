@@ -21,8 +21,8 @@ edge. Over a partition the top can route only on M7, which is vertical, so
 every horizontal wire runs in a strip or in channel 2. The south row faces
 the south strip, so its responses enter the lanes at its pins. The middle
 row faces channel 2 and the north row the north strip, and their responses
-run on M7 straight down over the rows below them to the lane gates in the
-south strip. The fill, slots and misses of the north row run in the north
+run on M7 straight down over the rows below them to landing buffers in the
+south strip, which drive the lane gates. The fill, slots and misses of the north row run in the north
 strip, those of the middle row in channel 2, except the fill, which
 reaches the middle row from the north strip over the north row.
 
@@ -186,8 +186,8 @@ Bus                         Wires   Route
 lane ``p`` (R)              273     west in the south strip from the segments under
                                     banks 6 and 7, through those under columns B and
                                     A, then up the walker strip to port ``p``
-response of the middle and  277     M7 straight down over the rows below to the lane
-north rows                          gates in the south strip
+response of the middle and  277     M7 straight down over the rows below to a landing
+north rows                          buffer in the south strip, then to the lane gates
 fill (F-N)                  299     from the assembler at the notch's inner corner up
                                     the notch strip and west in the north strip; the
                                     middle row's copy from one tap over each column,
@@ -287,13 +287,27 @@ Two groups need more, and each has its reason.
   (BUFx6f) in channel 2, the only rows between its ends, straight under
   its pin (``flow/rnc/row_crossings.tcl``), which leaves about 90 um above
   the relay and 200 um below it, as long as a middle-row response.
+* Below the south row, each of these 1,092 responses fanned out on M2 to
+  M6 to its four lane gates, up to 50 um to the side of its M7 wire, with a
+  via at every turn: sign-off read 5.0 kOhm on bank 3's rsp_node[192], 2.8
+  kOhm of it in the south strip, and slews up to 368 ps at the lane gates
+  of the middle row and of the north row's relays (run C1). Each response
+  therefore ends in a held landing buffer (BUFx4f) in the south strip, at
+  the x of its M7 wire and the mean height of its lane gates
+  (``flow/rnc/row_crossings.tcl``). The wire over the rows then carries one
+  input pin, and the landing buffer's output, all in the south strip, is
+  left to repair (run W17).
 * The middle row's fill is fed by one held tap over each column in the
   north strip (598 BUFx4f, ``flow/rnc/fill_taps.tcl``). Left to repair,
   each fill bit's buffer tree joined the two middle-row pins along channel
   2, which cannot take the fill beside the middle row's own buses (run
   V3). The north row's pin stands straight above the middle row's, so each
   tap's net is one vertical wire of 93 um from the tap to the middle row's
-  pin.
+  pin. Global placement draws each tap along its band towards the fill's
+  source (203 of the 598 taps stood over 10 um from their pins in run C1,
+  up to 64 um, and the held net ran the rest on M2), so
+  ``flow/rnc/regions_release.tcl`` puts each tap back over its pins before
+  legalization (run W17).
 
 The responses' tag, valid and retry pins of two rows (42 wires) share a
 window of 3.3 um of each column that an M7 strap pair crosses, 28 counted

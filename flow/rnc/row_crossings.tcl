@@ -1,5 +1,5 @@
 # ============================================================================
-# row_crossings.tcl : upper rows' responses, with a relay in channel 2
+# row_crossings.tcl : upper rows' responses: relays in channel 2, landing buffers
 # ============================================================================
 
 source $::env(RNC_FLOW_DIR)/geometry.tcl
@@ -25,32 +25,75 @@ source $::env(RNC_FLOW_DIR)/wire_rc.tcl
 # response. The relays and both of their nets are held.
 set plan::relay_cell BUFx6f_ASAP7_75t_L
 set plan::relay_y [expr {[lindex $plan::row_y 1] + $plan::bank_h + $plan::channel_2 / 2.0}]
+
+# Below the rows, each response of the middle and north rows fans out to
+# the four lanes' gates, which stand up to 50 um to the side of the point
+# where its M7 wire reaches the south strip. Routed, that part runs on M2 to
+# M6 through a via at every turn: sign-off read 5.0 kOhm on bank 3's
+# rsp_node[192], 2.8 kOhm of it below the south row, and a slew of 368 ps at
+# its lane gates (run C1). So each of these responses ends in a landing
+# buffer in the south strip, at the x of its M7 wire and the height of its
+# lane gates, which drives the gates over the short part. The wire over the
+# rows then carries one input pin. The landing buffer and its input net are
+# held; its output net, all in the south strip, is left to repair.
+set plan::landing_cell BUFx4f_ASAP7_75t_L
+set plan::landing_top [expr {$plan::south - $::env(RNC_ROWS_HALO) - 1.0}]
+
+# Mean height of a net's loads (um), kept in the south strip below its
+# pin rows' halo.
+proc plan::landing_y {net} {
+  set sum 0.0
+  set count 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0 / $plan::dbu}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 865 "response net [get_full_name $net] has no load"
+  }
+  return [expr {min($sum / $count, $plan::landing_top)}]
+}
+
+# A held landing buffer on every load of a net, at x and y (um).
+proc plan::land {net bank x y} {
+  set landing [insert_buffer -buffer_cell $plan::landing_cell -net $net \
+    -location [list $x $y] -buffer_name rsp_landing_$bank -net_name rsp_landing_$bank]
+  set name [get_full_name $landing]
+  [sta::sta_to_db_inst $landing] setDoNotTouch 1
+  [sta::sta_to_db_net [get_nets -of_objects [get_pins $name/A]]] setDoNotTouch 1
+}
+
 set kept 0
 set relays 0
+set landings 0
 foreach bank {2 3 4 5} {
   foreach pin [get_pins -of_objects [get_cells u_bank$bank] -filter "direction == output"] {
     if {![regexp {^rsp_(node|tag|retry)} [get_property $pin lib_pin_name]]} {
       continue
     }
     set net [get_nets -of_objects $pin]
-    incr kept
-    if {$bank < 4} {
-      [sta::sta_to_db_net $net] setDoNotTouch 1
-      continue
-    }
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $plan::dbu}]
-    set relay [insert_buffer -buffer_cell $plan::relay_cell -net $net \
-      -location [list $x $plan::relay_y] -buffer_name rsp_relay_$bank -net_name rsp_relay_$bank]
-    set relay_name [get_full_name $relay]
-    [sta::sta_to_db_inst $relay] setDoNotTouch 1
-    [sta::sta_to_db_net [get_nets -of_objects [get_pins $relay_name/A]]] setDoNotTouch 1
-    [sta::sta_to_db_net [get_nets -of_objects [get_pins $relay_name/Y]]] setDoNotTouch 1
-    incr relays
+    set y [plan::landing_y $net]
+    incr kept
+    if {$bank >= 4} {
+      set relay [insert_buffer -buffer_cell $plan::relay_cell -net $net \
+        -location [list $x $plan::relay_y] -buffer_name rsp_relay_$bank -net_name rsp_relay_$bank]
+      set net [get_nets -of_objects [get_pins [get_full_name $relay]/Y]]
+      incr relays
+    }
+    plan::land $net $bank $x $y
+    incr landings
+    if {$bank >= 4} {
+      [sta::sta_to_db_inst $relay] setDoNotTouch 1
+    }
+    [sta::sta_to_db_net [get_nets -of_objects $pin]] setDoNotTouch 1
   }
 }
-if {$kept != 4 * 273 || $relays != 2 * 273} {
-  utl::error FLW 861 "kept $kept response nets of the upper rows and built $relays relays,\
-    expected [expr {4 * 273}] and [expr {2 * 273}]"
+if {$kept != 4 * 273 || $relays != 2 * 273 || $landings != 4 * 273} {
+  utl::error FLW 861 "kept $kept response nets of the upper rows, built $relays relays and\
+    $landings landing buffers, expected [expr {4 * 273}], [expr {2 * 273}] and [expr {4 * 273}]"
 }
-puts "Row crossings: $kept response nets kept from repair, $relays relays in channel 2"
+puts "Row crossings: $kept response nets kept from repair, $relays relays in channel 2,\
+  $landings landing buffers in the south strip"

@@ -4,9 +4,10 @@
 
 # Setup repair rebuffers the loads of a held net behind a new buffer. Any
 # buffer that it put on the response of the middle or north row, other than
-# the north row's relays in channel 2 (row_crossings.tcl), is taken out
-# again, so the response runs straight down to the lane gates. A held net
-# keeps its buffers, so the hold is lifted while they are removed.
+# the north row's relays in channel 2 and the landing buffers in the south
+# strip (row_crossings.tcl), is taken out again, so the response runs
+# straight down to its landing buffer. A held net keeps its buffers, so the
+# hold is lifted while they are removed.
 namespace eval crossings {}
 
 # The held nets: the upper rows' responses and the relays' outputs.
@@ -39,7 +40,7 @@ for {set pass 0} {$pass < 32} {incr pass} {
       set inst [$load getInst]
       set master [$inst getMaster]
       if {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]] \
-          && ![regexp {^rsp_relay} [$inst getName]]} {
+          && ![regexp {^rsp_(relay|landing)} [$inst getName]]} {
         lappend removed [$inst getName]
       }
     }
