@@ -49,7 +49,8 @@ not (N) with its pins to the west, so both face a 10.0 um channel. Quarters
 0 and 1 lie along the north edge, which carries the partition's pins, and
 the pairs of one row back onto each other across 2.0 um. The table below
 gives the lower-left corners in um from the final DEF of the release run
-C1, whose die is 126.144 um by 83.430 um. They are the same as in run S3.
+C2, whose die is 126.144 um by 83.430 um. They are the same as in runs S3
+and C1, and C2's partition DEF matches C1's byte for byte.
 
 =======  ==============  ==============  ================
 Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
@@ -63,7 +64,7 @@ Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
 The tag macros of ways 0 to 3 stand in one column on the east edge at
 x = 110.974 um and y = 28.080, 35.136, 42.240 and 49.296 um, orientation N,
 with their pins to the west and the way compare just beside them. In run
-C1 each quarter's row-bank mux stands in its channel, except 7 of the 64
+C2 each quarter's row-bank mux stands in its channel, except 7 of the 64
 bits of quarter 1, which lie just below the row bank 0 macro within 1.2 um
 of the channel. The response registers of quarters 0 and 1 stand beside
 their channels, 4 to 6 um from the mux (median), but those of quarters 2
@@ -75,22 +76,22 @@ and 3 are drawn to the pins on the north edge, 54 to 62 um from the mux.
 The check reads every name in a netlist or DEF and every cell name in a
 GDS, and fails on a withdrawn shape or on a file that it cannot read. The
 GDS holds each SRAM as an empty cell of its own name. The table below
-gives the results of the release run C1, whose ``make signoff`` runs the
+gives the results of the release run C2, whose ``make signoff`` runs the
 check on each level's final files (``check-withdrawn-final-rnc_bank`` and
 ``check-withdrawn-final-rnc``).
 
 ===================  ======================================  =======================================
-File                 ``rnc_bank``, run C1                    ``rnc``, run C1
+File                 ``rnc_bank``, run C2                    ``rnc``, run C2
 ===================  ======================================  =======================================
 synthesized netlist  not checked                             not checked
 placed netlist       not checked                             not checked
 placed DEF           not checked                             not checked
-final netlist        pass, 32,448 identifiers                pass, 64,849 identifiers
-final DEF            pass, 42,401 components of 100 masters  pass, 310,338 components of 192 masters
-final GDS            pass, 123 cells                         pass, 231 cells
+final netlist        pass, 32,448 identifiers                pass, 71,691 identifiers
+final DEF            pass, 42,401 components of 100 masters  pass, 308,214 components of 189 masters
+final GDS            pass, 123 cells                         pass, 227 cells
 ===================  ======================================  =======================================
 
-The synthesized and placed files were not checked in run C1 because
+The synthesized and placed files were not checked in run C2 because
 ``make signoff`` runs no target that reads them. The partition's are read
 by ``check-withdrawn-rnc_bank``, which last passed in run W1 on the files
 of run S3, and the top's synthesized netlist by ``check-withdrawn-rnc``.
