@@ -18,16 +18,16 @@ Ports, flits and registers are given in the interface manual (Klangor-RNC
 interface and register manual), and the floorplan in the floorplan
 document (Klangor-RNC floorplan and wire plan). The outline, pins and
 partition sites of sections 2 to 4 are measured in the final DEF of the
-release run C1, which has the second floorplan that the floorplan document
+release run C2, which has the second floorplan that the floorplan document
 describes, and the scan chains of section 9 are those of the same run.
-The outline, pins and partition sites are the same as in run W3.
+The outline, pins and partition sites are the same as in runs W3 and C1.
 
 2. Outline
 ==========
 
 The die and the core are the same polygon, a 664.200 um by 332.100 um
 rectangle whose northeast quarter is cut out. Its corners are listed below,
-counter-clockwise from the origin, as the die area of run C1 gives them.
+counter-clockwise from the origin, as the die area of run C2 gives them.
 
 ======  ==========  ==========
 Corner  x um        y um
@@ -44,7 +44,7 @@ The L covers 165,436 um2. The notch, 332.100 um by 166.050 um from corner 4
 to the die's northeast corner, is left to the network router on every
 layer. It lies outside the die, and the router of the layout flow counts it
 as an obstruction, so the block's wiring stays out of it. The final DEF of
-run C1 holds no wire, via or cell in the notch, and the link pins end on
+run C2 holds no wire, via or cell in the notch, and the link pins end on
 its edges without entering it (section 3.2). The abstract obstructs every
 layer over the L and nothing over the notch. A LEF macro cannot have a
 polygonal size, so its SIZE is the 664.200 um by 332.100 um box, and a
@@ -67,7 +67,7 @@ notch edge. The north edge and the east edge carry no signal pin.
 
 The table below gives the pins of each edge in order, with bit 0 of a bus
 first. Positions are pin centres along the edge, read from the PINS section
-of the final DEF of run C1.
+of the final DEF of run C2.
 
 ===========  =====  ===========  =====  ==========================================  =========  =========  ========
 Edge         Layer  Edge at um   Pins   Pins, in order                              First um   Last um    Pitch um
@@ -156,7 +156,7 @@ um to 4.428 um, as the first table of this section gives.
 
 The table below gives each partition's lower-left corner in the top's frame
 and its orientation, from the COMPONENTS section of the final DEF of run
-C1, where every partition is FIXED. MX is written FS in the DEF, and R0 is
+C2, where every partition is FIXED. MX is written FS in the DEF, and R0 is
 written N. Each partition's pins lie along one long edge. The last two
 columns give what that edge faces and what the opposite long edge faces.
 
@@ -203,11 +203,11 @@ between the levels as below. Each level's drop is judged with its supply
 pins held at the supply over their whole length, so the drop of the chip's
 grid up to the M9 straps is not part of the 2.5% and must be budgeted by
 the chip. The results are the worst drop on each rail from the ``ir``
-check of each level's sign-off report of run C1, with its place in that
+check of each level's sign-off report of run C2, with its place in that
 level's frame. They are estimates, because the SRAMs' power is the assumed
 figure above. On the testbench's workload at the typical corner the
-partition draws 49.96 mW, and the top 420.2 mW with each partition counted
-at that figure.
+partition draws 49.96 mW in run C2, and the top 421.6 mW with each
+partition counted at that figure.
 
 ============  ======  ====  ================  ===================================
 Level         Budget  Rail  Worst drop        Place (um)
@@ -234,25 +234,25 @@ Clock          Period     Period     Uncertainty
 
 The insertion delay and skew at the top's port registers are given below
 for each corner, from the ``clocks`` check of the top's sign-off report of
-run C1. The insertion delay is the mean clock arrival at the port
-registers of that clock (1,660 for ``core_clk`` and 599 for ``link_clk``),
+run C2. The insertion delay is the mean clock arrival at the port
+registers of that clock (1,662 for ``core_clk`` and 599 for ``link_clk``),
 and the skew is the largest distance from that mean among them. Shift mode
 gives the same figures.
 
 =============  =======  ===============  =========
 Clock          Corner   Insertion delay  Port skew
 =============  =======  ===============  =========
-``core_clk``   slow     580.4 ps         8.8 ps
-``core_clk``   typical  446.0 ps         10.4 ps
-``core_clk``   fast     369.8 ps         12.6 ps
-``link_clk``   slow     179.0 ps         4.3 ps
-``link_clk``   typical  131.7 ps         3.7 ps
-``link_clk``   fast     104.6 ps         3.9 ps
+``core_clk``   slow     512.8 ps         9.7 ps
+``core_clk``   typical  389.4 ps         7.9 ps
+``core_clk``   fast     319.5 ps         7.3 ps
+``link_clk``   slow     167.1 ps         3.4 ps
+``link_clk``   typical  123.7 ps         3.7 ps
+``link_clk``   fast     99.1 ps          4.3 ps
 =============  =======  ===============  =========
 
 Inside the top, each partition's ``core_clk`` pin is a sink of the top's
 tree, which balances the partition's own insertion delay against the top's
-registers. The partition's figures of run C1 are given below. The first
+registers. The partition's figures of run C2 are given below. The first
 two columns come from the ``clocks`` check of its sign-off report, where
 the insertion delay is the mean arrival at the 903 registers behind its
 ports and the port skew is the largest distance from that mean among them.
@@ -352,14 +352,14 @@ The top's flops are strung by location after placement. Each joins the
 chain of the nearest partition scan output that still has room, so the
 shares are nearly equal. A share of one clock that holds only first stages
 of synchronizers is moved to the chain with the most flops of that clock,
-which in run C1 moved one ``link_clk`` flop from chain 2 to chain 3 and
+which in run C2 moved one ``link_clk`` flop from chain 2 to chain 3 and
 left shares of 1,303 to 1,305 flops. Within a chain the ``core_clk`` flops
 come first and the ``link_clk`` flops follow behind a lock-up latch, and
 the flops are taken in order of distance so that the chain ends beside its
 scan output. No chain, and no run of one clock's flops, ends on the first
 stage of a synchronizer. The order therefore follows placement and is
 rewritten by each layout run, and so are the chains that hold the
-``link_clk`` flops. The table below gives the chains of run C1 in their
+``link_clk`` flops. The table below gives the chains of run C2 in their
 order from ``scan_in[p]``. The partition's two chains come first and the
 top's flops follow. The counts are those of the chain report of the top's
 layout, and each chain was traced through the final DEF from the scan input
@@ -382,25 +382,26 @@ Chain  Bank chains  Top         Top         Lock-up latch        Total  Output
 Each partition chain holds 2,126 flops. Every scan flop has only an
 inverted output, the links that the top adds hold no inverter, and the
 links inside the partition hold an even number (6 and 2 in its two
-chains), so a chain of odd length returns its bits inverted. In run C1
+chains), so a chain of odd length returns its bits inverted. In run C2
 chains 3 and 6 hold the 624 ``link_clk`` flops. Chain 3 ends on the second
 stage of the outbound link FIFO's write-pointer synchronizer, and chain 6
 on an entry of the inbound link FIFO.
 
 Each lock-up latch is a ``DLLx1_ASAP7_75t_L`` placed beside the last
-``core_clk`` flop before it (one row below it in run C1) and clocked from
-that flop's clock gate, through a leaf buffer of its own. It is
-transparent while ``core_clk`` is low, so it holds each bit from the rising
-edge to the falling edge. The shift constraints time both clocks in phase,
-and the tester may offset ``link_clk`` from ``core_clk`` by up to just
-under half a shift period either way. The scan-shift check shifts every
-chain with ``link_clk`` 2.5 ns behind ``core_clk``. In run C1 it read the
-top's final netlist with the partition's placed netlist and passed. Every
-chain returned its patterns with the length and polarity of the table
-above, in 27,849 shift cycles, and every one of the 44,450 scan flops was
-found on a chain. The partition's final netlist was not part of that
-simulation, but its two chains traced through its final DEF hold the same
-2,126 flops each in the order of its chain report.
+``core_clk`` flop before it (two rows above it in chain 3 and two rows
+below it in chain 6 in run C2) and clocked from that flop's clock gate,
+through a leaf buffer of its own. It is transparent while ``core_clk`` is
+low, so it holds each bit from the rising edge to the falling edge. The
+shift constraints time both clocks in phase, and the tester may offset
+``link_clk`` from ``core_clk`` by up to just under half a shift period
+either way. The scan-shift check shifts every chain with ``link_clk``
+2.5 ns behind ``core_clk``. In run C2 it read the top's final netlist
+with the partition's placed netlist and passed. Every chain returned its
+patterns with the length and polarity of the table above, in 27,849 shift
+cycles, and every one of the 44,450 scan flops was found on a chain. The
+partition's final netlist was not part of that simulation, but its two
+chains traced through its final DEF hold the same 2,126 flops each in the
+order of its chain report.
 
 10. Configuration after a reset
 ===============================
@@ -516,13 +517,13 @@ database, and its SPEF, SDC and models need the extraction of its final
 stage. The top's models leave out the path exceptions that name
 ``-through`` or ``-to`` points, so they can be tighter than the block.
 
-Run C1 wrote both full sets. ``make signoff`` wrote the partition's set
-from its final stage before the partition's sign-off, which passed, and
-the top's set after the top's sign-off, which failed its electrical check
-on the slew of 50 pins at the slow corner (446 ps at worst against a limit
-of 320 ps). The final stage of the top extracted the whole route (a SPEF
-of 55,929 nets, against 19,111 in the partition's). The table below lists
-the files of run C1 with the corner or mode of each.
+Run C2 wrote both full sets, and every file in the table below was
+written by it. ``make signoff`` wrote the partition's set from its final
+stage before the partition's sign-off, and the top's set after the top's
+sign-off. Both sign-offs passed. The final stage of the top extracted the
+whole route (a SPEF of 59,177 nets, against 19,111 in the partition's).
+The table below lists the files of run C2 with the corner or mode of
+each.
 
 ==============  ==============================  =========================
 Corner or mode  ``build/views/rnc_bank``,       ``build/views/rnc``,
