@@ -10,7 +10,7 @@
 # kept only if it gains), fills again and writes the database with a report
 # of the slack before and after.
 #
-# Environment: ECO_IN, ECO_OUT, ECO_SDC, ECO_REPORT, ECO_REPAIR_TCL,
+# Environment: ECO_IN, ECO_OUT, ECO_SDC, ECO_REPORT, ECO_REPAIR_TCL, ECO_SLVT_SHARE,
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_MAX_SLEW, ECO_FILL_CELLS, RNC_REPAIR_SETTINGS, SLOW_LIB_FILES,
 # FAST_LIB_FILES, PLATFORM_DIR, DONT_USE_CELLS, RNC_ROOT.
 
@@ -83,6 +83,86 @@ set placement_errors [check_placement -verbose]
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 eco::slack_line $report after
+
+# ----------------------------------------------------------------------------
+# SLVT back to LVT
+# ----------------------------------------------------------------------------
+# The repair after global routing leaves SLVT cells on paths with slack to
+# spare: 33.0 % of the top's cells in run C2, against the specification's
+# 32 %, where C1 had 23.3 %. Cells with at least 30 ps over the setup
+# margin go back to their LVT twin, the most slack first, in groups that
+# are kept only while setup and hold stay within the margins, until the
+# share reaches ECO_SLVT_SHARE percent. The twins have the same footprint
+# and pins, so the routing stands. Clock cells and held cells keep theirs.
+proc eco::slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+set candidates {}
+foreach cell [get_cells -hierarchical -filter {ref_name =~ *_SL} *] {
+  set slvt_name [get_property $cell ref_name]
+  set lvt_name "[string range $slvt_name 0 end-2]L"
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $slvt_name] || [[sta::sta_to_db_inst $cell] isDoNotTouch]
+      || [[ord::get_db] findMaster $lvt_name] eq "NULL"} {
+    continue
+  }
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      set worst -1e9
+      break
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst >= $::env(ECO_SETUP_MARGIN) + 30.0} {
+    lappend candidates [list $worst $cell $lvt_name $slvt_name]
+  }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+
+set share_before [eco::slvt_share]
+set group_size 400
+set start 0
+while {$start < [llength $candidates] && [eco::slvt_share] > $::env(ECO_SLVT_SHARE)} {
+  set group [lrange $candidates $start [expr {$start + $group_size - 1}]]
+  foreach item $group {
+    replace_cell [lindex $item 1] [lindex $item 2]
+  }
+  if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+    foreach item $group {
+      replace_cell [lindex $item 1] [lindex $item 3]
+    }
+    if {$group_size <= 25} {
+      break
+    }
+    set group_size [expr {$group_size / 4}]
+    continue
+  }
+  incr start [llength $group]
+}
+set line [format "SLVT share %.1f %% before, %.1f %% after, %d of %d candidates back to LVT" \
+  $share_before [eco::slvt_share] $start [llength $candidates]]
+puts $report $line
+puts "ECO: $line"
+eco::slack_line $report final
 puts $report [format "instances %d before, %d after, fill included" $cells_before \
   [llength [[ord::get_db_block] getInsts]]]
 close $report

@@ -182,10 +182,12 @@ $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
 # flow's extraction and sign-off's on the routed top: run W17's ECO ended
 # at +19.7 ps where sign-off read -4.1 ps on the same path (bank 3's
 # rsp_valid[0] to port 0's retry queue), and run C1's at +11.9 ps where
-# sign-off read +0.4 ps.
+# sign-off read +0.4 ps. It then takes SLVT cells with slack to spare back
+# to LVT until the top's SLVT share is at most 25 %, seven points inside the
+# specification's 32 %.
 TOP_ECO_SDC    = $(ROOT_DIR)/constraints/func/rnc.sdc
 TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_MAX_SLEW=205 \
+TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=25 ECO_MAX_SLEW=205 \
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
                  PLATFORM_DIR=$(PLATFORM_DIR) RNC_ROOT=$(ROOT_DIR) $(PNR_TOP_REPAIR_VARS)
