@@ -83,6 +83,13 @@ C1    rnc_bank     make signoff         +44.7     0           +5.0        0     
 C1    rnc          make signoff         +11.9     0           +8.8        14 edges       0        220,581      C1_clean_checkout.rst
 W16   rnc          global route         n/a       n/a         n/a         2,645 edges    n/a      220,581      C1_clean_checkout.rst
 M5    both         mutants              n/a       n/a         n/a         n/a            n/a      n/a          M5_mutants.rst
+W17   rnc          GDS, routed ECO      +19.7     0           +8.6        15 edges       0        220,581      Z_landing_buffers.rst
+W18   rnc          GDS, routed ECO      +52.7     0           +8.6        15 edges       0        220,581      Z_landing_buffers.rst
+C2    rnc_bank     make signoff         +44.7     0           +5.0        0              0        10,524       C2_clean_checkout.rst
+C2    rnc          make signoff         +52.7     0           +8.6        15 edges       0        220,581      C2_clean_checkout.rst
+W19   rnc          GDS, routed ECO      +52.7     0           +8.6        15 edges       0        220,581      C2_clean_checkout.rst
+C3    rnc_bank     make signoff         +44.7     0           +5.0        0              0        10,524       C2_clean_checkout.rst
+C3    rnc          make signoff         +52.7     0           +8.6        15 edges       0        220,581      C2_clean_checkout.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
