@@ -21,6 +21,11 @@ partition sites of sections 2 to 4 are measured in the final DEF of the
 release run C2, which has the second floorplan that the floorplan document
 describes, and the scan chains of section 9 are those of the same run.
 The outline, pins and partition sites are the same as in runs W3 and C1.
+The release run C3 differs from C2 only in the threshold voltage of 4,800
+cells, which its ECO took from SLVT back to LVT: its final DEF has the same
+components at the same places and the same wires, and no clock cell was
+changed. Every figure of C2 in these notes therefore holds for C3, except
+the top's power, which is given with it.
 
 2. Outline
 ==========
@@ -207,7 +212,8 @@ check of each level's sign-off report of run C2, with its place in that
 level's frame. They are estimates, because the SRAMs' power is the assumed
 figure above. On the testbench's workload at the typical corner the
 partition draws 49.96 mW in run C2, and the top 421.6 mW with each
-partition counted at that figure.
+partition counted at that figure (421.3 mW in C3, whose drop figures are
+those of C2).
 
 ============  ======  ====  ================  ===================================
 Level         Budget  Rail  Worst drop        Place (um)
@@ -518,7 +524,7 @@ stage. The top's models leave out the path exceptions that name
 ``-through`` or ``-to`` points, so they can be tighter than the block.
 
 Run C2 wrote both full sets, and every file in the table below was
-written by it. ``make signoff`` wrote the partition's set from its final
+written by it. The release run C3 wrote the same eighteen files. ``make signoff`` wrote the partition's set from its final
 stage before the partition's sign-off, and the top's set after the top's
 sign-off. Both sign-offs passed. The final stage of the top extracted the
 whole route (a SPEF of 59,177 nets, against 19,111 in the partition's).

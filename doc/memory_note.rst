@@ -48,9 +48,10 @@ mirrored (DEF orientation FN) with its pins to the east, and row bank 1 is
 not (N) with its pins to the west, so both face a 10.0 um channel. Quarters
 0 and 1 lie along the north edge, which carries the partition's pins, and
 the pairs of one row back onto each other across 2.0 um. The table below
-gives the lower-left corners in um from the final DEF of the release run
-C2, whose die is 126.144 um by 83.430 um. They are the same as in runs S3
-and C1, and C2's partition DEF matches C1's byte for byte.
+gives the lower-left corners in um from the final DEF of run C2, whose die
+is 126.144 um by 83.430 um. They are the same as in runs S3 and C1, and
+C2's partition DEF matches C1's byte for byte. The release run C3 built
+the same partition, with the same sign-off figures.
 
 =======  ==============  ==============  ================
 Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
@@ -76,22 +77,22 @@ and 3 are drawn to the pins on the north edge, 54 to 62 um from the mux.
 The check reads every name in a netlist or DEF and every cell name in a
 GDS, and fails on a withdrawn shape or on a file that it cannot read. The
 GDS holds each SRAM as an empty cell of its own name. The table below
-gives the results of the release run C2, whose ``make signoff`` runs the
+gives the results of the release run C3, whose ``make signoff`` runs the
 check on each level's final files (``check-withdrawn-final-rnc_bank`` and
 ``check-withdrawn-final-rnc``).
 
 ===================  ======================================  =======================================
-File                 ``rnc_bank``, run C2                    ``rnc``, run C2
+File                 ``rnc_bank``, run C3                    ``rnc``, run C3
 ===================  ======================================  =======================================
 synthesized netlist  not checked                             not checked
 placed netlist       not checked                             not checked
 placed DEF           not checked                             not checked
-final netlist        pass, 32,448 identifiers                pass, 71,691 identifiers
-final DEF            pass, 42,401 components of 100 masters  pass, 308,214 components of 189 masters
-final GDS            pass, 123 cells                         pass, 227 cells
+final netlist        pass, 32,448 identifiers                pass, 71,693 identifiers
+final DEF            pass, 42,401 components of 100 masters  pass, 308,214 components of 191 masters
+final GDS            pass, 123 cells                         pass, 229 cells
 ===================  ======================================  =======================================
 
-The synthesized and placed files were not checked in run C2 because
+The synthesized and placed files were not checked in run C3 because
 ``make signoff`` runs no target that reads them. The partition's are read
 by ``check-withdrawn-rnc_bank``, which last passed in run W1 on the files
 of run S3, and the top's synthesized netlist by ``check-withdrawn-rnc``.
