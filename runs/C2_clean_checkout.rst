@@ -116,3 +116,31 @@ comparing C3's recorded figures::
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+C3's own checks all passed, and ``make signoff`` ended with status 0 after
+2 h 55 min. The table below gives them.
+
+==================================  ==========================================================
+Check                               Result in C3
+==================================  ==========================================================
+scan shift, partition               pass, 2 chains; the cut chain fails as it must
+reset, partition                    pass; the tied-off reset fails as it must
+scan shift, top                     pass, 8 chains through the banks; lockup-bypass,
+                                    lockup-phase and first-stage-last fail as they must
+reset, top                          pass, no control output unknown after release
+SLVT share                          partition 1.2 %, top 24.4 %, whole design 7.7 %: pass
+channels                            6.480 um at most: pass
+routing layers                      partition M1 to M6, top M1 to M7: pass
+drop share                          VDD 1.746 %, VSS 2.251 % against 2.5 %: pass
+failure cases of the flat checks    each fails its bad input, as it must
+flat timing                         pass in all four sessions (below)
+==================================  ==========================================================
+
+Flat timing of C3 (``make flat``)::
+
+    session      stage    setup ps   hold ps  setup TNS ns  endpoints            top s/h      partition s/h       crossing s/h
+    func_slow    routed       58.6      25.4           0.0        0/0        82.0 / 25.4       113.7 / 26.5        58.6 / 90.5
+    func_fast    routed      176.9       8.5           0.0        0/0        176.9 / 8.5        545.8 / 9.1       320.3 / 30.8
+    shift_slow   routed     4619.0      25.4           0.0        0/0      4619.0 / 25.4      9002.7 / 26.5      5494.6 / 90.5
+    shift_fast   routed     4734.5       6.4           0.0        0/0       4734.5 / 6.4       9434.8 / 9.1      5658.3 / 30.8
+    FLAT TIMING PASS
