@@ -22,17 +22,20 @@ every horizontal wire runs in a strip or in channel 2. The south row faces
 the south strip, so its responses enter the lanes at its pins. The middle
 row faces channel 2 and the north row the north strip, and their responses
 run on M7 straight down over the rows below them to landing buffers in the
-south strip, which drive the lane gates. The fill, slots and misses of the north row run in the north
-strip, those of the middle row in channel 2, except the fill, which
-reaches the middle row from the north strip over the north row.
+south strip, which drive the lane gates. The fill, slots and misses of the
+north row run in the north strip, those of the middle row in channel 2,
+except the fill, which reaches the middle row from the north strip over the
+north row.
 
 The outline, the partition sites, the pins and the supply grid are built by
 the scripts in ``flow/rnc`` from the settings in ``flow/rnc/config.mk`` and
 the partition's abstract. The tables of sections 3 and 5 are printed by
 ``flow/rnc/wire_plan.py`` from the same settings, with the rounding that the
-scripts apply (``make -f flow/rnc/rnc.mk rnc-wire-plan``). The first
-floorplan, with a lane in each of four corridors, is kept in the run record
-of runs T0 to T20 and U1 to U5.
+scripts apply (``make -f flow/rnc/rnc.mk rnc-wire-plan``). That target
+checks every load and budget against its limit, and it fails on the
+response lanes, whose top path comes out 0.5 ps over its budget of 710 ps
+(section 6). The first floorplan, with a lane in each of four corridors, is
+kept in the run record of runs T0 to T20 and U1 to U5.
 
 2. Outlines
 ===========
@@ -43,8 +46,9 @@ of runs T0 to T20 and U1 to U5.
 The partition's routed abstract is 126.144 um by 83.430 um (2,336 sites by
 309 rows), long edge horizontal, 1.51:1. All signal pins lie on M5 on its
 north edge in its own frame: the node bits of the response and the fill
-interleaved from 2.0 um to 87.1 um, and the slot, response tag and valid,
-fill control, miss, configuration and scan pins from 92.9 um to 121.1 um.
+interleaved from 2.0 um to 90.5 um, and the clock, reset, slot, response
+tag and valid, fill control, miss, configuration and scan pins from 92.9 um
+to 123.6 um (final DEF of run C3).
 Its supply pins are the M6 straps of its grid. The abstract obstructs M1 to
 M6 over its whole outline, so the top owns M7 and above over it.
 
@@ -59,19 +63,25 @@ Heights are whole rows of 0.27 um, and partition sites lie on a grid of
 partitions' pins. The table below derives the height of the west leg, from
 south to north.
 
-===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
-Band         Height um  Tracks  Limit  At column A  At column channel  At column B  At leg channel  At bank 6   At bank 7
-===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
-south strip  55.35      2269    75%    1300 (57%)   1652 (73%)         1584 (70%)   1629 (72%)      1471 (65%)  0
-channel 1    2.16       0       60%    0            0                  0            0               none        none
-channel 2    6.48       266     60%    72 (27%)     121 (46%)          49 (18%)     94 (35%)        none        none
-north strip  17.82      731     75%    72 (10%)     420 (57%)          348 (48%)    393 (54%)       none        none
-link hub     27.27      1118    75%    none         none               none         0               45 (4%)     0
-===========  =========  ======  =====  ===========  =================  ===========  ==============  ==========  =========
+===========  =========  ==================================================
+Band         Height um  Reason
+===========  =========  ==================================================
+south strip  55.350     the four lanes with their landing buffers, and the
+                        south row's fill, slots and misses (section 5.4)
+south row    83.430     banks 0 and 1 (banks 6 and 7 in the south leg)
+channel 1    2.160      crossed only, with no rows
+middle row   83.430     banks 2 and 3
+channel 2    6.480      the middle row's own buses, with 2.16 um of rows
+                        for their repeaters and the north row's relays
+north row    83.430     banks 4 and 5
+north strip  17.820     the north row's fill, slots and misses, and the
+                        middle row's fill taps
+total        332.100    1,230 rows
+===========  =========  ==================================================
 
 Rows stop 2.16 um below and above a partition and 1.08 um beside it, so
 channel 1 and the column channels hold no row and channel 2 holds 2.16 um
-of rows for the repeaters of its own buses. The table below derives the west leg's width from west to east.
+of rows. The table below derives the west leg's width from west to east.
 
 ==================  =========  ==============================================
 Band                Width um   Reason
@@ -113,8 +123,9 @@ u_bank7  444.960  55.350   MX           south strip
 4. Pins
 =======
 
-The table below gives the pin groups. Pins on the west edge and on the
-notch's west edge lie on M4, those on horizontal edges on M5.
+The table below gives the pin groups as the final DEF of run C3 places
+them. Pins on the west edge and on the notch's west edge lie on M4, those
+on horizontal edges on M5.
 
 =========================================  ===============================  ==========
 Pins                                       Place                            Span um
@@ -124,17 +135,18 @@ walker port ``p``: response, then request  west edge, every other M4        31.5
 ``core_clk``, ``core_rst_n``               west edge, between ports 1 and   0.3
                                            2
 ``link_clk``, ``link_rst_n``,              notch's south edge, eastwards    9.8
-``link_in_*``                              from 2 um off the inner corner
+``link_in_*``                              from 20 um off the inner corner
 ``link_out_*``                             notch's west edge, northwards    9.5
-                                           from 2 um off the inner corner
+                                           from 20 um off the inner corner
 ``scan_en``, ``test_mode``, ``scan_in``,   south edge under the walker      2.6
 ``scan_out``                               strip
 =========================================  ===============================  ==========
 
 The ports stand from 56.35 um to 184.5 um above the south edge, port 0
 lowest, so that the lanes turn north above the south strip's corner. From
-the south strip's centre a lane climbs at most 141 um, to port 3. The core reset gates the walker handshakes at once,
-so it enters beside them, and its synchronizer is fixed beside the pin.
+the south strip's centre a lane climbs at most 141 um, to port 3. The core
+reset gates the walker handshakes at once, so it enters beside them, and
+its synchronizer is fixed beside the pin.
 The link reset gates the link handshakes, so it enters with the link.
 
 5. Wire plan
@@ -168,7 +180,7 @@ M7     15.6     12.4
 
 A strip therefore carries 41.0 tracks per micrometre across (M2, M4, M6)
 and 54.8 up (M3, M5, M7); M7 over a partition carries 12.4 per
-micrometre, 1,564 tracks over a column. Channel 1 and the channels between
+micrometre, 1,562 tracks over a column. Channel 1 and the channels between
 columns are closed by routing obstructions to the layers that run along
 them, since no bus follows them and a wire that took the short way along
 one filled it in the trial routes of runs V1 to V3; their capacity along
@@ -238,8 +250,8 @@ over it.
 Region       Tracks  Limit  Wires
 ===========  ======  =====  =========
 leg channel  27      60%    0
-bank 6       1564    75%    442 (28%)
-bank 7       1564    75%    45 (3%)
+bank 6       1562    75%    442 (28%)
+bank 7       1562    75%    45 (3%)
 ===========  ======  =====  =========
 
 5.4 Horizontal cuts
@@ -275,8 +287,9 @@ Two groups need more, and each has its reason.
   repair (``flow/rnc/row_crossings.tcl``). No row lies between their ends,
   so a repeater on the way was legalized into the walker or notch strip,
   60 um to the side, and pulled the wire along a channel (run V2). The
-  partition's output drives the middle row's 190 um of M7 and the four
-  lane gates within its 92 fF limit. Setup repair still rebuffers such a
+  partition's output drives the middle row's 190 um of M7 and its landing
+  buffer (below) well within its capacitance limit, 368.6 fF at least in
+  the slow timing view of run C3. Setup repair still rebuffers such a
   net, so ``flow/rnc/row_crossings_check.tcl`` takes those buffers out
   after every repair (4,711 in run V5).
 * The north row's responses (546 nets) run about 290 um, and M7 is
@@ -383,11 +396,15 @@ The response of the north row to port 3 meets its budget with no margin
 on paper, and the trial routes confirm that it is the worst path (section
 8.2). The remedy is to gate each lane from registers beside its segments
 that hold the port of each bank's scheduled response, which the top knows
-at the grant, so that the port valid leaves the path; that is a change of
-the top's RTL after freeze and is not made yet. The core reset also
-reaches each partition from the synchronizer beside its pin, not from a
-register beside the partition (``bank_reset_n`` is the AND of both), a
-path of up to 600 um that no exception covers yet.
+at the grant, so that the port valid leaves the path. That is a change of
+the top's RTL after freeze and was not made, so the path closes through the
+routed ECO's repair (section 8.3). The core reset reaches each partition
+both from a register beside it and from the synchronizer beside its pin,
+since ``bank_reset_n`` is the AND of the two. The path from the
+synchronizer, up to 600 um, is a false path with a written reason and a
+formal proof (Klangor-RNC design review, finding F9), and the reset port's
+own path through the partitions' ``core_rst_n`` pins is bounded at two core
+periods, which the minimum reset length of 8 cycles covers.
 
 The logic allowances are 290 ps for the slot (port register, bank hash
 compare, round-robin grant and broadcast), 140 ps for the lane (AND-OR of
@@ -417,9 +434,25 @@ M9     mesh of 1.6 um, VDD and VSS every 10.8 um      whole die         supply p
 
 The kit's deck wants 45 nm between via cuts above M6, so the M6 to M7 and
 M7 to M8 connections use a cut pitch of 0.078 um and the M8 to M9
-connection 0.114 um. Static drop has not been analysed yet. M8 and M9 have
-no resistance in the platform, so the drop analysis needs their values set
-first.
+connection 0.114 um. The M7 straps are offset so that a VDD and a VSS strap
+pass either side of each partition's middle, where the drop analysis draws
+the partition's power. The platform gives M8 and M9 no resistance, so the
+flow's final report takes their sheet resistance from the extraction rules
+(``flow/rnc/pre_final_report.tcl``) before its drop analysis.
+
+The top's share of the static drop budget is 2.0% per rail, and the
+partition's 0.5% (Klangor-RNC specification, section 9). The table below
+gives sign-off's static drop of run C3, in which each partition draws the
+power of its own sign-off run on the workload. The drop of both levels
+together is that of the drop-share check of the same run. The SRAMs' power
+is the specification's figure at full rate, so these drops are estimates.
+
+====  ================  =================================  =========  ===========
+Rail  Top               Worst place at the top (um)        Partition  Both levels
+====  ================  =================================  =========  ===========
+VDD   1.414% (9.9 mV)   in ``u_bank5`` at (251.4, 272.5)   0.332%     1.746%
+VSS   1.840% (12.9 mV)  in ``u_bank7`` at (508.0, 97.5)    0.411%     2.251%
+====  ================  =================================  =========  ===========
 
 8. Placement
 ============
@@ -508,13 +541,40 @@ global route: -153.5 ps, with the worst path from bank 5's port valid
 through its fan-out to the 273 lane gates and the two lane segments to
 port 2's retry queue.
 
-8.3 Not yet done
-----------------
+8.3 Routed top
+--------------
 
-The trial route meets the plan's overflow target but not its timing
-target of -20 ps at the slow corner (-116.4 ps in W2). The flow runs on
-this floorplan (V6, W2 and W3, in their run record) reached a detailed
-route without violations in W3's first pass and a SPEF of the top, with
-setup at -387.5 ps behind the clock tree on the global route's parasitics.
-The response path of finding F6, the clock tree's detours round the
-partitions and the core reset path of finding F9 are open.
+The release run C3 took this floorplan through scan, the clock tree,
+global and detailed routing, the routed ECO and the final stage. The table
+below gives its figures. Sign-off figures are those of the sign-off
+command, and the others come from the flow and the channel check of the
+same run.
+
+========================  ==================================================
+Item                      Run C3
+========================  ==================================================
+global route              15 gcell edges over the adjusted capacity (11 on
+                          M2, 2 on M4 and 2 on M6), all in the walker
+                          strip's south end within 32 um of the west edge
+                          and 56 um to 77 um above the south edge, where
+                          port 0's pins begin, each with free tracks
+M7 in the global route    24.6% of its capacity used, no edge over
+detailed route            0 violations and 0 of 59,177 signal nets open in
+                          sign-off's routing check, with 268 markers left
+                          in the router's own report where the link pins
+                          end on the notch edge
+routed ECO                setup +14.9 ps before and +52.7 ps after, hold
+                          +8.6 ps
+sign-off setup            +37.5 ps, from bank 3's ``rsp_valid[0]`` to port
+                          0's response queue (``func``, slow corner)
+sign-off hold             +8.4 ps (fast corner)
+worst slew at sign-off    270.8 ps against 320 ps
+widest channel            6.480 um (channel 2)
+========================  ==================================================
+
+The global route's overflow stands in ``signoff/pending``. The trial
+route's gate of -20 ps for detailed routing was not met (-116.4 ps in W2),
+and no script holds the flow to it. The routed top closes setup instead
+through the routed ECO, whose setup margin of 35 ps covers the 24 ps by
+which the flow's extraction reads the long paths faster than sign-off's
+(run W17).
