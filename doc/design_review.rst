@@ -7,9 +7,12 @@ Klangor-RNC design review
 
 The plan was reviewed for faults in ordinary operation, at limits, errors
 and mode changes, and against its budgets. Each finding below has a
-failing case, the fix taken into the plan, and the test or run that covers
-it. No requirement was eased. Bench runs and cases are those of the
-top-level testbench; the models are the two Murphi protocol models.
+failing case, the fix taken into the plan, and the test, check or run that
+covers it. No requirement was eased. Bench runs and cases are those of the
+top-level testbench, and every bench case named here passed in the release
+run C3. The models are the two Murphi protocol models, which ``make model``
+runs outside the release run. A finding that no test or run covers says
+so, with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +27,7 @@ top-level testbench; the models are the two Murphi protocol models.
      - A registered ready over a one-deep port register accepts one request every other cycle, 2.0 nodes per cycle at most.
      - serious
      - Two-entry input queue per port; ready means fewer than two held.
-     - Bench run workload (case workload_throughput, 3.18 nodes per cycle) and run hits (case r1_back_to_back).
+     - Bench run workload (case workload_throughput, 3.18 nodes per cycle in run C3) and run hits (case r1_back_to_back, 160 hits accepted back to back).
    * - R2
      - A reset in mid-fill loses flit framing, and data flits are then read as headers.
      - serious
@@ -34,12 +37,12 @@ top-level testbench; the models are the two Murphi protocol models.
      - A stale registered own-slot request reserves the wrong port, and two banks drive one lane.
      - serious
      - Four-entry own-slot queue per bank with credits, granted and executed in order.
-     - Bench run misses (case r3_replay_mixed_ports); lane assertion in the top; bank pipeline model.
+     - Bench run misses (case r3_replay_mixed_ports); the top's assertion a_one_bank_per_lane, active in every bench run; bank pipeline model.
    * - R4
      - A port accepts a transfer in the cycle in which a reset starts.
      - serious
      - Ready and valid outputs gated by the asynchronously asserted reset; the link ports from link_clk registers (see N1).
-     - Bench reset runs (cases r4_*_reset_phases) with the bench's no-handshake-in-reset check.
+     - Bench reset runs (cases r4_*_reset_phases) with the bench's check that no handshake completes in reset, and the top's assertions a_no_request_in_reset, a_no_response_in_reset, a_no_link_in_in_reset and a_no_link_out_in_reset.
    * - R5
      - After a core reset the ports open before the chip ID is written, and requests carry the reset chip ID.
      - serious
@@ -53,23 +56,23 @@ top-level testbench; the models are the two Murphi protocol models.
    * - R7
      - M7 over the second column and the horizontal cut there are over capacity.
      - serious
-     - Top of about 650 um by 325 um; banks 6 and 7 reach lanes 2 and 3 through a strip of 16 um or more on the notch's west edge.
-     - Floorplan document's wire budget; global routing of the top without overflow (first floorplan: 13.6% of the die over capacity in run U5; second floorplan: see section 3, finding F1).
+     - Top of about 650 um by 325 um (frozen at 664.2 um by 332.1 um); banks 6 and 7 reached lanes 2 and 3 through a strip on the notch's west edge. The second floorplan puts all four lanes in one south strip (finding F1).
+     - Wire plan, sections 5.3 and 5.4, and the routed top of run C3 (second floorplan, section 3, finding F1): no global-route edge over on M7 or at column B, and sign-off's routing check passes. The first floorplan left 13.6% of the die over capacity (run U5).
    * - R8
      - Stage X and R distances understated.
      - minor
      - Register-to-register distances quoted (760 um and 820 um).
-     - Placed top timing (+55.7 ps in run T20) and flat timing across the hierarchy (run F1 on the placed top; open on the routed top, which has no SPEF in run U5).
+     - Sign-off timing of the routed top in run C3 (setup +37.5 ps, worst from bank 3 to port 0's response queue in stage R) and flat timing across both levels in the same run (+58.6 ps, worst on the response lanes; slot inputs +121.8 ps).
    * - R9
      - The top's own cells exceed 18,000.
      - minor
      - The plan estimates about 25,000; trial synthesis corrects the size.
-     - Cell counts of the first synthesis in the specification, section 5 (32,142 cells in synthesis, run T8).
+     - Cell counts of the first synthesis in the specification, section 5, and the size check of the top's sign-off in run C3 (31,066 cells, buffers and ties aside, against the 36,000 of the limits).
    * - R10
      - Partition outline off the site grid and under 52%; derated SRAM setup is 55 ps.
      - minor
      - Outline set on the site grid from trial synthesis; 55 ps used.
-     - Floorplan check script, 51.98% at the start (run P1).
+     - Floorplan check of the placed partition (``check-floorplan-rnc_bank``, a landing check): 51.98% at the start in run P1 and 52.02% on the frozen outline of run C3. The constraints derate the SRAM checks by 10%.
 
 2. Later findings
 =================
@@ -105,12 +108,12 @@ plan and is listed with its fix.
      - The top's drop check has no power figure for the hardened banks.
      - minor
      - At the top each bank counts with its own sign-off run's power, SRAMs included, which is the sign-off command's rule for a hardened block.
-     - Top sign-off power and drop report (open: run S5 stops before power, as the routed top's parasitics cannot be extracted).
+     - Power and drop checks of the top's sign-off in run C3: each partition counts with the 49.96 mW of its own run, 421.3 mW in all on the workload, and the drop is 1.414% (VDD) and 1.840% (VSS) against 2.0%.
    * - N5
      - A walker port that never takes responses holds its replays and stalls every port's misses.
      - minor
      - Liveness rule in the interface manual: each port takes its responses within bounded time.
-     - Bench run stall (case rsp_stall_release); bank pipeline model (counterexample P2).
+     - Bench run stall (case rsp_stall_release); bank pipeline model (counterexample P2). The rule binds the walker cluster, so the integration notes state it (section 11.1).
 
 3. Review of the second top floorplan
 =====================================
@@ -133,63 +136,63 @@ review of the new plan itself, each with its failing case.
    * - F1
      - Lanes split between the north and south strips put 1,169 wires on M7 over the south row and 823 over the others, above 75% of the usable tracks; a wider outline adds no M7 over a column.
      - serious
-     - All four lanes in one south strip; the middle row faces channel 2 and the north row the north strip, so M7 over each row carries 554 or 576 wires of 1,564 (35% to 37%).
-     - Wire plan, section 5.3; trial routes V4 and V5 (no M7 overflow); flow run W2.
+     - All four lanes in one south strip; the middle row faces channel 2 and the north row the north strip, so M7 over each row carries 554 or 576 wires of 1,562 (35% to 37%).
+     - Wire plan, section 5.3; trial routes V4 and V5 (no M7 overflow); flow run W2; the global route of run C3, with 24.6% of M7 used and no M7 edge over.
    * - F2
      - A capacity taken after the router's layer adjustments and then derated again leaves 33% to 41% of the raw tracks, so no lane or fill fits any channel on paper.
      - serious
      - Capacity counted once: raw tracks less straps, half of M2 for pin access and a tenth of M3 to M7 for via stacks; the router gets the same two adjustments.
-     - Wire plan, section 5.1; trial route V5 (overflow on 14 gcell edges) and flow run W2.
+     - Wire plan, section 5.1; trial route V5 (overflow on 14 gcell edges) and flow run W2. The global route of run C3 ends with 15 gcell edges over the adjusted capacity, all in the walker strip's south end and each with free tracks. That overflow stays open in ``signoff/pending``.
    * - F3
      - The fill from the notch has no route to the north and middle rows inside the limits, through the column channel (123%) or the notch strip with lanes in it (124%).
      - serious
      - Route F-N up the notch strip (50%) and west in the north strip (57% at most), with one held tap over each column for the middle row; route F-S over bank 6. The longest fill route is 551 um against the 660 ps budget.
-     - Wire plan, sections 5.2 and 6; trial route V5; fill input timing on the routed top (open).
+     - Wire plan, sections 5.2 and 6; trial route V5. In the flat timing of run C3 the fill inputs keep +59.3 ps of setup, but the top takes 768.8 ps of the cycle outside the partition against the budget of 660 ps, so the path closes on the partition's own margin. The budget itself is not met (open).
    * - F4
      - At the column-channel cut the plan must carry about 2,197 wires, and the frozen outline does not grow.
      - serious
      - The cut now carries 1,652 wires in the south strip (73%), 121 in channel 2 (46%) and 420 in the north strip (57%), inside the frozen L.
-     - Wire plan, section 5.4; trial routes V4 and V5.
+     - Wire plan, section 5.4; trial routes V4 and V5; the global route of run C3, with no edge over at the column-channel cut.
    * - F5
      - Placed slack lost 263 ps to 408 ps on every trial route (T5, T9, T10, T20), so placed slack alone is no gate for detailed routing.
      - minor
      - The trial route repairs setup on its own parasitics, as the flow does, and its figure gates detailed routing.
-     - Trial routes V4 and V5 (placed +83.9 ps, routed -153.5 ps after repair) and W2 (+64.4 ps, -116.4 ps); the gate of -20 ps is not met (open).
+     - Trial routes V4 and V5 (placed +83.9 ps, routed -153.5 ps after repair) and W2 (+64.4 ps, -116.4 ps). The gate of -20 ps was not met, and no script holds the flow to it (open). The routed top of run C3 reaches +37.5 ps at sign-off through the routed ECO instead.
    * - F6
      - The response of the north row reaches port 3 over 701 um, and each bank's port valid fans out to 273 lane gates (at least three buffer levels); with clock OCV the path uses the whole 710 ps budget, not 481 ps as first counted. The trial routes' worst path is this one.
      - serious
      - Budget table recounted over every bank with the fan-out and OCV terms; gating each lane from registers beside its segments that hold the port scheduled at the grant would take the valid out of the path (a change of the top's RTL, not made).
-     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path). The routed top meets setup at sign-off after the routed ECO (runs W6 and W9, 42 of 42 slack items); the RTL change was not made, and the path's margin rests on the ECO's repair.
+     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path). In run C3 it is still the worst path at sign-off, +37.5 ps from bank 3's rsp_valid[0] to port 0's response queue after the routed ECO, and flat timing reads +58.6 ps on the lane outputs with 862.4 ps outside the partition against the budget of 710 ps. The RTL change was not made, so the margin rests on the ECO's repair (open).
    * - F7
      - The slot route started at the arbiter, level with channel 2, and left out the 155 um from port 0's register to it; with it the margin was about +40 ps before OCV.
      - serious
      - Arbiter and own-slot queues moved east of ports 1 and 2; the route is counted from port 0's register (658 um, +108 ps with OCV).
-     - Wire plan, section 6; trial route W2.
+     - Wire plan, section 6; trial route W2; flat timing of run C3, where the slot inputs keep +121.8 ps with 808.8 ps outside the partition against the budget of 810 ps.
    * - F8
      - The budgets leave out clock OCV, although the hub's flops and a far bank's clock pin share only the root of a tree about 520 ps deep on each side (about 50 ps).
      - minor
      - 50 ps of clock OCV added to every row of the budget table.
-     - Wire plan, section 6; sign-off timing of the routed top with 5 % derates on every cell and net (runs W6 and W9, slack passes).
+     - Wire plan, section 6; sign-off timing of the routed top with 5% derates on every cell and net (run C3, 42 of 42 slack items), and flat timing of both levels together in the same run.
    * - F9
      - The core reset reaches each partition from the synchronizer beside its pin, through the AND that forms bank_reset_n, up to 600 um, and no exception or budget row covers it; the trial route of V5 missed it by 12.6 ps at bank 0.
      - minor
-     - A false path from the synchronizer's second stage to the partitions' core_rst_n and miss_ready pins, with its written reason: at the edge that releases the synchronizer every registered copy still holds reset, so the path carries no change within the cycle.
-     - Formal proof bank_reset_release (``make exception-proofs``, a landing check), which fails on two broken copies of the reset controller; sign-off runs W6 and W9 (the path was the worst at -154 ps on W3's layout before the exception).
+     - A false path from the synchronizer's second stage to the partitions' core_rst_n and miss_ready pins, with its written reason: at the edge that releases the synchronizer every registered copy still holds reset, so the path carries no change within the cycle. The reset port's own path through the partitions' core_rst_n pins is bounded at two core periods, which the minimum reset length covers.
+     - Formal proof bank_reset_release (``make exception-proofs``, a landing check), which fails on two broken copies of the reset controller and passed again on commit 3db26b5; sign-off's exception check of run C3, which names this false path as one that needs the project's proof; flat timing of run C3 (reset inputs +207.7 ps). The path was the worst at -154 ps on W3's layout before the exception.
    * - F10
      - The responses' tag, valid and retry wires of two rows (42) share a window that an M7 strap pair crosses, 28 counted tracks over column A.
      - minor
      - The jogs beside the window in the north strip and channel 2 are stated; they are not in the count.
-     - Wire plan, section 5.5; trial route V5 (no M7 overflow).
+     - Wire plan, section 5.5; trial route V5 and the global route of run C3 (no M7 edge over).
    * - F11
      - The wire plan took one named bank and column centres for each budget row, and used the fill route for the misses.
      - minor
      - Each row now takes the maximum over all banks on its own route to the farthest pin.
-     - Wire plan, section 6.
+     - Wire plan, section 6, as ``make -f flow/rnc/rnc.mk rnc-wire-plan`` prints it.
    * - F12
      - A changed strip silently gives another outline, so the wire plan's failing case tested a different die.
      - minor
      - The wire plan fails when the outline is not the frozen 664.2 um by 332.1 um; its failing case now moves 15 um from the south strip to the north strip.
-     - ``make -f flow/rnc/rnc.mk rnc-wire-plan-bad``.
+     - ``make -f flow/rnc/rnc.mk rnc-wire-plan-bad``, whose case fails as it must (the south strip at 101% of its tracks at the column channel, on the partition abstract of run C3). The plan itself now also fails its check, on the response lanes' budget (0.5 ps over), so the case does not tell the two apart (open).
 
 Four document errors of the same review (a fill count of 301 for 307, a tap
 net of 88 um for 93 um, the halo given only across rows, and the lanes'
