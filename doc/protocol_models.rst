@@ -109,17 +109,19 @@ resets
 =======================  ==========  ===============  ===============  ==========  ==========
 
 The walks are two on port 0 and one on port 1 in the bank model. The
-results below are from one run of ``make model`` on the revision that
-adds this document, with rumur 2025.02.02, one thread, on one core. The
-time is the verifier's own and leaves out generation and compilation.
+results below are from one run of ``make model`` on commit 3db26b5, whose
+models are those of the release run C3, with rumur 2025.02.02, one thread,
+on one core. The time is the verifier's own and leaves out generation and
+compilation. The models have not changed since the revision that added
+this document, and the state counts equal those of its first run.
 
 ===============================  ==========  ==========  =======
 Run                              States      Time (s)    Verdict
 ===============================  ==========  ==========  =======
-rnc_link, one core reset         2,679,783   71          pass
-rnc_link, two core resets        1,694,943   58          pass
-rnc_bank, two banks              408,926     22          pass
-rnc_bank, one bank               1,909,532   79          pass
+rnc_link, one core reset         2,679,783   70          pass
+rnc_link, two core resets        1,694,943   44          pass
+rnc_bank, two banks              408,926     20          pass
+rnc_bank, one bank               1,909,532   94          pass
 ===============================  ==========  ==========  =======
 
 The models leave out the following:
@@ -242,7 +244,8 @@ L5   Without a bound on fill lifetime, an    the generation assumption of sectio
      (first version of the model)
 ===  ======================================  ======================================  ======================================
 
-The top-level testbench holds the directed tests as follows. P1 is the
+The top-level testbench holds the directed tests as follows, and each of
+them passed in the release run C3. P1 is the
 case ``p1_retries_one_port`` of the retries run and P2 the stalled-port run.
 For L1, every acknowledge in every run is checked against the token of the
 latest register 1 write, and the case ``invalidate_lost_link_reset`` of the
@@ -258,7 +261,8 @@ old fill that differs from the new line only in its epoch must be dropped.
 
 ``make model`` runs ``model/murphi/run_models.sh``, which compiles and runs
 both models at every size and prints one line per run with its verdict,
-state count and time. It writes its scratch files under ``build/murphi``.
+state count and time. It writes its scratch files under ``build/murphi``,
+or under the folder that ``MURPHI_WORK`` names.
 It exits with 0 when every run passes, 1 when a run finds an error, and 2
 when rumur or a C compiler is missing, a constant cannot be set, a
 compilation fails, the output has no verdict or state count, or a model
