@@ -48,10 +48,9 @@ mirrored (DEF orientation FN) with its pins to the east, and row bank 1 is
 not (N) with its pins to the west, so both face a 10.0 um channel. Quarters
 0 and 1 lie along the north edge, which carries the partition's pins, and
 the pairs of one row back onto each other across 2.0 um. The table below
-gives the lower-left corners in um from the final DEF of run C2, whose die
-is 126.144 um by 83.430 um. They are the same as in runs S3 and C1, and
-C2's partition DEF matches C1's byte for byte. The release run C3 built
-the same partition, with the same sign-off figures.
+gives the lower-left corners in um from the final DEF of the release run
+C3, whose die is 126.144 um by 83.430 um. They are the same as in runs S3,
+C1 and C2.
 
 =======  ==============  ==============  ================
 Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
@@ -65,7 +64,7 @@ Quarter  Row bank 0, FN  Row bank 1, N   Channel x (um)
 The tag macros of ways 0 to 3 stand in one column on the east edge at
 x = 110.974 um and y = 28.080, 35.136, 42.240 and 49.296 um, orientation N,
 with their pins to the west and the way compare just beside them. In run
-C2 each quarter's row-bank mux stands in its channel, except 7 of the 64
+C3 each quarter's row-bank mux stands in its channel, except 7 of the 64
 bits of quarter 1, which lie just below the row bank 0 macro within 1.2 um
 of the channel. The response registers of quarters 0 and 1 stand beside
 their channels, 4 to 6 um from the mux (median), but those of quarters 2
@@ -84,19 +83,22 @@ check on each level's final files (``check-withdrawn-final-rnc_bank`` and
 ===================  ======================================  =======================================
 File                 ``rnc_bank``, run C3                    ``rnc``, run C3
 ===================  ======================================  =======================================
-synthesized netlist  not checked                             not checked
-placed netlist       not checked                             not checked
-placed DEF           not checked                             not checked
+synthesized netlist  not checked by the run                  not checked by the run
+placed netlist       not checked by the run                  not checked by the run
+placed DEF           not checked by the run                  not checked by the run
 final netlist        pass, 32,448 identifiers                pass, 71,693 identifiers
 final DEF            pass, 42,401 components of 100 masters  pass, 308,214 components of 191 masters
 final GDS            pass, 123 cells                         pass, 229 cells
 ===================  ======================================  =======================================
 
-The synthesized and placed files were not checked in run C3 because
-``make signoff`` runs no target that reads them. The partition's are read
-by ``check-withdrawn-rnc_bank``, which last passed in run W1 on the files
-of run S3, and the top's synthesized netlist by ``check-withdrawn-rnc``.
-No target reads the top's placed files.
-In run W1 the check failed, as it must, on the netlist case kept for it and
+``make signoff`` runs no target that reads the synthesized and placed
+files. The landing checks read them: ``check-withdrawn-rnc_bank`` the
+partition's synthesized netlist and its placed netlist and DEF, and
+``check-withdrawn-rnc`` the top's synthesized netlist. The same script,
+run on those files of C3's build after the run, passed all four (22,559,
+27,920 and 19,330 identifiers in the netlists, 16,702 components of 87
+masters in the DEF). No target reads the top's placed files. The check
+fails, as it must, on the netlist case kept for it
+(``check-withdrawn-selftest``, a landing check), and in run W1 it failed
 on copies of the final netlist, DEF and GDS into which a withdrawn shape
 had been written.
