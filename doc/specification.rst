@@ -155,7 +155,8 @@ miss table                  16    fixed by the 4-bit index field of the request 
 With every port busy, uniformly spread pointers and round-robin grants, the
 head of each port's input queue blocks the port when its bank is taken.
 The plan's estimate is about 3.3 nodes per cycle against a target of 3.0.
-The workload run of the testbench measures it.
+The workload run of the testbench measures it, at 3.18 nodes per cycle in
+the release run C3.
 
 4. Bank organization
 ====================
@@ -226,10 +227,15 @@ without its 1,678 tap cells. The planned sizes are therefore corrected to
 about 14,500 cells per partition and 32,000 at the top after synthesis,
 about 148,000 in all. Placement adds repair buffers: the top held 56,339
 cells after placement in run T8, most of them repeaters on the lanes and
-buses between the hubs and the banks, for 7,920 um2. The partition's cells are simple: about a third of its logic is the
-pool and the miss table in flip-flops, and the SRAMs hold the cache
-itself. The counts at 32 and 64 entries come from trial synthesis of the
-partition alone.
+buses between the hubs and the banks, for 7,920 um2. The partition's cells
+are simple: about a third of its logic is the pool and the miss table in
+flip-flops, and the SRAMs hold the cache itself. The counts at 32 and 64
+entries come from trial synthesis of the partition alone.
+
+In the release run C3 synthesis gives 13,185 cells for the partition and
+31,189 for the top's own logic. The routed design holds 18,116 cells in
+each partition and 56,229 at the top, 201,157 in all, without fill and
+taps.
 
 The sign-off limits keep twice the first estimates as their size bounds
 (52,000 cells for the partition and 36,000 for the top), so both levels lie
@@ -318,7 +324,7 @@ synchronizer's first stage.
 
 The floorplan and its wire plan are given in the floorplan document
 (Klangor-RNC floorplan and wire plan). In short, the top is a 2:1 rectangle
-of about 650 um by 325 um with its northeast quarter notched out for the
+of 664.2 um by 332.1 um with its northeast quarter notched out for the
 chip's network router. Banks 0 to 5 stand in two columns by three rows in
 the west leg, and banks 6 and 7 in the south leg's bottom row. The walker
 hub is a strip on the west edge, and the link hub a strip under the
@@ -333,9 +339,9 @@ edge that faces the lanes.
 8.1 SRAM timing
 ---------------
 
-The SRAM views are typical only, so sign-off derates them by 10%. Clock to
-output is 218 ps (240 ps derated), and setup and hold 50 ps (55 ps
-derated).
+The SRAM views are typical only, so the constraints derate them by 10%,
+twice the 5% of the cells. Clock to output is 218 ps (240 ps derated), and
+setup and hold 50 ps (55 ps derated).
 
 8.2 Main paths
 --------------
@@ -357,6 +363,12 @@ Repeated wires cost about 0.55 ps/um at the slow corner. Walker ports have
 445 ps of input and output delay and link ports 715 ps, so every port is
 registered at the boundary.
 
+On the routed design of the release run C3 the worst setup slack at the
+slow corner is +82.9 ps in the partition (a response output) and +37.5 ps
+at the top (stage R, from bank 3 to port 0's response queue), and timing
+both levels flat gives +58.6 ps on the same stage R path. The paths that
+touch an SRAM rest on its typical view and are estimates.
+
 8.3 Partition port budgets
 --------------------------
 
@@ -375,6 +387,21 @@ M6, where its supply pins lie. The top carries power on an M8 and M9 mesh
 joined to the partitions' M6 pins through M7. At the top, each bank's power
 is that of its own sign-off run on the workload, SRAMs included.
 
+The table below gives the figures of the release run C3 on the workload at
+the typical corner. The SRAMs count with their abstract Liberty views and
+the figures above, 45.0 mW in each partition, so the figures are
+estimates.
+
+=========================  ==============  ============  ============
+Figure                     ``rnc_bank``    ``rnc``       Both levels
+=========================  ==============  ============  ============
+power                      49.96 mW        421.3 mW      421.3 mW
+static drop, VDD           0.332%          1.414%        1.746%
+static drop, VSS           0.411%          1.840%        2.251%
+=========================  ==============  ============  ============
+
+The top's power includes its eight partitions.
+
 10. Verification
 ================
 
@@ -390,8 +417,13 @@ largest such latency it saw.
 
 Flat timing across the hierarchy, the scan-shift simulation, the
 four-state reset simulation, the Vt mix, the starting utilization, the
-channel widths and the withdrawn-shape check are the project's own scripts.
-Every other check is the sign-off command's.
+channel widths, the routing layers, the static drop of both levels
+together and the withdrawn-shape check are the project's own scripts, as
+are the formal proofs of the timing exceptions inside one clock and of the
+surviving mutants. Every other check is the sign-off command's. The
+release run C3 ran the sign-off command and every one of these scripts
+except the starting utilization's floorplan check and the proofs, which
+are landing checks, and all passed.
 
 11. RTL freeze
 ==============
