@@ -445,7 +445,8 @@ partition's 0.5% (Klangor-RNC specification, section 9). The table below
 gives sign-off's static drop of run C3, in which each partition draws the
 power of its own sign-off run on the workload. The drop of both levels
 together is that of the drop-share check of the same run. The SRAMs' power
-is the specification's figure at full rate, so these drops are estimates.
+comes from their abstract Liberty views and the specification's figures at
+full rate, so these drops are estimates.
 
 ====  ================  =================================  =========  ===========
 Rail  Top               Worst place at the top (um)        Partition  Both levels
