@@ -202,14 +202,15 @@ old epoch and be dropped.
 on timing budgets). Every output comes straight from a register, and every
 input is registered at the bank's boundary before any logic, except
 ``fill_valid`` and ``miss_ready``, which are decoded by a small amount of
-logic.
+logic, and ``core_rst_n``, the synchronous reset of every register.
 
 =====================  ====  =====  ===============================================
 Port                   Dir   Width  Description
 =====================  ====  =====  ===============================================
 ``core_clk``           in    1      core clock
-``core_rst_n``         in    1      core reset, synchronized and registered by the top;
-                                    synchronous, active low
+``core_rst_n``         in    1      core reset, asserted with the top's synchronizer
+                                    and released one edge after it from a register at
+                                    the top; synchronous, active low
 ``req_valid``          in    1      walker request slot
 ``req_port``           in    2      walker port of the request
 ``req_ptr``            in    36     pointer
@@ -452,7 +453,9 @@ request flits of different banks               order free
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain. ``test_mode`` bypasses the synchronizers.
 All other registers are scan flip-flops with synchronous reset. Each
-partition receives the core reset from a register at the top.
+partition receives the core reset as the AND of the synchronizer's output
+and a register of its own at the top, so it enters reset together with the
+top and leaves it one ``core_clk`` edge after the synchronizer.
 
 7.2 Core reset alone
 --------------------
