@@ -271,7 +271,9 @@ on ``scan_en``.
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain, which ``test_mode`` bypasses. Every other
 flip-flop is a scan flip-flop with synchronous reset. Each bank receives the
-core reset from a register at the top.
+core reset as the AND of the synchronizer's output and a register of its
+own at the top, so it enters reset at once and leaves it one edge after the
+synchronizer.
 
 Every port's ready or valid output toward the walkers is gated by the
 asynchronously asserted core reset, so no walker handshake completes in the
