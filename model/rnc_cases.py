@@ -31,7 +31,7 @@ STEP_FIELDS = [("case_id", 8), ("flags", 16), ("chip_id", 8), ("epoch", 8), ("va
 FLIT_FIELDS = [("step", 16), ("flags", 8), ("spare", 4), ("ptr", 36)]
 
 # request flags
-PROBE, BURST, LOAD, TRIGGER, GATE = 1, 2, 4, 8, 16
+PROBE, BURST, LOAD, TRIGGER, GATE, AFTER_ACK = 1, 2, 4, 8, 16, 32
 
 # step flags
 CONFIG, INVALIDATE, HOLD, MUST, WINDOW, STALE, JUNK, INV_MID = 1, 2, 4, 8, 16, 32, 64, 128
@@ -798,6 +798,25 @@ def config():
         traffic[1].append((target, 0, 60))
         run.step("resend_filling_entry", traffic, flags=MUST, reset=LINK, trigger=AT_TIME,
                  param=400, stall_port=0, stall_cycles=1200, delay=(2, 8), late=below)
+
+    # The interface manual gives no order for the sweep, so any set may be
+    # the last one cleared. Each round holds four sets in every bank, and
+    # each port reads them again from the first cycle after the acknowledge,
+    # one bank a cycle, so that every set index is read in that first cycle
+    # once. Every read must miss and fetch the node of the new tree.
+    for first_set in range(0, 64, 4):
+        round_number = first_set // 4
+        traffic = [[] for _ in range(rm.PORTS)]
+        for port in range(rm.PORTS):
+            for offset in range(8):
+                bank = (round_number + 2 * port + offset) % 8
+                traffic[port].append(run.pointers.make(bank=bank, set_index=first_set + port))
+        held = [[(ptr, 0, 0) for ptr in traffic[port]] for port in range(rm.PORTS)]
+        run.step("invalidate_first_cycle", held, flags=MUST, delay=(1, 8))
+        run.step("invalidate_first_cycle", held, flags=MUST)
+        again = [[(ptr, AFTER_ACK if n == 0 else 0, 0) for n, ptr in enumerate(traffic[port])]
+                 for port in range(rm.PORTS)]
+        run.step("invalidate_first_cycle", again, flags=INVALIDATE | MUST, delay=(1, 8))
     return run
 
 

@@ -110,6 +110,7 @@ module rnc_tb;
   // ==========================================================================
 
   int   walk_step = -1;
+  int   ack_count;
   logic walker_done      [4];
   logic walker_gate_done [4];
   int   walker_accepted  [4];
@@ -124,6 +125,9 @@ module rnc_tb;
   int   latency_max      [4];
   int   latency_count    [4];
   int   burst_count      [4];
+  int     walker_ack_first [4];
+  longint walker_ack_cycle [4];
+  int     walker_ack_wait  [4];
 
   for (genvar p = 0; p < 4; p++) begin : walker
     rnc_tb_walker #(.PORT(p)) u_walker (
@@ -131,6 +135,7 @@ module rnc_tb;
       .core_rst_n        (core_rst_n),
       .walk_step         (walk_step),
       .cycle             (cycle),
+      .ack_count         (ack_count),
       .req_valid         (walker_req_valid[p]),
       .req_ready         (walker_req_ready[p]),
       .req_ptr           (walker_req_ptr[p]),
@@ -152,7 +157,10 @@ module rnc_tb;
       .latency_min       (latency_min[p]),
       .latency_max       (latency_max[p]),
       .latency_count     (latency_count[p]),
-      .burst_count       (burst_count[p])
+      .burst_count       (burst_count[p]),
+      .ack_first_count   (walker_ack_first[p]),
+      .ack_first_cycle   (walker_ack_cycle[p]),
+      .ack_wait_max      (walker_ack_wait[p])
     );
   end
 
@@ -172,7 +180,7 @@ module rnc_tb;
   int          start_count, start_kind;
   int          accept_count, accept_kind, accept_pos;
   int          request_count;
-  int          ack_count, invalidate_writes;
+  int          invalidate_writes;
   int          in_stall_cycles, out_stall_cycles;
   int          fills_sent, stale_sent, bogus_sent, junk_sent, resends, same_entry_count;
   int          first_flit_count;
@@ -302,6 +310,16 @@ module rnc_tb;
     end
   end
 
+  // first core edge at which the home chip has taken an acknowledge
+  int     ack_count_seen = 0;
+  longint ack_edge_cycle = -1;
+
+  always @(posedge core_clk)
+    if (ack_count != ack_count_seen) begin
+      ack_count_seen = ack_count;
+      ack_edge_cycle = cycle;
+    end
+
   // ==========================================================================
   // Watchdog and throughput window
   // ==========================================================================
@@ -398,6 +416,21 @@ module rnc_tb;
     void'($value$plusargs("test=%s", test_name));
     $readmemh({"tests/cases/", test_name, ".steps.hex"}, steps);
     $readmemh({"tests/cases/", test_name, ".cases.hex"}, case_names);
+  end
+
+  // ports whose first walk of a step waits for the step's acknowledge
+  request_t   requests      [MAX_REQUESTS];
+  logic [3:0] ack_ports     [MAX_STEPS];
+
+  initial begin
+    for (int n = 0; n < MAX_REQUESTS; n++)
+      requests[n] = '1;
+    for (int n = 0; n < MAX_STEPS; n++)
+      ack_ports[n] = '0;
+    $readmemh({"tests/cases/", test_name, ".requests.hex"}, requests);
+    for (int n = 0; n < MAX_REQUESTS && requests[n].step != END_REQUEST; n++)
+      if (requests[n].flags[R_AFTER_ACK] && int'(requests[n].step) < MAX_STEPS)
+        ack_ports[requests[n].step][requests[n].port] = 1'b1;
   end
 
   // ==========================================================================
@@ -662,6 +695,7 @@ module rnc_tb;
     int    acks_before;
     int    stall_before;
     int    resets_before;
+    int    ack_first_before [4];
     int    id;
     st = steps[number];
     id = int'(st.case_id);
@@ -673,6 +707,7 @@ module rnc_tb;
     acks_before   = ack_count;
     stall_before  = in_stall_cycles;
     resets_before = resets_applied;
+    ack_first_before = walker_ack_first;
     reset_walking = 1'b0;
     step_number   = number;
 
@@ -689,8 +724,14 @@ module rnc_tb;
     end
     if (st.flags[S_CONFIG])
       host_op(0, {4'h0, st.epoch[3:0], st.chip_id}, 1'b1);
-    if (st.flags[S_INVALIDATE])
+    // Walks that wait for the acknowledge are handed out before the
+    // invalidate, so that each is presented at the first edge after it.
+    if (st.flags[S_INVALIDATE] && ack_ports[number] != '0) begin
+      walk_step = number;
+      host_op(1, new_token(), 1'b1);
+    end else if (st.flags[S_INVALIDATE]) begin
       invalidate();
+    end
 
     walk_step = number;
     if (st.flags[S_INV_MID]) begin
@@ -730,6 +771,11 @@ module rnc_tb;
     if (st.flags[S_ONE_ACK] && ack_count - acks_before != 1)
       fail($sformatf("step %0d: %0d acknowledges for one invalidate that arrived",
                      number, ack_count - acks_before));
+    for (int p = 0; p < 4; p++)
+      if (ack_ports[number][p] && (walker_ack_first[p] == ack_first_before[p]
+                                   || walker_ack_cycle[p] != ack_edge_cycle))
+        fail($sformatf("step %0d: port %0d presented no walk in the first cycle after the acknowledge",
+                       number, p));
     if (resets_applied > resets_before && reset_walking && st.reset_kind[0]
         && !st.flags[S_HOST_WAIT] && sum4(walker_first) == first_before)
       fail($sformatf("step %0d: no walker request was presented in the first cycle after the reset",
@@ -749,6 +795,15 @@ module rnc_tb;
     if (st.flags[S_ONE_ACK] || st.flags[S_INVALIDATE] || st.flags[S_INV_MID])
       case_note[id] = $sformatf("acknowledges %0d for %0d invalidate writes", ack_count,
                                 invalidate_writes);
+    if (ack_ports[number] != '0) begin
+      int waited;
+      waited = 0;
+      for (int p = 0; p < 4; p++)
+        if (walker_ack_wait[p] > waited)
+          waited = walker_ack_wait[p];
+      case_note[id] = $sformatf("acknowledges %0d, walks in the first cycle after one %0d, ready after %0d cycles at most",
+                                ack_count, sum4(walker_ack_first), waited);
+    end
     if (st.flags[S_INJECT_STALE] || st.flags[S_STALE])
       case_note[id] = $sformatf("old fills %0d, same entry reallocated %0d",
                                 stale_sent, same_entry_count);

@@ -63,11 +63,12 @@ package rnc_tb_pkg;
   localparam logic [15:0] END_REQUEST = 16'hFFFF;
 
   // request flags
-  localparam int R_PROBE   = 0;
-  localparam int R_BURST   = 1;
-  localparam int R_LOAD    = 2;
-  localparam int R_TRIGGER = 3;
-  localparam int R_GATE    = 4;
+  localparam int R_PROBE     = 0;
+  localparam int R_BURST     = 1;
+  localparam int R_LOAD      = 2;
+  localparam int R_TRIGGER   = 3;
+  localparam int R_GATE      = 4;
+  localparam int R_AFTER_ACK = 5;
 
   // step flags
   localparam int S_CONFIG       = 0;

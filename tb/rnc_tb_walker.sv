@@ -13,6 +13,7 @@ module rnc_tb_walker
   input  logic         core_rst_n,
   input  int           walk_step,
   input  longint       cycle,
+  input  int           ack_count,
 
   output logic         req_valid,
   input  logic         req_ready,
@@ -36,7 +37,10 @@ module rnc_tb_walker
   output int           latency_min,
   output int           latency_max,
   output int           latency_count,
-  output int           burst_count
+  output int           burst_count,
+  output int           ack_first_count,
+  output longint       ack_first_cycle,
+  output int           ack_wait_max
 );
 
   // ==========================================================================
@@ -77,6 +81,9 @@ module rnc_tb_walker
   bit          held_valid     = 1'b0;
   logic [15:0] held_tag       = '0;
   logic [255:0] held_node     = '0;
+  bit          ack_wait       = 1'b0;
+  int          ack_base       = 0;
+  longint      ack_cycle      = 0;
 
   int          outstanding [logic [15:0]];
   longint      accept_cycle [logic [15:0]];
@@ -101,6 +108,9 @@ module rnc_tb_walker
     latency_max       = 0;
     latency_count     = 0;
     burst_count       = 0;
+    ack_first_count   = 0;
+    ack_first_cycle   = -1;
+    ack_wait_max      = 0;
   end
 
   function automatic bit belongs(input int index);
@@ -158,6 +168,8 @@ module rnc_tb_walker
       ready_percent = int'(steps[current_step].ready_pct[8*PORT +: 8]);
       stall_left    = int'(steps[current_step].stall_port) == PORT
                     ? int'(steps[current_step].stall_cycles) : 0;
+      ack_wait      = next_index >= 0 && requests[next_index].flags[R_AFTER_ACK];
+      ack_base      = ack_count;
     end
 
     if (core_rst_n) begin
@@ -223,6 +235,8 @@ module rnc_tb_walker
         last_burst_cycle = cycle;
         if (requests[index].flags[R_TRIGGER])
           trigger_count <= trigger_count + 1;
+        if (requests[index].flags[R_AFTER_ACK] && cycle - ack_cycle - 1 > longint'(ack_wait_max))
+          ack_wait_max <= int'(cycle - ack_cycle - 1);
         if (requests[index].flags[R_GATE])
           gate_left--;
         if (requests[index].flags[R_LOAD]) begin
@@ -238,8 +252,20 @@ module rnc_tb_walker
       end
     end
 
+    // A request held for the acknowledge is presented at the first edge
+    // after the home chip has taken the acknowledge flit.
+    if (core_rst_n && ack_wait && ack_count != ack_base) begin
+      ack_wait = 1'b0;
+      if (presented < 0 && next_index >= 0) begin
+        presented = next_index;
+        ack_cycle = cycle;
+        ack_first_count <= ack_first_count + 1;
+        ack_first_cycle <= cycle;
+      end
+    end
+
     // next request; valid never looks at ready
-    if (presented < 0 && next_index >= 0) begin
+    if (presented < 0 && next_index >= 0 && !ack_wait) begin
       if (!core_rst_n || gap_left == 0) begin
         if (!core_rst_n || chance(valid_percent))
           presented = next_index;
