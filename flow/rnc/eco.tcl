@@ -69,6 +69,84 @@ foreach net [[ord::get_db_block] getNets] {
     $net setDoNotTouch 0
   }
 }
+
+# ----------------------------------------------------------------------------
+# Surplus hold buffers
+# ----------------------------------------------------------------------------
+# The repair after global routing pads hold on the global route's estimate
+# of the clock tree, which reads the long clock wires of the top up to twice
+# as slow as extraction does (clkbuf_7_4_0_core_clk 67.4 ps against 34.0 ps
+# at the fast corner in run C3). Where the capture branch is the longer one,
+# hold looks some 80 ps shorter than it is. In C3 that put nine hold buffers
+# on port 0's lane behind its last lane gate, the trunk of the top's worst
+# setup path, with 167 ps of hold slack left after them. Hold buffers on
+# paths within ECO_RECOVER_SETUP ps of setup are taken out, one at a time,
+# while the hold slack through each stays ECO_HOLD_MARGIN + 10 ps above its
+# own delay at the time it is taken out. Their nets are routed again.
+proc eco::hold_candidates {} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {[string is double -strict $setup] && $setup < $::env(ECO_RECOVER_SETUP)} {
+      lappend candidates [list $setup [$inst getName]]
+    }
+  }
+  return [lsort -real -increasing -index 0 $candidates]
+}
+
+proc eco::buffer_delay {name} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set input [get_property [get_pins $name/A] arrival_min_$edge]
+    set output [get_property [get_pins $name/Y] arrival_min_$edge]
+    if {[string is double -strict $input] && [string is double -strict $output]} {
+      set delay [expr {max($delay, $output - $input)}]
+    }
+  }
+  return $delay
+}
+
+source $::env(RNC_FLOW_DIR)/fastroute.tcl
+global_route -start_incremental
+set recovered_nets {}
+set recovered 0
+set hold_candidates [eco::hold_candidates]
+foreach item $hold_candidates {
+  set name [lindex $item 1]
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    continue
+  }
+  set hold [get_property [get_pins $name/Y] slack_min]
+  if {![string is double -strict $hold] || $hold - [eco::buffer_delay $name] < $::env(ECO_HOLD_MARGIN) + 10.0} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] 0]
+  remove_buffers $cell
+  incr recovered
+  if {$driver ne ""} {
+    lappend recovered_nets [get_full_name [get_nets -of_objects $driver]]
+  }
+}
+foreach name [lsort -unique $recovered_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 30 -verbose 1
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set line [format "hold buffers within %s ps of setup %d, %d taken out, %d nets routed again" \
+  $::env(ECO_RECOVER_SETUP) [llength $hold_candidates] $recovered [llength [lsort -unique $recovered_nets]]]
+puts $report $line
+puts "ECO: $line"
+eco::slack_line $report recover
+
 source $::env(ECO_REPAIR_TCL)
 
 # ----------------------------------------------------------------------------

@@ -187,11 +187,15 @@ $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
 # specification's 32 %.
 TOP_ECO_SDC    = $(ROOT_DIR)/constraints/func/rnc.sdc
 TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+# The ECO routes the nets of the hold buffers that it takes out with the
+# flow's layers and capacity, read from the top's configuration.
+TOP_LAYER_ENV  = $(shell sed -n -E 's/^export (MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER|RNC_PIN_ACCESS|RNC_CLIMB_VIAS) *= */\1=/p' $(TOP_CONFIG))
 TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=25 ECO_MAX_SLEW=205 \
+                 ECO_RECOVER_SETUP=150 RNC_FLOW_DIR=$(RNC_FLOW_DIR) $(TOP_LAYER_ENV) \
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
                  PLATFORM_DIR=$(PLATFORM_DIR) RNC_ROOT=$(ROOT_DIR) $(PNR_TOP_REPAIR_VARS)
-TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(ECO_REPAIR_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
+TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/route_markers.py $(ECO_REPAIR_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
 
 # While the route leaves shorts, extraction in the final report stops after
 # the database, DEF and netlist are written; the GDS is then merged all the
@@ -213,6 +217,9 @@ $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 	  OUT_PREFIX=$(TOP_FINAL)/rnc $(PNR_RUN) $(ROOT_DIR)/flow/common/export_final.tcl > $(TOP_FINAL)/export.log 2>&1 \
 	  || (tail -3 $(TOP_FINAL)/export.log; echo "no SPEF of the top: extraction stopped, see $(TOP_FINAL)/export.log")
 	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/rnc.gds
+	$(PYTHON) $(RNC_FLOW_DIR)/route_markers.py $(TOP_REPORTS)/5_route_drc.rpt $(TOP_RESULTS)/6_final.def \
+	  > $(TOP_FINAL)/route_markers.txt || (cat $(TOP_FINAL)/route_markers.txt; exit 1)
+	cat $(TOP_FINAL)/route_markers.txt
 	cp $(TOP_RESULTS)/6_final.def $@
 
 # The scan-shift check reads the routed top and its chain list.

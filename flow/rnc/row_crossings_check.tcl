@@ -1,13 +1,12 @@
 # ============================================================================
-# row_crossings_check.tcl : upper rows' responses kept free of repeaters
+# row_crossings_check.tcl : upper rows' responses free of repair buffers
 # ============================================================================
 
-# Setup repair rebuffers the loads of a held net behind a new buffer. Any
-# buffer that it put on the response of the middle or north row, other than
-# the north row's relays in channel 2 and the landing buffers in the south
-# strip (row_crossings.tcl), is taken out again, so the response runs
-# straight down to its landing buffer. A held net keeps its buffers, so the
-# hold is lifted while they are removed.
+# The responses of the middle and north rows and the relays' outputs are
+# held (dont_touch) from row_crossings.tcl on, so repair leaves them as they
+# are. This check runs after every repair ahead of the routed ECO and stops
+# the flow where a held net lost its hold or carries a buffer other than the
+# relays in channel 2 and the landing buffers in the south strip.
 namespace eval crossings {}
 
 # The held nets: the upper rows' responses and the relays' outputs.
@@ -31,34 +30,24 @@ proc crossings::held_nets {block} {
 }
 
 set block [ord::get_db_block]
-set total 0
-for {set pass 0} {$pass < 32} {incr pass} {
-  set nets [crossings::held_nets $block]
-  set removed {}
-  foreach net $nets {
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      set master [$inst getMaster]
-      if {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]] \
-          && ![regexp {^rsp_(relay|landing)} [$inst getName]]} {
-        lappend removed [$inst getName]
-      }
+set held [crossings::held_nets $block]
+set loose {}
+set buffers {}
+foreach net $held {
+  if {![$net isDoNotTouch]} {
+    lappend loose [$net getName]
+  }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]] \
+        && ![regexp {^rsp_(relay|landing)} [$inst getName]]} {
+      lappend buffers [$inst getName]
     }
   }
-  set removed [lsort -unique $removed]
-  if {![llength $removed]} {
-    break
-  }
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
-  remove_buffers [get_cells $removed]
-  foreach net [crossings::held_nets $block] {
-    $net setDoNotTouch 1
-  }
-  incr total [llength $removed]
 }
-if {[llength $removed]} {
-  utl::error FLW 864 "buffers remain on the upper rows' responses after $pass passes"
+if {[llength $loose] || [llength $buffers]} {
+  utl::error FLW 864 [format "upper rows' responses: %d of %d nets not held (first %s), %d repair buffers on them (first %s)" \
+    [llength $loose] [llength $held] [lindex $loose 0] [llength $buffers] [lindex $buffers 0]]
 }
-puts "Row crossings: $total buffers taken off the upper rows' responses"
+puts [format "Row crossings: %d held responses and relay outputs, no repair buffer on them" [llength $held]]
