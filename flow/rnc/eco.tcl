@@ -29,10 +29,10 @@ set_propagated_clock [all_clocks]
 
 # Repair aims at a slew of ECO_MAX_SLEW ps on every net, below the cells'
 # limit of 320 ps. On the long response nets the flow's extraction reads a
-# far-end slew up to 1.56 times lower than sign-off's (292 ps against 456 ps
-# at the lane gates of bank 4's rsp_node[8] in run W9, with the same total
-# resistance and capacitance), and 500 pins passed here that sign-off
-# failed.
+# far-end slew up to 1.59 times lower than sign-off's with the same total
+# resistance and capacitance, because sign-off's extractor puts each
+# segment's coupling at its far end (167 ps against 266 ps at a landing
+# buffer of run C3, runs/Q_correlation.rst).
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl

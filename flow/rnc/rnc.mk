@@ -178,19 +178,22 @@ $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
 # Timing ECO on the routed top (eco.tcl), between the stock flow's fill step,
 # which copies the routed database, and its final report, which reads the
 # result. It repairs with the functional constraints as sign-off reads them,
-# so scan_en is held low. Its setup margin covers the gap between the
-# flow's extraction and sign-off's on the routed top: run W17's ECO ended
-# at +19.7 ps where sign-off read -4.1 ps on the same path (bank 3's
-# rsp_valid[0] to port 0's retry queue), and run C1's at +11.9 ps where
-# sign-off read +0.4 ps. It then takes SLVT cells with slack to spare back
-# to LVT until the top's SLVT share is at most 25 %, seven points inside the
-# specification's 32 %.
+# so scan_en is held low. Its setup margin and slew aim cover the gap
+# between the flow's extraction and sign-off's on the routed top, which
+# puts a segment's whole coupling on its far node: over sign-off's 100
+# worst endpoints of run C3 the flow read setup up to 24.0 ps faster (W17:
+# +19.7 ps against -4.1 ps on bank 3's rsp_valid[0] to port 0's retry
+# queue), and over its 100 worst slew pins up to 1.59 times lower, so a
+# slew of 200 ps here stays within every pin's limit at sign-off
+# (runs/Q_correlation.rst, make rnc-correlation). It then takes SLVT cells
+# with slack to spare back to LVT until the top's SLVT share is at most
+# 25 %, seven points inside the specification's 32 %.
 TOP_ECO_SDC    = $(ROOT_DIR)/constraints/func/rnc.sdc
 TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 # The ECO routes the nets of the hold buffers that it takes out with the
 # flow's layers and capacity, read from the top's configuration.
 TOP_LAYER_ENV  = $(shell sed -n -E 's/^export (MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER|RNC_PIN_ACCESS|RNC_CLIMB_VIAS) *= */\1=/p' $(TOP_CONFIG))
-TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=25 ECO_MAX_SLEW=205 \
+TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=25 ECO_MAX_SLEW=200 \
                  ECO_RECOVER_SETUP=150 RNC_FLOW_DIR=$(RNC_FLOW_DIR) $(TOP_LAYER_ENV) \
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
@@ -226,6 +229,48 @@ $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 TOP_SCAN_NETLIST = $(TOP_FINAL)/rnc.v
 TOP_SCAN_CHAINS  = $(TOP_REPORTS)/scan_chains.txt
 TOP_SCAN_DEPS    = $(TOP_FINAL)/rnc.def
+
+# ============================================================================
+# Timing correlation with sign-off
+# ============================================================================
+# The flow's timer, set up as the routed ECO's, reads the 100 worst setup
+# endpoints and slew pins of the top's last sign-off run on the flow's own
+# extraction. Its table sets the ECO's setup margin and slew aim. The
+# sign-off side reads sign-off's parasitics in OpenSTA and must find
+# sign-off's own worst slew.
+TOP_CORRELATION  = $(TOP_DIR)/correlation
+TOP_SIGNOFF      = $(BUILD_DIR)/signoff/rnc
+TOP_CORRELATION_ENV = CORRELATION_OUT=$(TOP_CORRELATION) CORRELATION_SDC=$(TOP_ECO_SDC)
+
+.PHONY: rnc-correlation rnc-correlation-bad
+rnc-correlation: $(TOP_FINAL)/rnc.def
+	mkdir -p $(TOP_CORRELATION)
+	$(TOP_CORRELATION_ENV) CORRELATION_ROLE=signoff RNC_ROOT=$(ROOT_DIR) \
+	  CORRELATION_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(BANK_LEF)" \
+	  CORRELATION_LIBS="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" CORRELATION_DEF=$(TOP_FINAL)/rnc.def \
+	  CORRELATION_SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef CORRELATION_SLEW_COUNT=100 \
+	  $(OPENROAD) -exit -no_init -threads $(TOOL_THREADS) $(RNC_FLOW_DIR)/correlation.tcl \
+	  > $(TOP_CORRELATION)/signoff.log 2>&1 || (tail -5 $(TOP_CORRELATION)/signoff.log; exit 1)
+	$(PYTHON) $(RNC_FLOW_DIR)/correlation.py select --timing-facts $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
+	  --signoff-slew $(TOP_SIGNOFF)/timing/func/SS/max_slew.rpt --slews $(TOP_CORRELATION)/signoff_slews.rpt \
+	  --out $(TOP_CORRELATION)
+	$(TOP_CORRELATION_ENV) $(TOP_ECO_ENV) CORRELATION_ROLE=flow CORRELATION_ODB=$(TOP_RESULTS)/6_final.odb \
+	  CORRELATION_SPEF=$(TOP_FINAL)/rnc_slow.spef CORRELATION_ENDPOINTS=$(TOP_CORRELATION)/endpoints.txt \
+	  CORRELATION_PINS=$(TOP_CORRELATION)/pins.txt $(PNR_RUN) $(RNC_FLOW_DIR)/correlation.tcl \
+	  > $(TOP_CORRELATION)/flow.log 2>&1 || (tail -5 $(TOP_CORRELATION)/flow.log; exit 1)
+	$(PYTHON) $(RNC_FLOW_DIR)/correlation.py summary --flow $(TOP_CORRELATION)/flow.tsv --out $(TOP_CORRELATION)
+
+# A slew report whose first row has lost its verdict must stop the choice.
+rnc-correlation-bad:
+	mkdir -p $(TOP_CORRELATION)/bad
+	sed '5s/(MET)/MET/' $(TOP_CORRELATION)/signoff_slews.rpt > $(TOP_CORRELATION)/bad/signoff_slews.rpt
+	@if $(PYTHON) $(RNC_FLOW_DIR)/correlation.py select --timing-facts $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
+	    --signoff-slew $(TOP_SIGNOFF)/timing/func/SS/max_slew.rpt --slews $(TOP_CORRELATION)/bad/signoff_slews.rpt \
+	    --out $(TOP_CORRELATION)/bad > /dev/null; then \
+	  echo "correlation.py read a damaged slew report"; exit 1; \
+	else \
+	  echo "correlation.py stopped at a damaged slew report, as it must"; \
+	fi
 
 .PHONY: rnc-floorplan rnc-place rnc-cts rnc-route rnc-final
 rnc-floorplan: $(TOP_RESULTS)/2_floorplan.odb
