@@ -289,9 +289,11 @@ Two groups need more, and each has its reason.
   60 um to the side, and pulled the wire along a channel (run V2). The
   partition's output drives the middle row's 190 um of M7 and its landing
   buffer (below) well within its capacitance limit, 368.6 fF at least in
-  the slow timing view of run C3. Setup repair still rebuffers such a
-  net, so ``flow/rnc/row_crossings_check.tcl`` takes those buffers out
-  after every repair (4,711 in run V5).
+  the slow timing view of run C3. Each of these nets is held
+  (dont_touch) from placement on, so repair leaves it as it is, and
+  ``flow/rnc/row_crossings_check.tcl`` stops the flow after any repair
+  that finds one not held or carrying a buffer. Run V5, before the nets
+  were held, had 4,711 repair buffers taken off them; run C3 had none.
 * The north row's responses (546 nets) run about 290 um, and M7 is
   resistive: sign-off read 7.0 kOhm and 74 fF on one of them and a slew of
   up to 604 ps at the lane gates, against the limit of 320 ps, on 748 pins
@@ -562,8 +564,8 @@ global route              15 gcell edges over the adjusted capacity (11 on
 M7 in the global route    24.6% of its capacity used, no edge over
 detailed route            0 violations and 0 of 59,177 signal nets open in
                           sign-off's routing check, with 268 markers left
-                          in the router's own report where the link pins
-                          end on the notch edge
+                          in the router's own report, each a link pin's end
+                          against the die's notch edge (below)
 routed ECO                setup +14.9 ps before and +52.7 ps after, hold
                           +8.6 ps
 sign-off setup            +37.5 ps, from bank 3's ``rsp_valid[0]`` to port
@@ -572,6 +574,15 @@ sign-off hold             +8.4 ps (fast corner)
 worst slew at sign-off    270.8 ps against 320 ps
 widest channel            6.480 um (channel 2)
 ========================  ==================================================
+
+The router counts the notch as an obstruction. Each of the 134 link pins
+stands wholly inside the die with its outer end on the notch edge, where
+the network router's wires join it, so the router reports an end-of-line
+spacing and a short of zero area against the notch at every pin (268
+markers, DRT-9950). The layout holds no shape in the notch, so sign-off's
+DRC, which reads the GDS, finds nothing there. The final stage runs
+``flow/rnc/route_markers.py`` on the router's report and fails on any
+marker that is not of this kind.
 
 The global route's overflow stands in ``signoff/pending``. The trial
 route's gate of -20 ps for detailed routing was not met (-116.4 ps in W2),
