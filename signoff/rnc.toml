@@ -105,6 +105,26 @@ modes  = ["func"]
 from   = ["core_rst_n", "link_rst_n"]
 reason = "asynchronous assertion: each synchronizer's output falls with its raw reset through the flops' clear, and the registers behind it take that level as a synchronous reset; release is synchronous (specification, section 6.2)"
 
+# Shift mode, where scan_en is free and test_mode bypasses the synchronizers
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "link_rst_n"]
+reason = "test_mode bypasses every reset synchronizer, so each reset reaches its registers directly as a tester input, and the shift constraints bound every such path within 9 ns"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["shift"]
+from   = ["u_reset_ctrl.u_core_sync.stage2_q"]
+reason = "synchronized core reset carried into the link domain by a two-flop synchronizer, as in functional mode"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_*"]
+to     = ["scan_out"]
+reason = "chains 3 and 6 end on link_clk flops (the outbound FIFO's write-pointer synchronizer and an inbound FIFO entry in run C3); the tester strobes scan_out once in each shift cycle, and the shift constraints bound each path to it within 9 ns"
+
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's functional ones
 # -----------------------------------------------------------------------------

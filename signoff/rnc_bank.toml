@@ -118,6 +118,15 @@ output_ns = [0.0, 0.640]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
+# The tester's 40% of the shift period and 30% for the top's enable tree
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = "scan_*"
 input_ns  = [0.0, 0.445]

@@ -48,9 +48,16 @@ set_input_delay  {*}$core_outside -min 0               [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_out_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0               [get_ports scan_out*]
 
-# Both are held by case analysis in sign-off; the flow leaves scan_en free.
-set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+# test_mode is held in both modes. scan_en is held low in functional sign-off
+# and left free with no outside delay in the flow, and the shift constraints
+# give it the tester's delay.
+if {![info exists scan_enable_delay]} {
+  set scan_enable_delay 0
+}
+set_input_delay {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0                  [get_ports scan_en]
+set_input_delay {*}$core_outside -max 0 [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
 # Link ports, link_clk

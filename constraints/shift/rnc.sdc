@@ -16,14 +16,17 @@ set_clock_uncertainty -hold   8 [get_clocks link_clk]
 # ------------------------------------------------------------------------------
 # Test pins
 # ------------------------------------------------------------------------------
-# Shift mode: every scan flop takes its scan input, every clock gate is open
-# and the reset synchronizers are bypassed, as the tester holds both pins high
-# for the whole shift.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds test_mode high for the whole test, which bypasses the reset
+# synchronizers. scan_en is left free, because the tester switches it between
+# shift and capture under the shift clocks, so its paths to every scan flop
+# and clock gate are timed here.
+set_case_analysis 1 [get_ports test_mode]
 
-# The tester takes 40% of the shift period on each side of the scan pins.
-set scan_in_delay  4000
-set scan_out_delay 4000
+# The tester takes 40% of the shift period on each side of the scan pins, and
+# drives scan_en as it drives scan_in.
+set scan_in_delay     4000
+set scan_out_delay    4000
+set scan_enable_delay 4000
 
 # The bypassed resets reach every register of their domain here, so crossings
 # and reset inputs get 90% of the shift period.
@@ -36,3 +39,11 @@ if {![file isdirectory $common]} {
   set common [file join $::env(RNC_ROOT) constraints common]
 }
 source [file join $common rnc.sdc]
+
+# ------------------------------------------------------------------------------
+# Scan enable, link_clk
+# ------------------------------------------------------------------------------
+# The shift constraints time link_clk in phase with core_clk, so scan_en gets
+# the same delay against link_clk for the link_clk flops and clock gates.
+set_input_delay {*}$link_outside -add_delay -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$link_outside -add_delay -min 0                  [get_ports scan_en]

@@ -12,14 +12,20 @@ set_clock_uncertainty -hold   8 [get_clocks core_clk]
 # ------------------------------------------------------------------------------
 # Test pins
 # ------------------------------------------------------------------------------
-# Shift mode: every scan flop takes its scan input and every clock gate is
-# open, as the tester holds both pins high for the whole shift.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# The tester holds test_mode high for the whole test. scan_en is left free,
+# because the tester switches it between shift and capture under the shift
+# clock, so its paths to every scan flop and clock gate are timed here.
+set_case_analysis 1 [get_ports test_mode]
 
 # The tester and the neighbouring chain segments take 40% of the shift period
 # on each side.
 set scan_in_delay  4000
 set scan_out_delay 4000
+
+# scan_en leaves the tester at 40% of the shift period. The top's enable tree
+# is cut for setup in the flow and took about 2 ns to the far bank in run C3,
+# so the top gets another 30% of the period.
+set scan_enable_delay 7000
 
 # The flow reads a copy of this file from its results folder, where the shared
 # part is found from the project root instead.
