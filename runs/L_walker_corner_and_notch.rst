@@ -1,12 +1,13 @@
-=======================================================
-K2: routing at the walker strip's corner and the notch
-=======================================================
+============================================================
+K2 and K3: routing at the walker strip's corner and the notch
+============================================================
 
 This record covers three items of the top's routing: the global route's
 overflow where port 0's pins begin, the router's markers at the notch, and
-the repair buffers on the held responses. Run K2 took the top through the
-whole flow (``make rnc-final`` on six threads, from the floorplan) on the
-partition of run C3. C3's figures come from its own logs.
+the repair buffers on the held responses. Runs K2 and K3 took the top
+through the whole flow (``make rnc-final`` on six threads, from the
+floorplan and from global placement) on the partition of run C3, each
+with the flow of run K1 and one change. C3's figures come from its own logs.
 
 1. Global route at port 0's corner
 ==================================
@@ -38,17 +39,28 @@ retry queue to bank 7's ``req_tag[8]``, and the routed ECO ended at
 -108.5 ps (C3: +52.7 ps), with 43.3 % of the top's cells on SLVT. The
 blockage was taken out again.
 
-=====================  ================  ==================
-Figure                 C3                K2 (attempt 1)
-=====================  ================  ==================
-overflow, first route  15 edges          10 edges
-tightest area          (8.0, 57.0) um    (6.8, 68.4) um
-setup after repair     -54.9 ps          -259.4 ps
-routed ECO, after      +52.7 ps          -108.5 ps
-=====================  ================  ==================
+Attempt 2 (K3): the walker ports' output buffers taken out after global
+placement (1,096 of them), so that the response queues' registers drive
+the pins straight. Port 0's corner cleared (M2 ended with one edge over),
+but the global route still ended with 10 edges over the adjusted capacity
+(1 on M2, 3 on M4, 6 on M6), now tightest at (315.8, 222.3) um in the
+notch strip. The repair after global routing left 4,700 hold buffers on
+paths within 150 ps of setup, of which the routed ECO took 3,369 out, and
+the ECO ended at +36.3 ps, 20 ps short of K1's +56.6 ps on the same
+partition. The buffers were kept.
 
-No second or third attempt was run. The item stays in
-``signoff/pending`` with its best figure, 15 edges, as in C3.
+=====================  ================  ==================  ==================
+Figure                 C3                K2 (attempt 1)      K3 (attempt 2)
+=====================  ================  ==================  ==================
+overflow, first route  15 edges          10 edges            10 edges
+tightest area          (8.0, 57.0) um    (6.8, 68.4) um      (315.8, 222.3) um
+setup after repair     -54.9 ps          -259.4 ps           -33.4 ps
+routed ECO, after      +52.7 ps          -108.5 ps           +36.3 ps
+=====================  ================  ==================  ==================
+
+Each attempt moved the tightest area rather than clearing it, and cost
+setup. No third attempt was run. The item stays in ``signoff/pending``
+with the release's figure, 15 edges; the best figure of an attempt is 10.
 
 2. The router's markers at the notch
 ====================================
@@ -108,5 +120,5 @@ repair can put repeaters where the router took them round (run W6).
 4. What was not run
 ===================
 
-K2 was not signed off, since its routed ECO missed setup. Attempts 2 and 3
-on the overflow were not run.
+K2 was not signed off, since its routed ECO missed setup, and K3 was not
+signed off either. A third attempt on the overflow was not run.
