@@ -298,7 +298,9 @@ Ports                        Clock        Maximum external delay                
 ``scan_in``, ``scan_out``    core_clk     445 ps in func, 4,000 ps in shift      4 fF
 ``core_rst_n``,              none         bound inside the block, 1,000 ps in    none
 ``link_rst_n``                            func and 9,000 ps in shift
-``scan_en``, ``test_mode``   core_clk     none, held by case analysis            none
+``scan_en``                  core_clk     held low in func, 4,000 ps in shift    none
+                                          (section 9.1)
+``test_mode``                none         none, held by case analysis            none
 ===========================  ===========  =====================================  ======
 
 The constraints drive each input from a ``BUFx4_ASAP7_75t_L``. A reset is
@@ -408,6 +410,65 @@ cycles, and every one of the 44,450 scan flops was found on a chain. The
 partition's final netlist was not part of that simulation, but its two
 chains traced through its final DEF hold the same 2,126 flops each in the
 order of its chain report.
+
+9.1 Scan enable
+---------------
+
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate through its test enable. It must be held low in functional mode. In
+shift mode the tester holds ``test_mode`` high and switches ``scan_en``
+between shift and capture while both clocks run at the shift period, so
+the shift constraints time ``scan_en`` as a tester input. Its budgets are
+given below. Each delay counts from the mean clock arrival at the
+registers of that level, as in section 7.
+
+===================  ======================  ==========  ==========
+Pin                  Clock                   Maximum     Minimum
+                                             delay       delay
+===================  ======================  ==========  ==========
+``scan_en`` of       ``core_clk`` and        4,000 ps    0
+``rnc``              ``link_clk``
+``scan_en`` of       ``core_clk``            7,000 ps    0
+``rnc_bank``
+===================  ======================  ==========  ==========
+
+The tester drives ``scan_en`` as it drives ``scan_in``, 40% of the shift
+period after the clock edge. The partition's budget adds 30% of the period
+for the top's enable tree, whose setup the flow does not time. In run C3
+that tree brought the enable to the pin of ``u_bank3`` about 5,990 ps
+after the partition's mean clock arrival (flat timing, slow corner). The
+delay against ``link_clk`` times the top's ``link_clk`` flops and their
+clock gates with both clocks in phase. While ``scan_en`` changes,
+``link_clk`` must therefore stay within 3.9 ns of ``core_clk``, which the
+offset of 2.5 ns in the scan-shift check meets.
+
+The top times each partition's ``scan_en`` pin against the arcs of the
+partition's timing model, and flat timing times the whole path from the
+top's pin to every scan flop and clock gate inside the partitions. The
+flow buffers the enable at both levels and repairs its hold in functional
+mode, on the same clock tree. The figures below were read with these
+constraints on the release layouts of run C3 (runs E1 to E3). The slew
+limit is the library's 320 ps.
+
+=======================  ==================  ==================  ==============
+Figure                   ``rnc_bank``        ``rnc``             Flat, both
+=======================  ==================  ==================  ==============
+Enable endpoints         4,352               10,520              n/a
+Tree                     105 buffers,        306 buffers,        n/a
+                         13 levels           29 levels
+Worst setup, slow        +2,112.8 ps         +2,255.1 ps         +2,078.5 ps
+Worst hold, fast         +29.3 ps            +29.4 ps            n/a
+Worst slew, slow         143.7 ps            203.8 ps            n/a
+=======================  ==================  ==================  ==============
+
+The partition's endpoints are its 4,252 scan flops and 100 clock gates, and
+the top's are its 10,434 scan flops, 78 clock gates and the eight partition
+pins. The worst setup of the top and of flat timing lies on the delay
+against ``link_clk`` into ``u_bank3``, under the 9 ns bound between the
+clocks. Against ``core_clk`` the same pin has +3,147.0 ps, and the clock
+gate behind it +3,082.1 ps in flat timing. Flat timing reports no hold
+slack of the enable alone, and its worst hold on any path through a
+partition pin is +30.8 ps at the fast corner.
 
 10. Configuration after a reset
 ===============================
