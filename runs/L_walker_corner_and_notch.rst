@@ -1,6 +1,6 @@
-============================================================
+=============================================================
 K2 and K3: routing at the walker strip's corner and the notch
-============================================================
+=============================================================
 
 This record covers three items of the top's routing: the global route's
 overflow where port 0's pins begin, the router's markers at the notch, and
