@@ -242,8 +242,10 @@ The insertion delay and skew at the top's port registers are given below
 for each corner, from the ``clocks`` check of the top's sign-off report of
 run C2. The insertion delay is the mean clock arrival at the port
 registers of that clock (1,662 for ``core_clk`` and 599 for ``link_clk``),
-and the skew is the largest distance from that mean among them. Shift mode
-gives the same figures.
+and the skew is the largest distance from that mean among them. In shift
+mode, where ``scan_en`` is free, the ``clocks`` check counts more port
+registers (9,811 for ``core_clk`` in run E2), and the skew among them
+reaches 34.1 ps.
 
 =============  =======  ===============  =========
 Clock          Corner   Insertion delay  Port skew
@@ -341,12 +343,12 @@ In shift mode ``test_mode`` bypasses every synchronizer.
 
 Scan is full, and the modes are set by two pins as below.
 
-=========  ===========  =============  ===================================
-Mode       ``scan_en``  ``test_mode``  Clocks
-=========  ===========  =============  ===================================
-func       0            0              as section 6
-shift      1            1              both at 100 MHz
-=========  ===========  =============  ===================================
+=========  ===============================  =============  ===================================
+Mode       ``scan_en``                      ``test_mode``  Clocks
+=========  ===============================  =============  ===================================
+func       0                                0              as section 6
+shift      from the tester (section 9.1)    1              both at 100 MHz
+=========  ===============================  =============  ===================================
 
 There are eight chains, one for each partition. Chain ``p`` enters at
 ``scan_in[p]`` and runs through the two chains of ``u_bank<p>``, which are

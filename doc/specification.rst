@@ -312,7 +312,7 @@ with margin.
 Mode                  Setting
 ====================  ============================================================
 ``func``              ``scan_en`` = 0, ``test_mode`` = 0, clocks as section 6.1
-``shift``             ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 100 MHz
+``shift``             ``test_mode`` = 1, ``scan_en`` from the tester, both clocks at 100 MHz
 ====================  ============================================================
 
 Scan is full. ASAP7 has no scan flip-flop with asynchronous reset, so only

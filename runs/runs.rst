@@ -91,6 +91,9 @@ W19   rnc          GDS, routed ECO      +52.7     0           +8.6        15 edg
 C3    rnc_bank     make signoff         +44.7     0           +5.0        0              0        10,524       C2_clean_checkout.rst
 C3    rnc          make signoff         +52.7     0           +8.6        15 edges       0        220,581      C2_clean_checkout.rst
 Q1    rnc          correlation, C3      n/a       n/a         n/a         n/a            n/a      n/a          Q_correlation.rst
+E1    rnc_bank     slack, shift enable  +2112.8   0           +29.3       n/a            n/a      10,524       E_scan_enable.rst
+E2    rnc          slack, shift enable  +2255.1   0           +29.4       n/a            n/a      220,581      E_scan_enable.rst
+E3    both         flat, shift enable   +2078.5   0           +8.5        n/a            n/a      n/a          E_scan_enable.rst
 K1    rnc          GDS, routed ECO      +56.6     0           +8.7        15 edges       0        220,581      K_hold_recovery.rst
 K2    rnc          GDS, routed ECO      -108.5    -15.8       +5.0        10 edges       0        220,581      L_walker_corner_and_notch.rst
 K3    rnc          GDS, routed ECO      +36.3     0           +9.6        10 edges       0        220,581      L_walker_corner_and_notch.rst

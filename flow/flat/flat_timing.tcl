@@ -227,8 +227,10 @@ if {$stage eq "placed"} {
 # ----------------------------------------------------------------------------
 # Constraints of the mode
 # ----------------------------------------------------------------------------
-# Sign-off holds scan_en by case analysis, so the flow's free enable is not
-# wanted here. Port budgets count from the mean arrival of the registers.
+# The flow's free enable is not wanted here: sign-off holds scan_en low in
+# functional mode and times it as a tester input in shift mode, as the
+# mode's constraints say. Port budgets count from the mean arrival of the
+# registers.
 unset -nocomplain ::env(RNC_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

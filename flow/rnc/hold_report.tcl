@@ -451,8 +451,8 @@ foreach inst $buffers {
   set load_kinds [lsort $load_kinds]
   incr by_load([join $load_kinds " + "])
 
-  # A mode's constants can leave a buffer on no timed path (scan_en held
-  # high in shift), and it is counted as untimed.
+  # A mode's constants can leave a buffer on no timed path, and it is
+  # counted as untimed.
   set timing [hold::early_path -through [hold::sta_pin [$inst findITerm Y]]]
   if {![llength $timing]} {
     incr by_cause(untimed,untimed)
