@@ -40,53 +40,65 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Each budget lies midway between the top's longest path to or from the
-# partition and the period less the partition's own path behind the pin, as
-# the floorplan and wire plan derive them.
+# Each budget is the longest time that the routed top takes outside the
+# partition on any pin of its group, plus half the group's worst slack in flat
+# timing, both at the slow corner, to the nearest 5 ps. The valid bits of the
+# fills and of the lanes take a longer way through the top than their data,
+# so they have budgets of their own.
 
 # walker slots from the request crossbar
 set slot_inputs [get_ports {req_* own_grant}]
-set_input_delay {*}$outside -max 810 $slot_inputs
+set_input_delay {*}$outside -max 880 $slot_inputs
 set_input_delay {*}$outside -min 0   $slot_inputs
 
+# fill valid through the link side's reset gate
+set fill_valid_inputs [get_ports fill_valid]
+set_input_delay {*}$outside -max 800 $fill_valid_inputs
+set_input_delay {*}$outside -min 0   $fill_valid_inputs
+
 # fills from the link hub
-set fill_inputs [get_ports {fill_valid fill_index* fill_gen* fill_ptr* fill_node*}]
-set_input_delay {*}$outside -max 660 $fill_inputs
-set_input_delay {*}$outside -min 0   $fill_inputs
+set fill_data_inputs [get_ports {fill_index* fill_gen* fill_ptr* fill_node*}]
+set_input_delay {*}$outside -max 890 $fill_data_inputs
+set_input_delay {*}$outside -min 0   $fill_data_inputs
 
 # configuration pulses
 set cfg_inputs [get_ports cfg_*]
-set_input_delay {*}$outside -max 670 $cfg_inputs
+set_input_delay {*}$outside -max 800 $cfg_inputs
 set_input_delay {*}$outside -min 0   $cfg_inputs
 
 # miss handshake from the miss-flit arbiter
 set miss_inputs [get_ports miss_ready]
-set_input_delay {*}$outside -max 600 $miss_inputs
+set_input_delay {*}$outside -max 725 $miss_inputs
 set_input_delay {*}$outside -min 0   $miss_inputs
 
 # reset from the partition's register beside it
 set reset_inputs [get_ports core_rst_n]
-set_input_delay {*}$outside -max 450 $reset_inputs
+set_input_delay {*}$outside -max 520 $reset_inputs
 set_input_delay {*}$outside -min 0   $reset_inputs
 
+# response valids, each fanned out to the lane gates of its port
+set lane_valid_outputs [get_ports rsp_valid*]
+set_output_delay {*}$outside -max 890 $lane_valid_outputs
+set_output_delay {*}$outside -min 0   $lane_valid_outputs
+
 # response lanes
-set lane_outputs [get_ports rsp_*]
-set_output_delay {*}$outside -max 710 $lane_outputs
-set_output_delay {*}$outside -min 0   $lane_outputs
+set lane_data_outputs [get_ports {rsp_node* rsp_tag* rsp_retry}]
+set_output_delay {*}$outside -max 810 $lane_data_outputs
+set_output_delay {*}$outside -min 0   $lane_data_outputs
 
 # miss requests to the miss-flit arbiter
 set miss_outputs [get_ports {miss_valid miss_index* miss_gen* miss_ptr*}]
-set_output_delay {*}$outside -max 620 $miss_outputs
+set_output_delay {*}$outside -max 815 $miss_outputs
 set_output_delay {*}$outside -min 0   $miss_outputs
 
 # fill handshake to the fill assembler
 set fill_outputs [get_ports fill_ready]
-set_output_delay {*}$outside -max 700 $fill_outputs
+set_output_delay {*}$outside -max 795 $fill_outputs
 set_output_delay {*}$outside -min 0   $fill_outputs
 
 # own-slot pushes and status to the hub
 set hub_outputs [get_ports {own_req_* status_*}]
-set_output_delay {*}$outside -max 640 $hub_outputs
+set_output_delay {*}$outside -max 840 $hub_outputs
 set_output_delay {*}$outside -min 0   $hub_outputs
 
 # scan chains
