@@ -43,8 +43,8 @@ set outside [at_mean_arrival core_clk]
 # Each budget is the longest time that the routed top takes outside the
 # partition on any pin of its group, plus half the group's worst slack in flat
 # timing, both at the slow corner, to the nearest 5 ps. The valid bits of the
-# fills and of the lanes take a longer way through the top than their data,
-# so they have budgets of their own.
+# fills and of the lanes have budgets of their own, because no budget shared
+# with their data leaves both sides a margin.
 
 # walker slots from the request crossbar
 set slot_inputs [get_ports {req_* own_grant}]
