@@ -91,7 +91,8 @@ BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/platform.mk $(ROO
 BANK_PLACE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/scan_stitch.tcl $(ROOT_DIR)/flow/rnc_bank/post_global_place.tcl \
                     $(ROOT_DIR)/flow/rnc_bank/pre_resize.tcl
 BANK_CTS_INPUTS   = $(BANK_CONFIG) $(addprefix $(ROOT_DIR)/flow/rnc_bank/,pre_cts.tcl post_cts.tcl)
-BANK_ROUTE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/overflow.py $(ROOT_DIR)/flow/rnc_bank/pre_global_route.tcl
+BANK_ROUTE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/overflow.py $(ROOT_DIR)/flow/rnc_bank/pre_global_route.tcl \
+                    $(ROOT_DIR)/flow/rnc_bank/post_global_route.tcl
 BANK_FINAL_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py
 BANK_FINAL     = $(BANK_DIR)/final
 

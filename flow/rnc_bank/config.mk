@@ -94,6 +94,7 @@ export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M5
 export MAX_ROUTING_LAYER      = M6
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
