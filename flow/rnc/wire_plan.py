@@ -76,17 +76,18 @@ PERIOD = 1111
 SETUP_UNCERTAINTY = 35
 WIRE_PS_PER_UM = 0.55                    # repeated wire at the slow corner
 
-# Port groups: budget that the partition's SDC leaves outside it, the
+# Port groups: budget that the partition's SDC leaves outside it (the
+# tighter one where valid and data have their own), the
 # longest route, and the top's logic on it (clock to output, gates, setup).
 BUDGETS = [
-    ("req_*, own_grant",    810, "port 0 to any bank",    290),
-    ("fill_* inputs",       660, "assembler to any bank", 120),
-    ("cfg_*",               670, "hub to any bank",        90),
-    ("miss_ready",          600, "any bank to arbiter",   150),
-    ("rsp_*",               710, "any bank to port 3",    140 + 135),
-    ("miss_* outputs",      620, "any bank to arbiter",   150),
-    ("fill_ready",          700, "assembler to any bank", 150),
-    ("own_req_*, status_*", 640, "any bank to hub",        90),
+    ("req_*, own_grant",    880, "port 0 to any bank",    290),
+    ("fill_* inputs",       800, "assembler to any bank", 120),
+    ("cfg_*",               800, "hub to any bank",        90),
+    ("miss_ready",          725, "any bank to arbiter",   150),
+    ("rsp_*",               810, "any bank to port 3",    140 + 135),
+    ("miss_* outputs",      815, "any bank to arbiter",   150),
+    ("fill_ready",          795, "assembler to any bank", 150),
+    ("own_req_*, status_*", 840, "any bank to hub",        90),
 ]
 # The response's allowance holds the fan-out of each bank's port valid to the
 # 273 gates of its lane, three buffer levels. Clock OCV: the hub's and a far
