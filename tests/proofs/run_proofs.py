@@ -8,6 +8,7 @@ import concurrent.futures
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -17,6 +18,19 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 PROOFS = os.path.join(ROOT, "tests", "proofs")
 RTL_CHECK = re.compile(r"^[ \t]*(\w+[ \t]*:[ \t]*)?assert property[ \t]*\(.*?\)\s*(else\s*\$error\(.*?\))?;[ \t]*\n",
                        re.S | re.M)
+
+
+def run_limited(command, limit, **options):
+    # A run past its time is stopped with every process that it started,
+    # since the solvers below it would otherwise go on.
+    with subprocess.Popen(command, start_new_session=True, **options) as process:
+        try:
+            output, errors = process.communicate(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.communicate()
+            raise
+    return subprocess.CompletedProcess(command, process.returncode, output, errors)
 
 
 def make_mutant(proof, run, folder):
@@ -40,18 +54,40 @@ def make_mutant(proof, run, folder):
 
 def write_script(proof, run, folder, miter, mutant):
     module = proof["module"]
-    files = " ".join(os.path.join(ROOT, name) for name in proof["files"])
-    params = " ".join(f"-G {value}" for value in proof.get("params", []))
-    lines = [
-        f"read_slang --ignore-assertions {params} --top {module} --top {module}_mutant {files} {mutant}",
-        f"read_verilog -formal -sv {miter}",
-    ]
-    for setting in run.get("miter_params", []):
-        name, value = setting.split("=")
-        lines.append(f"chparam -set {name} {value} miter")
+    if proof.get("miter_front") == "slang":
+        # A miter that reads the design's own state is elaborated with it,
+        # so the RTL's concurrent checks are taken out of the copies instead.
+        os.makedirs(os.path.join(folder, "src"), exist_ok=True)
+        sources = []
+        for name in proof["files"] + [mutant]:
+            with open(os.path.join(ROOT, name)) as handle:
+                text = RTL_CHECK.sub("", handle.read())
+            path = os.path.join(folder, "src", os.path.basename(name))
+            with open(path, "w") as handle:
+                handle.write(text)
+            sources.append(path)
+        params = " ".join(f"-G {value}" for value in run.get("miter_params", []))
+        lines = [
+            f"read_slang {params} --top miter {' '.join(sources)} {miter}",
+            "hierarchy -check -top miter",
+            "proc",
+            "chformal -lower",
+        ]
+    else:
+        files = " ".join(os.path.join(ROOT, name) for name in proof["files"])
+        params = " ".join(f"-G {value}" for value in proof.get("params", []))
+        lines = [
+            f"read_slang --ignore-assertions {params} --top {module} --top {module}_mutant {files} {mutant}",
+            f"read_verilog -formal -sv {miter}",
+        ]
+        for setting in run.get("miter_params", []):
+            name, value = setting.split("=")
+            lines.append(f"chparam -set {name} {value} miter")
+        lines += [
+            "hierarchy -check -top miter",
+            "proc",
+        ]
     lines += [
-        "hierarchy -check -top miter",
-        "proc",
         "flatten",
         "memory_map",
         "opt_clean",
@@ -87,14 +123,14 @@ def run_one(name, proof, run, build, limit):
         mutant = make_mutant(proof, run, folder)
         script = write_script(proof, run, folder, miter, mutant)
         with open(os.path.join(folder, "yosys.log"), "w") as log:
-            result = subprocess.run(["yosys", "-q", "-l", "yosys.log.full", "-s", script], cwd=folder,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=limit)
+            result = run_limited(["yosys", "-q", "-l", "yosys.log.full", "-s", script], limit, cwd=folder,
+                                 stdout=log, stderr=subprocess.STDOUT)
         if result.returncode != 0 or not os.path.isfile(os.path.join(folder, "proof.aig")):
             return "error", f"the miter was not built (see {folder}/yosys.log)", time.time() - start
         abc = "read_aiger proof.aig; print_stats; strash; dprove -v"
         with open(os.path.join(folder, "abc.log"), "w") as log:
-            result = subprocess.run(["yosys-abc", "-c", abc], cwd=folder, stdout=log,
-                                    stderr=subprocess.STDOUT, timeout=max(1, limit - (time.time() - start)))
+            result = run_limited(["yosys-abc", "-c", abc], max(1, limit - (time.time() - start)), cwd=folder,
+                                 stdout=log, stderr=subprocess.STDOUT)
     except subprocess.TimeoutExpired:
         return "timed out", f"no answer within {limit} s", time.time() - start
     except (OSError, RuntimeError) as problem:
@@ -147,8 +183,9 @@ def write_property(name, spec, run, folder):
         shutil.copy(os.path.join(PROOFS, name, own), os.path.join(folder, "src", own))
     check = run.get("check", -1)
     lines = [
-        "[options]", "mode prove", "multiclock on", f"depth {run.get('depth', spec.get('depth', 2))}", "",
-        "[engines]", "smtbmc yices", "",
+        "[options]", f"mode {run.get('mode', 'prove')}", "multiclock on",
+        f"depth {run.get('depth', spec.get('depth', 2))}", "",
+        "[engines]", run.get("engine", "smtbmc yices"), "",
         "[script]",
     ] + [f"read_verilog -formal {own}" for own in formal] + [
         f"read_slang -G CHECK={check} --top {spec['top']} {' '.join(sources)}",
@@ -171,8 +208,8 @@ def run_property(name, spec, run, build, limit):
     start = time.time()
     try:
         script = write_property(name, spec, run, folder)
-        result = subprocess.run(["sby", "-f", script], cwd=folder, capture_output=True, text=True,
-                                timeout=limit)
+        result = run_limited(["sby", "-f", script], limit, cwd=folder, stdout=subprocess.PIPE,
+                             stderr=subprocess.PIPE, text=True)
     except subprocess.TimeoutExpired:
         return "timed out", f"no answer within {limit} s", time.time() - start
     except (OSError, RuntimeError) as problem:
