@@ -150,6 +150,74 @@ eco::slack_line $report recover
 source $::env(ECO_REPAIR_TCL)
 
 # ----------------------------------------------------------------------------
+# Nets routed round
+# ----------------------------------------------------------------------------
+# The repair's incremental routes can leave a net going far round. In run
+# C4 five nets between the link hub and the south strip ran 280 to 312 um
+# for a span of 106 to 120 um, and the slew at one of their loads reached
+# 307 ps here and 324.5 ps at sign-off, over the limit of 320 ps. Routed
+# again on their own after the repair, they took 108 to 160 um. Every
+# signal net of over 100 um that runs more than twice its span plus 20 um
+# is routed again (169 nets in C4, 24.1 mm of wire before, 11.0 mm after).
+proc eco::detoured_nets {} {
+  set names {}
+  set wire 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set length [expr {double([[$net getWire] getLength]) / $dbu}]
+    if {$length < 100.0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length > 2.0 * $span + 20.0} {
+      lappend names [$net getName]
+      set wire [expr {$wire + $length}]
+    }
+  }
+  return [list $names $wire]
+}
+
+proc eco::wire_length {names} {
+  set block [ord::get_db_block]
+  set wire 0.0
+  foreach name $names {
+    set routed [[$block findNet $name] getWire]
+    if {$routed ne "NULL"} {
+      set wire [expr {$wire + double([$routed getLength]) / [$block getDbUnitsPerMicron]}]
+    }
+  }
+  return $wire
+}
+
+lassign [eco::detoured_nets] detoured detoured_wire
+if {[llength $detoured]} {
+  global_route -start_incremental
+  foreach name $detoured {
+    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 30 -verbose 1
+}
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set line [format "nets routed round %d, routed again: %.0f um of wire before, %.0f um after" \
+  [llength $detoured] $detoured_wire [eco::wire_length $detoured]]
+puts $report $line
+puts "ECO: $line"
+eco::slack_line $report reroute
+
+# ----------------------------------------------------------------------------
 # Fill again
 # ----------------------------------------------------------------------------
 # The fill cells are barred from repair with the rest of the barred cells,
