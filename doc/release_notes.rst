@@ -75,9 +75,11 @@ chain and the four-state reset simulation.
 4. Release runs
 ===============
 
-``signoff run --release`` was run on C3's build for both levels after its
-``make signoff``, one level at a time. Both passed, each with its record
-check comparing the figures of C3's ``--record`` run::
+``signoff run --release`` was run on C3's build for both levels, one level
+at a time, while C3's ``make signoff`` was still running (the partition's
+release run ended at 04:09, the top's at 05:20, and ``make signoff`` at
+06:42). Both passed, each with its record check comparing the figures of
+C3's ``--record`` run::
 
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -108,9 +108,12 @@ The top's figures are C2's (setup +37.5 ps, hold +8.4 ps, worst slew
 270.8 ps, drop 1.414 % and 1.840 %), with 421.3 mW on the workload, of
 which 0.47 mW leakage (0.57 mW in C2).
 
-After C3's ``make signoff``, ``signoff run --release`` ran on its build for
-each level in turn, with a folder of its own. Both passed, the record check
-comparing C3's recorded figures::
+``signoff run --release`` ran on C3's build for each level in turn, with a
+folder of its own, while ``make signoff`` was still running: the
+partition's release run ended at 04:09, during the top's part of
+``make signoff``, and the top's at 05:20, before ``make signoff`` ended at
+06:42 with the top's own checks. Both passed, the record check comparing
+C3's recorded figures::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
