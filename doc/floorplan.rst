@@ -335,64 +335,101 @@ the count.
 
 The partition's ports are timed against the mean arrival of ``core_clk``
 at its registers. Each budget is the delay that the SDC gives outside the
-partition. It lies midway between the top's longest path to or from the
-partition and the period less the setup uncertainty and the partition's own
-path behind the pin (1,076 ps less that path), so both sides keep the same
-margin. The top's path is a logic allowance (clock to output, gates and
-setup) plus the longest planned route at 0.55 ps/um of repeated wire. The
-partition's path is 150 ps for an input registered at the pin, 250 ps for
-``fill_valid`` and ``miss_ready``, which pass through a little logic, 300
-ps for the reset, which fans out to every register, and 200 ps for an
-output from a register. The table below gives the derivation.
+partition, and it is derived from flat timing of the routed top of run C3
+at the slow corner. The top's side of an input is the time from the mean
+arrival to the first cell inside the partition, and the top's side of an
+output is the time from the first cell outside it to the end of the cycle,
+uncertainty aside. A group's budget is the longest top's side on any of
+its pins in any of the eight copies, plus half of the group's worst slack
+in flat timing, rounded to the nearest 5 ps. The top then keeps at least
+half of that slack on every pin, and the partition, closed alone against
+the budget, keeps the other half.
 
-===================  =====================  ===  ========  ======  ======
-Ports                Longest route          um   Top path  Budget  Margin
-===================  =====================  ===  ========  ======  ======
-req_*, own_grant     port 0 to any bank     658  702       810     +108
-fill_* inputs        assembler to any bank  551  473       660     +187
-cfg_*                hub to any bank        609  475       670     +195
-miss_ready           any bank to arbiter    329  381       600     +219
-rsp_*                any bank to port 3     701  710       710     -0
-miss_* outputs       any bank to arbiter    329  381       620     +239
-fill_ready           assembler to any bank  551  503       700     +197
-own_req_*, status_*  any bank to hub        590  464       640     +176
-===================  =====================  ===  ========  ======  ======
-req_*, own_grant     port 3 to bank 7        745    700       150        810
-fill_* inputs        link hub to bank 4      684    496       250        660
-cfg_*                hub to bank 7           580    409       150        670
-miss_ready           miss arbiter to bank 4  425    384       250        600
-core_rst_n           reset register beside   50     118       300        450
-                     the partition
-rsp_*                bank 7 to port 3        744    549       200        710
-miss_* outputs       bank 4 to miss arbiter  425    384       200        620
-fill_ready           bank 4 to fill          684    526       200        700
-                     assembler
-own_req_*, status_*  bank 7 to hub           580    409       200        640
-===================  ======================  =====  ========  =========  ======
+The valid bits of the fills and of the responses are budgeted apart from
+their data, because no budget shared by a valid and its data would leave
+both sides a margin. The top's longest side of the response valids, which
+fan out to the lane gates of their port, is 862.4 ps, and the response
+data leave the top as little as 723.7 ps. The top's longest side of the
+fill data is 834.8 ps, and ``fill_valid``, which ends at a clock gate's
+enable inside the partition, leaves it 828.1 ps. The table below gives
+the derivation in ps.
 
-The budgets were set at the planned partition size and the first
-floorplan, and the SDC keeps them, since the partition is closed against
-them; the misses' output budget is 620 ps, 10 ps under the midpoint, as
-the SDC gives it. The table below gives the longest routes of the present
-floorplan against them, over every bank on each group's own route and to
-the pin farthest along it, at the same 0.55 ps/um. The response's
-allowance holds the fan-out of each bank's port valid to the 273 gates of
-its lane (three buffer levels, 135 ps), and every path carries 50 ps of
-clock OCV, because the walker hub's flops and a far bank's clock pin share
-only the root of a tree about 520 ps deep on each side.
+===============  ==========================================================  ========  ==========  ======
+Group            Ports                                                       Top side  Flat slack  Budget
+===============  ==========================================================  ========  ==========  ======
+slots            ``req_*``, ``own_grant``                                    817.0     +121.8      880
+fill valid       ``fill_valid``                                              768.8     +59.3       800
+fill data        ``fill_index``, ``fill_gen``, ``fill_ptr``, ``fill_node``   834.8     +114.5      890
+configuration    ``cfg_*``                                                   650.9     +298.3      800
+miss handshake   ``miss_ready``                                              661.0     +132.8      725
+reset            ``core_rst_n``                                              418.5     +207.7      520
+response valids  ``rsp_valid``                                               862.4     +58.6       890
+response data    ``rsp_node``, ``rsp_tag``, ``rsp_retry``                    777.9     +67.5       810
+miss requests    ``miss_valid``, ``miss_index``, ``miss_gen``, ``miss_ptr``  738.3     +151.7      815
+fill handshake   ``fill_ready``                                              683.1     +227.8      795
+hub outputs      ``own_req_*``, ``status_*``                                 790.0     +100.6      840
+===============  ==========================================================  ========  ==========  ======
 
-===================  =====================  ===  ========  ======  ======
-Ports                Longest route          um   Top path  Budget  Margin
-===================  =====================  ===  ========  ======  ======
-req_*, own_grant     port 0 to any bank     658  702       810     +108  
-fill_* inputs        assembler to any bank  551  473       660     +187  
-cfg_*                hub to any bank        609  475       670     +195  
-miss_ready           any bank to arbiter    329  381       600     +219  
-rsp_*                any bank to port 3     701  710       710     -0    
-miss_* outputs       any bank to arbiter    329  381       620     +239  
-fill_ready           assembler to any bank  551  503       700     +197  
-own_req_*, status_*  any bank to hub        590  464       640     +176  
-===================  =====================  ===  ========  ======  ======
+The same budgets hold at the fast corner, where every top's side is
+shorter. There each budget lies between the group's longest top's side and
+that side plus the group's flat slack, so both sides keep a margin. The
+table below gives the fast corner's figures in ps, from the same run, with
+the value that the rule would give there.
+
+===============  ========  ==========  ============  ======
+Group            Top side  Flat slack  Rule's value  Budget
+===============  ========  ==========  ============  ======
+slots            572.1     +435.6      790           880
+fill valid       515.3     +424.0      725           800
+fill data        455.2     +527.2      720           890
+configuration    398.1     +612.7      705           800
+miss handshake   462.1     +472.6      700           725
+reset            230.1     +599.1      530           520
+response valids  574.3     +411.4      780           890
+response data    492.9     +465.7      725           810
+miss requests    462.1     +524.6      725           815
+fill handshake   433.6     +566.3      715           795
+hub outputs      463.6     +509.5      720           840
+===============  ========  ==========  ============  ======
+
+The rule gives less at the fast corner than at the slow one for every
+group but the reset, whose budget of 520 ps still leaves 290 ps to the top
+and 599 ps of flat slack, so the slow corner decides every budget.
+
+The minimum delays stay at zero, which the fast corner of the same run
+bears out. There the top's earliest input reaches the partition 43.8 ps
+after the mean arrival (``core_rst_n`` of bank 2). The top's latest hold
+requirement at an output lies 11.0 ps after it (``rsp_node[58]`` of bank
+0) before clock reconvergence, and the same path gets 17.8 ps of
+reconvergence credit in flat timing, so the top needs no hold time from
+the partition.
+
+The first budgets came from the wire plan at the planned partition size.
+Each lay midway between a planned top path and the period less the
+partition's planned path behind the pin. The planned top path is a logic
+allowance (clock to output, gates and setup) plus the longest planned
+route at 0.55 ps/um of repeated wire and 50 ps of clock OCV, because the
+walker hub's flops and a far bank's clock pin share only the root of a
+tree about 520 ps deep on each side. The response's allowance holds the
+fan-out of each bank's port valid to the 273 gates of its lane (three
+buffer levels, 135 ps). The table below gives the longest routes of the
+present floorplan against those first budgets in ps, over every bank on
+each group's own route and to the pin farthest along it. The routed top
+took more than its first budget on five groups, up to 862.4 ps on the
+response valids against 710 ps, and the budgets above replace them.
+
+===================  =====================  ===  ========  ============  ======
+Ports                Longest route          um   Top path  First budget  Margin
+===================  =====================  ===  ========  ============  ======
+req_*, own_grant     port 0 to any bank     658  702       810           +108
+fill_* inputs        assembler to any bank  551  473       660           +187
+cfg_*                hub to any bank        609  475       670           +195
+miss_ready           any bank to arbiter    329  381       600           +219
+rsp_*                any bank to port 3     701  710       710           -0
+miss_* outputs       any bank to arbiter    329  381       620           +239
+fill_ready           assembler to any bank  551  503       700           +197
+own_req_*, status_*  any bank to hub        590  464       640           +176
+===================  =====================  ===  ========  ============  ======
 
 The response of the north row to port 3 meets its budget with no margin
 on paper, and the trial routes confirm that it is the worst path (section

@@ -375,8 +375,8 @@ touch an SRAM rest on its typical view and are estimates.
 --------------------------
 
 The partition's ports are timed against the mean arrival of ``core_clk``
-at its registers. Their budgets come from the top's wire plan and are
-derived in the floorplan document.
+at its registers. Their budgets come from flat timing of the routed top,
+and the floorplan document derives them (section 6).
 
 9. Power
 ========
