@@ -20,15 +20,15 @@ rnc_bank,bench_hit_latency_cycles,6
 rnc_bank,bench_hit_nodes_per_cycle,3.18
 rnc_bank,bench_workload_end_ns,2199.2
 rnc_bank,bench_workload_start_ns,1259.3
-rnc_bank,cell_area_um2,2977.97
+rnc_bank,cell_area_um2,2961.14
 rnc_bank,core_area_um2,10366.6
 rnc_bank,die_area_um2,10524.2
 rnc_bank,excepted_endpoints,0
 rnc_bank,exceptions,3
-rnc_bank,hold_slack_ns,0.008711
+rnc_bank,hold_slack_ns,0.008337
 rnc_bank,period_ns,1.111
-rnc_bank,power_mw,49.959
-rnc_bank,setup_slack_ns,0.082876
-rnc_bank,synth_cells,13185
-rnc_bank,timed_endpoints,19326
-rnc_bank,wire_length_um,137235
+rnc_bank,power_mw,49.9167
+rnc_bank,setup_slack_ns,0.032593
+rnc_bank,synth_cells,13647
+rnc_bank,timed_endpoints,23678
+rnc_bank,wire_length_um,132771

@@ -1,0 +1,233 @@
+=========================================================
+B13 to B16: partition port budgets from the routed top
+=========================================================
+
+The partition's port budgets are derived again from flat timing of the
+routed top of run C3, and the partition is closed against them in runs
+B13 to B16 (``make final-rnc_bank views-rnc_bank``, four threads). B16
+has two whole sign-off runs with ``--record`` (section 5), and flat timing
+(``make flat-timing``) times B16's partition under C3's routed top, whose
+netlist, DEF and parasitics are used as C3 wrote them. The partition's
+abstract is unchanged, pin for pin, so the top's wires stand as routed.
+Sign-off figures are the sign-off command's. Flow figures are the flow's
+own, setup at the slow corner and hold at the fast corner.
+
+1. Cause
+========
+
+C3's flat timing passed, but at the slow corner the top took more than
+the budget outside the partition on five of the nine port groups. The
+lines below are from its summary (``flat_timing.txt``).
+
+.. code-block:: text
+
+   group          side     budget ps  outside ps  setup ps   hold ps
+   fill_inputs    input          660       768.8      59.3     165.9  outside over budget
+   miss_inputs    input          600       660.8     132.8     279.7  outside over budget
+   lane_outputs   output         710       862.4      58.6     109.2  outside over budget
+   miss_outputs   output         620       737.9     151.7     147.8  outside over budget
+   hub_outputs    output         640       790.0     100.6     181.9  outside over budget
+
+Those paths closed only because the partition's side was shorter than its
+budget assumed. The budgets had come from the wire plan, before the top
+was routed, so a change of the partition signed off alone could have
+spent the margin that the top was using.
+
+The summary gives the time outside for the worst path of each group only,
+and the longest top side of a group can lie on another pin. In C3 the
+longest fill input was bank 0's ``fill_node[240]`` at 834.8 ps, where the
+group's worst path (``fill_valid`` of bank 4) showed 768.8 ps. The longest
+slot input was bank 7's ``req_ptr[0]`` at 817.0 ps, where the worst path
+showed 808.8 ps. The top's side was therefore measured pin by pin.
+
+2. Rule
+=======
+
+A group's budget is the longest top side on any of its pins in any of the
+eight copies, plus half of the group's worst slack in flat timing, both at
+the slow corner, rounded to the nearest 5 ps. The top then keeps at least
+half of the flat slack on every pin, and the partition keeps the other
+half when it is closed alone against the budget. The top side is counted
+as flat timing counts it, from the partitions' mean clock arrival (476.2
+ps at the slow corner and 290.2 ps at the fast one in C3): to the first
+cell inside for an input, and from the first cell outside to the end of
+the cycle for an output, uncertainty aside.
+
+The top sides were read in a timer session of the flat design on C3's
+files, with the mode's constraints as flat timing reads them. For every
+pin of every copy it took the ``core_clk`` arrival at each first cell
+inside, or the required time at each first cell outside. Where a pin is
+also a group's worst path, it agrees with flat timing's figure within
+0.3 ps. The session was run for this record, and its script is not part
+of the flow. The group's worst slack is flat timing's own.
+
+Under one budget for a valid and its data no value leaves both sides a
+margin. The response valids take up to 862.4 ps in the top, where some
+response data pins leave it only 723.7 ps, and the fill data take up to
+834.8 ps, where ``fill_valid`` leaves 828.1 ps. The valids of both
+therefore have groups of their own. Under one response budget of 890 ps,
+B16's response data would miss by 44.9 ps alone.
+
+At the fast corner each budget lies between the group's longest top side
+and that side plus the group's flat slack. The rule gives less there than
+at the slow corner for every group but the reset (530 ps against 520 ps,
+with 290 ps left to the top and 599 ps of flat slack), so the slow corner
+decides. The minimum delays stay at zero. The top's latest hold need at an
+output is 11.0 ps after the mean arrival (bank 0's ``rsp_node[58]``, fast
+corner) before clock reconvergence, and that path gets 17.8 ps of
+reconvergence credit in flat timing.
+
+3. Budgets
+==========
+
+The table below gives each group's first and new budget, the top side
+(longest on any pin) with C3's partition and with B16's, the slack of the
+partition alone and the flat slack, all at the slow corner in ps. The
+partition's slack alone comes from a session on B16's final database and
+the flow's parasitics, read as sign-off reads them. Its worst, 31.3 ps on
+``fill_ptr[35]``, is 1.3 ps under sign-off's on the same pin. The column
+for C3's partition gives its slack alone against the new budgets.
+
+==================  ======  ======  ========  ========  ==========  ==========  ==========
+Group               First   New     Top side  Top side  Alone, C3   Alone, B16  Flat, B16
+                                    C3        B16       partition   partition   partition
+==================  ======  ======  ========  ========  ==========  ==========  ==========
+slot_inputs         810     880     817.0     812.9     +35.7       +42.3       +122.6
+fill_valid_inputs   660     800     768.8     767.0     +13.6       +53.1       +92.9
+fill_data_inputs    660     890     834.8     800.9     +7.4        +31.3       +134.1
+cfg_inputs          670     800     650.9     614.9     +129.4      +131.9      +321.2
+miss_inputs         600     725     661.0     652.9     +30.8       +66.0       +164.0
+reset_inputs        450     520     418.5     419.3     +105.8      +79.5       +180.4
+lane_valid_outputs  710     890     862.4     861.5     +46.0       +56.5       +74.3
+lane_data_outputs   710     810     777.9     777.1     -22.9       +35.1       +109.0
+miss_outputs        620     815     738.3     722.3     +69.3       +113.4      +202.1
+fill_outputs        700     795     683.1     681.8     +159.3      +172.8      +239.7
+hub_outputs         640     840     790.0     781.1     +65.0       +107.3      +134.3
+==================  ======  ======  ========  ========  ==========  ==========  ==========
+
+The first budgets of the fill and lane groups covered ``fill_valid`` and
+``rsp_valid`` with their data. C3's partition would have missed only the
+response data's new budget, by 22.9 ps, on ``rsp_node[105]``, which a
+chain of five inverters and five buffers drove to the pin. The top side
+of an input includes the partition's own wire from the pin to its first
+cell, so it moves with the partition's layout (834.8 ps to 800.9 ps on the
+fill data). At the fast corner the partition alone keeps at least 102.5 ps
+of setup on every group.
+
+4. Runs
+=======
+
+The table below gives each run, what changed and what it showed.
+
+===  =============================================  ==========================================================
+Run  Change                                         Result
+===  =============================================  ==========================================================
+B13  the new budgets                                global route two tracks over on M6 at x = 27.4 um, over
+                                                    the corner of quarter 0's SRAM of row bank 1 under the
+                                                    pin edge (``fill_node[139]`` and ``rsp_node[140]``, 105%
+                                                    where C3 read 104%); stopped
+B14  global routing keeps 10% of the M5 and M6      no overflow, detailed route clean; sign-off fails
+     tracks for pin access (15% before)             electrical on one response pin and record on C3's figures
+B15  design repair after the global route's timing  seven slew misses of the global route mended, but 800
+     repair, with the stage's margin of 30%         cells resized or buffered and the flow's setup at -33.0 ps
+B16  the same repair against the limits themselves  102 cells resized and 90 buffers added, no slew miss;
+                                                    sign-off PASS, 28 checks
+===  =============================================  ==========================================================
+
+B14's sign-off failed on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 206 s
+           fail slew/func/SS: 1 pins over; worst rsp_node[186] 0.1055 ns (at most 0.1)
+
+The timing repair of the global-route stage sizes cells on paths that meet
+as well ("695 up, 760 down, 918 VT"), and it left seven response drivers
+over their 100 ps limit at the stage's end (up to 122 ps on global-route
+wires). ``rsp_node[186]`` was driven by a BUFx12f, where C3 had a BUFx24,
+and read 103.9 ps in the flow after routing. Design repair runs no more
+after that stage in the stock flow, so a repair of its own now follows it.
+
+The flow and sign-off figures of the runs are given below. The flow's
+stage report reads the constraints before the parasitics, so its reference
+pin for the port budgets is chosen on clock arrivals without wires (151.7
+ps in C3, where sign-off takes 188.0 ps). Its output paths therefore read
+lower than sign-off's, and its input paths higher.
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure                      C3          B13         B14         B15         B16
+==========================  ==========  ==========  ==========  ==========  ==========
+flow setup, slow (ps)       +44.7       +30.3 (GR)  +27.3       -33.0       +17.2
+flow hold, fast (ps)        +5.0        n/a         +7.6        +7.5        +8.2
+global route overflow       0           2           0           0           0
+detailed route violations   0           n/a         0           0           0
+sign-off setup (ps)         +82.9       n/a         +31.7       n/a         +32.6
+sign-off hold (ps)          +8.7        n/a         +7.8        n/a         +8.3
+worst response slew (ps)    94.9        n/a         105.5       n/a         93.5
+synthesized cells           13,185      13,647      13,647      13,647      13,647
+cell area (um2)             2,978.0     n/a         2,955.4     n/a         2,961.1
+power (mW)                  49.96       n/a         49.91       n/a         49.92
+sign-off verdict            PASS        n/a         FAIL        n/a         PASS
+checks passed               28          n/a         27          n/a         28
+==========================  ==========  ==========  ==========  ==========  ==========
+
+After the commits of these runs the flow rebuilt B16's netlist, DEF, GDS
+and parasitics byte for byte from the committed files.
+
+5. Sign-off of B16
+==================
+
+``signoff run signoff/rnc_bank.toml --record`` ended as below. The worst
+setup path is the fill data input ``fill_ptr[35]`` against its 890 ps
+budget, and the worst response pin reads 93.5 ps against 100 ps. The
+early check (``--early`` on B16's placed DEF) passes its five checks.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 330 s
+   PASS  slack        36 of 36 items passed, 330 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+B16's files were then signed off again with the constraints in which shift
+mode times ``scan_en`` as a tester input, which rebuild the same netlist,
+DEF and GDS. All 28 checks pass with the same figures, apart from the
+timed endpoints (23,678 against 19,326), and the figures of that run
+stand in ``runs/signoff.csv`` in place of C3's.
+
+6. Flat timing
+==============
+
+Flat timing passes in all four sessions with B16's partition, with the
+shift mode's ``scan_en`` held as before and timed as a tester input. The
+table below gives the worst setup and hold slack of each session in ps.
+
+==========  ===============  ===============  ===============
+Session     C3               B16              B16, ``scan_en``
+                                              timed in shift
+==========  ===============  ===============  ===============
+func slow   +58.6 / +25.4    +61.7 / +25.4    +61.7 / +25.4
+func fast   +176.9 / +8.5    +176.9 / +8.1    +176.9 / +8.1
+shift slow  +4619.0 / +25.4  +4619.0 / +25.4  +1970.3 / +25.4
+shift fast  +4734.5 / +6.4   +4734.5 / +5.9   +3238.6 / +8.1
+==========  ===============  ===============  ===============
+
+No top side exceeds its budget on any pin at either corner. The worst
+setup path now lies inside the partition (+61.7 ps, +113.7 ps in C3). The
+worst hold path of the shift mode lies in the top while ``scan_en`` is
+held (+5.9 ps) and inside the partition once it is timed (+8.1 ps).
+
+7. Not run
+==========
+
+The following was not run or stays open:
+
+* the top was neither built nor signed off on B16's views, and its levels
+  check needs that run; flat timing used C3's routed top as it stands;
+* ``make signoff`` from a clean checkout, the flat failure cases and the
+  level-wide checks (the drop check needs the top's sign-off report);
+* the typical corner in flat timing;
+* a sign-off run that compares the recorded figures;
+* the sign-off configuration's port entries still hold the first budgets
+  as their lower bounds, so sign-off would not see a budget that fell back
+  to them.
