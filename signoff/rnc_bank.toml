@@ -53,68 +53,83 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
 # -----------------------------------------------------------------------------
-# Port budgets from the top's wire plan (floorplan document)
+# Port budgets from flat timing of the routed top (floorplan document, section 6)
 # -----------------------------------------------------------------------------
 [[timing.port]]
 name      = "req_*"
-input_ns  = [0.0, 0.810]
+input_ns  = [0.0, 0.880]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "own_grant"
-input_ns  = [0.0, 0.810]
+input_ns  = [0.0, 0.880]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+# The valids of the fills and of the responses have budgets of their own.
+[[timing.port]]
+name      = "fill_valid"
+input_ns  = [0.0, 0.800]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "fill_*"
-input_ns  = [0.0, 0.660]
-output_ns = [0.0, 0.700]
+input_ns  = [0.0, 0.890]
+output_ns = [0.0, 0.795]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [0.0, 0.670]
+input_ns  = [0.0, 0.800]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "miss_*"
-input_ns  = [0.0, 0.600]
-output_ns = [0.0, 0.620]
+input_ns  = [0.0, 0.725]
+output_ns = [0.0, 0.815]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "core_rst_n"
-input_ns  = [0.0, 0.450]
+input_ns  = [0.0, 0.520]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
+name      = "rsp_valid*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.890]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 45.0
+
+[[timing.port]]
 name      = "rsp_*"
 input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.710]
+output_ns = [0.0, 0.810]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 45.0
 
 [[timing.port]]
 name      = "own_req_*"
 input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.840]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "status_*"
 input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.840]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
