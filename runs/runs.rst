@@ -97,6 +97,13 @@ E3    both         flat, shift enable   +2078.5   0           +8.5        n/a   
 K1    rnc          GDS, routed ECO      +56.6     0           +8.7        15 edges       0        220,581      K_hold_recovery.rst
 K2    rnc          GDS, routed ECO      -108.5    -15.8       +5.0        10 edges       0        220,581      L_walker_corner_and_notch.rst
 K3    rnc          GDS, routed ECO      +36.3     0           +9.6        10 edges       0        220,581      L_walker_corner_and_notch.rst
+B13   rnc_bank     global route         +30.3     0           n/a         2 edges        n/a      10,524       B_port_budgets.rst
+B14   rnc_bank     whole sign-off       +27.3     0           +7.6        0              0        10,524       B_port_budgets.rst
+B15   rnc_bank     GDS                  -33.0     -0.11       +7.5        0              0        10,524       B_port_budgets.rst
+B16   rnc_bank     whole sign-off       +17.2     0           +8.2        0              0        10,524       B_port_budgets.rst
+C4    rnc_bank     make signoff         +17.2     0           +8.2        0              0        10,524       C4_clean_checkout.rst
+C4    rnc          make signoff         +36.7     0           +7.9        16 edges       0        220,581      C4_clean_checkout.rst
+K4    rnc          routed ECO           +51.7     0           +7.9        16 edges       n/a      220,581      C4_clean_checkout.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size

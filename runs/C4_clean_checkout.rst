@@ -1,0 +1,91 @@
+==========================================
+C4 and C5: clean checkouts for release 1.1
+==========================================
+
+Runs C4 and C5 are ``make signoff SIGNOFF_FLAGS=--record`` in fresh clones
+of the repository, each with an empty build folder on six threads: C4 at
+commit 1bd4ee7, with the hold-buffer recovery (K1), the correlation's slew
+aim (Q1), the scan enable timed in shift mode (E1 to E3) and the
+partition's new port budgets (B16); C5 at commit 61bb635, which adds the
+rerouting of detoured nets after the routed ECO (below) and the
+partition's sign-off entries for the new budgets.
+
+1. C4
+=====
+
+The partition built as in B16 and signed off::
+
+  SIGNOFF PASS rnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... setup_slack_ns=0.032593 hold_slack_ns=0.008337 timed_endpoints=23678 ...
+
+Its scan-shift and reset simulations passed, each after its faulty copy
+failed. The top's first global route ended with 16 gcell edges over the
+adjusted capacity (12 on M2, tightest at (12.5, 57.0) um), and its routed
+ECO reported::
+
+  before  setup     38.8 ps, tns        0.0 ps; hold     7.9 ps
+  hold buffers within 150 ps of setup 900, 454 taken out, 211 nets routed again
+  recover setup     38.0 ps, tns        0.0 ps; hold     7.9 ps
+  after   setup     36.7 ps, tns        0.0 ps; hold     7.9 ps
+  SLVT share 26.1 % before, 24.6 % after, 800 of 13997 candidates back to LVT
+  router markers 268: 268 between a link pin and the die's notch edge, 0 elsewhere
+
+Every check of the top's sign-off that had ended passed (slack 42 of 42,
+with +30.6 ps of setup on ``core_clk`` and +7.8 ps of hold; crossings 15 of
+15 with scan_en free in shift mode; LVS, routing, power, drop, clocks,
+mutants), except the electrical check, on one pin at every corner::
+
+  FAIL  electrical   7 of 13 items passed, 375 s
+        fail slew/func/SS: 1 pins over; worst rebuffer19096/A 0.3245 ns (at most 0.32)
+        fail slew/func/FF: 1 pins over; worst rebuffer19096/A 0.3214 ns (at most 0.32)
+
+The run was stopped by hand during the top's DRC, so its DRC, views, own
+checks and flat timing did not run.
+
+2. Cause
+========
+
+The pin's net runs from ``load_slew249714`` (a BUFx24 that the ECO's design
+repair put in the south strip at (299.5, 52.1) um) to ``rebuffer19096`` in
+the notch strip at (318.9, 142.3) um: 306 um of wire for a span of 109 um.
+The flow itself read 307.2 ps at the pin, over its aim of 200 ps. The ECO's
+repair had ended short of its aim (``Round 5 undone ... pins at or over
+limits 5``), and the five pins were all on such nets: four more ran from
+the link hub (x 315 to 378 um, y 142 to 166 um) to repeaters at x 291 to
+303 um in the south strip, 280 to 312 um each for spans of 106 to 120 um.
+The route went round the leg channel between banks 1 and 6 instead of down
+it.
+
+Routed again on their own after the ECO, in a scratch session on C4's
+final database, the five nets took 108 to 134 um. All 169 signal nets of
+over 100 um that ran more than twice their span plus 20 um went from
+24,063 um to 10,969 um together, and no pin was left over 200 ps in the
+flow.
+
+3. Fix and run K4
+=================
+
+The routed ECO now routes every such net again after its repair
+(``flow/rnc/eco.tcl``, commit 72aa0b3). Run K4 ran the new ECO on C4's
+routed database (``6_0_pre_eco.odb``), with its output kept apart from C4's
+build::
+
+  recover setup     38.0 ps, tns        0.0 ps; hold     7.9 ps
+  nets routed round 169, routed again: 24063 um of wire before, 10837 um after
+  reroute setup     52.4 ps, tns        0.0 ps; hold     7.9 ps
+  after   setup     51.7 ps, tns        0.0 ps; hold     7.9 ps
+
+K4 was not signed off. Its slews were read instead as the correlation's
+run Q2 reads them: the open extractor on K4's DEF with the platform's via
+resistances, and OpenSTA with the functional constraints at the slow
+corner. The same reading of C4's final DEF gives sign-off's failing pin
+exactly (``rebuffer19096/A 324.5 ps``); on K4 no pin is over 290 ps.
+
+=====================================  ==============  ==============
+Figure                                 C4              K4
+=====================================  ==============  ==============
+flow setup after the ECO               +36.7 ps        +51.7 ps
+flow hold after the ECO                +7.9 ps         +7.9 ps
+nets over 2 x span + 20 um             169             rerouted
+worst slew, open extractor, slow       324.5 ps        under 290 ps
+=====================================  ==============  ==============
