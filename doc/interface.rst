@@ -405,7 +405,9 @@ decode. Walks already accepted complete normally. When every input queue,
 retry queue, slot tracker and own-slot queue is empty and every bank
 reports ``status_idle``, for eight cycles in a row, the top pulses
 ``cfg_invalidate``. Each bank then writes invalid tags into its 64 sets, one
-set per own slot, once no miss-table entry is in use. The top waits eight
+set per own slot, once no miss-table entry is in use. The order in which a
+bank sweeps its sets is free, and so is the number of cycles from the
+decode to the acknowledge beyond the bounds above. The top waits eight
 cycles before it reads ``status_sweeping``, and when no bank reports it, the
 ports open again and the top sends an acknowledge flit (register 1, token
 in bits 15:8, chip ID in bits 7:0) on ``link_out``. Walkers must start the new tree step only
