@@ -617,9 +617,12 @@ stands wholly inside the die with its outer end on the notch edge, where
 the network router's wires join it, so the router reports an end-of-line
 spacing and a short of zero area against the notch at every pin (268
 markers, DRT-9950). The layout holds no shape in the notch, so sign-off's
-DRC, which reads the GDS, finds nothing there. The final stage runs
-``flow/rnc/route_markers.py`` on the router's report and fails on any
-marker that is not of this kind.
+DRC, which reads the GDS, finds nothing there. The routed ECO checks the
+whole top again with the router's own check after its last route, which
+also lists the two M2 supply rails that end on the notch edge, and routes
+again the signal nets of any other marker. The final stage runs
+``flow/rnc/route_markers.py`` on both reports and fails on any marker that
+is not of these two kinds.
 
 The global route's overflow stands in ``signoff/pending``. The trial
 route's gate of -20 ps for detailed routing was not met (-116.4 ps in W2),

@@ -210,6 +210,59 @@ if {[llength $detoured]} {
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 30 -verbose 1
 }
+
+# ----------------------------------------------------------------------------
+# Route faults left by the ECO's routing
+# ----------------------------------------------------------------------------
+# The incremental routes can end with a fault that the router keeps through
+# its rounds: in run C5 one V6 cut too close to another on a rerouted net,
+# which sign-off's routing check then failed. The whole routed top is
+# checked, and the signal nets of every marker other than a link pin's end
+# against the notch are routed again on their own, up to three times. The
+# supply rails' ends at the notch are left as they are. The last
+# check is written to ECO_DRC_REPORT for the final stage's marker check.
+proc eco::route_fault_nets {file} {
+  drt::check_drc -output_file $file
+  set nets {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name] || [string match link_* $name]} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $name
+      }
+    }
+  }
+  close $handle
+  return [lsort -unique $nets]
+}
+
+set fault_nets [eco::route_fault_nets $::env(ECO_DRC_REPORT)]
+set faults_found [llength $fault_nets]
+for {set pass 0} {$pass < 3 && [llength $fault_nets]} {incr pass} {
+  global_route -start_incremental
+  foreach name $fault_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 30 -verbose 1
+  set fault_nets [eco::route_fault_nets $::env(ECO_DRC_REPORT)]
+}
+set line [format "route faults beside the notch markers: %d nets before, %d after %d passes" \
+  $faults_found [llength $fault_nets] $pass]
+puts $report $line
+puts "ECO: $line"
+
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set line [format "nets routed round %d, routed again: %.0f um of wire before, %.0f um after" \
   [llength $detoured] $detoured_wire [eco::wire_length $detoured]]

@@ -209,7 +209,8 @@ $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_0_pre_eco.odb
 	$(TOP_ECO_ENV) ECO_IN=$(TOP_RESULTS)/6_0_pre_eco.odb ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
-	  ECO_REPORT=$(TOP_REPORTS)/eco.txt $(PNR_RUN) $(RNC_FLOW_DIR)/eco.tcl > $(TOP_LOGS)/6_0_eco.log 2>&1 \
+	  ECO_REPORT=$(TOP_REPORTS)/eco.txt ECO_DRC_REPORT=$(TOP_REPORTS)/6_eco_drc.rpt \
+	  $(PNR_RUN) $(RNC_FLOW_DIR)/eco.tcl > $(TOP_LOGS)/6_0_eco.log 2>&1 \
 	  || (tail -30 $(TOP_LOGS)/6_0_eco.log; exit 1)
 	cat $(TOP_REPORTS)/eco.txt
 	$(TOP_ORFS) do-6_report elapsed || test -f $(TOP_RESULTS)/6_final.def
@@ -222,6 +223,8 @@ $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/rnc.gds
 	$(PYTHON) $(RNC_FLOW_DIR)/route_markers.py $(TOP_REPORTS)/5_route_drc.rpt $(TOP_RESULTS)/6_final.def \
 	  > $(TOP_FINAL)/route_markers.txt || (cat $(TOP_FINAL)/route_markers.txt; exit 1)
+	$(PYTHON) $(RNC_FLOW_DIR)/route_markers.py $(TOP_REPORTS)/6_eco_drc.rpt $(TOP_RESULTS)/6_final.def \
+	  >> $(TOP_FINAL)/route_markers.txt || (cat $(TOP_FINAL)/route_markers.txt; exit 1)
 	cat $(TOP_FINAL)/route_markers.txt
 	cp $(TOP_RESULTS)/6_final.def $@
 

@@ -64,13 +64,16 @@ def markers(report_path):
 def on_notch(marker, corner, width, height):
     x0, y0, x1, y1 = marker["box"]
     notch_x, notch_y = corner
-    # A short against the notch is drawn 2 nm wide across the edge.
+    # A short against the notch is drawn 2 nm wide across the edge, and an
+    # end-of-line keep-out up to 50 nm inside it.
     tolerance = 0.005
-    on_west = x0 >= notch_x - tolerance and x1 <= notch_x + tolerance and y0 >= notch_y - tolerance
-    on_south = y0 >= notch_y - tolerance and y1 <= notch_y + tolerance and x0 >= notch_x - tolerance
+    depth = 0.05
+    on_west = x0 >= notch_x - depth and x1 <= notch_x + tolerance and y0 >= notch_y - tolerance
+    on_south = y0 >= notch_y - depth and y1 <= notch_y + tolerance and x0 >= notch_x - tolerance
     nets = [source[4:] for source in marker["sources"] if source.startswith("net:")]
     others = [source for source in marker["sources"] if not source.startswith("net:")]
-    return (on_west or on_south) and len(nets) == 1 and nets[0].startswith("link_") and others == ["obstruction:"]
+    edge_net = len(nets) == 1 and (nets[0].startswith("link_") or nets[0] in ("VDD", "VSS"))
+    return (on_west or on_south) and edge_net and others == ["obstruction:"]
 
 
 def main():
@@ -87,7 +90,7 @@ def main():
     for marker in notch:
         key = f"{marker['type']} on {marker['layer']}"
         kinds[key] = kinds.get(key, 0) + 1
-    print(f"router markers {len(found)}: {len(notch)} between a link pin and the die's notch edge, {len(elsewhere)} elsewhere")
+    print(f"router markers {len(found)}: {len(notch)} between a link pin or a supply rail and the die's notch edge, {len(elsewhere)} elsewhere")
     for key in sorted(kinds):
         print(f"  {kinds[key]:5d}  {key}")
     for marker in elsewhere[:20]:
