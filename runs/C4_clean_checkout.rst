@@ -89,3 +89,45 @@ flow hold after the ECO                +7.9 ps         +7.9 ps
 nets over 2 x span + 20 um             169             rerouted
 worst slew, open extractor, slow       324.5 ps        under 290 ps
 =====================================  ==============  ==============
+
+4. C5
+=====
+
+C5 built the partition exactly as C4 did (the same figures) and the top
+with the rerouting of detoured nets; its routed ECO reported what K4 had.
+The top's sign-off passed 28 of its 29 checks, among them electrical (13 of
+13, no pin over its slew limit), slack (42 of 42: +32.1 ps of setup,
++7.8 ps of hold), DRC, LVS and the static drop. It failed the routing
+check on one cut::
+
+  FAIL  routing      5 of 6 items passed, 1198 s
+        fail rules/Lef58CutSpacingTable/V6: 1 in .../routing/violations.txt: net16761 at 316.400 135.824 um
+  SIGNOFF FAIL rnc (not signed off): 28 passed; failed: routing
+
+``net16761`` was one of the 169 nets that the ECO routed again. Its
+detailed route ended with 269 markers, the 268 at the notch and this cut,
+which the router kept through its rounds; the final stage's marker check
+read only the report of the main route, so the flow did not stop. The
+router's own check of the whole final database (``drt::check_drc``, 1.5 s)
+lists the same cut, with the 268 notch markers and two M2 supply rails that
+end on the notch edge. C5 was stopped by hand during its own checks, once
+the fault was known; its scan-shift check of the top had passed.
+
+5. Fix and run K5
+=================
+
+After its last route the ECO now runs the router's check over the whole
+top, routes again on their own the signal nets of any marker other than
+those at the notch edge, up to three times, and writes the last check for
+the final stage, whose marker check now reads it too (commit f71247a).
+Run K5, the ECO again on C5's routed database::
+
+  route faults beside the notch markers: 1 nets before, 0 after 1 passes
+  final   setup     51.7 ps, tns        0.0 ps; hold     7.9 ps
+
+and the marker check on K5's report::
+
+  router markers 270: 270 between a link pin or a supply rail and the die's notch edge, 0 elsewhere
+
+The same check on C5's final database fails, as it must (``1 elsewhere:
+Cut Spacing on V6 ... (net:net16761)``).
