@@ -110,7 +110,8 @@ views: views-rnc_bank views-rnc
 # small layout pictures for the documents
 # -----------------------------------------------------------------------------
 # Written from the partition's final DEF and the top's placed and final DEF, at a
-# resolution that keeps each picture small enough to commit.
+# resolution that keeps each picture small enough to commit. make signoff does
+# not keep the top's placed DEF, so that picture is drawn only where it lies.
 .PHONY: doc-pictures
 doc-pictures:
 	mkdir -p doc/images
@@ -118,10 +119,14 @@ doc-pictures:
 	  PICTURE_DEF=$(BANK_FINAL)/rnc_bank.def PICTURE_PNG=doc/images/rnc_bank_final.png \
 	  PICTURE_LEFS="$(MACRO_LEFS) $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 	  $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/doc_picture_bank.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PICTURE_DEF=$(TOP_PLACED).def PICTURE_PNG=doc/images/rnc_placed.png \
-	  PICTURE_LEFS="$(TOP_CELL_LEFS) $(BANK_LEF)" \
-	  $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/doc_picture_top.log 2>&1
+	if [ -f $(TOP_PLACED).def ]; then \
+	  QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PICTURE_DEF=$(TOP_PLACED).def PICTURE_PNG=doc/images/rnc_placed.png \
+	    PICTURE_LEFS="$(TOP_CELL_LEFS) $(BANK_LEF)" \
+	    $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/doc_picture_top.log 2>&1; \
+	else \
+	  echo "no placed top DEF in this build ($(TOP_PLACED).def): doc/images/rnc_placed.png is left as it is"; \
+	fi
 	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.5 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PICTURE_DEF=$(TOP_FINAL)/rnc.def PICTURE_PNG=doc/images/rnc_final.png \
 	  PICTURE_LEFS="$(TOP_CELL_LEFS) $(BANK_LEF)" \
