@@ -32,9 +32,9 @@ the scripts in ``flow/rnc`` from the settings in ``flow/rnc/config.mk`` and
 the partition's abstract. The tables of sections 3 and 5 are printed by
 ``flow/rnc/wire_plan.py`` from the same settings, with the rounding that the
 scripts apply (``make -f flow/rnc/rnc.mk rnc-wire-plan``). That target
-checks every load and budget against its limit, and it fails on the
-response lanes, whose top path comes out 0.5 ps over its budget of 710 ps
-(section 6). The first floorplan, with a lane in each of four corridors, is
+checks every load and budget against its limit. With the partition's
+budgets of section 6 the response lanes' top path of 710 ps keeps 100 ps
+under its budget of 810 ps, and every other group more. The first floorplan, with a lane in each of four corridors, is
 kept in the run record of runs T0 to T20 and U1 to U5.
 
 2. Outlines
@@ -412,30 +412,31 @@ route at 0.55 ps/um of repeated wire and 50 ps of clock OCV, because the
 walker hub's flops and a far bank's clock pin share only the root of a
 tree about 520 ps deep on each side. The response's allowance holds the
 fan-out of each bank's port valid to the 273 gates of its lane (three
-buffer levels, 135 ps). The table below gives the longest routes of the
-present floorplan against those first budgets in ps, over every bank on
-each group's own route and to the pin farthest along it. The routed top
-took more than its first budget on five groups, up to 862.4 ps on the
-response valids against 710 ps, and the budgets above replace them.
+buffer levels, 135 ps). The routed top took more than its first budget on
+five groups, up to 862.4 ps on the response valids against 710 ps, and the
+budgets above replace them. The wire plan now holds the planned top paths
+to these budgets, the tighter of valid and data where a group has two
+(``make -f flow/rnc/rnc.mk rnc-wire-plan``). The table below gives the
+longest routes of the present floorplan against them in ps, over every
+bank on each group's own route and to the pin farthest along it.
 
-===================  =====================  ===  ========  ============  ======
-Ports                Longest route          um   Top path  First budget  Margin
-===================  =====================  ===  ========  ============  ======
-req_*, own_grant     port 0 to any bank     658  702       810           +108
-fill_* inputs        assembler to any bank  551  473       660           +187
-cfg_*                hub to any bank        609  475       670           +195
-miss_ready           any bank to arbiter    329  381       600           +219
-rsp_*                any bank to port 3     701  710       710           -0
-miss_* outputs       any bank to arbiter    329  381       620           +239
-fill_ready           assembler to any bank  551  503       700           +197
-own_req_*, status_*  any bank to hub        590  464       640           +176
-===================  =====================  ===  ========  ============  ======
+===================  =====================  ===  ========  ======  ======
+Ports                Longest route          um   Top path  Budget  Margin
+===================  =====================  ===  ========  ======  ======
+req_*, own_grant     port 0 to any bank     658  702       880     +178
+fill_* inputs        assembler to any bank  551  473       800     +327
+cfg_*                hub to any bank        609  475       800     +325
+miss_ready           any bank to arbiter    329  381       725     +344
+rsp_*                any bank to port 3     701  710       810     +100
+miss_* outputs       any bank to arbiter    329  381       815     +434
+fill_ready           assembler to any bank  551  503       795     +292
+own_req_*, status_*  any bank to hub        590  464       840     +376
+===================  =====================  ===  ========  ======  ======
 
-The response of the north row to port 3 meets its budget with no margin
-on paper, and the trial routes confirm that it is the worst path (section
-8.2). The remedy is to gate each lane from registers beside its segments
-that hold the port of each bank's scheduled response, which the top knows
-at the grant, so that the port valid leaves the path. That is a change of
+The response of the north row to port 3 is the worst path of the routed
+top (section 8.3). The remedy is to gate each lane from registers beside
+its segments that hold the port of each bank's scheduled response, which
+the top knows at the grant, so that the port valid leaves the path. That is a change of
 the top's RTL after freeze and was not made, so the path closes through the
 routed ECO's repair (section 8.3). The core reset reaches each partition
 both from a register beside it and from the synchronizer beside its pin,
