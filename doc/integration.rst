@@ -20,12 +20,12 @@ document (Klangor-RNC floorplan and wire plan). The outline, pins and
 partition sites of sections 2 to 4 are measured in the final DEF of the
 release run C2, which has the second floorplan that the floorplan document
 describes, and the scan chains of section 9 are those of the same run.
-The outline, pins and partition sites are the same as in runs W3 and C1.
-The release run C3 differs from C2 only in the threshold voltage of 4,800
-cells, which its ECO took from SLVT back to LVT: its final DEF has the same
-components at the same places and the same wires, and no clock cell was
-changed. Every figure of C2 in these notes therefore holds for C3, except
-the top's power, which is given with it.
+The outline, pins and partition sites are the same as in runs W3 and C1,
+and in the release run C6 of release 1.1, whose layout inside them differs
+from C2's (new partition budgets, and the top's routed ECO). The drop and
+power of section 5 and the clock figures of section 6 are those of C6; the
+scan chains and views of sections 9 and 12 are those of C2 and C3 and were
+not measured again on C6.
 
 2. Outline
 ==========
@@ -208,20 +208,19 @@ between the levels as below. Each level's drop is judged with its supply
 pins held at the supply over their whole length, so the drop of the chip's
 grid up to the M9 straps is not part of the 2.5% and must be budgeted by
 the chip. The results are the worst drop on each rail from the ``ir``
-check of each level's sign-off report of run C2, with its place in that
+check of each level's sign-off report of run C6, with its place in that
 level's frame. They are estimates, because the SRAMs' power is the assumed
 figure above. On the testbench's workload at the typical corner the
-partition draws 49.96 mW in run C2, and the top 421.6 mW with each
-partition counted at that figure (421.3 mW in C3, whose drop figures are
-those of C2).
+partition draws 49.92 mW in run C6, and the top 420.5 mW with each
+partition counted at that figure.
 
 ============  ======  ====  ================  ===================================
 Level         Budget  Rail  Worst drop        Place (um)
 ============  ======  ====  ================  ===================================
 ``rnc_bank``  0.5%    VDD   0.332%, 2.32 mV   ``u_tag1`` macro (118.289, 38.256)
 ``rnc_bank``  0.5%    VSS   0.411%, 2.88 mV   ``u_tag0`` macro (118.289, 30.816)
-``rnc``       2.0%    VDD   1.414%, 9.9 mV    in ``u_bank5`` (251.424, 272.517)
-``rnc``       2.0%    VSS   1.840%, 12.9 mV   in ``u_bank7`` (508.032, 97.497)
+``rnc``       2.0%    VDD   1.413%, 9.9 mV    in ``u_bank5`` (251.424, 272.517)
+``rnc``       2.0%    VSS   1.839%, 12.9 mV   in ``u_bank7`` (508.032, 97.497)
 ============  ======  ====  ================  ===================================
 
 6. Clocks
@@ -240,27 +239,27 @@ Clock          Period     Period     Uncertainty
 
 The insertion delay and skew at the top's port registers are given below
 for each corner, from the ``clocks`` check of the top's sign-off report of
-run C2. The insertion delay is the mean clock arrival at the port
-registers of that clock (1,662 for ``core_clk`` and 599 for ``link_clk``),
+run C6. The insertion delay is the mean clock arrival at the port
+registers of that clock (1,659 for ``core_clk`` and 599 for ``link_clk``),
 and the skew is the largest distance from that mean among them. In shift
 mode, where ``scan_en`` is free, the ``clocks`` check counts more port
-registers (9,811 for ``core_clk`` in run E2), and the skew among them
-reaches 34.1 ps.
+registers (9,811 for ``core_clk`` and 625 for ``link_clk``), and the skew
+among them reaches 21.5 ps (``core_clk``, fast corner).
 
 =============  =======  ===============  =========
 Clock          Corner   Insertion delay  Port skew
 =============  =======  ===============  =========
-``core_clk``   slow     512.8 ps         9.7 ps
-``core_clk``   typical  389.4 ps         7.9 ps
-``core_clk``   fast     319.5 ps         7.3 ps
-``link_clk``   slow     167.1 ps         3.4 ps
-``link_clk``   typical  123.7 ps         3.7 ps
-``link_clk``   fast     99.1 ps          4.3 ps
+``core_clk``   slow     477.7 ps         9.7 ps
+``core_clk``   typical  371.3 ps         8.0 ps
+``core_clk``   fast     310.9 ps         6.6 ps
+``link_clk``   slow     185.1 ps         7.4 ps
+``link_clk``   typical  135.7 ps         6.1 ps
+``link_clk``   fast     107.8 ps         7.1 ps
 =============  =======  ===============  =========
 
 Inside the top, each partition's ``core_clk`` pin is a sink of the top's
 tree, which balances the partition's own insertion delay against the top's
-registers. The partition's figures of run C2 are given below. The first
+registers. The partition's figures of run C6 are given below. The first
 two columns come from the ``clocks`` check of its sign-off report, where
 the insertion delay is the mean arrival at the 903 registers behind its
 ports and the port skew is the largest distance from that mean among them.
@@ -273,9 +272,9 @@ Corner   Insertion delay  Port skew  Mean arrival,    Skew, all
          at port                     all flops        flops
          registers
 =======  ===============  =========  ===============  ==========
-slow     173.3 ps         19.1 ps    175.2 ps         36.2 ps
-typical  127.8 ps         14.3 ps    128.9 ps         27.1 ps
-fast     102.4 ps         11.5 ps    103.1 ps         23.0 ps
+slow     174.0 ps         12.9 ps    175.1 ps         24.1 ps
+typical  128.6 ps         8.9 ps     129.2 ps         18.0 ps
+fast     103.5 ps         7.1 ps     103.9 ps         16.1 ps
 =======  ===============  =========  ===============  ==========
 
 The timing models carry each level's insertion delay as its clock tree
