@@ -142,12 +142,12 @@ review of the new plan itself, each with its failing case.
      - A capacity taken after the router's layer adjustments and then derated again leaves 33% to 41% of the raw tracks, so no lane or fill fits any channel on paper.
      - serious
      - Capacity counted once: raw tracks less straps, half of M2 for pin access and a tenth of M3 to M7 for via stacks; the router gets the same two adjustments.
-     - Wire plan, section 5.1; trial route V5 (overflow on 14 gcell edges) and flow run W2. The global route of run C3 ends with 15 gcell edges over the adjusted capacity, all in the walker strip's south end and each with free tracks. That overflow stays open in ``signoff/pending``.
+     - Wire plan, section 5.1; trial route V5 (overflow on 14 gcell edges) and flow run W2. The global route of the release run C6 ends with 16 gcell edges over the adjusted capacity (15 in C3), all in the walker strip's south end and each with free tracks; two attempts (K2, K3) reached 10 and were not kept. That overflow stays open in ``signoff/pending``.
    * - F3
      - The fill from the notch has no route to the north and middle rows inside the limits, through the column channel (123%) or the notch strip with lanes in it (124%).
      - serious
      - Route F-N up the notch strip (50%) and west in the north strip (57% at most), with one held tap over each column for the middle row; route F-S over bank 6. The longest fill route is 551 um against the 660 ps budget.
-     - Wire plan, sections 5.2 and 6; trial route V5. In the flat timing of run C3 the fill inputs keep +59.3 ps of setup, but the top takes 768.8 ps of the cycle outside the partition against the budget of 660 ps, so the path closes on the partition's own margin. The budget itself is not met (open).
+     - Wire plan, sections 5.2 and 6; trial route V5. The partition's budgets were re-derived from C3's routed top (run B16): the fill data get 890 ps and ``fill_valid`` 800 ps against the top's 834.8 ps and 768.8 ps, and the partition closes against them alone; flat timing of B16's partition with C3's top keeps +134.1 ps and +92.9 ps on them.
    * - F4
      - At the column-channel cut the plan must carry about 2,197 wires, and the frozen outline does not grow.
      - serious
@@ -162,12 +162,12 @@ review of the new plan itself, each with its failing case.
      - The response of the north row reaches port 3 over 701 um, and each bank's port valid fans out to 273 lane gates (at least three buffer levels); with clock OCV the path uses the whole 710 ps budget, not 481 ps as first counted. The trial routes' worst path is this one.
      - serious
      - Budget table recounted over every bank with the fan-out and OCV terms; gating each lane from registers beside its segments that hold the port scheduled at the grant would take the valid out of the path (a change of the top's RTL, not made).
-     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path). In run C3 it is still the worst path at sign-off, +37.5 ps from bank 3's rsp_valid[0] to port 0's response queue after the routed ECO, and flat timing reads +58.6 ps on the lane outputs with 862.4 ps outside the partition against the budget of 710 ps. The RTL change was not made, so the margin rests on the ECO's repair (open).
+     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path). In run C3 it is still the worst path at sign-off, +37.5 ps from bank 3's rsp_valid[0] to port 0's response queue after the routed ECO, and flat timing reads +58.6 ps on the lane outputs with 862.4 ps outside the partition against the budget of 710 ps. The partition's budgets now give the response valids 890 ps and the data 810 ps (run B16), so the partition closes against what the top takes; the top's worst path of the release run C6 runs from bank 5's rsp_valid[1] to port 1's response queue at +49.9 ps between registers. The RTL change was not made, so the margin rests on the ECO's repair (open).
    * - F7
      - The slot route started at the arbiter, level with channel 2, and left out the 155 um from port 0's register to it; with it the margin was about +40 ps before OCV.
      - serious
      - Arbiter and own-slot queues moved east of ports 1 and 2; the route is counted from port 0's register (658 um, +108 ps with OCV).
-     - Wire plan, section 6; trial route W2; flat timing of run C3, where the slot inputs keep +121.8 ps with 808.8 ps outside the partition against the budget of 810 ps.
+     - Wire plan, section 6; trial route W2; flat timing of run C3, where the slot inputs keep +121.8 ps with up to 817.0 ps outside the partition, against which the budget is now 880 ps (run B16).
    * - F8
      - The budgets leave out clock OCV, although the hub's flops and a far bank's clock pin share only the root of a tree about 520 ps deep on each side (about 50 ps).
      - minor
@@ -192,7 +192,7 @@ review of the new plan itself, each with its failing case.
      - A changed strip silently gives another outline, so the wire plan's failing case tested a different die.
      - minor
      - The wire plan fails when the outline is not the frozen 664.2 um by 332.1 um; its failing case now moves 15 um from the south strip to the north strip.
-     - ``make -f flow/rnc/rnc.mk rnc-wire-plan-bad``, whose case fails as it must (the south strip at 101% of its tracks at the column channel, on the partition abstract of run C3). The plan itself now also fails its check, on the response lanes' budget (0.5 ps over), so the case does not tell the two apart (open).
+     - ``make -f flow/rnc/rnc.mk rnc-wire-plan-bad``, whose case fails as it must (the south strip at 101% of its tracks at the column channel, on the partition abstract of run C3). With the partition's budgets of run B16 the plan passes its check (lanes 710 ps against 810 ps), so the case again tells a bad plan from the plan.
 
 Four document errors of the same review (a fill count of 301 for 307, a tap
 net of 88 um for 93 um, the halo given only across rows, and the lanes'
