@@ -106,6 +106,8 @@ C4    rnc          make signoff         +36.7     0           +7.9        16 edg
 K4    rnc          routed ECO           +51.7     0           +7.9        16 edges       n/a      220,581      C4_clean_checkout.rst
 C5    rnc          make signoff         +51.7     0           +7.9        16 edges       1        220,581      C4_clean_checkout.rst
 K5    rnc          routed ECO           +51.7     0           +7.9        16 edges       0        220,581      C4_clean_checkout.rst
+C6    rnc_bank     make signoff         +17.2     0           +8.2        0              0        10,524       C4_clean_checkout.rst
+C6    rnc          make signoff         +51.7     0           +7.9        16 edges       0        220,581      C4_clean_checkout.rst
 M6    rnc          mutants, proofs      n/a       n/a         n/a         n/a            n/a      n/a          M6_mutants.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 

@@ -3,19 +3,19 @@ rnc,bench_hit_latency_cycles,6
 rnc,bench_hit_nodes_per_cycle,3.18
 rnc,bench_workload_end_ns,2199.2
 rnc,bench_workload_start_ns,1259.3
-rnc,cell_area_um2,9623.28
+rnc,cell_area_um2,9444.62
 rnc,core_area_um2,220581
 rnc,die_area_um2,220581
-rnc,excepted_endpoints,4298
+rnc,excepted_endpoints,25338
 rnc,exceptions,11
-rnc,hold_slack_ns,0.008407
+rnc,hold_slack_ns,0.007837
 rnc,max_delays_ns,12.222
 rnc,period_ns,1.111
-rnc,power_mw,421.284
-rnc,setup_slack_ns,0.037461
-rnc,synth_cells,31189
-rnc,timed_endpoints,49985
-rnc,wire_length_um,1.95743e+06
+rnc,power_mw,420.51
+rnc,setup_slack_ns,0.032147
+rnc,synth_cells,31683
+rnc,timed_endpoints,60505
+rnc,wire_length_um,1.93648e+06
 rnc_bank,bench_hit_latency_cycles,6
 rnc_bank,bench_hit_nodes_per_cycle,3.18
 rnc_bank,bench_workload_end_ns,2199.2
