@@ -1,9 +1,127 @@
-=================================
-Klangor-RNC release notes, 1.0
-=================================
+===========================
+Klangor-RNC release notes
+===========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 of Klangor-RNC is signed off by run C6, ``make signoff`` from a
+clean checkout of commit f71247a with an empty build folder
+(runs/C4_clean_checkout.rst). It keeps the RTL, outlines, partition sites
+and pins of release 1.0; release 1.0 stays buildable from commit 057e490,
+whose run C3 signed it off, and its notes follow in section 2. The commits
+after f71247a change only documents and run records.
+
+1.1 Changes since 1.0
+---------------------
+
+The table below lists each change, why it was made and the record that
+gives its figures.
+
+=============================================  ==============================================  =======================
+Change                                         Reason                                          Record
+=============================================  ==============================================  =======================
+The routed ECO takes out hold buffers on       Nine hold buffers (208 ps) stood on the worst   K_hold_recovery.rst
+paths within 150 ps of setup where extraction  setup path of C3 with 167.5 ps of hold slack
+shows their hold slack to spare                left; the repair after global routing pads on
+                                               a clock estimate twice the extracted delay
+The routed ECO aims at a slew of 200 ps and    Sign-off's extractor puts each segment's        Q_correlation.rst
+keeps its 35 ps setup margin, from the         coupling at its far end, so it reads long nets
+correlation of the flow's timer with           up to 1.59 times slower in slew and up to
+sign-off's over 100 endpoints and 100 pins     24.0 ps slower in setup than the flow
+(``make rnc-correlation``)
+Partition port budgets re-derived from the     The routed top used more than the partition's   B_port_budgets.rst
+routed top's flat timing, with the margin      budget on five of nine port groups, so the
+shared; the partition's flow keeps 10 % of     partition's constraints were too kind; the
+M5 and M6 for pin access and repairs slew      tighter budgets left two tracks of overflow
+once more after the timing repair of the       and seven response pins over their slew limit
+global route; sign-off's port entries hold
+the new budgets
+``scan_en`` timed in shift mode against both   The enable's paths to 10,520 scan flops and     E_scan_enable.rst
+clocks with the tester's 4,000 ps at the top   clock gates were timed in neither mode
+and 7,000 ps at the partition's pin
+The routed ECO routes again the nets that      Run C4 failed sign-off's slew check on one      C4_clean_checkout.rst
+run more than twice their span, and checks     pin behind a 306 um route for a 109 um span,
+the whole routed top with the router's own     and run C5 its routing check on one V6 cut
+check, routing again the nets of any fault     left by that rerouting
+The router's markers are sorted in the final   268 markers in the router's own report, each    L_walker_corner_and_notch.rst
+stage, which fails on any that is not a link   a link pin's end against the notch edge
+pin's end or a supply rail's end at the notch
+The row-crossing script checks that the held   The repair no longer puts buffers on them       L_walker_corner_and_notch.rst
+responses stay held and unbuffered             (none in C3), so nothing is left to take out
+Top mutants 99, 107 and 108 proved             Survivors of 1.0 without a proof                M6_mutants.rst
+equivalent; a first-cycle invalidate case
+on every port and set
+Documents brought to the release               Statements that no longer matched the layout    this release
+=============================================  ==============================================  =======================
+
+1.2 Sign-off results
+--------------------
+
+Both levels pass their whole sign-off runs in C6. The table below gives
+the main figures, all from C6.
+
+=========================================  ======================  ======================
+Figure                                     ``rnc_bank``            ``rnc``
+=========================================  ======================  ======================
+sign-off verdict                           PASS, 28 checks         PASS, 29 checks
+setup slack, worst mode and corner         +32.6 ps                +32.1 ps
+hold slack, worst mode and corner          +8.3 ps                 +7.8 ps
+worst slew against its limit               93.5 ps of 100 ps       247.6 ps of 320 ps
+static drop, VDD and VSS                   0.332 %, 0.411 %        1.413 %, 1.839 %
+                                           (limit 0.5 %)           (limit 2.0 %)
+power on the workload (typical corner)     49.92 mW                420.5 mW
+DRC, LVS and routing                       pass                    pass
+cells from synthesis                       13,647                  31,683
+line and branch coverage                   98.9 %, 98.1 %          99.5 %, 99.0 %
+mutants caught, all and control logic      30 of 30, 18 of 20      28 of 30, 16 of 20
+=========================================  ======================  ======================
+
+The partition's setup slack is smaller than in 1.0 (+82.9 ps in C3)
+because its budgets now give the top what the routed top takes. The top's
+worst setup path is ``scan_in[5]`` into bank 5 in functional mode (445 ps
+outside); between registers it is +49.9 ps, from bank 5's
+``rsp_valid[1]`` to port 1's response queue, with no hold buffer on it.
+The bench measures 3.18 nodes per cycle of hit throughput on the workload
+and a hit latency of 6 cycles. The project's own checks of C6 passed, among them the scan-shift simulation through every chain, the four-state reset simulation and flat timing across the levels in all four sessions (+35.9 ps setup (func, slow), +6.3 ps hold (func, fast)).
+
+1.3 Release runs
+----------------
+
+``signoff run --release`` was run on C6's build for each level, with a
+folder of its own, while C6's ``make signoff`` was still running its last
+steps (the views, the project's own checks and flat timing, none of which
+is a sign-off run). The partition's release run ran between the
+partition's and the top's parts of ``make signoff``, and the top's after
+the top's sign-off run had ended. Both passed, each with its record check
+comparing the figures of C6's ``--record`` run::
+
+    SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+1.4 Open items
+--------------
+
+* The top's first global route ends with 16 gcell edges over the adjusted
+  capacity (15 in C3) at the walker strip's south end; the router reports
+  free tracks on every one of them, the detailed route ends with no open
+  net, and sign-off's routing check passes. Two attempts reached 10 edges
+  at a cost in setup and were not kept (runs K2 and K3). The item stands
+  in ``signoff/pending``.
+* Top mutants 12 and 14 survive without a test or a proof (run record M6):
+  12 changes only the acknowledge's latency, which the interface manual
+  leaves free beyond its bounds, and the proof that the eight banks sweep
+  in step, which 14 needs, was not attempted.
+* The port valid's fan-out on the response path closes only through the
+  routed ECO's repair (design review, finding F6).
+* The walker ports must take their responses within bounded time, which
+  the block cannot check itself (integration notes, section 11.1).
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of Klangor-RNC is the remote tree-node cache of one walker
 cluster on ASAP7 at 900 MHz: the top ``rnc``, an L-shaped block of
@@ -14,8 +132,8 @@ a clean checkout of commit 057e490 with an empty build folder. The commits
 after 057e490 change only documents and run records, so the design that C3
 built is the design of this release.
 
-2. Contents
-===========
+2.2 Contents
+------------
 
 The table below lists what the release holds and where.
 
@@ -42,11 +160,11 @@ and the SDC of each mode. The integration notes (Klangor-RNC integration
 notes, section 12) list each view with its make target. Run C3 wrote all
 of them.
 
-3. Sign-off results
-===================
+2.3 Sign-off results
+--------------------
 
 Both levels pass their whole sign-off runs in C3, and both pass again with
-``signoff run --release`` (section 4). The table below gives
+``signoff run --release`` (section 2.4). The table below gives
 the main figures, all from C3.
 
 =========================================  ======================  ======================
@@ -72,8 +190,8 @@ own checks of C3 are given in the README's table of own checks, among them
 flat timing across the levels, the scan-shift simulation through every
 chain and the four-state reset simulation.
 
-4. Release runs
-===============
+2.4 Release runs
+----------------
 
 ``signoff run --release`` was run on C3's build for both levels, one level
 at a time, while C3's ``make signoff`` was still running (the partition's
@@ -84,11 +202,11 @@ C3's ``--record`` run::
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The global-route item of section 5 stayed listed in ``signoff/pending``
+The global-route item of section 2.5 stayed listed in ``signoff/pending``
 while both release runs passed.
 
-5. Open items
-=============
+2.5 Open items
+--------------
 
 * The top's global route ends with 15 gcell edges over the capacity that
   the wire plan grants (runs W17 to C3), beside the walker strip's

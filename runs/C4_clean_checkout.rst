@@ -1,14 +1,15 @@
-==========================================
-C4 and C5: clean checkouts for release 1.1
-==========================================
+=========================================
+C4 to C6: clean checkouts for release 1.1
+=========================================
 
-Runs C4 and C5 are ``make signoff SIGNOFF_FLAGS=--record`` in fresh clones
+Runs C4 to C6 are ``make signoff SIGNOFF_FLAGS=--record`` in fresh clones
 of the repository, each with an empty build folder on six threads: C4 at
 commit 1bd4ee7, with the hold-buffer recovery (K1), the correlation's slew
 aim (Q1), the scan enable timed in shift mode (E1 to E3) and the
 partition's new port budgets (B16); C5 at commit 61bb635, which adds the
 rerouting of detoured nets after the routed ECO (below) and the
-partition's sign-off entries for the new budgets.
+partition's sign-off entries for the new budgets; C6 at commit f71247a,
+which adds the ECO's check of the whole routed top (section 5).
 
 1. C4
 =====
@@ -131,3 +132,85 @@ and the marker check on K5's report::
 
 The same check on C5's final database fails, as it must (``1 elsewhere:
 Cut Spacing on V6 ... (net:net16761)``).
+
+6. C6
+=====
+
+C6 built both levels as C5 did, and its routed ECO reported what K5 had::
+
+  route faults beside the notch markers: 1 nets before, 0 after 1 passes
+  nets routed round 169, routed again: 24063 um of wire before, 10831 um after
+  final   setup     51.7 ps, tns        0.0 ps; hold     7.9 ps
+  router markers 268: 268 between a link pin or a supply rail and the die's notch edge, 0 elsewhere
+  router markers 270: 270 between a link pin or a supply rail and the die's notch edge, 0 elsewhere
+
+Both levels signed off::
+
+  SIGNOFF PASS rnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rnc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table below gives the main figures of the two sign-off runs.
+
+=======================================  ======================  ======================
+Figure                                   ``rnc_bank``            ``rnc``
+=======================================  ======================  ======================
+setup slack, worst mode and corner       +32.6 ps                +32.1 ps (``scan_in[5]``
+                                                                 into bank 5, func)
+setup slack between registers            same                    +49.9 ps (bank 5's
+                                                                 ``rsp_valid[1]`` to port
+                                                                 1's response queue)
+hold slack, worst mode and corner        +8.3 ps                 +7.8 ps
+worst slew                               93.5 ps of 100 ps       247.6 ps of 320 ps
+static drop, VDD and VSS                 0.332 %, 0.411 %        1.413 %, 1.839 %
+routing check                            0 violations            0 violations, 0 of 57,472
+                                                                 nets open
+scan enable, shift, slow corner          timed                   +2,745.8 ps to bank 7
+power, workload, typical corner          49.92 mW                420.5 mW
+mutants, all and control logic           30 of 30, 18 of 20      28 of 30, 16 of 20
+=======================================  ======================  ======================
+
+``signoff run --release`` ran on C6's build for each level with a folder
+of its own: the partition's between the partition's and the top's parts
+of ``make signoff`` (11:55 to 12:05), the top's after the top's sign-off
+run had ended and while ``make signoff`` wrote the views and ran the
+project's own checks (12:31 to 13:05). Both passed, comparing C6's
+recorded figures::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff`` ended with status 0 after 2 h 30 min (11:44 to 14:15). The project's own checks gave:
+
+==================================  ==========================================================
+Check                               Result in C6
+==================================  ==========================================================
+scan shift, partition               pass; the cut chain fails as it must
+reset, partition                    pass; the tied-off reset fails as it must
+scan shift, top                     pass; the three faulty copies fail as they must
+reset, top                          pass, no control output unknown after release
+SLVT share                          partition 2.9 %, top 24.6 %, whole design 8.8 %: pass
+channels                            6.480 um at most: pass
+routing layers                      partition M1 to M6, top M1 to M7: pass
+drop share                          VDD 1.745 %, VSS 2.250 % against 2.5 %: pass
+withdrawn shapes                    none in either level's final files: pass
+failure cases of the flat checks    each fails its bad input, as it must
+flat timing                         pass: +35.9 ps setup (func, slow), +6.3 ps hold (func, fast)
+==================================  ==========================================================
+
+Flat timing, with both levels' final netlists and SPEF (``make flat``)::
+
+    session      stage    setup ps   hold ps  setup TNS ns  endpoints            top s/h      partition s/h       crossing s/h
+    func_slow    routed       35.9      25.9           0.0        0/0        69.8 / 26.2        61.7 / 25.9        35.9 / 88.0
+    func_fast    routed      165.2       6.3           0.0        0/0        165.2 / 6.3        515.6 / 8.1       276.4 / 37.5
+    shift_slow   routed     2551.4      25.9           0.0        0/0      3048.0 / 26.2      8950.7 / 25.9      2551.4 / 88.0
+    shift_fast   routed     3505.5       6.3           0.0        0/0       3863.2 / 6.3       9404.6 / 8.1      3505.5 / 37.5
+    FLAT TIMING PASS
+
+At the slow corner the top's side of ``fill_valid`` is 814.4 ps against
+the new budget of 800 ps, derived from C3's top (768.8 ps): the routed
+top of C6 is not C3's. The path keeps +58.8 ps of setup in flat timing,
+and the other ten groups stay within their budgets. The budgets were not
+derived again from C6.
+

@@ -1,7 +1,8 @@
 # Klangor-RNC
 
-**Version 1.0**, signed off by the clean-checkout run C3 of commit 057e490
-(doc/release_notes.rst).
+**Version 1.1**, signed off by the clean-checkout run C6 of commit f71247a
+(doc/release_notes.rst). Release 1.0 is commit 3db26b5, whose design
+(commit 057e490) run C3 signed off; it still builds from that commit.
 
 Klangor-RNC is the remote tree-node cache of a Barnes-Hut tree-code
 accelerator, on ASAP7 at 900 MHz. Four walker ports send 36-bit node
@@ -11,96 +12,91 @@ macros in all) hold remote nodes, and misses go to the node's home chip over
 a 64-bit link. The design has two levels: the partition `rnc_bank`, hardened
 once and placed eight times, and the top `rnc`.
 
-![Routed top, run C3](doc/images/rnc_final.png)
+![Routed top, run C6](doc/images/rnc_final.png)
 
-The routed partition (run C3) is in doc/images/rnc_bank_final.png and the
+The routed partition (run C6) is in doc/images/rnc_bank_final.png and the
 placed top (run T20) in doc/images/rnc_placed.png; the pictures are written
 by `make doc-pictures`.
 
-**Status: both levels are signed off (SIGNOFF PASS) in run C3.** Run C3 is
-`make signoff` from a clean checkout of commit 057e490 with an empty build
-folder (runs/C2_clean_checkout.rst). In it the partition `rnc_bank` passes
+**Status: both levels are signed off (SIGNOFF PASS) in run C6.** Run C6 is
+`make signoff` from a clean checkout of commit f71247a with an empty build
+folder (runs/C4_clean_checkout.rst). In it the partition `rnc_bank` passes
 all 28 of its sign-off checks, and the top `rnc` all 29 of its checks,
 among them slack in both modes at every corner, electrical, clocks,
 crossings, routing, DRC, LVS, power, the static drop and the levels check.
-The project's own checks and flat timing pass on the same build. One item
-of the statement of work stays open: the top's global route ends with 15
-gcell edges over the adjusted capacity (below). The commits after 057e490
-change only documents and run records. Run records:
-runs/C2_clean_checkout.rst (runs C2 and C3), runs/Z_landing_buffers.rst
-and runs/C1_clean_checkout.rst.
+The project's own checks and flat timing pass on the same build. One item of the statement of work stays open: the
+top's global route ends with 16 gcell edges over the adjusted capacity
+(below). The commits after f71247a change only documents, run records and
+the text of the pending list.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). C3 was built from commit
-057e490; S3 at 1168452, M3 at 73c1ee9, M4 and M5 as their records say.
+Each figure names its run (runs/runs.rst). C6 was built from commit
+f71247a, B16 and P1 as their records say, M6 at 3ddc23f.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, C3 | met |
-| Hit latency without contention | 6 cycles or less | 6 | bench, C3 | met |
-| Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +82.9 ps, hold +8.7 ps | C3 | met |
-| Core clock, top routed, every mode and corner | 0 or better | sign-off setup +37.5 ps, hold +8.4 ps (42 of 42 items) | C3 | met |
-| Flat timing across the levels, both modes and corners | 0 or better | +58.6 ps setup (func, slow), +6.4 ps hold (shift, fast) | C3 | met |
-| Slew, capacitance, fanout, partition | Liberty's and the SDC's limits | 0 pins over; response pins 94.9 ps against 100 ps | C3 | met |
-| Slew, capacitance, fanout, top | Liberty's limits | 0 pins over; worst slew 270.8 ps against 320 ps (C1: 50 pins over, worst 446 ps) | C3 | met |
-| Partition starting utilization | 52% | 51.98% | P1 | met |
-| SLVT share | 32% or less per level and in total | partition 1.2%, top 24.4%, whole design 7.7% (C2: top 33.0%) | C3 | met |
-| Top channels | 12 um or less | 6.480 um at most (channel 2) | C3 | met |
-| Top global route | no overflow | 15 gcell edges over the adjusted capacity, each with free tracks | C3 | open |
-| Top detailed route | no violation, no open net | sign-off routing check: 0 violations, 0 of 59,177 nets open; the router's own report keeps 268 markers where the link pins end on the notch edge, which it counts as an obstruction | C3 | met at sign-off |
-| Static drop, partition | 0.5% | VDD 0.332%, VSS 0.411% | C3 | met |
-| Static drop, top | 2.0% | VDD 1.414%, VSS 1.840% | C3 | met |
-| Static drop share, both levels | 2.5% per rail | VDD 1.746%, VSS 2.251% | C3 | met |
-| Top DRC | no class beyond a stock block's | passes (3 of 3 items, 456 of 2,278 windows drawn) | C3 | met |
-| LVS, both levels | pass | passes (7 of 7 items each) | C3 | met |
-| Hold buffers, top | examined at the cause | 11,646 in W6, 8,957 on scan links across clock gates; chains strung gate by gate: 1,983 behind the tree in W12 (10,084 in W9) | H, W12 | done |
-| Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C3 | met |
-| Mutants, all modules | 26 of 30 | partition 30, top 28 | C3 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | C3 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C3 | met |
+| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, C6 | met |
+| Hit latency without contention | 6 cycles or less | 6 | bench, C6 | met |
+| Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +32.6 ps, hold +8.3 ps, against the port budgets re-derived from the routed top | C6 | met |
+| Core clock, top routed, every mode and corner | 0 or better | sign-off setup +32.1 ps (scan_in[5] in func; +49.9 ps between registers), hold +7.8 ps (42 of 42 items) | C6 | met |
+| Flat timing across the levels, both modes and corners | 0 or better | +35.9 ps setup (func, slow), +6.3 ps hold (func, fast); one port group, fill_valid, at 814.4 ps outside against its new budget of 800 ps with +58.8 ps | C6 | met |
+| Scan enable in shift mode | 0 or better | setup +2,745.8 ps to bank 7's pin at the slow corner, timed from the tester's 4,000 ps | C6 | met |
+| Slew, capacitance, fanout, partition | Liberty's and the SDC's limits | 0 pins over; response pins 93.5 ps against 100 ps | C6 | met |
+| Slew, capacitance, fanout, top | Liberty's limits | 0 pins over; worst slew 247.6 ps against 320 ps (C4: one pin at 324.5 ps) | C6 | met |
+| Partition starting utilization | 52% | 52.23% (C3: 52.02%) on the frozen outline of 2,316 sites by 307 rows | C6 | met |
+| SLVT share | 32% or less per level and in total | partition 2.9%, top 24.6%, whole design 8.8% | C6 | met |
+| Top channels | 12 um or less | 6.480 um at most (channel 2) | C6 | met |
+| Top global route | no overflow | 16 gcell edges over the adjusted capacity, each with free tracks; two attempts reached 10 at a cost in setup | C6, K2, K3 | open |
+| Top detailed route | no violation, no open net | sign-off routing check: 0 violations, 0 of 57,472 nets open; the router's 270 markers all lie at the notch edge (link pins and two supply rails), which the final stage checks (C5: one V6 cut) | C6 | met |
+| Static drop, partition | 0.5% | VDD 0.332%, VSS 0.411% | C6 | met |
+| Static drop, top | 2.0% | VDD 1.413%, VSS 1.839% | C6 | met |
+| Static drop share, both levels | 2.5% per rail | VDD 1.745%, VSS 2.250% | C6 | met |
+| Top DRC | no class beyond a stock block's | passes (3 of 3 items, 456 of 2,278 windows drawn) | C6 | met |
+| LVS, both levels | pass | passes (7 of 7 items each) | C6 | met |
+| Hold buffers, top | off the setup-critical paths where not needed | the routed ECO took out 454 of the 900 hold buffers on paths within 150 ps of setup; none on the worst path (C3: nine, 208 ps) | C6, K1 | met |
+| Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C6 | met |
+| Mutants, all modules | 26 of 30 | partition 30, top 28; top 99, 107 and 108 proved equivalent by `make proofs` | C6, M6 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | C6 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | C6 | met |
 
 ## Open items
 
 One item stands in signoff/pending with its figure:
 
-- the top's global route ends with 15 gcell edges over the adjusted
-  capacity beside the walker strip's south end, where port 0's pins
-  begin (runs W17 to C3; 14 in C1, 23 in W14, 2 in W12, 19 in W3). The
-  router reports free tracks on every such edge, the detailed route ends
-  with no open net, and sign-off's routing check passes. No run was aimed
-  at this item alone.
-
-The slew misses of run C1 (50 pins, worst 446 ps) were closed in W17 by a
-landing buffer at the foot of each upper-row response and by the fill taps
-moved back over their pins (runs/Z_landing_buffers.rst); the pending row
-was removed.
+- the top's first global route ends with 16 gcell edges over the adjusted
+  capacity (15 in C3) at the walker strip's south end, where port 0's pins
+  begin, in rows packed with port 0's response queue and output buffers.
+  The router reports free tracks on every such edge, the detailed route
+  ends with no open net, and sign-off's routing check passes. Two attempts
+  (runs K2 and K3, runs/L_walker_corner_and_notch.rst) brought it to 10
+  edges, but moved the tightest area elsewhere and cost setup, so neither
+  was kept; a third was not run.
 
 Also open, outside the sign-off command: the port valid's fan-out on the
 response path (design review F6) meets timing only through the ECO's
-repair; the trial route's gate of -20 ps before detailed routing was not
-met (W2, -116.4 ps) when the second floorplan was first routed. The flow's
-extraction reads the top's long paths about 24 ps faster than sign-off's
-(W17), so the routed ECO keeps a setup margin of 35 ps. On bank 3's
-rsp_valid[0] path nine hold buffers stand on the part that the far bank's
-setup path shares with the near banks' hold paths; they were left as they
-are.
+repair. The flow's extraction reads the long nets faster than sign-off's,
+because sign-off's extractor puts each segment's coupling at its far end
+(runs/Q_correlation.rst); the routed ECO keeps a setup margin of 35 ps and
+a slew aim of 200 ps for it, and `make rnc-correlation` measures the gap
+on the last sign-off run. The repair after global routing still pads hold
+on a clock estimate about twice the extracted delay; the routed ECO takes
+out only the surplus buffers on setup-relevant paths (runs/K_hold_recovery.rst).
 
-Five mutant survivors of the top are neither caught nor proved
-(runs/M5_mutants.rst). Each was examined for a test and for a proof:
+Two mutant survivors of the top stay (runs/M6_mutants.rst):
 
 - top 12 acknowledges an invalidate two cycles early. The interface manual
-  bounds that latency only from below, and both meet the bound, so no bench
-  check could be written from it. The mutant is not equivalent.
+  bounds that latency only from below and leaves the sweep order free; the
+  bench's first-cycle invalidate case, in which every set is read on every
+  port in the first cycle after an acknowledge and must miss, passes on the
+  design and on the mutant, which changes only the latency.
 - top 14 drops bank 6's sweep status early while every bank sweeps in step,
-  and no output of the block shows one bank's status. A proof that the
-  eight banks sweep in step was not attempted.
-- top 99, 107 and 108 change only a miss that finds its entry replaying,
-  which the manual's rule for a request behind a fill write excludes. The
-  proof, which needs invariants over the tag contents, was not attempted.
+  and no output of the block shows one bank's status. The top-level proof
+  that the eight banks sweep in step was not attempted.
 
-Partition mutant 90, the sixth survivor of run M4, is proved equivalent by
-`make proofs`.
+Top mutants 99, 107 and 108, and partition mutants 90 and 97, are proved
+equivalent by `make proofs`; the sign-off command does not read those
+proofs and still lists them as survivors.
 
 The block also relies on one condition of use that it cannot check itself:
 every walker port must take its responses within a bounded time, whatever
@@ -131,25 +127,25 @@ share, the channel widths, the routing layers, the static drop share, the
 withdrawn-shape check and flat timing (`make checks`, `make flat`).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from its runs. The top's
 own checks run even when its sign-off fails, and the target then fails.
-In run C3 `make signoff` ended with status 0 after 2 h 55 min. Its own checks gave:
+In run C6 `make signoff` ended with status 0 after 2 h 30 min (11:44 to 14:15). Its own checks gave:
 
-| Check | Result in C3 |
+| Check | Result in C6 |
 |---|---|
 | Scan shift, partition, 2 chains | pass; the cut chain fails as it must |
 | No control output unknown after reset, partition | pass; the tied-off reset fails as it must |
 | Scan shift, top, 8 chains through the banks | pass; the three faulty copies (a lock-up latch bypassed, one of the wrong phase, a synchronizer first stage moved ahead of a latch) fail as they must |
 | No control output unknown after reset, top | pass |
-| SLVT share | partition 1.2%, top 24.4%, whole design 7.7%: pass |
+| SLVT share | partition 2.9%, top 24.6%, whole design 8.8%: pass |
 | Channel widths | 6.480 um at most: pass |
 | Routing layers | partition M1 to M6, top M1 to M7: pass |
 | Withdrawn SRAM shapes | none in either level's final netlist, DEF and GDS: pass |
-| Static drop share, both levels | VDD 1.746%, VSS 2.251% against 2.5%: pass |
+| Static drop share, both levels | VDD 1.745%, VSS 2.250% against 2.5%: pass |
 | Failure cases of the flat checks | the SLVT, channel, layer, drop and flat-timing checks each fail their bad input, as they must |
-| Flat timing, all four sessions | pass: +58.6 ps setup (func, slow), +6.4 ps hold (shift, fast), +8.5 ps hold (func, fast) |
+| Flat timing, all four sessions | pass: +35.9 ps setup (func, slow), +6.3 ps hold (func, fast) |
 
-Run C2, at the commit before, failed only the SLVT share (top 33.0%),
-which the ECO's recovery of commit 057e490 closed
-(runs/C2_clean_checkout.rst).
+Runs C4 and C5, at earlier commits, failed the top's electrical check on
+one pin and its routing check on one cut; the routed ECO's changes of
+commits 72aa0b3 and f71247a closed them (runs/C4_clean_checkout.rst).
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, place-and-route, simulation and
@@ -165,5 +161,5 @@ names the team's tools.
 - doc/memory_note.rst: SRAM shapes before and after the withdrawal
 - doc/design_review.rst: review findings and what covers each
 - doc/integration.rst: the integration notes, with the hand-off views
-- doc/release_notes.rst: release 1.0, its contents, sign-off results and open items
+- doc/release_notes.rst: releases 1.1 and 1.0, their changes, sign-off results and open items
 - runs/runs.rst: the run table and records
