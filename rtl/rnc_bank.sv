@@ -163,6 +163,7 @@ module rnc_bank
   logic [SET_W-1:0]        i_set;
 
   logic [WAYS-1:0]         tag_enable;
+  logic                    tag_clock_enable;
   logic                    tag_write;
   logic [TAG_DATA_W-1:0]   tag_wdata;
   logic [TAG_DATA_W-1:0]   tag_rdata [WAYS];
@@ -192,43 +193,54 @@ module rnc_bank
     assign tag_enable[way] = i_request | i_sweep | (i_fill & (buffer_way == 2'(way)));
   end
 
+  // Tag clocks run only in cycles that read or write a tag.
+  assign tag_clock_enable = i_request | i_fill | i_sweep;
+
   assign tag_write = i_fill | i_sweep;
   assign tag_wdata = i_fill ? {1'b1, buffer_ptr[35:9]} : '0;
 
   rnc_sram_tag u_tag0 (
-    .clk    (core_clk),
-    .enable (tag_enable[0]),
-    .write  (tag_write),
-    .addr   (i_set),
-    .wdata  (tag_wdata),
-    .rdata  (tag_rdata[0])
+    .clk          (core_clk),
+    .clock_enable (tag_clock_enable),
+    .scan_en      (scan_en),
+    .enable       (tag_enable[0]),
+    .write        (tag_write),
+    .addr         (i_set),
+    .wdata        (tag_wdata),
+    .rdata        (tag_rdata[0])
   );
 
   rnc_sram_tag u_tag1 (
-    .clk    (core_clk),
-    .enable (tag_enable[1]),
-    .write  (tag_write),
-    .addr   (i_set),
-    .wdata  (tag_wdata),
-    .rdata  (tag_rdata[1])
+    .clk          (core_clk),
+    .clock_enable (tag_clock_enable),
+    .scan_en      (scan_en),
+    .enable       (tag_enable[1]),
+    .write        (tag_write),
+    .addr         (i_set),
+    .wdata        (tag_wdata),
+    .rdata        (tag_rdata[1])
   );
 
   rnc_sram_tag u_tag2 (
-    .clk    (core_clk),
-    .enable (tag_enable[2]),
-    .write  (tag_write),
-    .addr   (i_set),
-    .wdata  (tag_wdata),
-    .rdata  (tag_rdata[2])
+    .clk          (core_clk),
+    .clock_enable (tag_clock_enable),
+    .scan_en      (scan_en),
+    .enable       (tag_enable[2]),
+    .write        (tag_write),
+    .addr         (i_set),
+    .wdata        (tag_wdata),
+    .rdata        (tag_rdata[2])
   );
 
   rnc_sram_tag u_tag3 (
-    .clk    (core_clk),
-    .enable (tag_enable[3]),
-    .write  (tag_write),
-    .addr   (i_set),
-    .wdata  (tag_wdata),
-    .rdata  (tag_rdata[3])
+    .clk          (core_clk),
+    .clock_enable (tag_clock_enable),
+    .scan_en      (scan_en),
+    .enable       (tag_enable[3]),
+    .write        (tag_write),
+    .addr         (i_set),
+    .wdata        (tag_wdata),
+    .rdata        (tag_rdata[3])
   );
 
   // stage T registers
@@ -308,6 +320,7 @@ module rnc_bank
 
   // data macros: only the row bank of the used way is enabled
   logic [1:0]              data_enable;
+  logic [1:0]              data_clock_enable;
   logic                    data_write;
   logic [SET_W:0]          data_addr;
   logic [63:0]             data_rdata [2][4];
@@ -316,80 +329,101 @@ module rnc_bank
   assign t_own_data     = t_replay_q | t_fill_q;
   assign data_enable[0] = (t_request_q & (tag_hit[0] | tag_hit[1])) | (t_own_data & ~t_way_q[1]);
   assign data_enable[1] = (t_request_q & (tag_hit[2] | tag_hit[3])) | (t_own_data & t_way_q[1]);
+  // Row-bank clocks come from stage T's registers, since the hit way is known
+  // only after the tag compare.
+  assign data_clock_enable[0] = t_request_q | (t_own_data & ~t_way_q[1]);
+  assign data_clock_enable[1] = t_request_q | (t_own_data & t_way_q[1]);
+
   assign data_write     = t_fill_q;
   assign data_way_low   = t_request_q ? hit_way[0] : t_way_q[0];
   assign data_addr      = {data_way_low, t_set_q};
 
   rnc_sram_data u_data_r0_q0 (
-    .clk    (core_clk),
-    .enable (data_enable[0]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[63:0]),
-    .rdata  (data_rdata[0][0])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[0]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[0]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[63:0]),
+    .rdata        (data_rdata[0][0])
   );
 
   rnc_sram_data u_data_r0_q1 (
-    .clk    (core_clk),
-    .enable (data_enable[0]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[127:64]),
-    .rdata  (data_rdata[0][1])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[0]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[0]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[127:64]),
+    .rdata        (data_rdata[0][1])
   );
 
   rnc_sram_data u_data_r0_q2 (
-    .clk    (core_clk),
-    .enable (data_enable[0]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[191:128]),
-    .rdata  (data_rdata[0][2])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[0]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[0]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[191:128]),
+    .rdata        (data_rdata[0][2])
   );
 
   rnc_sram_data u_data_r0_q3 (
-    .clk    (core_clk),
-    .enable (data_enable[0]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[255:192]),
-    .rdata  (data_rdata[0][3])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[0]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[0]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[255:192]),
+    .rdata        (data_rdata[0][3])
   );
 
   rnc_sram_data u_data_r1_q0 (
-    .clk    (core_clk),
-    .enable (data_enable[1]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[63:0]),
-    .rdata  (data_rdata[1][0])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[1]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[1]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[63:0]),
+    .rdata        (data_rdata[1][0])
   );
 
   rnc_sram_data u_data_r1_q1 (
-    .clk    (core_clk),
-    .enable (data_enable[1]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[127:64]),
-    .rdata  (data_rdata[1][1])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[1]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[1]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[127:64]),
+    .rdata        (data_rdata[1][1])
   );
 
   rnc_sram_data u_data_r1_q2 (
-    .clk    (core_clk),
-    .enable (data_enable[1]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[191:128]),
-    .rdata  (data_rdata[1][2])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[1]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[1]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[191:128]),
+    .rdata        (data_rdata[1][2])
   );
 
   rnc_sram_data u_data_r1_q3 (
-    .clk    (core_clk),
-    .enable (data_enable[1]),
-    .write  (data_write),
-    .addr   (data_addr),
-    .wdata  (buffer_node[255:192]),
-    .rdata  (data_rdata[1][3])
+    .clk          (core_clk),
+    .clock_enable (data_clock_enable[1]),
+    .scan_en      (scan_en),
+    .enable       (data_enable[1]),
+    .write        (data_write),
+    .addr         (data_addr),
+    .wdata        (buffer_node[255:192]),
+    .rdata        (data_rdata[1][3])
   );
 
   // stage D registers

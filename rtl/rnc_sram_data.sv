@@ -4,6 +4,8 @@
 
 module rnc_sram_data (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  addr,
@@ -11,8 +13,18 @@ module rnc_sram_data (
   output logic [63:0] rdata
 );
 
+  logic gated_clk;
+
+  // The macro charges its clock pin on every edge, enabled or not.
+  rnc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),
