@@ -43,17 +43,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 # ----------------------------------------------------------------------------
-# SRAM clock buffers
+# SRAM clock gates
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own, midway between its clock pin and a trunk
-# net, so that the trunk net carries one more pin and little more wire. The
-# SRAM clock aims SRAM_CLOCK_LEAD ahead of the registers' mean, so that the
-# flops that feed an SRAM meet its hold time with few delay cells. The trunk
-# net is chosen by its arrival plus the delay that the buffer and its wires
-# were last seen to add, with the distance priced at 1 ps/um, until the clock
-# pin lands within SRAM_CLOCK_TOLERANCE of the aim.
-# The buffers switch the SRAMs' large clock pins every cycle, so each one
-# stands on the nearest VDD strap of M5 rather than at a row's far end.
+# Each SRAM's clock gate stands midway between its clock pin and a trunk net,
+# so that the trunk net carries one more pin and little more wire. The SRAM
+# clock aims SRAM_CLOCK_LEAD ahead of the registers' mean, so that the flops
+# that feed an SRAM meet its hold time with few delay cells. The trunk net is
+# chosen by its arrival plus the delay that the gate and its wires were last
+# seen to add, with the distance priced at 1 ps/um, until the clock pin lands
+# within SRAM_CLOCK_TOLERANCE of the aim.
+# The gates switch the SRAMs' large clock pins, so each one stands on the
+# nearest VDD strap of M5 rather than at a row's far end.
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach wire [$swire getWires] {
@@ -83,18 +83,14 @@ set report [open $::env(REPORTS_DIR)/sram_clock.txt w]
 puts $report [format "registers                            %d" [llength $arrivals]]
 puts $report [format "register mean arrival, slow, late   %.1f ps" $register_mean]
 puts $report [format "SRAM clock pin arrival aimed at      %.1f ps" $target]
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm old_net
-  set macro      [$iterm getInst]
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_clock old_net macro
   set macro_name [$macro getName]
-  set name       [string map {. _} $macro_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
 
-  $iterm connect $clock_net
-  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list $macro_name/clk] \
-    -buffer_name ${name}_clock_buffer -net_name ${name}_clock]
-  set buffer_input [$buffer findITerm A]
-  set added $::env(SRAM_CLOCK_BUFFER_DELAY)
+  set gate [$gate_clock getInst]
+  $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+  set added $::env(SRAM_CLOCK_GATE_DELAY)
   set tried {}
   set best_error 1e30
   for {set try 0} {$try < 6} {incr try} {
@@ -115,9 +111,9 @@ foreach entry $::sram_clock_pins {
     }
     lassign $chosen net x y trunk_arrival
     lappend tried [$net getName]
-    $buffer_input disconnect
-    $buffer_input connect $net
-    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    $gate setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
     estimate_parasitics -placement
     set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
     set added [expr {$arrival - $trunk_arrival}]
@@ -131,10 +127,10 @@ foreach entry $::sram_clock_pins {
     }
   }
   lassign $best net x y arrival
-  $buffer_input disconnect
-  $buffer_input connect $net
-  set width [[$buffer getMaster] getWidth]
-  $buffer setLocation [expr {[nearest_strap [expr {($x + $pin_x) / 2}] $straps] - $width / 2}] [expr {($y + $pin_y) / 2}]
+  $gate_clock disconnect
+  $gate_clock connect $net
+  set width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {[nearest_strap [expr {($x + $pin_x) / 2}] $straps] - $width / 2}] [expr {($y + $pin_y) / 2}]
   estimate_parasitics -placement
   set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
   puts $report [format "%-24s on %-28s clock pin arrival %6.1f ps" $macro_name [$net getName] $arrival]

@@ -34,8 +34,9 @@ foreach inst [$block getInsts] {
 puts "Pin-edge strips closed below M5 over $closed SRAMs"
 
 # Over the SRAMs only M5 and M6 route, and no pin is reached there, so the
-# platform's reserve of 25% of their tracks for pin access is cut to 10%.
+# platform's reserve of 25% of their tracks for pin access is cut to 5%.
 # The node nets of the near quarters cross the SRAMs' corner at the channel
 # on M6, where one gcell edge was one track over a reserve of 15% in early
-# runs and two tracks over it in run B13.
-set_global_routing_layer_adjustment M5-M6 0.10
+# runs and two tracks over it in run B13. With the SRAM clock gates, one M5
+# edge at the same corner was one track over a reserve of 10%.
+set_global_routing_layer_adjustment M5-M6 0.05
