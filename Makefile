@@ -131,3 +131,36 @@ doc-pictures:
 	  PICTURE_DEF=$(TOP_FINAL)/rnc.def PICTURE_PNG=doc/images/rnc_final.png \
 	  PICTURE_LEFS="$(TOP_CELL_LEFS) $(BANK_LEF)" \
 	  $(OPENROAD) -exit -no_init flow/common/picture.tcl > $(BUILD)/doc_picture_top_final.log 2>&1
+
+# -----------------------------------------------------------------------------
+# power by class, clock power and clock gating of a sign-off run
+# -----------------------------------------------------------------------------
+# POWER_RUN holds signoff/rnc_bank and signoff/rnc. The timer is OpenROAD's,
+# as in sign-off's power run, so that every instance's power matches
+# power/instances.tsv; the router's timer lacks the pin activity commands
+# that the run's activity file calls. The truncated table runs first.
+POWER_RUN     ?= $(BUILD_DIR)
+POWER_CLASSES ?= $(BUILD_DIR)/power_classes
+POWER_TIMER    = $(OPENROAD) -no_splash -no_init -threads 1 -exit
+POWER_BAD      = $(POWER_CLASSES)/bad/signoff/rnc_bank
+
+.PHONY: power-classes power-classes-bad
+power-classes: power-classes-bad
+	$(PYTHON) flow/common/power_classes.py --run $(POWER_RUN) --timer "$(POWER_TIMER)" --out $(POWER_CLASSES)
+
+# The partition's instances.tsv loses its last 20 bytes.
+power-classes-bad:
+	rm -rf $(POWER_CLASSES)/bad
+	mkdir -p $(POWER_BAD)/power
+	ln -s $(abspath $(POWER_RUN))/signoff/rnc_bank/report.json $(POWER_BAD)/report.json
+	ln -s $(abspath $(POWER_RUN))/signoff/rnc_bank/power/power.tcl $(POWER_BAD)/power/power.tcl
+	ln -s $(abspath $(POWER_RUN))/signoff/rnc_bank/power/ports.sdc $(POWER_BAD)/power/ports.sdc
+	head -c -20 $(POWER_RUN)/signoff/rnc_bank/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	@if $(PYTHON) flow/common/power_classes.py --run $(POWER_CLASSES)/bad --top '' --timer "$(POWER_TIMER)" \
+	    --out $(POWER_CLASSES)/bad/out > $(POWER_CLASSES)/bad/check.log 2>&1; then \
+	  echo "power_classes.py read a truncated instances.tsv"; exit 1; \
+	fi
+	@grep "^POWER CLASSES FAIL" $(POWER_CLASSES)/bad/check.log
+	@grep -q "^POWER CLASSES FAIL: .*instances.tsv does not end with a complete line" $(POWER_CLASSES)/bad/check.log || \
+	  { echo "power_classes.py failed, but not on the truncated table"; exit 1; }
+	@echo "power_classes.py stopped at the truncated instances.tsv, as it must"
