@@ -22,7 +22,11 @@ PNR_RUN        = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 
 # The top's repair settings (the tool's own options), which the top's flow
 # hooks source ahead of each repair.
-PNR_TOP_REPAIR_VARS = RNC_REPAIR_SETTINGS=$(TOOLS_DIR)/repair_settings.tcl
+PNR_TOP_REPAIR_VARS = RNC_REPAIR_SETTINGS=$(TOOLS_DIR)/repair_settings.tcl $(PNR_ROUTE_ESTIMATE_VARS)
+
+# The wire estimate on the global route (the tool's own command), which the
+# hooks after global routing source at both levels.
+PNR_ROUTE_ESTIMATE_VARS = RNC_ROUTE_ESTIMATE=$(TOOLS_DIR)/route_estimate.tcl
 
 # Repair of a routed design, sourced by the top's timing ECO (eco.tcl).
 ECO_REPAIR_TCL ?= $(TOOLS_DIR)/routed_repair.tcl
