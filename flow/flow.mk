@@ -84,7 +84,8 @@ BANK_ORFS      = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) $(MAKE) --no-print-directo
                    DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) FLOW_VARIANT=base \
                    PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
                    SYNTH_NETLIST_FILES=$(BANK_NETLIST) SDC_FILE=$(BANK_SDC) RNC_FLOW_SDC=$(BANK_SDC) \
-                   DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)" PIN_EDGE=$(BANK_PIN_EDGE) CTS_ARGS="$(PNR_CTS_ARGS)"
+                   DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)" PIN_EDGE=$(BANK_PIN_EDGE) CTS_ARGS="$(PNR_CTS_ARGS)" \
+                   $(PNR_ROUTE_ESTIMATE_VARS)
 BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/platform.mk $(ROOT_DIR)/flow/common/scan_swap.tcl \
                    $(addprefix $(ROOT_DIR)/flow/rnc_bank/,floorplan_size.tcl geometry.tcl macros.tcl pins.tcl \
                      post_floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl)
@@ -92,6 +93,7 @@ BANK_PLACE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/scan_stitch.tcl $(ROO
                     $(ROOT_DIR)/flow/rnc_bank/pre_resize.tcl
 BANK_CTS_INPUTS   = $(BANK_CONFIG) $(addprefix $(ROOT_DIR)/flow/rnc_bank/,pre_cts.tcl post_cts.tcl)
 BANK_ROUTE_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/overflow.py $(ROOT_DIR)/flow/rnc_bank/pre_global_route.tcl \
+                    $(TOOLS_DIR)/route_estimate.tcl \
                     $(ROOT_DIR)/flow/rnc_bank/post_global_route.tcl
 BANK_FINAL_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/common/export_final.tcl $(ROOT_DIR)/flow/common/gds_pins.py
 BANK_FINAL     = $(BANK_DIR)/final
@@ -221,6 +223,22 @@ check-gates-selftest: $(BANK_PLACED_DEF)
 	  grep -q "^GATE $$gate .*FAIL" $(BANK_DIR)/gates_bad.log || { echo "gate $$gate did not fail"; exit 1; }; \
 	done
 	@echo "gates.tcl failed on the broken layout, as it must"
+
+# The tree step's search for the SRAM clock gates must find all twelve on the
+# placed partition and stop on one SRAM clocked past its gate.
+.PHONY: check-sram-gates-selftest
+check-sram-gates-selftest: $(BANK_PLACED_DEF)
+	@printf 'read_db $$::env(DESIGN_ODB)\nsource $$::env(PRE_CTS_TCL)\n' > $(BANK_DIR)/sram_gates_good.tcl
+	DESIGN_ODB=$(BANK_RESULTS)/3_place.odb PRE_CTS_TCL=$(ROOT_DIR)/flow/rnc_bank/pre_cts.tcl \
+	  $(PNR_RUN) $(BANK_DIR)/sram_gates_good.tcl > $(BANK_DIR)/sram_gates_good.log 2>&1 \
+	  || { tail -20 $(BANK_DIR)/sram_gates_good.log; exit 1; }
+	grep "12 SRAM clock gates set aside" $(BANK_DIR)/sram_gates_good.log
+	@if DESIGN_ODB=$(BANK_RESULTS)/3_place.odb PRE_CTS_TCL=$(ROOT_DIR)/flow/rnc_bank/pre_cts.tcl \
+	  $(PNR_RUN) $(ROOT_DIR)/tests/cases/sram_gate_bad.tcl > $(BANK_DIR)/sram_gates_bad.log 2>&1; then \
+	  echo "pre_cts.tcl passed an SRAM clocked past its gate"; exit 1; \
+	fi
+	grep "is not clocked by a clock gate" $(BANK_DIR)/sram_gates_bad.log
+	@echo "pre_cts.tcl stopped on the SRAM clocked past its gate, as it must"
 
 check-withdrawn-rnc_bank: $(BANK_PLACED_DEF)
 	$(PYTHON) $(ROOT_DIR)/flow/common/check_withdrawn.py $(BANK_NETLIST) $(BANK_DIR)/rnc_bank_placed.v $(BANK_PLACED_DEF)

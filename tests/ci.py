@@ -17,6 +17,7 @@ STEPS = [
     ("withdrawn-shape check fails on a bad netlist", "check-withdrawn-selftest"),
     ("partition synthesis and placement gates", "ci-place-rnc_bank"),
     ("placement gates fail on bad constraints", "check-gates-selftest"),
+    ("SRAM clock gate search fails on an ungated SRAM", "check-sram-gates-selftest"),
     ("floorplan check fails on a bad placement", "check-floorplan-selftest"),
     ("withdrawn shapes in the placed partition", "check-withdrawn-rnc_bank"),
     ("partition floorplan and scan targets", "check-floorplan-rnc_bank"),

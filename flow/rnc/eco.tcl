@@ -291,8 +291,10 @@ eco::slack_line $report after
 # 32 %, where C1 had 23.3 %. Cells with at least 30 ps over the setup
 # margin go back to their LVT twin, the most slack first, in groups that
 # are kept only while setup and hold stay within the margins, until the
-# share reaches ECO_SLVT_SHARE percent. The twins have the same footprint
-# and pins, so the routing stands. Clock cells and held cells keep theirs.
+# share reaches ECO_SLVT_SHARE percent. The top sets it to 0, so that every
+# such cell that the margins allow saves its leakage. The twins have the
+# same footprint and pins, so the routing stands. Clock cells and held cells
+# keep theirs.
 proc eco::slvt_share {} {
   set cells 0
   set slvt 0

@@ -12,6 +12,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(RNC_REPAIR_SETTINGS)]} {
   source $::env(RNC_REPAIR_SETTINGS)
 }
+# The global route leaves the clock trunks lower than the router will put
+# them, so the estimate is taken with the extraction rules where the tools
+# name them.
+if {[info exists ::env(RNC_ROUTE_ESTIMATE)]} {
+  source $::env(RNC_ROUTE_ESTIMATE)
+}
 estimate_parasitics -global_routing
 repair_timing_helper
 source $::env(RNC_FLOW_DIR)/row_crossings_check.tcl

@@ -155,7 +155,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/stamps/cts
 # stops with an error while nets stay open; post_detail_route.tcl has then
 # written its wiring and the count of open nets, and the stage goes on.
 $(TOP_DIR)/stamps/route: FORCE $(TOP_RESULTS)/4_cts.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/post_global_route.tcl $(RNC_FLOW_DIR)/row_crossings_check.tcl
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/post_global_route.tcl $(RNC_FLOW_DIR)/row_crossings_check.tcl \
+	  $(TOOLS_DIR)/route_estimate.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/stamps/route
 	rm -f $(TOP_RESULTS)/5_* $(TOP_REPORTS)/5_route_drc.rpt
@@ -193,7 +194,7 @@ TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 
 # The ECO routes the nets of the hold buffers that it takes out with the
 # flow's layers and capacity, read from the top's configuration.
 TOP_LAYER_ENV  = $(shell sed -n -E 's/^export (MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER|RNC_PIN_ACCESS|RNC_CLIMB_VIAS) *= */\1=/p' $(TOP_CONFIG))
-TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=25 ECO_MAX_SLEW=200 \
+TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0 ECO_MAX_SLEW=200 \
                  ECO_RECOVER_SETUP=150 RNC_FLOW_DIR=$(RNC_FLOW_DIR) $(TOP_LAYER_ENV) \
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \

@@ -105,8 +105,8 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 export PRE_CTS_TCL             = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
-export SRAM_CLOCK_GATE         = ICGx4_ASAP7_75t_L
-export SRAM_CLOCK_GATE_DELAY   = 35
+export SRAM_CLOCK_GATE         = ICGx4_ASAP7_75t_SL
+export SRAM_CLOCK_GATE_DELAY   = 60
 export SRAM_CLOCK_LEAD         = 60
 export SRAM_CLOCK_TOLERANCE    = 10
 

@@ -32,7 +32,7 @@ for {set index 0} {$index < [llength $trunk]} {incr index} {
   }
 }
 
-# The SRAM clock pins are on no net yet, so only flops count here.
+# The SRAM clock pins hang on their gates, off the tree, so only flops count here.
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -45,15 +45,19 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 # ----------------------------------------------------------------------------
 # SRAM clock gates
 # ----------------------------------------------------------------------------
-# Each SRAM's clock gate stands midway between its clock pin and a trunk net,
-# so that the trunk net carries one more pin and little more wire. The SRAM
-# clock aims SRAM_CLOCK_LEAD ahead of the registers' mean, so that the flops
-# that feed an SRAM meet its hold time with few delay cells. The trunk net is
-# chosen by its arrival plus the delay that the gate and its wires were last
-# seen to add, with the distance priced at 1 ps/um, until the clock pin lands
-# within SRAM_CLOCK_TOLERANCE of the aim.
+# Each SRAM's clock gate stands beside the SRAM's clock pin and hangs on a
+# trunk net. Midway between the two, as the buffers before the gates stood,
+# the gate drove 30 um of wire and the SRAM clocks landed up to 40 ps late.
+# The SRAM clock aims SRAM_CLOCK_LEAD ahead of the registers' mean, so that
+# the flops that feed an SRAM meet its hold time with few delay cells. The
+# trunk net is chosen by its arrival plus the delay that the gate and its
+# wires were last seen to add, with the distance priced at 1 ps/um, until the
+# clock pin lands within SRAM_CLOCK_TOLERANCE of the aim.
+# Behind a gate the SRAM clock lands 5 to 30 ps after the aim even from the
+# root net, so the report counts the pins outside the tolerance, and the
+# SRAMs' input hold is left to the repair.
 # The gates switch the SRAMs' large clock pins, so each one stands on the
-# nearest VDD strap of M5 rather than at a row's far end.
+# nearest VDD strap of M5 outside the SRAM, on the pin's side.
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach wire [$swire getWires] {
@@ -67,14 +71,22 @@ foreach swire [[$block findNet VDD] getSWires] {
 }
 set straps [lsort -integer -unique $straps]
 
-proc nearest_strap {x straps} {
-  set best [lindex $straps 0]
-  foreach strap $straps {
-    if {abs($strap - $x) < abs($best - $x)} {
-      set best $strap
+proc strap_beside {macro pin_x width straps} {
+  set box [$macro getBBox]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    foreach strap $straps {
+      if {$strap - $width / 2 > [$box xMax]} {
+        return $strap
+      }
+    }
+  } else {
+    foreach strap [lreverse $straps] {
+      if {$strap + $width / 2 < [$box xMin]} {
+        return $strap
+      }
     }
   }
-  return $best
+  error "no M5 strap beside [$macro getName]"
 }
 
 set target    [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
@@ -83,6 +95,7 @@ set report [open $::env(REPORTS_DIR)/sram_clock.txt w]
 puts $report [format "registers                            %d" [llength $arrivals]]
 puts $report [format "register mean arrival, slow, late   %.1f ps" $register_mean]
 puts $report [format "SRAM clock pin arrival aimed at      %.1f ps" $target]
+set outside 0
 foreach entry $::sram_clock_gates {
   lassign $entry gate_clock old_net macro
   set macro_name [$macro getName]
@@ -90,6 +103,8 @@ foreach entry $::sram_clock_gates {
 
   set gate [$gate_clock getInst]
   $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+  set width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {[strap_beside $macro $pin_x $width $straps] - $width / 2}] $pin_y
   set added $::env(SRAM_CLOCK_GATE_DELAY)
   set tried {}
   set best_error 1e30
@@ -113,7 +128,6 @@ foreach entry $::sram_clock_gates {
     lappend tried [$net getName]
     $gate_clock disconnect
     $gate_clock connect $net
-    $gate setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
     estimate_parasitics -placement
     set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
     set added [expr {$arrival - $trunk_arrival}]
@@ -129,12 +143,14 @@ foreach entry $::sram_clock_gates {
   lassign $best net x y arrival
   $gate_clock disconnect
   $gate_clock connect $net
-  set width [[$gate getMaster] getWidth]
-  $gate setLocation [expr {[nearest_strap [expr {($x + $pin_x) / 2}] $straps] - $width / 2}] [expr {($y + $pin_y) / 2}]
   estimate_parasitics -placement
   set arrival [get_property [get_pins $macro_name/clk] arrival_max_rise]
+  if {abs($arrival - $target) > $tolerance} {
+    incr outside
+  }
   puts $report [format "%-24s on %-28s clock pin arrival %6.1f ps" $macro_name [$net getName] $arrival]
 }
+puts $report [format "SRAM clock pins outside the tolerance  %d" $outside]
 close $report
 detailed_placement
 estimate_parasitics -placement

@@ -14,10 +14,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-  if {![string match "ICG*" [[$gate getMaster] getName]]} {
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
     error "SRAM [$inst getName] is not clocked by a clock gate"
   }
+  set gate [$driver getInst]
   set iterm [$gate findITerm CLK]
   lappend ::sram_clock_gates [list $iterm [$iterm getNet] $inst]
   $iterm disconnect

@@ -40,3 +40,10 @@ puts "Pin-edge strips closed below M5 over $closed SRAMs"
 # runs and two tracks over it in run B13. With the SRAM clock gates, one M5
 # edge at the same corner was one track over a reserve of 10%.
 set_global_routing_layer_adjustment M5-M6 0.05
+
+# The repair after global routing follows. The global route leaves clock
+# wires lower than the router will put them, so the estimate is taken with
+# the extraction rules where the tools name them.
+if {[info exists ::env(RNC_ROUTE_ESTIMATE)]} {
+  source $::env(RNC_ROUTE_ESTIMATE)
+}
