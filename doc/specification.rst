@@ -268,11 +268,13 @@ on ``scan_en``.
 Each SRAM has a clock gate of its own in its wrapper, placed beside the
 macro. The SRAM views charge their clock pins on every edge, whether the
 macro is enabled or not, so a macro's clock runs only in the cycles of its
-group given below. The enables come from registers, because the hit way is
-known only after the tag compare, late in stage T.
+group given below. The enables come from registers, so that the gates add
+no load or logic to the tag compare or to the data read, two of the
+single-cycle paths of section 3.2. A request therefore clocks both row
+banks, and a fill write all four tag macros.
 
 ==============  ===============================================  ====================================
-SRAM group      Clock runs in the cycle after the edge at which  Enable
+SRAM group      Gets the clock edge that ends a cycle in which   Enable
 ==============  ===============================================  ====================================
 tags, 4 macros  stage I holds a request, a fill write or a        ``req_valid_q``, or the own-slot
                 sweep                                             grant with a fill or sweep head
@@ -282,10 +284,10 @@ row bank r,     stage T holds a request, or a replay or fill      ``t_request_q`
 
 A gate's enable covers every cycle in which its macros' chip enable can be
 high, so the macros store and return the same data as with a free clock. A
-request clocks both row banks, and a replay or fill only its own. In
-``shift``, ``scan_en`` opens every gate, so the SRAMs see every shift edge
-as they did before the gates. In capture (``test_mode`` = 1, ``scan_en`` =
-0), each gate follows its enable as in ``func``.
+replay or fill clocks only its own row bank. In ``shift``, ``scan_en`` opens
+every gate, so the SRAMs see every shift edge as they did before the gates.
+In capture (``test_mode`` = 1, ``scan_en`` = 0), each gate follows its
+enable as in ``func``.
 
 6.2 Resets
 ----------
