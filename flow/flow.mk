@@ -182,6 +182,41 @@ $(BANK_DIR)/timing/final_%.txt: $(BANK_FINAL)/rnc_bank.def $(BANK_TIMING_INPUTS)
 	sed -n '1,/^$$/p;/^corner/,/^$$/p' $@
 
 # ============================================================================
+# Hold buffers
+# ============================================================================
+# Each hold buffer of the final partition by the path that it delays, and
+# the hold slack at its loads with it taken out, at the fast corner with
+# scan_en free as the flow's repair reads it.
+BANK_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(BANK_CONFIG))
+BANK_HOLD_ENV  = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+                 DESIGN_ODB=$(BANK_RESULTS)/6_final.odb DESIGN_SDC=$(BANK_SDC) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
+
+.PHONY: hold-causes-rnc_bank check-hold-causes-selftest
+hold-causes-rnc_bank: $(BANK_DIR)/timing/hold_causes.txt
+
+$(BANK_DIR)/timing/hold_causes.txt: $(BANK_FINAL)/rnc_bank.def $(ROOT_DIR)/flow/common/hold_causes.tcl $(BANK_TIMING_INPUTS)
+	mkdir -p $(dir $@)
+	$(BANK_HOLD_ENV) DESIGN_SPEF=$(BANK_FINAL)/rnc_bank_fast.spef OUT_PREFIX=$(basename $@) \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/common/hold_causes.tcl > $(basename $@).log 2>&1 \
+	  || (tail -20 $(basename $@).log; exit 1)
+	cat $@
+
+# The report must stop without the SPEF, and on a SPEF that lacks the wires
+# of its first net.
+check-hold-causes-selftest: $(BANK_FINAL)/rnc_bank.def
+	mkdir -p $(BANK_DIR)/timing
+	awk '/^\*D_NET/ {net++} net == 1 && !done {if ($$1 == "*END") done = 1; next} {print}' \
+	  $(BANK_FINAL)/rnc_bank_fast.spef > $(BANK_DIR)/timing/hold_causes_bad.spef
+	@for spef in $(BANK_DIR)/timing/hold_causes_none.spef $(BANK_DIR)/timing/hold_causes_bad.spef; do \
+	  if $(BANK_HOLD_ENV) DESIGN_SPEF=$$spef OUT_PREFIX=$(BANK_DIR)/timing/hold_causes_bad \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/common/hold_causes.tcl > $(BANK_DIR)/timing/hold_causes_bad.log 2>&1; then \
+	    echo "hold_causes.tcl passed $$spef"; exit 1; \
+	  fi; \
+	  grep "no SPEF at\|parasitics incomplete" $(BANK_DIR)/timing/hold_causes_bad.log || exit 1; \
+	done
+	@echo "hold_causes.tcl stopped without the SPEF and on the SPEF that lacks a net, as it must"
+
+# ============================================================================
 # Placed views and timing
 # ============================================================================
 # The placed DEF, netlist and database are the hand-off of this stage.
