@@ -100,7 +100,12 @@ flat_copy_top = cp $(FLAT_TOP_NETLIST) $(1)/top.v && \
 FLAT_PATH_COUNT ?= 5
 FLAT_TIMING_DIR  = $(FLAT_DIR)/timing
 
+# The port budgets are set for this mode, whose sessions write the top side
+# of every partition port pin.
+FLAT_BUDGET_MODE ?= func
+
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_STAGE=$(FLAT_STAGE) FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) \
+  FLAT_BUDGET_MODE=$(FLAT_BUDGET_MODE) \
   FLAT_LIBS="$(call FLAT_CORNER_LIBS,$(2))" FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(dir $(3))top.v \
   FLAT_TOP_SPEF=$(dir $(3))top_$(2).spef FLAT_PARTITION=$(FLAT_PARTITION) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
   FLAT_PARTITION_NETLIST=$(FLAT_PART_NETLIST) FLAT_PARTITION_SPEF=$(or $(4),$(call FLAT_PART_SPEF,$(2))) \
@@ -119,7 +124,7 @@ flat-timing:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-top-netlist
 	$(call flat_need,$(FLAT_TIMING_INPUTS),the top's routed netlist and the SPEF of each corner go together)
 	mkdir -p $(FLAT_TIMING_DIR)
-	rm -f $(foreach session,$(FLAT_SESSIONS),$(FLAT_TIMING_DIR)/$(session).summary.txt)
+	rm -f $(foreach session,$(FLAT_SESSIONS),$(FLAT_TIMING_DIR)/$(session).summary.txt $(FLAT_TIMING_DIR)/$(session).port_sides.txt)
 	$(call flat_copy_top,$(FLAT_TIMING_DIR))
 	-$(call flat_session,func,slow,$(FLAT_TIMING_DIR)/func_slow)
 	-$(call flat_session,func,fast,$(FLAT_TIMING_DIR)/func_fast)
@@ -127,6 +132,29 @@ flat-timing:
 	-$(call flat_session,shift,fast,$(FLAT_TIMING_DIR)/shift_fast)
 	$(PYTHON) $(FLAT_MK_DIR)/flat_summary.py --dir $(FLAT_TIMING_DIR) $(foreach session,$(FLAT_SESSIONS),--session $(session)) \
 	  > $(FLAT_DIR)/flat_timing.txt; status=$$?; cat $(FLAT_DIR)/flat_timing.txt; exit $$status
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Each group's budget is its longest top side at the slow corner plus a share
+# of its flat slack. The fast corner is shown beside it, and the sign-off
+# configuration's port entries must equal the constraints.
+FLAT_BUDGET_SHARE ?= 0.5
+FLAT_BUDGET_STEP  ?= 5
+FLAT_SIDES         = $(FLAT_TIMING_DIR)/$(FLAT_BUDGET_MODE)_$(1).port_sides.txt
+FLAT_SUMMARY       = $(FLAT_TIMING_DIR)/$(FLAT_BUDGET_MODE)_$(1).summary.txt
+FLAT_PART_CONFIG   = $(ROOT_DIR)/signoff/$(FLAT_PARTITION).toml
+FLAT_BUDGET_INPUTS = $(foreach corner,slow fast,$(call FLAT_SIDES,$(corner)) $(call FLAT_SUMMARY,$(corner)))
+
+port_budgets = $(PYTHON) $(FLAT_MK_DIR)/port_budgets.py --share $(FLAT_BUDGET_SHARE) --step $(FLAT_BUDGET_STEP) \
+  --sdc $(FLAT_PART_SDC) --summary $(call FLAT_SUMMARY,slow) --sides $(1) --config $(2) \
+  --fast-sides $(call FLAT_SIDES,fast) --fast-summary $(call FLAT_SUMMARY,fast)
+
+.PHONY: port-budgets
+port-budgets:
+	$(call flat_need,$(FLAT_BUDGET_INPUTS),flat timing writes them)
+	$(call port_budgets,$(call FLAT_SIDES,slow),$(FLAT_PART_CONFIG)) > $(FLAT_DIR)/port_budgets.txt; \
+	  status=$$?; cat $(FLAT_DIR)/port_budgets.txt; exit $$status
 
 # ============================================================================
 # Own target checks
@@ -201,11 +229,24 @@ flat-selftest: flat-top-netlist
 	$(call flat_expect_fail,$(call flat_session,func,slow,$(FLAT_BAD)/flat_timing_session,$(FLAT_BAD)/partition_slow.spef),flat_timing,parasitics incomplete); \
 	exit $$status
 
+# The budgets' failure cases are made from the tables of flat timing.
+.PHONY: port-budgets-selftest
+port-budgets-selftest:
+	$(call flat_need,$(FLAT_BUDGET_INPUTS) $(FLAT_PART_CONFIG),the failure cases are made from the real files)
+	$(PYTHON) $(FLAT_MK_DIR)/make_bad.py --out $(FLAT_BAD) --port-sides $(call FLAT_SIDES,slow) \
+	  --signoff-config $(FLAT_PART_CONFIG)
+	@status=0; \
+	$(call flat_expect_fail,$(call port_budgets,$(FLAT_BAD)/sides_missing_group.txt,$(FLAT_PART_CONFIG)),port_budgets_group,no top side in the table); \
+	$(call flat_expect_fail,$(call port_budgets,$(FLAT_BAD)/sides_untimed_pin.txt,$(FLAT_PART_CONFIG)),port_budgets_pin,has no timed path); \
+	$(call flat_expect_fail,$(call port_budgets,$(FLAT_BAD)/sides_unparsed_line.txt,$(FLAT_PART_CONFIG)),port_budgets_line,cannot read the line); \
+	$(call flat_expect_fail,$(call port_budgets,$(call FLAT_SIDES,slow),$(FLAT_BAD)/config_budget.toml),port_budgets_config,the constraints \[); \
+	exit $$status
+
 # ============================================================================
 # Everything
 # ============================================================================
 .PHONY: flat
 flat:
-	@status=0; for target in flat-selftest flat-checks flat-timing; do \
+	@status=0; for target in flat-selftest flat-checks flat-timing port-budgets-selftest port-budgets; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status

@@ -338,14 +338,20 @@ if {![llength $groups] || ![regexp {at_mean_arrival +(\w+)} $text -> budget_cloc
   error "no port budget found in $::env(FLAT_PARTITION_SDC)"
 }
 
-proc json_report {args} {
+# Text of a path report, which this timer sends past output capture
+proc report_text {args} {
   set file [file tempfile name]
   close $file
-  report_checks {*}$args -format json > $name
+  report_checks {*}$args > $name
   set file [open $name]
   set text [read $file]
   close $file
   file delete $name
+  return $text
+}
+
+proc json_report {args} {
+  set text [report_text {*}$args -format json]
   set start [string first "\{\"checks\"" $text]
   if {$start < 0} {
     error "no path report for $args"
@@ -403,6 +409,145 @@ foreach group $groups {
 step "port groups"
 
 # ----------------------------------------------------------------------------
+# Top side of every port pin
+# ----------------------------------------------------------------------------
+# The budgets are set from the longest top side on any pin of a group, which
+# need not lie on the group's worst path. In the main mode every pin of every
+# copy is therefore measured as outside_time measures the worst path, from
+# the timed paths of the budget clock at its first cells inside or outside.
+# Each group's capture edge and uncertainty come from its worst path. A pin
+# without a timed path is written as none, and the budgets then fail on it.
+proc capture_terms {args} {
+  set edges {}
+  set uncertainty 0.0
+  foreach line [split [report_text {*}$args -format full_clock -digits 4] \n] {
+    if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> time]} {
+      lappend edges $time
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $line -> delay]} {
+      set uncertainty [expr {-$delay}]
+    }
+  }
+  if {[llength $edges] != 2} {
+    error "no launch and capture edge in the report of $args"
+  }
+  list [lindex $edges 1] $uncertainty
+}
+
+# The launch clock of a vertex path is read from its tag's text, the only
+# place where this timer's Tcl gives it.
+proc launch_of {path} {
+  if {[regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+    return [list $clock $edge]
+  }
+  return {}
+}
+
+# Latest arrival after its launch edge, or earliest required time, of the
+# clock's timed late paths at a pin, in ps
+proc pin_time {pin clock kind} {
+  lassign [[get_clocks $clock] waveform] rise fall
+  set best ""
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        lassign [launch_of $path] launch edge
+        set required [$path required]
+        if {$launch ne $clock || ![finite $required]} continue
+        if {$kind eq "arrival"} {
+          set value [expr {[$path arrival] - ($edge eq "^" ? $rise : $fall)}]
+          if {$best eq "" || $value > $best} {
+            set best $value
+          }
+        } elseif {$best eq "" || $required < $best} {
+          set best $required
+        }
+      }
+      $paths finish
+    }
+  }
+  expr {$best eq "" ? "" : [sta::time_sta_ui $best]}
+}
+
+proc pin_side {hpin partition direction clock latency capture uncertainty} {
+  set side ""
+  set first ""
+  set inside [get_nets -quiet [get_full_name $hpin]]
+  if {$inside eq "" || ($direction eq "output" && $capture eq "")} {
+    return [list $side $first]
+  }
+  if {$direction eq "input"} {
+    foreach load [get_pins -quiet -of_objects $inside -filter "direction == input"] {
+      set arrival [pin_time $load $clock arrival]
+      if {$arrival eq ""} continue
+      set value [expr {$arrival - $latency}]
+      if {$side eq "" || $value > $side} {
+        set side $value
+        set first [get_full_name $load]
+      }
+    }
+  } else {
+    foreach driver [get_pins -quiet -of_objects $inside -filter "direction == output"] {
+      foreach load [wire_loads $driver] {
+        if {[partition_of [get_full_name $load] [list $partition]] ne ""} continue
+        set required [pin_time $load $clock required]
+        if {$required eq ""} continue
+        set value [expr {$capture + $latency - $uncertainty - $required}]
+        if {$side eq "" || $value > $side} {
+          set side $value
+          set first [get_full_name $load]
+        }
+      }
+    }
+  }
+  list $side $first
+}
+
+set budget_mode $::env(FLAT_BUDGET_MODE)
+set side_rows {}
+if {$mode eq $budget_mode} {
+  set terms [dict create]
+  foreach row $budget_rows {
+    set name [lindex $row 0]
+    dict set terms $name {"" ""}
+    if {[lindex $row 4] ne "none"} {
+      dict set terms $name [capture_terms -through [dict get $group_pins $name] -path_delay max -path_group $budget_clock]
+    }
+  }
+
+  # A report through pins leaves the required times unset, so they are
+  # found only after the last one.
+  sta::find_requireds
+  foreach group $groups {
+    lassign $group name direction
+    lassign [dict get $terms $name] capture uncertainty
+    set longest ""
+    foreach hpin [dict get $group_pins $name] {
+      set partition [partition_of [get_full_name $hpin] $partitions]
+      set port [string range [get_full_name $hpin] [string length $partition/] end]
+      lassign [pin_side $hpin $partition $direction $budget_clock $partition_latency $capture $uncertainty] side first
+      if {$side eq ""} {
+        lappend side_rows [list pin $name $partition $port none -]
+        continue
+      }
+      lappend side_rows [list pin $name $partition $port [format %.1f $side] $first]
+      if {$longest eq "" || $side > [lindex $longest 0]} {
+        set longest [list $side $partition $port]
+      }
+    }
+    if {$longest eq ""} {
+      set longest {none - -}
+    } else {
+      lset longest 0 [format %.1f [lindex $longest 0]]
+    }
+    set outside [lindex [lsearch -inline -index 0 $budget_rows $name] 3]
+    lappend side_rows [list group $name $direction [llength [dict get $group_pins $name]] {*}$longest $outside]
+  }
+  step "top side of every port pin"
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 set fields {-fields {slew cap fanout} -digits 1 -format full_clock_expanded}
@@ -431,4 +576,14 @@ foreach row $budget_rows {
 puts $file "complete"
 close $file
 file rename -force $out.summary.tmp $out.summary.txt
+
+if {[llength $side_rows]} {
+  set file [open $out.port_sides.tmp w]
+  foreach row $side_rows {
+    puts $file [join $row " "]
+  }
+  puts $file "complete"
+  close $file
+  file rename -force $out.port_sides.tmp $out.port_sides.txt
+}
 puts "flat timing $mode $corner ($stage): setup [dict get $figures setup_ps] ps, hold [dict get $figures hold_ps] ps"

@@ -61,14 +61,55 @@ def drop(report, out, pct):
     out.write_text(json.dumps(data, indent=1))
 
 
+def missing_group(table, out):
+    # The first group of the port side table loses its row.
+    lines = Path(table).read_text().splitlines(keepends=True)
+    index = next((number for number, line in enumerate(lines) if line.startswith("group ")), None)
+    if index is None:
+        raise ValueError(f"no group row in {table}")
+    out.write_text("".join(lines[:index] + lines[index + 1:]))
+
+
+def untimed_pin(table, out):
+    # The first pin of the table is written as one without a timed path.
+    text = Path(table).read_text()
+    changed, count = re.subn(r"^(pin \S+ \S+ \S+ )\S+ \S+$", r"\1none -", text, count=1, flags=re.M)
+    if not count:
+        raise ValueError(f"no pin row in {table}")
+    out.write_text(changed)
+
+
+def unparsed_line(table, out):
+    # The first pin row loses its first cell.
+    text = Path(table).read_text()
+    changed, count = re.subn(r"^(pin \S+ \S+ \S+ \S+) \S+$", r"\1", text, count=1, flags=re.M)
+    if not count:
+        raise ValueError(f"no pin row in {table}")
+    out.write_text(changed)
+
+
+def config_budget(config, out):
+    # The first port entry with an input budget gets 5 ps more than the
+    # constraints.
+    text = Path(config).read_text()
+    pattern = re.compile(r"^(input_ns\s*=\s*\[\s*[0-9.]+\s*,\s*)([0-9.]*[1-9][0-9.]*)(\s*\])", re.M)
+    changed, count = pattern.subn(lambda match: f"{match.group(1)}{float(match.group(2)) + 0.005:.3f}{match.group(3)}",
+                                  text, count=1)
+    if not count:
+        raise ValueError(f"no port entry with an input budget in {config}")
+    out.write_text(changed)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder for the bad inputs")
-    parser.add_argument("--partition-netlist", required=True)
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--partition-def", required=True)
-    parser.add_argument("--partition-report", required=True)
-    parser.add_argument("--partition-spef", required=True)
+    parser.add_argument("--partition-netlist")
+    parser.add_argument("--top-def")
+    parser.add_argument("--partition-def")
+    parser.add_argument("--partition-report")
+    parser.add_argument("--partition-spef")
+    parser.add_argument("--port-sides", help="top side of every port pin")
+    parser.add_argument("--signoff-config", help="the partition's sign-off configuration")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -82,7 +123,15 @@ def main():
         (drop, args.partition_report, "partition_drop.json", (0.62,)),
         (drop, args.partition_report, "top_drop.json", (1.95,)),
         (spef, args.partition_spef, "partition_slow.spef", ("clknet_0_core_clk",)),
+        (missing_group, args.port_sides, "sides_missing_group.txt", ()),
+        (untimed_pin, args.port_sides, "sides_untimed_pin.txt", ()),
+        (unparsed_line, args.port_sides, "sides_unparsed_line.txt", ()),
+        (config_budget, args.signoff_config, "config_budget.toml", ()),
     ]
+    made = [item for item in made if item[1] is not None]
+    if not made:
+        print("make_bad.py: no source file given", file=sys.stderr)
+        return 1
     for make, source, name, extra in made:
         try:
             make(source, out / name, *extra)
