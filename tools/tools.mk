@@ -31,6 +31,9 @@ PNR_ROUTE_ESTIMATE_VARS = RNC_ROUTE_ESTIMATE=$(TOOLS_DIR)/route_estimate.tcl
 # Repair of a routed design, sourced by the top's timing ECO (eco.tcl).
 ECO_REPAIR_TCL ?= $(TOOLS_DIR)/routed_repair.tcl
 
+# The router's check for open nets, sourced by the top's timing ECO.
+ECO_WIRING_TCL ?= $(TOOLS_DIR)/wiring_check.tcl
+
 # Clock tree options, passed to the stock flow as CTS_ARGS. Without a skew
 # bound the tree builder spends skew on data paths. Clock gates are not
 # copied, so every gate of the netlist stays as it is. Skew in ps.
