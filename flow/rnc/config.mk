@@ -111,13 +111,14 @@ export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # RNC_FLOW_SDC is passed in by rnc.mk, because SDC_FILE is gone by the time
-# post_cts.tcl reads the constraints again. The partition's mean insertion
-# delay at the slow corner (175.5 ps in its final timing report, ps) is used
-# only to report where its flops are clocked against the top's.
+# post_cts.tcl reads the constraints again. A partition whose flops the tree
+# clocks more than RNC_PARTITION_BALANCE ps before the top's mean gets
+# delay buffers on its clock pin.
 export PRE_CTS_TCL                   = $(RNC_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL                  = $(RNC_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING        = 1
-export RNC_PARTITION_CLOCK_LEAD      = 176
+export RNC_PARTITION_BALANCE         = 8
+export RNC_PARTITION_DELAY_CELL      = BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -81,8 +81,11 @@ foreach net [[ord::get_db_block] getNets] {
 # on port 0's lane behind its last lane gate, the trunk of the top's worst
 # setup path, with 167 ps of hold slack left after them. Hold buffers on
 # paths within ECO_RECOVER_SETUP ps of setup are taken out, one at a time,
-# while the hold slack through each stays ECO_HOLD_MARGIN + 10 ps above its
-# own delay at the time it is taken out. Their nets are routed again.
+# the most setup-critical first, while the hold slack through each stays
+# ECO_HOLD_MARGIN + 10 ps above its own delay at the time it is taken out.
+# Their nets are routed again. The top sets ECO_RECOVER_SETUP above any
+# slack, so that every hold buffer left is one that sign-off's fast corner
+# needs.
 proc eco::hold_candidates {} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -124,12 +127,12 @@ foreach item $hold_candidates {
   if {![string is double -strict $hold] || $hold - [eco::buffer_delay $name] < $::env(ECO_HOLD_MARGIN) + 10.0} {
     continue
   }
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] 0]
+  # Either net may survive the merge, and a port may drive it.
+  set input_net [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+  set output_net [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
   remove_buffers $cell
   incr recovered
-  if {$driver ne ""} {
-    lappend recovered_nets [get_full_name [get_nets -of_objects $driver]]
-  }
+  lappend recovered_nets $input_net $output_net
 }
 foreach name [lsort -unique $recovered_nets] {
   set net [[ord::get_db_block] findNet $name]
@@ -147,7 +150,38 @@ puts $report $line
 puts "ECO: $line"
 eco::slack_line $report recover
 
+# The scan and test ports stand on M5 across the die's south edge, west of
+# the walker strip. In run C8 the routed repair changed cells on four of
+# their nets and left those nets short of the ports, which sign-off's
+# routing and LVS checks found. Their paths are held in the functional
+# mode and have the tester's budgets in shift mode, so their nets and the
+# cells on them are kept from the routed repair.
+set test_port_cells {}
+foreach port [get_ports {scan_en test_mode scan_in* scan_out*}] {
+  set net [get_nets -quiet -of_objects $port]
+  if {[llength $net] != 1} {
+    continue
+  }
+  set_dont_touch $net
+  foreach pin [get_pins -quiet -of_objects $net] {
+    lappend test_port_cells [get_cells -of_objects $pin]
+  }
+}
+if {[llength $test_port_cells]} {
+  set_dont_touch $test_port_cells
+}
+
 source $::env(ECO_REPAIR_TCL)
+
+if {[llength $test_port_cells]} {
+  unset_dont_touch $test_port_cells
+}
+foreach port [get_ports {scan_en test_mode scan_in* scan_out*}] {
+  set net [get_nets -quiet -of_objects $port]
+  if {[llength $net] == 1} {
+    unset_dont_touch $net
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Nets routed round
@@ -240,9 +274,11 @@ proc eco::route_fault_nets {file} {
     }
   }
   close $handle
-  return [lsort -unique $nets]
+  return [lsort -unique [concat $nets [rnc_open_nets]]]
 }
 
+# Nets whose metal does not reach all their pins count as faults too.
+source $::env(ECO_WIRING_TCL)
 set fault_nets [eco::route_fault_nets $::env(ECO_DRC_REPORT)]
 set faults_found [llength $fault_nets]
 for {set pass 0} {$pass < 3 && [llength $fault_nets]} {incr pass} {
@@ -262,6 +298,10 @@ set line [format "route faults beside the notch markers: %d nets before, %d afte
   $faults_found [llength $fault_nets] $pass]
 puts $report $line
 puts "ECO: $line"
+set open_nets [rnc_open_nets]
+if {[llength $open_nets]} {
+  error "ECO: nets left open: $open_nets"
+}
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set line [format "nets routed round %d, routed again: %.0f um of wire before, %.0f um after" \

@@ -110,7 +110,8 @@ TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    BANK_LEF=$(BANK_LEF) BANK_SLOW_LIB=$(BANK_SLOW_LIB) BANK_FAST_LIB=$(BANK_FAST_LIB) \
                    DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" RNC_ROOT=$(ROOT_DIR) RNC_SCAN_FREE=1 \
                    RNC_FLOW_SDC=$(TOP_SDC) CTS_ARGS="$(PNR_CTS_ARGS)" BANK_GDS=$(BANK_GDS) \
-                   RNC_SCAN_TCL=$(TOP_SCAN_TCL) $(PNR_TOP_REPAIR_VARS)
+                   RNC_SCAN_TCL=$(TOP_SCAN_TCL) RNC_PARTITION_TIMING=$(BANK_DIR)/timing/final_func.txt \
+                   $(PNR_TOP_REPAIR_VARS)
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH_NETLIST) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_CONFIG) $(BANK_LEF) \
                    $(BANK_SLOW_LIB) $(BANK_FAST_LIB) $(addprefix $(RNC_FLOW_DIR)/,geometry.tcl outline.tcl \
                    pins.tcl partitions.tcl tapcell.tcl pdn.tcl reset_cells.tcl fastroute.tcl)
@@ -142,8 +143,8 @@ TOP_SCAN_TCL   ?= $(RNC_FLOW_DIR)/scan_insert.tcl
 TOP_CTS_INPUTS  = $(TOP_CONFIG) $(TOP_SDC) $(TOP_SDC_PARTS) $(addprefix $(RNC_FLOW_DIR)/,pre_cts.tcl post_cts.tcl wire_rc.tcl row_crossings_check.tcl \
                   scan_swap.tcl scan_stitch.tcl repair_placed.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl $(TOP_SCAN_TCL)
 
-$(TOP_DIR)/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
+$(TOP_DIR)/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb $(BANK_DIR)/timing/final_func.txt
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS) $(BANK_DIR)/timing/final_func.txt
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/stamps/cts
 	rm -f $(TOP_RESULTS)/4_*
@@ -194,12 +195,12 @@ TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 
 # The ECO routes the nets of the hold buffers that it takes out with the
 # flow's layers and capacity, read from the top's configuration.
 TOP_LAYER_ENV  = $(shell sed -n -E 's/^export (MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER|RNC_PIN_ACCESS|RNC_CLIMB_VIAS) *= */\1=/p' $(TOP_CONFIG))
-TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0 ECO_MAX_SLEW=200 \
-                 ECO_RECOVER_SETUP=150 RNC_FLOW_DIR=$(RNC_FLOW_DIR) $(TOP_LAYER_ENV) \
+TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_WIRING_TCL=$(ECO_WIRING_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0 ECO_MAX_SLEW=200 \
+                 ECO_RECOVER_SETUP=10000 RNC_FLOW_DIR=$(RNC_FLOW_DIR) $(TOP_LAYER_ENV) \
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
                  PLATFORM_DIR=$(PLATFORM_DIR) RNC_ROOT=$(ROOT_DIR) $(PNR_TOP_REPAIR_VARS)
-TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/route_markers.py $(ECO_REPAIR_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
+TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/route_markers.py $(ECO_REPAIR_TCL) $(ECO_WIRING_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
 
 # While the route leaves shorts, extraction in the final report stops after
 # the database, DEF and netlist are written; the GDS is then merged all the
