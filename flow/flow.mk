@@ -217,6 +217,36 @@ check-hold-causes-selftest: $(BANK_FINAL)/rnc_bank.def
 	@echo "hold_causes.tcl stopped without the SPEF and on the SPEF that lacks a net, as it must"
 
 # ============================================================================
+# Clock trees
+# ============================================================================
+# Tree cells, stages, clock gates, wire by layer and leaf fan-out of each
+# level's final database. The databases may come from another build
+# (CLOCK_TREE_BANK_ODB, CLOCK_TREE_TOP_ODB). The partition read for link_clk,
+# which it lacks, must stop the script.
+CLOCK_TREE_DIR      ?= $(BUILD_DIR)/clock_trees
+CLOCK_TREE_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
+CLOCK_TREE_TOP_ODB  ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_TREE_RUN       = CLOCK_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" \
+                       $(PNR_RUN) $(ROOT_DIR)/flow/common/clock_tree_report.tcl
+
+.PHONY: clock-trees clock-trees-bad
+clock-trees: clock-trees-bad
+	DESIGN_ODB=$(CLOCK_TREE_BANK_ODB) CLOCK_PORTS=core_clk OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc_bank \
+	  $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/rnc_bank.log 2>&1 || (tail -20 $(CLOCK_TREE_DIR)/rnc_bank.log; exit 1)
+	DESIGN_ODB=$(CLOCK_TREE_TOP_ODB) CLOCK_PORTS="core_clk link_clk" OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc \
+	  $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/rnc.log 2>&1 || (tail -20 $(CLOCK_TREE_DIR)/rnc.log; exit 1)
+	cat $(CLOCK_TREE_DIR)/rnc_bank.txt $(CLOCK_TREE_DIR)/rnc.txt
+
+clock-trees-bad:
+	mkdir -p $(CLOCK_TREE_DIR)
+	@if DESIGN_ODB=$(CLOCK_TREE_BANK_ODB) CLOCK_PORTS=link_clk OUT_PREFIX=$(CLOCK_TREE_DIR)/bad \
+	    $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/bad.log 2>&1; then \
+	  echo "clock_tree_report.tcl passed a partition without link_clk"; exit 1; \
+	fi
+	@grep "no clock port link_clk" $(CLOCK_TREE_DIR)/bad.log
+	@echo "clock_tree_report.tcl stopped on the partition's missing link_clk, as it must"
+
+# ============================================================================
 # Placed views and timing
 # ============================================================================
 # The placed DEF, netlist and database are the hand-off of this stage.
