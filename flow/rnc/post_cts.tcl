@@ -82,9 +82,9 @@ foreach name $partitions {
     estimate_parasitics -placement
     lassign [partition_offset $name $partition_insertion $register_mean] arrival new_offset
     if {abs($new_offset) >= abs($offset)} {
-      set cell [get_cells -quiet ${name}_clock_delay$added]
+      set cell [get_cells -quiet [$buffer getName]]
       if {[llength $cell] != 1} {
-        error "delay buffer ${name}_clock_delay$added not found"
+        error "delay buffer [$buffer getName] not found"
       }
       remove_buffers $cell
       estimate_parasitics -placement
