@@ -205,7 +205,10 @@ TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLO
 # While the route leaves shorts, extraction in the final report stops after
 # the database, DEF and netlist are written; the GDS is then merged all the
 # same, and the missing SPEF is reported. Flat timing and sign-off fail on
-# it in their turn.
+# it in their turn. The first route's markers are only listed, since the
+# ECO routes every net of a marker away from the notch again (run C10 had
+# three wire-to-pin ties at the walker ports there); every marker of the
+# final wiring must lie at the notch.
 $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
@@ -223,7 +226,7 @@ $(TOP_FINAL)/rnc.def: $(TOP_DIR)/stamps/final
 	  OUT_PREFIX=$(TOP_FINAL)/rnc $(PNR_RUN) $(ROOT_DIR)/flow/common/export_final.tcl > $(TOP_FINAL)/export.log 2>&1 \
 	  || (tail -3 $(TOP_FINAL)/export.log; echo "no SPEF of the top: extraction stopped, see $(TOP_FINAL)/export.log")
 	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/rnc.gds
-	$(PYTHON) $(RNC_FLOW_DIR)/route_markers.py $(TOP_REPORTS)/5_route_drc.rpt $(TOP_RESULTS)/6_final.def \
+	$(PYTHON) $(RNC_FLOW_DIR)/route_markers.py --list-only $(TOP_REPORTS)/5_route_drc.rpt $(TOP_RESULTS)/6_final.def \
 	  > $(TOP_FINAL)/route_markers.txt || (cat $(TOP_FINAL)/route_markers.txt; exit 1)
 	$(PYTHON) $(RNC_FLOW_DIR)/route_markers.py $(TOP_REPORTS)/6_eco_drc.rpt $(TOP_RESULTS)/6_final.def \
 	  >> $(TOP_FINAL)/route_markers.txt || (cat $(TOP_FINAL)/route_markers.txt; exit 1)

@@ -48,7 +48,8 @@ def markers(report_path):
             elif line.startswith("comment:") and current is not None:
                 continue
             elif line.startswith("bbox") and current is not None:
-                match = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", line)
+                match = re.match(
+                    r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)", line)
                 if not match:
                     sys.exit(f"route_markers.py: unparsed line in {report_path}: {line}")
                 current["box"] = tuple(float(value) for value in match.groups()[:4])
@@ -80,6 +81,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("def_file")
+    parser.add_argument("--list-only", action="store_true",
+                        help="list the markers away from the notch without failing")
     args = parser.parse_args()
 
     corner, width, height = notch_edges(die_corners(args.def_file))
@@ -95,7 +98,7 @@ def main():
         print(f"  {kinds[key]:5d}  {key}")
     for marker in elsewhere[:20]:
         print(f"  elsewhere: {marker['type']} on {marker['layer']} at {marker['box']} ({' '.join(marker['sources'])})")
-    if elsewhere:
+    if elsewhere and not args.list_only:
         sys.exit(1)
 
 
