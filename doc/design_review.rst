@@ -201,3 +201,50 @@ document. The review found the capacity per layer, the horizontal and
 vertical counts, the lane assignment, the fill against its budget, the
 west edge's pins, the power vias and the scripts against the document as
 the plan states them.
+
+4. Review of the SRAM clock gates
+=================================
+
+The SRAM clock gates of release 1.2 change the partition's clocking
+(specification, section 6.1), so the change was reviewed against the
+statement of work and the specification before its release run. The
+reviewer worked requests, hits, misses, replays, fill writes, sweeps, a
+configuration invalidate, resets, scan shift and capture through the RTL
+cycle by cycle, recomputed the enable timing and the SRAM clock lead, and
+found the enables to cover every cycle in which an SRAM's chip enable can
+be high. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A hit in way 0 clocks all four SRAMs of row bank 1 with their chip enable low, a miss clocks all eight data SRAMs, and a fill write all four tags. On the workload of run G1 row bank 1 is clocked in 32.1 % of the cycles and enabled in 2.5 %, about 3.9 mW a partition of clock edges that no access uses.
+     - minor
+     - None in this release. The enables stay on registers, so that the gates add no load to the tag compare and the data read. A gate enabled from the data SRAMs' own chip enable would keep about 450 ps of slack on the first run's routed partition, and is listed as the next power step.
+     - The partition's power on the workload, with the gates' rates on the workload (runs G1 and C11: tags 36.1 %, row banks 33.8 % and 32.1 %, partition 30.72 mW in C11). The gate on the hit way is listed as open.
+   * - G2
+     - Behind a gate the SRAM clocks land 20 to 40 ps after the aim of 60 ps ahead of the flops' mean, so the flops that feed the SRAMs need more hold cells: 218 hold buffers on SRAM inputs in run G1 against 21 in C6, with the worst SRAM input 2.5 ps above hold at the fast corner.
+     - minor
+     - Gates placed beside the SRAM clock pins on an SLVT ICGx4 and hung on the root net of the tree; the SRAM clock report counts the pins outside the aim.
+     - Runs G2 to G4 and the release run C11: the SRAM clocks lead the flops' mean by 31 to 56 ps at the slow corner in C11, 153 hold buffers end on SRAM inputs (G1: 490), and the SRAM clock report of each run counts the pins outside the aim (6 of 12 in C11).
+   * - G3
+     - The specification placed the gates beside the SRAMs, while the first layout put them midway to the trunk, and it gave the late tag compare as the reason for register enables, which timing does not bear out.
+     - minor
+     - Gates beside the SRAMs from run G2 on; the specification gives the single-cycle paths as the reason.
+     - Specification, section 6.1; the partition flow's notes, section 6.
+   * - G4
+     - The partition flow's notes still described one buffer for each SRAM and a reserve of 10 %, a script comment called the SRAM clock pins unconnected, and the gate's first delay estimate was half the measured one.
+     - minor
+     - Notes and comment brought to the gates; the gate's delay estimate set to 60 ps.
+     - The partition flow's notes, sections 6, 7 and 9.
+   * - G5
+     - The layout's search for the SRAM gates had never been seen to fail; on an SRAM clocked straight from the port it stopped on an empty handle instead of its own message.
+     - minor
+     - The search checks for a driver first and names the SRAM.
+     - ``make check-sram-gates-selftest``, a landing check, which must find all twelve gates on the placed partition and stop on a copy with one SRAM clocked from the port, and does.

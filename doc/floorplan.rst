@@ -33,8 +33,8 @@ the partition's abstract. The tables of sections 3 and 5 are printed by
 ``flow/rnc/wire_plan.py`` from the same settings, with the rounding that the
 scripts apply (``make -f flow/rnc/rnc.mk rnc-wire-plan``). That target
 checks every load and budget against its limit. With the partition's
-budgets of section 6 the response lanes' top path of 710 ps keeps 100 ps
-under its budget of 810 ps, and every other group more. The first floorplan, with a lane in each of four corridors, is
+budgets of section 6 the response lanes' top path of 710 ps keeps 105 ps
+under its budget of 815 ps, and every other group more. The first floorplan, with a lane in each of four corridors, is
 kept in the run record of runs T0 to T20 and U1 to U5.
 
 2. Outlines
@@ -335,8 +335,8 @@ the count.
 
 The partition's ports are timed against the mean arrival of ``core_clk``
 at its registers. Each budget is the delay that the SDC gives outside the
-partition, and it is derived from flat timing of the routed top of run C3
-at the slow corner. The top's side of an input is the time from the mean
+partition, and it is derived from flat timing of the routed top of run C7,
+the first run of release 1.2, at the slow corner (``make port-budgets``). The top's side of an input is the time from the mean
 arrival to the first cell inside the partition, and the top's side of an
 output is the time from the first cell outside it to the end of the cycle,
 uncertainty aside. A group's budget is the longest top's side on any of
@@ -347,28 +347,30 @@ the budget, keeps the other half.
 
 The valid bits of the fills and of the responses are budgeted apart from
 their data, because no budget shared by a valid and its data would leave
-both sides a margin. The top's longest side of the response valids, which
-fan out to the lane gates of their port, is 862.4 ps, and the response
-data leave the top as little as 723.7 ps. The top's longest side of the
-fill data is 834.8 ps, and ``fill_valid``, which ends at a clock gate's
-enable inside the partition, leaves it 828.1 ps. The table below gives
-the derivation in ps.
+both sides a margin. The table below gives the derivation in ps, with the
+pin that gives each group's longest top's side.
 
 ===============  ==========================================================  ========  ==========  ======
 Group            Ports                                                       Top side  Flat slack  Budget
 ===============  ==========================================================  ========  ==========  ======
-slots            ``req_*``, ``own_grant``                                    817.0     +121.8      880
-fill valid       ``fill_valid``                                              768.8     +59.3       800
-fill data        ``fill_index``, ``fill_gen``, ``fill_ptr``, ``fill_node``   834.8     +114.5      890
-configuration    ``cfg_*``                                                   650.9     +298.3      800
-miss handshake   ``miss_ready``                                              661.0     +132.8      725
-reset            ``core_rst_n``                                              418.5     +207.7      520
-response valids  ``rsp_valid``                                               862.4     +58.6       890
-response data    ``rsp_node``, ``rsp_tag``, ``rsp_retry``                    777.9     +67.5       810
-miss requests    ``miss_valid``, ``miss_index``, ``miss_gen``, ``miss_ptr``  738.3     +151.7      815
-fill handshake   ``fill_ready``                                              683.1     +227.8      795
-hub outputs      ``own_req_*``, ``status_*``                                 790.0     +100.6      840
+slots            ``req_*``, ``own_grant``                                    894.0     +38.3       915
+fill valid       ``fill_valid``                                              792.3     +58.6       820
+fill data        ``fill_index``, ``fill_gen``, ``fill_ptr``, ``fill_node``   844.6     +91.1       890
+configuration    ``cfg_*``                                                   574.6     +346.2      750
+miss handshake   ``miss_ready``                                              636.6     +198.3      735
+reset            ``core_rst_n``                                              378.5     +251.9      505
+response valids  ``rsp_valid``                                               804.9     +126.3      870
+response data    ``rsp_node``, ``rsp_tag``, ``rsp_retry``                    731.6     +166.8      815
+miss requests    ``miss_valid``, ``miss_index``, ``miss_gen``, ``miss_ptr``  738.4     +166.6      820
+fill handshake   ``fill_ready``                                              680.4     +212.8      785
+hub outputs      ``own_req_*``, ``status_*``                                 696.0     +221.9      805
 ===============  ==========================================================  ========  ==========  ======
+
+The longest sides lie on bank 6's ``req_ptr[34]``, bank 0's ``fill_valid``
+and ``fill_node[49]``, and bank 7's ``rsp_valid[3]`` and ``rsp_node[71]``.
+C7's top took 894.0 ps on the slot inputs, over their earlier budget of
+880 ps, and the earlier budgets (run C3's top) are given in the record of
+runs B13 to B17.
 
 The same budgets hold at the fast corner, where every top's side is
 shorter. There each budget lies between the group's longest top's side and
@@ -379,25 +381,25 @@ the value that the rule would give there.
 ===============  ========  ==========  ============  ======
 Group            Top side  Flat slack  Rule's value  Budget
 ===============  ========  ==========  ============  ======
-slots            572.1     +435.6      790           880
-fill valid       515.3     +424.0      725           800
-fill data        455.2     +527.2      720           890
-configuration    398.1     +612.7      705           800
-miss handshake   462.1     +472.6      700           725
-reset            230.1     +599.1      530           520
-response valids  574.3     +411.4      780           890
-response data    492.9     +465.7      725           810
-miss requests    462.1     +524.6      725           815
-fill handshake   433.6     +566.3      715           795
-hub outputs      463.6     +509.5      720           840
+slots            574.6     +432.8      790           915
+fill valid       547.1     +399.5      745           820
+fill data        456.6     +532.1      725           890
+configuration    318.6     +673.5      655           750
+miss handshake   442.0     +506.8      695           735
+reset            232.4     +588.5      525           505
+response valids  537.6     +444.8      760           870
+response data    485.3     +482.5      725           815
+miss requests    445.0     +529.6      710           820
+fill handshake   414.9     +571.3      700           785
+hub outputs      436.3     +532.9      705           805
 ===============  ========  ==========  ============  ======
 
 The rule gives less at the fast corner than at the slow one for every
-group but the reset, whose budget of 520 ps still leaves 290 ps to the top
-and 599 ps of flat slack, so the slow corner decides every budget.
+group but the reset, whose budget of 505 ps still leaves 273 ps to the top
+and 589 ps of flat slack, so the slow corner decides every budget.
 
-The minimum delays stay at zero, which the fast corner of the same run
-bears out. There the top's earliest input reaches the partition 43.8 ps
+The minimum delays stay at zero, which the fast corner of run C3 bore
+out. There the top's earliest input reaches the partition 43.8 ps
 after the mean arrival (``core_rst_n`` of bank 2). The top's latest hold
 requirement at an output lies 11.0 ps after it (``rsp_node[58]`` of bank
 0) before clock reconvergence, and the same path gets 17.8 ps of
@@ -413,8 +415,8 @@ walker hub's flops and a far bank's clock pin share only the root of a
 tree about 520 ps deep on each side. The response's allowance holds the
 fan-out of each bank's port valid to the 273 gates of its lane (three
 buffer levels, 135 ps). The routed top took more than its first budget on
-five groups, up to 862.4 ps on the response valids against 710 ps, and the
-budgets above replace them. The wire plan now holds the planned top paths
+five groups, up to 862.4 ps on the response valids against 710 ps. Budgets
+from run C3's top replaced them, and those above replace these in turn. The wire plan now holds the planned top paths
 to these budgets, the tighter of valid and data where a group has two
 (``make -f flow/rnc/rnc.mk rnc-wire-plan``). The table below gives the
 longest routes of the present floorplan against them in ps, over every
@@ -423,14 +425,14 @@ bank on each group's own route and to the pin farthest along it.
 ===================  =====================  ===  ========  ======  ======
 Ports                Longest route          um   Top path  Budget  Margin
 ===================  =====================  ===  ========  ======  ======
-req_*, own_grant     port 0 to any bank     658  702       880     +178
-fill_* inputs        assembler to any bank  551  473       800     +327
-cfg_*                hub to any bank        609  475       800     +325
-miss_ready           any bank to arbiter    329  381       725     +344
-rsp_*                any bank to port 3     701  710       810     +100
-miss_* outputs       any bank to arbiter    329  381       815     +434
-fill_ready           assembler to any bank  551  503       795     +292
-own_req_*, status_*  any bank to hub        590  464       840     +376
+req_*, own_grant     port 0 to any bank     658  702       915     +213
+fill_* inputs        assembler to any bank  551  473       820     +347
+cfg_*                hub to any bank        609  475       750     +275
+miss_ready           any bank to arbiter    329  381       735     +354
+rsp_*                any bank to port 3     701  710       815     +105
+miss_* outputs       any bank to arbiter    329  381       820     +439
+fill_ready           assembler to any bank  551  503       785     +282
+own_req_*, status_*  any bank to hub        590  464       805     +341
 ===================  =====================  ===  ========  ======  ======
 
 The response of the north row to port 3 is the worst path of the routed

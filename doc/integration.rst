@@ -19,13 +19,11 @@ interface and register manual), and the floorplan in the floorplan
 document (Klangor-RNC floorplan and wire plan). The outline, pins and
 partition sites of sections 2 to 4 are measured in the final DEF of the
 release run C2, which has the second floorplan that the floorplan document
-describes, and the scan chains of section 9 are those of the same run.
-The outline, pins and partition sites are the same as in runs W3 and C1,
-and in the release run C6 of release 1.1, whose layout inside them differs
-from C2's (new partition budgets, and the top's routed ECO). The drop and
-power of section 5 and the clock figures of section 6 are those of C6; the
-scan chains and views of sections 9 and 12 are those of C2 and C3 and were
-not measured again on C6.
+describes. The outline, pins and partition sites are the same as in runs
+W3 and C1, in the release run C6 of release 1.1 and in the release run C11
+of release 1.2, whose layouts inside them differ from C2's. The drop and
+power of section 5, the clock figures of section 6, the scan chains of
+section 9 and the views of section 12 are those of C11.
 
 2. Outline
 ==========
@@ -208,19 +206,21 @@ between the levels as below. Each level's drop is judged with its supply
 pins held at the supply over their whole length, so the drop of the chip's
 grid up to the M9 straps is not part of the 2.5% and must be budgeted by
 the chip. The results are the worst drop on each rail from the ``ir``
-check of each level's sign-off report of run C6, with its place in that
+check of each level's sign-off report of run C11, with its place in that
 level's frame. They are estimates, because the SRAMs' power is the assumed
-figure above. On the testbench's workload at the typical corner the
-partition draws 49.92 mW in run C6, and the top 420.5 mW with each
-partition counted at that figure.
+figure above, which stays at full rate while the SRAM clock gates save
+the clock power of the SRAMs' views. On the testbench's workload at the
+typical corner the partition draws 30.72 mW in run C11 (49.92 mW in
+release 1.1), and the top 264.7 mW (420.5 mW) with each partition counted
+at that figure.
 
 ============  ======  ====  ================  ===================================
 Level         Budget  Rail  Worst drop        Place (um)
 ============  ======  ====  ================  ===================================
-``rnc_bank``  0.5%    VDD   0.332%, 2.32 mV   ``u_tag1`` macro (118.289, 38.256)
-``rnc_bank``  0.5%    VSS   0.411%, 2.88 mV   ``u_tag0`` macro (118.289, 30.816)
-``rnc``       2.0%    VDD   1.413%, 9.9 mV    in ``u_bank5`` (251.424, 272.517)
-``rnc``       2.0%    VSS   1.839%, 12.9 mV   in ``u_bank7`` (508.032, 97.497)
+``rnc_bank``  0.5%    VDD   0.265%, 1.86 mV   cell ``_13695_`` (24.759, 79.38)
+``rnc_bank``  0.5%    VSS   0.317%, 2.22 mV   cell ``rebuffer7657`` (24.678, 79.11)
+``rnc``       2.0%    VDD   0.869%, 6.09 mV   in ``u_bank5`` (251.424, 272.517)
+``rnc``       2.0%    VSS   1.132%, 7.92 mV   in ``u_bank7`` (508.032, 97.497)
 ============  ======  ====  ================  ===================================
 
 6. Clocks
@@ -239,42 +239,47 @@ Clock          Period     Period     Uncertainty
 
 The insertion delay and skew at the top's port registers are given below
 for each corner, from the ``clocks`` check of the top's sign-off report of
-run C6. The insertion delay is the mean clock arrival at the port
-registers of that clock (1,659 for ``core_clk`` and 599 for ``link_clk``),
+run C11. The insertion delay is the mean clock arrival at the port
+registers of that clock (1,661 for ``core_clk`` and 599 for ``link_clk``),
 and the skew is the largest distance from that mean among them. In shift
 mode, where ``scan_en`` is free, the ``clocks`` check counts more port
 registers (9,811 for ``core_clk`` and 625 for ``link_clk``), and the skew
-among them reaches 21.5 ps (``core_clk``, fast corner).
+among them reaches 13.5 ps (``link_clk``, fast corner).
 
 =============  =======  ===============  =========
 Clock          Corner   Insertion delay  Port skew
 =============  =======  ===============  =========
-``core_clk``   slow     477.7 ps         9.7 ps
-``core_clk``   typical  371.3 ps         8.0 ps
-``core_clk``   fast     310.9 ps         6.6 ps
-``link_clk``   slow     185.1 ps         7.4 ps
-``link_clk``   typical  135.7 ps         6.1 ps
-``link_clk``   fast     107.8 ps         7.1 ps
+``core_clk``   slow     592.1 ps         7.7 ps
+``core_clk``   typical  453.0 ps         5.7 ps
+``core_clk``   fast     373.6 ps         5.4 ps
+``link_clk``   slow     180.0 ps         3.9 ps
+``link_clk``   typical  131.0 ps         2.9 ps
+``link_clk``   fast     103.4 ps         2.8 ps
 =============  =======  ===============  =========
+
+The insertion delay of ``core_clk`` grew by 114 ps at the slow corner
+from release 1.1 (run C6: 477.7 ps), because the tree builder made a
+deeper tree with fewer buffers on the layout of release 1.2.
 
 Inside the top, each partition's ``core_clk`` pin is a sink of the top's
 tree, which balances the partition's own insertion delay against the top's
-registers. The partition's figures of run C6 are given below. The first
-two columns come from the ``clocks`` check of its sign-off report, where
-the insertion delay is the mean arrival at the 903 registers behind its
-ports and the port skew is the largest distance from that mean among them.
-The last two come from the partition flow's timing table of its final
-stage, over all 4,252 flops, where the skew is the latest arrival less the
-earliest.
+registers, and a partition clocked more than 8 ps ahead of the top's
+registers gets a delay buffer on its pin. The partition's figures of run
+C11 are given below. The first two columns come from the ``clocks`` check
+of its sign-off report, where the insertion delay is the mean arrival at
+the 903 registers behind its ports and the port skew is the largest
+distance from that mean among them. The last two come from the partition
+flow's timing table of its final stage, over all 4,252 flops, where the
+skew is the latest arrival less the earliest.
 
 =======  ===============  =========  ===============  ==========
 Corner   Insertion delay  Port skew  Mean arrival,    Skew, all
          at port                     all flops        flops
          registers
 =======  ===============  =========  ===============  ==========
-slow     174.0 ps         12.9 ps    175.1 ps         24.1 ps
-typical  128.6 ps         8.9 ps     129.2 ps         18.0 ps
-fast     103.5 ps         7.1 ps     103.9 ps         16.1 ps
+slow     185.2 ps         18.0 ps    187.5 ps         33.7 ps
+typical  136.5 ps         16.6 ps    137.8 ps         30.1 ps
+fast     110.2 ps         16.5 ps    111.0 ps         28.4 ps
 =======  ===============  =========  ===============  ==========
 
 The timing models carry each level's insertion delay as its clock tree
@@ -360,57 +365,54 @@ chains, since ``test_mode`` bypasses them.
 The top's flops are strung by location after placement. Each joins the
 chain of the nearest partition scan output that still has room, so the
 shares are nearly equal. A share of one clock that holds only first stages
-of synchronizers is moved to the chain with the most flops of that clock,
-which in run C2 moved one ``link_clk`` flop from chain 2 to chain 3 and
-left shares of 1,303 to 1,305 flops. Within a chain the ``core_clk`` flops
-come first and the ``link_clk`` flops follow behind a lock-up latch, and
-the flops are taken in order of distance so that the chain ends beside its
-scan output. No chain, and no run of one clock's flops, ends on the first
-stage of a synchronizer. The order therefore follows placement and is
-rewritten by each layout run, and so are the chains that hold the
-``link_clk`` flops. The table below gives the chains of run C2 in their
-order from ``scan_in[p]``. The partition's two chains come first and the
-top's flops follow. The counts are those of the chain report of the top's
-layout, and each chain was traced through the final DEF from the scan input
+of synchronizers is moved to the chain with the most flops of that clock.
+Within a chain the ``core_clk`` flops come first and the ``link_clk`` flops
+follow behind a lock-up latch, and the flops are taken in order of
+distance so that the chain ends beside its scan output. No chain, and no
+run of one clock's flops, ends on the first stage of a synchronizer. The
+order therefore follows placement and is rewritten by each layout run,
+and so are the chains that hold the ``link_clk`` flops. The table below
+gives the chains of run C11 in their order from ``scan_in[p]``. The
+partition's two chains come first and the top's flops follow. The counts
+are those of the chain report of the top's layout, and the scan-shift
+check traced each chain through the final netlist from the scan input
 port to the scan output port in the same order.
 
-=====  ===========  ==========  ==========  ===================  =====  ========
-Chain  Bank chains  Top         Top         Lock-up latch        Total  Output
-                    core_clk    link_clk
-=====  ===========  ==========  ==========  ===================  =====  ========
-0      4,252        1,305       0           none                 5,557  inverted
-1      4,252        1,305       0           none                 5,557  inverted
-2      4,252        1,303       0           none                 5,555  inverted
-3      4,252        920         385         ``scan_lockup_3_0``  5,557  inverted
-4      4,252        1,304       0           none                 5,556  true
-5      4,252        1,304       0           none                 5,556  true
-6      4,252        1,065       239         ``scan_lockup_6_0``  5,556  true
-7      4,252        1,304       0           none                 5,556  true
-=====  ===========  ==========  ==========  ===================  =====  ========
+=====  ===========  ==========  ===================  =====  ========
+Chain  Bank chains  Top flops   Lock-up latch        Total  Output
+=====  ===========  ==========  ===================  =====  ========
+0      4,252        1,304       none                 5,556  true
+1      4,252        1,305       none                 5,557  inverted
+2      4,252        1,304       none                 5,556  true
+3      4,252        1,305       ``scan_lockup_3_0``  5,557  inverted
+4      4,252        1,304       none                 5,556  true
+5      4,252        1,304       none                 5,556  true
+6      4,252        1,304       ``scan_lockup_6_0``  5,556  true
+7      4,252        1,304       none                 5,556  true
+=====  ===========  ==========  ===================  =====  ========
 
 Each partition chain holds 2,126 flops. Every scan flop has only an
 inverted output, the links that the top adds hold no inverter, and the
-links inside the partition hold an even number (6 and 2 in its two
-chains), so a chain of odd length returns its bits inverted. In run C2
-chains 3 and 6 hold the 624 ``link_clk`` flops. Chain 3 ends on the second
-stage of the outbound link FIFO's write-pointer synchronizer, and chain 6
-on an entry of the inbound link FIFO.
+links inside the partition hold an even number, so a chain of odd length
+returns its bits inverted. In run C11 chains 3 and 6 hold the ``link_clk``
+flops, each behind its lock-up latch; the scan-shift check found one
+change of clock domain in each, at its latch.
 
 Each lock-up latch is a ``DLLx1_ASAP7_75t_L`` placed beside the last
-``core_clk`` flop before it (two rows above it in chain 3 and two rows
-below it in chain 6 in run C2) and clocked from that flop's clock gate,
+``core_clk`` flop before it and clocked from that flop's clock gate,
 through a leaf buffer of its own. It is transparent while ``core_clk`` is
 low, so it holds each bit from the rising edge to the falling edge. The
 shift constraints time both clocks in phase, and the tester may offset
 ``link_clk`` from ``core_clk`` by up to just under half a shift period
 either way. The scan-shift check shifts every chain with ``link_clk``
-2.5 ns behind ``core_clk``. In run C2 it read the top's final netlist
+2.5 ns behind ``core_clk``. In run C11 it read the top's final netlist
 with the partition's placed netlist and passed. Every chain returned its
 patterns with the length and polarity of the table above, in 27,849 shift
-cycles, and every one of the 44,450 scan flops was found on a chain. The
-partition's final netlist was not part of that simulation, but its two
-chains traced through its final DEF hold the same 2,126 flops each in the
-order of its chain report.
+cycles, and 44,450 scan flops and both latches were found on the chains,
+with the six reset-synchronizer flops exempt. The partition's final
+netlist was not part of that simulation, but the partition's own
+scan-shift check of the same run traced its two chains of 2,126 flops
+each.
 
 9.1 Scan enable
 ---------------
@@ -585,13 +587,12 @@ database, and its SPEF, SDC and models need the extraction of its final
 stage. The top's models leave out the path exceptions that name
 ``-through`` or ``-to`` points, so they can be tighter than the block.
 
-Run C2 wrote both full sets, and every file in the table below was
-written by it. The release run C3 wrote the same eighteen files. ``make signoff`` wrote the partition's set from its final
+The release run C11 of release 1.2 wrote both full sets, every file in the
+table below. ``make signoff`` wrote the partition's set from its final
 stage before the partition's sign-off, and the top's set after the top's
 sign-off. Both sign-offs passed. The final stage of the top extracted the
-whole route (a SPEF of 59,177 nets, against 19,111 in the partition's).
-The table below lists the files of run C2 with the corner or mode of
-each.
+whole route (a SPEF of 54,691 nets, against 19,107 in the partition's).
+The table below lists the files with the corner or mode of each.
 
 ==============  ==============================  =========================
 Corner or mode  ``build/views/rnc_bank``,       ``build/views/rnc``,

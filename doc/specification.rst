@@ -413,18 +413,42 @@ M6, where its supply pins lie. The top carries power on an M8 and M9 mesh
 joined to the partitions' M6 pins through M7. At the top, each bank's power
 is that of its own sign-off run on the workload, SRAMs included.
 
-The table below gives the figures of the release run C3 on the workload at
-the typical corner. The SRAMs count with their abstract Liberty views and
-the figures above, 45.0 mW in each partition, so the figures are
-estimates.
+Each SRAM's clock runs only in the cycles of its group (section 6.1),
+because the SRAMs' views charge the clock pin on every edge. The table
+below gives what each class of the top's power can give against release
+1.1, whose power was 420.5 mW on the workload, and what release 1.2 aims
+at, to reach 315.4 mW or less.
+
+=======================  ============  =============================================  ==============
+Class, eight partitions  Release 1.1   What it can give                               Aim
+and the top's cells
+=======================  ============  =============================================  ==============
+SRAM clock pins          232.4 mW      the share of cycles that access each group:    about 150 mW
+                                       37 % for the tags, about 33 % for a row bank   less
+SRAM figures above       115.2 mW      none, at full rate by the statement            none
+register clock pins      17.1 mW       gating the 1,629 ungated registers of each     none
+                                       partition, about 0.3 mW a partition
+clock trees              12.0 mW       smaller leaves and fewer trunk stages, about   none
+                                       1 to 1.6 mW in all
+combinational, top       15.2 mW       set by the lanes' traffic                      none
+leakage                  13.2 mW       12.4 mW is the SRAMs'; SLVT back to LVT        cells only
+=======================  ============  =============================================  ==============
+
+The table below gives the figures of the release run C11 on the workload
+at the typical corner. The SRAMs count with their abstract Liberty views
+and the figures above, so the figures are estimates: a real SRAM's view
+may charge a disabled cycle less, so the gates would save less on it.
 
 =========================  ==============  ============  ============
 Figure                     ``rnc_bank``    ``rnc``       Both levels
 =========================  ==============  ============  ============
-power                      49.96 mW        421.3 mW      421.3 mW
-static drop, VDD           0.332%          1.414%        1.746%
-static drop, VSS           0.411%          1.840%        2.251%
+power                      30.72 mW        264.7 mW      264.7 mW
+static drop, VDD           0.265%          0.869%        1.135%
+static drop, VSS           0.317%          1.132%        1.449%
 =========================  ==============  ============  ============
+
+The top's 264.7 mW is 92.5 pJ for each node that the workload returns, at
+3.18 nodes per cycle (release 1.1: 420.5 mW, 146.9 pJ).
 
 The top's power includes its eight partitions.
 

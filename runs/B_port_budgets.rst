@@ -1,5 +1,5 @@
 =========================================================
-B13 to B16: partition port budgets from the routed top
+B13 to B17: partition port budgets from the routed top
 =========================================================
 
 The partition's port budgets are derived again from flat timing of the
@@ -231,3 +231,39 @@ The following was not run or stays open:
 * the sign-off configuration's port entries still hold the first budgets
   as their lower bounds, so sign-off would not see a budget that fell back
   to them.
+
+8. B17: budgets of release 1.2
+==============================
+
+Flat timing of release 1.1's run C6 gave ``fill_valid`` 814.4 ps outside
+the partition against its budget of 800 ps. For release 1.2 the budgets
+were derived again by the rule of section 2, now from every pin in flat
+timing itself: the func sessions write each pin's top side
+(``timing/SESSION.port_sides.txt``), and ``make port-budgets`` applies the
+rule, with half of each group's flat slack, and fails on an untimed pin, a
+missing group or a sign-off port entry that differs from the SDC. The
+routed top was that of run C7, the first of release 1.2, timed with C7's
+partition in a session of its own (``func`` at the slow corner):
+
+.. code-block:: text
+
+   group               side   budget ps top side ps  on pin                 flat slack ps  new ps
+   slot_inputs         input        880       894.0  u_bank6/req_ptr[34]             38.3     915
+   fill_valid_inputs   input        800       792.3  u_bank0/fill_valid              58.6     820
+   fill_data_inputs    input        890       844.6  u_bank0/fill_node[49]           91.1     890
+   cfg_inputs          input        800       574.6  u_bank0/cfg_invalidate         346.2     750
+   miss_inputs         input        725       636.6  u_bank0/miss_ready             198.3     735
+   reset_inputs        input        520       378.5  u_bank1/core_rst_n             251.9     505
+   lane_valid_outputs  output       890       804.9  u_bank7/rsp_valid[3]           126.3     870
+   lane_data_outputs   output       810       731.6  u_bank7/rsp_node[71]           166.8     815
+   miss_outputs        output       815       738.4  u_bank7/miss_ptr[25]           166.6     820
+   fill_outputs        output       795       680.4  u_bank4/fill_ready             212.8     785
+   hub_outputs         output       840       696.0  u_bank1/own_req_valid          221.9     805
+
+C7's top took 894.0 ps on the slot inputs against their budget of 880 ps.
+On C6's files the same rule gives 900 ps there and 845 ps on
+``fill_valid``. The new budgets stand in the partition's SDC, in sign-off's
+port entries and in the wire plan, which passes with them. The partition
+closed against them in run G6 (setup +13.7 ps, hold +3.4 ps at sign-off),
+and the release run C9 times them with its own top (run record C7 to C9,
+section 3).

@@ -1,6 +1,6 @@
-==========================================
+=================================
 P1: power by class of release 1.1
-==========================================
+=================================
 
 The power of release 1.1 was split by class on the sign-off run of C6
 (commit f71247a), before any change of this release was built. The tables
@@ -93,3 +93,82 @@ in 33.0 %. The register groups without a gate in the partition run at the
 full clock: ``u_plru`` (206 registers), ``u_replay`` (85), ``u_own_fifo``
 (68), ``u_sweep`` (8) and 343 of the bank's own 464. The top gates 94.3 %
 of its registers.
+
+5. Register clocks and the trees
+================================
+
+The gating coverage of each register group and the rate of each gated
+clock on the workload come from the same tool (its section 3). In the
+partition 61.7 % of the 4,252 registers stand behind a gate, and the
+groups that run at the full clock hold the pseudo-LRU bits (206), the
+replay queue (85), the own-slot FIFO (68), the sweep counter (8) and 343
+of the bank's own 464 registers; the other 121 stand behind the stage
+gates, which open in 37 % and 33 % of the cycles. The top gates
+94.3 % of its 10,442 registers; the rest are the arbiters, the
+configuration unit, the slot trackers, the own-slot queues and the reset
+control, 594 in all. Gating every ungated partition register at the
+partition's mean rate would save about 0.3 mW a partition, under 1 % of
+the power after the SRAM gates, and none was gated in this release.
+
+The trees were read with ``make clock-trees`` (buffers by size, stages,
+clock gates, wire by layer and under the tree's non-default rule, and the
+fan-out of each leaf) on C6 and C8. The gated part of the partition's
+tree, with 61 % of its clock wire and 2,623 registers, costs 0.033 mW; the
+free-running sink pins cost about 0.58 mW, which no rebuild changes. The
+partition's free leaves are BUFx10 to BUFx16f driving 18 to 45 sinks over
+47 to 77 um at a leaf slew of 32.6 ps, and smaller leaves at a slew of 50
+to 60 ps would save about 0.1 mW a partition. At the top, 54 trunk cells
+drive one stage alone (0.24 mW), and stages 11 to 14 (0.41 mW) balance the
+top's registers against the partitions' own insertion delay. The
+non-default rule keeps the default width at double spacing, so it lowers
+the wires' capacitance. A rebuild of both levels would save about 1.0 to
+1.6 mW over the whole design, an estimate that was not built; the trees
+were left as the tree builder makes them, and section 6 gives their power
+in the release run.
+
+6. Release run
+==============
+
+The release run C11 (commit 029b6eb) was split the same way
+(``make power-classes`` on C11's build). The tables give its classes and
+clock power beside C6's, in mW on the workload at the typical corner.
+
+==============  =======  =======  ==========  =============  =======  =======  =======
+Level           Run      Clock    Sequential  Combinational  Macro    Total    Leakage
+==============  =======  =======  ==========  =============  =======  =======  =======
+``rnc_bank``    C6       1.243    2.252       1.380          45.041   49.917   1.589
+``rnc_bank``    C11      1.147    2.273       1.429          25.868   30.718   1.601
+``rnc``         C6       2.025    3.967       15.185         399.333  420.510  0.469
+``rnc``         C11      2.086    3.932       12.935         245.741  264.694  0.137
+==============  =======  =======  ==========  =============  =======  =======  =======
+
+=========================  ============  ============  ==============  ==============
+Source, top with its       C6            C11           ``rnc_bank``,   ``rnc_bank``,
+partitions                                             C6              C11
+=========================  ============  ============  ==============  ==============
+tree buffers, inverters    11.627        10.333        1.206           1.036
+clock gates                0.344         0.926         0.037           0.110
+register clock pins        17.072        17.220        1.876           1.897
+SRAM clock pins            232.437       79.055        29.055          9.882
+all clock power            261.480       107.535       32.174          12.925
+=========================  ============  ============  ==============  ==============
+
+The SRAM clock pins fell from 232.4 mW to 79.1 mW. The tags' gates open in
+36.1 % of the workload's cycles, and the row banks' in 33.8 % and 32.1 %,
+against every cycle in release 1.1. The twelve SRAM gates add 0.07 mW a
+partition to the clock gates' class. The top's own cells fell from
+21.2 mW to 19.0 mW, most of it combinational (15.2 to 12.9 mW) after the
+ECO brought 10,950 SLVT cells back to LVT and took out 473 hold buffers;
+their leakage fell from 0.469 to 0.137 mW, with 2.4 % of the top's cells on
+SLVT against 24.6 %. The partition's cells are unchanged in kind, and its
+leakage is the SRAMs' 1.547 mW with 0.05 mW of cells, so it was left. The
+top's standard-cell area is 8,781 um2 in C11; the partition's 2,965 um2
+(C6: 2,961 um2).
+
+The top draws 264.7 mW, 37.1 % below release 1.1's 420.5 mW and 50.7 mW
+under the target of 315.4 mW, and 92.5 pJ for each node that the workload
+returns (C6: 146.9 pJ). The clock-tree power of C11 is 10.3 mW with its
+partitions, 1.3 mW less than C6's, because the tree builder made a deeper
+tree with fewer buffers at the top and the partition's SRAM clock buffers
+gave way to the gates; no tree was rebuilt for power.
+
