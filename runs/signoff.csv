@@ -3,32 +3,32 @@ rnc,bench_hit_latency_cycles,6
 rnc,bench_hit_nodes_per_cycle,3.18
 rnc,bench_workload_end_ns,2199.2
 rnc,bench_workload_start_ns,1259.3
-rnc,cell_area_um2,9444.62
+rnc,cell_area_um2,8781.01
 rnc,core_area_um2,220581
 rnc,die_area_um2,220581
 rnc,excepted_endpoints,25338
 rnc,exceptions,11
-rnc,hold_slack_ns,0.007837
+rnc,hold_slack_ns,0.008581
 rnc,max_delays_ns,12.222
 rnc,period_ns,1.111
-rnc,power_mw,420.51
-rnc,setup_slack_ns,0.032147
-rnc,synth_cells,31683
+rnc,power_mw,264.694
+rnc,setup_slack_ns,0.029576
+rnc,synth_cells,31007
 rnc,timed_endpoints,60505
-rnc,wire_length_um,1.93648e+06
+rnc,wire_length_um,1.93197e+06
 rnc_bank,bench_hit_latency_cycles,6
 rnc_bank,bench_hit_nodes_per_cycle,3.18
 rnc_bank,bench_workload_end_ns,2199.2
 rnc_bank,bench_workload_start_ns,1259.3
-rnc_bank,cell_area_um2,2961.14
+rnc_bank,cell_area_um2,2964.62
 rnc_bank,core_area_um2,10366.6
 rnc_bank,die_area_um2,10524.2
 rnc_bank,excepted_endpoints,0
 rnc_bank,exceptions,3
-rnc_bank,hold_slack_ns,0.008337
+rnc_bank,hold_slack_ns,0.003406
 rnc_bank,period_ns,1.111
-rnc_bank,power_mw,49.9167
-rnc_bank,setup_slack_ns,0.032593
-rnc_bank,synth_cells,13647
-rnc_bank,timed_endpoints,23678
-rnc_bank,wire_length_um,132771
+rnc_bank,power_mw,30.7176
+rnc_bank,setup_slack_ns,0.013682
+rnc_bank,synth_cells,13276
+rnc_bank,timed_endpoints,23714
+rnc_bank,wire_length_um,133777
