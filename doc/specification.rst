@@ -389,11 +389,10 @@ Repeated wires cost about 0.55 ps/um at the slow corner. Walker ports have
 445 ps of input and output delay and link ports 715 ps, so every port is
 registered at the boundary.
 
-On the routed design of the release run C3 the worst setup slack at the
-slow corner is +82.9 ps in the partition (a response output) and +37.5 ps
-at the top (stage R, from bank 3 to port 0's response queue), and timing
-both levels flat gives +58.6 ps on the same stage R path. The paths that
-touch an SRAM rest on its typical view and are estimates.
+On the routed design of the release run C11 the worst setup slack at the
+slow corner is +13.7 ps in the partition (a port input) and +29.6 ps at
+the top, and timing both levels flat gives +42.0 ps. The paths that touch
+an SRAM rest on its typical view and are estimates.
 
 8.3 Partition port budgets
 --------------------------

@@ -267,3 +267,20 @@ port entries and in the wire plan, which passes with them. The partition
 closed against them in run G6 (setup +13.7 ps, hold +3.4 ps at sign-off),
 and the release run C9 times them with its own top (run record C7 to C9,
 section 3).
+
+In C11 flat timing passed, and pin by pin the top took more than these
+budgets on four output groups, each with flat slack to spare:
+
+.. code-block:: text
+
+   group               side   budget ps top side ps  on pin                 flat slack ps  new ps
+   lane_valid_outputs  output       870       880.0  u_bank7/rsp_valid[2]            53.7     905
+   lane_data_outputs   output       815       827.2  u_bank7/rsp_node[117]           63.0     860
+   miss_outputs        output       820       820.6  u_bank4/miss_valid              81.8     860
+   fill_outputs        output       785       796.4  u_bank0/fill_ready             129.4     860
+
+C11's top is not C7's: its tree is 114 ps deeper at the slow corner and
+its partitions carry delay buffers on their clock pins, so the outputs'
+top sides moved by up to 116 ps (``fill_ready``). The budgets were not
+derived again from C11, and the partition was not closed against such
+budgets; the item stays open with these figures.

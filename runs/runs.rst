@@ -109,6 +109,28 @@ K5    rnc          routed ECO           +51.7     0           +7.9        16 edg
 C6    rnc_bank     make signoff         +17.2     0           +8.2        0              0        10,524       C4_clean_checkout.rst
 C6    rnc          make signoff         +51.7     0           +7.9        16 edges       0        220,581      C4_clean_checkout.rst
 M6    rnc          mutants, proofs      n/a       n/a         n/a         n/a            n/a      n/a          M6_mutants.rst
+P1    both         power by class, C6   n/a       n/a         n/a         n/a            n/a      n/a          P_power_by_class.rst
+G1    rnc_bank     whole sign-off       +8.8      0           +6.3        0              0        10,524       G_sram_clock_gates.rst
+G2    rnc_bank     whole sign-off       +10.3     0           +7.0        0              0        10,524       G_sram_clock_gates.rst
+G3    rnc_bank     whole sign-off       +13.0     0           +9.1        0              0        10,524       G_sram_clock_gates.rst
+G4    rnc_bank     whole sign-off       +13.0     0           +8.8        0              0        10,524       G_sram_clock_gates.rst
+J0    rnc          global route, C6     -37.6     -131.5      +10.0       16 edges       n/a      220,581      J_hold_estimate.rst
+J1    rnc          global route, C6     -14.9     -27.1       +10.0       n/a            n/a      220,581      J_hold_estimate.rst
+J2    rnc          global route, C6     -19.6     -56.2       +10.0       n/a            n/a      220,581      J_hold_estimate.rst
+C7    rnc_bank     make signoff         +8.8      0           +6.3        0              0        10,524       C7_clean_checkout.rst
+C7    rnc          top sign-off         +37.3     0           +8.2        9 edges        0        220,581      C7_clean_checkout.rst
+C8    rnc_bank     make signoff         +13.0     0           +8.8        0              0        10,524       C7_clean_checkout.rst
+C8    rnc          top sign-off, fail   +48.9     0           +9.0        36 edges       0        220,581      C7_clean_checkout.rst
+G5    rnc_bank     whole sign-off       +13.1     0           +8.6        0              0        10,524       G_sram_clock_gates.rst
+G6    rnc_bank     whole sign-off       +11.5     0           +3.4        0              0        10,524       G_sram_clock_gates.rst
+T21   rnc          GDS, flat timing     +42.5     0           +8.2        27 edges       0        220,581      C7_clean_checkout.rst
+B17   rnc_bank     budgets, C7's top    n/a       n/a         n/a         n/a            n/a      n/a          B_port_budgets.rst
+M7    rnc          proof, mutant 14     n/a       n/a         n/a         n/a            n/a      n/a          M7_mutants.rst
+C9    rnc          clock step, fail     n/a       n/a         n/a         n/a            n/a      220,581      C7_clean_checkout.rst
+C10   rnc          final stage, fail    +39.9     0           +8.8        0              0        220,581      C7_clean_checkout.rst
+C11   rnc_bank     make signoff         +11.5     0           +3.4        0              0        10,524       C7_clean_checkout.rst
+C11   rnc          make signoff         +39.9     0           +8.8        0              0        220,581      C7_clean_checkout.rst
+P2    both         power by class, C11  n/a       n/a         n/a         n/a            n/a      n/a          P_power_by_class.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
