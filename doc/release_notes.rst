@@ -2,7 +2,118 @@
 Klangor-RNC release notes
 ===========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of Klangor-RNC is signed off by run C11, ``make signoff`` from
+a clean checkout of commit 029b6eb with an empty build folder
+(runs/C7_clean_checkout.rst). It lowers the block's power on the workload
+at the same clock from 420.5 mW to 264.7 mW and keeps every target of
+release 1.1. The outlines, partition sites and pins are unchanged, and the
+RTL changes only in the partition's SRAM wrappers and their enables.
+Release 1.1 stays buildable from commit 6341e8f (design f71247a, run C6),
+and its notes follow in section 2. The commits after 029b6eb change only
+documents, run records and the recorded sign-off figures.
+
+1.1 Changes since 1.1
+---------------------
+
+The table below lists each change, why it was made and the record that
+gives its figures.
+
+=============================================  ==============================================  =========================
+Change                                         Reason                                          Record
+=============================================  ==============================================  =========================
+Each SRAM has a clock gate in its wrapper,     The SRAM views charge every clock edge,         P_power_by_class.rst,
+enabled from registers for its group: the      enabled or not; their clock pins took 232.4 mW  G_sram_clock_gates.rst,
+tags on a request, fill write or sweep, each   of the top's 420.5 mW, and the groups are       design review section 4
+row bank on a request in stage T or a replay   clocked in 37 % and about 33 % of the
+or fill of its ways; the gates stand beside    workload's cycles
+the SRAM clock pins on SLVT ICGx4
+The estimate after global routing reads the    The global route leaves the clock trunks on     J_hold_estimate.rst
+extraction rules, at both levels               M4/M5 and priced them at 1.7 times their
+                                               routed delay, so the repair padded hold that
+                                               extraction does not need
+Hold buffers taken out after global routing    Surplus hold buffers cost area and power; the   J_hold_estimate.rst
+in the partition, and on every path in the     ECO had examined only paths within 150 ps of
+top's routed ECO                               setup
+The top's ECO brings every SLVT cell that the  Leakage; the top's SLVT share falls from 24.6   C7_clean_checkout.rst
+margins allow back to LVT                      % to 2.4 %
+A partition clocked more than 8 ps ahead of    Flat timing of C7 missed hold on 51 walker      C7_clean_checkout.rst
+the top's registers gets a delay buffer on     inputs by up to 7.2 ps, with every partition
+its clock pin                                  12 to 16 ps ahead
+The partition's port budgets derived again     C6's top took 814.4 ps on fill_valid against    B_port_budgets.rst
+from the routed top of C7, pin by pin in flat  800 ps, and C7's 894.0 ps on the slot inputs
+timing (make port-budgets)                     against 880 ps
+The ECO keeps the test ports' nets from the    C8 left four nets at the south-west test ports  C7_clean_checkout.rst
+routed repair, routes again every net that     open, found only by sign-off
+the router's wiring check finds open, and
+stops on one that stays open
+Project reports: power by class, hold buffers  The release's items are measured the same way   P_power_by_class.rst,
+by cause and need, the clock trees, the SRAM   on every run                                    J_hold_estimate.rst,
+gates' timing                                                                                  G_sram_clock_gates.rst
+=============================================  ==============================================  =========================
+
+1.2 Sign-off results
+--------------------
+
+Both levels pass their whole sign-off runs in C11. The table below gives
+the main figures, all from C11, with release 1.1's from C6.
+
+=========================================  ======================  ======================  ==============
+Figure                                     ``rnc_bank``            ``rnc``                 ``rnc``, C6
+=========================================  ======================  ======================  ==============
+sign-off verdict                           PASS, 28 checks         PASS, 29 checks         PASS, 29
+setup slack, worst mode and corner         +13.7 ps                +29.6 ps                +32.1 ps
+hold slack, worst mode and corner          +3.4 ps                 +8.6 ps                 +7.8 ps
+power on the workload (typical corner)     30.72 mW                264.7 mW                420.5 mW
+energy per returned node                   n/a                     92.5 pJ                 146.9 pJ
+leakage power                              1.60 mW                 0.137 mW (own cells)    0.469 mW
+static drop, VDD and VSS                   0.265 %, 0.317 %        0.869 %, 1.132 %        1.413 %, 1.839 %
+standard-cell area                         2,965 um2               8,781 um2               not recorded
+cells from synthesis                       13,276                  31,007                  31,683
+line and branch coverage                   98.9 %, 98.1 %          99.5 %, 99.0 %          99.5 %, 99.0 %
+mutants caught, all and control logic      30 of 30, 18 of 20      28 of 30, 16 of 20      28, 16
+=========================================  ======================  ======================  ==============
+
+The energy per returned node is the top's power times the period over the
+3.18 nodes per cycle of the workload. All power figures rest on the SRAMs'
+abstract views and the specification's SRAM figures and are estimates. The
+bench measures 3.18 nodes per cycle and a hit latency of 6 cycles, as in
+release 1.1. The project's own checks of C11 passed, among them the scan-shift simulation through every chain, the four-state reset simulation, the SLVT share (partition 7.0 %, top 2.4 %, whole design 5.8 %), the drop share (1.135 %, 1.449 %) and flat timing across the levels in all four sessions (+42.0 ps setup at the slow corner, +8.2 ps hold at the fast corner), and every failure case failed as it must. make signoff ended with status 0 after 1 h 15 min.
+
+1.3 Release runs
+----------------
+
+``signoff run --release`` was run on C11's build for each level, each with a folder of its own, after C11's ``make signoff`` had ended at 19:44, the partition's run first and the top's after it had ended. Both passed, each with its record check comparing the figures of C11's ``--record`` run::
+
+    SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+1.4 Open items
+--------------
+
+* 782 of the partition's 2,908 hold buffers could be taken out together
+  and keep the hold margin at the fast corner (run record J); a recovery
+  on the routed partition was not built.
+* The partition's budgets come from C7's routed top; C11's top takes 0.6
+  to 12.2 ps more than them on four output groups, each with 53.7 ps or
+  more of flat slack (run record B17). They were not derived again.
+* The SRAM gates' enables come from registers, so a request clocks both
+  row banks; gating on the hit way would save about 3.9 mW a partition
+  (design review G1). The ungated register groups and the clock trees
+  could give about 4 mW more (run record P1, section 5).
+* The walker strip's south end stays the tightest area of the top's global
+  route (119 % in C11, no edge over); runs C8 and T21 ended with 36 and 27
+  edges over there.
+* Top mutants 12 and 14 survive; the proof of 14 closes on the bank but
+  not at the top (run record M7).
+* The port valid's fan-out on the response path closes only through the
+  routed ECO's repair (design review, finding F6).
+* The walker ports must take their responses within bounded time, which
+  the block cannot check itself (integration notes, section 11.1).
+
+2. Release 1.1
 ==============
 
 Release 1.1 of Klangor-RNC is signed off by run C6, ``make signoff`` from a
@@ -12,7 +123,7 @@ and pins of release 1.0; release 1.0 stays buildable from commit 057e490,
 whose run C3 signed it off, and its notes follow in section 2. The commits
 after f71247a change only documents and run records.
 
-1.1 Changes since 1.0
+2.1 Changes since 1.0
 ---------------------
 
 The table below lists each change, why it was made and the record that
@@ -55,7 +166,7 @@ on every port and set
 Documents brought to the release               Statements that no longer matched the layout    this release
 =============================================  ==============================================  =======================
 
-1.2 Sign-off results
+2.2 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C6. The table below gives
@@ -85,7 +196,7 @@ outside); between registers it is +49.9 ps, from bank 5's
 The bench measures 3.18 nodes per cycle of hit throughput on the workload
 and a hit latency of 6 cycles. The project's own checks of C6 passed, among them the scan-shift simulation through every chain, the four-state reset simulation and flat timing across the levels in all four sessions (+35.9 ps setup (func, slow), +6.3 ps hold (func, fast)).
 
-1.3 Release runs
+2.3 Release runs
 ----------------
 
 ``signoff run --release`` was run on C6's build for each level, with a
@@ -99,7 +210,7 @@ comparing the figures of C6's ``--record`` run::
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * The top's first global route ends with 16 gcell edges over the adjusted
@@ -117,10 +228,10 @@ comparing the figures of C6's ``--record`` run::
 * The walker ports must take their responses within bounded time, which
   the block cannot check itself (integration notes, section 11.1).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Klangor-RNC is the remote tree-node cache of one walker
@@ -132,7 +243,7 @@ a clean checkout of commit 057e490 with an empty build folder. The commits
 after 057e490 change only documents and run records, so the design that C3
 built is the design of this release.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The table below lists what the release holds and where.
@@ -160,7 +271,7 @@ and the SDC of each mode. The integration notes (Klangor-RNC integration
 notes, section 12) list each view with its make target. Run C3 wrote all
 of them.
 
-2.3 Sign-off results
+3.3 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C3, and both pass again with
@@ -190,7 +301,7 @@ own checks of C3 are given in the README's table of own checks, among them
 flat timing across the levels, the scan-shift simulation through every
 chain and the four-state reset simulation.
 
-2.4 Release runs
+3.4 Release runs
 ----------------
 
 ``signoff run --release`` was run on C3's build for both levels, one level
@@ -205,7 +316,7 @@ C3's ``--record`` run::
 The global-route item of section 2.5 stayed listed in ``signoff/pending``
 while both release runs passed.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 * The top's global route ends with 15 gcell edges over the capacity that
