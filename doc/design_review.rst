@@ -208,7 +208,7 @@ the plan states them.
 The SRAM clock gates of release 1.2 change the partition's clocking
 (specification, section 6.1), so the change was reviewed against the
 statement of work and the specification before its release run. The
-reviewer worked requests, hits, misses, replays, fill writes, sweeps, a
+review worked requests, hits, misses, replays, fill writes, sweeps, a
 configuration invalidate, resets, scan shift and capture through the RTL
 cycle by cycle, recomputed the enable timing and the SRAM clock lead, and
 found the enables to cover every cycle in which an SRAM's chip enable can
