@@ -132,13 +132,62 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_DIR)/stamps/route
 	$(PYTHON) $(ROOT_DIR)/flow/common/overflow.py $(BANK_LOGS)/5_1_grt.log
 	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF, netlist, the flow's GDS and the SPEF of each corner
-$(BANK_DIR)/stamps/final: FORCE $(BANK_RESULTS)/5_route.odb
-	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/5_route.odb $(BANK_FINAL_INPUTS)
+# Hold recovery on the routed partition (eco.tcl). The repair after global
+# routing pads hold on the global route's estimate, and 722 of release run
+# C11's 2,908 hold buffers could be taken out together and keep the hold
+# margin on the routed wires (run record K2). The ECO reads the extracted
+# wires at both corners with the functional constraints and scan_en free,
+# takes out hold buffers while the margins of config.mk hold, routes their
+# nets again and checks each removal on the routed wires. The slew aim of
+# 224 ps keeps 30 % (SLEW_MARGIN) of the cells' limit of 320 ps in hand.
+BANK_ECO_ODB   = $(BANK_RESULTS)/5_4_eco.odb
+BANK_MARGIN    = $(shell sed -n 's/^export $(1) *= *//p' $(BANK_CONFIG))
+BANK_LAYER_ENV = $(shell sed -n -E 's/^export (MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER) *= */\1=/p' $(BANK_CONFIG))
+BANK_ECO_FILL  = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+BANK_ECO_ENV   = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) ECO_SDC=$(BANK_SDC) ECO_WIRING_TCL=$(ECO_WIRING_TCL) \
+                 ECO_SETUP_MARGIN=$(call BANK_MARGIN,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call BANK_MARGIN,HOLD_SLACK_MARGIN) \
+                 ECO_MAX_SLEW=224 ECO_HOLD_ROUNDS=8 $(BANK_LAYER_ENV) ECO_FILL_CELLS="$(BANK_ECO_FILL)" \
+                 SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+                 DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR)
+BANK_ECO_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/rnc_bank/eco.tcl $(ROOT_DIR)/flow/common/eco_procs.tcl \
+                  $(ROOT_DIR)/flow/common/hold_spef.tcl $(ECO_WIRING_TCL) $(BANK_SDC) $(BANK_SDC_PARTS)
+
+$(BANK_DIR)/stamps/eco: FORCE $(BANK_RESULTS)/5_route.odb
+	@$(STAMP) $@ --text '$(BANK_ECO_ENV)' $(BANK_RESULTS)/5_route.odb $(BANK_ECO_INPUTS)
+
+$(BANK_ECO_ODB): $(BANK_DIR)/stamps/eco
+	rm -f $(BANK_RESULTS)/5_4_* $(BANK_REPORTS)/eco.txt
+	$(BANK_ECO_ENV) ECO_IN=$(BANK_RESULTS)/5_route.odb ECO_OUT=$@ ECO_REPORT=$(BANK_REPORTS)/eco.txt \
+	  ECO_DRC_REPORT=$(BANK_REPORTS)/5_4_eco_drc.rpt \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/rnc_bank/eco.tcl > $(BANK_LOGS)/5_4_eco.log 2>&1 \
+	  || (tail -30 $(BANK_LOGS)/5_4_eco.log; exit 1)
+	cat $(BANK_REPORTS)/eco.txt
+
+# The ECO must stop on a route marker that no reroute of a signal net can
+# clear: a VSS bar across a VDD strap of the routed partition.
+.PHONY: check-eco-selftest
+check-eco-selftest: $(BANK_RESULTS)/5_route.odb
+	DESIGN_ODB=$< OUT_ODB=$(BANK_DIR)/eco_short.odb $(PNR_RUN) $(ROOT_DIR)/flow/rnc_bank/eco_short.tcl \
+	  > $(BANK_DIR)/eco_short.log 2>&1 || (tail -20 $(BANK_DIR)/eco_short.log; exit 1)
+	@if $(BANK_ECO_ENV) ECO_HOLD_ROUNDS=0 ECO_IN=$(BANK_DIR)/eco_short.odb ECO_OUT=$(BANK_DIR)/eco_bad.odb \
+	    ECO_REPORT=$(BANK_DIR)/eco_bad.txt ECO_DRC_REPORT=$(BANK_DIR)/eco_bad_drc.rpt \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/rnc_bank/eco.tcl > $(BANK_DIR)/eco_bad.log 2>&1; then \
+	  echo "eco.tcl passed a routed partition with a supply short"; exit 1; \
+	fi
+	@grep "route markers and" $(BANK_DIR)/eco_bad.log
+	@echo "eco.tcl stopped on the supply short, as it must"
+
+# Final database, DEF, netlist, the flow's GDS and the SPEF of each corner.
+# The stock fill step only copies the routed database on this platform, so
+# the ECO's database takes its place.
+$(BANK_DIR)/stamps/final: FORCE $(BANK_ECO_ODB)
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_ECO_ODB) $(BANK_FINAL_INPUTS)
 
 $(BANK_FINAL)/rnc_bank.def: $(BANK_DIR)/stamps/final
 	rm -f $(BANK_RESULTS)/6_*
-	$(BANK_ORFS) do-finish do-gds
+	$(BANK_ORFS) do-6_1_fill.sdc do-6_final.sdc
+	cp $(BANK_ECO_ODB) $(BANK_RESULTS)/6_1_fill.odb
+	$(BANK_ORFS) do-6_report elapsed do-gds
 	mkdir -p $(BANK_FINAL)
 	cp $(BANK_RESULTS)/6_final.v $(BANK_FINAL)/rnc_bank.v
 	DESIGN_ODB=$(BANK_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_CORNERS="slow typical fast" \
@@ -147,11 +196,12 @@ $(BANK_FINAL)/rnc_bank.def: $(BANK_DIR)/stamps/final
 	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(BANK_RESULTS)/6_final.gds $(BANK_FINAL)/rnc_bank.gds
 	cp $(BANK_RESULTS)/6_final.def $@
 
-.PHONY: floorplan-rnc_bank place-rnc_bank cts-rnc_bank route-rnc_bank final-rnc_bank
+.PHONY: floorplan-rnc_bank place-rnc_bank cts-rnc_bank route-rnc_bank eco-rnc_bank final-rnc_bank
 floorplan-rnc_bank: $(BANK_RESULTS)/2_floorplan.odb
 place-rnc_bank: $(BANK_PLACED_DEF)
 cts-rnc_bank: $(BANK_DIR)/timing/cts_func.txt
 route-rnc_bank: $(BANK_RESULTS)/5_route.odb
+eco-rnc_bank: $(BANK_ECO_ODB)
 final-rnc_bank: $(BANK_DIR)/timing/final_func.txt $(BANK_DIR)/timing/final_shift.txt
 
 # ============================================================================
@@ -185,10 +235,11 @@ $(BANK_DIR)/timing/final_%.txt: $(BANK_FINAL)/rnc_bank.def $(BANK_TIMING_INPUTS)
 # Hold buffers
 # ============================================================================
 # Each hold buffer of the final partition by the path that it delays, and
-# the hold slack at its loads with it taken out, at the fast corner with
-# scan_en free as the flow's repair reads it.
+# the hold slack at its loads with it taken out, at the slow and fast
+# corners with scan_en free as the flow's repair reads it.
 BANK_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(BANK_CONFIG))
-BANK_HOLD_ENV  = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+BANK_HOLD_ENV  = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+                 FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
                  DESIGN_ODB=$(BANK_RESULTS)/6_final.odb DESIGN_SDC=$(BANK_SDC) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 
 .PHONY: hold-causes-rnc_bank check-hold-causes-selftest

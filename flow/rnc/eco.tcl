@@ -41,13 +41,7 @@ if {[info exists ::env(RNC_REPAIR_SETTINGS)]} {
   source $::env(RNC_REPAIR_SETTINGS)
 }
 
-namespace eval eco {}
-proc eco::slack_line {report label} {
-  set line [format "%-7s setup %8.1f ps, tns %10.1f ps; hold %7.1f ps" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-  puts $report $line
-  puts "ECO: $line"
-}
+source $::env(RNC_ROOT)/flow/common/eco_procs.tcl
 
 set report [open $::env(ECO_REPORT) w]
 define_process_corner -ext_model_index 0 rules
@@ -134,15 +128,7 @@ foreach item $hold_candidates {
   incr recovered
   lappend recovered_nets $input_net $output_net
 }
-foreach name [lsort -unique $recovered_nets] {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 30 -verbose 1
+eco::route_again $recovered_nets
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set line [format "hold buffers within %s ps of setup %d, %d taken out, %d nets routed again" \
   $::env(ECO_RECOVER_SETUP) [llength $hold_candidates] $recovered [llength [lsort -unique $recovered_nets]]]
@@ -237,12 +223,7 @@ proc eco::wire_length {names} {
 lassign [eco::detoured_nets] detoured detoured_wire
 if {[llength $detoured]} {
   global_route -start_incremental
-  foreach name $detoured {
-    odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 30 -verbose 1
+  eco::route_again $detoured
 }
 
 # ----------------------------------------------------------------------------
@@ -255,47 +236,11 @@ if {[llength $detoured]} {
 # against the notch are routed again on their own, up to three times. The
 # supply rails' ends at the notch are left as they are. The last
 # check is written to ECO_DRC_REPORT for the final stage's marker check.
-proc eco::route_fault_nets {file} {
-  drt::check_drc -output_file $file
-  set nets {}
-  set handle [open $file]
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {![regexp {^net:(.+)$} $source -> name] || [string match link_* $name]} {
-        continue
-      }
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-        lappend nets $name
-      }
-    }
-  }
-  close $handle
-  return [lsort -unique [concat $nets [rnc_open_nets]]]
-}
-
 # Nets whose metal does not reach all their pins count as faults too.
 source $::env(ECO_WIRING_TCL)
-set fault_nets [eco::route_fault_nets $::env(ECO_DRC_REPORT)]
-set faults_found [llength $fault_nets]
-for {set pass 0} {$pass < 3 && [llength $fault_nets]} {incr pass} {
-  global_route -start_incremental
-  foreach name $fault_nets {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 30 -verbose 1
-  set fault_nets [eco::route_fault_nets $::env(ECO_DRC_REPORT)]
-}
+lassign [eco::mend_route_faults $::env(ECO_DRC_REPORT) link_*] faults_found faults_left pass
 set line [format "route faults beside the notch markers: %d nets before, %d after %d passes" \
-  $faults_found [llength $fault_nets] $pass]
+  $faults_found $faults_left $pass]
 puts $report $line
 puts "ECO: $line"
 set open_nets [rnc_open_nets]

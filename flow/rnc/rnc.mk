@@ -200,7 +200,7 @@ TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_WIR
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
                  PLATFORM_DIR=$(PLATFORM_DIR) RNC_ROOT=$(ROOT_DIR) $(PNR_TOP_REPAIR_VARS)
-TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/route_markers.py $(ECO_REPAIR_TCL) $(ECO_WIRING_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
+TOP_ECO_INPUTS = $(RNC_FLOW_DIR)/eco.tcl $(ROOT_DIR)/flow/common/eco_procs.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/route_markers.py $(ECO_REPAIR_TCL) $(ECO_WIRING_TCL) $(TOOLS_DIR)/repair_settings.tcl $(TOP_ECO_SDC) $(TOP_SDC_PARTS)
 
 # While the route leaves shorts, extraction in the final report stops after
 # the database, DEF and netlist are written; the GDS is then merged all the
