@@ -63,11 +63,13 @@ module rnc
   // grants, slots and credits
   logic [NUM_PORTS-1:0]                 port_grant;
   logic [NUM_PORTS-1:0]                 port_replay;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]  port_replay_bank;
   logic [NUM_PORTS-1:0]                 rsp_credit_ok;
   logic [NUM_PORTS-1:0]                 retry_credit_ok;
   logic [NUM_PORTS-1:0]                 slot_due;
   logic [NUM_PORTS-1:0]                 walker_due;
   logic [NUM_PORTS-1:0][NUM_BANKS-1:0]  due_bank;
+  logic [NUM_PORTS-1:0][NUM_BANKS-1:0]  due_bank_next;
   logic [NUM_PORTS-1:0]                 rsp_push;
   logic [NUM_PORTS-1:0]                 retry_push;
   logic [NUM_PORTS-1:0]                 rsp_pop;
@@ -234,6 +236,7 @@ module rnc
       .grant_from_retry (cand_from_retry[p]),
       .grant_replay     (port_replay[p]),
       .grant_bank       (cand_bank[p]),
+      .replay_bank      (port_replay_bank[p]),
       .lane_valid       (lane_valid[p]),
       .lane_retry       (lane_retry[p]),
       .rsp_pop          (rsp_pop[p]),
@@ -242,6 +245,7 @@ module rnc
       .due_bank         (due_bank[p]),
       .rsp_push         (rsp_push[p]),
       .retry_push       (retry_push[p]),
+      .due_bank_next    (due_bank_next[p]),
       .rsp_credit_ok    (rsp_credit_ok[p]),
       .retry_credit_ok  (retry_credit_ok[p]),
       .idle             (tracker_idle[p])
@@ -257,7 +261,10 @@ module rnc
     // hub segment in channel 1, where the column's responses meet, and a
     // near segment in the lane's own corridor, which takes the bank facing
     // that corridor. Lane 1 runs in channel 1, so there the near segments
-    // take all three banks of their column.
+    // take all three banks of their column. Each segment gates node and tag
+    // with registers of its own, loaded from the slot tracker one edge ahead
+    // of the slot, so the banks' port valids only reach the valid and retry
+    // gates.
     lane_t leg;
     lane_t near_b;
     lane_t lane;
@@ -266,6 +273,9 @@ module rnc
       .BANKS  (2),
       .CHAINS (1)
     ) u_lane_leg (
+      .clk         (core_clk),
+      .rst_n       (core_logic_reset_n),
+      .select_next (due_bank_next[p][7:6]),
       .bank_valid  (lane_bank_valid[p][7:6]),
       .bank_retry  (bank_rsp_retry[7:6]),
       .bank_node   (bank_rsp_node[7:6]),
@@ -286,6 +296,9 @@ module rnc
         .BANKS  (3),
         .CHAINS (1)
       ) u_lane_near_b (
+        .clk         (core_clk),
+        .rst_n       (core_logic_reset_n),
+        .select_next ({due_bank_next[p][5], due_bank_next[p][3], due_bank_next[p][1]}),
         .bank_valid  ({lane_bank_valid[p][5], lane_bank_valid[p][3], lane_bank_valid[p][1]}),
         .bank_retry  ({bank_rsp_retry[5], bank_rsp_retry[3], bank_rsp_retry[1]}),
         .bank_node   ({bank_rsp_node[5], bank_rsp_node[3], bank_rsp_node[1]}),
@@ -304,6 +317,9 @@ module rnc
         .BANKS  (3),
         .CHAINS (1)
       ) u_lane_near_a (
+        .clk         (core_clk),
+        .rst_n       (core_logic_reset_n),
+        .select_next ({due_bank_next[p][4], due_bank_next[p][2], due_bank_next[p][0]}),
         .bank_valid  ({lane_bank_valid[p][4], lane_bank_valid[p][2], lane_bank_valid[p][0]}),
         .bank_retry  ({bank_rsp_retry[4], bank_rsp_retry[2], bank_rsp_retry[0]}),
         .bank_node   ({bank_rsp_node[4], bank_rsp_node[2], bank_rsp_node[0]}),
@@ -333,6 +349,9 @@ module rnc
         .BANKS  (2),
         .CHAINS (1)
       ) u_lane_hub_b (
+        .clk         (core_clk),
+        .rst_n       (core_logic_reset_n),
+        .select_next ({due_bank_next[p][FAR_B], due_bank_next[p][3]}),
         .bank_valid  ({lane_bank_valid[p][FAR_B], lane_bank_valid[p][3]}),
         .bank_retry  ({bank_rsp_retry[FAR_B], bank_rsp_retry[3]}),
         .bank_node   ({bank_rsp_node[FAR_B], bank_rsp_node[3]}),
@@ -351,6 +370,9 @@ module rnc
         .BANKS  (2),
         .CHAINS (1)
       ) u_lane_hub_a (
+        .clk         (core_clk),
+        .rst_n       (core_logic_reset_n),
+        .select_next ({due_bank_next[p][FAR_A], due_bank_next[p][2]}),
         .bank_valid  ({lane_bank_valid[p][FAR_A], lane_bank_valid[p][2]}),
         .bank_retry  ({bank_rsp_retry[FAR_A], bank_rsp_retry[2]}),
         .bank_node   ({bank_rsp_node[FAR_A], bank_rsp_node[2]}),
@@ -369,6 +391,9 @@ module rnc
         .BANKS  (1),
         .CHAINS (2)
       ) u_lane_near_b (
+        .clk         (core_clk),
+        .rst_n       (core_logic_reset_n),
+        .select_next (due_bank_next[p][NEAR_B]),
         .bank_valid  (lane_bank_valid[p][NEAR_B]),
         .bank_retry  (bank_rsp_retry[NEAR_B]),
         .bank_node   (bank_rsp_node[NEAR_B]),
@@ -387,6 +412,9 @@ module rnc
         .BANKS  (1),
         .CHAINS (2)
       ) u_lane_near_a (
+        .clk         (core_clk),
+        .rst_n       (core_logic_reset_n),
+        .select_next (due_bank_next[p][NEAR_A]),
         .bank_valid  (lane_bank_valid[p][NEAR_A]),
         .bank_retry  (bank_rsp_retry[NEAR_A]),
         .bank_node   (bank_rsp_node[NEAR_A]),
@@ -448,25 +476,26 @@ module rnc
 
   (* keep_hierarchy *)
   rnc_req_arbiter u_req_arbiter (
-    .clk             (core_clk),
-    .rst_n           (core_logic_reset_n),
-    .cand_valid      (cand_valid),
-    .cand_from_retry (cand_from_retry),
-    .cand_bank       (cand_bank),
-    .cand_ptr        (cand_ptr),
-    .cand_tag        (cand_tag),
-    .rsp_credit_ok   (rsp_credit_ok),
-    .retry_credit_ok (retry_credit_ok),
-    .own_valid       (own_valid),
-    .own_replay      (own_replay),
-    .own_replay_next (own_replay_next),
-    .bank_req_valid  (bank_req_valid),
-    .bank_req_port   (bank_req_port),
-    .bank_req_ptr    (bank_req_ptr),
-    .bank_req_tag    (bank_req_tag),
-    .bank_own_grant  (own_grant),
-    .port_grant      (port_grant),
-    .port_replay     (port_replay)
+    .clk              (core_clk),
+    .rst_n            (core_logic_reset_n),
+    .cand_valid       (cand_valid),
+    .cand_from_retry  (cand_from_retry),
+    .cand_bank        (cand_bank),
+    .cand_ptr         (cand_ptr),
+    .cand_tag         (cand_tag),
+    .rsp_credit_ok    (rsp_credit_ok),
+    .retry_credit_ok  (retry_credit_ok),
+    .own_valid        (own_valid),
+    .own_replay       (own_replay),
+    .own_replay_next  (own_replay_next),
+    .bank_req_valid   (bank_req_valid),
+    .bank_req_port    (bank_req_port),
+    .bank_req_ptr     (bank_req_ptr),
+    .bank_req_tag     (bank_req_tag),
+    .bank_own_grant   (own_grant),
+    .port_grant       (port_grant),
+    .port_replay      (port_replay),
+    .port_replay_bank (port_replay_bank)
   );
 
   // An invalidate waits for empty port queues and no slot in flight.
@@ -894,6 +923,9 @@ module rnc
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     a_one_bank_per_lane : assert property (@(posedge core_clk) disable iff (!core_logic_reset_n)
       $onehot0(lane_bank_valid[p]));
+
+    a_one_select_per_lane : assert property (@(posedge core_clk) disable iff (!core_logic_reset_n)
+      $onehot0(due_bank_next[p]));
   end
 
   a_no_request_in_reset : assert property (@(posedge core_clk)

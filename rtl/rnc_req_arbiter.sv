@@ -31,7 +31,8 @@ module rnc_req_arbiter
 
   // port grants
   output logic [NUM_PORTS-1:0]                port_grant,
-  output logic [NUM_PORTS-1:0]                port_replay
+  output logic [NUM_PORTS-1:0]                port_replay,
+  output logic [NUM_PORTS-1:0][NUM_BANKS-1:0] port_replay_bank
 );
 
   logic [NUM_PORTS-1:0]                eligible;
@@ -127,7 +128,8 @@ module rnc_req_arbiter
     end
   end
 
-  assign port_replay = rsp_credit_ok & replay_waiting_q;
+  assign port_replay      = rsp_credit_ok & replay_waiting_q;
+  assign port_replay_bank = replay_winner;
 
   always_comb begin
     replay_granted = '0;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 // Kept as a module through synthesis, so that layout can place each segment
-// beside the pins of the banks that it reads.
+// and its select registers beside the pins of the banks that it reads.
 (* keep_hierarchy *)
 module rnc_rsp_lane
   import rnc_pkg::*;
@@ -12,6 +12,9 @@ module rnc_rsp_lane
   parameter int CHAINS = 1
 )
 (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [BANKS-1:0]              select_next,
   input  logic [BANKS-1:0]              bank_valid,
   input  logic [BANKS-1:0]              bank_retry,
   input  logic [BANKS-1:0][NODE_W-1:0]  bank_node,
@@ -26,8 +29,21 @@ module rnc_rsp_lane
   output logic [WTAG_W-1:0]             lane_tag
 );
 
-  // Each bank drives the lane of its response's port only, and at most one
-  // bank does so in a cycle, so no select is needed.
+  logic [BANKS-1:0] select_q;
+
+  // scheduled bank, loaded one edge ahead of its slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      select_q <= select_next;
+    end
+  end
+
+  // Node and tag are taken from the bank that the slot was scheduled on, so
+  // the late port valid drives only the valid and retry gates. A bank holds
+  // its node and tag at zero outside a response, so a merged miss still
+  // leaves the lane at zero.
   always_comb begin
     lane_valid = 1'b0;
     lane_retry = 1'b0;
@@ -42,9 +58,16 @@ module rnc_rsp_lane
     for (int b = 0; b < BANKS; b++) begin
       lane_valid = lane_valid | bank_valid[b];
       lane_retry = lane_retry | (bank_valid[b] & bank_retry[b]);
-      lane_node  = lane_node | ({NODE_W{bank_valid[b]}} & bank_node[b]);
-      lane_tag   = lane_tag | ({WTAG_W{bank_valid[b]}} & bank_tag[b]);
+      lane_node  = lane_node | ({NODE_W{select_q[b]}} & bank_node[b]);
+      lane_tag   = lane_tag | ({WTAG_W{select_q[b]}} & bank_tag[b]);
     end
   end
+
+  // checks
+  a_valid_scheduled : assert property (@(posedge clk) disable iff (!rst_n)
+    (bank_valid & ~select_q) == '0);
+
+  a_one_select : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(select_q));
 
 endmodule

@@ -13,6 +13,7 @@ module rnc_slot_tracker
   input  logic                 grant_from_retry,
   input  logic                 grant_replay,
   input  logic [NUM_BANKS-1:0] grant_bank,
+  input  logic [NUM_BANKS-1:0] replay_bank,
 
   // lane at E4 to E5
   input  logic                 lane_valid,
@@ -26,6 +27,9 @@ module rnc_slot_tracker
   output logic                 rsp_push,
   output logic                 retry_push,
 
+  // lane selects at E4
+  output logic [NUM_BANKS-1:0] due_bank_next,
+
   // credits
   output logic                 rsp_credit_ok,
   output logic                 retry_credit_ok,
@@ -38,6 +42,7 @@ module rnc_slot_tracker
   logic [STAGES-1:0]       valid_q;
   logic [STAGES-1:0]       walker_q;
   logic [STAGES-1:0][2:0]  bank_q;
+  logic [NUM_BANKS-1:0]    slot_bank;
   logic [2:0]              grant_index;
   logic                    rsp_take;
   logic                    retry_take;
@@ -51,10 +56,14 @@ module rnc_slot_tracker
   logic                    retry_credit_ok_q;
 
   // slot shift register, E1 to E4
+  // A replay slot is on the bank whose own-slot queue won the port, not on
+  // the bank of the port's candidate.
+  assign slot_bank = grant_replay ? replay_bank : grant_bank;
+
   always_comb begin
     grant_index = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      grant_index = grant_index | ({3{grant_bank[b]}} & 3'(b));
+      grant_index = grant_index | ({3{slot_bank[b]}} & 3'(b));
     end
   end
 
@@ -77,6 +86,9 @@ module rnc_slot_tracker
   assign due_bank   = NUM_BANKS'(1) << bank_q[STAGES-1];
   assign rsp_push   = lane_valid & ~lane_retry;
   assign retry_push = lane_valid & lane_retry;
+
+  // next slot's bank
+  assign due_bank_next = {NUM_BANKS{valid_q[STAGES-2]}} & (NUM_BANKS'(1) << bank_q[STAGES-2]);
 
   // credits
   // A walker slot holds one credit of each kind and a replay slot a response
@@ -139,6 +151,9 @@ module rnc_slot_tracker
 
   a_expected_response : assert property (@(posedge clk) disable iff (!rst_n)
     lane_valid |-> slot_due);
+
+  a_one_slot_bank : assert property (@(posedge clk) disable iff (!rst_n)
+    (grant_walker || grant_replay) |-> $onehot(slot_bank));
 
   a_replay_returns_node : assert property (@(posedge clk) disable iff (!rst_n)
     (slot_due && !walker_due) |-> rsp_push);
