@@ -158,6 +158,62 @@ The plan's estimate is about 3.3 nodes per cycle against a target of 3.0.
 The workload run of the testbench measures it, at 3.18 nodes per cycle in
 the release run C3.
 
+3.6 Response lanes
+------------------
+
+Each port has a response lane, which carries its slot's response from the
+banks to the port's response and retry queues in stage R. A bank drives one
+valid for each port and a retry flag, node and tag shared by the ports, all
+from its output register and all zero outside a response. The lane is built
+of segments that stand beside the banks they read, and the segments are
+chained towards the port. A segment ORs its banks' valids for the port with
+the valid of the segments before it, and gives the retry flag of a bank only
+with that bank's valid. Node and tag are taken through AND-OR gates from the
+bank that the slot is scheduled on.
+
+The gates of each bank's node and tag are selected by a register in the
+segment, one for each bank that the segment reads. The top schedules every
+response at the grant (section 3.3), so the port's slot tracker holds at E4
+the bank of the slot that is due at E5. Each select register is loaded from
+it at E4, and the banks' port valids then drive only the valid OR and the
+retry gates. The select registers drive the 272 node and tag gates of their
+bank from beside the segment, in place of a valid that arrives from the bank
+pins. A replay's slot is on the bank whose own-slot queue won the port, and
+the arbiter gives that bank to the tracker with the grant.
+
+The segments and the banks that they read are given below. Lanes 0, 2 and
+3 run in their own corridors, and lane 1 in channel 1.
+
+=================  ======  =============  =======
+Segment            Lane 0  Lanes 2 and 3  Lane 1
+=================  ======  =============  =======
+``u_lane_leg``     6, 7    6, 7           6, 7
+``u_lane_hub_b``   3, 5    1, 3           none
+``u_lane_hub_a``   2, 4    0, 2           none
+``u_lane_near_b``  1       5              1, 3, 5
+``u_lane_near_a``  0       4              0, 2, 4
+=================  ======  =============  =======
+
+Every lane thus holds eight select registers, one for each bank, and the
+top holds 32. They are given below.
+
+==============================  =========  =======================================  =============
+Register                        Loaded at  Value                                    Reset
+==============================  =========  =======================================  =============
+``select_q``, one bit for each  E4         the bank of the port's slot due at E5,   zero, with the
+bank that the segment reads                one-hot, or zero when no slot is due     core logic reset
+==============================  =========  =======================================  =============
+
+A bank asserts a port's valid only in a slot that the top scheduled on that
+bank for that port. A walker request's slot is on the granted bank, and a
+replay's on the bank whose own-slot queue won the port. Fill writes and tag
+sweeps take no response slot, and a merged miss returns nothing in its
+slot. In a slot without a response the lane carries the scheduled bank's
+node and tag, which are zero, so the lane's data are those that gating by
+the valid would give. Assertions of the segments and of the top check, in
+the testbench's four-state runs, that a bank's valid always finds its select
+bit set and that at most one select bit of a lane is set.
+
 4. Bank organization
 ====================
 
