@@ -131,6 +131,7 @@ C10   rnc          final stage, fail    +39.9     0           +8.8        0     
 C11   rnc_bank     make signoff         +11.5     0           +3.4        0              0        10,524       C7_clean_checkout.rst
 C11   rnc          make signoff         +39.9     0           +8.8        0              0        220,581      C7_clean_checkout.rst
 P2    both         power by class, C11  n/a       n/a         n/a         n/a            n/a      n/a          P_power_by_class.rst
+F6    rnc          synthesis, RTL runs  -160.2    -69.8       n/a         n/a            n/a      n/a          F6_response_select.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
