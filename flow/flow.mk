@@ -135,7 +135,7 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_DIR)/stamps/route
 # Hold recovery on the routed partition (eco.tcl). The repair after global
 # routing pads hold on the global route's estimate, and 722 of release run
 # C11's 2,908 hold buffers could be taken out together and keep the hold
-# margin on the routed wires (run record K2). The ECO reads the extracted
+# margin on the routed wires (run record K6). The ECO reads the extracted
 # wires at both corners with the functional constraints and scan_en free,
 # takes out hold buffers while the margins of config.mk hold, routes their
 # nets again and checks each removal on the routed wires. The slew aim of
@@ -270,23 +270,43 @@ check-hold-causes-selftest: $(BANK_FINAL)/rnc_bank.def
 # ============================================================================
 # Clock trees
 # ============================================================================
-# Tree cells, stages, clock gates, wire by layer and leaf fan-out of each
-# level's final database. The databases may come from another build
-# (CLOCK_TREE_BANK_ODB, CLOCK_TREE_TOP_ODB). The partition read for link_clk,
-# which it lacks, must stop the script.
-CLOCK_TREE_DIR      ?= $(BUILD_DIR)/clock_trees
-CLOCK_TREE_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
-CLOCK_TREE_TOP_ODB  ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_TREE_RUN       = CLOCK_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" \
-                       $(PNR_RUN) $(ROOT_DIR)/flow/common/clock_tree_report.tcl
+# Tree cells, stages to each sink group, clock gates, wire by layer, leaf
+# fan-out and single loads of each level's final database, and the top's
+# core_clk at the slow and fast corners on its SPEFs. The databases, SPEFs
+# and partition views may come from another build (CLOCK_TREE_BANK_ODB,
+# CLOCK_TREE_TOP_ODB, CLOCK_TREE_TOP_FINAL, CLOCK_TREE_BANK_VIEWS).
+# CLOCK_TREE_POWER names the power_classes.txt of make power-classes, whose
+# clock rows the top's report quotes. That needs a sign-off run, so it is
+# optional, but a file named must be there. The partition read for
+# link_clk, a corner without its SPEF and a missing power table must each
+# stop the script.
+CLOCK_TREE_DIR        ?= $(BUILD_DIR)/clock_trees
+CLOCK_TREE_BANK_ODB   ?= $(BANK_RESULTS)/6_final.odb
+CLOCK_TREE_TOP_ODB    ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_TREE_TOP_FINAL  ?= $(TOP_FINAL)
+CLOCK_TREE_BANK_VIEWS ?= $(BANK_VIEWS)
+CLOCK_TREE_POWER      ?=
+CLOCK_TREE_RUN         = CLOCK_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" \
+                         $(PNR_RUN) $(ROOT_DIR)/flow/common/clock_tree_report.tcl
+CLOCK_TREE_CORNER_RUN  = CORNER=$(1) CLOCK_LIB_FILES="$(2) $(CLOCK_TREE_BANK_VIEWS)/rnc_bank_$(1).lib" \
+                         DESIGN_ODB=$(CLOCK_TREE_TOP_ODB) DESIGN_SDC=$(ROOT_DIR)/constraints/func/rnc.sdc \
+                         CLOCK_PORTS=core_clk $(PNR_RUN) $(ROOT_DIR)/flow/common/clock_tree_report.tcl
 
 .PHONY: clock-trees clock-trees-bad
 clock-trees: clock-trees-bad
 	DESIGN_ODB=$(CLOCK_TREE_BANK_ODB) CLOCK_PORTS=core_clk OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc_bank \
 	  $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/rnc_bank.log 2>&1 || (tail -20 $(CLOCK_TREE_DIR)/rnc_bank.log; exit 1)
 	DESIGN_ODB=$(CLOCK_TREE_TOP_ODB) CLOCK_PORTS="core_clk link_clk" OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc \
+	  CLOCK_POWER=$(CLOCK_TREE_POWER) \
 	  $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/rnc.log 2>&1 || (tail -20 $(CLOCK_TREE_DIR)/rnc.log; exit 1)
-	cat $(CLOCK_TREE_DIR)/rnc_bank.txt $(CLOCK_TREE_DIR)/rnc.txt
+	DESIGN_SPEF=$(CLOCK_TREE_TOP_FINAL)/rnc_slow.spef OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc_slow \
+	  $(call CLOCK_TREE_CORNER_RUN,slow,$(SLOW_CELL_LIBS)) > $(CLOCK_TREE_DIR)/rnc_slow.log 2>&1 \
+	  || (tail -20 $(CLOCK_TREE_DIR)/rnc_slow.log; exit 1)
+	DESIGN_SPEF=$(CLOCK_TREE_TOP_FINAL)/rnc_fast.spef OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc_fast \
+	  $(call CLOCK_TREE_CORNER_RUN,fast,$(FAST_CELL_LIBS)) > $(CLOCK_TREE_DIR)/rnc_fast.log 2>&1 \
+	  || (tail -20 $(CLOCK_TREE_DIR)/rnc_fast.log; exit 1)
+	cat $(addprefix $(CLOCK_TREE_DIR)/,rnc_bank.txt rnc.txt rnc_slow.txt rnc_fast.txt)
+	@test -n "$(CLOCK_TREE_POWER)" || echo "no power classes given (CLOCK_TREE_POWER): clock power not quoted"
 
 clock-trees-bad:
 	mkdir -p $(CLOCK_TREE_DIR)
@@ -296,6 +316,19 @@ clock-trees-bad:
 	fi
 	@grep "no clock port link_clk" $(CLOCK_TREE_DIR)/bad.log
 	@echo "clock_tree_report.tcl stopped on the partition's missing link_clk, as it must"
+	@if DESIGN_SPEF=$(CLOCK_TREE_DIR)/bad_none.spef OUT_PREFIX=$(CLOCK_TREE_DIR)/bad_slow \
+	    $(call CLOCK_TREE_CORNER_RUN,slow,$(SLOW_CELL_LIBS)) > $(CLOCK_TREE_DIR)/bad_slow.log 2>&1; then \
+	  echo "clock_tree_report.tcl timed the slow corner without a SPEF"; exit 1; \
+	fi
+	@grep "no SPEF at $(CLOCK_TREE_DIR)/bad_none.spef" $(CLOCK_TREE_DIR)/bad_slow.log
+	@echo "clock_tree_report.tcl stopped on the slow corner's missing SPEF, as it must"
+	@if DESIGN_ODB=$(CLOCK_TREE_TOP_ODB) CLOCK_PORTS=core_clk OUT_PREFIX=$(CLOCK_TREE_DIR)/bad_power \
+	    CLOCK_POWER=$(CLOCK_TREE_DIR)/bad_none/power_classes.txt \
+	    $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/bad_power.log 2>&1; then \
+	  echo "clock_tree_report.tcl passed a missing power table"; exit 1; \
+	fi
+	@grep "no power classes at $(CLOCK_TREE_DIR)/bad_none/power_classes.txt" $(CLOCK_TREE_DIR)/bad_power.log
+	@echo "clock_tree_report.tcl stopped on the missing power table, as it must"
 
 # ============================================================================
 # Placed views and timing

@@ -172,17 +172,19 @@ proc eco::choose {spef_file fragment guards} {
     set slack [hold::loads_slack $loads]
     if {$slack >= $need && [eco::setup_kept $slacks] && [eco::limits_kept $start]} {
       hold::keep_out $edit
-      lappend chosen [list $name $edit $slacks $slack]
+      lappend chosen [list $name $edit $slacks $loads]
     } else {
       hold::put_back $edit
     }
   }
 
-  # The netlist as it was, for the buffers to be removed in the layout
+  # Each chosen buffer with the slack at its loads once all are out, then
+  # the netlist as it was, for the buffers to be removed in the layout
+  set priced [lmap item $chosen {list [lindex $item 0] [lindex $item 2] [hold::loads_slack [lindex $item 3]]}]
   foreach item [lreverse $chosen] {
     hold::reconnect [lindex $item 1]
   }
-  return [list [llength $alone] [lmap item $chosen {list [lindex $item 0] [lindex $item 2] [lindex $item 3]}]]
+  return [list [llength $alone] $priced]
 }
 
 # ----------------------------------------------------------------------------
