@@ -132,6 +132,7 @@ C11   rnc_bank     make signoff         +11.5     0           +3.4        0     
 C11   rnc          make signoff         +39.9     0           +8.8        0              0        220,581      C7_clean_checkout.rst
 P2    both         power by class, C11  n/a       n/a         n/a         n/a            n/a      n/a          P_power_by_class.rst
 F6    rnc          synthesis, RTL runs  -160.2    -69.8       n/a         n/a            n/a      n/a          F6_response_select.rst
+K6    rnc_bank     whole sign-off       +11.5     0           +3.4        0              0        10,524       K2_partition_hold_recovery.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
