@@ -8,6 +8,9 @@ namespace eval plan {
   # Partitions stand on a grid common to the sites and the M5 tracks of their
   # pins, 8 sites or 9 tracks.
   variable column 0.432
+  # keep-out along the walker pins and the port buffers' column beside it (um)
+  variable pin_escape    4.0
+  variable buffer_column 3.0
 }
 
 proc plan::down {value grid} {

@@ -133,7 +133,7 @@ incr placed [llength $names]
 set y0 [expr {$plan::south - 2.0}]
 set y1 [expr {$walker_top + 2.0}]
 set keep_out [odb::dbBlockage_create $pins::block 0 [expr {round($y0 * $plan::dbu)}] \
-  [expr {round(4.0 * $plan::dbu)}] [expr {round($y1 * $plan::dbu)}]]
+  [expr {round($plan::pin_escape * $plan::dbu)}] [expr {round($y1 * $plan::dbu)}]]
 $keep_out setSoft
 
 set unplaced {}

@@ -77,14 +77,22 @@ proc regions::pin_span {pattern} {
 # arbiter and the own-slot queues stand east of ports 1 and 2, beside the
 # core clock and reset pins, in the middle of the ports' requests; level
 # with channel 2 they added 155 um to every slot from port 0.
-set regions::hub_x  [expr {$plan::walker_strip - $::env(RNC_ROWS_HALO_X)}]
-set regions::port_x [expr {$regions::hub_x - 20.0}]
+#
+# The port buffers on the walker pins belong to no region, so the port
+# regions start a column east of the pins' keep-out and leave it to them.
+# With the regions against the keep-out the buffers stood beyond the
+# regions' ends, 374 of them in the corner where the lanes turn north, and
+# their wires back to the pins made it the global route's tightest area
+# (runs C11 and N1 to N4).
+set regions::hub_x   [expr {$plan::walker_strip - $::env(RNC_ROWS_HALO_X)}]
+set regions::port_x0 [expr {$plan::pin_escape + $plan::buffer_column}]
+set regions::port_x  [expr {$regions::hub_x - 20.0 + $plan::buffer_column}]
 set regions::ports {}
 foreach port {0 1 2 3} {
   lassign [regions::pin_span "walker_rsp_node\\\[[expr {$port * 256}]\\\]"] y0
   lassign [regions::pin_span "walker_req_tag\\\[[expr {$port * 16 + 15}]\\\]"] - y1
   lappend regions::ports [list $y0 $y1]
-  regions::region port$port [list 0.0 $y0 $regions::port_x $y1] \
+  regions::region port$port [list $regions::port_x0 $y0 $regions::port_x $y1] \
     [list [regions::port_pattern $port port_in|retry_queue|slot_tracker|rsp_queue]]
 }
 
