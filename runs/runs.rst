@@ -131,6 +131,16 @@ C10   rnc          final stage, fail    +39.9     0           +8.8        0     
 C11   rnc_bank     make signoff         +11.5     0           +3.4        0              0        10,524       C7_clean_checkout.rst
 C11   rnc          make signoff         +39.9     0           +8.8        0              0        220,581      C7_clean_checkout.rst
 P2    both         power by class, C11  n/a       n/a         n/a         n/a            n/a      n/a          P_power_by_class.rst
+N1    rnc          global route, C11    -45.2     -0.05       +10.0       0              n/a      220,581      S_walker_south_end.rst
+N2    rnc          global route         -66.0     -0.40       +9.5        11 edges       n/a      220,581      S_walker_south_end.rst
+N3    rnc          global route         -23.6     -0.05       +10.0       46 edges       n/a      220,581      S_walker_south_end.rst
+N4    rnc          global route         -16.7     -0.02       +10.0       13 edges       n/a      220,581      S_walker_south_end.rst
+N5    rnc          global route         -136.7    -59.9       +9.8        15 edges       n/a      220,581      S_walker_south_end.rst
+N6    rnc          global route         -8.2      -0.03       +10.0       249 edges      n/a      220,581      S_walker_south_end.rst
+N7    rnc          global route         -44.8     -0.24       +10.0       12 edges       n/a      220,581      S_walker_south_end.rst
+N8    rnc          global route         +37.1     0           +10.0       10 edges       n/a      220,581      S_walker_south_end.rst
+N9    rnc          global route         +8.3      0           +10.0       8 edges        n/a      220,581      S_walker_south_end.rst
+N10   rnc          detailed route       n/a       n/a         n/a         15 edges       268      220,581      S_walker_south_end.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
