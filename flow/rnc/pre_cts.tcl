@@ -1,10 +1,7 @@
 # ============================================================================
-# pre_cts.tcl : scan, clock wires on M5
+# pre_cts.tcl : scan, clock wires on M5, clock trunk
 # ============================================================================
 
-# The partitions stay on the clock net. Their models carry the insertion
-# delay of their own trees (max_clock_tree_path), which the tree builder
-# balances against the top's registers.
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
@@ -13,3 +10,8 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(RNC_SCAN_TCL)] && $::env(RNC_SCAN_TCL) ne ""} {
   source $::env(RNC_SCAN_TCL)
 }
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+source $::env(RNC_FLOW_DIR)/clock_trunk.tcl

@@ -141,7 +141,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_DIR)/stamps/place
 # and the placement stays as it was judged.
 TOP_SCAN_TCL   ?= $(RNC_FLOW_DIR)/scan_insert.tcl
 TOP_CTS_INPUTS  = $(TOP_CONFIG) $(TOP_SDC) $(TOP_SDC_PARTS) $(addprefix $(RNC_FLOW_DIR)/,pre_cts.tcl post_cts.tcl wire_rc.tcl row_crossings_check.tcl \
-                  scan_swap.tcl scan_stitch.tcl repair_placed.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl $(TOP_SCAN_TCL)
+                  scan_swap.tcl scan_stitch.tcl repair_placed.tcl clock_trunk.tcl clock_balance.tcl geometry.tcl) $(ROOT_DIR)/flow/common/scan_swap.tcl $(TOP_SCAN_TCL)
 
 $(TOP_DIR)/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb $(BANK_DIR)/timing/final_func.txt
 	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS) $(BANK_DIR)/timing/final_func.txt
@@ -149,14 +149,14 @@ $(TOP_DIR)/stamps/cts: FORCE $(TOP_RESULTS)/3_place.odb $(BANK_DIR)/timing/final
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DIR)/stamps/cts
 	rm -f $(TOP_RESULTS)/4_*
 	$(TOP_ORFS) do-cts
-	cat $(TOP_REPORTS)/partition_clock.txt
+	cat $(TOP_REPORTS)/clock_trunk.txt $(TOP_REPORTS)/clock_balance.txt
 
 # Routing, from the clock tree. The overflow of the global route is
 # recorded and does not stop the stage (see config.mk). The detailed route
 # stops with an error while nets stay open; post_detail_route.tcl has then
 # written its wiring and the count of open nets, and the stage goes on.
 $(TOP_DIR)/stamps/route: FORCE $(TOP_RESULTS)/4_cts.odb
-	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/post_global_route.tcl $(RNC_FLOW_DIR)/row_crossings_check.tcl \
+	@$(STAMP) $@ --text '$(TOP_ORFS)' $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(RNC_FLOW_DIR)/post_detail_route.tcl $(RNC_FLOW_DIR)/fastroute.tcl $(RNC_FLOW_DIR)/post_global_route.tcl $(RNC_FLOW_DIR)/clock_balance.tcl $(BANK_DIR)/timing/final_func.txt $(RNC_FLOW_DIR)/row_crossings_check.tcl \
 	  $(TOOLS_DIR)/route_estimate.tcl
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_DIR)/stamps/route
