@@ -345,6 +345,82 @@ has eight chains, and chain ``b`` passes through bank ``b``'s two chains. A
 chain never mixes clock domains without a lock-up latch, and never ends on a
 synchronizer's first stage.
 
+6.5 Clock trunk of the top
+--------------------------
+
+``core_clk`` enters on the west edge, between ports 1 and 2, and must reach
+eight partition clock pins spread over the south, middle and north rows and
+two register groups of the top, the walker strip beside the pin and the link
+hub at the notch. A partition clocks its flops 187.5 ps after its pin at the
+slow corner (the partition's own tree, run C11), so the top's registers are
+clocked that much after the partitions' pins. The trunk is therefore
+planned from the farthest partition pin back, and every nearer sink is
+delayed to match it.
+
+The least insertion delay that the floorplan allows is derived below. The
+trunk runs on M6 and M7 with double spacing, the rule of the tree builder's
+own upper levels. Sign-off's extraction of run C11's routed top gives that
+rule 14.9 ohm and 0.157 fF per micron, over ten clock nets of 40 um or more
+with at least 85 % of their wire on one layer. A chain of evenly spaced
+repeaters on such a wire was timed at the slow corner with the late derate
+of 5 %. The fastest repeater whose output slew stays within the clock slew
+limit of 60 ps at the typical corner is the SLVT ``BUFx12f`` at 120 um
+(43.4 ps a stage, 0.361 ps per micron, 57.6 ps of slew). The ``BUFx16f``,
+``BUFx24`` and ``BUFx10`` and every LVT repeater were slower.
+
+==========================================================  ============
+Term                                                        Value
+==========================================================  ============
+clock pin                                                   (0.0, 120.3) um
+farthest partition clock pin (bank 7, south edge)           (537.9, 55.4) um
+Manhattan distance                                          602.9 um
+repeated wire, 602.9 um at 0.361 ps/um                      217.6 ps
+port's driving cell into the first repeater                 4.0 ps
+partition's own insertion delay                             187.5 ps
+least insertion delay at the top's registers                409.1 ps
+110 % of it                                                 450.0 ps
+==========================================================  ============
+
+The farthest register group, the link hub, lies 418 um from the pin, so a
+partition pin binds. The target for the insertion delay at the top's port
+registers, slow corner, is the lower of 450.0 ps and release 1.1's
+477.7 ps, which is 450.0 ps. Double width was not measured and is not used.
+
+The trunk is built by the clock stage's own script before the tree builder
+runs. Its repeaters are SLVT ``BUFx12f``, spaced evenly and at most 110 um
+apart along each run, and every trunk net has the double-spacing rule.
+
+==========  =====================================================  ==========
+Run         Route                                                  Feeds
+==========  =====================================================  ==========
+south       from the pin east to the walker strip's east edge,     banks 0, 1,
+            down to the south strip, east under the south row's    6 and 7
+            pins to bank 7
+rise        from the pin to the walker strip's east edge and up    walker tap,
+            to channel 2                                           middle and
+                                                                   north runs
+middle      east along channel 2 under the middle row's pins, on   banks 2 and
+            to the link hub through the notch strip                3, hub tap
+north       up the walker strip's east edge to the north strip,    banks 4 and
+            east under the north row's pins                        5
+==========  =====================================================  ==========
+
+Each partition pin has a tap of its own beside it, an SLVT ``BUFx6f`` on the
+run below, so that the pin sees a sharp edge and the pin's load stays off
+the run. The top's registers and clock gates hang on two taps, an LVT
+``BUFx12f`` at the middle of the walker strip's registers, fed from the
+rise where it passes them, and one at the middle of the link hub's
+registers, at the end of the middle run. The few registers elsewhere join
+the nearer of the two. The tree builder builds the trees below the two
+taps and below every clock gate, and leaves the trunk as it is.
+
+After the tree, the late arrivals at the slow corner are balanced with
+delay cells (LVT ``BUFx2``). Each partition short of the latest one gets
+them ahead of its tap, and then each register group gets them ahead of its
+tap, to come as near as the cells' step allows to the mean of the
+partitions' flops. The clock stage reports the trunk (``clock_trunk.txt``)
+and the balance with its result after repair (``clock_balance.txt``).
+
 7. Floorplan
 ============
 
