@@ -132,13 +132,62 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_DIR)/stamps/route
 	$(PYTHON) $(ROOT_DIR)/flow/common/overflow.py $(BANK_LOGS)/5_1_grt.log
 	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF, netlist, the flow's GDS and the SPEF of each corner
-$(BANK_DIR)/stamps/final: FORCE $(BANK_RESULTS)/5_route.odb
-	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_RESULTS)/5_route.odb $(BANK_FINAL_INPUTS)
+# Hold recovery on the routed partition (eco.tcl). The repair after global
+# routing pads hold on the global route's estimate, and 722 of release run
+# C11's 2,908 hold buffers could be taken out together and keep the hold
+# margin on the routed wires (run record K6). The ECO reads the extracted
+# wires at both corners with the functional constraints and scan_en free,
+# takes out hold buffers while the margins of config.mk hold, routes their
+# nets again and checks each removal on the routed wires. The slew aim of
+# 224 ps keeps 30 % (SLEW_MARGIN) of the cells' limit of 320 ps in hand.
+BANK_ECO_ODB   = $(BANK_RESULTS)/5_4_eco.odb
+BANK_MARGIN    = $(shell sed -n 's/^export $(1) *= *//p' $(BANK_CONFIG))
+BANK_LAYER_ENV = $(shell sed -n -E 's/^export (MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER) *= */\1=/p' $(BANK_CONFIG))
+BANK_ECO_FILL  = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+BANK_ECO_ENV   = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) ECO_SDC=$(BANK_SDC) ECO_WIRING_TCL=$(ECO_WIRING_TCL) \
+                 ECO_SETUP_MARGIN=$(call BANK_MARGIN,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call BANK_MARGIN,HOLD_SLACK_MARGIN) \
+                 ECO_MAX_SLEW=224 ECO_HOLD_ROUNDS=8 $(BANK_LAYER_ENV) ECO_FILL_CELLS="$(BANK_ECO_FILL)" \
+                 SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+                 DONT_USE_CELLS="$(PNR_DONT_USE_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR)
+BANK_ECO_INPUTS = $(BANK_CONFIG) $(ROOT_DIR)/flow/rnc_bank/eco.tcl $(ROOT_DIR)/flow/common/eco_procs.tcl \
+                  $(ROOT_DIR)/flow/common/hold_spef.tcl $(ECO_WIRING_TCL) $(BANK_SDC) $(BANK_SDC_PARTS)
+
+$(BANK_DIR)/stamps/eco: FORCE $(BANK_RESULTS)/5_route.odb
+	@$(STAMP) $@ --text '$(BANK_ECO_ENV)' $(BANK_RESULTS)/5_route.odb $(BANK_ECO_INPUTS)
+
+$(BANK_ECO_ODB): $(BANK_DIR)/stamps/eco
+	rm -f $(BANK_RESULTS)/5_4_* $(BANK_REPORTS)/eco.txt
+	$(BANK_ECO_ENV) ECO_IN=$(BANK_RESULTS)/5_route.odb ECO_OUT=$@ ECO_REPORT=$(BANK_REPORTS)/eco.txt \
+	  ECO_DRC_REPORT=$(BANK_REPORTS)/5_4_eco_drc.rpt \
+	  $(PNR_RUN) $(ROOT_DIR)/flow/rnc_bank/eco.tcl > $(BANK_LOGS)/5_4_eco.log 2>&1 \
+	  || (tail -30 $(BANK_LOGS)/5_4_eco.log; exit 1)
+	cat $(BANK_REPORTS)/eco.txt
+
+# The ECO must stop on a route marker that no reroute of a signal net can
+# clear: a VSS bar across a VDD strap of the routed partition.
+.PHONY: check-eco-selftest
+check-eco-selftest: $(BANK_RESULTS)/5_route.odb
+	DESIGN_ODB=$< OUT_ODB=$(BANK_DIR)/eco_short.odb $(PNR_RUN) $(ROOT_DIR)/flow/rnc_bank/eco_short.tcl \
+	  > $(BANK_DIR)/eco_short.log 2>&1 || (tail -20 $(BANK_DIR)/eco_short.log; exit 1)
+	@if $(BANK_ECO_ENV) ECO_HOLD_ROUNDS=0 ECO_IN=$(BANK_DIR)/eco_short.odb ECO_OUT=$(BANK_DIR)/eco_bad.odb \
+	    ECO_REPORT=$(BANK_DIR)/eco_bad.txt ECO_DRC_REPORT=$(BANK_DIR)/eco_bad_drc.rpt \
+	    $(PNR_RUN) $(ROOT_DIR)/flow/rnc_bank/eco.tcl > $(BANK_DIR)/eco_bad.log 2>&1; then \
+	  echo "eco.tcl passed a routed partition with a supply short"; exit 1; \
+	fi
+	@grep "route markers and" $(BANK_DIR)/eco_bad.log
+	@echo "eco.tcl stopped on the supply short, as it must"
+
+# Final database, DEF, netlist, the flow's GDS and the SPEF of each corner.
+# The stock fill step only copies the routed database on this platform, so
+# the ECO's database takes its place.
+$(BANK_DIR)/stamps/final: FORCE $(BANK_ECO_ODB)
+	@$(STAMP) $@ --text '$(BANK_ORFS)' $(BANK_ECO_ODB) $(BANK_FINAL_INPUTS)
 
 $(BANK_FINAL)/rnc_bank.def: $(BANK_DIR)/stamps/final
 	rm -f $(BANK_RESULTS)/6_*
-	$(BANK_ORFS) do-finish do-gds
+	$(BANK_ORFS) do-6_1_fill.sdc do-6_final.sdc
+	cp $(BANK_ECO_ODB) $(BANK_RESULTS)/6_1_fill.odb
+	$(BANK_ORFS) do-6_report elapsed do-gds
 	mkdir -p $(BANK_FINAL)
 	cp $(BANK_RESULTS)/6_final.v $(BANK_FINAL)/rnc_bank.v
 	DESIGN_ODB=$(BANK_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) SPEF_CORNERS="slow typical fast" \
@@ -147,11 +196,12 @@ $(BANK_FINAL)/rnc_bank.def: $(BANK_DIR)/stamps/final
 	$(PYTHON) $(ROOT_DIR)/flow/common/gds_pins.py $(BANK_RESULTS)/6_final.gds $(BANK_FINAL)/rnc_bank.gds
 	cp $(BANK_RESULTS)/6_final.def $@
 
-.PHONY: floorplan-rnc_bank place-rnc_bank cts-rnc_bank route-rnc_bank final-rnc_bank
+.PHONY: floorplan-rnc_bank place-rnc_bank cts-rnc_bank route-rnc_bank eco-rnc_bank final-rnc_bank
 floorplan-rnc_bank: $(BANK_RESULTS)/2_floorplan.odb
 place-rnc_bank: $(BANK_PLACED_DEF)
 cts-rnc_bank: $(BANK_DIR)/timing/cts_func.txt
 route-rnc_bank: $(BANK_RESULTS)/5_route.odb
+eco-rnc_bank: $(BANK_ECO_ODB)
 final-rnc_bank: $(BANK_DIR)/timing/final_func.txt $(BANK_DIR)/timing/final_shift.txt
 
 # ============================================================================
@@ -185,10 +235,11 @@ $(BANK_DIR)/timing/final_%.txt: $(BANK_FINAL)/rnc_bank.def $(BANK_TIMING_INPUTS)
 # Hold buffers
 # ============================================================================
 # Each hold buffer of the final partition by the path that it delays, and
-# the hold slack at its loads with it taken out, at the fast corner with
-# scan_en free as the flow's repair reads it.
+# the hold slack at its loads with it taken out, at the slow and fast
+# corners with scan_en free as the flow's repair reads it.
 BANK_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(BANK_CONFIG))
-BANK_HOLD_ENV  = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+BANK_HOLD_ENV  = RNC_SCAN_FREE=1 RNC_ROOT=$(ROOT_DIR) SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+                 FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
                  DESIGN_ODB=$(BANK_RESULTS)/6_final.odb DESIGN_SDC=$(BANK_SDC) HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 
 .PHONY: hold-causes-rnc_bank check-hold-causes-selftest
@@ -219,23 +270,43 @@ check-hold-causes-selftest: $(BANK_FINAL)/rnc_bank.def
 # ============================================================================
 # Clock trees
 # ============================================================================
-# Tree cells, stages, clock gates, wire by layer and leaf fan-out of each
-# level's final database. The databases may come from another build
-# (CLOCK_TREE_BANK_ODB, CLOCK_TREE_TOP_ODB). The partition read for link_clk,
-# which it lacks, must stop the script.
-CLOCK_TREE_DIR      ?= $(BUILD_DIR)/clock_trees
-CLOCK_TREE_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
-CLOCK_TREE_TOP_ODB  ?= $(TOP_RESULTS)/6_final.odb
-CLOCK_TREE_RUN       = CLOCK_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" \
-                       $(PNR_RUN) $(ROOT_DIR)/flow/common/clock_tree_report.tcl
+# Tree cells, stages to each sink group, clock gates, wire by layer, leaf
+# fan-out and single loads of each level's final database, and the top's
+# core_clk at the slow and fast corners on its SPEFs. The databases, SPEFs
+# and partition views may come from another build (CLOCK_TREE_BANK_ODB,
+# CLOCK_TREE_TOP_ODB, CLOCK_TREE_TOP_FINAL, CLOCK_TREE_BANK_VIEWS).
+# CLOCK_TREE_POWER names the power_classes.txt of make power-classes, whose
+# clock rows the top's report quotes. That needs a sign-off run, so it is
+# optional, but a file named must be there. The partition read for
+# link_clk, a corner without its SPEF and a missing power table must each
+# stop the script.
+CLOCK_TREE_DIR        ?= $(BUILD_DIR)/clock_trees
+CLOCK_TREE_BANK_ODB   ?= $(BANK_RESULTS)/6_final.odb
+CLOCK_TREE_TOP_ODB    ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_TREE_TOP_FINAL  ?= $(TOP_FINAL)
+CLOCK_TREE_BANK_VIEWS ?= $(BANK_VIEWS)
+CLOCK_TREE_POWER      ?=
+CLOCK_TREE_RUN         = CLOCK_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" \
+                         $(PNR_RUN) $(ROOT_DIR)/flow/common/clock_tree_report.tcl
+CLOCK_TREE_CORNER_RUN  = CORNER=$(1) CLOCK_LIB_FILES="$(2) $(CLOCK_TREE_BANK_VIEWS)/rnc_bank_$(1).lib" \
+                         DESIGN_ODB=$(CLOCK_TREE_TOP_ODB) DESIGN_SDC=$(ROOT_DIR)/constraints/func/rnc.sdc \
+                         CLOCK_PORTS=core_clk $(PNR_RUN) $(ROOT_DIR)/flow/common/clock_tree_report.tcl
 
 .PHONY: clock-trees clock-trees-bad
 clock-trees: clock-trees-bad
 	DESIGN_ODB=$(CLOCK_TREE_BANK_ODB) CLOCK_PORTS=core_clk OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc_bank \
 	  $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/rnc_bank.log 2>&1 || (tail -20 $(CLOCK_TREE_DIR)/rnc_bank.log; exit 1)
 	DESIGN_ODB=$(CLOCK_TREE_TOP_ODB) CLOCK_PORTS="core_clk link_clk" OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc \
+	  CLOCK_POWER=$(CLOCK_TREE_POWER) \
 	  $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/rnc.log 2>&1 || (tail -20 $(CLOCK_TREE_DIR)/rnc.log; exit 1)
-	cat $(CLOCK_TREE_DIR)/rnc_bank.txt $(CLOCK_TREE_DIR)/rnc.txt
+	DESIGN_SPEF=$(CLOCK_TREE_TOP_FINAL)/rnc_slow.spef OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc_slow \
+	  $(call CLOCK_TREE_CORNER_RUN,slow,$(SLOW_CELL_LIBS)) > $(CLOCK_TREE_DIR)/rnc_slow.log 2>&1 \
+	  || (tail -20 $(CLOCK_TREE_DIR)/rnc_slow.log; exit 1)
+	DESIGN_SPEF=$(CLOCK_TREE_TOP_FINAL)/rnc_fast.spef OUT_PREFIX=$(CLOCK_TREE_DIR)/rnc_fast \
+	  $(call CLOCK_TREE_CORNER_RUN,fast,$(FAST_CELL_LIBS)) > $(CLOCK_TREE_DIR)/rnc_fast.log 2>&1 \
+	  || (tail -20 $(CLOCK_TREE_DIR)/rnc_fast.log; exit 1)
+	cat $(addprefix $(CLOCK_TREE_DIR)/,rnc_bank.txt rnc.txt rnc_slow.txt rnc_fast.txt)
+	@test -n "$(CLOCK_TREE_POWER)" || echo "no power classes given (CLOCK_TREE_POWER): clock power not quoted"
 
 clock-trees-bad:
 	mkdir -p $(CLOCK_TREE_DIR)
@@ -245,6 +316,19 @@ clock-trees-bad:
 	fi
 	@grep "no clock port link_clk" $(CLOCK_TREE_DIR)/bad.log
 	@echo "clock_tree_report.tcl stopped on the partition's missing link_clk, as it must"
+	@if DESIGN_SPEF=$(CLOCK_TREE_DIR)/bad_none.spef OUT_PREFIX=$(CLOCK_TREE_DIR)/bad_slow \
+	    $(call CLOCK_TREE_CORNER_RUN,slow,$(SLOW_CELL_LIBS)) > $(CLOCK_TREE_DIR)/bad_slow.log 2>&1; then \
+	  echo "clock_tree_report.tcl timed the slow corner without a SPEF"; exit 1; \
+	fi
+	@grep "no SPEF at $(CLOCK_TREE_DIR)/bad_none.spef" $(CLOCK_TREE_DIR)/bad_slow.log
+	@echo "clock_tree_report.tcl stopped on the slow corner's missing SPEF, as it must"
+	@if DESIGN_ODB=$(CLOCK_TREE_TOP_ODB) CLOCK_PORTS=core_clk OUT_PREFIX=$(CLOCK_TREE_DIR)/bad_power \
+	    CLOCK_POWER=$(CLOCK_TREE_DIR)/bad_none/power_classes.txt \
+	    $(CLOCK_TREE_RUN) > $(CLOCK_TREE_DIR)/bad_power.log 2>&1; then \
+	  echo "clock_tree_report.tcl passed a missing power table"; exit 1; \
+	fi
+	@grep "no power classes at $(CLOCK_TREE_DIR)/bad_none/power_classes.txt" $(CLOCK_TREE_DIR)/bad_power.log
+	@echo "clock_tree_report.tcl stopped on the missing power table, as it must"
 
 # ============================================================================
 # Placed views and timing
