@@ -8,8 +8,9 @@
 # (RNC_PARTITION_TIMING). A register group is clocked at the mean arrival of
 # the registers below its tap. The partitions are brought to the latest one
 # that has no delay cells, and then each register group to the partitions'
-# mean, as near as the cells' step allows. Delay cells go in or come out
-# next to each group's tap. The groups are found by the names that
+# mean, as near as the cells' step and sizes allow, each kind in two
+# passes, since every change loads the trunk a little. Delay cells go in or
+# come out next to each group's tap. The groups are found by the names that
 # clock_trunk.tcl gives the taps; the report goes to the file named by the
 # caller (balance_report).
 
@@ -73,7 +74,16 @@ proc balance::groups {} {
       if {$tap eq "NULL"} {
         error "no clock tap for partition $name"
       }
-      set offset [expr {[arrival $name/core_clk] + $::balance_insertion - [arrival ${name}_clock_tap/A]}]
+      set pin ""
+      foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          set pin "$name/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {$pin eq ""} {
+        error "the clock tap of $name does not drive it"
+      }
+      set offset [expr {[arrival $pin] + $::balance_insertion - [arrival ${name}_clock_tap/A]}]
       lappend groups [list $name partition ${name}_clock_tap/A $offset 1]
     } elseif {[regexp {^clock_tap_(\w+)$} $name -> group]} {
       set registers [registers [[$inst findITerm Y] getNet]]
@@ -111,45 +121,71 @@ proc balance::last_cell {group} {
   return NULL
 }
 
-# Delay cells in or out next to a group's tap while each brings the group
-# nearer the target; returns the change in count.
-proc balance::pad {group target} {
+proc balance::remove_cell {cell} {
+  set found [get_cells -quiet [$cell getName]]
+  if {[llength $found] != 1} {
+    error "delay cell [$cell getName] not found"
+  }
+  remove_buffers $found
+  estimate_parasitics $::balance_estimate
+}
+
+proc balance::add_cell {group} {
   lassign $group name kind reference
+  lassign [[[ord::get_db_block] findITerm $reference] getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $::env(RNC_CLOCK_DELAY_CELL) -load_pins [list $reference] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+  $buffer setLocation $x $y
+  estimate_parasitics $::balance_estimate
+  return $buffer
+}
+
+# Delay cells in or out next to a group's tap while each brings the group
+# nearer the target, a step that does not is undone; then the last delay
+# cell takes the size of RNC_CLOCK_TRIM_CELLS that comes nearest. Returns
+# the change in count.
+proc balance::pad {group target} {
   set clock [clock $group]
   set changed 0
-  while {$clock > $target && [set cell [last_cell $group]] ne "NULL"} {
-    set found [get_cells -quiet [$cell getName]]
-    if {[llength $found] != 1} {
-      error "delay cell [$cell getName] not found"
-    }
-    remove_buffers $found
-    estimate_parasitics $::balance_estimate
-    set new_clock [clock $group]
-    incr changed -1
-    if {$target - $new_clock > $clock - $target} {
-      set clock $new_clock
-      break
+  while {abs($clock - $target) > 0.0 && abs($changed) < 40} {
+    if {$clock > $target} {
+      set cell [last_cell $group]
+      if {$cell eq "NULL"} {
+        break
+      }
+      remove_cell $cell
+      set new_clock [clock $group]
+      if {abs($new_clock - $target) >= abs($clock - $target)} {
+        add_cell $group
+        break
+      }
+      incr changed -1
+    } else {
+      set buffer [add_cell $group]
+      set new_clock [clock $group]
+      if {abs($new_clock - $target) >= abs($clock - $target)} {
+        remove_cell $buffer
+        break
+      }
+      incr changed
     }
     set clock $new_clock
   }
-  lassign [[[ord::get_db_block] findITerm $reference] getAvgXY] found x y
-  while {$clock < $target && $changed >= 0 && $changed < 40} {
-    set buffer [insert_buffer -buffer_cell $::env(RNC_CLOCK_DELAY_CELL) -load_pins [list $reference] \
-      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-    $buffer setLocation $x $y
-    estimate_parasitics $::balance_estimate
-    set new_clock [clock $group]
-    if {$new_clock - $target > $target - $clock} {
-      set found [get_cells -quiet [$buffer getName]]
-      if {[llength $found] != 1} {
-        error "delay cell [$buffer getName] not found"
-      }
-      remove_buffers $found
+  set cell [last_cell $group]
+  if {$cell ne "NULL"} {
+    set best [[$cell getMaster] getName]
+    set best_error [expr {abs([clock $group] - $target)}]
+    foreach name $::env(RNC_CLOCK_TRIM_CELLS) {
+      $cell swapMaster [[ord::get_db] findMaster $name]
       estimate_parasitics $::balance_estimate
-      break
+      set error [expr {abs([clock $group] - $target)}]
+      if {$error < $best_error} {
+        set best $name
+        set best_error $error
+      }
     }
-    set clock $new_clock
-    incr changed
+    $cell swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics $::balance_estimate
   }
   return $changed
 }
@@ -161,7 +197,7 @@ proc balance::run {estimate report_file} {
   set report [open $report_file w]
   puts $report [format "partition insertion delay %.1f ps" $::balance_insertion]
   puts $report [join $::balance_spreads \n]
-  foreach kind {partition registers} {
+  foreach kind {partition partition registers registers} {
     set clocks {}
     set fixed {}
     foreach group $groups {
@@ -185,8 +221,10 @@ proc balance::run {estimate report_file} {
       set before [clock $group]
       set changed [pad $group $target]
       set after [clock $group]
-      puts $report [format "%-10s %5d sinks  clock %6.1f ps, %+3d delay cells, then %6.1f ps (%+5.1f)" \
-        [lindex $group 0] [lindex $group 4] $before $changed $after [expr {$after - $target}]]
+      set cell [last_cell $group]
+      puts $report [format "%-10s %5d sinks  clock %6.1f ps, %+3d delay cells, last %-20s then %6.1f ps (%+5.1f)" \
+        [lindex $group 0] [lindex $group 4] $before $changed \
+        [expr {$cell eq "NULL" ? "none" : [[$cell getMaster] getName]}] $after [expr {$after - $target}]]
     }
   }
   close $report

@@ -170,15 +170,22 @@ proc trunk::pin_xy {iterm} {
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# Each run starts with a buffer at the pin. The south run leaves through
-# the walker strip along its east edge, where no walker logic stands, turns
-# east under the south row's pins and ends at the far bank of the leg. The
-# rise takes the same edge up to channel 2, where the middle run turns east
-# under the middle row's pins and on to the link hub, and the north run
-# goes on up to the north strip and east under the north row's pins. Runs
-# lie in the rows that the halo leaves beside the partitions' clock pins.
+# A root buffer at the pin drives the stem along the walker strip, level
+# with the pin, to its east edge, beside the arbiter, where the runs part.
+# The south run goes down that edge, turns east under the south row's pins
+# and ends at the far bank of the leg. The rise goes up the same edge to
+# channel 2, where the middle run turns east under the middle row's pins
+# and the north run goes on up to the north strip and east under the north
+# row's pins. Runs lie in the rows that the halo leaves beside the
+# partitions' clock pins. The link hub's feed climbs from the south run
+# over bank 6 on M7, with a repeater in the first rows above the south leg;
+# fed from the middle run it took the notch strip's east end, the top's
+# tightest area (runs N5 to N9).
 set trunk::edge_x   [expr {$plan::walker_strip - $::env(RNC_ROWS_HALO_X) - 2.0}]
 set trunk::start_x  [expr {$trunk::pin_x + 1.0}]
+if {$trunk::edge_x < $trunk::start_x + 10.0} {
+  utl::error FLW 875 [format "walker strip's east edge %.1f um too near the clock pin" $trunk::edge_x]
+}
 set trunk::south_y  [expr {[lindex $plan::row_y 0] - $::env(RNC_ROWS_HALO) - 1.0}]
 set trunk::middle_y [expr {[lindex $plan::row_y 1] + $plan::bank_h + $plan::channel_2 / 2.0}]
 set trunk::north_y  [expr {[lindex $plan::row_y 2] + $plan::bank_h + $::env(RNC_ROWS_HALO) + 1.0}]
@@ -188,6 +195,12 @@ foreach iterm $trunk::partitions {
   lassign [trunk::pin_xy $iterm] x y
   set row [expr {$y < [lindex $plan::row_y 1] ? "south" : ($y < [lindex $plan::row_y 2] ? "middle" : "north")}]
   lappend trunk::row_pins($row) [list $x $iterm]
+}
+
+foreach row {south middle north} {
+  if {![info exists trunk::row_pins($row)]} {
+    utl::error FLW 876 "no partition clock pin in the $row row"
+  }
 }
 
 proc trunk::far_x {row} {
@@ -252,19 +265,25 @@ if {[info exists trunk::members(other)]} {
 
 array unset trunk::path
 array unset trunk::spans
-set trunk::path(south) [list $trunk::start_x $trunk::pin_y $trunk::edge_x $trunk::pin_y \
-  $trunk::edge_x $trunk::south_y [trunk::far_x south] $trunk::south_y]
-set trunk::spans(south) [trunk::run clock_trunk_south $trunk::path(south) $trunk::clock_net 0]
+set stem [trunk::buffer clock_trunk_root $trunk::cell $trunk::start_x $trunk::pin_y $trunk::clock_net]
+set trunk::path(south) [list $trunk::edge_x $trunk::pin_y $trunk::edge_x $trunk::south_y \
+  [trunk::far_x south] $trunk::south_y]
+set trunk::spans(south) [trunk::run clock_trunk_south $trunk::path(south) $stem 0]
 
-set trunk::path(rise) [list $trunk::start_x $trunk::pin_y $trunk::edge_x $trunk::pin_y $trunk::edge_x $trunk::middle_y]
-set trunk::spans(rise) [trunk::run clock_trunk_rise $trunk::path(rise) $trunk::clock_net 0]
+set trunk::path(rise) [list $trunk::edge_x $trunk::pin_y $trunk::edge_x $trunk::middle_y]
+set trunk::spans(rise) [trunk::run clock_trunk_rise $trunk::path(rise) $stem 0]
 set rise_end [lindex $trunk::spans(rise) end 0]
 
-set trunk::path(middle) [list $trunk::edge_x $trunk::middle_y $hub_x $trunk::middle_y $hub_x $hub_y]
+set trunk::path(middle) [list $trunk::edge_x $trunk::middle_y [trunk::far_x middle] $trunk::middle_y]
 set trunk::spans(middle) [trunk::run clock_trunk_middle $trunk::path(middle) $rise_end 0]
 set trunk::path(north) [list $trunk::edge_x $trunk::middle_y $trunk::edge_x $trunk::north_y \
   [trunk::far_x north] $trunk::north_y]
 set trunk::spans(north) [trunk::run clock_trunk_north $trunk::path(north) $rise_end 0]
+
+set climb_y [expr {[lindex $plan::link_y 0] + $::env(RNC_ROWS_HALO) + 1.0}]
+set climb_net [trunk::net_near $trunk::path(south) $trunk::spans(south) $hub_x $trunk::south_y]
+set climb_net [trunk::buffer clock_trunk_climb_0 $trunk::cell $hub_x $trunk::south_y $climb_net]
+set climb_net [trunk::buffer clock_trunk_climb_1 $trunk::cell $hub_x $climb_y $climb_net]
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -289,10 +308,9 @@ foreach row {south middle north} {
 # Register taps
 # ----------------------------------------------------------------------------
 # The tree builder builds the trees below the walker strip's tap, fed from
-# the rise where it passes the walker logic, and the link hub's, at the end
-# of the middle run. The balance after the tree puts delay cells ahead of
-# each tap.
-set feeds [list walker [lindex $trunk::spans(rise) 0 0] hub [lindex $trunk::spans(middle) end 0]]
+# the stem, and the link hub's, at the end of its climb. The balance after
+# the tree puts delay cells ahead of each tap.
+set feeds [list walker $stem hub $climb_net]
 set trunk::tap_nets {}
 foreach name {walker hub} {
   set x [set ${name}_x]
@@ -332,7 +350,7 @@ foreach inst $trunk::built {
 # The tree builder builds first below every clock gate, and then below the
 # register taps and link_clk's pin, so that it balances each tap's tree
 # with the time behind the gates already built. Built in one pass, the
-# gated branches of trial K5 came up to 160 ps later than the registers
+# gated branches of trial D3 came up to 160 ps later than the registers
 # on the taps. It leaves the trunk as it is.
 set gated_nets {}
 foreach inst [$trunk::block getInsts] {
@@ -345,14 +363,24 @@ foreach inst [$trunk::block getInsts] {
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
-set clock_nets [concat $trunk::tap_nets [list [[[$trunk::block findBTerm link_clk] getNet] getName]]]
+if {[llength $gated_nets]} {
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+}
+set clock_nets $trunk::tap_nets
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$trunk::block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $trunk::clock_net} {
+      lappend clock_nets [[$bterm getNet] getName]
+    }
+  }
+}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $clock_nets]]
 
 set report [open $::env(REPORTS_DIR)/clock_trunk.txt w]
-puts $report [format "core_clk pin (%.1f, %.1f); runs south %.1f um, rise %.1f um, middle %.1f um, north %.1f um" \
-  $trunk::pin_x $trunk::pin_y [trunk::length $trunk::path(south)] [trunk::length $trunk::path(rise)] \
-  [trunk::length $trunk::path(middle)] [trunk::length [lrange $trunk::path(north) 2 end]]]
+puts $report [format "core_clk pin (%.1f, %.1f); stem %.1f um, runs south %.1f um, rise %.1f um, middle %.1f um, north %.1f um, climb %.1f um" \
+  $trunk::pin_x $trunk::pin_y [expr {$trunk::edge_x - $trunk::start_x}] [trunk::length $trunk::path(south)] [trunk::length $trunk::path(rise)] \
+  [trunk::length $trunk::path(middle)] [trunk::length $trunk::path(north)] [expr {$hub_y - $trunk::south_y}]]
 foreach line $trunk::report {
   puts $report $line
 }

@@ -112,12 +112,13 @@ export POST_DETAIL_PLACE_TCL  = $(RNC_FLOW_DIR)/repair_placed.tcl
 # ----------------------------------------------------------------------------
 # RNC_FLOW_SDC is passed in by rnc.mk, because SDC_FILE is gone by the time
 # post_cts.tcl reads the constraints again. clock_trunk.tcl builds the
-# trunk of core_clk (doc/specification.rst, section 6.1) from repeaters of
+# trunk of core_clk (doc/specification.rst, section 6.5) from repeaters of
 # RNC_TRUNK_CELL at most RNC_TRUNK_STEP um apart, and the register taps of
 # RNC_TAP_CELL below which the tree builder builds, and a tap of
 # RNC_PARTITION_TAP_CELL beside each partition clock pin. The balance
 # after the tree brings the partitions and register groups together with
-# delay cells of RNC_CLOCK_DELAY_CELL.
+# delay cells of RNC_CLOCK_DELAY_CELL, the last of each sized among
+# RNC_CLOCK_TRIM_CELLS.
 export PRE_CTS_TCL                   = $(RNC_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL                  = $(RNC_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING        = 1
@@ -128,6 +129,7 @@ export RNC_PARTITION_TAP_CELL        = BUFx6f_ASAP7_75t_SL
 export RNC_CLOCK_GATE_CELLS          = ICG*
 export RNC_CLOCK_TREE_CELLS          = ^(BUF|INV|ICG)
 export RNC_CLOCK_DELAY_CELL          = BUFx2_ASAP7_75t_L
+export RNC_CLOCK_TRIM_CELLS          = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Timing repair

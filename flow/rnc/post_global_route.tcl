@@ -21,7 +21,7 @@ if {[info exists ::env(RNC_ROUTE_ESTIMATE)]} {
 estimate_parasitics -global_routing
 
 # The clock groups are balanced again on the route's estimate, which reads
-# the trunk's runs up to 30 ps apart from the placement's (trial K6).
+# the trunk's runs up to 30 ps apart from the placement's (trial D4).
 source $::env(RNC_FLOW_DIR)/clock_balance.tcl
 balance::run -global_routing $::env(REPORTS_DIR)/clock_balance_route.txt
 repair_timing_helper
