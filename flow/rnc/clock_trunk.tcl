@@ -170,8 +170,10 @@ proc trunk::pin_xy {iterm} {
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# A root buffer at the pin drives the stem along the walker strip, level
-# with the pin, to its east edge, beside the arbiter, where the runs part.
+# A root buffer just east of the pins' keep-out and the port buffers'
+# column drives the stem along the walker strip, level with the pin, to its
+# east edge, beside the arbiter, where the runs part. At the pin itself the
+# root buffer took the escapes of 29 walker pins beside it (trial D6).
 # The south run goes down that edge, turns east under the south row's pins
 # and ends at the far bank of the leg. The rise goes up the same edge to
 # channel 2, where the middle run turns east under the middle row's pins
@@ -182,7 +184,7 @@ proc trunk::pin_xy {iterm} {
 # fed from the middle run it took the notch strip's east end, the top's
 # tightest area (runs N5 to N9).
 set trunk::edge_x   [expr {$plan::walker_strip - $::env(RNC_ROWS_HALO_X) - 2.0}]
-set trunk::start_x  [expr {$trunk::pin_x + 1.0}]
+set trunk::start_x  [expr {$trunk::pin_x + $plan::pin_escape + $plan::buffer_column + 2.0}]
 if {$trunk::edge_x < $trunk::start_x + 10.0} {
   utl::error FLW 875 [format "walker strip's east edge %.1f um too near the clock pin" $trunk::edge_x]
 }

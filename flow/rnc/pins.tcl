@@ -57,8 +57,10 @@ proc pins::up {names x y {step ""}} {
 }
 
 # A run of pins along a horizontal edge (y fixed) eastwards from x, on M5.
-proc pins::east {names x y} {
-  variable step
+proc pins::east {names x y {step ""}} {
+  if {$step eq ""} {
+    set step $pins::step
+  }
   foreach name $names {
     place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -pin_size {0.024 0.288}
     set x [expr {$x + $step}]
@@ -118,8 +120,11 @@ incr placed [llength $names]
 # ----------------------------------------------------------------------------
 # Test ports, south edge under the walker strip
 # ----------------------------------------------------------------------------
+# Midway along the strip and on every sixth M5 track. From the strip's
+# corner, beside port 0's pins and their buffers, the routed ECO left
+# scan_out or test_mode short of its port in runs C8, D3, D4 and D7.
 set names [concat scan_en test_mode [pins::bits scan_in] [pins::bits scan_out]]
-pins::east $names 2.0 0.0
+pins::east $names [expr {$plan::walker_strip / 2.0}] 0.0 [expr {6 * $pins::track}]
 incr placed [llength $names]
 
 # ----------------------------------------------------------------------------
