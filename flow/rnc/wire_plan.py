@@ -84,14 +84,15 @@ BUDGETS = [
     ("fill_* inputs",       820, "assembler to any bank", 120),
     ("cfg_*",               750, "hub to any bank",        90),
     ("miss_ready",          735, "any bank to arbiter",   150),
-    ("rsp_*",               815, "any bank to port 3",    140 + 135),
+    ("rsp_*",               815, "any bank to port 3",    140),
     ("miss_* outputs",      820, "any bank to arbiter",   150),
     ("fill_ready",          785, "assembler to any bank", 150),
     ("own_req_*, status_*", 805, "any bank to hub",        90),
 ]
-# The response's allowance holds the fan-out of each bank's port valid to the
-# 273 gates of its lane, three buffer levels. Clock OCV: the hub's and a far
-# bank's clocks share only the root, about 520 ps each side at 5%.
+# The lanes gate the responses with select registers of their own, so a
+# bank's port valid drives only the lane's valid chain and needs no
+# allowance for fan-out. Clock OCV: the hub's and a far bank's clocks share
+# only the trunk's root and stem, about 440 ps each side at 5 %, rounded up.
 CLOCK_OCV = 50
 
 # Partition pin farthest along each group's route, from the partition's west
