@@ -48,57 +48,57 @@ set outside [at_mean_arrival core_clk]
 
 # walker slots from the request crossbar
 set slot_inputs [get_ports {req_* own_grant}]
-set_input_delay {*}$outside -max 915 $slot_inputs
+set_input_delay {*}$outside -max 905 $slot_inputs
 set_input_delay {*}$outside -min 0   $slot_inputs
 
 # fill valid through the link side's reset gate
 set fill_valid_inputs [get_ports fill_valid]
-set_input_delay {*}$outside -max 820 $fill_valid_inputs
+set_input_delay {*}$outside -max 815 $fill_valid_inputs
 set_input_delay {*}$outside -min 0   $fill_valid_inputs
 
 # fills from the link hub
 set fill_data_inputs [get_ports {fill_index* fill_gen* fill_ptr* fill_node*}]
-set_input_delay {*}$outside -max 890 $fill_data_inputs
+set_input_delay {*}$outside -max 910 $fill_data_inputs
 set_input_delay {*}$outside -min 0   $fill_data_inputs
 
 # configuration pulses
 set cfg_inputs [get_ports cfg_*]
-set_input_delay {*}$outside -max 750 $cfg_inputs
+set_input_delay {*}$outside -max 775 $cfg_inputs
 set_input_delay {*}$outside -min 0   $cfg_inputs
 
 # miss handshake from the miss-flit arbiter
 set miss_inputs [get_ports miss_ready]
-set_input_delay {*}$outside -max 735 $miss_inputs
+set_input_delay {*}$outside -max 700 $miss_inputs
 set_input_delay {*}$outside -min 0   $miss_inputs
 
 # reset from the partition's register beside it
 set reset_inputs [get_ports core_rst_n]
-set_input_delay {*}$outside -max 505 $reset_inputs
+set_input_delay {*}$outside -max 565 $reset_inputs
 set_input_delay {*}$outside -min 0   $reset_inputs
 
-# response valids, each fanned out to the lane gates of its port
+# response valids into the lanes' valid chains
 set lane_valid_outputs [get_ports rsp_valid*]
-set_output_delay {*}$outside -max 870 $lane_valid_outputs
+set_output_delay {*}$outside -max 920 $lane_valid_outputs
 set_output_delay {*}$outside -min 0   $lane_valid_outputs
 
 # response lanes
 set lane_data_outputs [get_ports {rsp_node* rsp_tag* rsp_retry}]
-set_output_delay {*}$outside -max 815 $lane_data_outputs
+set_output_delay {*}$outside -max 910 $lane_data_outputs
 set_output_delay {*}$outside -min 0   $lane_data_outputs
 
 # miss requests to the miss-flit arbiter
 set miss_outputs [get_ports {miss_valid miss_index* miss_gen* miss_ptr*}]
-set_output_delay {*}$outside -max 820 $miss_outputs
+set_output_delay {*}$outside -max 855 $miss_outputs
 set_output_delay {*}$outside -min 0   $miss_outputs
 
 # fill handshake to the fill assembler
 set fill_outputs [get_ports fill_ready]
-set_output_delay {*}$outside -max 785 $fill_outputs
+set_output_delay {*}$outside -max 800 $fill_outputs
 set_output_delay {*}$outside -min 0   $fill_outputs
 
 # own-slot pushes and status to the hub
 set hub_outputs [get_ports {own_req_* status_*}]
-set_output_delay {*}$outside -max 805 $hub_outputs
+set_output_delay {*}$outside -max 875 $hub_outputs
 set_output_delay {*}$outside -min 0   $hub_outputs
 
 # scan chains
