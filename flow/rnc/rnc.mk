@@ -185,9 +185,10 @@ $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
 # puts a segment's whole coupling on its far node: over sign-off's 100
 # worst endpoints of run C3 the flow read setup up to 24.0 ps faster (W17:
 # +19.7 ps against -4.1 ps on bank 3's rsp_valid[0] to port 0's retry
-# queue), and over its 100 worst slew pins up to 1.59 times lower, so a
-# slew of 200 ps here stays within every pin's limit at sign-off
-# (runs/Q_correlation.rst, make rnc-correlation). It then takes SLVT cells
+# queue), and over its 100 worst slew pins up to 1.59 times lower
+# (runs/Q_correlation.rst, make rnc-correlation). An aim of 200 ps left one
+# net of trial D5 at 341 ps at sign-off against the limit of 320 ps, so
+# the aim is 180 ps. It then takes SLVT cells
 # with slack to spare back to LVT until the top's SLVT share is at most
 # 25 %, seven points inside the specification's 32 %.
 TOP_ECO_SDC    = $(ROOT_DIR)/constraints/func/rnc.sdc
@@ -195,7 +196,7 @@ TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 
 # The ECO routes the nets of the hold buffers that it takes out with the
 # flow's layers and capacity, read from the top's configuration.
 TOP_LAYER_ENV  = $(shell sed -n -E 's/^export (MIN_ROUTING_LAYER|MIN_CLK_ROUTING_LAYER|MAX_ROUTING_LAYER|RNC_PIN_ACCESS|RNC_CLIMB_VIAS) *= */\1=/p' $(TOP_CONFIG))
-TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_WIRING_TCL=$(ECO_WIRING_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0 ECO_MAX_SLEW=200 \
+TOP_ECO_ENV    = ECO_SDC=$(TOP_ECO_SDC) ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_WIRING_TCL=$(ECO_WIRING_TCL) ECO_SETUP_MARGIN=35 ECO_HOLD_MARGIN=5 ECO_SLVT_SHARE=0 ECO_MAX_SLEW=180 \
                  ECO_RECOVER_SETUP=10000 RNC_FLOW_DIR=$(RNC_FLOW_DIR) $(TOP_LAYER_ENV) \
                  ECO_FILL_CELLS="$(TOP_ECO_FILL)" SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(BANK_SLOW_LIB)" \
                  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(BANK_FAST_LIB)" DONT_USE_CELLS="$(TOP_PNR_DONT_USE)" \
