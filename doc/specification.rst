@@ -444,38 +444,50 @@ registers, slow corner, is the lower of 450.0 ps and release 1.1's
 
 The trunk is built by the clock stage's own script before the tree builder
 runs. Its repeaters are SLVT ``BUFx12f``, spaced evenly and at most 110 um
-apart along each run, and every trunk net has the double-spacing rule.
+apart along each run, and every trunk net has the double-spacing rule. A
+root buffer just east of the walker pins' keep-out and their buffers'
+column drives a stem, level with the pin, to the walker strip's east edge,
+beside the arbiter, where the runs part.
 
 ==========  =====================================================  ==========
 Run         Route                                                  Feeds
 ==========  =====================================================  ==========
-south       from the pin east to the walker strip's east edge,     banks 0, 1,
-            down to the south strip, east under the south row's    6 and 7
-            pins to bank 7
-rise        from the pin to the walker strip's east edge and up    walker tap,
-            to channel 2                                           middle and
+south       down the walker strip's east edge to the south strip,  banks 0, 1,
+            east under the south row's pins to bank 7              6 and 7,
+                                                                   climb
+rise        up the walker strip's east edge to channel 2           middle and
                                                                    north runs
-middle      east along channel 2 under the middle row's pins, on   banks 2 and
-            to the link hub through the notch strip                3, hub tap
-north       up the walker strip's east edge to the north strip,    banks 4 and
-            east under the north row's pins                        5
+middle      east along channel 2 under the middle row's pins       banks 2
+                                                                   and 3
+north       on up the walker strip's east edge to the north        banks 4
+            strip, east under the north row's pins                 and 5
+climb       from the south run over bank 6 on M7, with a repeater  hub tap
+            in the link hub's first rows, to the hub's registers
 ==========  =====================================================  ==========
 
 Each partition pin has a tap of its own beside it, an SLVT ``BUFx6f`` on the
 run below, so that the pin sees a sharp edge and the pin's load stays off
 the run. The top's registers and clock gates hang on two taps, an LVT
 ``BUFx12f`` at the middle of the walker strip's registers, fed from the
-rise where it passes them, and one at the middle of the link hub's
-registers, at the end of the middle run. The few registers elsewhere join
-the nearer of the two. The tree builder builds the trees below the two
-taps and below every clock gate, and leaves the trunk as it is.
+stem, and one at the middle of the link hub's registers, at the end of the
+climb. The few registers elsewhere join the nearer of the two. The tree
+builder builds first below every clock gate and then below the two taps,
+so that each tap's tree counts the time behind its gates, and it leaves
+the trunk as it is.
 
-After the tree, the late arrivals at the slow corner are balanced with
-delay cells (LVT ``BUFx2``). Each partition short of the latest one gets
-them ahead of its tap, and then each register group gets them ahead of its
-tap, to come as near as the cells' step allows to the mean of the
-partitions' flops. The clock stage reports the trunk (``clock_trunk.txt``)
-and the balance with its result after repair (``clock_balance.txt``).
+After the tree, and again on the global route's estimate, the late
+arrivals at the slow corner are balanced with delay cells (LVT ``BUFx2``).
+Each partition short of the latest one without delay cells gets them ahead
+of its tap, and then each register group gets them ahead of its tap, to
+come as near as the cells' step allows to the mean of the partitions'
+flops. The last delay cell of each group is then sized among ``BUFx2``,
+``BUFx3``, ``BUFx4`` and ``BUFx4f`` to come nearer still. The clock stage
+reports the trunk (``clock_trunk.txt``) and the balance with its result
+after repair (``clock_balance.txt``), and the global route stage its own
+balance (``clock_balance_route.txt``). The delay cells shrink more than
+the trunk's wire at the fast corner, where the walker strip's registers
+come about 35 ps before the partitions' flops (trial D5); the balance
+does not correct it, and flat timing at the fast corner carries it.
 
 7. Floorplan
 ============

@@ -330,6 +330,26 @@ clock-trees-bad:
 	@grep "no power classes at $(CLOCK_TREE_DIR)/bad_none/power_classes.txt" $(CLOCK_TREE_DIR)/bad_power.log
 	@echo "clock_tree_report.tcl stopped on the missing power table, as it must"
 
+# Insertion delay of core_clk at the top's port registers, slow corner, on
+# the top's final SPEF, against the target of the specification, section
+# 6.5. The check must stop on a limit of 1 ps first.
+CLOCK_INSERTION_LIMIT ?= 450.0
+CLOCK_INSERTION_RUN    = DESIGN_SPEF=$(CLOCK_TREE_TOP_FINAL)/rnc_slow.spef \
+                         $(call CLOCK_TREE_CORNER_RUN,slow,$(SLOW_CELL_LIBS))
+
+.PHONY: clock-insertion
+clock-insertion:
+	mkdir -p $(CLOCK_TREE_DIR)
+	@if CLOCK_INSERTION_LIMIT=1 OUT_PREFIX=$(CLOCK_TREE_DIR)/insertion_bad $(CLOCK_INSERTION_RUN) \
+	    > $(CLOCK_TREE_DIR)/insertion_bad.log 2>&1; then \
+	  echo "clock_tree_report.tcl passed an insertion limit of 1 ps"; exit 1; \
+	fi
+	@grep "limit 1.0 ps: over" $(CLOCK_TREE_DIR)/insertion_bad.log
+	@echo "clock_tree_report.tcl stopped on an insertion limit of 1 ps, as it must"
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) OUT_PREFIX=$(CLOCK_TREE_DIR)/insertion $(CLOCK_INSERTION_RUN) \
+	  > $(CLOCK_TREE_DIR)/insertion.log 2>&1 || (tail -5 $(CLOCK_TREE_DIR)/insertion.log; exit 1)
+	grep "insertion delay at the port registers" $(CLOCK_TREE_DIR)/insertion.txt
+
 # ============================================================================
 # Placed views and timing
 # ============================================================================

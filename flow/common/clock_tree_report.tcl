@@ -823,6 +823,20 @@ foreach port [expr {$corner eq "" ? {} : $::env(CLOCK_PORTS)}] {
       [expr {[info exists missing($kind)] ? $missing($kind) : 0}] $low $mean $high [expr {$high - $low}]]
   }
   say "  registers at ports: D in the fan-out of a data input, or clock pin in the fan-in of an output"
+  # The target on the insertion delay at the port registers, where given
+  if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && $::env(CLOCK_INSERTION_LIMIT) ne ""} {
+    set kind "registers at ports"
+    if {![info exists arrivals($kind)]} {
+      error "no registers at ports to hold to the insertion limit"
+    }
+    set port_mean [expr {[tcl::mathop::+ {*}$arrivals($kind)] / [llength $arrivals($kind)]}]
+    set line [format "%s insertion delay at the port registers %.1f ps, limit %.1f ps" $port $port_mean \
+      $::env(CLOCK_INSERTION_LIMIT)]
+    if {$port_mean > $::env(CLOCK_INSERTION_LIMIT)} {
+      error "$line: over"
+    }
+    say "  $line: met"
+  }
   if {$grouped} {
     say "  register groups by clock pin: $group_edges"
   }
