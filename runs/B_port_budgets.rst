@@ -284,3 +284,32 @@ its partitions carry delay buffers on their clock pins, so the outputs'
 top sides moved by up to 116 ps (``fill_ready``). The budgets were not
 derived again from C11, and the partition was not closed against such
 budgets; the item stays open with these figures.
+
+9. B18: budgets of release 1.3
+==============================
+
+Release 1.3 gives the top a planned clock trunk (run record D1 to D8) and
+the lanes select registers of their own (run F6), so the top's sides moved
+again. The budgets were derived by the rule of section 8 from trial D8,
+the last trial of the trunk, on its own partition (``make flat``, then
+``make port-budgets``, ``func`` at the slow corner):
+
+.. code-block:: text
+
+   group               side   budget ps top side ps  on pin                 flat slack ps  new ps  change
+   slot_inputs         input        915       884.7  u_bank1/req_ptr[25]             45.0     905     -10
+   fill_valid_inputs   input        820       778.5  u_bank4/fill_valid              70.2     815      -5
+   fill_data_inputs    input        890       880.3  u_bank0/fill_node[191]          54.6     910     +20
+   cfg_inputs          input        750       620.4  u_bank0/cfg_resend             305.3     775     +25
+   miss_inputs         input        735       579.2  u_bank0/miss_ready             244.8     700     -35
+   reset_inputs        input        505       478.2  u_bank5/core_rst_n             169.8     565     +60
+   lane_valid_outputs  output       870       893.9  u_bank4/rsp_valid[2]            53.9     920     +50  top side over budget
+   lane_data_outputs   output       815       887.5  u_bank7/rsp_retry               41.9     910     +95  top side over budget
+   miss_outputs        output       820       801.6  u_bank0/miss_valid             105.4     855     +35
+   fill_outputs        output       785       708.1  u_bank0/fill_ready             183.9     800     +15
+   hub_outputs         output       805       840.0  u_bank3/status_idle             69.7     875     +70  top side over budget
+
+The new budgets stand in the partition's SDC, in sign-off's port entries
+and in the wire plan, which passes with them (``make rnc-wire-plan``). The
+release run C12 closes the partition against them and builds the top
+again on that partition; its figures follow in section 10.
