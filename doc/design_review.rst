@@ -248,3 +248,73 @@ be high. The findings are listed below.
      - minor
      - The search checks for a driver first and names the SRAM.
      - ``make check-sram-gates-selftest``, a landing check, which must find all twelve gates on the placed partition and stop on a copy with one SRAM clocked from the port, and does.
+
+5. Review of the top's clock trunk
+==================================
+
+The planned trunk of release 1.3 changes the top's clock plan
+(specification, section 6.5), so it was reviewed against the statement of
+work, the specification and the change before its release run. The review
+recomputed the least insertion delay, walked each run against the
+floorplan, timed the trial's database at both corners and read the
+scripts for their failure cases. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The least insertion delay leaves out the partition pin's tap and the repeaters' spacing of 110 um against the 120 um of the figure, so the plan's own trunk (bank 7's flops at 444.4 ps after the tree in trial D5) leaves the target of 450.0 ps less than one delay cell, and nothing checks the target.
+     - serious
+     - The least stays the floorplan's bound (pin, farthest partition pin, repeated wire, the partition's own insertion); the tap and the spacing are the plan's and must fit in the 10 %. ``make clock-insertion``, part of the top's own checks, holds the port registers to 450.0 ps and was seen to stop on a limit of 1 ps.
+     - Trial D8 (439.4 ps) and the release run C12.
+   * - T2
+     - The balance kept a removed delay cell that took its group further from the target (banks 1 and 6 from +7.6 and +9.0 ps to -10.9 and -10.1 ps on the global route in D5).
+     - serious
+     - A step that does not bring the group nearer is undone, and each kind is balanced twice, since each change loads the trunk a little.
+     - Trial D8's balance after global routing: partitions -8.8 to +6.5 ps of their target, register groups +0.1 and -3.1 ps.
+   * - T3
+     - The balance reads the slow corner alone. Delay cells shrink more than the trunk's wire at the fast corner, where the walker strip's registers come about 35 ps before the partitions' flops (28 ps spread among the partitions).
+     - minor
+     - None in this release; the specification states it. Flat timing at the fast corner carries it.
+     - Flat timing of D8 (hold +8.2 ps at the fast corner) and of C12; the clock-tree report's fast-corner table.
+   * - T4
+     - One delay cell is an 18.5 to 29 ps step, so groups stood up to 9 ps off their target, and the earlier 8 ps bound between the partitions and the top's registers was dropped.
+     - minor
+     - The last delay cell of each group is sized among four buffers.
+     - Trial D8, as T2.
+   * - T5
+     - Separate root buffers for the south run and the rise left the partitions and the walker tap sharing only the port, and the floorplan's zero minimum budgets rested on reconvergence credit of a shared tree.
+     - minor
+     - One root buffer and a shared stem to the walker strip's east edge; minimum budgets stay 0 and flat hold is the check.
+     - Flat timing of D8 and C12 at the fast corner.
+   * - T6
+     - Two buffers and two wires under the double-spacing rule covered the same 56 um from the pin, and two more stood at the same point in channel 2.
+     - minor
+     - One root and one stem; the middle and north runs keep a first repeater each, since one buffer could not drive both within the slew limit.
+     - The trunk report of D8 (``clock_trunk.txt``).
+   * - T7
+     - The middle run turned down at the hub's x, which a hub centroid east of the notch corner would put in the notch.
+     - minor
+     - The hub is fed by a climb from the south run over bank 6, which also keeps the clock off the notch strip's east end, the top's tightest area in runs N5 to N9.
+     - Trials D6 to D8.
+   * - T8
+     - The text put the rise where no walker logic stands, while the arbiter's region holds it, the walker tap and its delay cells.
+     - minor
+     - Text corrected: the stem ends beside the arbiter.
+     - Specification, section 6.5.
+   * - T9
+     - A row without partition pins stopped the script with a bare Tcl error, no clock gates would have run the tree builder on every clock, ``link_clk`` and the partition pin's name were written in, and the north run's length was misprinted.
+     - minor
+     - Stops with a message of its own, the first pass only where gates exist, other clocks and the partition pins found by query, the length corrected.
+     - The trunk report of D8.
+   * - T10
+     - The trials that the scripts cite had no run records.
+     - minor
+     - Run record D1 to D8.
+     - ``runs/D_clock_trunk.rst``.
