@@ -144,7 +144,7 @@ N8    rnc          global route         +37.1     0           +10.0       10 edg
 N9    rnc          global route         +8.3      0           +10.0       8 edges        n/a      220,581      S_walker_south_end.rst
 N10   rnc          detailed route       n/a       n/a         n/a         15 edges       268      220,581      S_walker_south_end.rst
 D1    rnc          clock tree           n/a       n/a         n/a         n/a            n/a      220,581      D_clock_trunk.rst
-D2    rnc          clock tree           +128.0    0           n/a         n/a            n/a      220,581      D_clock_trunk.rst
+D2    rnc          clock tree           n/a       n/a         n/a         n/a            n/a      220,581      D_clock_trunk.rst
 D3    rnc          final stage, failed  +51.6     0           +1.0        7 edges        n/a      220,581      D_clock_trunk.rst
 D4    rnc          final stage, failed  +12.1     0           -14.3       1 edge         n/a      220,581      D_clock_trunk.rst
 D5    rnc          routed ECO           +36.4     0           +5.2        10 edges       268      220,581      D_clock_trunk.rst
