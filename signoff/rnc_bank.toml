@@ -69,7 +69,8 @@ output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
-# The valids of the fills and of the responses have budgets of their own.
+# The valids of the fills and of the responses, and the responses' retry
+# flag, have budgets of their own.
 [[timing.port]]
 name      = "fill_valid"
 input_ns  = [0.0, 0.815]
@@ -113,9 +114,16 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 45.0
 
 [[timing.port]]
-name      = "rsp_*"
+name      = "rsp_retry"
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.910]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 45.0
+
+[[timing.port]]
+name      = "rsp_*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.890]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 45.0
 

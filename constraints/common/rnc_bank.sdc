@@ -43,8 +43,8 @@ set outside [at_mean_arrival core_clk]
 # Each budget is the longest time that the routed top takes outside the
 # partition on any pin of its group, plus half the group's worst slack in flat
 # timing, both at the slow corner, to the nearest 5 ps. The valid bits of the
-# fills and of the lanes have budgets of their own, because no budget shared
-# with their data leaves both sides a margin.
+# fills and of the lanes, and the lanes' retry flag, have budgets of their
+# own, because no budget shared with their data leaves both sides a margin.
 
 # walker slots from the request crossbar
 set slot_inputs [get_ports {req_* own_grant}]
@@ -82,9 +82,14 @@ set_output_delay {*}$outside -max 920 $lane_valid_outputs
 set_output_delay {*}$outside -min 0   $lane_valid_outputs
 
 # response lanes
-set lane_data_outputs [get_ports {rsp_node* rsp_tag* rsp_retry}]
-set_output_delay {*}$outside -max 910 $lane_data_outputs
+set lane_data_outputs [get_ports {rsp_node* rsp_tag*}]
+set_output_delay {*}$outside -max 890 $lane_data_outputs
 set_output_delay {*}$outside -min 0   $lane_data_outputs
+
+# response retry flag, through the lanes' retry gates to the trackers
+set lane_retry_outputs [get_ports rsp_retry]
+set_output_delay {*}$outside -max 910 $lane_retry_outputs
+set_output_delay {*}$outside -min 0   $lane_retry_outputs
 
 # miss requests to the miss-flit arbiter
 set miss_outputs [get_ports {miss_valid miss_index* miss_gen* miss_ptr*}]

@@ -84,7 +84,7 @@ BUDGETS = [
     ("fill_* inputs",       815, "assembler to any bank", 120),
     ("cfg_*",               775, "hub to any bank",        90),
     ("miss_ready",          700, "any bank to arbiter",   150),
-    ("rsp_*",               910, "any bank to port 3",    140),
+    ("rsp_*",               890, "any bank to port 3",    140),
     ("miss_* outputs",      855, "any bank to arbiter",   150),
     ("fill_ready",          800, "assembler to any bank", 150),
     ("own_req_*, status_*", 875, "any bank to hub",        90),
