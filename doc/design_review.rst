@@ -161,8 +161,8 @@ review of the new plan itself, each with its failing case.
    * - F6
      - The response of the north row reaches port 3 over 701 um, and each bank's port valid fans out to 273 lane gates (at least three buffer levels); with clock OCV the path uses the whole 710 ps budget, not 481 ps as first counted. The trial routes' worst path is this one.
      - serious
-     - Budget table recounted over every bank with the fan-out and OCV terms; gating each lane from registers beside its segments that hold the port scheduled at the grant would take the valid out of the path (a change of the top's RTL, not made).
-     - Wire plan, section 6 (margin 0 ps); trial routes V5 and W2 (worst path). In run C3 it is still the worst path at sign-off, +37.5 ps from bank 3's rsp_valid[0] to port 0's response queue after the routed ECO, and flat timing reads +58.6 ps on the lane outputs with 862.4 ps outside the partition against the budget of 710 ps. The partition's budgets now give the response valids 890 ps and the data 810 ps (run B16), so the partition closes against what the top takes; the top's worst path of the release run C6 runs from bank 5's rsp_valid[1] to port 1's response queue at +49.9 ps between registers. The RTL change was not made, so the margin rests on the ECO's repair (open).
+     - Each lane segment gates its banks' node and tag with select registers of its own, loaded one edge ahead from the slot tracker's bank of the slot due (specification, section 3.6; run F6), so a bank's port valid drives only the lane's valid chain and retry gate. Before it, the gating from registers beside the segments was recorded here as a change of the top's RTL not made, and the margin rested on the routed ECO's repair.
+     - Trial D8 at placement, before any routed repair: the worst path through a bank's ``rsp_valid``, bank 5's to port 0's response queue, keeps +139.3 ps against the top's setup margin of 20 ps, with a fan-out of 1 or 2 at every stage; the locked bench, equivalence, coverage and mutants of run F6; the release run C12.
    * - F7
      - The slot route started at the arbiter, level with channel 2, and left out the 155 um from port 0's register to it; with it the margin was about +40 ps before OCV.
      - serious
