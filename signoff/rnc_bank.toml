@@ -80,7 +80,7 @@ load_ff   = 4.0
 
 [[timing.port]]
 name      = "fill_*"
-input_ns  = [0.0, 0.910]
+input_ns  = [0.0, 0.890]
 output_ns = [0.0, 0.800]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0

@@ -58,7 +58,7 @@ set_input_delay {*}$outside -min 0   $fill_valid_inputs
 
 # fills from the link hub
 set fill_data_inputs [get_ports {fill_index* fill_gen* fill_ptr* fill_node*}]
-set_input_delay {*}$outside -max 910 $fill_data_inputs
+set_input_delay {*}$outside -max 890 $fill_data_inputs
 set_input_delay {*}$outside -min 0   $fill_data_inputs
 
 # configuration pulses
