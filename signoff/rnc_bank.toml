@@ -57,23 +57,22 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL ti
 # -----------------------------------------------------------------------------
 [[timing.port]]
 name      = "req_*"
-input_ns  = [0.0, 0.905]
+input_ns  = [0.0, 0.915]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "own_grant"
-input_ns  = [0.0, 0.905]
+input_ns  = [0.0, 0.915]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
-# The valids of the fills and of the responses, and the responses' retry
-# flag, have budgets of their own.
+# The valids of the fills and of the responses have budgets of their own.
 [[timing.port]]
 name      = "fill_valid"
-input_ns  = [0.0, 0.815]
+input_ns  = [0.0, 0.820]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
@@ -81,27 +80,27 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "fill_*"
 input_ns  = [0.0, 0.890]
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.785]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "cfg_*"
-input_ns  = [0.0, 0.775]
+input_ns  = [0.0, 0.750]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "miss_*"
-input_ns  = [0.0, 0.700]
-output_ns = [0.0, 0.855]
+input_ns  = [0.0, 0.735]
+output_ns = [0.0, 0.820]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "core_rst_n"
-input_ns  = [0.0, 0.565]
+input_ns  = [0.0, 0.505]
 output_ns = [0.0, 0.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
@@ -109,35 +108,28 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "rsp_valid*"
 input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.920]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 45.0
-
-[[timing.port]]
-name      = "rsp_retry"
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.910]
+output_ns = [0.0, 0.870]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 45.0
 
 [[timing.port]]
 name      = "rsp_*"
 input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.890]
+output_ns = [0.0, 0.815]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 45.0
 
 [[timing.port]]
 name      = "own_req_*"
 input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.875]
+output_ns = [0.0, 0.805]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = "status_*"
 input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.875]
+output_ns = [0.0, 0.805]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 

@@ -43,17 +43,17 @@ set outside [at_mean_arrival core_clk]
 # Each budget is the longest time that the routed top takes outside the
 # partition on any pin of its group, plus half the group's worst slack in flat
 # timing, both at the slow corner, to the nearest 5 ps. The valid bits of the
-# fills and of the lanes, and the lanes' retry flag, have budgets of their
-# own, because no budget shared with their data leaves both sides a margin.
+# fills and of the lanes have budgets of their own, because no budget shared
+# with their data leaves both sides a margin.
 
 # walker slots from the request crossbar
 set slot_inputs [get_ports {req_* own_grant}]
-set_input_delay {*}$outside -max 905 $slot_inputs
+set_input_delay {*}$outside -max 915 $slot_inputs
 set_input_delay {*}$outside -min 0   $slot_inputs
 
 # fill valid through the link side's reset gate
 set fill_valid_inputs [get_ports fill_valid]
-set_input_delay {*}$outside -max 815 $fill_valid_inputs
+set_input_delay {*}$outside -max 820 $fill_valid_inputs
 set_input_delay {*}$outside -min 0   $fill_valid_inputs
 
 # fills from the link hub
@@ -63,47 +63,42 @@ set_input_delay {*}$outside -min 0   $fill_data_inputs
 
 # configuration pulses
 set cfg_inputs [get_ports cfg_*]
-set_input_delay {*}$outside -max 775 $cfg_inputs
+set_input_delay {*}$outside -max 750 $cfg_inputs
 set_input_delay {*}$outside -min 0   $cfg_inputs
 
 # miss handshake from the miss-flit arbiter
 set miss_inputs [get_ports miss_ready]
-set_input_delay {*}$outside -max 700 $miss_inputs
+set_input_delay {*}$outside -max 735 $miss_inputs
 set_input_delay {*}$outside -min 0   $miss_inputs
 
 # reset from the partition's register beside it
 set reset_inputs [get_ports core_rst_n]
-set_input_delay {*}$outside -max 565 $reset_inputs
+set_input_delay {*}$outside -max 505 $reset_inputs
 set_input_delay {*}$outside -min 0   $reset_inputs
 
 # response valids into the lanes' valid chains
 set lane_valid_outputs [get_ports rsp_valid*]
-set_output_delay {*}$outside -max 920 $lane_valid_outputs
+set_output_delay {*}$outside -max 870 $lane_valid_outputs
 set_output_delay {*}$outside -min 0   $lane_valid_outputs
 
 # response lanes
-set lane_data_outputs [get_ports {rsp_node* rsp_tag*}]
-set_output_delay {*}$outside -max 890 $lane_data_outputs
+set lane_data_outputs [get_ports {rsp_node* rsp_tag* rsp_retry}]
+set_output_delay {*}$outside -max 815 $lane_data_outputs
 set_output_delay {*}$outside -min 0   $lane_data_outputs
-
-# response retry flag, through the lanes' retry gates to the trackers
-set lane_retry_outputs [get_ports rsp_retry]
-set_output_delay {*}$outside -max 910 $lane_retry_outputs
-set_output_delay {*}$outside -min 0   $lane_retry_outputs
 
 # miss requests to the miss-flit arbiter
 set miss_outputs [get_ports {miss_valid miss_index* miss_gen* miss_ptr*}]
-set_output_delay {*}$outside -max 855 $miss_outputs
+set_output_delay {*}$outside -max 820 $miss_outputs
 set_output_delay {*}$outside -min 0   $miss_outputs
 
 # fill handshake to the fill assembler
 set fill_outputs [get_ports fill_ready]
-set_output_delay {*}$outside -max 800 $fill_outputs
+set_output_delay {*}$outside -max 785 $fill_outputs
 set_output_delay {*}$outside -min 0   $fill_outputs
 
 # own-slot pushes and status to the hub
 set hub_outputs [get_ports {own_req_* status_*}]
-set_output_delay {*}$outside -max 875 $hub_outputs
+set_output_delay {*}$outside -max 805 $hub_outputs
 set_output_delay {*}$outside -min 0   $hub_outputs
 
 # scan chains

@@ -80,14 +80,14 @@ WIRE_PS_PER_UM = 0.55                    # repeated wire at the slow corner
 # tighter one where valid and data have their own), the
 # longest route, and the top's logic on it (clock to output, gates, setup).
 BUDGETS = [
-    ("req_*, own_grant",    905, "port 0 to any bank",    290),
-    ("fill_* inputs",       815, "assembler to any bank", 120),
-    ("cfg_*",               775, "hub to any bank",        90),
-    ("miss_ready",          700, "any bank to arbiter",   150),
-    ("rsp_*",               890, "any bank to port 3",    140),
-    ("miss_* outputs",      855, "any bank to arbiter",   150),
-    ("fill_ready",          800, "assembler to any bank", 150),
-    ("own_req_*, status_*", 875, "any bank to hub",        90),
+    ("req_*, own_grant",    915, "port 0 to any bank",    290),
+    ("fill_* inputs",       820, "assembler to any bank", 120),
+    ("cfg_*",               750, "hub to any bank",        90),
+    ("miss_ready",          735, "any bank to arbiter",   150),
+    ("rsp_*",               815, "any bank to port 3",    140),
+    ("miss_* outputs",      820, "any bank to arbiter",   150),
+    ("fill_ready",          785, "assembler to any bank", 150),
+    ("own_req_*, status_*", 805, "any bank to hub",        90),
 ]
 # The lanes gate the responses with select registers of their own, so a
 # bank's port valid drives only the lane's valid chain and needs no
