@@ -309,7 +309,34 @@ the last trial of the trunk, on its own partition (``make flat``, then
    fill_outputs        output       785       708.1  u_bank0/fill_ready             183.9     800     +15
    hub_outputs         output       805       840.0  u_bank3/status_idle             69.7     875     +70  top side over budget
 
-The new budgets stand in the partition's SDC, in sign-off's port entries
-and in the wire plan, which passes with them (``make rnc-wire-plan``). The
-release run C12 closes the partition against them and builds the top
-again on that partition; its figures follow in section 10.
+These budgets were put in the partition's SDC, in sign-off's port entries
+and in the wire plan for run C12 (section 10).
+
+10. C12: B18 not kept
+=====================
+
+Run C12 closed the partition against B18 three times. At 910 ps on the
+response data the node outputs missed by 4.3 to 14.2 ps, because their
+flops are clocked 23 ps after the partition's mean, while the retry flag
+kept +35.2 ps; the retry flag then got a budget of its own (910 ps) and
+the node and tag 890 ps. At 910 ps on the fill data the second build
+missed hold at the fast corner by up to 9.2 ps on 226 fill inputs, whose
+setup left the hold repair no room; the fill data went back to 890 ps.
+The third build passed its whole sign-off (setup +16.1 ps, hold +8.5 ps),
+but two figures of the release moved with it:
+
+=========================================  ==============  ==============
+Figure                                     B17 (C11, D8)   B18 (C12)
+=========================================  ==============  ==============
+partition's own insertion delay, slow      187.5 ps        210.2 ps
+partition power on the workload            30.72 mW        30.87 mW
+top's port registers, slow (own check)     439.4 ps (D8)   463.1 ps
+=========================================  ==============  ==============
+
+The tighter output budgets upsized the output flops (``SDFHx4`` on the
+response nodes), which costs 0.15 mW a partition, 1.2 mW at the top, and
+the partition's tree came out 23 ps deeper, which the top's registers
+follow. Both targets of the release (the top's power no higher than
+264.7 mW and the insertion delay within 450.0 ps) rank above the budgets,
+so B17's budgets stand, and the partition is the one of runs K6 and D8.
+The top's sides over B17 are listed with the release run's figures.
