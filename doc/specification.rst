@@ -467,10 +467,13 @@ climb       from the south run over bank 6 on M7, with a repeater  hub tap
 
 Each partition pin has a tap of its own beside it, an SLVT ``BUFx6f`` on the
 run below, so that the pin sees a sharp edge and the pin's load stays off
-the run. The top's registers and clock gates hang on two taps, an LVT
-``BUFx12f`` at the middle of the walker strip's registers, fed from the
-stem, and one at the middle of the link hub's registers, at the end of the
-climb. The few registers elsewhere join the nearer of the two. The tree
+the run. The top's registers and clock gates hang on taps of LVT
+``BUFx12f``: one at the middle of the walker strip's registers, fed from
+the stem, one at the middle of the link hub's registers, at the end of the
+climb, and one for the south strip's registers under each partition of the
+south row (the lanes' select registers and the banks' reset registers),
+fed from the south run above them. The few registers elsewhere join the
+nearest tap. The tree
 builder builds first below every clock gate and then below the two taps,
 so that each tap's tree counts the time behind its gates, and it leaves
 the trunk as it is.

@@ -216,7 +216,9 @@ foreach iterm $trunk::sinks {
 }
 
 # Register sinks by region: the link hub east of the partition columns and
-# above the south leg, the walker strip and the rest.
+# above the south leg, the walker strip, the south strip under each
+# partition of the south row (the lanes' select registers and the banks'
+# reset registers), and the rest.
 array unset trunk::members
 foreach iterm $trunk::sinks {
   lassign [trunk::pin_xy $iterm] x y
@@ -224,6 +226,17 @@ foreach iterm $trunk::sinks {
     lappend trunk::members(hub) $iterm
   } elseif {$x < $plan::walker_strip} {
     lappend trunk::members(walker) $iterm
+  } elseif {$y < [lindex $plan::row_y 0]} {
+    set nearest ""
+    set best 1e9
+    foreach pin $trunk::row_pins(south) {
+      lassign $pin pin_x pin_iterm
+      if {abs($x - $pin_x) < $best} {
+        set best [expr {abs($x - $pin_x)}]
+        set nearest [[$pin_iterm getInst] getName]
+      }
+    }
+    lappend trunk::members(strip_$nearest) $iterm
   } else {
     lappend trunk::members(other) $iterm
   }
@@ -247,21 +260,34 @@ proc trunk::centroid {iterms} {
 }
 
 # The hub's tap stands at the middle of its registers, kept inside the
-# notch strip where that falls in the notch. The few registers elsewhere
-# join the nearer of the two taps.
-lassign [trunk::centroid $trunk::members(walker)] walker_x walker_y
-lassign [trunk::centroid $trunk::members(hub)] hub_x hub_y
+# notch strip where that falls in the notch, and each tap of the south
+# strip at the middle of its registers. The few registers elsewhere join
+# the nearest tap.
+array unset trunk::tap_xy
+foreach group [array names trunk::members] {
+  if {$group ne "other"} {
+    set trunk::tap_xy($group) [trunk::centroid $trunk::members($group)]
+  }
+}
+lassign $trunk::tap_xy(hub) hub_x hub_y
 if {$hub_x > $plan::notch_x - 2.0 && $hub_y > $plan::notch_y} {
   set hub_x [expr {$plan::notch_x - 2.0}]
+  set trunk::tap_xy(hub) [list $hub_x $hub_y]
 }
 if {[info exists trunk::members(other)]} {
   foreach iterm $trunk::members(other) {
     lassign [trunk::pin_xy $iterm] x y
-    if {abs($x - $walker_x) + abs($y - $walker_y) < abs($x - $hub_x) + abs($y - $hub_y)} {
-      lappend trunk::members(walker) $iterm
-    } else {
-      lappend trunk::members(hub) $iterm
+    set nearest ""
+    set best 1e9
+    foreach group [array names trunk::tap_xy] {
+      lassign $trunk::tap_xy($group) tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $group
+      }
     }
+    lappend trunk::members($nearest) $iterm
   }
 }
 
@@ -310,20 +336,23 @@ foreach row {south middle north} {
 # Register taps
 # ----------------------------------------------------------------------------
 # The tree builder builds the trees below the walker strip's tap, fed from
-# the stem, and the link hub's, at the end of its climb. The balance after
-# the tree puts delay cells ahead of each tap.
-set feeds [list walker $stem hub $climb_net]
+# the stem, the link hub's, at the end of its climb, and each tap of the
+# south strip, fed from the south run above it. The balance after the tree
+# puts delay cells ahead of each tap.
 set trunk::tap_nets {}
-foreach name {walker hub} {
-  set x [set ${name}_x]
-  set y [set ${name}_y]
-  set tap_net [trunk::buffer clock_tap_$name $::env(RNC_TAP_CELL) $x $y [dict get $feeds $name]]
+foreach name [lsort [array names trunk::tap_xy]] {
+  lassign $trunk::tap_xy($name) x y
+  switch -glob $name {
+    walker  { set feed $stem }
+    hub     { set feed $climb_net }
+    strip_* { set feed [trunk::net_near $trunk::path(south) $trunk::spans(south) $x $trunk::south_y] }
+  }
+  set tap_net [trunk::buffer clock_tap_$name $::env(RNC_TAP_CELL) $x $y $feed]
   foreach iterm $trunk::members($name) {
     trunk::move_pin $iterm $tap_net
   }
   lappend trunk::tap_nets [$tap_net getName]
-  lappend trunk::taps [list $name registers clock_tap_$name $trunk::members($name)]
-  lappend trunk::report [format "tap %-8s %5d sinks, at (%6.1f, %6.1f)" $name [llength $trunk::members($name)] $x $y]
+  lappend trunk::report [format "tap %-16s %5d sinks, at (%6.1f, %6.1f)" $name [llength $trunk::members($name)] $x $y]
 }
 
 # ----------------------------------------------------------------------------
