@@ -345,6 +345,27 @@ every gate, so the SRAMs see every shift edge as they did before the gates.
 In capture (``test_mode`` = 1, ``scan_en`` = 0), each gate follows its
 enable as in ``func``.
 
+The pseudo-LRU bits, the replay queue and the own-slot FIFO's entries load
+only under an enable, and each group is clocked through a gate on exactly
+that enable, so it holds the same values as on the free clock. Their
+pointers, counters and flags have a synchronous reset or load in every
+cycle, and stay on the free clock, as does the replay cursor, whose seven
+flip-flops would not pay for a gate. The gates are given below. Like the
+SRAM gates, they open on ``scan_en`` in ``shift``.
+
+==============================  ===============================  ==================================
+Gate                            Registers                        Enable
+==============================  ===============================  ==================================
+``u_plru.g_group[g].u_gate``,   pseudo-LRU bits of sets 8g to    ``late_root_q`` with
+g = 0 to 7                      8g + 7, 24 each                  ``late_set_q[5:3]`` = g
+``u_replay.u_queue_gate``       replay queue, 64                 ``start`` (``t_fill_q``)
+``u_own_fifo.u_gate``           mirror entries, 56               ``push``
+==============================  ===============================  ==================================
+
+Every pseudo-LRU update writes the root bit, so its flag opens the group's
+gate. The FIFO push is decoded in the same cycle, a few gates deep, from
+the grant register and the registers of the FIFO and its push sources.
+
 6.2 Resets
 ----------
 

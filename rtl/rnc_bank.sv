@@ -570,6 +570,7 @@ module rnc_bank
 
   rnc_bank_plru u_plru (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .lookup_set (req_ptr_q[8:3]),
     .touch      (hit | t_fill_q),
     .clear      (t_sweep_q),
@@ -609,6 +610,7 @@ module rnc_bank
   ) u_replay (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (t_fill_q),
     .start_entry (t_entry_q),
     .entry       (replay_entry),
@@ -641,6 +643,7 @@ module rnc_bank
   ) u_own_fifo (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .sweep_request  (sweep_request),
     .sweep_set      (sweep_set),
     .sweep_accept   (sweep_accept),

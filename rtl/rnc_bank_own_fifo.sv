@@ -9,6 +9,7 @@ module rnc_bank_own_fifo
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // push sources, highest priority first
   input  logic                 sweep_request,
@@ -76,11 +77,20 @@ module rnc_bank_own_fifo
   end
 
   // mirror entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      kind_q[write_q]    <= push_kind;
-      payload_q[write_q] <= push_payload;
-    end
+  // The gate opens on the push itself, a few gates of credit and priority
+  // behind the registers of this FIFO and of the push sources.
+  logic entry_clk;
+
+  rnc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    kind_q[write_q]    <= push_kind;
+    payload_q[write_q] <= push_payload;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module rnc_bank_plru
   import rnc_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
 
   // stage I read
   input  logic [SET_W-1:0] lookup_set,
@@ -24,7 +25,7 @@ module rnc_bank_plru
 
   // Bit 0 picks the half (1 for ways 2 and 3), bit 1 the way within ways 0
   // and 1, bit 2 the way within ways 2 and 3. Every bit points at the victim.
-  logic [2:0]       bits_q [SETS];
+  logic [2:0]       set_bits [SETS];
   logic [2:0]       lookup_bits;
   logic [2:0]       t_bits_q;
 
@@ -59,25 +60,45 @@ module rnc_bank_plru
     late_set_q        <= update_set;
   end
 
-  always_ff @(posedge clk) begin
-    for (int set = 0; set < SETS; set++) begin
-      if (late_set_q == SET_W'(set)) begin
-        if (late_root_q) begin
+  // set groups
+  // Every update writes the root bit, so the root flag alone opens the gate
+  // of the written set's group, and the group's sets decode only the low
+  // bits of the set.
+  localparam int GROUP_SETS = 8;
+
+  for (genvar group = 0; group < SETS / GROUP_SETS; group++) begin : g_group
+    logic       group_clk;
+    logic [2:0] bits_q [GROUP_SETS];
+
+    rnc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (late_root_q & (late_set_q[SET_W-1:3] == (SET_W-3)'(group))),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int set = 0; set < GROUP_SETS; set++) begin
+        if (late_set_q[2:0] == 3'(set)) begin
           bits_q[set][0] <= late_root_value_q;
-        end
-        if (late_low_q) begin
-          bits_q[set][1] <= late_pair_value_q;
-        end
-        if (late_high_q) begin
-          bits_q[set][2] <= late_pair_value_q;
+          if (late_low_q) begin
+            bits_q[set][1] <= late_pair_value_q;
+          end
+          if (late_high_q) begin
+            bits_q[set][2] <= late_pair_value_q;
+          end
         end
       end
+    end
+
+    for (genvar set = 0; set < GROUP_SETS; set++) begin : g_set
+      assign set_bits[GROUP_SETS*group + set] = bits_q[set];
     end
   end
 
   // stage I read, with bypass of the delayed write and then of stage T
   always_comb begin
-    lookup_bits = bits_q[lookup_set];
+    lookup_bits = set_bits[lookup_set];
     if (late_set_q == lookup_set) begin
       if (late_root_q) begin
         lookup_bits[0] = late_root_value_q;

@@ -10,6 +10,7 @@ module rnc_bank_replay
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // entry whose fill write has executed
   input  logic                    start,
@@ -53,10 +54,22 @@ module rnc_bank_replay
   assign payload = {last, entry, cursor};
   assign busy    = request;
 
+  // queue and cursor
+  // The cursor's seven flip-flops would not pay for a gate of their own.
+  logic queue_clk;
+
+  rnc_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_q[write_q] <= start_entry;
+  end
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      queue_q[write_q] <= start_entry;
-    end
     if (accept) begin
       cursor_q <= cursor_next;
     end

@@ -151,6 +151,10 @@ D5    rnc          routed ECO           +36.4     0           +5.2        10 edg
 D6    rnc          final stage, failed  +37.4     0           -2.2        94 edges       n/a      220,581      D_clock_trunk.rst
 D7    rnc          final stage, failed  +60.2     0           -0.0        247 edges      n/a      220,581      D_clock_trunk.rst
 D8    rnc          routed ECO           +41.0     0           +8.5        24 edges       268      220,581      D_clock_trunk.rst
+G7a   rnc_bank     whole sign-off       -24.4     -0.11       +7.6        0              0        10,524       G7_register_gates.rst
+G7b   rnc_bank     global route         -3.3      n/a         n/a         1              n/a      10,524       G7_register_gates.rst
+G7c   rnc_bank     final stage          -13.8     -0.01       +3.1        0              n/a      10,524       G7_register_gates.rst
+G7    rnc_bank     whole sign-off       +6.9      0           +8.2        0              0        10,524       G7_register_gates.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size

@@ -20,15 +20,15 @@ rnc_bank,bench_hit_latency_cycles,6
 rnc_bank,bench_hit_nodes_per_cycle,3.18
 rnc_bank,bench_workload_end_ns,2199.2
 rnc_bank,bench_workload_start_ns,1259.3
-rnc_bank,cell_area_um2,2964.62
+rnc_bank,cell_area_um2,2896.1
 rnc_bank,core_area_um2,10366.6
 rnc_bank,die_area_um2,10524.2
 rnc_bank,excepted_endpoints,0
 rnc_bank,exceptions,3
-rnc_bank,hold_slack_ns,0.003406
+rnc_bank,hold_slack_ns,0.002284
 rnc_bank,period_ns,1.111
-rnc_bank,power_mw,30.7176
-rnc_bank,setup_slack_ns,0.013682
-rnc_bank,synth_cells,13276
-rnc_bank,timed_endpoints,23714
-rnc_bank,wire_length_um,133777
+rnc_bank,power_mw,30.4612
+rnc_bank,setup_slack_ns,0.018035
+rnc_bank,synth_cells,12916
+rnc_bank,timed_endpoints,23744
+rnc_bank,wire_length_um,128886

@@ -472,13 +472,13 @@ module check #(
     for (int set = 0; set < 64; set++) begin
       if (plru_window) begin
         if (7'(set) < cleared)
-          same_plru &= original.u_plru.bits_q[set] == 3'b000;
+          same_plru &= original.u_plru.set_bits[set] == 3'b000;
         if (7'(order(6'(set))) < cleared)
-          same_plru &= mutant.u_plru.bits_q[set] == 3'b000;
+          same_plru &= mutant.u_plru.set_bits[set] == 3'b000;
         if (!mixed_q && 7'(set) >= cleared && 7'(order(6'(set))) >= cleared)
-          same_plru &= original.u_plru.bits_q[set] == mutant.u_plru.bits_q[set];
+          same_plru &= original.u_plru.set_bits[set] == mutant.u_plru.set_bits[set];
       end else begin
-        same_plru &= original.u_plru.bits_q[set] == mutant.u_plru.bits_q[set];
+        same_plru &= original.u_plru.set_bits[set] == mutant.u_plru.set_bits[set];
       end
     end
 
@@ -625,7 +625,7 @@ module check #(
       same_power_up &= original.u_own_fifo.kind_q[slot] == mutant.u_own_fifo.kind_q[slot]
                        && original.u_own_fifo.payload_q[slot] == mutant.u_own_fifo.payload_q[slot];
     for (int set = 0; set < 64; set++)
-      same_power_up &= original.u_plru.bits_q[set] == mutant.u_plru.bits_q[set];
+      same_power_up &= original.u_plru.set_bits[set] == mutant.u_plru.set_bits[set];
     for (int way = 0; way < 4; way++)
       same_power_up &= content[0][way] == content[1][way];
   end

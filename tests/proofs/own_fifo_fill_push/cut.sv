@@ -53,6 +53,7 @@ endmodule
 (* blackbox *)
 module rnc_bank_plru (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic [5:0] lookup_set,
   input  logic       touch,
   input  logic       clear,

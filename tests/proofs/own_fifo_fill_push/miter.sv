@@ -36,7 +36,7 @@ module miter #(
   logic        empty         [2];
 
   rnc_bank_own_fifo u_design (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .sweep_request (sweep_request), .sweep_set (sweep_set), .sweep_accept (sweep_accept[0]),
     .fill_request (fill_request), .fill_accept (fill_accept[0]),
     .replay_request (replay_request), .replay_port (replay_port), .replay_payload (replay_payload),
@@ -47,7 +47,7 @@ module miter #(
   );
 
   rnc_bank_own_fifo_mutant u_mutant (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .sweep_request (sweep_request), .sweep_set (sweep_set), .sweep_accept (sweep_accept[1]),
     .fill_request (fill_request), .fill_accept (fill_accept[1]),
     .replay_request (replay_request), .replay_port (replay_port), .replay_payload (replay_payload),
