@@ -70,21 +70,29 @@ proc balance::groups {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
-      set tap [$block findInst ${name}_clock_tap]
-      if {$tap eq "NULL"} {
-        error "no clock tap for partition $name"
-      }
+      # The partition's clock pin: the one on the trunk's side, behind its
+      # tap, its delay cells or a run's last repeater.
       set pin ""
-      foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-        if {[$iterm getInst] eq $inst} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(clock_trunk_|u_bank\d+_clock_)} [[$driver getInst] getName]]} {
           set pin "$name/[[$iterm getMTerm] getName]"
         }
       }
       if {$pin eq ""} {
-        error "the clock tap of $name does not drive it"
+        error "no clock pin of partition $name on the trunk"
       }
-      set offset [expr {[arrival $pin] + $::balance_insertion - [arrival ${name}_clock_tap/A]}]
-      lappend groups [list $name partition ${name}_clock_tap/A $offset 1]
+      if {[$block findInst ${name}_clock_tap] ne "NULL"} {
+        set reference ${name}_clock_tap/A
+      } else {
+        set reference $pin
+      }
+      set offset [expr {[arrival $pin] + $::balance_insertion - [arrival $reference]}]
+      lappend groups [list $name partition $reference $offset 1]
     } elseif {[regexp {^clock_tap_(\w+)$} $name -> group]} {
       set registers [registers [[$inst findITerm Y] getNet]]
       set count [llength $registers]
