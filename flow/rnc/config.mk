@@ -87,9 +87,12 @@ export SCAN_NOT_LAST       = *_sync.stage1_q*
 # the supply mesh. The router takes out the supply straps itself; the
 # adjustments take out M2's pin access in the cell rows and the via stacks
 # of the wires that turn between layers (doc/floorplan.rst, section 5.1).
-# The wire plan counts with the same figures.
+# The wire plan counts with the same figures. Clock nets that reach no
+# register or partition, the trunk and the trees' upper levels, stay on M6
+# and M7, the layers of the trunk's plan; with M4 and M5 open to them the
+# global route put bank 7's clock 16 ps later (trial D9).
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 export RNC_PIN_ACCESS        = 0.5
 export RNC_CLIMB_VIAS        = 0.1
