@@ -465,7 +465,8 @@ registers, slow corner, is the lower of 450.0 ps and release 1.1's
 
 The trunk is built by the clock stage's own script before the tree builder
 runs. Its repeaters are SLVT ``BUFx12f``, spaced evenly and at most 110 um
-apart along each run, and every trunk net has the double-spacing rule. A
+apart along each run, and every trunk net has the double-spacing rule and
+is routed on M6 and M7 alone, as are the trees' upper levels. A
 root buffer just east of the walker pins' keep-out and their buffers'
 column drives a stem, level with the pin, to the walker strip's east edge,
 beside the arbiter, where the runs part.

@@ -44,6 +44,10 @@ D7    root buffer east of the pins' keep-out and the port buffers'   ECO stopped
       column                                                         ``scan_out[5]``, ``test_mode``
 D8    test ports moved from the walker strip's corner to its         final stage reached, ECO
       middle, on every sixth M5 track                                setup +41.0 ps, hold +8.5 ps
+D9    on D8's placed database, the clock stage and global route of   bank 7's clock 458.6 ps at
+      the release's trunk (taps for the south strip's registers),    the global route with M4 to
+      with the clock nets that reach no register on M4 to M7 and     M7, 442.5 ps with M6 and M7
+      then on M6 and M7 only
 ====  =============================================================  =============================
 
 2. What the trials showed
@@ -70,6 +74,13 @@ at the global route after a balance on the placement). The balance is
 therefore run again after global routing, before the repair there; in D5
 and D8 it brought the partitions within 15 ps and each register group
 within 4 ps of their mean.
+
+The global route may put a clock net on any layer from its lowest clock
+layer up. With M4 and M5 open, the trunk's runs came out up to 22 ps
+slower at the global route from one build to the next, on the same
+trunk (D8: 436.8 ps at bank 7, D9: 458.6 ps). With the clock nets that
+reach no register held to M6 and M7, the layers of the plan and of the
+least insertion delay, D9 read 442.5 ps.
 
 A root buffer at the pin (D6) stood in the pins' keep-out, on the
 escapes of the walker pins beside ``core_clk``, and the routed ECO left 29
@@ -119,4 +130,4 @@ of B18 were derived from D8 (runs/B_port_budgets.rst, section 9).
 D1 to D4, D6 and D7 did not reach the final stage or were stopped after
 it. D5's top went through a whole sign-off, which was superseded by D8
 and is not recorded as a release. D8 was not signed off; its figures are
-the flow's. The release run of this trunk is C12.
+the flow's. The release runs of this trunk are recorded in runs/C12_clean_checkout.rst.
