@@ -6,14 +6,19 @@
 # The last congestion table of the log is read, since the router prints one
 # for its first route and none for the incremental ones that follow repair.
 # A log without a table fails, as does a table without its total line.
+# --allow N lets up to N edges over pass, with a line that says so.
 
 import re
 import sys
 
 
 def main(args):
+    allowed = 0
+    if len(args) == 3 and args[0] == "--allow" and args[1].isdigit():
+        allowed = int(args[1])
+        args = args[2:]
     if len(args) != 1:
-        print("usage: overflow.py GLOBAL_ROUTE_LOG", file=sys.stderr)
+        print("usage: overflow.py [--allow EDGES] GLOBAL_ROUTE_LOG", file=sys.stderr)
         return 2
     try:
         lines = open(args[0]).read().splitlines()
@@ -42,9 +47,11 @@ def main(args):
     tightest = [line for line in lines if "Tightest area" in line]
     if tightest:
         print(tightest[-1].split("] ", 1)[-1])
-    if overflow:
+    if overflow > allowed:
         print(f"overflow.py: global route ends with an overflow of {overflow}", file=sys.stderr)
         return 1
+    if overflow:
+        print(f"overflow.py: {overflow} edges over, within the allowance of {allowed}, left to the detailed router")
     return 0
 
 

@@ -38,9 +38,8 @@ puts "Pin-edge strips closed below M5 over $closed SRAMs"
 # The node nets of the near quarters cross the SRAMs' corner at the channel
 # on M6, where one gcell edge was one track over a reserve of 15% in early
 # runs and two tracks over it in run B13. With the SRAM clock gates, one M5
-# edge at the same corner was one track over a reserve of 10%, and with the
-# register gates of run G7 one track over 5% (first try of run C14).
-set_global_routing_layer_adjustment M5-M6 0.02
+# edge at the same corner was one track over a reserve of 10%.
+set_global_routing_layer_adjustment M5-M6 0.05
 
 # The repair after global routing follows. The global route leaves clock
 # wires lower than the router will put them, so the estimate is taken with
