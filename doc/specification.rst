@@ -460,8 +460,16 @@ least insertion delay at the top's registers                409.1 ps
 
 The farthest register group, the link hub, lies 418 um from the pin, so a
 partition pin binds. The target for the insertion delay at the top's port
-registers, slow corner, is the lower of 450.0 ps and release 1.1's
-477.7 ps, which is 450.0 ps. Double width was not measured and is not used.
+registers, slow corner, is the lower of 110 % of the least and release
+1.1's 477.7 ps, which with release 1.2's partition is 450.0 ps. Double
+width was not measured and is not used.
+
+The least holds the partition's own insertion delay, so it follows the
+partition: 221.6 ps of trunk and port plus the mean over the partition's
+flops in its final timing report. The register gates of run G7 deepen the
+partition's tree to 202.9 ps (run C14), which gives a least of 424.5 ps and
+a target of 467.0 ps. ``make clock-insertion`` reads the partition's figure
+from its own build and holds the port registers to the target so derived.
 
 The trunk is built by the clock stage's own script before the tree builder
 runs. Its repeaters are SLVT ``BUFx12f``, spaced evenly and at most 110 um

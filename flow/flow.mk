@@ -337,8 +337,12 @@ clock-trees-bad:
 
 # Insertion delay of core_clk at the top's port registers, slow corner, on
 # the top's final SPEF, against the target of the specification, section
-# 6.5. The check must stop on a limit of 1 ps first.
-CLOCK_INSERTION_LIMIT ?= 450.0
+# 6.5: the lower of release 1.1's 477.7 ps and 110 % of the least insertion
+# delay, the trunk's repeated wire and the port's driving cell (221.6 ps)
+# plus the partition's own insertion delay. The check must stop on a limit
+# of 1 ps first.
+CLOCK_INSERTION_BOUND  = CLOCK_INSERTION_WIRE=221.6 CLOCK_INSERTION_CAP=477.7 \
+                         CLOCK_PARTITION_TIMING=$(BANK_DIR)/timing/final_func.txt
 CLOCK_INSERTION_RUN    = DESIGN_SPEF=$(CLOCK_TREE_TOP_FINAL)/rnc_slow.spef \
                          $(call CLOCK_TREE_CORNER_RUN,slow,$(SLOW_CELL_LIBS))
 
@@ -351,7 +355,7 @@ clock-insertion:
 	fi
 	@grep "limit 1.0 ps: over" $(CLOCK_TREE_DIR)/insertion_bad.log
 	@echo "clock_tree_report.tcl stopped on an insertion limit of 1 ps, as it must"
-	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) OUT_PREFIX=$(CLOCK_TREE_DIR)/insertion $(CLOCK_INSERTION_RUN) \
+	$(CLOCK_INSERTION_BOUND) OUT_PREFIX=$(CLOCK_TREE_DIR)/insertion $(CLOCK_INSERTION_RUN) \
 	  > $(CLOCK_TREE_DIR)/insertion.log 2>&1 || (tail -5 $(CLOCK_TREE_DIR)/insertion.log; exit 1)
 	grep "insertion delay at the port registers" $(CLOCK_TREE_DIR)/insertion.txt
 

@@ -823,7 +823,22 @@ foreach port [expr {$corner eq "" ? {} : $::env(CLOCK_PORTS)}] {
       [expr {[info exists missing($kind)] ? $missing($kind) : 0}] $low $mean $high [expr {$high - $low}]]
   }
   say "  registers at ports: D in the fan-out of a data input, or clock pin in the fan-in of an output"
-  # The target on the insertion delay at the port registers, where given
+  # The target on the insertion delay at the port registers, where given:
+  # a limit of its own, or the specification's bound, the lower of a cap and
+  # 110 % of the trunk's least wire and port delay plus the partition's own
+  # insertion delay from its final timing report.
+  if {[info exists ::env(CLOCK_INSERTION_WIRE)] && $::env(CLOCK_INSERTION_WIRE) ne ""} {
+    set handle [open $::env(CLOCK_PARTITION_TIMING)]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^slow\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s} $text -> partition_insertion]} {
+      error "no slow-corner insertion delay in $::env(CLOCK_PARTITION_TIMING)"
+    }
+    set least [expr {$::env(CLOCK_INSERTION_WIRE) + $partition_insertion}]
+    set ::env(CLOCK_INSERTION_LIMIT) [format %.1f [expr {min($::env(CLOCK_INSERTION_CAP), 1.1 * $least)}]]
+    say [format "  least insertion delay %.1f ps + partition's own %.1f ps = %.1f ps" \
+      $::env(CLOCK_INSERTION_WIRE) $partition_insertion $least]
+  }
   if {[info exists ::env(CLOCK_INSERTION_LIMIT)] && $::env(CLOCK_INSERTION_LIMIT) ne ""} {
     set kind "registers at ports"
     if {![info exists arrivals($kind)]} {
