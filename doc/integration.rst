@@ -70,7 +70,9 @@ notch edge. The north edge and the east edge carry no signal pin.
 
 The table below gives the pins of each edge in order, with bit 0 of a bus
 first. Positions are pin centres along the edge, read from the PINS section
-of the final DEF of run C2.
+of the final DEF of run C2; the test ports, placed anew in release 1.3,
+follow from the pin script's rule (every sixth M5 track from the middle of
+the walker strip).
 
 ===========  =====  ===========  =====  ==========================================  =========  =========  ========
 Edge         Layer  Edge at um   Pins   Pins, in order                              First um   Last um    Pitch um
@@ -83,7 +85,7 @@ notch south  M5     y 166.050    68     ``link_clk``, ``link_rst_n``,           
                                         ``link_in_flit`` (64), eastwards
 notch west   M4     x 332.100    66     ``link_out_valid``, ``link_out_ready``,     y 186.060  y 195.420  0.144
                                         ``link_out_flit`` (64), northwards
-south        M5     y 0.000      18     ``scan_en``, ``test_mode``, ``scan_in``     x 1.980    x 4.428    0.144
+south        M5     y 0.000      18     ``scan_en``, ``test_mode``, ``scan_in``     x 30.012   x 34.908   0.288
                                         (8), ``scan_out`` (8), eastwards
 ===========  =====  ===========  =====  ==========================================  =========  =========  ========
 
@@ -151,8 +153,9 @@ the pin's layer and track, and join it at the end that lies on the edge.
 3.3 Test ports
 --------------
 
-The test ports lie on the south edge under the walker strip, from x 1.980
-um to 4.428 um, as the first table of this section gives.
+The test ports lie on the south edge under the middle of the walker strip,
+from x 30.012 um to 34.908 um, on every sixth M5 track, as the first table
+of this section gives. Release 1.2 placed them from x 1.980 um to 4.428 um.
 
 4. Partition sites
 ==================
@@ -239,47 +242,49 @@ Clock          Period     Period     Uncertainty
 
 The insertion delay and skew at the top's port registers are given below
 for each corner, from the ``clocks`` check of the top's sign-off report of
-run C11. The insertion delay is the mean clock arrival at the port
+run C15. The insertion delay is the mean clock arrival at the port
 registers of that clock (1,661 for ``core_clk`` and 599 for ``link_clk``),
 and the skew is the largest distance from that mean among them. In shift
 mode, where ``scan_en`` is free, the ``clocks`` check counts more port
-registers (9,811 for ``core_clk`` and 625 for ``link_clk``), and the skew
-among them reaches 13.5 ps (``link_clk``, fast corner).
+registers (9,843 for ``core_clk`` and 625 for ``link_clk``), and the skew
+among them reaches 46.2 ps (``core_clk``, fast corner).
 
 =============  =======  ===============  =========
 Clock          Corner   Insertion delay  Port skew
 =============  =======  ===============  =========
-``core_clk``   slow     592.1 ps         7.7 ps
-``core_clk``   typical  453.0 ps         5.7 ps
-``core_clk``   fast     373.6 ps         5.4 ps
-``link_clk``   slow     180.0 ps         3.9 ps
-``link_clk``   typical  131.0 ps         2.9 ps
-``link_clk``   fast     103.4 ps         2.8 ps
+``core_clk``   slow     420.9 ps         7.8 ps
+``core_clk``   typical  312.4 ps         11.1 ps
+``core_clk``   fast     250.6 ps         14.9 ps
+``link_clk``   slow     226.3 ps         9.0 ps
+``link_clk``   typical  170.5 ps         9.2 ps
+``link_clk``   fast     140.3 ps         11.5 ps
 =============  =======  ===============  =========
 
-The insertion delay of ``core_clk`` grew by 114 ps at the slow corner
-from release 1.1 (run C6: 477.7 ps), because the tree builder made a
-deeper tree with fewer buffers on the layout of release 1.2.
+``core_clk`` is carried by a planned trunk from its pin (specification,
+section 6.5). Its insertion delay fell by 171 ps at the slow corner from
+release 1.2 (run C11: 592.1 ps), and lies below the specification's bound
+of 450.0 ps, derived from the floorplan with release 1.2's partition, and
+of 467.0 ps, derived with this release's partition.
 
-Inside the top, each partition's ``core_clk`` pin is a sink of the top's
-tree, which balances the partition's own insertion delay against the top's
-registers, and a partition clocked more than 8 ps ahead of the top's
-registers gets a delay buffer on its pin. The partition's figures of run
-C11 are given below. The first two columns come from the ``clocks`` check
-of its sign-off report, where the insertion delay is the mean arrival at
-the 903 registers behind its ports and the port skew is the largest
-distance from that mean among them. The last two come from the partition
-flow's timing table of its final stage, over all 4,252 flops, where the
-skew is the latest arrival less the earliest.
+Inside the top, each partition's ``core_clk`` pin is driven by a tap of
+the trunk, and delay cells ahead of the nearer partitions' taps bring
+every partition's flops to the latest one's time, and the top's register
+groups to the partitions' mean. The partition's figures of run C15 are
+given below. The first two columns come from the ``clocks`` check of its
+sign-off report, where the insertion delay is the mean arrival at the 903
+registers behind its ports and the port skew is the largest distance from
+that mean among them. The last two come from the partition flow's timing
+table of its final stage, over all 4,252 flops, where the skew is the
+latest arrival less the earliest.
 
 =======  ===============  =========  ===============  ==========
 Corner   Insertion delay  Port skew  Mean arrival,    Skew, all
          at port                     all flops        flops
          registers
 =======  ===============  =========  ===============  ==========
-slow     185.2 ps         18.0 ps    187.5 ps         33.7 ps
-typical  136.5 ps         16.6 ps    137.8 ps         30.1 ps
-fast     110.2 ps         16.5 ps    111.0 ps         28.4 ps
+slow     201.2 ps         15.7 ps    202.9 ps         28.5 ps
+typical  145.6 ps         10.5 ps    146.7 ps         19.3 ps
+fast     114.2 ps         7.8 ps     114.9 ps         14.4 ps
 =======  ===============  =========  ===============  ==========
 
 The timing models carry each level's insertion delay as its clock tree

@@ -1,6 +1,6 @@
-=====================================
-C12 and C13: clean runs of release 1.3
-=====================================
+=========================================
+C12 to C15: clean runs of release 1.3
+=========================================
 
 Each run is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
 the commit named, with an empty build folder, on this machine's default
@@ -40,6 +40,46 @@ row (specification, section 6.5).
 2. C13
 ======
 
-C13 (commit e434853) builds the partition of runs K6 and D8 again (its
+C13 (commit e434853) built the partition of runs K6 and D8 again (its
 insertion delay 187.5 ps, 636 of 2,908 hold buffers out, setup +11.5 ps
-and hold +3.4 ps in the flow) and the top with the south strip's taps.
+and hold +3.4 ps in the flow) and passed its sign-off, and built the top
+with the south strip's taps. Its global route put bank 7's clock at
+458.6 ps, 22 ps later than D8's on the same trunk, and the top's own cells
+of C12 (19.36 mW) with eight such partitions would have drawn about
+265.0 mW. The run was stopped in the top's ECO, and the trunk's clock nets
+were held to M6 and M7 (run record D1 to D9, trial D9) and the partition's
+register gates added (run record G7).
+
+3. C14
+======
+
+C14 (commit 8acdc38, its third try) carries the register gates. Its first
+two tries stopped after the partition's global route, with one M5 edge
+over beside two neighbouring north-edge pins that no layer reserve
+changed; the partition's global route may now end with up to two edges
+over, which the detailed router settled. Both levels passed their whole
+sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS rnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rnc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   port_skew/func/SS/core_clk: 0.007822 ns (at most 0.05555), mean 0.4209; 0 of 1661 port registers over
+
+=============================================  ==============  ==============
+Figure                                         ``rnc_bank``    ``rnc``
+=============================================  ==============  ==============
+setup slack, worst mode and corner             +21.0 ps        +46.1 ps
+hold slack, worst mode and corner              +3.0 ps         +9.7 ps
+power on the workload                          30.31 mW        261.6 mW
+insertion delay at the port registers, slow    201.2 ps        420.9 ps
+static drop                                    0.261 %         1.116 %
+=============================================  ==============  ==============
+
+The register gates deepened the partition's tree: its flops come
+187.0 to 215.5 ps after its pin (mean 202.9 ps, C11: 187.5 ps). The
+top's own insertion check read the flow's extraction with the late derate,
+455.2 ps at the port registers where sign-off reads 420.9 ps, and held it
+to a fixed 450.0 ps; it now derives its bound from the partition that the
+top is built on, as the specification does (467.0 ps for this partition),
+and passes on C14's build.

@@ -173,3 +173,48 @@ buffers rose from C6's 2,713 because its port budgets now give the top
 more of the period and its SRAM clocks stand behind gates; the input
 ports' padding is that of sign-off's rules (section 2).
 
+
+6. Release 1.3
+==============
+
+The tables give the hold buffers of release 1.3's run C15 beside C11's,
+counted as in section 5: the top's by ``flow/rnc/hold_report.tcl`` on the
+final DEF and sign-off's fast-corner SPEF, the partition's by ``make
+hold-causes-rnc_bank`` on its final database, which now reads both
+corners (run record K6).
+
+============================  ==========  ==========
+Top, path through the buffer  C11 (1.2)   C15 (1.3)
+============================  ==========  ==========
+input port to flop D          1,818       1,857
+input port to flop SE         7           0
+partition output to flop SI   0           1
+top flop to flop D            67          21
+top flop to flop SI           251         304
+total                         2,143       2,183
+============================  ==========  ==========
+
+============================  ==========  ==========  ===================
+Partition, path through it    C11 (1.2)   C15 (1.3)   C15, keeps 10 ps
+                                                      taken out together
+============================  ==========  ==========  ===================
+flop to flop SI               1,688       1,364       64
+input port to flop D          1,007       822         2
+flop to SRAM input            153         0           0
+flop to flop D                54          0           0
+input port to flop SI         6           5           0
+total                         2,908       2,191       66
+============================  ==========  ==========  ===================
+
+The partition's routed hold ECO took 573 buffers out for good in C15 and
+put back those whose loads fell under 10 ps on the routed wires; the 66
+that the report still prices as removable together are of that kind (run
+record K6, 77 on C11's route). The top's buffers did not fall with the
+shallower tree. Its walker inputs, which sign-off times from the port with
+no common path, still need about the same padding: the port registers sit
+on the walker tap's tree, 420.9 ps after the pin at the slow corner and
+250.6 ps at the fast one, where the late and early derates of the input's
+launch and the register's capture still take about 25 ps. The port
+registers' skew at the fast corner rose from 5.4 to 14.9 ps, so the
+earliest of them need more. Every top buffer left failed the routed ECO's
+test, as in release 1.2.

@@ -172,3 +172,39 @@ partitions, 1.3 mW less than C6's, because the tree builder made a deeper
 tree with fewer buffers at the top and the partition's SRAM clock buffers
 gave way to the gates; no tree was rebuilt for power.
 
+
+7. Release 1.3
+==============
+
+Release 1.3's run C15 (commit 5c76d10; the same databases as C14) was
+split the same way, beside C11, in mW on the workload at the typical
+corner.
+
+==============  =======  =======  ==========  =============  =======  =======  =======
+Level           Run      Clock    Sequential  Combinational  Macro    Total    Leakage
+==============  =======  =======  ==========  =============  =======  =======  =======
+``rnc_bank``    C11      1.147    2.273       1.429          25.868   30.718   1.601
+``rnc_bank``    C15      1.082    1.946       1.410          25.868   30.306   1.606
+``rnc``         C11      2.086    3.932       12.935         245.741  264.694  0.137
+``rnc``         C15      2.462    4.039       12.633         242.445  261.579  0.167
+==============  =======  =======  ==========  =============  =======  =======  =======
+
+=========================  ============  ============  ==============  ==============
+Source, top with its       C11           C15           ``rnc_bank``,   ``rnc_bank``,
+partitions                                             C11             C15
+=========================  ============  ============  ==============  ==============
+tree buffers, inverters    10.333        10.216        1.036           0.976
+clock gates                0.926         0.899         0.110           0.106
+register clock pins        17.220        14.583        1.897           1.562
+SRAM clock pins            79.055        79.055        9.882           9.882
+all clock power            107.535       104.754       12.925          12.526
+=========================  ============  ============  ==============  ==============
+
+The planned trunk costs the top's own tree 0.37 mW more than C11's
+(2.41 against 2.04 mW, 949 tree cells against 617): the repeaters, the
+delay cells that balance the nearer partitions and register groups, and
+the trees below each clock gate built on their own. The partition's
+register gates of run G7 take 0.34 mW a partition off the register clock
+pins, 2.7 mW at the top, so the top draws 261.6 mW, 3.1 mW under release
+1.2's 264.7 mW. With C11's partitions, C15's own cells (19.13 mW) would
+have made 264.9 mW, over that figure.

@@ -151,10 +151,17 @@ D5    rnc          routed ECO           +36.4     0           +5.2        10 edg
 D6    rnc          final stage, failed  +37.4     0           -2.2        94 edges       n/a      220,581      D_clock_trunk.rst
 D7    rnc          final stage, failed  +60.2     0           -0.0        247 edges      n/a      220,581      D_clock_trunk.rst
 D8    rnc          routed ECO           +41.0     0           +8.5        24 edges       268      220,581      D_clock_trunk.rst
+D9    rnc          global route         -35.9     -0.13       +10.0       26 edges       n/a      220,581      D_clock_trunk.rst
 G7a   rnc_bank     whole sign-off       -24.4     -0.11       +7.6        0              0        10,524       G7_register_gates.rst
 G7b   rnc_bank     global route         -3.3      n/a         n/a         1              n/a      10,524       G7_register_gates.rst
 G7c   rnc_bank     final stage          -13.8     -0.01       +3.1        0              n/a      10,524       G7_register_gates.rst
 G7    rnc_bank     whole sign-off       +6.9      0           +8.2        0              0        10,524       G7_register_gates.rst
+C12   rnc_bank     make signoff         +16.1     0           +8.5        0              0        10,524       C12_clean_checkout.rst
+C12   rnc          sign-off, stopped    +40.5     0           +5.0        29 edges       270      220,581      C12_clean_checkout.rst
+C13   rnc_bank     make signoff         +11.5     0           +3.4        0              0        10,524       C12_clean_checkout.rst
+C13   rnc          routed ECO, stopped  n/a       n/a         n/a         n/a            n/a      220,581      C12_clean_checkout.rst
+C14   rnc_bank     make signoff         +21.0     0           +3.0        1 edge         0        10,524       C12_clean_checkout.rst
+C14   rnc          make signoff         +46.1     0           +9.7        10 edges       270      220,581      C12_clean_checkout.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
