@@ -124,7 +124,43 @@ three output groups: the response valids 893.9 ps (870), the response data
 and retry 887.5 ps (815) and the hub outputs 840.0 ps (805). The budgets
 of B18 were derived from D8 (runs/B_port_budgets.rst, section 9).
 
-5. What was not run
+5. The tree before and after
+============================
+
+``make clock-trees`` read the top of release 1.2's run C11 and of run C14,
+whose databases C15 builds again, with the power classes of each run's
+sign-off. Insertion delay is the late arrival with the 5 % late derate on
+each level's final SPEF, which reads about 30 ps above sign-off's own
+figure (C11: 619.0 against 592.1 ps, C15: 455.2 against 420.9 ps).
+
+==============================================  ==============  ==============
+Figure                                          C11             C14, C15
+==============================================  ==============  ==============
+stages to the partitions' pins                  10 to 11        7 to 10
+stages to the walker strip's registers          16 to 18        19 to 20
+stages to the link hub's registers              17 to 18        15 to 16
+tree cells driving a single load                169             244
+insertion at the port registers, slow           619.0 ps        455.2 ps
+insertion at the partitions' flops, slow        627.4 ps        460.1 ps
+skew over every sink, slow                      39.6 ps         28.3 ps
+insertion at the port registers, fast           386.8 ps        266.3 ps
+skew over every sink, fast                      31.3 ps         53.9 ps
+largest clock slew, slow and fast               66.4, 60.2 ps   70.0, 62.9 ps
+clock slew at sign-off's typical corner         35.0 ps         28.1 ps
+top's own tree power, typical                   2.04 mW         2.41 mW
+==============================================  ==============  ==============
+
+The trunk takes the partitions' pins three stages nearer the port. The
+walker strip's registers now stand behind the stem, their delay cells
+and a tap's tree, so they pass more stages than before. Of the 244 cells
+that drive a single load, 69 are the clock gates, 55 are SLVT
+``BUFx12f`` (the trunk's repeaters among them), and 100 are ``BUFx2`` to
+``BUFx4f``, most of them the delay cells; before, the tree builder's own
+chains made up the 100 buffers and inverters of that kind. At the fast corner the skew over every sink grew,
+since the delay cells shrink more than the trunk's wire (design review,
+finding T3).
+
+6. What was not run
 ===================
 
 D1 to D4, D6 and D7 did not reach the final stage or were stopped after
