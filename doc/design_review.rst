@@ -162,7 +162,7 @@ review of the new plan itself, each with its failing case.
      - The response of the north row reaches port 3 over 701 um, and each bank's port valid fans out to 273 lane gates (at least three buffer levels); with clock OCV the path uses the whole 710 ps budget, not 481 ps as first counted. The trial routes' worst path is this one.
      - serious
      - Each lane segment gates its banks' node and tag with select registers of its own, loaded one edge ahead from the slot tracker's bank of the slot due (specification, section 3.6; run F6), so a bank's port valid drives only the lane's valid chain and retry gate. Before it, the gating from registers beside the segments was recorded here as a change of the top's RTL not made, and the margin rested on the routed ECO's repair.
-     - Trial D8 at placement, before any routed repair: the worst path through a bank's ``rsp_valid``, bank 5's to port 0's response queue, keeps +139.3 ps against the top's setup margin of 20 ps, with a fan-out of 1 or 2 at every stage; the locked bench, equivalence, coverage and mutants of run F6; the release run C12.
+     - Trial D8 at placement, before any routed repair: the worst path through a bank's ``rsp_valid``, bank 5's to port 0's response queue, keeps +139.3 ps against the top's setup margin of 20 ps, with a fan-out of 1 or 2 at every stage; the locked bench, equivalence, coverage and mutants of run F6; the release run C15, whose placed top keeps +156.1 ps on the same paths.
    * - F7
      - The slot route started at the arbiter, level with channel 2, and left out the 155 um from port 0's register to it; with it the margin was about +40 ps before OCV.
      - serious
@@ -272,7 +272,7 @@ scripts for their failure cases. The findings are listed below.
      - The least insertion delay leaves out the partition pin's tap and the repeaters' spacing of 110 um against the 120 um of the figure, so the plan's own trunk (bank 7's flops at 444.4 ps after the tree in trial D5) leaves the target of 450.0 ps less than one delay cell, and nothing checks the target.
      - serious
      - The least stays the floorplan's bound (pin, farthest partition pin, repeated wire, the partition's own insertion); the tap and the spacing are the plan's and must fit in the 10 %. ``make clock-insertion``, part of the top's own checks, holds the port registers to 450.0 ps and was seen to stop on a limit of 1 ps.
-     - Trial D8 (439.4 ps) and the release run C12.
+     - Trial D8 (439.4 ps on the check) and the release run C15: 420.9 ps at sign-off, 455.2 ps on the check against its bound of 467.0 ps.
    * - T2
      - The balance kept a removed delay cell that took its group further from the target (banks 1 and 6 from +7.6 and +9.0 ps to -10.9 and -10.1 ps on the global route in D5).
      - serious
@@ -282,7 +282,7 @@ scripts for their failure cases. The findings are listed below.
      - The balance reads the slow corner alone. Delay cells shrink more than the trunk's wire at the fast corner, where the walker strip's registers come about 35 ps before the partitions' flops (28 ps spread among the partitions).
      - minor
      - None in this release; the specification states it. Flat timing at the fast corner carries it.
-     - Flat timing of D8 (hold +8.2 ps at the fast corner) and of C12; the clock-tree report's fast-corner table.
+     - Flat timing of D8 (hold +8.2 ps at the fast corner) and of the release run C15; the clock-tree report's fast-corner table (run record D1 to D9, section 5). Open.
    * - T4
      - One delay cell is an 18.5 to 29 ps step, so groups stood up to 9 ps off their target, and the earlier 8 ps bound between the partitions and the top's registers was dropped.
      - minor
@@ -292,7 +292,7 @@ scripts for their failure cases. The findings are listed below.
      - Separate root buffers for the south run and the rise left the partitions and the walker tap sharing only the port, and the floorplan's zero minimum budgets rested on reconvergence credit of a shared tree.
      - minor
      - One root buffer and a shared stem to the walker strip's east edge; minimum budgets stay 0 and flat hold is the check.
-     - Flat timing of D8 and C12 at the fast corner.
+     - Flat timing of D8 and of the release run C15 at the fast corner.
    * - T6
      - Two buffers and two wires under the double-spacing rule covered the same 56 um from the pin, and two more stood at the same point in channel 2.
      - minor
