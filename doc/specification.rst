@@ -467,7 +467,7 @@ width was not measured and is not used.
 The least holds the partition's own insertion delay, so it follows the
 partition: 221.6 ps of trunk and port plus the mean over the partition's
 flops in its final timing report. The register gates of run G7 deepen the
-partition's tree to 202.9 ps (run C14), which gives a least of 424.5 ps and
+partition's tree to 202.9 ps (run C15), which gives a least of 424.5 ps and
 a target of 467.0 ps. ``make clock-insertion`` reads the partition's figure
 from its own build and holds the port registers to the target so derived.
 
@@ -610,21 +610,26 @@ combinational, top       15.2 mW       set by the lanes' traffic                
 leakage                  13.2 mW       12.4 mW is the SRAMs'; SLVT back to LVT        cells only
 =======================  ============  =============================================  ==============
 
-The table below gives the figures of the release run C11 on the workload
-at the typical corner. The SRAMs count with their abstract Liberty views
-and the figures above, so the figures are estimates: a real SRAM's view
-may charge a disabled cycle less, so the gates would save less on it.
+The table below gives the figures of the release run C15 on the workload
+at the typical corner, beside release 1.2's run C11. The SRAMs count with
+their abstract Liberty views and the figures above, so the figures are
+estimates: a real SRAM's view may charge a disabled cycle less, so the
+gates would save less on it. Release 1.3 gates the partition's pseudo-LRU
+bits, replay queue and own-slot FIFO entries on their load enables (section
+6.1), which takes 0.41 mW off each partition, and its planned clock trunk
+adds 0.37 mW to the top's own tree; the top's power must stay at or under
+release 1.2's.
 
 =========================  ==============  ============  ============
-Figure                     ``rnc_bank``    ``rnc``       Both levels
+Figure                     ``rnc_bank``    ``rnc``       ``rnc``, C11
 =========================  ==============  ============  ============
-power                      30.72 mW        264.7 mW      264.7 mW
-static drop, VDD           0.265%          0.869%        1.135%
-static drop, VSS           0.317%          1.132%        1.449%
+power                      30.31 mW        261.6 mW      264.7 mW
+static drop, VDD           0.222%          0.858%        0.869%
+static drop, VSS           0.261%          1.116%        1.132%
 =========================  ==============  ============  ============
 
-The top's 264.7 mW is 92.5 pJ for each node that the workload returns, at
-3.18 nodes per cycle (release 1.1: 420.5 mW, 146.9 pJ).
+The top's 261.6 mW is 91.4 pJ for each node that the workload returns, at
+3.18 nodes per cycle (release 1.2: 264.7 mW, 92.5 pJ).
 
 The top's power includes its eight partitions.
 
