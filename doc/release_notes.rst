@@ -2,7 +2,145 @@
 Klangor-RNC release notes
 ===========================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of Klangor-RNC is a release candidate: both levels pass their
+sign-off runs in run C15, ``make signoff`` from a clean checkout of commit
+5c76d10 with an empty build folder (runs/C12_clean_checkout.rst), and the
+release is declared once the top's release run and C15's flat timing,
+still running at this commit, have passed. It carries ``core_clk`` at the top on a
+planned trunk, which reaches the top's port registers 420.9 ps after the
+pin at the slow corner (release 1.2: 592.1 ps), and lowers the block's
+power on the workload from 264.7 mW to 261.6 mW. The outlines, partition
+sites and walker, clock and link pins are unchanged; the test ports move
+along the south edge. Release 1.2 stays buildable from commit 7b71acd
+(design 029b6eb, run C11), and its notes follow in section 2.
+
+1.1 Changes since 1.2
+---------------------
+
+The table below lists each change, why it was made and the record that
+gives its figures.
+
+=============================================  ==============================================  =========================
+Change                                         Reason                                          Record
+=============================================  ==============================================  =========================
+A planned trunk of ``core_clk`` at the top:    The tree builder's own tree reached the port    D_clock_trunk.rst,
+SLVT repeaters along four runs and a climb     registers 592.1 ps after the pin behind 11      specification section
+on M6 and M7 with double spacing, a tap        single-load stages; the trunk is planned from   6.5, design review
+beside each partition pin, register taps for   the farthest partition pin back, against the    section 5
+the walker strip, the link hub and the south   least insertion delay that the floorplan
+strip; the tree builder builds below the       allows
+clock gates first and then below the taps;
+delay cells balance the groups after the tree
+and again after global routing
+``make clock-insertion`` holds the port        The specification's target of 450.0 ps          D_clock_trunk.rst
+registers' insertion delay to its target
+Each lane segment gates its banks' node and    A bank's port valid fanned out to 273 lane      F6_response_select.rst,
+tag with select registers loaded from the      gates and met timing only through the routed    design review F6
+slot tracker; the trackers record the          ECO (design review, finding F6)
+winning replay bank
+The partition's hold buffers are taken out     782 of 2,908 could go together and keep the     K2_partition_hold_recovery.rst
+on its routed database, round after round,     10 ps margin (run J)
+checked on the routed wires (a stage of its
+own)
+The partition's pseudo-LRU bits, replay        Power: they ran on the free clock, and the      G7_register_gates.rst
+queue and own-slot FIFO entries stand behind   top's power must stay at or under 264.7 mW
+gates on their load enables (312 registers)
+The walker port regions start a column east    The port buffers stood beyond the regions'      S_walker_south_end.rst
+of the pins' keep-out                          ends, 374 of them in the walker strip's south
+                                               corner, the global route's tightest area
+The test ports move to the middle of the       From the corner the routed ECO left             D_clock_trunk.rst
+walker strip's south edge, on every sixth M5   ``scan_out`` or ``test_mode`` short of its
+track                                          port in four runs
+The routed ECO aims at a slew of 180 ps        One net of trial D5 read 341 ps at sign-off     D_clock_trunk.rst
+                                               against the limit of 320 ps
+The partition's global route may end with up   Two neighbouring north-edge pins had one        C12_clean_checkout.rst
+to 2 edges over, left to the detailed router   track for two nets after the register gates
+=============================================  ==============================================  =========================
+
+1.2 Sign-off results
+--------------------
+
+Both levels pass their whole sign-off runs in C15. The table below gives
+the main figures, all from C15, with release 1.2's from C11.
+
+=========================================  ======================  ======================  ==============
+Figure                                     ``rnc_bank``            ``rnc``                 ``rnc``, C11
+=========================================  ======================  ======================  ==============
+sign-off verdict                           PASS, 28 checks         PASS, 29 checks         PASS, 29
+setup slack, worst mode and corner         +21.0 ps                +46.1 ps                +29.6 ps
+hold slack, worst mode and corner          +3.0 ps                 +9.7 ps                 +8.6 ps
+power on the workload (typical corner)     30.31 mW                261.6 mW                264.7 mW
+``core_clk`` insertion at port registers,  201.2 ps                420.9 ps                592.1 ps
+slow corner
+leakage power                              1.61 mW                 0.167 mW (own cells)    0.137 mW
+static drop, worst rail                    0.261 %                 1.116 %                 1.132 %
+standard-cell area                         2,897 um2               9,024 um2               8,781 um2
+cells from synthesis                       12,922                  30,978                  31,007
+line and branch coverage                   98.9 %, 98.1 %          99.5 %, 99.0 %          99.5 %, 99.0 %
+mutants caught, all and control logic      30 of 30, 18 of 20      28 of 30, 16 of 20      28, 16
+=========================================  ======================  ======================  ==============
+
+All power figures rest on the SRAMs' abstract views and the
+specification's SRAM figures and are estimates. The bench measures 3.18
+nodes per cycle and a hit latency of 6 cycles, as in release 1.2.
+
+1.3 Release runs
+----------------
+
+``signoff run --release`` was run on C15's build for each level, with a
+folder of its own, the partition's first and the top's after it had ended.
+They were started after C15's last sign-off run had ended, while its
+``make signoff`` still ran the project's own checks (the top's scan
+self-tests and the flat checks, none of which is a sign-off run), so that
+they could finish within the session. The partition's passed, with its
+record check comparing the figures of C15's ``--record`` run::
+
+    SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's had passed every check up to routing and was in DRC at this
+commit.
+
+1.4 Open items
+--------------
+
+* The partition's port budgets stay those of release 1.2 (B17). Budgets
+  derived from trial D8's routed top (B18) were closed in run C12, but the
+  tighter output budgets upsized the partition's output flops (+0.15 mW a
+  partition, 1.2 mW at the top) and its tree came out 23 ps deeper, which
+  took the top's port registers to 463.1 ps on the project's check and the
+  top to 266.3 mW, over two targets of the release
+  (runs/B_port_budgets.rst, section 10).
+* The top's global route ends with 10 gcell edges over, at channel 2's
+  east end in the notch strip (116 %), where the fill and miss buses turn
+  (runs K3, N6 to N9); the detailed route and sign-off's routing check are
+  clean.
+* The clock balance reads the slow corner alone. At the fast corner the
+  walker strip's registers come about 35 ps before the partitions' flops,
+  because the delay cells shrink more than the trunk's wire (design review,
+  finding T3); flat timing carries it (trial D8: +8.2 ps at the fast corner).
+* The top's hold buffers did not fall with the shallower tree: 2,183 in
+  C15 against 2,143 in C11, 1,857 of them on the walker inputs, which get
+  no common-path credit at sign-off (runs/J_hold_estimate.rst, section 6).
+* The partition's register gates deepen its own tree from 187.5 to
+  202.9 ps at the slow corner, which the top's registers follow; the
+  specification's insertion bound follows the partition (467.0 ps; 450.0
+  ps with release 1.2's partition), and sign-off's 420.9 ps meets both.
+* The project's insertion check reads the flow's extraction with the late
+  derate, 34 ps above sign-off's figure on the same build.
+* The SRAM clocks of a row bank run on every request, hit or miss; gating
+  each row bank on the hit would save about 3.9 mW a partition (design
+  review, finding G1).
+* The integration notes' scan-chain figures are those of run C11.
+* Top mutants 14 and 16 survive (12 and 14 in release 1.2's draw); the
+  proof of the second closes on the bank but not at the top (run record
+  M7).
+* The walker ports must take their responses within bounded time, which
+  the block cannot check itself (integration notes, section 11.1).
+
+2. Release 1.2
 ==============
 
 Release 1.2 of Klangor-RNC is signed off by run C11, ``make signoff`` from
@@ -12,10 +150,10 @@ at the same clock from 420.5 mW to 264.7 mW and keeps every target of
 release 1.1. The outlines, partition sites and pins are unchanged, and the
 RTL changes only in the partition's SRAM wrappers and their enables.
 Release 1.1 stays buildable from commit 6341e8f (design f71247a, run C6),
-and its notes follow in section 2. The commits after 029b6eb change only
+and its notes follow in section 3. The commits after 029b6eb change only
 documents, run records and the recorded sign-off figures.
 
-1.1 Changes since 1.1
+2.1 Changes since 1.1
 ---------------------
 
 The table below lists each change, why it was made and the record that
@@ -54,7 +192,7 @@ by cause and need, the clock trees, the SRAM   on every run                     
 gates' timing                                                                                  G_sram_clock_gates.rst
 =============================================  ==============================================  =========================
 
-1.2 Sign-off results
+2.2 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C11. The table below gives
@@ -82,7 +220,7 @@ abstract views and the specification's SRAM figures and are estimates. The
 bench measures 3.18 nodes per cycle and a hit latency of 6 cycles, as in
 release 1.1. The project's own checks of C11 passed, among them the scan-shift simulation through every chain, the four-state reset simulation, the SLVT share (partition 7.0 %, top 2.4 %, whole design 5.8 %), the drop share (1.135 %, 1.449 %) and flat timing across the levels in all four sessions (+42.0 ps setup at the slow corner, +8.2 ps hold at the fast corner), and every failure case failed as it must. make signoff ended with status 0 after 1 h 15 min.
 
-1.3 Release runs
+2.3 Release runs
 ----------------
 
 ``signoff run --release`` was run on C11's build for each level, each with a folder of its own, after C11's ``make signoff`` had ended at 19:44, the partition's run first and the top's after it had ended. Both passed, each with its record check comparing the figures of C11's ``--record`` run::
@@ -90,7 +228,7 @@ release 1.1. The project's own checks of C11 passed, among them the scan-shift s
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * 782 of the partition's 2,908 hold buffers could be taken out together
@@ -113,17 +251,17 @@ release 1.1. The project's own checks of C11 passed, among them the scan-shift s
 * The walker ports must take their responses within bounded time, which
   the block cannot check itself (integration notes, section 11.1).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of Klangor-RNC is signed off by run C6, ``make signoff`` from a
 clean checkout of commit f71247a with an empty build folder
 (runs/C4_clean_checkout.rst). It keeps the RTL, outlines, partition sites
 and pins of release 1.0; release 1.0 stays buildable from commit 057e490,
-whose run C3 signed it off, and its notes follow in section 2. The commits
+whose run C3 signed it off, and its notes follow in section 4. The commits
 after f71247a change only documents and run records.
 
-2.1 Changes since 1.0
+3.1 Changes since 1.0
 ---------------------
 
 The table below lists each change, why it was made and the record that
@@ -166,7 +304,7 @@ on every port and set
 Documents brought to the release               Statements that no longer matched the layout    this release
 =============================================  ==============================================  =======================
 
-2.2 Sign-off results
+3.2 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C6. The table below gives
@@ -196,7 +334,7 @@ outside); between registers it is +49.9 ps, from bank 5's
 The bench measures 3.18 nodes per cycle of hit throughput on the workload
 and a hit latency of 6 cycles. The project's own checks of C6 passed, among them the scan-shift simulation through every chain, the four-state reset simulation and flat timing across the levels in all four sessions (+35.9 ps setup (func, slow), +6.3 ps hold (func, fast)).
 
-2.3 Release runs
+3.3 Release runs
 ----------------
 
 ``signoff run --release`` was run on C6's build for each level, with a
@@ -210,7 +348,7 @@ comparing the figures of C6's ``--record`` run::
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-2.4 Open items
+3.4 Open items
 --------------
 
 * The top's first global route ends with 16 gcell edges over the adjusted
@@ -228,10 +366,10 @@ comparing the figures of C6's ``--record`` run::
 * The walker ports must take their responses within bounded time, which
   the block cannot check itself (integration notes, section 11.1).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Klangor-RNC is the remote tree-node cache of one walker
@@ -243,7 +381,7 @@ a clean checkout of commit 057e490 with an empty build folder. The commits
 after 057e490 change only documents and run records, so the design that C3
 built is the design of this release.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The table below lists what the release holds and where.
@@ -271,7 +409,7 @@ and the SDC of each mode. The integration notes (Klangor-RNC integration
 notes, section 12) list each view with its make target. Run C3 wrote all
 of them.
 
-3.3 Sign-off results
+4.3 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C3, and both pass again with
@@ -301,7 +439,7 @@ own checks of C3 are given in the README's table of own checks, among them
 flat timing across the levels, the scan-shift simulation through every
 chain and the four-state reset simulation.
 
-3.4 Release runs
+4.4 Release runs
 ----------------
 
 ``signoff run --release`` was run on C3's build for both levels, one level
@@ -316,7 +454,7 @@ C3's ``--record`` run::
 The global-route item of section 2.5 stayed listed in ``signoff/pending``
 while both release runs passed.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 * The top's global route ends with 15 gcell edges over the capacity that

@@ -83,3 +83,43 @@ top's own insertion check read the flow's extraction with the late derate,
 to a fixed 450.0 ps; it now derives its bound from the partition that the
 top is built on, as the specification does (467.0 ps for this partition),
 and passes on C14's build.
+
+4. C15: release run of 1.3
+==========================
+
+C15 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 5c76d10, started at 00:39. Its flows built C14's final DEFs of
+both levels again byte for byte (and so the same clock balance, ECO report
+and sign-off figures), and only the top's insertion check changed: it now
+derives its bound from the partition's own insertion delay, as the
+specification does. Both levels passed their whole sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS rnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rnc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   port_skew/func/SS/core_clk 0.007822 ns (at most 0.05555), g_port[2].u_port_in/second_bank_q[7]$_DFF_P_/CLK at 0.4288, mean 0.4209; 0 of 1661 port registers over
+   power_mw 261.579 (rnc), 30.306 (rnc_bank)
+
+The project's own checks of C15 that had ended at this commit, those of
+``make signoff`` and, for its last steps, the same targets run on its
+build from the same checkout into folders of their own:
+
+.. code-block:: text
+
+   SCAN PASS rnc_bank: every chain shifts its pattern, every flop is on a chain
+   RESET PASS rnc_bank: no control output unknown after reset
+   SCAN PASS rnc: every chain shifts its pattern, every flop is on a chain
+   RESET PASS rnc: no control output unknown after reset
+   VT SHARE PASS      (partition 9.1 %, top 2.1 %, whole design 7.1 %)
+   CHANNELS PASS      (widest 6.480 um)
+   LAYERS PASS        (partition M1 to M6, top M1 to M7)
+   DROP PASS          (together VDD 1.080 %, VSS 1.377 %)
+   core_clk insertion delay at the port registers 455.2 ps, limit 467.0 ps: met
+
+The failure cases of the SLVT, channel, layer, drop and flat-timing checks
+failed as they must; the port-budget check's need flat timing, which was
+still running at this commit, as were the top's scan self-tests in ``make
+signoff``. ``signoff run --release`` passed on the partition (29 checks,
+record compared); the top's was in DRC after passing every check up to
+routing.

@@ -179,7 +179,8 @@ ports' padding is that of sign-off's rules (section 2).
 
 The tables give the hold buffers of release 1.3's run C15 beside C11's,
 counted as in section 5: the top's by ``flow/rnc/hold_report.tcl`` on the
-final DEF and sign-off's fast-corner SPEF, the partition's by ``make
+final DEF and sign-off's fast-corner SPEF of run C14, whose final DEFs C15
+built again byte for byte, the partition's by ``make
 hold-causes-rnc_bank`` on its final database, which now reads both
 corners (run record K6).
 

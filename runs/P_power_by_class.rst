@@ -176,7 +176,7 @@ gave way to the gates; no tree was rebuilt for power.
 7. Release 1.3
 ==============
 
-Release 1.3's run C15 (commit 5c76d10; the same databases as C14) was
+Release 1.3's run C15 (commit 5c76d10; the same final DEFs as C14, measured on C14's sign-off) was
 split the same way, beside C11, in mW on the workload at the typical
 corner.
 

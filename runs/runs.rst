@@ -162,6 +162,8 @@ C13   rnc_bank     make signoff         +11.5     0           +3.4        0     
 C13   rnc          routed ECO, stopped  n/a       n/a         n/a         n/a            n/a      220,581      C12_clean_checkout.rst
 C14   rnc_bank     make signoff         +21.0     0           +3.0        1 edge         0        10,524       C12_clean_checkout.rst
 C14   rnc          make signoff         +46.1     0           +9.7        10 edges       270      220,581      C12_clean_checkout.rst
+C15   rnc_bank     make signoff         +21.0     0           +3.0        1 edge         0        10,524       C12_clean_checkout.rst
+C15   rnc          make signoff         +46.1     0           +9.7        10 edges       270      220,581      C12_clean_checkout.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
