@@ -340,3 +340,16 @@ follow. Both targets of the release (the top's power no higher than
 264.7 mW and the insertion delay within 450.0 ps) rank above the budgets,
 so B17's budgets stand, and the partition is the one of runs K6 and D8.
 The top's sides over B17 are listed with the release run's figures.
+
+In the release run C15 (B17's budgets, the register-gated partition), flat
+timing in ``func`` at the slow corner passed, and pin by pin the top took
+more than B17 on three output groups, each with flat slack:
+
+.. code-block:: text
+
+   group               side   budget ps top side ps  flat slack ps
+   lane_data_outputs   output       815       861.0           62.9
+   miss_outputs        output       820       821.3           71.0
+   hub_outputs         output       805       855.8           81.6
+
+The item stays open with these figures.

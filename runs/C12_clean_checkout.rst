@@ -116,10 +116,11 @@ build from the same checkout into folders of their own:
    LAYERS PASS        (partition M1 to M6, top M1 to M7)
    DROP PASS          (together VDD 1.080 %, VSS 1.377 %)
    core_clk insertion delay at the port registers 455.2 ps, limit 467.0 ps: met
+   flat timing, func, slow: setup +28.9 ps, hold +19.3 ps, no violation
 
 The failure cases of the SLVT, channel, layer, drop and flat-timing checks
-failed as they must; the port-budget check's need flat timing, which was
-still running at this commit, as were the top's scan self-tests in ``make
+failed as they must; the port-budget check's need flat timing, whose
+fast-corner and shift sessions were still running at this commit, as were the top's scan self-tests in ``make
 signoff``. ``signoff run --release`` passed on the partition (29 checks,
 record compared); the top's was in DRC after passing every check up to
 routing.

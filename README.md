@@ -52,7 +52,7 @@ specification's SRAM figures, so they are estimates.
 | Hit latency without contention | 6 cycles or less | 6 | bench, C15 | met |
 | Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +21.0 ps, hold +3.0 ps | C15 | met |
 | Core clock, top routed, every mode and corner | 0 or better | sign-off setup +46.1 ps, hold +9.7 ps (42 of 42 items) | C15 | met |
-| Flat timing across the levels, both modes and corners | 0 or better | C15's flat timing was still running at this commit; trial D8 (the same flow before the register gates): +41.9 ps setup, +20.4 ps hold (slow), +8.2 ps hold (fast) | D8 | open (C15 running) |
+| Flat timing across the levels, both modes and corners | 0 or better | C15, func at the slow corner: +28.9 ps setup, +19.3 ps hold; the fast corner and the shift mode were still running at this commit (trial D8: +8.2 ps hold, func, fast) | C15, D8 | open (running) |
 | Routed ECO's margins | setup 35 ps, hold 5 ps in the flow | final setup +36.9 ps, hold +5.0 ps | C15 | met |
 | Slew, capacitance, fanout, both levels | Liberty's and the SDC's limits | 0 pins over in either level (13 of 13 items each) | C15 | met |
 | Clock slew at every clock pin | 60 ps at the typical corner | top 28.1 ps, partition 28.0 ps | C15 | met |
@@ -67,7 +67,7 @@ specification's SRAM figures, so they are estimates.
 | Top DRC | no class beyond a stock block's | passes (3 of 3 items) | C15 | met |
 | LVS, both levels | pass | passes (7 of 7 items each) | C15 | met |
 | Hold buffers | each one needed at sign-off's fast corner | top: 2,183 (C11: 2,143), each failing the routed ECO's test; partition: 2,191 (C11: 2,908), after the routed hold ECO took 573 out for good and put back those whose loads fell under 10 ps on the routed wires | C15 | met |
-| Partition port budgets | the top within every group's budget | release 1.2's budgets (B17) kept, since B18 raised the partition's insertion and power (runs/B_port_budgets.rst, section 10); D8's top took more than B17 on the response valids (893.9 against 870 ps), the response data (887.5 against 815) and the hub outputs (840.0 against 805), each with flat slack; C15's sides were being measured at this commit | D8, C12 | open |
+| Partition port budgets | the top within every group's budget | release 1.2's budgets (B17) kept, since B18 raised the partition's insertion and power (runs/B_port_budgets.rst, section 10); D8's top took more than B17 on the response valids (893.9 against 870 ps), the response data (887.5 against 815) and the hub outputs (840.0 against 805), each with flat slack; C15's top takes more than B17 on the response data (861.0 against 815 ps, flat slack 62.9 ps), the miss requests (821.3 against 820, 71.0 ps) and the hub outputs (855.8 against 805, 81.6 ps) | C15, C12 | open |
 | Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C15 | met |
 | Mutants, all modules | 26 of 30 | partition 30, top 28; top 99, 107 and 108 proved equivalent by `make proofs`, top 14 proved on the bank only | C15, M7 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run PASS, 29 checks, record compared | C15 | met |
@@ -164,7 +164,7 @@ Run C15's `make signoff` (started 00:39) passed the sign-off runs of both levels
 | Withdrawn SRAM shapes | none in either level's final netlist, DEF and GDS: pass |
 | Static drop share, both levels | VDD 1.080%, VSS 1.377% against 2.5%: pass |
 | Failure cases of the flat checks | the SLVT, channel, layer, drop and flat-timing checks each fail their bad input, as they must; the port-budget check's cases need C15's flat timing and had not run |
-| Flat timing, all four sessions | still running at this commit (D8: pass) |
+| Flat timing, all four sessions | func, slow: pass, +28.9 ps setup, +19.3 ps hold; the other three sessions still running at this commit |
 | `core_clk` insertion at the port registers | 455.2 ps on the flow's extraction with the late derate, against the bound of 467.0 ps from the partition's 202.9 ps: pass, and it stops on a limit of 1 ps as it must (sign-off's own figure: 420.9 ps) |
 
 Runs C12 to C14, at earlier commits of this release, are recorded in
