@@ -8,8 +8,8 @@ Klangor-RNC release notes
 Release 1.3 of Klangor-RNC is a release candidate: both levels pass their
 sign-off runs in run C15, ``make signoff`` from a clean checkout of commit
 5c76d10 with an empty build folder (runs/C12_clean_checkout.rst), and the
-release is declared once the top's release run and C15's flat timing,
-still running at this commit, have passed. It carries ``core_clk`` at the top on a
+release is declared once C15's flat timing at the fast corner and in
+shift mode, still running at this commit, has passed. It carries ``core_clk`` at the top on a
 planned trunk, which reaches the top's port registers 420.9 ps after the
 pin at the slow corner (release 1.2: 592.1 ps), and lowers the block's
 power on the workload from 264.7 mW to 261.6 mW. The outlines, partition
@@ -95,13 +95,11 @@ folder of its own, the partition's first and the top's after it had ended.
 They were started after C15's last sign-off run had ended, while its
 ``make signoff`` still ran the project's own checks (the top's scan
 self-tests and the flat checks, none of which is a sign-off run), so that
-they could finish within the session. The partition's passed, with its
+they could finish within the session. Both passed, each with its
 record check comparing the figures of C15's ``--record`` run::
 
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The top's had passed every check up to routing and was in DRC at this
-commit.
+    SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 1.4 Open items
 --------------

@@ -121,6 +121,5 @@ build from the same checkout into folders of their own:
 The failure cases of the SLVT, channel, layer, drop and flat-timing checks
 failed as they must; the port-budget check's need flat timing, whose
 fast-corner and shift sessions were still running at this commit, as were the top's scan self-tests in ``make
-signoff``. ``signoff run --release`` passed on the partition (29 checks,
-record compared); the top's was in DRC after passing every check up to
-routing.
+signoff``. ``signoff run --release`` passed on both levels (29 and 30 checks, record
+compared).

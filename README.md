@@ -1,9 +1,10 @@
 # Klangor-RNC
 
 **Version 1.3, release candidate**: both levels pass their sign-off runs in
-the clean-checkout run C15 of commit 5c76d10 (doc/release_notes.rst); the
-top's release run and C15's flat timing were still running when this state
-was committed, so release 1.3 is not yet declared. Release 1.2 is commit 7b71acd, signed off by run
+the clean-checkout run C15 of commit 5c76d10 (doc/release_notes.rst); `signoff
+run --release` passed on both levels, and release 1.3 is declared once
+C15's flat timing at the fast corner and in shift mode, still running at
+this commit, has passed. Release 1.2 is commit 7b71acd, signed off by run
 C11 of commit 029b6eb; release 1.1 is commit 6341e8f (design f71247a, run
 C6), and release 1.0 is commit 3db26b5 (design 057e490, run C3); each still
 builds from its commit.
@@ -29,9 +30,8 @@ all 28 of its sign-off checks, and the top `rnc` all 29 of its checks. The
 project's own checks that had run on the same build pass (scan shift and
 reset of both levels, SLVT share, channels, layers, drop share, the
 insertion check and the flat checks' failure cases); flat timing and the
-port-budget check were still running. `signoff run --release` passed on the partition (29 checks,
-record compared); the top's release run had passed every check up to
-routing and was in DRC at this commit. `core_clk` reaches the top's port registers
+port-budget check were still running. `signoff run --release` passed on both levels (29 and 30 checks, record
+compared). `core_clk` reaches the top's port registers
 420.9 ps after its pin at the slow corner on a planned trunk (release 1.2:
 592.1 ps), and the top's power on the workload is 261.6 mW (release 1.2:
 264.7 mW). The commits after 5c76d10 change only documents, run records
@@ -71,7 +71,7 @@ specification's SRAM figures, so they are estimates.
 | Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C15 | met |
 | Mutants, all modules | 26 of 30 | partition 30, top 28; top 99, 107 and 108 proved equivalent by `make proofs`, top 14 proved on the bank only | C15, M7 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run PASS, 29 checks, record compared | C15 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run running at this commit (passed up to routing) | C15 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run PASS, 30 checks, record compared | C15 | met |
 
 ## Open items
 
