@@ -72,7 +72,10 @@ min = 3.0
 figure = "bench_max_hit_latency_cycles"
 max = 6
 
-# Outline fixed at RTL freeze: the 664.2 um by 332.1 um rectangle's box, northeast quarter notched
+# Outline fixed at RTL freeze: an L in the 664.2 um by 332.1 um box, its northeast quarter
+# (332.1 um by 166.05 um) notched out for the router. The figure is the box's area, so the goal
+# fixes the box; the project's own outline check holds the notch.
 [[goal]]
 figure = "die_area_um2"
+min = 220580
 max = 220581
