@@ -24,7 +24,9 @@ by walker port are packed arrays with the port number as the outer index, so
 2.1 Clocks, resets and test
 ---------------------------
 
-The design has two clocks that are asynchronous to each other.
+The design has two clocks that are asynchronous to each other. Each clock
+may run at any frequency up to its ``func`` frequency, in any ratio and
+phase to the other.
 
 ========================  ====  =====  ==============================================
 Port                      Dir   Width  Description
@@ -45,7 +47,10 @@ Port                      Dir   Width  Description
 
 Each of the four ports has a request channel and a response channel, both
 valid/ready. A transfer takes place at a rising edge of ``core_clk`` where
-valid and ready are both high. Valid must not depend on ready.
+valid and ready are both high. Valid must not depend on ready. A valid
+output, once high, stays high with its data unchanged until the transfer,
+except across a reset (section 7). A valid input may fall before its
+transfer.
 
 ==========================  ====  ========  =======================================
 Port                        Dir   Width     Description
@@ -221,8 +226,8 @@ Port                   Dir   Width  Description
 ``own_grant``          in    1      grant of the oldest pushed own-slot request
 ``rsp_valid``          out   4      response, one-hot by walker port
 ``rsp_retry``          out   1      the response is a retry
-``rsp_node``           out   256    node, or the pointer in bits 35:0 on a retry;
-                                    zero when ``rsp_valid`` is zero
+``rsp_node``           out   256    node, or on a retry the pointer in bits 35:0
+                                    and zero above; zero when ``rsp_valid`` is zero
 ``rsp_tag``            out   16     walk tag; zero when ``rsp_valid`` is zero
 ``fill_valid``         in    1      an assembled fill for this bank
 ``fill_ready``         out   1      the fill buffer is empty
@@ -240,7 +245,10 @@ Port                   Dir   Width  Description
                                     request again
 ``status_idle``        out   1      no miss-table entry in use, fill buffer empty,
                                     no own-slot request pending, no slot in the pipeline
-``status_sweeping``    out   1      a tag sweep is in progress
+``status_sweeping``    out   1      high from a core reset and from two cycles
+                                    after a ``cfg_invalidate`` pulse, also while the
+                                    sweep waits for miss-table entries, until one
+                                    edge after its last set is written
 ``scan_en``            in    1      scan shift enable
 ``test_mode``          in    1      test mode
 ``scan_in``            in    2      scan chain inputs
@@ -252,7 +260,8 @@ Port                   Dir   Width  Description
 
 The top decides every bank slot in stage X. At the edge that ends stage X
 (E1) the bank registers either a walker request (``req_valid`` high) or a
-grant of its own oldest request (``own_grant`` high), never both. The bank's
+grant of its own oldest request (``own_grant`` high), never both.
+``req_valid`` is never high while ``status_sweeping`` is high. The bank's
 response to the slot, if any, is registered on ``rsp_`` at E4 and is valid
 from E4 to E5, three cycles after the slot entered the bank.
 
@@ -272,8 +281,9 @@ tag sweep      none
 
 The bank holds four credits for its own-slot queue at the top. A push
 (``own_req_valid`` high for one cycle) takes a credit, and each
-``own_grant`` returns one. The top grants the entries of one bank in the
-order they were pushed, and the bank executes its grants in the same order.
+``own_grant`` returns one. A push may be granted from the next edge on.
+The top grants the entries of one bank in the order they were pushed, and
+the bank executes its grants in the same order.
 Every push is granted eventually, so the bank never withdraws one.
 
 5.3 Fill and miss handshakes
@@ -282,11 +292,11 @@ Every push is granted eventually, so the bank never withdraws one.
 ``fill_valid`` and ``fill_ready`` transfer at a rising edge where both are
 high. The bank accepts every fill offered while its buffer is empty. A fill
 is kept only if its entry is waiting for exactly that pointer and generation
-(section 6.4); otherwise it is dropped at acceptance. ``miss_valid`` and
-``miss_ready`` transfer alike. ``miss_valid``, once high, stays high with its
-fields unchanged until the transfer, except across a core reset. The
-fields of ``own_req_`` and ``miss_`` are undefined while their valid is
-low.
+(section 6.4); otherwise it is dropped two cycles after its transfer, and
+``fill_ready`` stays low until then. ``miss_valid`` and ``miss_ready``
+transfer alike. ``miss_valid``, once high, stays high with its fields
+unchanged until the transfer, except across a core reset. The fields of
+``own_req_`` and ``miss_`` are undefined while their valid is low.
 
 6. Operation
 ============
@@ -324,9 +334,11 @@ out    E5 to E6    response queue head on ``walker_rsp_*``
 -------------------------
 
 Each port presents one candidate per cycle: the head of its retry queue if
-that queue is not empty, else the head of its input queue. A candidate is
-eligible when its port holds a response credit and a retry credit. Each bank
-takes at most one slot per cycle, and each port at most one grant.
+that queue is not empty, else the head of its input queue. A candidate from
+the input queue is eligible when its port holds a response credit and a
+retry credit, and one from the retry queue when its port holds a response
+credit. Each bank takes at most one slot per cycle, and each port at most
+one grant.
 
 For each bank, in priority order:
 
@@ -341,13 +353,13 @@ For each bank, in priority order:
    over the ports starting after the last port granted, and only from a
    port that no replay takes in the cycle.
 
-Each port has six response credits and six retry credits. A candidate from
-the input queue needs one of each. A candidate from the retry queue needs
-only a response credit, because its grant pops its retry entry and so takes
-no retry credit. At E5 the slot gives back the credit it does not use: a hit
-keeps the response credit until the walker takes the response, a retry
-keeps the retry credit until it is granted again, and a merged miss gives
-back both. A credit given back at E5 can be used from E6.
+Each port has six response credits and six retry credits. The grant of a
+candidate from the retry queue takes no retry credit, because it pops the
+walk's retry entry, which already holds one. At E5 the slot gives back the
+credit it does not use: a hit keeps the response credit until the walker
+takes the response, a retry keeps the retry credit until it is granted
+again, and a merged miss gives back both. A credit given back at E5 can be
+used from E6.
 
 6.4 Misses
 ----------
@@ -372,9 +384,10 @@ A miss-table entry is in one of four states: free, waiting (its request is
 queued or sent), filling (its fill is in the bank's fill buffer) and
 replaying (the fill is written and its walks are being replayed). The victim
 way is the pseudo-LRU choice among the ways of the set that no entry
-reserves. Each entry holds a 3-bit generation, which is incremented at every
-allocation and at every resend. A fill is accepted into the fill buffer only
-if its entry is waiting and its pointer and generation equal the entry's.
+reserves. The victim's old line stays valid, and hits, until the fill write
+replaces it. Each entry holds a 3-bit generation, which is incremented at
+every allocation and at every resend. A fill is kept only if its entry is
+waiting and its pointer and generation equal the entry's.
 
 A walk that merges onto an entry is parked in the pending pool, 80 entries
 (specification, section 3.4) in one linked list per miss-table entry, in
@@ -394,8 +407,9 @@ fill write has already merged, and one that enters behind it hits.
 
 The entry then replays: the bank pushes one replay per parked walk, in list
 order, and each granted replay reads the reserved way and returns the node to
-the walk's port. The entry and its way reservation are freed in the slot of
-its last replay.
+the walk's port. Entries replay one after another, in the order of their
+fill writes, each through its whole list. The entry and its way reservation
+are freed in the slot of its last replay.
 
 6.6 Invalidate
 --------------
@@ -414,7 +428,9 @@ in bits 15:8, chip ID in bits 7:0) on ``link_out``. Walkers must start the new t
 after the acknowledge. A register 1 write during an invalidate is merged
 into one further invalidate, which starts after the pending acknowledge has
 been sent. A link reset cancels a pending acknowledge, so a host that sees a
-link reset before the acknowledge repeats the invalidate. An invalidate
+link reset before the acknowledge repeats the invalidate. A link reset
+cancels the acknowledge of an invalidate in progress, and the invalidate
+still runs to its end. An invalidate
 before register 0 is written still runs, and acknowledges with chip ID 0.
 
 A ``cfg_invalidate`` pulse that arrives while a bank is sweeping is ignored
@@ -490,8 +506,14 @@ synchronizer and clears the core sides of both FIFOs, the fill assembler
 (including an assembled fill not yet taken by a bank) and the miss-flit
 arbiter. The banks keep running. When the synchronized link reset ends, the
 top pulses ``cfg_resend``, and every waiting entry increments its generation
-and sends its request flit again. Fills of the earlier generation are
-dropped.
+and sends its request flit again. Each bank registers the pulse at its input
+and acts on it in the next cycle. A request on ``miss_`` in that cycle, or
+raised at its end, still leaves with the earlier generation, and the entry
+then sends one with the new generation. An entry allocated in that cycle
+does not send again. A fill transferred at or before the edge at which the
+bank registers the pulse is checked against the earlier generation, and a
+later one against the new generation, even while the new request flit has
+not yet left.
 
 7.4 Minimum length
 ------------------
