@@ -242,8 +242,8 @@ The victim way is chosen when a miss-table entry is allocated. The tree
 pseudo-LRU is descended from the root, and at each node the pseudo-LRU
 direction is taken unless every way under it is reserved. A way reserved by
 an entry that is waiting, filling or replaying is never chosen. The
-pseudo-LRU is updated on every hit and every fill write. A miss whose set
-has four reserved ways is retried.
+pseudo-LRU is updated on every walker hit and every fill write, and not by
+replays. A miss whose set has four reserved ways is retried.
 
 4.2 Generations and epochs
 --------------------------
