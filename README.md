@@ -42,18 +42,21 @@ and the recorded sign-off figures.
 Each figure names its run (runs/runs.rst). C15 was built from commit
 5c76d10, C11 (release 1.2) from 029b6eb, the other runs as their records
 say. All power figures rest on the SRAMs' abstract views and the
-specification's SRAM figures, so they are estimates.
+specification's SRAM figures, and the timing of every path through an SRAM
+rests on its typical-only view derated by 10 % (specification, sections 8.1
+and 8.2), so both are estimates. The rows that hold them say so in the last
+column.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
 | `core_clk` insertion at the top's port registers, slow corner | the lower of 477.7 ps and 110 % of the least that the floorplan allows: 450.0 ps with release 1.2's partition, 467.0 ps with this release's (specification, section 6.5) | 420.9 ps at sign-off (C11: 592.1 ps); the project's check reads 455.2 ps on the flow's extraction with the late derate | C15 | met |
-| Top power on the workload, typical corner | 264.7 mW or less (release 1.2) | 261.6 mW, of which 242.4 mW in the eight partitions at 30.31 mW each | C15 | met |
+| Top power on the workload, typical corner | 264.7 mW or less (release 1.2) | 261.6 mW, of which 242.4 mW in the eight partitions at 30.31 mW each | C15 | met, estimate |
 | Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, C15 | met |
 | Hit latency without contention | 6 cycles or less | 6 | bench, C15 | met |
-| Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +21.0 ps, hold +3.0 ps | C15 | met |
-| Core clock, top routed, every mode and corner | 0 or better | sign-off setup +46.1 ps, hold +9.7 ps (42 of 42 items) | C15 | met |
-| Flat timing across the levels, both modes and corners | 0 or better | C15, func at the slow corner: +28.9 ps setup, +19.3 ps hold; the fast corner and the shift mode were still running at this commit (trial D8: +8.2 ps hold, func, fast) | C15, D8 | open (running) |
-| Routed ECO's margins | setup 35 ps, hold 5 ps in the flow | final setup +36.9 ps, hold +5.0 ps | C15 | met |
+| Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +21.0 ps, hold +3.0 ps | C15 | met, SRAM paths estimated |
+| Core clock, top routed, every mode and corner | 0 or better | sign-off setup +46.1 ps, hold +9.7 ps (42 of 42 items) | C15 | met, SRAM paths estimated |
+| Flat timing across the levels, both modes and corners | 0 or better | C15, func at the slow corner: +28.9 ps setup, +19.3 ps hold; the fast corner and the shift mode were still running at this commit (trial D8: +8.2 ps hold, func, fast) | C15, D8 | open (running), SRAM paths estimated |
+| Routed ECO's margins | setup 35 ps, hold 5 ps in the flow | final setup +36.9 ps, hold +5.0 ps | C15 | met, SRAM paths estimated |
 | Slew, capacitance, fanout, both levels | Liberty's and the SDC's limits | 0 pins over in either level (13 of 13 items each) | C15 | met |
 | Clock slew at every clock pin | 60 ps at the typical corner | top 28.1 ps, partition 28.0 ps | C15 | met |
 | Partition starting utilization | 52% | 52.09% on the frozen outline of 2,316 sites by 307 rows | C15 | met |
