@@ -307,8 +307,12 @@ Ports                        Clock        Maximum external delay                
 ``link_in_*``,               link_clk     715 ps                                 8 fF
 ``link_out_*``
 ``scan_in``, ``scan_out``    core_clk     445 ps in func, 4,000 ps in shift      4 fF
-``core_rst_n``,              none         bound inside the block, 1,000 ps in    none
-``link_rst_n``                            func and 9,000 ps in shift
+``core_rst_n``               none         bound inside the block, 1,000 ps in    none
+                                          func (2,222 ps through the
+                                          partitions' ``core_rst_n`` pins) and
+                                          9,000 ps in shift
+``link_rst_n``               none         bound inside the block, 1,000 ps in    none
+                                          func and 9,000 ps in shift
 ``scan_en``                  core_clk     held low in func, 4,000 ps in shift    none
                                           (section 9.1)
 ``test_mode``                none         none, held by case analysis            none
@@ -317,8 +321,12 @@ Ports                        Clock        Maximum external delay                
 The constraints drive each input from a ``BUFx4_ASAP7_75t_L``. A reset is
 bounded from its pin to every register that it reaches, with clock latency
 ignored and no hold check, because each release passes a synchronizer. The
-partition's own budgets are internal to the top and are derived in the
-floorplan document, section 6.
+core reset's paths through the partitions' ``core_rst_n`` pins have two
+core periods in func. Each partition's registered copy of the reset clears
+its registers from the second edge of a reset in any case, so these paths
+only bring the reset forward by one edge, and the minimum reset length of
+section 8 covers the longer bound. The partition's own budgets are internal
+to the top and are derived in the floorplan document, section 6.
 
 8. Resets
 =========
