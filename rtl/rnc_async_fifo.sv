@@ -111,8 +111,11 @@ module rnc_async_fifo #(
     .sync_out (write_gray_sync)
   );
 
-  // Entry data is written a full write cycle before the pointer that covers
-  // it leaves the write side, so it is stable whenever read_valid shows it.
+  // An entry and the write pointer that covers it load at the same write_clk
+  // edge. The pointer is seen here only after its two-stage synchronizer, at
+  // least one full read_clk period later, and the crossing's delay bound,
+  // below one period of the faster clock, covers the entry's path through
+  // this mux, so the entry is stable whenever read_valid shows it.
   assign read_valid = read_gray_q != write_gray_sync;
   assign read_data  = entry_data[read_bin_q[INDEX_W-1:0]];
 

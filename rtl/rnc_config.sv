@@ -46,6 +46,7 @@ module rnc_config
 
   logic                write_chip;
   logic                write_invalidate;
+  logic                source_change;
   logic [CHIP_W-1:0]   chip_id_q;
   logic [EPOCH_W-1:0]  epoch_q;
   logic                configured_q;
@@ -71,6 +72,7 @@ module rnc_config
 
   assign write_chip       = cfg_write & (cfg_register == REG_CHIP_ID);
   assign write_invalidate = cfg_write & (cfg_register == REG_INVALIDATE);
+  assign source_change    = write_chip & ((cfg_data[CHIP_W +: EPOCH_W] != epoch_q) | (cfg_data[CHIP_W-1:0] != chip_id_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +140,8 @@ module rnc_config
   end
 
   // A core reset starts in SWEEP, so the ports stay closed until every bank
-  // has swept its tags after the reset.
+  // has swept its tags after the reset. A register-1 write that waits keeps
+  // them closed, also in the cycle in which a sweep ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q      <= SWEEP;
@@ -149,7 +152,7 @@ module rnc_config
       state_q      <= state_next;
       wait_q       <= wait_next;
       invalidate_q <= invalidate_next;
-      ports_open_q <= (state_next == RUN) & (configured_q | write_chip);
+      ports_open_q <= (state_next == RUN) & (configured_q | write_chip) & ~request_q & ~write_invalidate;
     end
   end
 
@@ -192,8 +195,13 @@ module rnc_config
   assign ack_valid      = ack_pending_q;
 
   // --------------------------------------------------------------------------
-  // Resend after a link reset
+  // Resend after a link reset or a new chip ID or epoch
   // --------------------------------------------------------------------------
+
+  // A register-0 write can arrive while misses are outstanding, for example
+  // one that a core reset left at the router. Their fills would carry the old
+  // epoch or go to the old chip ID, so every waiting entry sends its request
+  // again under the new values.
 
   always_ff @(posedge clk) begin
     link_reset_seen_q <= link_reset_n;
@@ -203,7 +211,7 @@ module rnc_config
     if (!rst_n) begin
       resend_q <= 1'b0;
     end else begin
-      resend_q <= link_reset_n & ~link_reset_seen_q;
+      resend_q <= (link_reset_n & ~link_reset_seen_q) | source_change;
     end
   end
 

@@ -188,9 +188,8 @@ $(TOP_DIR)/stamps/final: FORCE $(TOP_RESULTS)/5_route.odb
 # queue), and over its 100 worst slew pins up to 1.59 times lower
 # (runs/Q_correlation.rst, make rnc-correlation). An aim of 200 ps left one
 # net of trial D5 at 341 ps at sign-off against the limit of 320 ps, so
-# the aim is 180 ps. It then takes SLVT cells
-# with slack to spare back to LVT until the top's SLVT share is at most
-# 25 %, seven points inside the specification's 32 %.
+# the aim is 180 ps. It then takes back to LVT every SLVT cell whose setup
+# and hold margins allow it (ECO_SLVT_SHARE=0 sets no share to stop at).
 TOP_ECO_SDC    = $(ROOT_DIR)/constraints/func/rnc.sdc
 TOP_ECO_FILL   = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 # The ECO routes the nets of the hold buffers that it takes out with the
