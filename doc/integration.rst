@@ -497,20 +497,23 @@ reset.
 Reset               Host                                         Block
 ==================  ===========================================  ============================================
 ``core_rst_n``,     writes register 0 with the chip ID and an    sweeps the 64 sets of every bank, opens the
-alone or with       epoch other than the one in use before the   walker ports once the sweeps are done and
-``link_rst_n``      reset, then register 1 with a new token,     register 0 is written, and acknowledges the
-                    and starts the walkers when the              invalidate
-                    acknowledge with that token arrives
+alone or with       epoch other than the one in use before the   walker ports once the sweeps are done,
+``link_rst_n``      reset, then register 1 with a new token,     register 0 is written and no register-1
+                    and starts the walkers when the              write waits, and acknowledges the
+                    acknowledge with that token arrives          invalidate
 ``link_rst_n``      repeats, with its token, an invalidate       sends every waiting request again with a new
 alone               whose acknowledge had not arrived            generation and keeps every line
 ==================  ===========================================  ============================================
 
 A link reset during the sequence after a core reset makes the host repeat
-both writes. Register 0 must not be written while misses are outstanding,
-because their fills would carry the old epoch and be dropped. Until
-register 0 is written the walker ports stay closed. If the epoch is not
-changed, a fill requested before the core reset can be taken for a new
-request. An
+both writes. Until register 0 is written the walker ports stay closed.
+Writes that a core reset leaves at the router arrive after it and are
+applied. A register-0 write that changes the chip ID or the epoch while
+misses are outstanding makes every waiting request go out again under the
+new values (interface manual, section 4), so no walk is lost. A core reset
+restarts the generations, so a fill requested before it can be taken for a
+new request if the epoch is not changed, or if the epoch of its request
+returns while the fill is still in the network (section 11.2). An
 invalidate that the core reset cleared is never acknowledged, and a host
 that waits for it waits forever.
 
@@ -548,15 +551,28 @@ leaves the block deadlocked.
 ------------------
 
 The network and the home chip must deliver or drop every fill before its
-miss-table entry has been allocated or resent eight more times within one
-epoch (specification, section 4.2). Each entry's generation has 3 bits, so
-a fill that is older than that can carry the generation of the entry's
-current request. If its pointer also matches, it is taken as the fill, and
-the walks parked on the entry receive the node as the home chip held it
-when it answered the old request, which can be from an earlier tree step.
-A core reset changes the epoch, so fills from before it are always dropped.
-No test covers a breach, because the bound belongs to the home chips'
-service time. The protocol model shows the case (counterexample L5).
+miss-table entry has been allocated or resent eight more times, and before
+the epoch of its request is written again after a later core reset
+(specification, section 4.2). A fill that breaks either bound can carry the
+generation and epoch of the entry's current request. If its pointer also
+matches, it is taken as the fill, and the walks parked on the entry receive
+the node as the home chip held it when it answered the old request, which
+can be from an earlier tree step.
+
+Each entry's generation has 3 bits, and a core reset restarts it, so across
+core resets only the epoch tells an old fill from a new one. The host
+writes an epoch other than the one in use before each core reset. A host
+that advances the epoch by one at every core reset keeps each epoch out of
+use for 15 further core resets. One that returns to an earlier epoch after
+two core resets, as the host rule allows, gives the network only the time
+between those resets.
+
+No test covers a breach of the first bound, because it belongs to the home
+chips' service time. The protocol model shows the case (counterexample
+L5). The second is shown by the directed case ``stale_fill`` of the
+sequence testbench, which returns to the first epoch after two core resets
+and delivers the old fill first. The block takes the old fill, so the case
+fails and stays listed as open.
 
 12. Hand-off views
 ==================

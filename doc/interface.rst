@@ -190,15 +190,26 @@ Register  Name         Bits   Reset value  Function
 Writing register 0 also sets the configured flag. The flag is cleared by a
 core reset, and the walker ports stay closed while it is clear. The chip ID
 and the epoch must be written again after every core reset, with an epoch
-that differs from the one in use before the reset.
+that differs from the one in use before the reset. A core reset restarts
+every miss-table entry's generation, so a fill requested before the reset
+is dropped only while the epoch of its request is not in use. The network
+must deliver or drop it before the host writes that epoch again after a
+later core reset (integration notes, section 11.2).
 
 After a core reset the host writes register 0 and then register 1, and the
 walkers start once the acknowledge has returned. The host makes the token
 of register 1 new for every invalidate it starts, and a repeat of an
 invalidate reuses its token. If a link reset comes before the
-acknowledge, the host repeats both writes. Register 0 must not be
-written while misses are outstanding, because their fills would carry the
-old epoch and be dropped.
+acknowledge, the host repeats both writes.
+
+Register 0 may be written while misses are outstanding, as happens when a
+core reset leaves the host's earlier writes at the router. A write that
+changes the chip ID or the epoch makes every waiting miss-table entry send
+its request again with the next generation and the new values, as at the
+end of a link reset (section 7.3). The fills of the earlier requests are
+then dropped, and each walk is answered by its entry's new request. A fill
+that the bank checks before the resend still matches the earlier
+generation and is kept. A write with unchanged values starts no resend.
 
 5. Partition ports
 ==================
@@ -241,7 +252,8 @@ Port                   Dir   Width  Description
 ``miss_gen``           out   3      generation of the entry
 ``miss_ptr``           out   36     pointer
 ``cfg_invalidate``     in    1      one-cycle pulse: sweep every set
-``cfg_resend``         in    1      one-cycle pulse: every waiting entry sends its
+``cfg_resend``         in    1      one-cycle pulse after a link reset or a new
+                                    chip ID or epoch: every waiting entry sends its
                                     request again
 ``status_idle``        out   1      no miss-table entry in use, fill buffer empty,
                                     no own-slot request pending, no slot in the pipeline
@@ -494,7 +506,10 @@ core reset, so packet boundaries stay known. The fill assembler drops flits
 until the next marked first flit.
 
 After the reset each bank sweeps its 64 sets. The walker ports open when every
-sweep is done and register 0 has been written.
+sweep is done, register 0 has been written and no register-1 write waits.
+With the host's sequence of section 4, in which register 1 follows register
+0, the ports therefore open when that invalidate's sweep is done, together
+with its acknowledge.
 
 7.3 Link reset alone
 --------------------
@@ -513,7 +528,9 @@ then sends one with the new generation. An entry allocated in that cycle
 does not send again. A fill transferred at or before the edge at which the
 bank registers the pulse is checked against the earlier generation, and a
 later one against the new generation, even while the new request flit has
-not yet left.
+not yet left. The top sends the same pulse in the cycle after the decode of
+a register-0 write that changes the chip ID or the epoch (section 4), and
+every request flit that the top queues from then on carries the new values.
 
 7.4 Minimum length
 ------------------
@@ -534,7 +551,8 @@ sweep, and the ports open after register 0 is written.
 ------------------------------
 
 A walker request presented in the first cycle after a core reset ends is not
-accepted until the sweeps are done and register 0 is written. A flit
+accepted until the sweeps are done, register 0 is written and no register-1
+write waits (section 7.2). A flit
 presented on ``link_in`` in the first cycle after a link reset ends is
 accepted once ``link_in_ready`` rises, two to three ``link_clk`` cycles
 later. After a core reset, ``link_in_ready`` rises about two ``core_clk``

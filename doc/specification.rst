@@ -250,13 +250,26 @@ replays. A miss whose set has four reserved ways is retried.
 
 A fill is matched to its request by bank, entry, pointer, generation and
 epoch. Each entry's 3-bit generation is incremented at every allocation and
-at every resend after a link reset, so a fill of an earlier request of the
-same entry is dropped. The 4-bit epoch is written by the host with the chip
-ID after every core reset and is carried by every request, so fills
-requested before a core reset are dropped. A stale fill is accepted only if
-it arrives after eight further allocations or resends of its entry within
-one epoch. The link must therefore deliver or drop a fill within that time,
-which the home chip's bounded service time ensures.
+at every resend, so a fill of an earlier request of the same entry is
+dropped. A waiting entry resends at the end of a link reset and after a
+register-0 write that changes the chip ID or the epoch, because the fill of
+its earlier request may be lost or would carry the old values. Within one
+epoch a stale fill is accepted only if it arrives after eight further
+allocations or resends of its entry.
+
+The 4-bit epoch is written by the host with the chip ID after every core
+reset and is carried by every request. A core reset clears every
+generation, so across core resets the epoch alone tells a fill of an
+earlier request from a new one. A fill requested before a core reset is
+dropped as long as the epoch of its request is not in use again. The host
+writes an epoch other than the one in use before the reset, and a host that
+advances the epoch by one at every core reset keeps an epoch out of use for
+15 further core resets. The link must therefore deliver or drop every fill
+within eight further allocations or resends of its entry and before the
+epoch of its request is written again after a later core reset
+(integration notes, section 11.2). The home chip's bounded service time
+ensures the first. A fill that breaks the second is taken for the first
+request of its entry and pointer under the returning epoch.
 
 5. Size
 =======
