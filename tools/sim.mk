@@ -104,3 +104,50 @@ bench:
 	echo "Verilator"; $(MAKE) --no-print-directory bench-verilator || status=1; \
 	echo "Poppy"; $(MAKE) --no-print-directory bench-poppy || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sequence bench: directed reset and configuration cases, both simulators
+# ----------------------------------------------------------------------------
+
+SEQ_CASES ?= stale_fill config_router port_closure
+SEQ_BENCH := tb/rnc_sequence_tb.sv
+SEQ_FILES := $(SIM_RTL) $(SIM_MODELS) $(SEQ_BENCH)
+SEQ_DIR   := $(SIM_BUILD)/sequence
+SEQ_BIN   := $(SEQ_DIR)/verilator/rnc_sequence_tb
+SEQ_POPPY := $(SIM_POPPY) sim -f $(SEQ_DIR)/poppy/files.f --top rnc_sequence_tb --seed $(SIM_SEED)
+
+$(SEQ_BIN): $(SEQ_FILES)
+	mkdir -p $(SEQ_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -O1 -j $(SIM_THREADS) \
+	  --output-groups 2 --output-split-cfuncs 1000 \
+	  --Mdir $(SEQ_DIR)/verilator/obj --top-module rnc_sequence_tb -o ../rnc_sequence_tb \
+	  $(SEQ_FILES) > $(SEQ_DIR)/verilator/build.log 2>&1 \
+	  || { tail -40 $(SEQ_DIR)/verilator/build.log; exit 1; }
+
+$(SEQ_DIR)/poppy/files.f: $(SEQ_FILES)
+	mkdir -p $(SEQ_DIR)/poppy
+	printf '%s\n' --timescale 1ns/1ps $(SEQ_FILES) > $@
+
+# One line a case and simulator: the verdict, or the bench's BENCH FAIL
+# line, then the case's figures.
+.PHONY: bench-sequence
+bench-sequence: $(SEQ_BIN) $(SEQ_DIR)/poppy/files.f
+	@failed=0; \
+	for sim in verilator poppy; do \
+	  if [ $$sim = verilator ]; then run="./$(SEQ_BIN)"; else run="$(SEQ_POPPY)"; fi; \
+	  for name in $(SEQ_CASES); do \
+	    log=$(SEQ_DIR)/$$sim/$$name.log; t0=$$(date +%s.%N); \
+	    $$run +case=$$name +period_ns=$(SIM_PERIOD) < /dev/null > $$log 2>&1; code=$$?; \
+	    t1=$$(date +%s.%N); \
+	    last=$$(grep -v -E '^(FIGURE |- |\s*$$)' $$log | grep -v 'S i m u l a t i o n' | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q -E '^BENCH FAIL|%Error|%Fatal' $$log; then \
+	      verdict="BENCH PASS"; \
+	    else \
+	      failed=1; verdict=$$(grep -m1 '^BENCH FAIL' $$log || echo "BENCH FAIL: exit $$code, last line: $$last"); \
+	    fi; \
+	    printf '%-10s %-14s %6.2f s  %s %s\n' $$sim $$name $$(echo "$$t1 - $$t0" | bc) "$$verdict" \
+	      "$$(grep -E '^FIGURE ' $$log | tr '\n' ' ')"; \
+	  done; \
+	done; \
+	exit $$failed
