@@ -24,6 +24,7 @@ help:
 	@echo "make proofs      equivalence proofs of surviving mutants"
 	@echo "make exception-proofs  formal proofs of the timing exceptions inside one clock"
 	@echo "make bench       testbench runs in the simulators"
+	@echo "make bench-sequence  directed reset and configuration cases in the simulators"
 	@echo "make signoff     both levels from a clean checkout to GDS, then sign-off"
 	@echo "make views       hand-off views of both levels under build/views"
 
