@@ -426,8 +426,13 @@ are freed in the slot of its last replay.
 6.6 Invalidate
 --------------
 
-A write of register 1 closes the walker ports within three cycles of its
-decode. Walks already accepted complete normally. When every input queue,
+A write of register 1 closes the walker ports in the cycle after its decode,
+which is within six ``core_clk`` cycles of its flit's transfer on
+``link_in`` when no earlier flit waits in the inbound FIFO. The directed
+case ``port_closure`` of the sequence testbench measures five cycles at
+every phase of ``link_clk`` that it tries, and a late first synchronizer
+stage adds one. The ports stay closed until the sweep of the write's own
+invalidate is done. Walks already accepted complete normally. When every input queue,
 retry queue, slot tracker and own-slot queue is empty and every bank
 reports ``status_idle``, for eight cycles in a row, the top pulses
 ``cfg_invalidate``. Each bank then writes invalid tags into its 64 sets, one
@@ -439,7 +444,9 @@ ports open again and the top sends an acknowledge flit (register 1, token
 in bits 15:8, chip ID in bits 7:0) on ``link_out``. Walkers must start the new tree step only
 after the acknowledge. A register 1 write during an invalidate is merged
 into one further invalidate, which starts after the pending acknowledge has
-been sent. A link reset cancels a pending acknowledge, so a host that sees a
+been sent. The ports stay closed from the merged write until the further
+invalidate's sweep is done, so they do not open with the earlier
+acknowledge. A link reset cancels a pending acknowledge, so a host that sees a
 link reset before the acknowledge repeats the invalidate. A link reset
 cancels the acknowledge of an invalidate in progress, and the invalidate
 still runs to its end. An invalidate
