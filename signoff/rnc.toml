@@ -39,6 +39,20 @@ name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
 # -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+# Directed reset and configuration sequences: configuration flits that a core
+# reset leaves at the router, and the walker ports while a register-1 write
+# waits. Its third case, an old fill after two core resets, fails on the
+# design and is listed in signoff/pending, so it runs only in make
+# bench-sequence.
+[[extra_bench]]
+top       = "rnc_sequence_tb"
+files     = ["tb/rnc_sequence_tb.sv"]
+plusargs  = ["+case=config_router", "+case=port_closure"]
+timescale = "1ns/1ps"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
