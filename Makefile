@@ -98,7 +98,8 @@ signoff-rnc_bank:
 signoff-rnc:
 	$(MAKE) rnc-final check-withdrawn-final-rnc
 	status=0; signoff run signoff/rnc.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) views-rnc || status=1; \
-	$(MAKE) checks-rnc || status=1; $(MAKE) flat || status=1; $(MAKE) clock-insertion || status=1; exit $$status
+	$(MAKE) checks-rnc || status=1; $(MAKE) check-outline-rnc || status=1; $(MAKE) flat || status=1; \
+	$(MAKE) clock-insertion || status=1; exit $$status
 
 # -----------------------------------------------------------------------------
 # hand-off views for chip integration

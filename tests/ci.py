@@ -29,6 +29,8 @@ STEPS = [
     ("no unknown control output after reset, partition", "reset-rnc_bank"),
     ("top synthesis", "synth-rnc"),
     ("withdrawn shapes in the top netlist", "check-withdrawn-rnc"),
+    ("outline check fails on a bad outline", "check-outline-selftest"),
+    ("notched outline of the placed top", "check-outline-placed-rnc"),
     ("sign-off early, top", "ci-early-rnc"),
     ("no unknown control output after reset, top", "reset-rnc"),
     ("sign-off mutants", "ci-mutants"),

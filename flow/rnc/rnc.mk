@@ -317,3 +317,50 @@ $(TOP_PLACED).png: $(TOP_PLACED).def $(RNC_FLOW_DIR)/picture.tcl
 .PHONY: rnc-report rnc-picture
 rnc-report: $(TOP_PLACED).def
 rnc-picture: $(TOP_PLACED).png
+
+# ============================================================================
+# Outline
+# ============================================================================
+# The frozen corners, counter-clockwise from the origin (um), as given in
+# the Klangor-RNC integration notes, section 2. The sign-off limit on the
+# die area bounds only the box, so the notch is held here.
+TOP_OUTLINE_CORNERS = 0,0 664.2,0 664.2,166.05 332.1,166.05 332.1,332.1 0,332.1
+TOP_OUTLINE         = $(TOP_DIR)/outline
+TOP_OUTLINE_CHECK   = $(PYTHON) $(ROOT_DIR)/flow/common/check_outline.py --corners "$(TOP_OUTLINE_CORNERS)"
+TOP_OUTLINE_CASES   = good box moved no_units no_diearea garbled coarse missing
+
+.PHONY: check-outline-rnc check-outline-placed-rnc check-outline-selftest
+check-outline-rnc: $(TOP_FINAL)/rnc.def
+	$(TOP_OUTLINE_CHECK) $<
+
+# The DEF is written under another name first, so that a stopped export
+# leaves nothing that looks up to date.
+$(TOP_OUTLINE)/rnc_placed.def: $(TOP_RESULTS)/3_place.odb $(ROOT_DIR)/flow/common/export_def.tcl
+	mkdir -p $(TOP_OUTLINE)
+	DESIGN_ODB=$< DEF_OUT=$@.part $(PNR_RUN) $(ROOT_DIR)/flow/common/export_def.tcl \
+	  > $(TOP_OUTLINE)/export_placed.log 2>&1 || (tail -20 $(TOP_OUTLINE)/export_placed.log; exit 1)
+	mv $@.part $@
+
+check-outline-placed-rnc: $(TOP_OUTLINE)/rnc_placed.def
+	$(TOP_OUTLINE_CHECK) $<
+
+# The L itself, turned and on a finer grid, must pass; the box, a corner
+# one grid step off, a missing UNITS or DIEAREA, a point without its y, a
+# grid too coarse for the notch and a missing file must each fail on
+# their own FAIL line.
+check-outline-selftest:
+	rm -rf $(TOP_OUTLINE)/selftest
+	$(PYTHON) $(ROOT_DIR)/flow/common/outline_cases.py --corners "$(TOP_OUTLINE_CORNERS)" --out $(TOP_OUTLINE)/selftest
+	@for name in $(TOP_OUTLINE_CASES); do \
+	  case=$(TOP_OUTLINE)/selftest/$$name; \
+	  expected=$$(cat $$case.expected) || exit 1; \
+	  $(TOP_OUTLINE_CHECK) $$case.def > $$case.log 2>&1; status=$$?; \
+	  if [ "$$expected" = "OUTLINE PASS" ]; then verdict=0; closing="OUTLINE PASS"; \
+	  else verdict=1; closing="OUTLINE FAIL"; fi; \
+	  if [ $$status != $$verdict ] || [ "$$(tail -1 $$case.log)" != "$$closing" ] \
+	      || ! grep -qxF "$$expected" $$case.log; then \
+	    cat $$case.log; echo "check_outline.py on $$name.def: exit $$status, without the line '$$expected'"; exit 1; \
+	  fi; \
+	  echo "$$name: $$expected"; \
+	done
+	@echo "check_outline.py passed the L and failed on each bad outline, as it must"

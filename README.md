@@ -138,8 +138,10 @@ The README's test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench and coverage checks on
 both levels, the partition's flow through placement with its gates, the
-equivalence check of the placed partition, the early sign-off of both
-levels, the project's own checks and their failure cases, and the mutants.
+equivalence check of the placed partition, the top's floorplan and placement
+on the provisional partition views with the check of its notched outline,
+the early sign-off of both levels, the project's own checks and their
+failure cases, and the mutants.
 `make model` runs the two Murphi protocol models (outside CI).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
@@ -147,7 +149,8 @@ sign-off command on the partition and then on the top, one whole run at a
 time, and then the project's own checks: the scan-shift simulation through
 every chain of both levels, the four-state reset simulation, the SLVT
 share, the channel widths, the routing layers, the static drop share, the
-withdrawn-shape check and flat timing (`make checks`, `make flat`).
+withdrawn-shape check, the top's outline and flat timing (`make checks`,
+`make check-outline-rnc`, `make flat`).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from its runs. The top's
 own checks run even when its sign-off fails, and the target then fails.
 Run C15's `make signoff` (started 00:39) passed the sign-off runs of both levels and the scan-shift simulations of both levels; its last steps (the top's scan self-tests, reset check and flat checks and timing) were still running when this state was committed, so they were also run on C15's build from the same checkout, each into a folder of its own. The checks gave:
