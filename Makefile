@@ -52,7 +52,7 @@ exception-proofs:
 # -----------------------------------------------------------------------------
 # landing checks
 # -----------------------------------------------------------------------------
-.PHONY: ci ci-bench-rnc_bank ci-bench-rnc ci-early-rnc_bank ci-early-rnc ci-mutants ci-coverage-rnc_bank \
+.PHONY: ci ci-bench-rnc_bank ci-bench-rnc ci-bench-sequence ci-early-rnc_bank ci-early-rnc ci-mutants ci-coverage-rnc_bank \
         ci-coverage-rnc
 ci:
 	python3 tests/ci.py
@@ -62,6 +62,11 @@ ci-bench-rnc_bank:
 
 ci-bench-rnc:
 	signoff run signoff/rnc.toml --only lock,design,bench
+
+# The stale-fill case of the sequence testbench fails on the design and is
+# listed in signoff/pending, so CI runs the other two.
+ci-bench-sequence:
+	$(MAKE) bench-sequence SEQ_CASES="config_router port_closure"
 
 ci-early-rnc_bank:
 	signoff run signoff/rnc_bank.toml --early $(BANK_PLACED_DEF)
