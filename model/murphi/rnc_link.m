@@ -6,6 +6,7 @@
 -- further size with the constants it names replaced.
 --   size one_core_reset
 --   size two_core_resets: STEPS 0, CORE_RESETS 2, DATA_FLITS 1
+--   size walks_before_ack: STEPS 0, CORE_RESETS 2, DATA_FLITS 1, LINK_RESETS 0, WALK_BEFORE_ACK true
 const
   ENTRIES      : 1;
   POINTERS     : 2;
@@ -26,8 +27,18 @@ const
   ACK_TOKEN          : true;
 
   -- After a core reset the host writes register 0, then register 1, and
-  -- walks after the acknowledge. False: it walks once the ports open.
+  -- runs after the acknowledge. False: it runs once the ports open.
   CONFIRM_CHIP_ID    : true;
+
+  -- After a core reset the walkers present requests at once, and the ports
+  -- take them as soon as a register 0 write has taken effect, before the
+  -- host runs. False: walks start only when the host runs.
+  WALK_BEFORE_ACK    : false;
+
+  -- A register 0 write that changes the epoch makes every waiting entry
+  -- send its request again. False: the entries keep waiting for fills of
+  -- the old epoch, which are dropped.
+  EPOCH_RESEND       : true;
 
   -- The core reset gates link_in_ready at once instead of through the
   -- close-then-reset sequence, and the router still samples the old value.
@@ -198,6 +209,12 @@ begin
   return 0;
 end;
 
+-- After a core reset, walks may start before the host runs
+function walkers_started() : boolean;
+begin
+  return host = HOST_RUNNING | (WALK_BEFORE_ACK & unconfirmed);
+end;
+
 function next_epoch(e : epoch_t) : epoch_t;
 begin
   return (e + 1) % EPOCHS;
@@ -235,6 +252,17 @@ procedure next_generation(e : entry_t);
 begin
   entry[e].gen := (entry[e].gen + 1) % GENS;
   mark_stale(e);
+end;
+
+-- cfg_resend
+procedure resend_waiting();
+begin
+  for e : entry_t do
+    if entry[e].state = WAITING then
+      entry[e].need := true;
+      next_generation(e);
+    endif;
+  endfor;
 end;
 
 -- Message of the current core reset that carries the entry's generation
@@ -421,14 +449,15 @@ end;
 
 ruleset w : walk_t; p : ptr_t do
   rule "walker request"
-    host = HOST_RUNNING & ports_open() & !walk[w].parked
+    walkers_started() & ports_open() & !walk[w].parked
     & (line[p].valid
        | exists e : entry_t do entry[e].state = WAITING & entry[e].ptr = p endexists
        | exists e : entry_t do entry[e].state = FREE endexists)
   ==>
   var found : boolean;
   begin
-    assert epoch = host_epoch "walk issued before the host's register 0 write took effect";
+    assert host != HOST_RUNNING | epoch = host_epoch
+           "walk issued before the host's register 0 write took effect";
     if line[p].valid then
       assert line[p].version = version "hit returns a node of an earlier tree version";
     else
@@ -711,8 +740,9 @@ begin
       clear_assembler(ASM_DATA);
       header := m.flit;
     case CHIP_ID:
-      assert m.flit.epoch = epoch | forall e : entry_t do entry[e].state = FREE endforall
-             "register 0 changes the epoch while a miss is outstanding";
+      if EPOCH_RESEND & m.flit.epoch != epoch then
+        resend_waiting();
+      endif;
       epoch := m.flit.epoch;
       configured := true;
       clear_assembler(ASM_IDLE);
@@ -782,7 +812,7 @@ begin
   endfor;
 
   -- Walkers are reset with the block. The host writes register 0 again,
-  -- then register 1, and waits for the acknowledge before it walks.
+  -- then register 1, and waits for the acknowledge.
   host_epoch := next_epoch(host_epoch);
   send_chip_id := true;
   unconfirmed := true;
@@ -867,18 +897,12 @@ begin
   link_side_reset := false;
 end;
 
--- cfg_resend
 rule "core side leaves link reset"
   !link_rst & link_core_reset
 ==>
 begin
   link_core_reset := false;
-  for e : entry_t do
-    if entry[e].state = WAITING then
-      entry[e].need := true;
-      next_generation(e);
-    endif;
-  endfor;
+  resend_waiting();
 end;
 
 --------------------------------------------------------------------------------
@@ -910,8 +934,8 @@ invariant "no two entries hold one pointer"
     -> entry[e].ptr != entry[f].ptr
   endforall endforall;
 
-invariant "walks are parked only while the host runs"
-  forall w : walk_t do walk[w].parked -> host = HOST_RUNNING endforall;
+invariant "walks are parked only once the walkers have started"
+  forall w : walk_t do walk[w].parked -> walkers_started() endforall;
 
 liveness "every walk returns and the host runs"
   host = HOST_RUNNING & forall w : walk_t do !walk[w].parked endforall;
@@ -921,8 +945,9 @@ cover "core reset inside a fill"
   & router_sent > 0;
 
 cover "stale fill dropped after a link reset"
-  !link_rst & link_resets_left = 0 & assembler = ASM_FULL
-  & entry[header.index].state = WAITING & entry[header.index].gen != header.gen;
+  LINK_RESETS = 0 | (!link_rst & link_resets_left = 0 & assembler = ASM_FULL
+                     & entry[header.index].state = WAITING
+                     & entry[header.index].gen != header.gen);
 
 cover "entry reallocated while a fill of its earlier generation is in flight"
   STEPS = 0 | exists e : entry_t do exists n : network_slot_t do
@@ -933,8 +958,13 @@ cover "entry reallocated while a fill of its earlier generation is in flight"
   endexists endexists;
 
 cover "invalidate lost at a link reset"
-  link_rst & host = HOST_WAIT_ACK & send_inval & invalidate = INV_IDLE;
+  LINK_RESETS = 0 | (link_rst & host = HOST_WAIT_ACK & send_inval & invalidate = INV_IDLE);
 
 cover "second acknowledge for one step"
   host = HOST_RUNNING & exists n : network_slot_t do
     network[n].valid & network[n].flit.kind = ACK endexists;
+
+cover "register 0 changes the epoch while a miss is outstanding"
+  !WALK_BEFORE_ACK | (in_count > 0 & inbound[0].first & inbound[0].flit.kind = CHIP_ID
+                      & inbound[0].flit.epoch != epoch & assembler != ASM_FULL
+                      & exists e : entry_t do entry[e].state = WAITING endexists);
