@@ -24,6 +24,15 @@ clock domains, including the close-then-reset sequence of the core reset
 on the link side. The two clocks are not modelled as edges. Every
 transfer is one step, and any interleaving of the two domains is allowed.
 
+Every waiting entry of the miss table takes a new generation and sends its
+request again when the core side leaves a link reset and when a register 0
+write changes the epoch. The model has no chip ID, so only the epoch
+starts the resend. A fill that the bank has taken before the write is
+kept, and one taken after it is dropped. Walkers wait until the host
+runs, or, with ``WALK_BEFORE_ACK``, present requests from the end of a
+core reset, so that the ports take them as soon as a register 0 write has
+taken effect, before the acknowledge (interface manual section 7.6).
+
 The bank pipeline model (``model/murphi/rnc_bank.m``) is cycle-accurate
 from stage X to the walker. One rule is one ``core_clk`` edge. It contains
 the walker ports with their input, retry and response queues and credits,
@@ -56,8 +65,8 @@ Data                    every hit and every accepted fill         every hit and 
 Order                   the framer marks exactly the first flit   one response per walk, at most one bank
                         of each packet, data flits arrive in      on a lane per cycle and only the bank
                         sequence for their own header, and no     whose slot the top reserved, own slots
-                        walk issues before the host's register    run in push order
-                        0 write has taken effect
+                        walk that the host starts issues before   run in push order
+                        its register 0 write has taken effect
 Unexpected messages     data flit without a header, data flit     replay or fill write of an entry in the
                         marked first, unknown flit on             wrong state, stage T match on a free
                         ``link_out``                              entry
@@ -76,53 +85,63 @@ home chips answer every request. Each model also holds cover properties for
 the hazards it must reach, among them a core reset inside a fill, a stale
 fill dropped after a link reset, an entry reallocated after an invalidate
 while a fill of its earlier generation is in flight, an invalidate lost at
-a link reset, a second acknowledge for one step, a request one slot ahead
-of a fill write that merges and one behind it that hits, a match through
-the bypass, a miss retried because every way is reserved, and two banks
+a link reset, a second acknowledge for one step, a register 0 write that
+changes the epoch while a miss is outstanding, a request one slot ahead of
+a fill write that merges and one behind it that hits, a match through the
+bypass, a miss retried because every way is reserved, and two banks
 holding replays for one port. A cover that is never reached fails the run.
+A cover that needs a link reset, or walks before the acknowledge, holds
+trivially at a size without them.
 
 3. Sizes and results
 ====================
 
-Each model runs at two sizes. The table below gives the sizes against the
-design.
+The link messages model runs at three sizes and the bank pipeline model at
+two. The table below gives the sizes against the design.
 
-=======================  ==========  ===============  ===============  ==========  ==========
-Item                     Design      Link, one core   Link, two core   Bank, two   Bank, one
-                                     reset            resets           banks       bank
-=======================  ==========  ===============  ===============  ==========  ==========
-Banks                    8           1                1                2           1
-Miss-table entries       16          1                1                2           3
-Ways of the modelled     4           not modelled     not modelled     1           2
+=======================  ==========  ============  ============  ============  ==========  ==========
+Item                     Design      Link, one     Link, two     Link, walks   Bank, two   Bank, one
+                                     core reset    core resets   before the    banks       bank
+                                                                 acknowledge
+=======================  ==========  ============  ============  ============  ==========  ==========
+Banks                    8           1             1             1             2           1
+Miss-table entries       16          1             1             1             2           3
+Ways of the modelled     4           not modelled  not modelled  not modelled  1           2
 set
-Pending-pool entries     80          not modelled     not modelled     2           2
-Pointers                 any         2                2                3           3
-Walks                    any         2                2                3           3
-Data flits per fill      4           4                1                none        none
-Inbound, outbound FIFO   not fixed   2, 2 flits       2, 2 flits       none        none
-Router queue, network    none        2 packets, 2     2 packets, 2     none        none
-Response, retry credits  6, 6        none             none             1, 1        1, 1
-Own-slot credits         4           none             none             4           4
-Tree steps               any         1                0                none        none
-Core resets, link        any         1, 1             2, 1             none        none
+Pending-pool entries     80          not modelled  not modelled  not modelled  2           2
+Pointers                 any         2             2             2             3           3
+Walks                    any         2             2             2             3           3
+Data flits per fill      4           4             1             1             none        none
+Inbound, outbound FIFO   not fixed   2, 2 flits    2, 2 flits    2, 2 flits    none        none
+Router queue, network    none        2 packets, 2  2 packets, 2  2 packets, 2  none        none
+Response, retry credits  6, 6        none          none          none          1, 1        1, 1
+Own-slot credits         4           none          none          none          4           4
+Tree steps               any         1             0             0             none        none
+Core resets, link        any         1, 1          2, 1          2, 0          none        none
 resets
-=======================  ==========  ===============  ===============  ==========  ==========
+Walks after core reset   any time    after the     after the     from the end  none        none
+                                     acknowledge   acknowledge   of the reset
+=======================  ==========  ============  ============  ============  ==========  ==========
 
 The walks are two on port 0 and one on port 1 in the bank model. The
-results below are from one run of ``make model`` on commit 3db26b5, whose
-models are those of the release run C3, with rumur 2025.02.02, one thread,
-on one core. The time is the verifier's own and leaves out generation and
-compilation. The models have not changed since the revision that added
-this document, and the state counts equal those of its first run.
+results below are from one run of ``make model`` on commit e86c5d7 with
+rumur 2025.02.02, one thread per run. The time is the verifier's own and
+leaves out generation and compilation. The machine was shared with other
+jobs (load about 17 on 15 cores), so the times are longer than on an idle
+machine. An earlier run on commit 3db26b5 gave the same state counts for
+the four other sizes in 70, 44, 20 and 94 s. The three sizes of the link
+messages model took 230 s of their 300 s budget, generation and
+compilation included.
 
-===============================  ==========  ==========  =======
-Run                              States      Time (s)    Verdict
-===============================  ==========  ==========  =======
-rnc_link, one core reset         2,679,783   70          pass
-rnc_link, two core resets        1,694,943   44          pass
-rnc_bank, two banks              408,926     20          pass
-rnc_bank, one bank               1,909,532   94          pass
-===============================  ==========  ==========  =======
+=======================================  ==========  ==========  =======
+Run                                      States      Time (s)    Verdict
+=======================================  ==========  ==========  =======
+rnc_link, one core reset                 2,679,783   92          pass
+rnc_link, two core resets                1,694,943   56          pass
+rnc_link, walks before the acknowledge   1,606,111   56          pass
+rnc_bank, two banks                      408,926     25          pass
+rnc_bank, one bank                       1,909,532   102         pass
+=======================================  ==========  ==========  =======
 
 The models leave out the following:
 
@@ -133,7 +152,15 @@ The models leave out the following:
   configuration is checked only as the one after a core reset.
 * It has no inbound packets of type ``2'b00`` or ``2'b01``, no unknown
   register numbers, no chip ID value and no backpressure beyond its queue
-  sizes.
+  sizes. The resend after a register 0 write takes effect in the step of
+  the write, while in the design the pulse passes two registers before it
+  reaches the miss table.
+* Walks before the acknowledge are checked only with two core resets, no
+  link reset and no tree step. With a link reset the model finds
+  counterexample L7, which the design still has. With one core reset, a
+  tree step and a link reset, the model explored about 11.5 million
+  states and had not finished its liveness check when the 300 s budget
+  ran out.
 * The bank pipeline model has one set per bank and no tag sweep,
   invalidate or reset. It has no link either. A fill can arrive for any
   waiting entry from the cycle after its allocation, and fills of earlier
@@ -161,9 +188,17 @@ which invalidate an acknowledge answers        register 1 data carries a token t
 host after a core reset                        writes register 0 with a new epoch, then
                                                register 1, and starts walkers after the
                                                acknowledge. A link reset before it makes the
-                                               host repeat both writes.
-configuration flits that a core reset leaves   they arrive after the reset and are applied;
-at the router                                  the rows above make them harmless
+                                               host repeat both writes. With
+                                               ``WALK_BEFORE_ACK``, walkers present requests
+                                               from the end of the reset instead.
+configuration flits that a core reset leaves   they arrive after the reset and are applied.
+at the router                                  A held register 0 write opens the ports under
+                                               the epoch that the host chose before the
+                                               reset, and the host's new write then changes
+                                               the epoch, which sends every waiting request
+                                               again. A held register 1 write is
+                                               acknowledged with its old token, which the
+                                               host ignores.
 ``miss_`` request held when ``cfg_resend``     it is sent unchanged with the old generation,
 arrives                                        and the entry then raises a request with the
                                                new one
@@ -187,10 +222,10 @@ outlives eight generations of its entry.
 5. Counterexamples
 ==================
 
-The counterexamples below were found while the models were written. Each
-one can be run again with ``model/murphi/run_models.sh --set`` and the
-constants given, which runs the model at its first size without its cover
-properties. The last column names the directed test that it asks for.
+The counterexamples below were found with the models. Each one can be run
+again with ``model/murphi/run_models.sh --set`` and the constants given,
+which runs the model at its first size without its cover properties. The
+last column names the directed test that it asks for.
 
 ===  ======================================  ======================================  ======================================
 ID   Counterexample                          What it led to                          Directed test
@@ -242,6 +277,44 @@ L5   Without a bound on fill lifetime, an    the generation assumption of sectio
      generations while a request of an
      earlier one is still in the network
      (first version of the model)
+L6   Walkers present requests from the end   a register 0 write that changes the     two core resets with register 0 and 1
+     of a core reset, and the host's         chip ID or the epoch sends every        writes held at the router and a miss
+     register 0 and 1 writes after a first   waiting request again with a new        on every port from the first cycle
+     core reset are held at the router       generation (interface manual section    after the second; every walk returns,
+     across a second. The held register 0    4)                                      and the host's new register 1 write is
+     write opens the ports under its own                                             acknowledged
+     epoch, and a walker misses. The host's
+     new register 0 write changes the epoch
+     while the fill is in flight, the fill
+     is dropped, the walk never returns,
+     and the invalidate behind it waits
+     forever (``STEPS 0, CORE_RESETS 2,
+     DATA_FLITS 1, LINK_RESETS 0,
+     WALK_BEFORE_ACK true, EPOCH_RESEND
+     false``, liveness, 1,111,735 states)
+L7   With walks before the acknowledge and   open: the design accepts the fill,      core reset, a miss, a link reset
+     a link reset, a miss made after a       whose epoch, entry, generation and      before the acknowledge, a tree step,
+     first core reset is sent again with a   pointer all match. The size with walks  and a second core reset with the
+     new generation, and the host's repeat   before the acknowledge has no link      repeated register 0 write and the old
+     of register 0 is held at the router     reset.                                  fill held at the router; a new miss
+     across a second core reset. It sets                                             for the same node must not take the
+     the epoch of before that reset again,                                           old fill. The testbench has no such
+     a new miss restarts the entry at                                                case.
+     generation 1, and the first miss's
+     fill of that generation, still in the
+     network, is accepted (``STEPS 0,
+     CORE_RESETS 2, DATA_FLITS 1,
+     WALK_BEFORE_ACK true``, 710,973
+     states). With a tree step before the
+     second core reset, the fill holds the
+     node of the earlier tree version (a
+     copy of the model without the checks
+     on the fill's core reset and
+     generation and on the held request,
+     ``STEPS 1, CORE_RESETS 2, DATA_FLITS
+     1, WALKS 1, POINTERS 1,
+     WALK_BEFORE_ACK true``, 1,696,853
+     states)
 ===  ======================================  ======================================  ======================================
 
 The top-level testbench holds the directed tests as follows, and each of
@@ -255,6 +328,8 @@ case ``core_reset_before_link_edge``. L2 is the case
 ``l2_router_core_resets`` of the core reset run: the host's writes after a
 first core reset are held at the router until after a second one, and an
 old fill that differs from the new line only in its epoch must be dropped.
+L6 is the case ``config_router`` of the sequence testbench, which was not
+part of run C3. L7 has no directed test.
 
 6. Running the models
 =====================
