@@ -318,3 +318,49 @@ scripts for their failure cases. The findings are listed below.
      - minor
      - Run record D1 to D8.
      - ``runs/D_clock_trunk.rst``.
+
+6. Review of the reset and configuration sequences
+==================================================
+
+The sequences after a core reset were worked through cycle by cycle on legal
+input, at 900 MHz and 700 MHz with both resets at their minimum length,
+against the specification, the interface manual, the integration notes and
+the protocol models. Each finding below has a directed case of the
+sequence testbench (Klangor-RNC sequence testbench), which failed on the
+design before its fix. The top's outline was checked against the statement
+of work in the same pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A core reset restarts every miss-table entry's generation, and the host rule lets the epoch return after two core resets. A miss before them and the same miss after them then send the same request flit, and the old fill is taken, so the walk returns a node of an earlier tree.
+     - serious
+     - None. A generation kept across core resets would tell the fills apart, but the top's and the partition's testbenches under sign-off's lock check that every generation restarts at 1 after a core reset. The specification (section 4.2) and the integration notes (section 11.2) state the behaviour and bound the fill's lifetime by the return of its epoch.
+     - Case ``stale_fill``, which fails and stays listed in signoff/pending. Open.
+   * - V2
+     - Register 0 and 1 writes that a core reset leaves at the router arrive after a second core reset, open the ports on their epoch, and the host's own register-0 write then changes the epoch under the misses that early walkers sent. Their fills are dropped, the walks never return and the invalidate waits on them.
+     - serious
+     - A register-0 write that changes the chip ID or the epoch makes every waiting entry send its request again, as at the end of a link reset (interface manual, sections 4 and 7.3).
+     - Case ``config_router``; counterexample L6 of the link messages model, which passes with the fix (protocol models, section 5).
+   * - V3
+     - At the end of the sweep after a core reset the ports opened for one cycle although register 1's write waited, and a walk was taken ahead of the invalidate.
+     - minor
+     - The ports stay closed while a register-1 write waits, also in the cycle in which a sweep ends (interface manual, section 6.6).
+     - Case ``port_closure``, which also measures the closure at five cycles from the flit's transfer.
+   * - V4
+     - The sign-off goal on the top's outline reads the area of its box, so an outline without the notch would pass.
+     - minor
+     - An own check holds the top's DEF to the six corners of the integration notes (section 2), on the final DEF in ``make signoff`` and on the placed one in CI, and fails on a box, a moved corner and a broken file.
+     - ``make check-outline-selftest``, ``check-outline-placed-rnc`` and ``check-outline-rnc``.
+   * - V5
+     - After a link reset the host repeats its register-0 write, and a core reset can leave that repeat at the router. It then restores the epoch of the era before the core reset, in which a fill of that era is taken for a new request, as in V1.
+     - serious
+     - None, for the reason of V1; the repeat is a write that the host rule allows.
+     - Counterexample L7 of the link messages model. Open.
