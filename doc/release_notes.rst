@@ -2,17 +2,21 @@
 Klangor-RNC release notes
 ===========================
 
-1. Release 1.3
+1. Version 1.3
 ==============
 
-Release 1.3 of Klangor-RNC is a release candidate: both levels pass their
-sign-off runs in run C15, ``make signoff`` from a clean checkout of commit
-5c76d10 with an empty build folder (runs/C12_clean_checkout.rst), and the
-release is declared once C15's flat timing at the fast corner and in
-shift mode, still running at this commit, has passed. It carries ``core_clk`` at the top on a
-planned trunk, which reaches the top's port registers 420.9 ps after the
-pin at the slow corner (release 1.2: 592.1 ps), and lowers the block's
-power on the workload from 264.7 mW to 261.6 mW. The outlines, partition
+Version 1.3 of Klangor-RNC is built and checked by run C16, ``make
+signoff`` from a clean checkout of commit d136726 with an empty build
+folder (runs/C12_clean_checkout.rst, section 5). Both levels pass sign-off
+there, and every own check of the project but the port-budget check, which
+fails on its comparison at the fast corner (section 1.4). The run
+therefore exited 2, and version 1.3 is not declared a release until that
+check passes. It carries ``core_clk`` at the top on a
+planned trunk, which reaches the top's port registers 427.9 ps after the
+pin at the slow corner (release 1.2: 592.1 ps), lowers the block's power
+on the workload from 264.7 mW to 261.2 mW, and mends two faults of the
+sequences after a core reset. Its candidate, run C15 of commit 5c76d10,
+had the same design without those two fixes. The outlines, partition
 sites and walker, clock and link pins are unchanged; the test ports move
 along the south edge. Release 1.2 stays buildable from commit 7b71acd
 (design 029b6eb, run C11), and its notes follow in section 2.
@@ -58,45 +62,57 @@ The routed ECO aims at a slew of 180 ps        One net of trial D5 read 341 ps a
                                                against the limit of 320 ps
 The partition's global route may end with up   Two neighbouring north-edge pins had one        C12_clean_checkout.rst
 to 2 edges over, left to the detailed router   track for two nets after the register gates
+A register-0 write that changes the chip ID    Writes that a core reset left at the router     V_reset_sequences.rst,
+or the epoch makes every waiting miss-table    opened the ports on an epoch that the host's    design review V2
+entry send its request again                   own write then replaced, which stranded the
+                                               misses and the invalidate behind them
+The walker ports stay closed while a           They opened for one cycle at the end of the     V_reset_sequences.rst,
+register-1 write waits                         sweep after every core reset                    design review V3
+The sequence testbench, three directed cases   Faults of the reset and configuration           tb/sequence.rst,
+of the reset and configuration sequences, two  sequences that the top-level testbench did      V_reset_sequences.rst
+of them in sign-off's coverage and mutants     not reach
+An own check holds the top's DEF to the six    Sign-off's outline goal reads the box's area,   design review V4
+corners of the notched outline, in ``make      so a box without the notch would pass
+signoff`` and in CI
 =============================================  ==============================================  =========================
 
 1.2 Sign-off results
 --------------------
 
-Both levels pass their whole sign-off runs in C15. The table below gives
-the main figures, all from C15, with release 1.2's from C11.
+Both levels pass their whole sign-off runs in C16. The table below gives
+the main figures, all from C16, with release 1.2's from C11.
 
 =========================================  ======================  ======================  ==============
 Figure                                     ``rnc_bank``            ``rnc``                 ``rnc``, C11
 =========================================  ======================  ======================  ==============
 sign-off verdict                           PASS, 28 checks         PASS, 29 checks         PASS, 29
-setup slack, worst mode and corner         +21.0 ps                +46.1 ps                +29.6 ps
-hold slack, worst mode and corner          +3.0 ps                 +9.7 ps                 +8.6 ps
-power on the workload (typical corner)     30.31 mW                261.6 mW                264.7 mW
-``core_clk`` insertion at port registers,  201.2 ps                420.9 ps                592.1 ps
+setup slack, worst mode and corner         +21.0 ps                +40.2 ps                +29.6 ps
+hold slack, worst mode and corner          +3.0 ps                 +9.6 ps                 +8.6 ps
+power on the workload (typical corner)     30.31 mW                261.2 mW                264.7 mW
+``core_clk`` insertion at port registers,  201.2 ps                427.9 ps                592.1 ps
 slow corner
-leakage power                              1.61 mW                 0.167 mW (own cells)    0.137 mW
+leakage power                              1.61 mW                 0.175 mW (own cells)    0.137 mW
 static drop, worst rail                    0.261 %                 1.116 %                 1.132 %
-standard-cell area                         2,897 um2               9,024 um2               8,781 um2
-cells from synthesis                       12,922                  30,978                  31,007
+standard-cell area                         2,897 um2               8,862 um2               8,781 um2
+cells from synthesis                       12,922                  31,615                  31,007
 line and branch coverage                   98.9 %, 98.1 %          99.5 %, 99.0 %          99.5 %, 99.0 %
 mutants caught, all and control logic      30 of 30, 18 of 20      28 of 30, 16 of 20      28, 16
 =========================================  ======================  ======================  ==============
 
 All power figures rest on the SRAMs' abstract views and the
-specification's SRAM figures and are estimates. The bench measures 3.18
-nodes per cycle and a hit latency of 6 cycles, as in release 1.2.
+specification's SRAM figures, and the timing of every path through an SRAM
+rests on its typical-only view, so both are estimates. The bench measures
+3.18 nodes per cycle and a hit latency of 6 cycles, as in release 1.2. The
+partition's recorded sign-off figures are the same as C15's, since its RTL
+and flow did not change.
 
 1.3 Release runs
 ----------------
 
-``signoff run --release`` was run on C15's build for each level, with a
-folder of its own, the partition's first and the top's after it had ended.
-They were started after C15's last sign-off run had ended, while its
-``make signoff`` still ran the project's own checks (the top's scan
-self-tests and the flat checks, none of which is a sign-off run), so that
-they could finish within the session. Both passed, each with its
-record check comparing the figures of C15's ``--record`` run::
+``signoff run --release`` was run on C16's build for each level, with a
+folder of its own, after C16's ``make signoff`` had ended, the partition's
+first and the top's after it. Both passed, each with its record check
+comparing the figures of C16's ``--record`` run::
 
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -104,30 +120,48 @@ record check comparing the figures of C15's ``--record`` run::
 1.4 Open items
 --------------
 
+* A core reset restarts every miss-table entry's generation, so across
+  core resets only the epoch tells an old fill from a new one. When the
+  epoch returns after two core resets, as the host rule allows, or when a
+  register-0 repeat after a link reset is left at the router across a core
+  reset (protocol model counterexample L7), a fill from before the reset
+  can be taken, and a walk returns a node of an earlier tree (design review,
+  findings V1 and V5). The case ``stale_fill`` of the sequence testbench
+  fails on it and is listed in signoff/pending. Keeping the generation
+  across core resets would mend it, but the top's and the partition's
+  testbenches under sign-off's lock require every generation to restart at
+  1 after a core reset (runs/V_reset_sequences.rst, section 3).
 * The partition's port budgets stay those of release 1.2 (B17). Budgets
   derived from trial D8's routed top (B18) were closed in run C12, but the
   tighter output budgets upsized the partition's output flops (+0.15 mW a
   partition, 1.2 mW at the top) and its tree came out 23 ps deeper, which
   took the top's port registers to 463.1 ps on the project's check and the
   top to 266.3 mW, over two targets of the release
-  (runs/B_port_budgets.rst, section 10).
-* The top's global route ends with 10 gcell edges over, at channel 2's
-  east end in the notch strip (116 %), where the fill and miss buses turn
+  (runs/B_port_budgets.rst, section 10). In C16 the port-budget check
+  fails on its fast-corner comparison: its pin sweep reads the fill
+  outputs' longest top side as 418.5 ps, 19.2 ps shorter than their worst
+  path's 437.7 ps, beyond the 1.5 ps by which the two must agree. The slow
+  corner, from which the budgets come, agrees, and the cause was not found
+  (signoff/pending).
+* The top's global route ends with 7 gcell edges over (C15: 10), at channel
+  2's east end in the notch strip (116 %), where the fill and miss buses turn
   (runs K3, N6 to N9); the detailed route and sign-off's routing check are
   clean.
 * The clock balance reads the slow corner alone. At the fast corner the
   walker strip's registers come about 35 ps before the partitions' flops,
   because the delay cells shrink more than the trunk's wire (design review,
-  finding T3); flat timing carries it (trial D8: +8.2 ps at the fast corner).
+  finding T3); flat timing carries it (C16: +9.1 ps hold at the fast corner).
 * The top's hold buffers did not fall with the shallower tree: 2,183 in
   C15 against 2,143 in C11, 1,857 of them on the walker inputs, which get
   no common-path credit at sign-off (runs/J_hold_estimate.rst, section 6).
+  C16's final DEF holds 1,902 instances that the repair named as hold
+  buffers; they were counted by name and not classified by path.
 * The partition's register gates deepen its own tree from 187.5 to
   202.9 ps at the slow corner, which the top's registers follow; the
   specification's insertion bound follows the partition (467.0 ps; 450.0
-  ps with release 1.2's partition), and sign-off's 420.9 ps meets both.
+  ps with release 1.2's partition), and sign-off's 427.9 ps meets both.
 * The project's insertion check reads the flow's extraction with the late
-  derate, 34 ps above sign-off's figure on the same build.
+  derate, 35.6 ps above sign-off's figure on C16's build.
 * The SRAM clocks of a row bank run on every request, hit or miss; gating
   each row bank on the hit would save about 3.9 mW a partition (design
   review, finding G1).

@@ -123,3 +123,70 @@ failed as they must; the port-budget check's need flat timing, whose
 fast-corner and shift sessions were still running at this commit, as were the top's scan self-tests in ``make
 signoff``. ``signoff run --release`` passed on both levels (29 and 30 checks, record
 compared).
+
+5. C16: release run of 1.3
+==========================
+
+C16 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit d136726, which holds the configuration fixes of run record V and
+the top's outline check. Its flows built trial V1's final DEFs of both
+levels again byte for byte, and the partition's sign-off figures equal
+C15's. Both levels passed their whole sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS rnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rnc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   port_skew/func/SS/core_clk 0.0070099 ns (at most 0.05555), g_port[0].u_rsp_queue/head_node_q[13]$_DFF_P_/CLK at 0.4349, mean 0.4279; 0 of 1660 port registers over
+   power_mw 261.168 (rnc), 30.306 (rnc_bank)
+
+The project's own checks, all run by ``make signoff`` itself:
+
+.. code-block:: text
+
+   SCAN PASS rnc_bank: every chain shifts its pattern, every flop is on a chain
+   RESET PASS rnc_bank: no control output unknown after reset
+   SCAN PASS rnc: every chain shifts its pattern, every flop is on a chain
+   scan_shift.py failed on fault lockup-bypass, as it must
+   scan_shift.py failed on fault lockup-phase, as it must
+   scan_shift.py failed on fault first-stage-last, as it must
+   RESET PASS rnc: no control output unknown after reset
+   OUTLINE 6 corners as expected
+   OUTLINE PASS
+   VT SHARE PASS      (partition 9.1 %, top 3.4 %, whole design 7.5 %)
+   CHANNELS PASS      (widest 6.480 um, from u_bank2 to u_bank4)
+   LAYERS PASS
+   DROP PASS          (together VDD 1.080 %, VSS 1.377 %)
+   FLAT TIMING PASS   (func slow +63.1 / +19.3 ps, func fast +170.5 / +9.1 ps,
+                       shift slow +2,528.5 / +19.3 ps, shift fast +3,532.9 / +9.1 ps)
+   core_clk insertion delay at the port registers 463.5 ps, limit 467.0 ps: met
+   FAIL  fast: fill_outputs: longest top side 418.5 ps is shorter than its worst path's 437.7 ps
+   PORT BUDGETS FAIL
+
+The failure cases of the SLVT, channel, layer, drop, flat-timing and
+port-budget checks failed as they must, and the insertion check stopped
+on a limit of 1 ps as it must. The withdrawn-shape check found no
+withdrawn shape in either level's final netlist, DEF and GDS. ``make
+signoff`` ran every step and exited 2, on the port-budget check alone.
+
+The port-budget check derives budgets from the slow session and compares
+the fast one. In each session its pin sweep measures every partition pin's
+top side, and it must not fall more than 1.5 ps short of what the group's
+worst path gives. At the fast corner the fill outputs fall 19.2 ps short
+(418.5 ps on ``u_bank0/fill_ready``, whose first load outside is a
+repeater, against 437.7 ps); at the slow corner they agree (785.1 against
+785.4 ps). The cause was not found, and the check stays listed in
+signoff/pending. Flat timing, which the budgets do not change, passes in
+all four sessions. C16's top takes more than B17 on the response valids
+(881.9 against 870 ps, flat slack 63.1 ps), the response data (864.9
+against 815 ps, 73.0 ps) and the fill outputs (785.1 against 785 ps,
+139.8 ps).
+
+``signoff run --release`` was run on C16's build after its ``make
+signoff`` had ended, each level into a folder of its own, the partition
+first. Both passed with the record compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults

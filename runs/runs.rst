@@ -166,6 +166,8 @@ C15   rnc_bank     make signoff         +21.0     0           +3.0        1 edge
 C15   rnc          make signoff         +46.1     0           +9.7        10 edges       270      220,581      C12_clean_checkout.rst
 V1    rnc_bank     whole sign-off       +21.0     0           +3.0        1 edge         0        10,524       V_reset_sequences.rst
 V1    rnc          whole sign-off       +40.2     0           +9.6        7 edges        268      220,581      V_reset_sequences.rst
+C16   rnc_bank     make signoff         +21.0     0           +3.0        1 edge         0        10,524       C12_clean_checkout.rst
+C16   rnc          make signoff         +40.2     0           +9.6        7 edges        268      220,581      C12_clean_checkout.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size

@@ -1,13 +1,17 @@
 # Klangor-RNC
 
-**Version 1.3, release candidate**: both levels pass their sign-off runs in
-the clean-checkout run C15 of commit 5c76d10 (doc/release_notes.rst); `signoff
-run --release` passed on both levels, and release 1.3 is declared once
-C15's flat timing at the fast corner and in shift mode, still running at
-this commit, has passed. Release 1.2 is commit 7b71acd, signed off by run
-C11 of commit 029b6eb; release 1.1 is commit 6341e8f (design f71247a, run
-C6), and release 1.0 is commit 3db26b5 (design 057e490, run C3); each still
-builds from its commit.
+**Version 1.3, not signed off as a whole**: both levels pass sign-off
+(SIGNOFF PASS) in run C16, `make signoff` from a clean checkout of design
+commit d136726 with an empty build folder, and `signoff run --release`
+passed on both levels. Every own check of the project passed there but the
+port-budget check, which fails on its comparison at the fast corner, so the
+run exited 2 and version 1.3 is not declared a release (signoff/pending,
+doc/release_notes.rst). One serious fault also stays open: a fill from
+before two core resets can be taken when the epoch returns (see Open
+items). Release 1.2 is commit 7b71acd, signed off by run C11 of commit
+029b6eb; release 1.1 is commit 6341e8f (design f71247a, run C6), and
+release 1.0 is commit 3db26b5 (design 057e490, run C3); each still builds
+from its commit.
 
 Klangor-RNC is the remote tree-node cache of a Barnes-Hut tree-code
 accelerator, on ASAP7 at 900 MHz. Four walker ports send 36-bit node
@@ -17,31 +21,31 @@ macros in all) hold remote nodes, and misses go to the node's home chip over
 a 64-bit link. The design has two levels: the partition `rnc_bank`, hardened
 once and placed eight times, and the top `rnc`.
 
-![Routed top, run C15](doc/images/rnc_final.png)
+![Routed top, run C16](doc/images/rnc_final.png)
 
-The routed partition (run C15) is in doc/images/rnc_bank_final.png and the
+The routed partition (run C16) is in doc/images/rnc_bank_final.png and the
 placed top (run T20) in doc/images/rnc_placed.png; the pictures are written
 by `make doc-pictures`.
 
-**Status: both levels pass sign-off (SIGNOFF PASS) in run C15.** Run C15 is
-`make signoff` from a clean checkout of commit 5c76d10 with an empty build
-folder (runs/C12_clean_checkout.rst). In it the partition `rnc_bank` passes
-all 28 of its sign-off checks, and the top `rnc` all 29 of its checks. The
-project's own checks that had run on the same build pass (scan shift and
-reset of both levels, SLVT share, channels, layers, drop share, the
-insertion check and the flat checks' failure cases); flat timing and the
-port-budget check were still running. `signoff run --release` passed on both levels (29 and 30 checks, record
-compared). `core_clk` reaches the top's port registers
-420.9 ps after its pin at the slow corner on a planned trunk (release 1.2:
-592.1 ps), and the top's power on the workload is 261.6 mW (release 1.2:
-264.7 mW). The commits after 5c76d10 change only documents, run records
-and the recorded sign-off figures.
+**Status: both levels pass sign-off (SIGNOFF PASS) in run C16; the port-budget check does not.** Run C16 is
+`make signoff` from a clean checkout of commit d136726 with an empty build
+folder (runs/C12_clean_checkout.rst, section 5). In it the partition
+`rnc_bank` passes all 28 of its sign-off checks and the top `rnc` all 29,
+and every own check of the project that `make signoff` runs passes, the
+top's outline check among them, except the port-budget check, which fails
+on its fast-corner comparison (listed in signoff/pending and under open
+items), so `make signoff` exited 2. `signoff run
+--release` passed on both levels (29 and 30 checks, record compared). C16
+carries the configuration fixes of runs/V_reset_sequences.rst and built
+the same final DEFs as the trial V1 of that change. The commits after
+d136726 change only documents, run records, pictures and the recorded
+sign-off figures.
 
 ## Targets and results
 
-Each figure names its run (runs/runs.rst). C15 was built from commit
-5c76d10, C11 (release 1.2) from 029b6eb, the other runs as their records
-say. All power figures rest on the SRAMs' abstract views and the
+Each figure names its run (runs/runs.rst). C16 was built from commit
+d136726, C15 from 5c76d10, C11 (release 1.2) from 029b6eb, the other runs
+as their records say. All power figures rest on the SRAMs' abstract views and the
 specification's SRAM figures, and the timing of every path through an SRAM
 rests on its typical-only view derated by 10 % (specification, sections 8.1
 and 8.2), so both are estimates. The rows that hold them say so in the last
@@ -49,36 +53,52 @@ column.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| `core_clk` insertion at the top's port registers, slow corner | the lower of 477.7 ps and 110 % of the least that the floorplan allows: 450.0 ps with release 1.2's partition, 467.0 ps with this release's (specification, section 6.5) | 420.9 ps at sign-off (C11: 592.1 ps); the project's check reads 455.2 ps on the flow's extraction with the late derate | C15 | met |
-| Top power on the workload, typical corner | 264.7 mW or less (release 1.2) | 261.6 mW, of which 242.4 mW in the eight partitions at 30.31 mW each | C15 | met, estimate |
-| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, C15 | met |
-| Hit latency without contention | 6 cycles or less | 6 | bench, C15 | met |
-| Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +21.0 ps, hold +3.0 ps | C15 | met, SRAM paths estimated |
-| Core clock, top routed, every mode and corner | 0 or better | sign-off setup +46.1 ps, hold +9.7 ps (42 of 42 items) | C15 | met, SRAM paths estimated |
-| Flat timing across the levels, both modes and corners | 0 or better | C15, func at the slow corner: +28.9 ps setup, +19.3 ps hold; the fast corner and the shift mode were still running at this commit (trial D8: +8.2 ps hold, func, fast) | C15, D8 | open (running), SRAM paths estimated |
-| Routed ECO's margins | setup 35 ps, hold 5 ps in the flow | final setup +36.9 ps, hold +5.0 ps | C15 | met, SRAM paths estimated |
-| Slew, capacitance, fanout, both levels | Liberty's and the SDC's limits | 0 pins over in either level (13 of 13 items each) | C15 | met |
-| Clock slew at every clock pin | 60 ps at the typical corner | top 28.1 ps, partition 28.0 ps | C15 | met |
-| Partition starting utilization | 52% | 52.09% on the frozen outline of 2,316 sites by 307 rows | C15 | met |
-| SLVT share | 32% or less per level and in total | partition 9.1%, top 2.1%, whole design 7.1% | C15 | met |
-| Top channels | 12 um or less | 6.480 um at most (channel 2) | C15 | met |
-| Top global route | no overflow | 10 gcell edges over the adjusted capacity, tightest at channel 2's east end in the notch strip (116%); the walker strip's south end is no longer the tightest area in any trial since its fix (runs N5 to N10, D6 to D9, C12 to C15) | C15 | open |
-| Top detailed route | no violation, no open net | sign-off routing check: 0 violations, 0 open nets; the router's markers all lie at the notch edge, which the final stage checks | C15 | met |
-| Static drop, partition | 0.5% | 0.261 % | C15 | met |
-| Static drop, top | 2.0% | 1.116 % | C15 | met |
-| Static drop share, both levels | 2.5% per rail | VDD 1.080%, VSS 1.377% (C11: 1.135%, 1.449%) | C15 | met |
-| Top DRC | no class beyond a stock block's | passes (3 of 3 items) | C15 | met |
-| LVS, both levels | pass | passes (7 of 7 items each) | C15 | met |
-| Hold buffers | each one needed at sign-off's fast corner | top: 2,183 (C11: 2,143), each failing the routed ECO's test; partition: 2,191 (C11: 2,908), after the routed hold ECO took 573 out for good and put back those whose loads fell under 10 ps on the routed wires | C15 | met |
-| Partition port budgets | the top within every group's budget | release 1.2's budgets (B17) kept, since B18 raised the partition's insertion and power (runs/B_port_budgets.rst, section 10); D8's top took more than B17 on the response valids (893.9 against 870 ps), the response data (887.5 against 815) and the hub outputs (840.0 against 805), each with flat slack; C15's top takes more than B17 on the response data (861.0 against 815 ps, flat slack 62.9 ps), the miss requests (821.3 against 820, 71.0 ps) and the hub outputs (855.8 against 805, 81.6 ps) | C15, C12 | open |
-| Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C15 | met |
-| Mutants, all modules | 26 of 30 | partition 30, top 28; top 99, 107 and 108 proved equivalent by `make proofs`, top 14 proved on the bank only | C15, M7 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run PASS, 29 checks, record compared | C15 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run PASS, 30 checks, record compared | C15 | met |
+| `core_clk` insertion at the top's port registers, slow corner | the lower of 477.7 ps and 110 % of the least that the floorplan allows: 450.0 ps with release 1.2's partition, 467.0 ps with this release's (specification, section 6.5) | 427.9 ps at sign-off (C11: 592.1 ps); the project's check reads 463.5 ps on the flow's extraction with the late derate | C16 | met |
+| Top power on the workload, typical corner | 264.7 mW or less (release 1.2) | 261.2 mW, of which 242.4 mW in the eight partitions at 30.31 mW each | C16 | met, estimate |
+| Hit throughput, workload | 3.0 nodes per cycle or more | 3.18 | bench, C16 | met |
+| Hit latency without contention | 6 cycles or less | 6 | bench, C16 | met |
+| Core clock, partition routed, every mode and corner | 0 or better | sign-off setup +21.0 ps, hold +3.0 ps | C16 | met, SRAM paths estimated |
+| Core clock, top routed, every mode and corner | 0 or better | sign-off setup +40.2 ps, hold +9.6 ps (42 of 42 items) | C16 | met, SRAM paths estimated |
+| Flat timing across the levels, both modes and corners | 0 or better | all four sessions pass: worst setup +63.1 ps (func, slow), worst hold +9.1 ps (func and shift, fast), no violation | C16 | met, SRAM paths estimated |
+| Routed ECO's margins | setup 35 ps, hold 5 ps in the flow | final setup +59.0 ps, hold +9.6 ps | C16 | met, SRAM paths estimated |
+| Slew, capacitance, fanout, both levels | Liberty's and the SDC's limits | 0 pins over in either level (13 of 13 items each) | C16 | met |
+| Clock slew at every clock pin | 60 ps at the typical corner | top 28.5 ps, partition 28.0 ps | C16 | met |
+| Partition starting utilization | 52% | 52.09% on the frozen outline of 2,316 sites by 307 rows | C16 | met |
+| SLVT share | 32% or less per level and in total | partition 9.1%, top 3.4%, whole design 7.5% | C16 | met |
+| Top channels | 12 um or less | 6.480 um at most (channel 2) | C16 | met |
+| Top global route | no overflow | 7 gcell edges over the adjusted capacity (C15: 10), tightest at channel 2's east end in the notch strip (116%); the walker strip's south end is no longer the tightest area in any trial since its fix (runs N5 to N10, D6 to D9, C12 to C16) | C16 | open |
+| Top detailed route | no violation, no open net | sign-off routing check: 0 violations, 0 open nets; the router's 268 markers all lie at the notch edge, which the final stage checks | C16 | met |
+| Static drop, partition | 0.5% | 0.261 % | C16 | met |
+| Static drop, top | 2.0% | 1.116 % | C16 | met |
+| Static drop share, both levels | 2.5% per rail | VDD 1.080%, VSS 1.377% (C11: 1.135%, 1.449%) | C16 | met |
+| Top DRC | no class beyond a stock block's | passes (3 of 3 items) | C16 | met |
+| LVS, both levels | pass | passes (7 of 7 items each) | C16 | met |
+| Hold buffers | each one needed at sign-off's fast corner | top: 1,902 instances named as hold buffers in C16's final DEF, each failing the routed ECO's test (C15: 2,183 by the path report; C11: 2,143); partition: 2,191 (C11: 2,908), after the routed hold ECO took 573 out for good and put back those whose loads fell under 10 ps on the routed wires | C16, C15 | met |
+| Partition port budgets | the top within every group's budget | release 1.2's budgets (B17) kept, since B18 raised the partition's insertion and power (runs/B_port_budgets.rst, section 10); D8's top took more than B17 on the response valids (893.9 against 870 ps), the response data (887.5 against 815) and the hub outputs (840.0 against 805), each with flat slack; C16's top takes more than B17 on the response valids (881.9 against 870 ps, flat slack 63.1 ps), the response data (864.9 against 815, 73.0 ps) and the fill outputs (785.1 against 785, 139.8 ps); the port-budget check fails on its fast-corner comparison (signoff/pending) | C16, C12 | open |
+| Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C16 | met |
+| Mutants, all modules | 26 of 30 | partition 30, top 28 (with the sequence testbench's two passing cases); top 98, 99, 106 and 107 (99, 100, 107 and 108 in release 1.2's draw) proved equivalent by `make proofs`, top 16 (14) proved on the bank only, top 14 (12) open | C16, M7 | met |
+| Top outline | the L of the statement of work: the 664.2 um by 332.1 um rectangle without its northeast quarter (integration notes, section 2) | the final DEF's die area has exactly the six corners (own check; sign-off's goal reads the box's area, 220,581 um2) | C16 | met |
+| Reset and configuration sequences | every accepted walk answered, with the current tree's node (interface manual 2.2, specification 4.2); the ports closed while a register-1 write waits (interface manual 6.6) | router-held configuration flits across two core resets and the port closure pass, closing five cycles after the flit; an old fill after two core resets with the epoch back is taken (case `stale_fill`) | sequence testbench | open |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run PASS, 29 checks, record compared | C16 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run PASS, 30 checks, record compared | C16 | met |
 
 ## Open items
 
-signoff/pending lists the top's global route. Open outside the sign-off command:
+signoff/pending lists the top's global route, the stale-fill case and the
+port-budget check. Open outside the sign-off command:
+
+- A core reset restarts every miss-table entry's generation, so across core
+  resets only the epoch tells an old fill from a new one. When the epoch
+  returns after two core resets, as the host rule allows, or when a
+  register-0 repeat that a link reset caused is left at the router across a
+  core reset (protocol model counterexample L7), a fill from before the
+  reset can be taken and a walk returns a node of an earlier tree (design
+  review, findings V1 and V5). The directed case `stale_fill` of the
+  sequence testbench fails on it. A generation kept across core resets
+  would mend it, but the top's and the partition's testbenches under
+  sign-off's lock require every generation to restart at 1 after a core
+  reset, so the integration notes (section 11.2) bound a fill's lifetime by
+  the return of its epoch instead (runs/V_reset_sequences.rst, section 3).
 
 - The partition's port budgets stay those of release 1.2 (B17). Budgets
   derived from trial D8's routed top (B18) were closed in run C12, but the
@@ -86,24 +106,28 @@ signoff/pending lists the top's global route. Open outside the sign-off command:
   partition, 1.2 mW at the top) and its tree came out 23 ps deeper, which
   took the top's port registers to 463.1 ps on the project's check and the
   top to 266.3 mW, over two targets of the release
-  (runs/B_port_budgets.rst, section 10).
-- The top's global route ends with 10 gcell edges over, at channel 2's
+  (runs/B_port_budgets.rst, section 10). In C16 the port-budget check
+  fails on its fast-corner comparison, where its pin sweep reads the fill
+  outputs 19.2 ps shorter than their worst path; the cause was not found.
+- The top's global route ends with 7 gcell edges over (C15: 10), at channel 2's
   east end in the notch strip (116 %), where the fill and miss buses turn
   (runs K3, N6 to N9); the detailed route and sign-off's routing check are
   clean.
 - The clock balance reads the slow corner alone. At the fast corner the
   walker strip's registers come about 35 ps before the partitions' flops,
   because the delay cells shrink more than the trunk's wire (design review,
-  finding T3); flat timing carries it (trial D8: +8.2 ps at the fast corner).
+  finding T3); flat timing carries it (C16: +9.1 ps hold at the fast corner).
 - The top's hold buffers did not fall with the shallower tree: 2,183 in
   C15 against 2,143 in C11, 1,857 of them on the walker inputs, which get
   no common-path credit at sign-off (runs/J_hold_estimate.rst, section 6).
+  C16's final DEF holds 1,902 instances that the repair named as hold
+  buffers, counted by name and not classified by path.
 - The partition's register gates deepen its own tree from 187.5 to
   202.9 ps at the slow corner, which the top's registers follow; the
   specification's insertion bound follows the partition (467.0 ps; 450.0
-  ps with release 1.2's partition), and sign-off's 420.9 ps meets both.
+  ps with release 1.2's partition), and sign-off's 427.9 ps meets both.
 - The project's insertion check reads the flow's extraction with the late
-  derate, 34 ps above sign-off's figure on the same build.
+  derate, 35.6 ps above sign-off's figure on C16's build.
 - The SRAM clocks of a row bank run on every request, hit or miss; gating
   each row bank on the hit would save about 3.9 mW a partition (design
   review, finding G1).
@@ -145,7 +169,10 @@ equivalence check of the placed partition, the top's floorplan and placement
 on the provisional partition views with the check of its notched outline,
 the early sign-off of both levels, the project's own checks and their
 failure cases, and the mutants.
-`make model` runs the two Murphi protocol models (outside CI).
+`make bench-sequence` runs the three directed reset and configuration cases
+of the sequence testbench in both simulators (tb/sequence.rst); CI runs the
+two that pass, and the third, `stale_fill`, fails as listed under open
+items. `make model` runs the two Murphi protocol models (outside CI).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the partition and then on the top, one whole run at a
@@ -156,25 +183,28 @@ withdrawn-shape check, the top's outline and flat timing (`make checks`,
 `make check-outline-rnc`, `make flat`).
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv from its runs. The top's
 own checks run even when its sign-off fails, and the target then fails.
-Run C15's `make signoff` (started 00:39) passed the sign-off runs of both levels and the scan-shift simulations of both levels; its last steps (the top's scan self-tests, reset check and flat checks and timing) were still running when this state was committed, so they were also run on C15's build from the same checkout, each into a folder of its own. The checks gave:
+Run C16's `make signoff` ran every step and exited 2, on the port-budget check alone. Its own checks gave:
 
-| Check | Result in C15 |
+| Check | Result in C16 |
 |---|---|
 | Scan shift, partition, 2 chains | pass; the cut chain fails as it must |
 | No control output unknown after reset, partition | pass; the tied-off reset fails as it must |
-| Scan shift, top, 8 chains through the banks | pass (the faulty copies were still running in make signoff) |
+| Scan shift, top, 8 chains through the banks | pass; the bypassed and the mistimed lock-up latch and the first stage moved to a chain's end each fail as they must |
 | No control output unknown after reset, top | pass |
-| SLVT share | partition 9.1%, top 2.1%, whole design 7.1%: pass |
+| Top outline | the final DEF's six corners as expected: pass |
+| SLVT share | partition 9.1%, top 3.4%, whole design 7.5%: pass |
 | Channel widths | 6.480 um at most: pass |
 | Routing layers | partition M1 to M6, top M1 to M7: pass |
 | Withdrawn SRAM shapes | none in either level's final netlist, DEF and GDS: pass |
 | Static drop share, both levels | VDD 1.080%, VSS 1.377% against 2.5%: pass |
-| Failure cases of the flat checks | the SLVT, channel, layer, drop and flat-timing checks each fail their bad input, as they must; the port-budget check's cases need C15's flat timing and had not run |
-| Flat timing, all four sessions | func, slow: pass, +28.9 ps setup, +19.3 ps hold; the other three sessions still running at this commit |
-| `core_clk` insertion at the port registers | 455.2 ps on the flow's extraction with the late derate, against the bound of 467.0 ps from the partition's 202.9 ps: pass, and it stops on a limit of 1 ps as it must (sign-off's own figure: 420.9 ps) |
+| Failure cases of the flat checks | the SLVT, channel, layer, drop and flat-timing checks each fail their bad input, as they must, as do the port-budget check's four bad inputs |
+| Flat timing, all four sessions | pass: worst setup +63.1 ps (func, slow), worst hold +9.1 ps (func and shift, fast) |
+| Port budgets | fail: at the fast corner the pin sweep's longest top side of the fill outputs, 418.5 ps, is 19.2 ps shorter than the group's worst path's 437.7 ps, beyond the 1.5 ps by which they must agree; the slow corner, from which the budgets are derived, agrees (signoff/pending) |
+| `core_clk` insertion at the port registers | 463.5 ps on the flow's extraction with the late derate, against the bound of 467.0 ps from the partition's 202.9 ps: pass, and it stops on a limit of 1 ps as it must (sign-off's own figure: 427.9 ps) |
 
-Runs C12 to C14, at earlier commits of this release, are recorded in
-runs/C12_clean_checkout.rst with what stopped each, and runs C7 to C11 of
+Run C15 of the release candidate and runs C12 to C14, at earlier commits
+of this release, are recorded in runs/C12_clean_checkout.rst with what
+stopped each, and runs C7 to C11 of
 release 1.2 in runs/C7_clean_checkout.rst.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only
@@ -191,5 +221,5 @@ names the team's tools.
 - doc/memory_note.rst: SRAM shapes before and after the withdrawal
 - doc/design_review.rst: review findings and what covers each
 - doc/integration.rst: the integration notes, with the hand-off views
-- doc/release_notes.rst: releases 1.3, 1.2, 1.1 and 1.0, their changes, sign-off results and open items
+- doc/release_notes.rst: version 1.3 and releases 1.2, 1.1 and 1.0, their changes, sign-off results and open items
 - runs/runs.rst: the run table and records
