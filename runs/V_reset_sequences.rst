@@ -91,16 +91,17 @@ simulators:
     config_router  BENCH FAIL: config_router: 4 of 4 walks not returned and no acknowledge for token 202 within 8000 core cycles of the second reset; ...; request flit epochs 3 3 3 3; 4 answers reached link_in after a register 0 write of another epoch
     port_closure   BENCH FAIL: port_closure: ports 1111 ready in cycle 256, 66 cycles after the register 1 write was taken and 149 before its acknowledge; the ports opened while the write waited, and walk 0 was accepted at edge 257
 
-After it, ``make bench-sequence`` gives:
+After it, ``make bench-sequence`` gives the verdicts below, the same in
+Verilator and in the four-state simulator:
 
-::
-
-    verilator  stale_fill       BENCH FAIL: stale_fill: old fill taken, the walk returned the node of version A (1) instead of B (3); ...
-    verilator  config_router    BENCH PASS
-    verilator  port_closure     BENCH PASS FIGURE closure_cycles 5
-    poppy      stale_fill       BENCH FAIL: stale_fill: old fill taken, ...
-    poppy      config_router    BENCH PASS
-    poppy      port_closure     BENCH PASS FIGURE closure_cycles 5
+==================  ==========================================================
+Case                Verdict after the change
+==================  ==========================================================
+``stale_fill``      BENCH FAIL: stale_fill: old fill taken, the walk returned
+                    the node of version A (1) instead of B (3)
+``config_router``   BENCH PASS
+``port_closure``    BENCH PASS, FIGURE closure_cycles 5
+==================  ==========================================================
 
 The closure from the register-1 flit's transfer on ``link_in`` to every
 port closed was 6 cycles before the change and is 5 after it, at each of
