@@ -167,6 +167,8 @@ module rnc_bank_tb;
   // misses and fills
   entry_t       entries     [TABLE_SIZE];
   logic [2:0]   last_gen    [TABLE_SIZE];
+  bit           gen_known   [TABLE_SIZE];   // free until the entry's first request flit
+  int           gen_resets  [TABLE_SIZE];   // resets since the entry's last request flit
   fill_t        stale_fills [$];
   logic [255:0] line        [logic [35:0]];
   bit           hold_all           = 1'b0;
@@ -405,7 +407,12 @@ module rnc_bank_tb;
           for (int index = 0; index < TABLE_SIZE; index++)
             if (entries[index].valid && entries[index].ptr == miss_ptr)
               fail($sformatf("entries %0d and %0d both request %h", index, miss_index, miss_ptr));
-          if (miss_gen != 3'(last_gen[miss_index] + 3'd1))
+          // after a reset the entry restarts at 1 or goes on, skipping up to two flits that each
+          // reset lost
+          if (gen_known[miss_index] && gen_resets[miss_index] > 0) begin
+            if (miss_gen != 3'd1 && !(int'(3'(miss_gen - last_gen[miss_index])) inside {[1 : 1 + 2 * gen_resets[miss_index]]}))
+              fail($sformatf("entry %0d allocated after a reset with generation %0d after %0d", miss_index, miss_gen, last_gen[miss_index]));
+          end else if (gen_known[miss_index] && miss_gen != 3'(last_gen[miss_index] + 3'd1))
             fail($sformatf("entry %0d allocated with generation %0d after %0d", miss_index, miss_gen, last_gen[miss_index]));
           entries[miss_index].valid      = 1'b1;
           entries[miss_index].waiting    = 1'b1;
@@ -416,7 +423,9 @@ module rnc_bank_tb;
           entries[miss_index].gen        = miss_gen;
           entries[miss_index].send_at    = now + 2 + $urandom_range(fill_delay_max);
         end
-        last_gen[miss_index] = miss_gen;
+        last_gen[miss_index]  = miss_gen;
+        gen_known[miss_index] = 1'b1;
+        gen_resets[miss_index] = 0;
         miss_flits++;
         last_progress = now;
       end
@@ -630,7 +639,7 @@ module rnc_bank_tb;
     line.delete();
     for (int index = 0; index < TABLE_SIZE; index++) begin
       entries[index] = '{default: '0};
-      last_gen[index] = 3'd0;
+      gen_resets[index] = gen_resets[index] + 1;
     end
     rst_n = 1'b1;
 

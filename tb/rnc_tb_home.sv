@@ -131,6 +131,9 @@ module rnc_tb_home
   logic [2:0]  entry_gen   [128];
   bit          entry_known [128];
   bit          entry_reset [128];
+  // core resets since the entry's last request flit, and whether the link reset came with one
+  int          entry_resets [128];
+  bit          entry_both   [128];
 
   // fills
   fill_t       schedule [$];
@@ -206,8 +209,10 @@ module rnc_tb_home
       entry_busy[k]  = 1'b0;
       entry_ptr[k]   = '0;
       entry_gen[k]   = '0;
-      entry_known[k] = 1'b1;
+      entry_known[k] = 1'b0;
       entry_reset[k] = 1'b0;
+      entry_resets[k] = 0;
+      entry_both[k]   = 1'b0;
     end
     for (int k = 0; k < 5; k++)
       packet[k] = '0;
@@ -403,11 +408,23 @@ module rnc_tb_home
         && waiting[entry_ptr[key]] == key)
       fail($sformatf("entry %h requested for ptr %h while waiting for %h", key, ptr,
                      entry_ptr[key]));
+    // A core reset does not restart a generation, so that a fill requested before it can never
+    // match a request after it. Each reset may lose up to two flits of the entry, which are
+    // skipped. A reset with the link reset may restart it at 1, and the first request flit after
+    // the run's start is free.
     if (entry_known[key]) begin
-      if (!entry_reset[key] && gen != entry_gen[key] + 3'd1)
-        fail($sformatf("entry %h generation %0d after %0d", key, gen, entry_gen[key]));
-      if (entry_reset[key] && gen == entry_gen[key])
-        fail($sformatf("entry %h kept generation %0d across a link reset", key, gen));
+      if (entry_resets[key] > 0) begin
+        int skip;
+        skip = int'(3'(gen - entry_gen[key]));
+        if (!(skip >= 1 && skip <= 1 + 2 * entry_resets[key]) && !(entry_both[key] && gen == 3'd1))
+          fail($sformatf("entry %h generation %0d after %0d across %0d core resets", key, gen,
+                         entry_gen[key], entry_resets[key]));
+      end else begin
+        if (!entry_reset[key] && gen != entry_gen[key] + 3'd1)
+          fail($sformatf("entry %h generation %0d after %0d", key, gen, entry_gen[key]));
+        if (entry_reset[key] && gen == entry_gen[key])
+          fail($sformatf("entry %h kept generation %0d across a link reset", key, gen));
+      end
     end
     if (entry_busy[key] && entry_ptr[key] != ptr && waiting.exists(entry_ptr[key])
         && waiting[entry_ptr[key]] == key)
@@ -427,6 +444,8 @@ module rnc_tb_home
     entry_gen[key]    = gen;
     entry_known[key]  = 1'b1;
     entry_reset[key]  = 1'b0;
+    entry_resets[key] = 0;
+    entry_both[key]   = 1'b0;
     schedule_request(flit, 1'b1);
   endtask
 
@@ -568,8 +587,11 @@ module rnc_tb_home
           recent_ok[ptr] = 1'b1;
       while (filled_at.next(ptr));
     filled_at.delete();
-    for (int k = 0; k < 128; k++)
+    for (int k = 0; k < 128; k++) begin
       entry_reset[k] = 1'b1;
+      if (!core_rst_n)
+        entry_both[k] = 1'b1;
+    end
 
     // the late fills now carry an old generation
     foreach (late[n]) begin
@@ -597,12 +619,14 @@ module rnc_tb_home
     seen.delete();
     filled_at.delete();
     recent_ok.delete();
-    // the core reset clears every generation
+    // the core reset frees every entry and keeps its generation; with the link reset it may
+    // restart it
     for (int k = 0; k < 128; k++) begin
-      entry_busy[k]  = 1'b0;
-      entry_gen[k]   = '0;
-      entry_known[k] = 1'b1;
-      entry_reset[k] = 1'b0;
+      entry_busy[k]   = 1'b0;
+      entry_reset[k]  = 1'b0;
+      entry_resets[k] = entry_resets[k] + 1;
+      if (!link_rst_n)
+        entry_both[k] = 1'b1;
     end
     ack_token = '0;
 
