@@ -131,6 +131,7 @@ module rnc
   logic                                 ports_open;
   logic                                 cfg_invalidate;
   logic                                 cfg_resend;
+  logic                                 bank_resend;
   logic                                 ack_valid;
   logic [7:0]                           ack_token;
   logic                                 ack_taken;
@@ -175,6 +176,11 @@ module rnc
 
   // core-side link logic is cleared by either reset
   assign link_side_reset_n = core_logic_reset_n & core_link_reset_n;
+
+  // The banks keep their miss-table generations through a core reset that
+  // comes without the link reset, so that no request flit after it can equal
+  // one whose answer is still in the network. A reset of both restarts them.
+  assign bank_resend = cfg_resend | (~core_logic_reset_n & core_link_reset_n);
 
   // --------------------------------------------------------------------------
   // Walker ports
@@ -655,7 +661,7 @@ module rnc
     .miss_gen        (miss_gen[0]),
     .miss_ptr        (miss_ptr[0]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[0]),
     .status_sweeping (bank_sweeping[0]),
     .scan_en         (scan_en),
@@ -691,7 +697,7 @@ module rnc
     .miss_gen        (miss_gen[1]),
     .miss_ptr        (miss_ptr[1]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[1]),
     .status_sweeping (bank_sweeping[1]),
     .scan_en         (scan_en),
@@ -727,7 +733,7 @@ module rnc
     .miss_gen        (miss_gen[2]),
     .miss_ptr        (miss_ptr[2]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[2]),
     .status_sweeping (bank_sweeping[2]),
     .scan_en         (scan_en),
@@ -763,7 +769,7 @@ module rnc
     .miss_gen        (miss_gen[3]),
     .miss_ptr        (miss_ptr[3]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[3]),
     .status_sweeping (bank_sweeping[3]),
     .scan_en         (scan_en),
@@ -799,7 +805,7 @@ module rnc
     .miss_gen        (miss_gen[4]),
     .miss_ptr        (miss_ptr[4]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[4]),
     .status_sweeping (bank_sweeping[4]),
     .scan_en         (scan_en),
@@ -835,7 +841,7 @@ module rnc
     .miss_gen        (miss_gen[5]),
     .miss_ptr        (miss_ptr[5]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[5]),
     .status_sweeping (bank_sweeping[5]),
     .scan_en         (scan_en),
@@ -871,7 +877,7 @@ module rnc
     .miss_gen        (miss_gen[6]),
     .miss_ptr        (miss_ptr[6]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[6]),
     .status_sweeping (bank_sweeping[6]),
     .scan_en         (scan_en),
@@ -907,7 +913,7 @@ module rnc
     .miss_gen        (miss_gen[7]),
     .miss_ptr        (miss_ptr[7]),
     .cfg_invalidate  (cfg_invalidate),
-    .cfg_resend      (cfg_resend),
+    .cfg_resend      (bank_resend),
     .status_idle     (bank_idle[7]),
     .status_sweeping (bank_sweeping[7]),
     .scan_en         (scan_en),

@@ -537,6 +537,7 @@ module rnc_bank
     .keep         (fill_keep),
     .check_way    (check_way),
     .resend       (resend_q),
+    .keep_gen     (cfg_resend),
     .miss_valid   (miss_valid),
     .miss_ready   (miss_ready),
     .miss_index   (miss_index),

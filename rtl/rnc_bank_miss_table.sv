@@ -48,6 +48,7 @@ module rnc_bank_miss_table
   output logic [1:0]              check_way,
 
   input  logic                    resend,
+  input  logic                    keep_gen,
 
   // miss port
   output logic                    miss_valid,
@@ -119,13 +120,17 @@ module rnc_bank_miss_table
 
   // control state
   // A kept fill wins over a resend in the same cycle, because the fill was
-  // accepted before the resend arrived.
+  // accepted before the resend arrived. A reset with keep_gen high leaves
+  // the generations alone, so that no request after it can match a fill
+  // that was requested before it.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < MT_ENTRIES; entry++) begin
       if (!rst_n) begin
         state_q[entry]  <= FREE;
-        gen_q[entry]    <= '0;
         needed_q[entry] <= 1'b0;
+        if (!keep_gen) begin
+          gen_q[entry]  <= '0;
+        end
       end else if (allocate_here[entry]) begin
         state_q[entry]  <= WAITING;
         gen_q[entry]    <= gen_q[entry] + 1'b1;
