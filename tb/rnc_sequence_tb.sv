@@ -201,6 +201,7 @@ module rnc_sequence_tb;
 
   logic [63:0] request_flits    [$];
   int          request_versions [$];
+  longint      request_cycles   [$];
 
   logic [7:0]  ack_tokens [$];
   logic [7:0]  ack_chips  [$];
@@ -338,6 +339,7 @@ module rnc_sequence_tb;
       TYPE_REQUEST: begin
         request_flits.push_back(flit);
         request_versions.push_back(tree_version);
+        request_cycles.push_back(core_edges);
         latest_version[flit[35:0]] = tree_version;
         $display("%0t: request flit %h (source %h epoch %0d bank %0d entry %0d generation %0d ptr %h)",
                  $realtime, flit, flit[61:54], flit[53:50], flit[49:47], flit[46:43], flit[42:40],
@@ -479,6 +481,19 @@ module rnc_sequence_tb;
     off_edge();
     core_rst_n    = 1'b1;
     release_cycle = core_edges;
+  endtask
+
+  // The router's end of the link is not modelled, so no packet may be on
+  // link_in when the link reset starts.
+  task automatic link_reset();
+    off_edge();
+    if (sending)
+      fail($sformatf("%s: link reset while a packet is on link_in", case_name));
+    link_rst_n = 1'b0;
+    $display("%0t: link reset for %0.1f ns", $realtime, reset_length);
+    #(reset_length);
+    off_edge();
+    link_rst_n = 1'b1;
   endtask
 
   task automatic present(input int port, input logic [35:0] ptr, output int walk);
@@ -653,6 +668,139 @@ module rnc_sequence_tb;
     else if (walk_version[second_walk] != version_b)
       fail($sformatf("stale_fill: the walk returned tree version %0d, expected B (%0d)",
                      walk_version[second_walk], version_b));
+  endtask
+
+  // ==========================================================================
+  // Case held_repeat
+  // ==========================================================================
+
+  task automatic run_held_repeat();
+    localparam logic [7:0]  CHIP    = 8'h15;
+    localparam logic [35:0] POINTER = 36'h6_24b8_63e0;
+    localparam logic [7:0]  TOKEN   = 8'd75;
+    packet_t     held [$];
+    int          first_walk;
+    int          second_walk;
+    int          first_index;
+    int          resend_index;
+    int          second_index;
+    logic [63:0] first_flit;
+    logic [63:0] resend_flit;
+    logic [63:0] second_flit;
+    int          first_version;
+    int          acks_before;
+    int          serial;
+    int          repeat_serial;
+    int          fill_serial;
+    int          index;
+    int          first_request;
+    logic [7:0]  last_token;
+    longint      deadline;
+
+    configure(CHIP, 4'd6);
+
+    // core reset, register 0 with epoch 0, a walk from the first cycle
+    core_reset();
+    host_write(4'd0, {4'h0, 4'd0, CHIP}, serial);
+    present(0, POINTER, first_walk);
+    wait_request(POINTER, request_flits.size(), 2000, first_index);
+    if (first_index < 0) begin
+      fail($sformatf("held_repeat: no request flit for ptr %h after the first core reset", POINTER));
+      return;
+    end
+    first_flit    = request_flits[first_index];
+    first_version = request_versions[first_index];
+    if (first_flit[53:50] != 4'd0 || first_flit[42:40] != 3'd1) begin
+      fail($sformatf("held_repeat: first request flit %h has epoch %0d and generation %0d, expected epoch 0 and generation 1",
+                     first_flit, first_flit[53:50], first_flit[42:40]));
+      return;
+    end
+
+    // register 1, whose invalidate waits for the unanswered miss
+    acks_before = ack_tokens.size();
+    host_write(4'd1, {TOKEN, 8'h00}, serial);
+    wait_taken(serial, 200, "register 1 write");
+    core_cycles(100);
+    if (ack_tokens.size() != acks_before) begin
+      fail($sformatf("held_repeat: acknowledge flit while the miss for ptr %h was outstanding", POINTER));
+      return;
+    end
+
+    // link reset before the acknowledge, and the entry's resend
+    link_reset();
+    wait_request(POINTER, first_index + 1, 2000, resend_index);
+    if (resend_index < 0) begin
+      fail($sformatf("held_repeat: no request flit for ptr %h after the link reset", POINTER));
+      return;
+    end
+    resend_flit = request_flits[resend_index];
+    if (resend_flit[53:50] != 4'd0 || resend_flit[42:40] != first_flit[42:40] + 3'd1) begin
+      fail($sformatf("held_repeat: request flit %h after the link reset, expected epoch 0 and generation %0d",
+                     resend_flit, first_flit[42:40] + 3'd1));
+      return;
+    end
+
+    // The host repeats both writes and the router holds them. The home
+    // chip's tree steps before the second core reset, so that an answer
+    // read before it holds a node one version old.
+    held.push_back(config_packet(4'd0, {4'h0, 4'd0, CHIP}));
+    held.push_back(config_packet(4'd1, {TOKEN, 8'h00}));
+    core_cycles(20);
+    tree_version++;
+    $display("%0t: home chip steps to tree version %0d", $realtime, tree_version);
+    core_cycles(20);
+
+    // second core reset, a walk from the first cycle, new writes behind
+    core_reset();
+    first_request = request_flits.size();
+    present(0, POINTER, second_walk);
+    last_token = new_token();
+    held.push_back(config_packet(4'd0, {4'h0, 4'd3, CHIP}));
+    held.push_back(config_packet(4'd1, {last_token, 8'h00}));
+    send(held.pop_front(), repeat_serial);
+    wait_taken(repeat_serial, 200, "held register 0 repeat");
+    if (!taken_cycle.exists(repeat_serial) || taken_cycle[repeat_serial] <= release_cycle) begin
+      fail("held_repeat: the held register 0 repeat was not taken after the second core reset");
+      return;
+    end
+    wait_request(POINTER, first_request, 2000, second_index);
+    if (second_index < 0) begin
+      fail($sformatf("held_repeat: no request flit for ptr %h after the held register 0 repeat", POINTER));
+      return;
+    end
+    second_flit = request_flits[second_index];
+    if (request_cycles[second_index] < taken_cycle[repeat_serial] || second_flit[53:50] != 4'd0) begin
+      fail($sformatf("held_repeat: request flit %h at core edge %0d, expected epoch 0 after the held register 0 repeat taken at %0d",
+                     second_flit, request_cycles[second_index], taken_cycle[repeat_serial]));
+      return;
+    end
+    $display("held_repeat: request flits %h (version %0d), %h after the link reset, %h after the held repeat (version %0d)",
+             first_flit, first_version, resend_flit, second_flit, request_versions[second_index]);
+
+    // the answer to the first request, then the rest of the router's flits
+    send(fill_packet(first_flit, first_version), fill_serial);
+    wait_taken(fill_serial, 200, "answer to the first request");
+    core_cycles(200);
+    answer_requests = 1'b1;
+    answer_delay    = 40;
+    while (held.size() > 0)
+      send(held.pop_front(), serial);
+
+    deadline = core_edges + 8000;
+    wait_walks(second_walk, second_walk, deadline);
+    wait_ack(last_token, 0, deadline, index);
+
+    if (walk_state[second_walk] != WALK_RETURNED)
+      fail($sformatf("held_repeat: the walk after the second core reset (ptr %h) did not return within 8000 core cycles of the router's last flits",
+                     POINTER));
+    else if (walk_version[second_walk] == first_version && walk_expected[second_walk] != first_version)
+      fail($sformatf("held_repeat: old fill taken, the walk returned tree version %0d, read before the resets, instead of %0d; request flits %h before the resets, %h after the link reset and %h after the held register 0 repeat",
+                     first_version, walk_expected[second_walk], first_flit, resend_flit, second_flit));
+    else if (walk_version[second_walk] != walk_expected[second_walk])
+      fail($sformatf("held_repeat: the walk returned tree version %0d, expected %0d",
+                     walk_version[second_walk], walk_expected[second_walk]));
+    if (index < 0)
+      fail($sformatf("held_repeat: no acknowledge for token %h within 8000 core cycles", last_token));
   endtask
 
   // ==========================================================================
@@ -909,8 +1057,9 @@ module rnc_sequence_tb;
     case (case_name)
       "stale_fill":    run_stale_fill();
       "config_router": run_config_router();
+      "held_repeat":   run_held_repeat();
       "port_closure":  run_port_closure();
-      default:         fail($sformatf("unknown case '%s' (+case=stale_fill, config_router or port_closure)",
+      default:         fail($sformatf("unknown case '%s' (+case=stale_fill, held_repeat, config_router or port_closure)",
                                       case_name));
     endcase
     core_cycles(10);
