@@ -109,7 +109,7 @@ bench:
 # Sequence bench: directed reset and configuration cases, both simulators
 # ----------------------------------------------------------------------------
 
-SEQ_CASES ?= stale_fill config_router port_closure
+SEQ_CASES ?= stale_fill held_repeat config_router port_closure
 SEQ_BENCH := tb/rnc_sequence_tb.sv
 SEQ_FILES := $(SIM_RTL) $(SIM_MODELS) $(SEQ_BENCH)
 SEQ_DIR   := $(SIM_BUILD)/sequence
