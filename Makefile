@@ -63,10 +63,8 @@ ci-bench-rnc_bank:
 ci-bench-rnc:
 	signoff run signoff/rnc.toml --only lock,design,bench
 
-# The stale-fill case of the sequence testbench fails on the design and is
-# listed in signoff/pending, so CI runs the other two.
 ci-bench-sequence:
-	$(MAKE) bench-sequence SEQ_CASES="config_router port_closure"
+	$(MAKE) bench-sequence SEQ_CASES="stale_fill config_router port_closure held_repeat"
 
 ci-early-rnc_bank:
 	signoff run signoff/rnc_bank.toml --early $(BANK_PLACED_DEF)
