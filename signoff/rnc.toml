@@ -49,7 +49,7 @@ model = ["tb/models/fakeram7_64x28.v"]
 [[extra_bench]]
 top       = "rnc_sequence_tb"
 files     = ["tb/rnc_sequence_tb.sv"]
-plusargs  = ["+case=config_router", "+case=port_closure"]
+plusargs  = ["+case=stale_fill", "+case=held_repeat", "+case=config_router", "+case=port_closure"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------
