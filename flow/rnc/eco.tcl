@@ -176,9 +176,12 @@ foreach port [get_ports {scan_en test_mode scan_in* scan_out*}] {
 # C4 five nets between the link hub and the south strip ran 280 to 312 um
 # for a span of 106 to 120 um, and the slew at one of their loads reached
 # 307 ps here and 324.5 ps at sign-off, over the limit of 320 ps. Routed
-# again on their own after the repair, they took 108 to 160 um. Every
-# signal net of over 100 um that runs more than twice its span plus 20 um
-# is routed again (169 nets in C4, 24.1 mm of wire before, 11.0 mm after).
+# again on their own after the repair, they took 108 to 160 um. A signal
+# net of over 100 um that runs more than twice its span plus 20 um is
+# routed again when the slew at one of its pins is over the repair's limit.
+# In run C17 all 149 such nets were routed again, and the reroute's
+# congestion repair took scan_en, test_mode and two scan ports at the south
+# edge with them and left those with no wire.
 proc eco::detoured_nets {} {
   set names {}
   set wire 0.0
@@ -220,7 +223,19 @@ proc eco::wire_length {names} {
   return $wire
 }
 
-lassign [eco::detoured_nets] detoured detoured_wire
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+lassign [eco::detoured_nets] detoured_all
+set detoured {}
+foreach name $detoured_all {
+  foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_MAX_SLEW)} {
+      lappend detoured $name
+      break
+    }
+  }
+}
+set detoured_wire [eco::wire_length $detoured]
 if {[llength $detoured]} {
   global_route -start_incremental
   eco::route_again $detoured
@@ -249,8 +264,8 @@ if {[llength $open_nets]} {
 }
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set line [format "nets routed round %d, routed again: %.0f um of wire before, %.0f um after" \
-  [llength $detoured] $detoured_wire [eco::wire_length $detoured]]
+set line [format "nets routed round %d, %d over the slew limit routed again: %.0f um of wire before, %.0f um after" \
+  [llength $detoured_all] [llength $detoured] $detoured_wire [eco::wire_length $detoured]]
 puts $report $line
 puts "ECO: $line"
 eco::slack_line $report reroute
@@ -324,7 +339,12 @@ foreach cell [get_cells -hierarchical -filter {ref_name =~ *_SL} *] {
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
 
+# Where the worst slack already lies under a margin, a group is kept when
+# it leaves that slack as it was. In run C17 the top's setup was 32.8 ps
+# after the reroute, and no group could be kept against the 35 ps margin.
 set share_before [eco::slvt_share]
+set setup_floor [expr {min($::env(ECO_SETUP_MARGIN), [sta::worst_slack -max])}]
+set hold_floor [expr {min($::env(ECO_HOLD_MARGIN), [sta::worst_slack -min])}]
 set group_size 400
 set start 0
 while {$start < [llength $candidates] && [eco::slvt_share] > $::env(ECO_SLVT_SHARE)} {
@@ -332,7 +352,7 @@ while {$start < [llength $candidates] && [eco::slvt_share] > $::env(ECO_SLVT_SHA
   foreach item $group {
     replace_cell [lindex $item 1] [lindex $item 2]
   }
-  if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+  if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
     foreach item $group {
       replace_cell [lindex $item 1] [lindex $item 3]
     }
