@@ -3,7 +3,8 @@
 // ============================================================================
 
 module miter #(
-  parameter bit ONE_CYCLE_RESETS = 1'b0
+  parameter bit ONE_CYCLE_RESETS = 1'b0,
+  parameter bit KEEP_GEN_HELD    = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_in_n,
@@ -23,6 +24,7 @@ module miter #(
   input  logic [2:0]  check_gen,
   input  logic        keep,
   input  logic        resend,
+  input  logic        keep_gen_in,
   input  logic        miss_ready
 );
 
@@ -37,6 +39,23 @@ module miter #(
     rst_last_q <= rst_in_n;
 
   assign rst_n = ONE_CYCLE_RESETS ? rst_in_n : (rst_in_n & rst_last_q);
+
+  // generation keep
+  // The partition's testbench drives cfg_resend, which is keep_gen, low
+  // from the first edge of a reset on, so keep_gen is free only in the
+  // first cycle of each reset here. The top instead holds it high through a
+  // core reset that comes without the link reset; the parameter holds it at
+  // its first-cycle value through the reset, for the run that must fail.
+  logic in_reset_q = 1'b0;
+  logic keep_gen_q = 1'b0;
+  logic keep_gen;
+
+  always_ff @(posedge clk) begin
+    in_reset_q <= ~rst_n;
+    keep_gen_q <= keep_gen;
+  end
+
+  assign keep_gen = (~rst_n & in_reset_q) ? (KEEP_GEN_HELD & keep_gen_q) : keep_gen_in;
 
   // design and mutant
   logic        t_match      [2];
@@ -67,7 +86,7 @@ module miter #(
     .replay_entry (replay_entry), .replay_head (replay_head[0]), .replay_tail (replay_tail[0]),
     .check_index (check_index), .check_ptr (check_ptr), .check_gen (check_gen),
     .check_match (check_match[0]), .keep (keep), .check_way (check_way[0]),
-    .resend (resend),
+    .resend (resend), .keep_gen (keep_gen),
     .miss_valid (miss_valid[0]), .miss_ready (miss_ready), .miss_index (miss_index[0]),
     .miss_gen (miss_gen[0]), .miss_ptr (miss_ptr[0]),
     .busy (busy[0])
@@ -84,7 +103,7 @@ module miter #(
     .replay_entry (replay_entry), .replay_head (replay_head[1]), .replay_tail (replay_tail[1]),
     .check_index (check_index), .check_ptr (check_ptr), .check_gen (check_gen),
     .check_match (check_match[1]), .keep (keep), .check_way (check_way[1]),
-    .resend (resend),
+    .resend (resend), .keep_gen (keep_gen),
     .miss_valid (miss_valid[1]), .miss_ready (miss_ready), .miss_index (miss_index[1]),
     .miss_gen (miss_gen[1]), .miss_ptr (miss_ptr[1]),
     .busy (busy[1])

@@ -24,6 +24,7 @@ module miter #(
   input  logic [2:0]  check_gen,
   input  logic        keep,
   input  logic        resend,
+  input  logic        keep_gen,
   input  logic        miss_ready
 );
 
@@ -66,7 +67,7 @@ module miter #(
     .replay_entry (replay_entry), .replay_head (replay_head[0]), .replay_tail (replay_tail[0]),
     .check_index (check_index), .check_ptr (check_ptr), .check_gen (check_gen),
     .check_match (check_match[0]), .keep (keep), .check_way (check_way[0]),
-    .resend (resend),
+    .resend (resend), .keep_gen (keep_gen),
     .miss_valid (miss_valid[0]), .miss_ready (miss_ready), .miss_index (miss_index[0]),
     .miss_gen (miss_gen[0]), .miss_ptr (miss_ptr[0]),
     .busy (busy[0])
@@ -83,7 +84,7 @@ module miter #(
     .replay_entry (replay_entry), .replay_head (replay_head[1]), .replay_tail (replay_tail[1]),
     .check_index (check_index), .check_ptr (check_ptr), .check_gen (check_gen),
     .check_match (check_match[1]), .keep (keep), .check_way (check_way[1]),
-    .resend (resend),
+    .resend (resend), .keep_gen (keep_gen),
     .miss_valid (miss_valid[1]), .miss_ready (miss_ready), .miss_index (miss_index[1]),
     .miss_gen (miss_gen[1]), .miss_ptr (miss_ptr[1]),
     .busy (busy[1])
