@@ -1,5 +1,5 @@
 // ============================================================================
-// check.sv : bank with mutant 14's sweep order against the design
+// check.sv : bank with mutant 16's sweep order against the design
 // ============================================================================
 
 module check #(
