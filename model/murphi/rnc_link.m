@@ -44,6 +44,11 @@ const
   -- close-then-reset sequence, and the router still samples the old value.
   LATE_READY_SAMPLE  : false;
 
+  -- A core reset keeps every entry's generation unless the link reset
+  -- reaches the core side while it lasts. False: every core reset restarts
+  -- the generations.
+  KEEP_GENERATION    : true;
+
 --------------------------------------------------------------------------------
 -- Types
 --------------------------------------------------------------------------------
@@ -265,11 +270,28 @@ begin
   endfor;
 end;
 
--- Message of the current core reset that carries the entry's generation
--- although it is stale
+-- Stale message that carries the entry's generation. A kept generation
+-- counts on across core resets, so the match then spans them.
 function stale_match(f : flit_t) : boolean;
 begin
-  return f.stale & f.era = era & entry[f.index].gen = f.gen;
+  return f.stale & (KEEP_GENERATION | f.era = era) & entry[f.index].gen = f.gen;
+end;
+
+-- A request of the block or a fill for it between link_out and link_in
+function block_traffic_outside() : boolean;
+begin
+  return (exists n : network_slot_t do
+            network[n].valid & network[n].flit.kind != ACK endexists)
+         | (exists k : 0..ROUTER_DEPTH - 1 do
+              k < router_count & router[k].kind = FILL endexists);
+end;
+
+-- A reset of both restarts every generation
+procedure restart_generations();
+begin
+  for e : entry_t do
+    entry[e].gen := 0;
+  endfor;
 end;
 
 procedure clear_inbound();
@@ -783,6 +805,7 @@ end;
 rule "core reset asserts"
   !core_rst & core_resets_left > 0
 ==>
+var kept : array [entry_t] of gen_t;
 begin
   late_window := LATE_READY_SAMPLE & link_running();
   core_rst := true;
@@ -796,12 +819,16 @@ begin
   again := false;
   token := 0;
   for e : entry_t do
+    kept[e] := entry[e].gen;
     undefine entry[e];
     entry[e].state := FREE;
-    entry[e].gen := 0;
+    entry[e].gen := kept[e];
     entry[e].need := false;
     entry[e].held := false;
   endfor;
+  if !KEEP_GENERATION | link_core_reset then
+    restart_generations();
+  endif;
   for p : ptr_t do
     undefine line[p];
     line[p].valid := false;
@@ -875,6 +902,9 @@ rule "link reset reaches the core side"
 ==>
 begin
   link_core_reset := true;
+  if core_rst then
+    restart_generations();
+  endif;
   clear_inbound();
   clear_outbound();
   clear_assembler(ASM_DROP);
@@ -909,8 +939,8 @@ end;
 -- Properties
 --------------------------------------------------------------------------------
 
--- The specification gives no lifetime for a fill. The model assumes that
--- no request or fill outlives eight generations of its entry.
+-- Conditions of use. No request or fill outlives eight generations of its
+-- entry, and a reset of both finds none outside the block.
 assume "no message outlives eight generations of its entry"
   (forall k : 0..OUT_DEPTH - 1 do
      (k < out_count & outbound[k].kind = REQUEST) -> !stale_match(outbound[k]) endforall)
@@ -922,6 +952,9 @@ assume "no message outlives eight generations of its entry"
   & (forall k : 0..IN_DEPTH - 1 do
      (k < in_count & inbound[k].flit.kind = FILL) -> !stale_match(inbound[k].flit) endforall)
   & ((assembler = ASM_DATA | assembler = ASM_FULL) -> !stale_match(header));
+
+assume "no request or fill outside the block at a reset of both"
+  (KEEP_GENERATION & core_rst & link_core_reset) -> !block_traffic_outside();
 
 invariant "a parked walk has a waiting entry"
   forall w : walk_t do walk[w].parked ->
@@ -963,6 +996,13 @@ cover "invalidate lost at a link reset"
 cover "second acknowledge for one step"
   host = HOST_RUNNING & exists n : network_slot_t do
     network[n].valid & network[n].flit.kind = ACK endexists;
+
+cover "core reset keeps a generation"
+  !KEEP_GENERATION | (core_rst & !link_core_reset
+                      & exists e : entry_t do entry[e].gen != 0 endexists);
+
+cover "reset of both restarts the generations"
+  !KEEP_GENERATION | LINK_RESETS = 0 | (core_rst & link_core_reset);
 
 cover "register 0 changes the epoch while a miss is outstanding"
   !WALK_BEFORE_ACK | (in_count > 0 & inbound[0].first & inbound[0].flit.kind = CHIP_ID
