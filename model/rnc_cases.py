@@ -268,7 +268,7 @@ class Run:
         # a core reset leaves the cache unknown to the model
         if reset in (CORE, BOTH):
             self.uncertain |= set(step_ptrs)
-            self.model.core_reset()
+            self.model.core_reset(link=reset == BOTH)
             self.home.pending = []
             if flags & ROUTER:
                 # L2: writes left at the router reach the block after a

@@ -202,15 +202,22 @@ class Rnc:
         self.framer_left = 0
         self.stats = {"hit": 0, "merge": 0, "alloc": 0, "retry": 0, "replay": 0,
                       "fill_kept": 0, "fill_dropped": 0, "resend": 0, "ack": 0}
-        self.core_reset()
+        self.core_reset(link=True)
 
     # ------------------------------------------------------------------
     # Resets
     # ------------------------------------------------------------------
 
-    def core_reset(self):
+    def core_reset(self, link=False):
+        """A core reset frees every miss-table entry and keeps its
+        generation. With link=True it is a reset of both, which restarts
+        the generations."""
         for bank in self.banks:
+            kept = [entry.gen for entry in bank.entries]
             bank.clear()
+            if not link:
+                for entry, gen in zip(bank.entries, kept):
+                    entry.gen = gen
         self.chip_id = 0
         self.epoch = 0
         self.configured = False
@@ -495,6 +502,31 @@ def self_check():
     expect([event[0] for event in events] == ["ack"] and field(events[0][1], 15, 0) == 0x5A09,
            "register 0 then register 1 give one acknowledge")
     expect(rnc.request(1, 0x21_0000_101, 51)[0] == "alloc", "swept line misses")
+
+    # a fill requested before a core reset, with the epoch back
+    ptr = 0x67_0000_2C5
+    before = rnc.request(2, ptr, 60)[1][0][1]
+    rnc.core_reset()
+    deliver(rnc, [config_flit(REG_CHIP_ID, 0x709)])
+    rnc.core_reset()
+    deliver(rnc, [config_flit(REG_CHIP_ID, 0x409)])
+    after = rnc.request(2, ptr, 61)[1][0][1]
+    expect(field(after, 42, 40) == (field(before, 42, 40) + 1) & 7,
+           "core resets keep the generation")
+    home = Home()
+    home.take(before)
+    expect(deliver(rnc, home.next_fill()) == [], "fill from before the core resets dropped")
+    home.take(after)
+    expect([event[0] for event in deliver(rnc, home.next_fill())] == ["response"],
+           "fill of the new request kept")
+
+    # a reset of both restarts the generations
+    before = rnc.request(2, ptr ^ (1 << 20), 62)[1][0][1]
+    rnc.core_reset(link=True)
+    deliver(rnc, [config_flit(REG_CHIP_ID, 0x409)])
+    after = rnc.request(2, ptr ^ (1 << 20), 63)[1][0][1]
+    expect(field(before, 46, 43) == field(after, 46, 43) and field(after, 42, 40) == 1,
+           "reset of both restarts the generation")
 
     # unknown register and reserved types
     deliver(rnc, [config_flit(5, 0x777), 0x0, 1 << 62])
