@@ -338,12 +338,16 @@ gives what each clears and its minimum length.
 ================  ====================================  =================================
 Reset             Clears                                Minimum length
 ================  ====================================  =================================
-``core_rst_n``    every core register, both sides of    8 cycles of ``core_clk`` and 8 of
-                  both link FIFOs, the configured       ``link_clk``, both running
-                  flag, chip ID and epoch               (11.5 ns in func)
+``core_rst_n``    every core register but the           8 cycles of ``core_clk`` and 8 of
+                  miss-table generations, both sides    ``link_clk``, both running
+                  of both link FIFOs, the configured    (11.5 ns in func)
+                  flag, chip ID and epoch
 ``link_rst_n``    framer, both link FIFOs, fill         as above
                   assembler and miss-flit arbiter;
                   waiting misses are sent again
+both, when they   what each clears, and the             as above
+overlap           miss-table generations (interface
+                  manual, section 7.5)
 ================  ====================================  =================================
 
 The walker cluster must be reset with ``core_rst_n``, because walks in
@@ -496,11 +500,13 @@ reset.
 ==================  ===========================================  ============================================
 Reset               Host                                         Block
 ==================  ===========================================  ============================================
-``core_rst_n``,     writes register 0 with the chip ID and an    sweeps the 64 sets of every bank, opens the
-alone or with       epoch other than the one in use before the   walker ports once the sweeps are done,
-``link_rst_n``      reset, then register 1 with a new token,     register 0 is written and no register-1
-                    and starts the walkers when the              write waits, and acknowledges the
-                    acknowledge with that token arrives          invalidate
+``core_rst_n``      writes register 0 with the chip ID and an    sweeps the 64 sets of every bank, opens the
+alone               epoch other than the one in use before the   walker ports once the sweeps are done,
+                    reset, then register 1 with a new token,     register 0 is written and no register-1
+                    and starts the walkers when the              write waits, acknowledges the invalidate,
+                    acknowledge with that token arrives          and keeps every miss-table generation
+both                as after ``core_rst_n`` alone                as after ``core_rst_n`` alone, but restarts
+                                                                 every miss-table generation
 ``link_rst_n``      repeats, with its token, an invalidate       sends every waiting request again with a new
 alone               whose acknowledge had not arrived            generation and keeps every line
 ==================  ===========================================  ============================================
@@ -510,12 +516,12 @@ both writes. Until register 0 is written the walker ports stay closed.
 Writes that a core reset leaves at the router arrive after it and are
 applied. A register-0 write that changes the chip ID or the epoch while
 misses are outstanding makes every waiting request go out again under the
-new values (interface manual, section 4), so no walk is lost. A core reset
-restarts the generations, so a fill requested before it can be taken for a
-new request if the epoch is not changed, or if the epoch of its request
-returns while the fill is still in the network (section 11.2). An
-invalidate that the core reset cleared is never acknowledged, and a host
-that waits for it waits forever.
+new values (interface manual, section 4), so no walk is lost. Fills
+requested before a core reset are dropped, because the block keeps every
+miss-table generation through it, within the lifetime bound of section
+11.2. A reset of both restarts the generations, and section 11.3 gives its
+condition. An invalidate that the core reset cleared is never
+acknowledged, and a host that waits for it waits forever.
 
 11. Conditions of use
 =====================
@@ -551,28 +557,42 @@ leaves the block deadlocked.
 ------------------
 
 The network and the home chip must deliver or drop every fill before its
-miss-table entry has been allocated or resent eight more times, and before
-the epoch of its request is written again after a later core reset
-(specification, section 4.2). A fill that breaks either bound can carry the
-generation and epoch of the entry's current request. If its pointer also
-matches, it is taken as the fill, and the walks parked on the entry receive
+miss-table entry has been allocated or resent eight more times
+(specification, section 4.2). The count is kept for each entry and runs on
+across core resets, because a core reset keeps every entry's generation.
+The generation has 3 bits, so a fill that breaks the bound can carry the
+generation of the entry's current request. If its epoch and pointer also
+match, it is taken as the fill, and the walks parked on the entry receive
 the node as the home chip held it when it answered the old request, which
 can be from an earlier tree step.
 
-Each entry's generation has 3 bits, and a core reset restarts it, so across
-core resets only the epoch tells an old fill from a new one. The host
-writes an epoch other than the one in use before each core reset. A host
-that advances the epoch by one at every core reset keeps each epoch out of
-use for 15 further core resets. One that returns to an earlier epoch after
-two core resets, as the host rule allows, gives the network only the time
-between those resets.
+No test covers a breach, because the bound belongs to the home chips'
+service time. The protocol model shows the case (counterexample L5). The
+directed case ``stale_fill`` of the sequence testbench returns to the
+first epoch after two core resets, within the bound, and delivers the fill
+of the request from before them first. The block drops it and answers the
+walk with the new fill (run record V, section 7).
 
-No test covers a breach of the first bound, because it belongs to the home
-chips' service time. The protocol model shows the case (counterexample
-L5). The second is shown by the directed case ``stale_fill`` of the
-sequence testbench, which returns to the first epoch after two core resets
-and delivers the old fill first. The block takes the old fill, so the case
-fails and stays listed as open.
+11.3 No fill in the network at a reset of both
+----------------------------------------------
+
+A reset of both restarts every miss-table generation (interface manual,
+section 7.5), so a fill requested before it could carry the generation of
+a request after it. When the two resets overlap, no request from the block
+and no fill for it may be in the network or at the router.
+
+The condition holds at power-on, when the block has sent nothing. At other
+times the chip keeps the two resets apart, so that the block sees a core
+reset and a link reset alone: ``link_rst_n`` rises more than three
+``core_clk`` cycles before ``core_rst_n`` falls, or falls more than four
+``core_clk`` cycles after ``core_rst_n`` rises. These margins cover the
+synchronizers' edges of the interface manual, section 7.5, with one cycle
+for a first stage that resolves late. A chip that must reset both at once
+at another time does so only after every request that the block sent has
+been answered and every answer has been delivered or dropped.
+
+The link messages model holds the condition as an assumption, and fails
+without it (Klangor-RNC protocol models, section 3).
 
 12. Hand-off views
 ==================

@@ -115,7 +115,8 @@ Type code  Packet              Direction
 ----------------
 
 The request flit is sent once for each miss-table allocation and again for
-each waiting entry after a link reset.
+each waiting entry after a link reset or a register-0 write that changes
+the chip ID or the epoch.
 
 =======  ========  ===================================================
 Bits     Field     Content
@@ -190,11 +191,9 @@ Register  Name         Bits   Reset value  Function
 Writing register 0 also sets the configured flag. The flag is cleared by a
 core reset, and the walker ports stay closed while it is clear. The chip ID
 and the epoch must be written again after every core reset, with an epoch
-that differs from the one in use before the reset. A core reset restarts
-every miss-table entry's generation, so a fill requested before the reset
-is dropped only while the epoch of its request is not in use. The network
-must deliver or drop it before the host writes that epoch again after a
-later core reset (integration notes, section 11.2).
+that differs from the one in use before the reset. Fills requested before
+a core reset are dropped, because the reset keeps every miss-table entry's
+generation (section 6.4).
 
 After a core reset the host writes register 0 and then register 1, and the
 walkers start once the acknowledge has returned. The host makes the token
@@ -254,7 +253,9 @@ Port                   Dir   Width  Description
 ``cfg_invalidate``     in    1      one-cycle pulse: sweep every set
 ``cfg_resend``         in    1      one-cycle pulse after a link reset or a new
                                     chip ID or epoch: every waiting entry sends its
-                                    request again
+                                    request again; while ``core_rst_n`` is low, high
+                                    keeps every entry's generation and low restarts
+                                    it (section 7.5)
 ``status_idle``        out   1      no miss-table entry in use, fill buffer empty,
                                     no own-slot request pending, no slot in the pipeline
 ``status_sweeping``    out   1      high from a core reset and from two cycles
@@ -398,8 +399,11 @@ replaying (the fill is written and its walks are being replayed). The victim
 way is the pseudo-LRU choice among the ways of the set that no entry
 reserves. The victim's old line stays valid, and hits, until the fill write
 replaces it. Each entry holds a 3-bit generation, which is incremented at
-every allocation and at every resend. A fill is kept only if its entry is
-waiting and its pointer and generation equal the entry's.
+every allocation and at every resend. A core reset leaves it unchanged, and
+only a reset of both restarts it (section 7.5), so the next allocation after
+a core reset takes the generation one past the one the entry held at the
+reset. A fill is kept only if its entry is waiting and its pointer and
+generation equal the entry's.
 
 A walk that merges onto an entry is parked in the pending pool, 80 entries
 (specification, section 3.4) in one linked list per miss-table entry, in
@@ -426,31 +430,29 @@ are freed in the slot of its last replay.
 6.6 Invalidate
 --------------
 
-A write of register 1 closes the walker ports in the cycle after its decode,
-which is within six ``core_clk`` cycles of its flit's transfer on
-``link_in`` when no earlier flit waits in the inbound FIFO. The directed
-case ``port_closure`` of the sequence testbench measures five cycles at
-every phase of ``link_clk`` that it tries, and a late first synchronizer
-stage adds one. The ports stay closed until the sweep of the write's own
-invalidate is done. Walks already accepted complete normally. When every input queue,
-retry queue, slot tracker and own-slot queue is empty and every bank
-reports ``status_idle``, for eight cycles in a row, the top pulses
-``cfg_invalidate``. Each bank then writes invalid tags into its 64 sets, one
-set per own slot, once no miss-table entry is in use. The order in which a
-bank sweeps its sets is free, and so is the number of cycles from the
-decode to the acknowledge beyond the bounds above. The top waits eight
-cycles before it reads ``status_sweeping``, and when no bank reports it, the
-ports open again and the top sends an acknowledge flit (register 1, token
-in bits 15:8, chip ID in bits 7:0) on ``link_out``. Walkers must start the new tree step only
+A write of register 1 closes the walker ports in the cycle after its
+decode, which is within six ``core_clk`` cycles of its flit's transfer on
+``link_in`` when no earlier flit waits in the inbound FIFO. The ports stay
+closed until the sweep of the write's own invalidate is done. Walks already
+accepted complete normally. When every input queue, retry queue, slot
+tracker and own-slot queue is empty and every bank reports ``status_idle``,
+for eight cycles in a row, the top pulses ``cfg_invalidate``. Each bank
+then writes invalid tags into its 64 sets, one set per own slot, once no
+miss-table entry is in use. The order in which a bank sweeps its sets is
+free, and so is the number of cycles from the decode to the acknowledge
+beyond the bounds above. The top waits eight cycles before it reads
+``status_sweeping``, and when no bank reports it, the ports open again and
+the top sends an acknowledge flit (register 1, token in bits 15:8, chip ID
+in bits 7:0) on ``link_out``. Walkers must start the new tree step only
 after the acknowledge. A register 1 write during an invalidate is merged
 into one further invalidate, which starts after the pending acknowledge has
 been sent. The ports stay closed from the merged write until the further
 invalidate's sweep is done, so they do not open with the earlier
-acknowledge. A link reset cancels a pending acknowledge, so a host that sees a
-link reset before the acknowledge repeats the invalidate. A link reset
-cancels the acknowledge of an invalidate in progress, and the invalidate
-still runs to its end. An invalidate
-before register 0 is written still runs, and acknowledges with chip ID 0.
+acknowledge. A link reset cancels a pending acknowledge, so a host that
+sees a link reset before the acknowledge repeats the invalidate. A link
+reset cancels the acknowledge of an invalidate in progress, and the
+invalidate still runs to its end. An invalidate before register 0 is
+written still runs, and acknowledges with chip ID 0.
 
 A ``cfg_invalidate`` pulse that arrives while a bank is sweeping is ignored
 by that bank. The pseudo-LRU bits of a set are cleared by its sweep.
@@ -497,9 +499,13 @@ top and leaves it one ``core_clk`` edge after the synchronizer.
 7.2 Core reset alone
 --------------------
 
-``core_rst_n`` low clears every core register: the walker queues, the
-own-slot queues, every bank's miss table, pool, replay queue and fill
-buffer, the fill assembler, the configured flag, the chip ID and the epoch.
+``core_rst_n`` low clears every core register but the miss-table entries'
+generations: the walker queues, the own-slot queues, every bank's miss
+table, pool, replay queue and fill buffer, the fill assembler, the
+configured flag, the chip ID and the epoch. Each miss-table entry is freed
+and keeps its generation (section 6.4), so a fill requested before the
+reset is dropped. Only a reset of both restarts the generations (section
+7.5).
 ``walker_req_ready`` and ``walker_rsp_valid`` fall at once, so no walker
 handshake completes in the cycle in which the reset starts. The walker
 cluster is reset with the block, so walks in flight are lost.
@@ -551,8 +557,23 @@ stage.
 7.5 Both resets together
 ------------------------
 
-Both resets together act as both alone: everything is cleared, the banks
-sweep, and the ports open after register 0 is written.
+Both resets together act as both alone and also restart every miss-table
+entry's generation, so that the next allocation of an entry sends
+generation 1. Everything is cleared, the banks sweep, and the ports open
+after register 0 is written.
+
+The resets count as a reset of both when they overlap in the core domain:
+``link_rst_n`` falls before the third ``core_clk`` edge that samples
+``core_rst_n`` high, and ``core_rst_n`` falls before the second
+``core_clk`` edge that samples ``link_rst_n`` high. The first bound is the
+core reset's two synchronizer stages and the partitions' reset register,
+and the second is the link reset's synchronizer into the core domain.
+Through a core reset the top holds the partitions' ``cfg_resend`` high only
+while the core domain does not see the link reset, so in an overlap the
+partitions restart the generations. A link reset that falls later acts as
+a link reset alone: the generations are kept, and every waiting entry
+resends at its end. Power-on is a reset of both. No fill for the block may
+be in the network at a reset of both (integration notes, section 11.3).
 
 7.6 Accesses right after reset
 ------------------------------

@@ -253,23 +253,33 @@ epoch. Each entry's 3-bit generation is incremented at every allocation and
 at every resend, so a fill of an earlier request of the same entry is
 dropped. A waiting entry resends at the end of a link reset and after a
 register-0 write that changes the chip ID or the epoch, because the fill of
-its earlier request may be lost or would carry the old values. Within one
-epoch a stale fill is accepted only if it arrives after eight further
-allocations or resends of its entry.
+its earlier request may be lost or would carry the old values.
+
+A core reset frees every entry but leaves its generation unchanged, so the
+count of allocations and resends runs on across core resets. Only a reset
+of both, in which the link reset reaches the core side while the
+partitions are still in core reset (interface manual, section 7.5),
+restarts every generation, and the next allocation then sends generation 1.
+After a core reset alone, an entry's next allocation takes the generation
+one past the one it held at the reset. Its request flit is therefore one
+past the entry's last flit on the link, plus one for every allocation or
+resend whose flit a reset or a later resend overtook before it left the
+block. Generations on the link can skip values in this way, but no request
+flit of an entry carries the generation of a flit that the entry sent
+within its last seven allocations or resends, whatever core resets came
+between them.
+
+Fills requested before a core reset are therefore dropped. A stale fill is
+accepted only if it arrives after eight further allocations or resends of
+its entry, counted across core resets, and only if its epoch is also the
+one in use. The link must deliver or drop every fill within that time,
+which the home chip's bounded service time ensures, and no fill for the
+block may be in the network at a reset of both (integration notes,
+sections 11.2 and 11.3).
 
 The 4-bit epoch is written by the host with the chip ID after every core
-reset and is carried by every request. A core reset clears every
-generation, so across core resets the epoch alone tells a fill of an
-earlier request from a new one. A fill requested before a core reset is
-dropped as long as the epoch of its request is not in use again. The host
-writes an epoch other than the one in use before the reset, and a host that
-advances the epoch by one at every core reset keeps an epoch out of use for
-15 further core resets. The link must therefore deliver or drop every fill
-within eight further allocations or resends of its entry and before the
-epoch of its request is written again after a later core reset
-(integration notes, section 11.2). The home chip's bounded service time
-ensures the first. A fill that breaks the second is taken for the first
-request of its entry and pointer under the returning epoch.
+reset and is carried by every request. The fill assembler drops a fill
+whose epoch differs from register 0's.
 
 5. Size
 =======
