@@ -4,9 +4,10 @@ V: reset and configuration sequences, trial V1
 
 Three faults in the sequences after a core reset were worked through on
 legal input, each at 900 MHz and 700 MHz with both resets at 11.5 ns. Two
-are fixed in ``rnc_config`` and one is not, for a reason given in section
-3. The record gives the causes, the change, the directed cases before and
-after it, and the trial layout V1 of the changed RTL (commit b5d42cf).
+are fixed in ``rnc_config`` and one is not, for a reason given in section 3.
+Section 7 gives the directed cases after a later change mended it. The
+record gives the causes, the change, the directed cases before and after it,
+and the trial layout V1 of the changed RTL (commit b5d42cf).
 
 1. Causes
 =========
@@ -112,6 +113,11 @@ of the top's sign-off configuration, where coverage (3 of 3 items, lines
 testbench passed every run in both simulators and in sign-off's bench
 check on the changed RTL.
 
+The interface manual's bound of six ``core_clk`` cycles from the flit's
+transfer to the closed ports (section 6.6) rests on this case. It measured
+five cycles at every phase of ``link_clk`` that it tried, and a first
+synchronizer stage that resolves late adds one.
+
 5. Trial V1
 ===========
 
@@ -149,3 +155,28 @@ stage that resolves late adds one cycle, which the interface manual's
 bound of six cycles allows for, and no simulation shows it. The link
 messages model applies the resend in the step of the register-0 write,
 without the two registers on its way to the miss table.
+
+7. After the generation change
+==============================
+
+Commit 0ff865f keeps each miss-table entry's generation through a core
+reset that comes without the link reset, and restarts it only at a reset
+of both. ``make bench-sequence`` on that commit gives the verdicts below,
+the same in Verilator and in the four-state simulator.
+
+==================  ==========================================================
+Case                Verdict on 0ff865f
+==================  ==========================================================
+``stale_fill``      BENCH PASS
+``config_router``   BENCH PASS
+``port_closure``    BENCH PASS, FIGURE closure_cycles 5
+==================  ==========================================================
+
+In ``stale_fill`` the request after the two core resets now carries
+generation 2, one past the first request's, and the old fill is dropped::
+
+    203.860 ns: request flit 59ca810afbc836e6 (source 67 epoch 2 bank 5 entry 0 generation 1 ptr afbc836e6)
+    620.836 ns: request flit 59ca820afbc836e6 (source 67 epoch 2 bank 5 entry 0 generation 2 ptr afbc836e6)
+    680.489 ns: port 0 returned walk 1 (ptr afbc836e6 tag 5101) with tree version 3 at core edge 613
+
+No layout, sign-off or coverage run was made on 0ff865f for this record.
