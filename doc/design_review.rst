@@ -340,10 +340,10 @@ of work in the same pass.
      - Fix
      - Covered by
    * - V1
-     - A core reset restarts every miss-table entry's generation, and the host rule lets the epoch return after two core resets. A miss before them and the same miss after them then send the same request flit, and the old fill is taken, so the walk returns a node of an earlier tree.
+     - A core reset restarted every miss-table entry's generation, and the host rule lets the epoch return after two core resets. A miss before them and the same miss after them then sent the same request flit, and the old fill was taken, so the walk returned a node of an earlier tree.
      - serious
-     - None. A generation kept across core resets would tell the fills apart, but the top's and the partition's testbenches under sign-off's lock check that every generation restarts at 1 after a core reset. The specification (section 4.2) and the integration notes (section 11.2) state the behaviour and bound the fill's lifetime by the return of its epoch.
-     - Case ``stale_fill``, which fails and stays listed in signoff/pending. Open.
+     - The miss table keeps each entry's generation through a core reset that comes without the link reset, so the request after the resets carries a later generation than the one before them. Only a reset of both restarts the generations (interface manual, sections 7.2 and 7.5, integration notes, section 11.3).
+     - Case ``stale_fill``, which passes with the fix in both simulators (run record V, section 7).
    * - V2
      - Register 0 and 1 writes that a core reset leaves at the router arrive after a second core reset, open the ports on their epoch, and the host's own register-0 write then changes the epoch under the misses that early walkers sent. Their fills are dropped, the walks never return and the invalidate waits on them.
      - serious
@@ -360,7 +360,7 @@ of work in the same pass.
      - An own check holds the top's DEF to the six corners of the integration notes (section 2), on the final DEF in ``make signoff`` and on the placed one in CI, and fails on a box, a moved corner and a broken file.
      - ``make check-outline-selftest``, ``check-outline-placed-rnc`` and ``check-outline-rnc``.
    * - V5
-     - After a link reset the host repeats its register-0 write, and a core reset can leave that repeat at the router. It then restores the epoch of the era before the core reset, in which a fill of that era is taken for a new request, as in V1.
+     - After a link reset the host repeats its register-0 write, and a core reset can leave that repeat at the router. It then restores the epoch of the era before the core reset, in which a fill of that era was taken for a new request, as in V1.
      - serious
-     - None, for the reason of V1; the repeat is a write that the host rule allows.
-     - Counterexample L7 of the link messages model. Open.
+     - The generation kept across a core reset, as for V1. The repeat itself is a write that the host rule allows.
+     - Counterexample L7 of the link messages model, which passes with the fix at its size with one walk and one pointer (protocol models, section 5). No directed case.
