@@ -28,10 +28,15 @@ Every waiting entry of the miss table takes a new generation and sends its
 request again when the core side leaves a link reset and when a register 0
 write changes the epoch. The model has no chip ID, so only the epoch
 starts the resend. A fill that the bank has taken before the write is
-kept, and one taken after it is dropped. Walkers wait until the host
-runs, or, with ``WALK_BEFORE_ACK``, present requests from the end of a
-core reset, so that the ports take them as soon as a register 0 write has
-taken effect, before the acknowledge (interface manual section 7.6).
+kept, and one taken after it is dropped. A core reset frees every entry
+and keeps its generation, and a link reset that reaches the core side
+while the core reset lasts restarts the generations, as a reset of both
+does in the design (interface manual section 7.5). With
+``KEEP_GENERATION`` false every core reset restarts them, which shows
+counterexample L7 (section 5). Walkers wait until the host runs, or, with
+``WALK_BEFORE_ACK``, present requests from the end of a core reset, so
+that the ports take them as soon as a register 0 write has taken effect,
+before the acknowledge (interface manual section 7.6).
 
 The bank pipeline model (``model/murphi/rnc_bank.m``) is cycle-accurate
 from stage X to the walker. One rule is one ``core_clk`` edge. It contains
@@ -77,21 +82,22 @@ Liveness                from every state the host can reach a     from every sta
                         parked
 ======================  ========================================  ========================================
 
-Liveness is checked as reachability: from every reachable state, some
-path reaches the good state. This is the fairness assumption of both
-models. Every walker port takes its responses eventually (liveness rule,
-interface manual section 7.8), the network delivers every message, and the
-home chips answer every request. Each model also holds cover properties for
-the hazards it must reach, among them a core reset inside a fill, a stale
-fill dropped after a link reset, an entry reallocated after an invalidate
-while a fill of its earlier generation is in flight, an invalidate lost at
-a link reset, a second acknowledge for one step, a register 0 write that
-changes the epoch while a miss is outstanding, a request one slot ahead of
-a fill write that merges and one behind it that hits, a match through the
-bypass, a miss retried because every way is reserved, and two banks
-holding replays for one port. A cover that is never reached fails the run.
-A cover that needs a link reset, or walks before the acknowledge, holds
-trivially at a size without them.
+Liveness is checked as reachability: from every reachable state, some path
+reaches the good state. This is the fairness assumption of both models.
+Every walker port takes its responses eventually (liveness rule, interface
+manual section 7.8), the network delivers every message, and the home chips
+answer every request. Each model also holds cover properties for the
+hazards it must reach, among them a core reset inside a fill, a core reset
+that keeps a generation, a reset of both, a stale fill dropped after a link
+reset, an entry reallocated after an invalidate while a fill of its earlier
+generation is in flight, an invalidate lost at a link reset, a second
+acknowledge for one step, a register 0 write that changes the epoch while a
+miss is outstanding, a request one slot ahead of a fill write that merges
+and one behind it that hits, a match through the bypass, a miss retried
+because every way is reserved, and two banks holding replays for one port.
+A cover that is never reached fails the run. A cover that needs a link
+reset, or walks before the acknowledge, holds trivially at a size without
+them.
 
 3. Sizes and results
 ====================
@@ -124,24 +130,32 @@ Walks after core reset   any time    after the     after the     from the end  n
 =======================  ==========  ============  ============  ============  ==========  ==========
 
 The walks are two on port 0 and one on port 1 in the bank model. The
-results below are from one run of ``make model`` on commit e86c5d7 with
+results below are from one run of ``make model`` on commit 65cf995 with
 rumur 2025.02.02, one thread per run. The time is the verifier's own and
 leaves out generation and compilation. The machine was shared with other
-jobs (load about 17 on 15 cores), so the times are longer than on an idle
-machine. An earlier run on commit 3db26b5 gave the same state counts for
-the four other sizes in 70, 44, 20 and 94 s. The three sizes of the link
-messages model took 230 s of their 300 s budget, generation and
-compilation included.
+jobs (load 6 to 13 on 15 cores). A second run of the link messages model
+alone gave the same state counts and took 298 s of its 300 s budget,
+generation and compilation included (about 10 s of compilation for each
+size), so a run on a busier machine can end in a time-out. The kept
+generation raised the link messages model's states from 2,679,783,
+1,694,943 and 1,606,111 at the three sizes (commit e86c5d7, 230 s in all).
 
 =======================================  ==========  ==========  =======
 Run                                      States      Time (s)    Verdict
 =======================================  ==========  ==========  =======
-rnc_link, one core reset                 2,679,783   92          pass
-rnc_link, two core resets                1,694,943   56          pass
-rnc_link, walks before the acknowledge   1,606,111   56          pass
-rnc_bank, two banks                      408,926     25          pass
-rnc_bank, one bank                       1,909,532   102         pass
+rnc_link, one core reset                 2,958,798   109         pass
+rnc_link, two core resets                2,521,460   89          pass
+rnc_link, walks before the acknowledge   1,879,767   69          pass
+rnc_bank, two banks                      408,926     27          pass
+rnc_bank, one bank                       1,909,532   106         pass
 =======================================  ==========  ==========  =======
+
+Both conditions of use on fills are needed. Counterexample L5 shows the
+lifetime bound. For the reset of both, ``WALKS 1, POINTERS 1`` were added
+to the constants of the size with walks before the acknowledge, with its
+link reset left in (the size of counterexample L7). The model passes
+there with 1,801,844 states, and a copy without the assumption on a reset
+of both fails its liveness check at 1,842,775 states.
 
 The models leave out the following:
 
@@ -155,12 +169,13 @@ The models leave out the following:
   sizes. The resend after a register 0 write takes effect in the step of
   the write, while in the design the pulse passes two registers before it
   reaches the miss table.
-* Walks before the acknowledge are checked only with two core resets, no
-  link reset and no tree step. With a link reset the model finds
-  counterexample L7, which the design still has. With one core reset, a
-  tree step and a link reset, the model explored about 11.5 million
-  states and had not finished its liveness check when the 300 s budget
-  ran out.
+* ``make model`` checks walks before the acknowledge only with two core
+  resets, no link reset and no tree step. With a link reset as well, the
+  model had explored 17.5 million states when the 300 s budget ran out,
+  so the link reset is checked there only with one walk and one pointer,
+  in a run of its own (above). With one core reset, a tree step and a link
+  reset, the model before the kept generation explored about 11.5 million
+  states and had not finished its liveness check within 300 s.
 * The bank pipeline model has one set per bank and no tag sweep,
   invalidate or reset. It has no link either. A fill can arrive for any
   waiting entry from the cycle after its allocation, and fills of earlier
@@ -215,9 +230,11 @@ replay rotation between the two modelled       either bank may win each cycle, w
 banks                                          any counter
 =============================================  =============================================
 
-The generation bound is stated in the specification (section 4.2). The
-link messages model holds it as an assumption that no request or fill
-outlives eight generations of its entry.
+The conditions of use on fills are stated in the integration notes
+(sections 11.2 and 11.3). The link messages model holds them as two
+assumptions: no request or fill outlives eight generations of its entry,
+counted across core resets, and at a reset of both no request or fill of
+the block is in the network or at the router.
 
 5. Counterexamples
 ==================
@@ -225,7 +242,10 @@ outlives eight generations of its entry.
 The counterexamples below were found with the models. Each one can be run
 again with ``model/murphi/run_models.sh --set`` and the constants given,
 which runs the model at its first size without its cover properties. The
-last column names the directed test that it asks for.
+last column names the directed test that it asks for. The state counts of
+L1, L3, L4, L6 and L7 are those of such runs on the link messages model of
+commit 67f1c3e, which keeps the generation across a core reset, and the
+others those of the run that found each.
 
 ===  ======================================  ======================================  ======================================
 ID   Counterexample                          What it led to                          Directed test
@@ -249,7 +269,7 @@ L1   An invalidate repeated after a link     the acknowledge token (section 4)  
      for the next step's invalidate while                                            of its register 1 write
      a line of the earlier version is
      still valid (``ACK_TOKEN false``,
-     464,351 states)
+     508,903 states)
 L2   With the token set to the tree step,    the token is new for every invalidate   two core resets with configuration
      configuration writes repeated after a   that the host starts, not one per       flits left at the router; a fill of
      link reset wait at the router across    step                                    the earlier epoch that arrives after
@@ -264,15 +284,15 @@ L3   The host rewrites only register 0       the host procedure after a core res
      flit that the reset cleared is never                                            register 0 then register 1 give the
      acknowledged, and the host waits                                                acknowledge and open the ports
      forever (``CONFIRM_CHIP_ID false``,
-     liveness, 2,463,933 states)
+     liveness, 2,752,647 states)
 L4   A core reset that gates                 confirms the close-then-reset           core reset just before a ``link_clk``
      ``link_in_ready`` at once lets the      sequence (interface manual section      edge at every flit position of a fill,
      router count a header that the framer   7.2)                                    with the router sampling ready at the
      never saw; the next data flit is                                                edge
      marked as a packet start
-     (``LATE_READY_SAMPLE true``, 1,131
+     (``LATE_READY_SAMPLE true``, 1,125
      states)
-L5   Without a bound on fill lifetime, an    the generation assumption of section    none; the bound belongs to the home
+L5   Without a bound on fill lifetime, an    the generation assumption of section 4  none; the bound belongs to the home
      entry goes round all eight                                                      chips' service time
      generations while a request of an
      earlier one is still in the network
@@ -291,28 +311,29 @@ L6   Walkers present requests from the end   a register 0 write that changes the
      forever (``STEPS 0, CORE_RESETS 2,
      DATA_FLITS 1, LINK_RESETS 0,
      WALK_BEFORE_ACK true, EPOCH_RESEND
-     false``, liveness, 1,111,735 states)
-L7   With walks before the acknowledge and   open: the design accepts the fill,      core reset, a miss, a link reset
-     a link reset, a miss made after a       whose epoch, entry, generation and      before the acknowledge, a tree step,
-     first core reset is sent again with a   pointer all match. The size with walks  and a second core reset with the
-     new generation, and the host's repeat   before the acknowledge has no link      repeated register 0 write and the old
-     of register 0 is held at the router     reset.                                  fill held at the router; a new miss
-     across a second core reset. It sets                                             for the same node must not take the
-     the epoch of before that reset again,                                           old fill. The testbench has no such
-     a new miss restarts the entry at                                                case.
-     generation 1, and the first miss's
-     fill of that generation, still in the
+     false``, liveness, 1,296,665 states)
+L7   With walks before the acknowledge and   a core reset keeps every miss-table     core reset, a miss, a link reset
+     a link reset, a miss made after a       generation, and only a reset of both    before the acknowledge, a tree step,
+     first core reset is sent again with a   restarts them (interface manual,        and a second core reset with the
+     new generation, and the host's repeat   sections 7.2 and 7.5). With the kept    repeated register 0 write and the old
+     of register 0 is held at the router     generation the model passes the first   fill held at the router; a new miss
+     across a second core reset. It sets     run's constants with ``WALKS 1,         for the same node must not take the
+     the epoch of before that reset again,   POINTERS 1`` (a link reset, one walk    old fill. The testbench has no such
+     a new miss restarts the entry at        and one pointer, 1,801,844 states),     case.
+     generation 1, and the first miss's      where ``KEEP_GENERATION false`` fails
+     fill of that generation, still in the   at 98,577 states
      network, is accepted (``STEPS 0,
      CORE_RESETS 2, DATA_FLITS 1,
-     WALK_BEFORE_ACK true``, 710,973
-     states). With a tree step before the
-     second core reset, the fill holds the
-     node of the earlier tree version (a
-     copy of the model without the checks
-     on the fill's core reset and
-     generation and on the held request,
-     ``STEPS 1, CORE_RESETS 2, DATA_FLITS
-     1, WALKS 1, POINTERS 1,
+     WALK_BEFORE_ACK true, KEEP_GENERATION
+     false``, 710,973 states). With a tree
+     step before the second core reset, the
+     fill holds the node of the earlier
+     tree version (a copy of the model
+     before ``KEEP_GENERATION``, without
+     the checks on the fill's core reset
+     and generation and on the held
+     request, ``STEPS 1, CORE_RESETS 2,
+     DATA_FLITS 1, WALKS 1, POINTERS 1,
      WALK_BEFORE_ACK true``, 1,696,853
      states)
 ===  ======================================  ======================================  ======================================
@@ -329,7 +350,10 @@ case ``core_reset_before_link_edge``. L2 is the case
 first core reset are held at the router until after a second one, and an
 old fill that differs from the new line only in its epoch must be dropped.
 L6 is the case ``config_router`` of the sequence testbench, which was not
-part of run C3. L7 has no directed test.
+part of run C3. L7 has no directed test. The case ``stale_fill`` of the
+sequence testbench brings an old fill to a returning epoch by the host's
+choice, without a link reset, and the block drops it (run record V,
+section 7).
 
 6. Running the models
 =====================
