@@ -2,14 +2,103 @@
 Klangor-RNC release notes
 ===========================
 
-1. Version 1.3
+1. Version 1.4
+==============
+
+Version 1.4 of Klangor-RNC keeps the miss-table generation across a core
+reset. It is built and checked by run FIGURE-TBD, ``make signoff`` from a
+clean checkout of commit FIGURE-TBD with an empty build folder. Its design
+differs from version 1.3 (run C16, commit d136726) in the miss table and in
+the top's drive of the partitions' ``cfg_resend`` (commit 0ff865f), which
+mend the old fill that version 1.3 could take after core resets. The ports
+of both levels are unchanged. Version 1.3's notes follow in section 2.
+
+1.1 Changes since 1.3
+---------------------
+
+The table below lists each change, why it was made and the record that
+gives its figures.
+
+=============================================  ==============================================  =========================
+Change                                         Reason                                          Record
+=============================================  ==============================================  =========================
+A core reset that comes without the link       A core reset restarted every generation, so     V_reset_sequences.rst,
+reset keeps every miss-table entry's           after two core resets with the epoch back, or   section 7, design review
+generation. The top holds the partitions'      with a register-0 repeat held at the router,    V1 and V5
+``cfg_resend`` high while its core logic is    a fill from before them was taken and a walk
+in reset and the link is not, so only a        returned a node of an earlier tree
+reset of both restarts the generations
+The top's and the partition's testbenches      They required every generation to restart at    tb/README.rst
+accept a generation that continues across      1 after a core reset
+core resets
+The conditions of use count a fill's           The generation now tells fills apart across     integration notes,
+lifetime for each entry across core resets,    core resets, and a reset of both still          sections 11.2 and 11.3
+and need the network free of the block's       restarts it
+fills at a reset of both
+The link messages model and the reference      They restarted the generation at every core     protocol models,
+model keep the generation across a core        reset; the model's counterexample L7 now        sections 3 and 5
+reset and restart it at a reset of both        passes
+=============================================  ==============================================  =========================
+
+1.2 Sign-off results
+--------------------
+
+The table below gives the main figures of run FIGURE-TBD, beside those of
+run C16 of version 1.3.
+
+=========================================  ======================  ======================  ==============
+Figure                                     ``rnc_bank``            ``rnc``                 ``rnc``, C16
+=========================================  ======================  ======================  ==============
+sign-off verdict                           FIGURE-TBD              FIGURE-TBD              PASS, 29
+setup slack, worst mode and corner         FIGURE-TBD              FIGURE-TBD              +40.2 ps
+hold slack, worst mode and corner          FIGURE-TBD              FIGURE-TBD              +9.6 ps
+power on the workload (typical corner)     FIGURE-TBD              FIGURE-TBD              261.2 mW
+``core_clk`` insertion at port registers,  FIGURE-TBD              FIGURE-TBD              427.9 ps
+slow corner
+static drop, worst rail                    FIGURE-TBD              FIGURE-TBD              1.116 %
+cells from synthesis                       FIGURE-TBD              FIGURE-TBD              31,615
+line and branch coverage                   FIGURE-TBD              FIGURE-TBD              99.5 %, 99.0 %
+mutants caught, all and control logic      FIGURE-TBD              FIGURE-TBD              28 of 30, 16 of 20
+=========================================  ======================  ======================  ==============
+
+The bench measures FIGURE-TBD nodes per cycle and a hit latency of
+FIGURE-TBD cycles. The three cases of the sequence testbench pass in both
+simulators on commit 0ff865f (run record V, section 7), and at the
+version's commit FIGURE-TBD. The project's own checks give FIGURE-TBD.
+
+1.3 Release runs
+----------------
+
+FIGURE-TBD: the verdicts of ``signoff run --release`` on each level.
+
+1.4 Open items
+--------------
+
+The open items of version 1.3 (section 2.4) stand, except the old fill
+after core resets, which this version mends. Their figures are those of
+run C16 until run FIGURE-TBD gives them again. The port-budget check's
+verdict in that run is FIGURE-TBD. Two items are new:
+
+* ``make proofs`` fails on the folder ``miss_table_reset`` of partition
+  mutant 97 since commit 0ff865f. Its miter leaves the miss table's new
+  ``keep_gen`` input unconnected, so no miter is built, and its last run
+  looks for the generation's reset line that the change rewrote. By
+  reasoning, not by a proof, the mutant is no longer equivalent: it adds
+  one to entry 6's generation on a resend in the first cycle of a reset,
+  and a core reset that keeps the generation no longer undoes that step at
+  its next edge. The generation then skips one value, which the
+  testbenches accept.
+* At a reset of both, no fill for the block may be in the network, which
+  the block cannot check itself (integration notes, section 11.3).
+
+2. Version 1.3
 ==============
 
 Version 1.3 of Klangor-RNC is built and checked by run C16, ``make
 signoff`` from a clean checkout of commit d136726 with an empty build
 folder (runs/C12_clean_checkout.rst, section 5). Both levels pass sign-off
 there, and every own check of the project but the port-budget check, which
-fails on its comparison at the fast corner (section 1.4). The run
+fails on its comparison at the fast corner (section 2.4). The run
 therefore exited 2, and version 1.3 is not declared a release until that
 check passes. It carries ``core_clk`` at the top on a
 planned trunk, which reaches the top's port registers 427.9 ps after the
@@ -19,9 +108,9 @@ sequences after a core reset. Its candidate, run C15 of commit 5c76d10,
 had the same design without those two fixes. The outlines, partition
 sites and walker, clock and link pins are unchanged; the test ports move
 along the south edge. Release 1.2 stays buildable from commit 7b71acd
-(design 029b6eb, run C11), and its notes follow in section 2.
+(design 029b6eb, run C11), and its notes follow in section 3.
 
-1.1 Changes since 1.2
+2.1 Changes since 1.2
 ---------------------
 
 The table below lists each change, why it was made and the record that
@@ -76,7 +165,7 @@ corners of the notched outline, in ``make      so a box without the notch would 
 signoff`` and in CI
 =============================================  ==============================================  =========================
 
-1.2 Sign-off results
+2.2 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C16. The table below gives
@@ -106,7 +195,7 @@ rests on its typical-only view, so both are estimates. The bench measures
 partition's recorded sign-off figures are the same as C15's, since its RTL
 and flow did not change.
 
-1.3 Release runs
+2.3 Release runs
 ----------------
 
 ``signoff run --release`` was run on C16's build for each level, with a
@@ -117,7 +206,7 @@ comparing the figures of C16's ``--record`` run::
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * A core reset restarts every miss-table entry's generation, so across
@@ -127,10 +216,7 @@ comparing the figures of C16's ``--record`` run::
   reset (protocol model counterexample L7), a fill from before the reset
   can be taken, and a walk returns a node of an earlier tree (design review,
   findings V1 and V5). The case ``stale_fill`` of the sequence testbench
-  fails on it and is listed in signoff/pending. Keeping the generation
-  across core resets would mend it, but the top's and the partition's
-  testbenches under sign-off's lock require every generation to restart at
-  1 after a core reset (runs/V_reset_sequences.rst, section 3).
+  fails on it. Version 1.4 mends it (section 1).
 * The partition's port budgets stay those of release 1.2 (B17). Budgets
   derived from trial D8's routed top (B18) were closed in run C12, but the
   tighter output budgets upsized the partition's output flops (+0.15 mW a
@@ -172,7 +258,7 @@ comparing the figures of C16's ``--record`` run::
 * The walker ports must take their responses within bounded time, which
   the block cannot check itself (integration notes, section 11.1).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 of Klangor-RNC is signed off by run C11, ``make signoff`` from
@@ -182,10 +268,10 @@ at the same clock from 420.5 mW to 264.7 mW and keeps every target of
 release 1.1. The outlines, partition sites and pins are unchanged, and the
 RTL changes only in the partition's SRAM wrappers and their enables.
 Release 1.1 stays buildable from commit 6341e8f (design f71247a, run C6),
-and its notes follow in section 3. The commits after 029b6eb change only
+and its notes follow in section 4. The commits after 029b6eb change only
 documents, run records and the recorded sign-off figures.
 
-2.1 Changes since 1.1
+3.1 Changes since 1.1
 ---------------------
 
 The table below lists each change, why it was made and the record that
@@ -224,7 +310,7 @@ by cause and need, the clock trees, the SRAM   on every run                     
 gates' timing                                                                                  G_sram_clock_gates.rst
 =============================================  ==============================================  =========================
 
-2.2 Sign-off results
+3.2 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C11. The table below gives
@@ -252,7 +338,7 @@ abstract views and the specification's SRAM figures and are estimates. The
 bench measures 3.18 nodes per cycle and a hit latency of 6 cycles, as in
 release 1.1. The project's own checks of C11 passed, among them the scan-shift simulation through every chain, the four-state reset simulation, the SLVT share (partition 7.0 %, top 2.4 %, whole design 5.8 %), the drop share (1.135 %, 1.449 %) and flat timing across the levels in all four sessions (+42.0 ps setup at the slow corner, +8.2 ps hold at the fast corner), and every failure case failed as it must. make signoff ended with status 0 after 1 h 15 min.
 
-2.3 Release runs
+3.3 Release runs
 ----------------
 
 ``signoff run --release`` was run on C11's build for each level, each with a folder of its own, after C11's ``make signoff`` had ended at 19:44, the partition's run first and the top's after it had ended. Both passed, each with its record check comparing the figures of C11's ``--record`` run::
@@ -260,7 +346,7 @@ release 1.1. The project's own checks of C11 passed, among them the scan-shift s
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-2.4 Open items
+3.4 Open items
 --------------
 
 * 782 of the partition's 2,908 hold buffers could be taken out together
@@ -283,17 +369,17 @@ release 1.1. The project's own checks of C11 passed, among them the scan-shift s
 * The walker ports must take their responses within bounded time, which
   the block cannot check itself (integration notes, section 11.1).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of Klangor-RNC is signed off by run C6, ``make signoff`` from a
 clean checkout of commit f71247a with an empty build folder
 (runs/C4_clean_checkout.rst). It keeps the RTL, outlines, partition sites
 and pins of release 1.0; release 1.0 stays buildable from commit 057e490,
-whose run C3 signed it off, and its notes follow in section 4. The commits
+whose run C3 signed it off, and its notes follow in section 5. The commits
 after f71247a change only documents and run records.
 
-3.1 Changes since 1.0
+4.1 Changes since 1.0
 ---------------------
 
 The table below lists each change, why it was made and the record that
@@ -336,7 +422,7 @@ on every port and set
 Documents brought to the release               Statements that no longer matched the layout    this release
 =============================================  ==============================================  =======================
 
-3.2 Sign-off results
+4.2 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C6. The table below gives
@@ -366,7 +452,7 @@ outside); between registers it is +49.9 ps, from bank 5's
 The bench measures 3.18 nodes per cycle of hit throughput on the workload
 and a hit latency of 6 cycles. The project's own checks of C6 passed, among them the scan-shift simulation through every chain, the four-state reset simulation and flat timing across the levels in all four sessions (+35.9 ps setup (func, slow), +6.3 ps hold (func, fast)).
 
-3.3 Release runs
+4.3 Release runs
 ----------------
 
 ``signoff run --release`` was run on C6's build for each level, with a
@@ -380,7 +466,7 @@ comparing the figures of C6's ``--record`` run::
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-3.4 Open items
+4.4 Open items
 --------------
 
 * The top's first global route ends with 16 gcell edges over the adjusted
@@ -398,10 +484,10 @@ comparing the figures of C6's ``--record`` run::
 * The walker ports must take their responses within bounded time, which
   the block cannot check itself (integration notes, section 11.1).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Klangor-RNC is the remote tree-node cache of one walker
@@ -413,7 +499,7 @@ a clean checkout of commit 057e490 with an empty build folder. The commits
 after 057e490 change only documents and run records, so the design that C3
 built is the design of this release.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The table below lists what the release holds and where.
@@ -441,11 +527,11 @@ and the SDC of each mode. The integration notes (Klangor-RNC integration
 notes, section 12) list each view with its make target. Run C3 wrote all
 of them.
 
-4.3 Sign-off results
+5.3 Sign-off results
 --------------------
 
 Both levels pass their whole sign-off runs in C3, and both pass again with
-``signoff run --release`` (section 2.4). The table below gives
+``signoff run --release`` (section 5.4). The table below gives
 the main figures, all from C3.
 
 =========================================  ======================  ======================
@@ -471,7 +557,7 @@ own checks of C3 are given in the README's table of own checks, among them
 flat timing across the levels, the scan-shift simulation through every
 chain and the four-state reset simulation.
 
-4.4 Release runs
+5.4 Release runs
 ----------------
 
 ``signoff run --release`` was run on C3's build for both levels, one level
@@ -483,10 +569,10 @@ C3's ``--record`` run::
     SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The global-route item of section 2.5 stayed listed in ``signoff/pending``
+The global-route item of section 5.5 stayed listed in ``signoff/pending``
 while both release runs passed.
 
-4.5 Open items
+5.5 Open items
 --------------
 
 * The top's global route ends with 15 gcell edges over the capacity that

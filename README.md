@@ -4,14 +4,15 @@
 (SIGNOFF PASS) in run C16, `make signoff` from a clean checkout of design
 commit d136726 with an empty build folder, and `signoff run --release`
 passed on both levels. Every own check of the project passed there but the
-port-budget check, which fails on its comparison at the fast corner, so the
-run exited 2 and version 1.3 is not declared a release (signoff/pending,
-doc/release_notes.rst). One serious fault also stays open: a fill from
-before two core resets can be taken when the epoch returns (see Open
-items). Release 1.2 is commit 7b71acd, signed off by run C11 of commit
-029b6eb; release 1.1 is commit 6341e8f (design f71247a, run C6), and
-release 1.0 is commit 3db26b5 (design 057e490, run C3); each still builds
-from its commit.
+port-budget check, which fails on its comparison at the fast corner, so
+the run exited 2 and version 1.3 is not declared a release
+(signoff/pending, doc/release_notes.rst). Commit 0ff865f, after C16, keeps
+the miss-table generation across a core reset and so mends version 1.3's
+old fill after core resets. It is the change of version 1.4, which has not
+been through `make signoff` (doc/release_notes.rst, section 1). Release
+1.2 is commit 7b71acd, signed off by run C11 of commit 029b6eb; release
+1.1 is commit 6341e8f (design f71247a, run C6), and release 1.0 is commit
+3db26b5 (design 057e490, run C3); each still builds from its commit.
 
 Klangor-RNC is the remote tree-node cache of a Barnes-Hut tree-code
 accelerator, on ASAP7 at 900 MHz. Four walker ports send 36-bit node
@@ -39,7 +40,10 @@ items), so `make signoff` exited 2. `signoff run
 carries the configuration fixes of runs/V_reset_sequences.rst and built
 the same final DEFs as the trial V1 of that change. The commits after
 d136726 change only documents, run records, pictures and the recorded
-sign-off figures.
+sign-off figures, except two: 94f69a7 lets the top's and the partition's
+testbenches accept a generation that continues across core resets, and
+0ff865f keeps the generation in the miss table. The sign-off figures below
+are C16's and do not include them.
 
 ## Targets and results
 
@@ -78,27 +82,15 @@ column.
 | Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C16 | met |
 | Mutants, all modules | 26 of 30 | partition 30, top 28 (with the sequence testbench's two passing cases); top 98, 99, 106 and 107 (99, 100, 107 and 108 in release 1.2's draw) proved equivalent by `make proofs`, top 16 (14) proved on the bank only, top 14 (12) open | C16, M7 | met |
 | Top outline | the L of the statement of work: the 664.2 um by 332.1 um rectangle without its northeast quarter (integration notes, section 2) | the final DEF's die area has exactly the six corners (own check; sign-off's goal reads the box's area, 220,581 um2) | C16 | met |
-| Reset and configuration sequences | every accepted walk answered, with the current tree's node (interface manual 2.2, specification 4.2); the ports closed while a register-1 write waits (interface manual 6.6) | router-held configuration flits across two core resets and the port closure pass, closing five cycles after the flit; an old fill after two core resets with the epoch back is taken (case `stale_fill`) | sequence testbench | open |
+| Reset and configuration sequences | every accepted walk answered, with the current tree's node (interface manual 2.2, specification 4.2); the ports closed while a register-1 write waits (interface manual 6.6) | all three cases pass in both simulators on commit 0ff865f: router-held configuration flits across two core resets, the port closure (five cycles after the flit), and an old fill after two core resets with the epoch back, which is dropped (case `stale_fill`) | sequence testbench (runs/V_reset_sequences.rst, section 7) | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run PASS, 29 checks, record compared | C16 | met |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run PASS, 30 checks, record compared | C16 | met |
 
 ## Open items
 
 signoff/pending lists the top's global route, the stale-fill case and the
-port-budget check. Open outside the sign-off command:
-
-- A core reset restarts every miss-table entry's generation, so across core
-  resets only the epoch tells an old fill from a new one. When the epoch
-  returns after two core resets, as the host rule allows, or when a
-  register-0 repeat that a link reset caused is left at the router across a
-  core reset (protocol model counterexample L7), a fill from before the
-  reset can be taken and a walk returns a node of an earlier tree (design
-  review, findings V1 and V5). The directed case `stale_fill` of the
-  sequence testbench fails on it. A generation kept across core resets
-  would mend it, but the top's and the partition's testbenches under
-  sign-off's lock require every generation to restart at 1 after a core
-  reset, so the integration notes (section 11.2) bound a fill's lifetime by
-  the return of its epoch instead (runs/V_reset_sequences.rst, section 3).
+port-budget check. The stale-fill case passes since commit 0ff865f
+(runs/V_reset_sequences.rst, section 7). Open outside the sign-off command:
 
 - The partition's port budgets stay those of release 1.2 (B17). Budgets
   derived from trial D8's routed top (B18) were closed in run C12, but the
@@ -132,6 +124,14 @@ port-budget check. Open outside the sign-off command:
   each row bank on the hit would save about 3.9 mW a partition (design
   review, finding G1).
 - The integration notes' scan-chain figures are those of run C11.
+- `make proofs` fails on the proof of partition mutant 97
+  (tests/proofs/miss_table_reset) since commit 0ff865f. Its miter leaves
+  the miss table's new `keep_gen` input unconnected, so no miter is built,
+  and its last run looks for the generation's reset line that the change
+  rewrote. By reasoning, not by a proof, the mutant is no longer
+  equivalent: a resend in the first cycle of a core reset adds one to entry
+  6's generation, which the kept generation no longer undoes, and the
+  testbenches accept the skipped value.
 
 Two mutant survivors of the top stay (runs/M6_mutants.rst,
 runs/M7_mutants.rst):
@@ -146,15 +146,18 @@ runs/M7_mutants.rst):
   in step, was not attempted, since it needs the whole top in one induction.
 
 Top mutants 98, 106 and 107 (99, 107 and 108 in release 1.2's draw), and
-partition mutants 90 and 97, are proved
-equivalent by `make proofs`; the sign-off command does not read those
-proofs and still lists them as survivors.
+partition mutant 90, are proved equivalent by `make proofs`, as was
+partition mutant 97 before commit 0ff865f (see above). The sign-off
+command does not read those proofs and still lists them as survivors.
 
-The block also relies on one condition of use that it cannot check itself:
-every walker port must take its responses within a bounded time, whatever
-the other ports do (interface manual, section 7.8). The rule binds the
-walker cluster and not the block, so it is stated in the integration
-notes (section 11.1) rather than listed as open.
+The block also relies on two conditions of use that it cannot check
+itself. Every walker port must take its responses within a bounded time,
+whatever the other ports do (interface manual, section 7.8), and no fill
+for the block may be in the network when the core and link resets
+overlap, since that restarts the miss-table generations (interface
+manual, section 7.5). The rules bind the walker cluster and the chip, not
+the block, so they are stated in the integration notes (sections 11.1 and
+11.3) rather than listed as open.
 
 
 ## Build and test
@@ -170,9 +173,10 @@ on the provisional partition views with the check of its notched outline,
 the early sign-off of both levels, the project's own checks and their
 failure cases, and the mutants.
 `make bench-sequence` runs the three directed reset and configuration cases
-of the sequence testbench in both simulators (tb/sequence.rst); CI runs the
-two that pass, and the third, `stale_fill`, fails as listed under open
-items. `make model` runs the two Murphi protocol models (outside CI).
+of the sequence testbench in both simulators (tb/sequence.rst). CI runs
+two of them, `config_router` and `port_closure`. The third, `stale_fill`,
+passes since commit 0ff865f but is not in CI's list. `make model` runs the
+two Murphi protocol models (outside CI).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the partition and then on the top, one whole run at a
@@ -221,5 +225,5 @@ names the team's tools.
 - doc/memory_note.rst: SRAM shapes before and after the withdrawal
 - doc/design_review.rst: review findings and what covers each
 - doc/integration.rst: the integration notes, with the hand-off views
-- doc/release_notes.rst: version 1.3 and releases 1.2, 1.1 and 1.0, their changes, sign-off results and open items
+- doc/release_notes.rst: version 1.4 (its change, figures to come from its sign-off run), version 1.3 and releases 1.2, 1.1 and 1.0, their changes, sign-off results and open items
 - runs/runs.rst: the run table and records
