@@ -363,4 +363,4 @@ of work in the same pass.
      - After a link reset the host repeats its register-0 write, and a core reset can leave that repeat at the router. It then restores the epoch of the era before the core reset, in which a fill of that era was taken for a new request, as in V1.
      - serious
      - The generation kept across a core reset, as for V1. The repeat itself is a write that the host rule allows.
-     - Counterexample L7 of the link messages model, which passes with the fix at its size with one walk and one pointer (protocol models, section 5). No directed case.
+     - Case ``held_repeat``, which passes with the fix in both simulators (run record V, section 7), and counterexample L7 of the link messages model, which passes with the fix at its size with one walk and one pointer (protocol models, section 5).

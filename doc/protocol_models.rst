@@ -130,24 +130,25 @@ Walks after core reset   any time    after the     after the     from the end  n
 =======================  ==========  ============  ============  ============  ==========  ==========
 
 The walks are two on port 0 and one on port 1 in the bank model. The
-results below are from one run of ``make model`` on commit 65cf995 with
-rumur 2025.02.02, one thread per run. The time is the verifier's own and
-leaves out generation and compilation. The machine was shared with other
-jobs (load 6 to 13 on 15 cores). A second run of the link messages model
-alone gave the same state counts and took 298 s of its 300 s budget,
-generation and compilation included (about 10 s of compilation for each
-size), so a run on a busier machine can end in a time-out. The kept
-generation raised the link messages model's states from 2,679,783,
-1,694,943 and 1,606,111 at the three sizes (commit e86c5d7, 230 s in all).
+results below are from one run of ``make model`` with the models of commit
+e680863 and rumur 2025.02.02, one thread per run. The time is the
+verifier's own and leaves out generation and compilation. The machine was
+shared with other jobs (load 9 to 18 on 15 cores). A run of the link
+messages model alone gave the same state counts and took 298 s of its
+300 s budget, generation and compilation included (about 10 s of
+compilation for each size), so a run on a busier machine can end in a
+time-out. The kept generation raised the link messages model's states from
+2,679,783, 1,694,943 and 1,606,111 at the three sizes (commit e86c5d7,
+230 s in all).
 
 =======================================  ==========  ==========  =======
 Run                                      States      Time (s)    Verdict
 =======================================  ==========  ==========  =======
-rnc_link, one core reset                 2,958,798   109         pass
-rnc_link, two core resets                2,521,460   89          pass
-rnc_link, walks before the acknowledge   1,879,767   69          pass
-rnc_bank, two banks                      408,926     27          pass
-rnc_bank, one bank                       1,909,532   106         pass
+rnc_link, one core reset                 2,958,798   111         pass
+rnc_link, two core resets                2,521,460   87          pass
+rnc_link, walks before the acknowledge   1,879,767   71          pass
+rnc_bank, two banks                      408,926     28          pass
+rnc_bank, one bank                       1,909,532   104         pass
 =======================================  ==========  ==========  =======
 
 Both conditions of use on fills are needed. Counterexample L5 shows the
@@ -244,7 +245,7 @@ again with ``model/murphi/run_models.sh --set`` and the constants given,
 which runs the model at its first size without its cover properties. The
 last column names the directed test that it asks for. The state counts of
 L1, L3, L4, L6 and L7 are those of such runs on the link messages model of
-commit 67f1c3e, which keeps the generation across a core reset, and the
+commit e680863, which keeps the generation across a core reset, and the
 others those of the run that found each.
 
 ===  ======================================  ======================================  ======================================
@@ -318,8 +319,8 @@ L7   With walks before the acknowledge and   a core reset keeps every miss-table
      new generation, and the host's repeat   sections 7.2 and 7.5). With the kept    repeated register 0 write and the old
      of register 0 is held at the router     generation the model passes the first   fill held at the router; a new miss
      across a second core reset. It sets     run's constants with ``WALKS 1,         for the same node must not take the
-     the epoch of before that reset again,   POINTERS 1`` (a link reset, one walk    old fill. The testbench has no such
-     a new miss restarts the entry at        and one pointer, 1,801,844 states),     case.
+     the epoch of before that reset again,   POINTERS 1`` (a link reset, one walk    old fill
+     a new miss restarts the entry at        and one pointer, 1,801,844 states),
      generation 1, and the first miss's      where ``KEEP_GENERATION false`` fails
      fill of that generation, still in the   at 98,577 states
      network, is accepted (``STEPS 0,
@@ -350,10 +351,8 @@ case ``core_reset_before_link_edge``. L2 is the case
 first core reset are held at the router until after a second one, and an
 old fill that differs from the new line only in its epoch must be dropped.
 L6 is the case ``config_router`` of the sequence testbench, which was not
-part of run C3. L7 has no directed test. The case ``stale_fill`` of the
-sequence testbench brings an old fill to a returning epoch by the host's
-choice, without a link reset, and the block drops it (run record V,
-section 7).
+part of run C3. L7 is the case ``held_repeat`` of the sequence testbench,
+which passes on the design in both simulators (run record V, section 7).
 
 6. Running the models
 =====================

@@ -31,6 +31,10 @@ reset of both restarts the generations
 The top's and the partition's testbenches      They required every generation to restart at    tb/README.rst
 accept a generation that continues across      1 after a core reset
 core resets
+The sequence testbench's case                  Counterexample L7 had no directed test          tb/sequence.rst,
+``held_repeat``, the held register-0 repeat                                                    V_reset_sequences.rst,
+after a link reset. CI and the top's                                                           section 7
+sign-off configuration run all four cases
 The conditions of use count a fill's           The generation now tells fills apart across     integration notes,
 lifetime for each entry across core resets,    core resets, and a reset of both still          sections 11.2 and 11.3
 and need the network free of the block's       restarts it
@@ -62,8 +66,8 @@ mutants caught, all and control logic      FIGURE-TBD              FIGURE-TBD   
 =========================================  ======================  ======================  ==============
 
 The bench measures FIGURE-TBD nodes per cycle and a hit latency of
-FIGURE-TBD cycles. The three cases of the sequence testbench pass in both
-simulators on commit 0ff865f (run record V, section 7), and at the
+FIGURE-TBD cycles. The four cases of the sequence testbench pass in both
+simulators on commit f3bc925 (run record V, section 7), and at the
 version's commit FIGURE-TBD. The project's own checks give FIGURE-TBD.
 
 1.3 Release runs

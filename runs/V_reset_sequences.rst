@@ -179,4 +179,17 @@ generation 2, one past the first request's, and the old fill is dropped::
     620.836 ns: request flit 59ca820afbc836e6 (source 67 epoch 2 bank 5 entry 0 generation 2 ptr afbc836e6)
     680.489 ns: port 0 returned walk 1 (ptr afbc836e6 tag 5101) with tree version 3 at core edge 613
 
-No layout, sign-off or coverage run was made on 0ff865f for this record.
+Commit f3bc925 adds the case ``held_repeat``, the directed test of the
+link messages model's counterexample L7. On that commit all four cases pass
+in both simulators (``port_closure`` with ``FIGURE closure_cycles 5``). The
+first request carries generation 1, its resend after the link reset 2, and
+the request after the second core reset and the held register-0 repeat 3,
+so the old fill is dropped::
+
+    296.680 ns: request flit 4540810624b863e0 (source 15 epoch 0 bank 1 entry 0 generation 1 ptr 624b863e0)
+    436.624 ns: request flit 4540820624b863e0 (source 15 epoch 0 bank 1 entry 0 generation 2 ptr 624b863e0)
+    587.992 ns: request flit 4540830624b863e0 (source 15 epoch 0 bank 1 entry 0 generation 3 ptr 624b863e0)
+    917.132 ns: port 0 returned walk 1 (ptr 624b863e0 tag 5101) with tree version 2 at core edge 826
+
+No layout, sign-off or coverage run was made on 0ff865f or f3bc925 for this
+record.

@@ -82,15 +82,14 @@ column.
 | Coverage, lines and branches | 90% each | top 99.5% and 99.0%, partition 98.9% and 98.1% | C16 | met |
 | Mutants, all modules | 26 of 30 | partition 30, top 28 (with the sequence testbench's two passing cases); top 98, 99, 106 and 107 (99, 100, 107 and 108 in release 1.2's draw) proved equivalent by `make proofs`, top 16 (14) proved on the bank only, top 14 (12) open | C16, M7 | met |
 | Top outline | the L of the statement of work: the 664.2 um by 332.1 um rectangle without its northeast quarter (integration notes, section 2) | the final DEF's die area has exactly the six corners (own check; sign-off's goal reads the box's area, 220,581 um2) | C16 | met |
-| Reset and configuration sequences | every accepted walk answered, with the current tree's node (interface manual 2.2, specification 4.2); the ports closed while a register-1 write waits (interface manual 6.6) | all three cases pass in both simulators on commit 0ff865f: router-held configuration flits across two core resets, the port closure (five cycles after the flit), and an old fill after two core resets with the epoch back, which is dropped (case `stale_fill`) | sequence testbench (runs/V_reset_sequences.rst, section 7) | met |
+| Reset and configuration sequences | every accepted walk answered, with the current tree's node (interface manual 2.2, specification 4.2); the ports closed while a register-1 write waits (interface manual 6.6) | all four cases pass in both simulators on commit f3bc925: router-held configuration flits across two core resets, the port closure (five cycles after the flit), an old fill after two core resets with the epoch back (case `stale_fill`) and one after a held register-0 repeat (case `held_repeat`), both dropped | sequence testbench (runs/V_reset_sequences.rst, section 7) | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run PASS, 29 checks, record compared | C16 | met |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run PASS, 30 checks, record compared | C16 | met |
 
 ## Open items
 
-signoff/pending lists the top's global route, the stale-fill case and the
-port-budget check. The stale-fill case passes since commit 0ff865f
-(runs/V_reset_sequences.rst, section 7). Open outside the sign-off command:
+signoff/pending lists the top's global route and the port-budget check.
+Open outside the sign-off command:
 
 - The partition's port budgets stay those of release 1.2 (B17). Budgets
   derived from trial D8's routed top (B18) were closed in run C12, but the
@@ -172,11 +171,10 @@ equivalence check of the placed partition, the top's floorplan and placement
 on the provisional partition views with the check of its notched outline,
 the early sign-off of both levels, the project's own checks and their
 failure cases, and the mutants.
-`make bench-sequence` runs the three directed reset and configuration cases
-of the sequence testbench in both simulators (tb/sequence.rst). CI runs
-two of them, `config_router` and `port_closure`. The third, `stale_fill`,
-passes since commit 0ff865f but is not in CI's list. `make model` runs the
-two Murphi protocol models (outside CI).
+`make bench-sequence` runs the four directed reset and configuration
+cases of the sequence testbench in both simulators (tb/sequence.rst), and
+CI runs all four. `make model` runs the two Murphi protocol models
+(outside CI).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the partition and then on the top, one whole run at a
@@ -225,5 +223,5 @@ names the team's tools.
 - doc/memory_note.rst: SRAM shapes before and after the withdrawal
 - doc/design_review.rst: review findings and what covers each
 - doc/integration.rst: the integration notes, with the hand-off views
-- doc/release_notes.rst: version 1.4 (its change, figures to come from its sign-off run), version 1.3 and releases 1.2, 1.1 and 1.0, their changes, sign-off results and open items
+- doc/release_notes.rst: version 1.4 (its changes, figures to come from its sign-off run), version 1.3 and releases 1.2, 1.1 and 1.0, their changes, sign-off results and open items
 - runs/runs.rst: the run table and records
