@@ -131,7 +131,7 @@ Walks after core reset   any time    after the     after the     from the end  n
 
 The walks are two on port 0 and one on port 1 in the bank model. The
 results below are from one run of ``make model`` with the models of commit
-e680863 and rumur 2025.02.02, one thread per run. The time is the
+4f0fdb8 and rumur 2025.02.02, one thread per run. The time is the
 verifier's own and leaves out generation and compilation. The machine was
 shared with other jobs (load 9 to 18 on 15 cores). A run of the link
 messages model alone gave the same state counts and took 298 s of its
@@ -245,7 +245,7 @@ again with ``model/murphi/run_models.sh --set`` and the constants given,
 which runs the model at its first size without its cover properties. The
 last column names the directed test that it asks for. The state counts of
 L1, L3, L4, L6 and L7 are those of such runs on the link messages model of
-commit e680863, which keeps the generation across a core reset, and the
+commit 4f0fdb8, which keeps the generation across a core reset, and the
 others those of the run that found each.
 
 ===  ======================================  ======================================  ======================================

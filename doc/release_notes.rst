@@ -83,15 +83,14 @@ after core resets, which this version mends. Their figures are those of
 run C16 until run FIGURE-TBD gives them again. The port-budget check's
 verdict in that run is FIGURE-TBD. Two items are new:
 
-* ``make proofs`` fails on the folder ``miss_table_reset`` of partition
-  mutant 97 since commit 0ff865f. Its miter leaves the miss table's new
-  ``keep_gen`` input unconnected, so no miter is built, and its last run
-  looks for the generation's reset line that the change rewrote. By
-  reasoning, not by a proof, the mutant is no longer equivalent: it adds
-  one to entry 6's generation on a resend in the first cycle of a reset,
-  and a core reset that keeps the generation no longer undoes that step at
-  its next edge. The generation then skips one value, which the
-  testbenches accept.
+* Partition mutant 97 (98 in the mutant check's numbering on the current
+  RTL) adds one to entry 6's generation on a resend in the first cycle of
+  a reset. ``make proofs`` proves it equivalent only where ``cfg_resend``
+  is low after a reset's first cycle, as the partition's testbench drives
+  it. The top holds ``cfg_resend`` high through a core reset alone, and
+  there the mutant is not equivalent (the proof's run
+  ``mutant_generation_held``). The testbenches accept any generation from
+  1 to 1 + 2n past the last after n resets, so none of them catches it.
 * At a reset of both, no fill for the block may be in the network, which
   the block cannot check itself (integration notes, section 11.3).
 

@@ -123,14 +123,15 @@ Open outside the sign-off command:
   each row bank on the hit would save about 3.9 mW a partition (design
   review, finding G1).
 - The integration notes' scan-chain figures are those of run C11.
-- `make proofs` fails on the proof of partition mutant 97
-  (tests/proofs/miss_table_reset) since commit 0ff865f. Its miter leaves
-  the miss table's new `keep_gen` input unconnected, so no miter is built,
-  and its last run looks for the generation's reset line that the change
-  rewrote. By reasoning, not by a proof, the mutant is no longer
-  equivalent: a resend in the first cycle of a core reset adds one to entry
-  6's generation, which the kept generation no longer undoes, and the
-  testbenches accept the skipped value.
+- Partition mutant 97 (98 in the mutant check's numbering on the current
+  RTL) adds one to entry 6's generation on a resend in the first cycle of
+  a reset. `make proofs` proves it equivalent only where `cfg_resend` is
+  low after a reset's first cycle, as the partition's testbench drives it.
+  The top holds `cfg_resend` high through a core reset alone, and there
+  the mutant is not equivalent (the proof's run `mutant_generation_held`
+  finds the difference). The testbenches accept any generation from 1 to
+  1 + 2n past the last after n resets, so none of them catches it
+  (tests/proofs/README.rst).
 
 Two mutant survivors of the top stay (runs/M6_mutants.rst,
 runs/M7_mutants.rst):
@@ -145,9 +146,9 @@ runs/M7_mutants.rst):
   in step, was not attempted, since it needs the whole top in one induction.
 
 Top mutants 98, 106 and 107 (99, 107 and 108 in release 1.2's draw), and
-partition mutant 90, are proved equivalent by `make proofs`, as was
-partition mutant 97 before commit 0ff865f (see above). The sign-off
-command does not read those proofs and still lists them as survivors.
+partition mutant 90, are proved equivalent by `make proofs`, and partition
+mutant 97 only at the partition (see above). The sign-off command does not
+read those proofs and still lists them as survivors.
 
 The block also relies on two conditions of use that it cannot check
 itself. Every walker port must take its responses within a bounded time,
