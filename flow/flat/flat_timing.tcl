@@ -442,11 +442,12 @@ proc launch_of {path} {
   return {}
 }
 
-# Latest arrival after its launch edge, or earliest required time, of the
-# clock's timed late paths at a pin, in ps
-proc pin_time {pin clock kind} {
+# The clock's timed late paths at a pin, each as its transition, its arrival
+# after the launch edge, its arrival and required time (all in ps) and its
+# startpoint
+proc pin_paths {pin clock} {
   lassign [[get_clocks $clock] waveform] rise fall
-  set best ""
+  set found {}
   foreach vertex [$pin vertices] {
     foreach transition {rise fall} {
       set paths [$vertex path_iterator $transition max]
@@ -455,50 +456,114 @@ proc pin_time {pin clock kind} {
         lassign [launch_of $path] launch edge
         set required [$path required]
         if {$launch ne $clock || ![finite $required]} continue
-        if {$kind eq "arrival"} {
-          set value [expr {[$path arrival] - ($edge eq "^" ? $rise : $fall)}]
-          if {$best eq "" || $value > $best} {
-            set best $value
-          }
-        } elseif {$best eq "" || $required < $best} {
-          set best $required
+        set start [[$path start_path] pin]
+        if {![$start is_top_level_port]} {
+          set start [$start instance]
         }
+        set arrival [$path arrival]
+        lappend found [list $transition [sta::time_sta_ui [expr {$arrival - ($edge eq "^" ? $rise : $fall)}]] \
+          [sta::time_sta_ui $arrival] [sta::time_sta_ui $required] $start]
       }
       $paths finish
     }
   }
-  expr {$best eq "" ? "" : [sta::time_sta_ui $best]}
+  return $found
 }
 
+# For an output, the pin's late paths at its first cells outside are kept
+# as well, so that the side can be measured again from the paths themselves.
 proc pin_side {hpin partition direction clock latency capture uncertainty} {
   set side ""
   set first ""
+  set starts {}
   set inside [get_nets -quiet [get_full_name $hpin]]
   if {$inside eq "" || ($direction eq "output" && $capture eq "")} {
-    return [list $side $first]
+    return [list $side $first $starts]
   }
   if {$direction eq "input"} {
     foreach load [get_pins -quiet -of_objects $inside -filter "direction == input"] {
-      set arrival [pin_time $load $clock arrival]
-      if {$arrival eq ""} continue
-      set value [expr {$arrival - $latency}]
-      if {$side eq "" || $value > $side} {
-        set side $value
-        set first [get_full_name $load]
+      foreach path [pin_paths $load $clock] {
+        set value [expr {[lindex $path 1] - $latency}]
+        if {$side eq "" || $value > $side} {
+          set side $value
+          set first [get_full_name $load]
+        }
       }
     }
   } else {
     foreach driver [get_pins -quiet -of_objects $inside -filter "direction == output"] {
       foreach load [wire_loads $driver] {
         if {[partition_of [get_full_name $load] [list $partition]] ne ""} continue
-        set required [pin_time $load $clock required]
-        if {$required eq ""} continue
-        set value [expr {$capture + $latency - $uncertainty - $required}]
-        if {$side eq "" || $value > $side} {
-          set side $value
-          set first [get_full_name $load]
+        foreach path [pin_paths $load $clock] {
+          lassign $path transition - arrival required start
+          lappend starts [list $load $transition $arrival $start]
+          set value [expr {$capture + $latency - $uncertainty - $required}]
+          if {$side eq "" || $value > $side} {
+            set side $value
+            set first [get_full_name $load]
+          }
         }
       }
+    }
+  }
+  list $side $first $starts
+}
+
+# Largest clock reconvergence credit that a path can get, in ps: the spread
+# between late and early clock arrival, which grows along the tree, at its
+# sinks
+proc largest_credit {} {
+  set sinks [all_registers -clock_pins]
+  foreach cell [get_cells -quiet -hierarchical -filter "is_memory"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  set credit ""
+  foreach pin $sinks {
+    foreach transition {rise fall} {
+      set late [get_property $pin arrival_max_$transition]
+      set early [get_property $pin arrival_min_$transition]
+      if {![finite $late] || ![finite $early]} continue
+      if {$credit eq "" || $late - $early > $credit} {
+        set credit [expr {$late - $early}]
+      }
+    }
+  }
+  if {$credit eq ""} {
+    error "no clock sink has a late and an early arrival"
+  }
+  return $credit
+}
+
+# Required time at a first cell outside, in ps, of the worst path from one
+# startpoint with the given transition there
+proc path_required {start load transition arrival} {
+  set slack ""
+  foreach end [find_timing_paths -from $start -${transition}_through $load -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set value [sta::time_sta_ui [$end slack]]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  if {$slack eq ""} {
+    error "no path from [get_full_name $start] through [get_full_name $load] ($transition), though its vertex has a required time"
+  }
+  expr {$arrival + $slack}
+}
+
+proc path_side {starts capture latency uncertainty} {
+  set side ""
+  set first ""
+  foreach item $starts {
+    lassign $item load transition arrival start
+    set value [expr {$capture + $latency - $uncertainty - [path_required $start $load $transition $arrival]}]
+    if {$side eq "" || $value > $side} {
+      set side $value
+      set first [get_full_name $load]
     }
   }
   list $side $first
@@ -519,14 +584,63 @@ if {$mode eq $budget_mode} {
   # A report through pins leaves the required times unset, so they are
   # found only after the last one.
   sta::find_requireds
+  set sides [dict create]
   foreach group $groups {
     lassign $group name direction
     lassign [dict get $terms $name] capture uncertainty
-    set longest ""
+    set entries {}
     foreach hpin [dict get $group_pins $name] {
       set partition [partition_of [get_full_name $hpin] $partitions]
       set port [string range [get_full_name $hpin] [string length $partition/] end]
-      lassign [pin_side $hpin $partition $direction $budget_clock $partition_latency $capture $uncertainty] side first
+      lappend entries [list $partition $port {*}[pin_side $hpin $partition $direction $budget_clock \
+        $partition_latency $capture $uncertainty]]
+    }
+    dict set sides $name $entries
+  }
+  step "top side of every port pin"
+
+  # Where paths from two launches meet, the timer drops the earlier one when
+  # the later leads by more than its reconvergence credit, and upstream the
+  # dropped path takes the kept one's required time, credit included. An
+  # output pin can so read up to the largest credit off, either way, while
+  # arrivals stay exact. Output pins are therefore measured again from their
+  # worst paths, longest first, until no other pin can come within that
+  # credit of the longest. Each path search replaces the vertex paths, so
+  # all vertex reads come first.
+  set credit [largest_credit]
+  foreach group $groups {
+    lassign $group name direction
+    if {$direction ne "output"} continue
+    lassign [dict get $terms $name] capture uncertainty
+    set entries [dict get $sides $name]
+    set order {}
+    foreach index [lsearch -all -not -index 2 $entries ""] {
+      lappend order [list $index [lindex $entries $index 2]]
+    }
+    set longest ""
+    set measured 0
+    foreach item [lsort -real -decreasing -index 1 $order] {
+      lassign $item index side
+      if {$longest ne "" && $side + $credit < $longest} break
+      lassign [lindex $entries $index] partition port - - starts
+      lassign [path_side $starts $capture $partition_latency $uncertainty] side first
+      lset entries $index [list $partition $port $side $first $starts]
+      if {$longest eq "" || $side > $longest} {
+        set longest $side
+      }
+      incr measured
+    }
+    dict set sides $name $entries
+    puts [format "%s: %d of %d pins measured again from their paths, credit %.1f ps" \
+      $name $measured [llength $entries] $credit]
+  }
+  step "top side of output pins from their paths"
+
+  foreach group $groups {
+    lassign $group name direction
+    set longest ""
+    foreach entry [dict get $sides $name] {
+      lassign $entry partition port side first
       if {$side eq ""} {
         lappend side_rows [list pin $name $partition $port none -]
         continue
@@ -544,7 +658,6 @@ if {$mode eq $budget_mode} {
     set outside [lindex [lsearch -inline -index 0 $budget_rows $name] 3]
     lappend side_rows [list group $name $direction [llength [dict get $group_pins $name]] {*}$longest $outside]
   }
-  step "top side of every port pin"
 }
 
 # ----------------------------------------------------------------------------
