@@ -160,7 +160,7 @@ module rnc_sequence_tb;
   // Walkers
   // ==========================================================================
 
-  localparam int MAX_WALKS = 64;
+  localparam int MAX_WALKS = 128;
 
   localparam int WALK_PRESENTED = 0;
   localparam int WALK_ACCEPTED  = 1;
@@ -494,6 +494,26 @@ module rnc_sequence_tb;
     #(reset_length);
     off_edge();
     link_rst_n = 1'b1;
+  endtask
+
+  // Both resets together, as at power-on. No packet may be on link_in.
+  task automatic both_reset();
+    off_edge();
+    if (sending)
+      fail($sformatf("%s: reset of both while a packet is on link_in", case_name));
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    for (int p = 0; p < 4; p++)
+      port_presented[p] = port_accepted[p];
+    for (int n = 0; n < walk_count; n++)
+      if (walk_state[n] == WALK_PRESENTED || walk_state[n] == WALK_ACCEPTED)
+        walk_state[n] = WALK_LOST;
+    $display("%0t: core and link reset for %0.1f ns", $realtime, reset_length);
+    #(reset_length);
+    off_edge();
+    core_rst_n    = 1'b1;
+    link_rst_n    = 1'b1;
+    release_cycle = core_edges;
   endtask
 
   task automatic present(input int port, input logic [35:0] ptr, output int walk);
@@ -1039,6 +1059,154 @@ module rnc_sequence_tb;
   endtask
 
   // ==========================================================================
+  // Case generation_restart
+  // ==========================================================================
+
+  localparam logic [2:0] RESTART_BANK = 3'd1;
+  localparam int         ENTRIES      = 16;
+  localparam int         UNUSED       = -1;
+  localparam int         UNKNOWN      = -2;
+
+  // Pointer of a walk in one round: bank RESTART_BANK, a set of its own in
+  // the round, and upper bits that no other round uses.
+  function automatic logic [35:0] restart_pointer(input int round, input int slot);
+    logic [2:0] high;
+    high = 3'(round);
+    return {24'h3c5a00 + 24'(round), high, 6'(slot * 4 + round % 4), high ^ RESTART_BANK};
+  endfunction
+
+  function automatic string generation_text(input int generation);
+    if (generation == UNKNOWN)
+      return "unknown";
+    return $sformatf("%0d", generation);
+  endfunction
+
+  // 16 misses of the bank, whose answers are held until every entry has
+  // sent its request flit. generations[e] is the generation of entry e's
+  // first request flit in the round.
+  task automatic restart_requests(input int round, output int walks [ENTRIES], output int first,
+                                  output int generations [ENTRIES]);
+    int          entry;
+    longint      deadline;
+    logic [63:0] flit;
+    string       line;
+
+    foreach (generations[e])
+      generations[e] = UNUSED;
+    first = request_flits.size();
+
+    // four ports in turn
+    deadline = core_edges + 4000;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      while (port_presented[slot % 4] != port_accepted[slot % 4] && core_edges < deadline)
+        core_cycles(1);
+      present(slot % 4, restart_pointer(round, slot), walks[slot]);
+    end
+
+    while (request_flits.size() - first < ENTRIES && core_edges < deadline)
+      core_cycles(1);
+    core_cycles(50);
+    if (request_flits.size() - first != ENTRIES)
+      fail($sformatf("generation_restart: round %0d sent %0d request flits for %0d misses",
+                     round, request_flits.size() - first, ENTRIES));
+
+    for (int n = first; n < request_flits.size(); n++) begin
+      flit = request_flits[n];
+      if (flit[49:47] != RESTART_BANK || $isunknown(flit[46:43])) begin
+        fail($sformatf("generation_restart: round %0d request flit %h from bank %0d entry %0d",
+                       round, flit, flit[49:47], flit[46:43]));
+        continue;
+      end
+      entry = int'(flit[46:43]);
+      if (generations[entry] != UNUSED)
+        fail($sformatf("generation_restart: round %0d entry %0d sent twice, flit %h", round, entry,
+                       flit));
+      else if ($isunknown(flit[42:40]))
+        generations[entry] = UNKNOWN;
+      else
+        generations[entry] = int'(flit[42:40]);
+    end
+    foreach (generations[e])
+      if (generations[e] == UNUSED)
+        fail($sformatf("generation_restart: round %0d left entry %0d unused", round, e));
+
+    line = "";
+    foreach (generations[e])
+      line = {line, " ", generation_text(generations[e])};
+    $display("generation_restart: round %0d, generations of entries 0 to 15:%s", round, line);
+  endtask
+
+  // the answers, with the tree version seen at each request
+  task automatic restart_answers(input int round, input int walks [ENTRIES], input int first);
+    int serial;
+    for (int n = first; n < request_flits.size(); n++)
+      send(fill_packet(request_flits[n], request_versions[n]), serial);
+    wait_walks(walks[0], walks[ENTRIES - 1], core_edges + 4000);
+    check_walks(walks[0], walks[ENTRIES - 1]);
+    for (int slot = 0; slot < ENTRIES; slot++)
+      if (walk_state[walks[slot]] != WALK_RETURNED)
+        fail($sformatf("generation_restart: round %0d walk %0d (ptr %h) did not return within 4000 core cycles of the fills",
+                       round, walks[slot], walk_ptr[walks[slot]]));
+  endtask
+
+  // Power-on is a reset of both, so the three rounds before the resets give
+  // generations 1, 2 and 3 in every entry. A core reset alone keeps them,
+  // and each entry's first flit after it must lie 1 to 3 past its last, a
+  // window that excludes 1 because the last is 3. A reset of both restarts
+  // them, and each first flit after it must carry 1.
+  task automatic run_generation_restart();
+    localparam logic [7:0] CHIP          = 8'h2c;
+    localparam int         ROUNDS_BEFORE = 3;
+    int walks       [ENTRIES];
+    int generations [ENTRIES];
+    int last        [ENTRIES];
+    int first;
+    int step;
+
+    configure(CHIP, 4'd4);
+    foreach (last[e])
+      last[e] = 0;
+
+    for (int round = 1; round <= ROUNDS_BEFORE; round++) begin
+      restart_requests(round, walks, first, generations);
+      foreach (generations[e])
+        if (generations[e] != UNUSED && generations[e] != (last[e] + 1) % 8)
+          fail($sformatf("generation_restart: round %0d entry %0d generation %s, last %s, expected %0d",
+                         round, e, generation_text(generations[e]), generation_text(last[e]),
+                         (last[e] + 1) % 8));
+      restart_answers(round, walks, first);
+      last = generations;
+    end
+
+    // core reset alone
+    core_reset();
+    configure(CHIP, 4'd9);
+    restart_requests(ROUNDS_BEFORE + 1, walks, first, generations);
+    foreach (generations[e]) begin
+      if (generations[e] == UNUSED)
+        continue;
+      step = (generations[e] - last[e] + 8) % 8;
+      if (generations[e] < 0 || last[e] < 0 || step < 1 || step > 3)
+        fail($sformatf("generation_restart: entry %0d generation %s after a core reset alone, last %s; expected %0d to %0d%s",
+                       e, generation_text(generations[e]), generation_text(last[e]),
+                       (last[e] + 1) % 8, (last[e] + 3) % 8,
+                       generations[e] == 1 ? ", the generation restarted" : ""));
+    end
+    restart_answers(ROUNDS_BEFORE + 1, walks, first);
+    last = generations;
+
+    // core and link reset together
+    both_reset();
+    configure(CHIP, 4'd5);
+    restart_requests(ROUNDS_BEFORE + 2, walks, first, generations);
+    foreach (generations[e])
+      if (generations[e] != UNUSED && generations[e] != 1)
+        fail($sformatf("generation_restart: entry %0d generation %s after a reset of both, last %s; expected 1, the generation did not restart",
+                       e, generation_text(generations[e]), generation_text(last[e])));
+    restart_answers(ROUNDS_BEFORE + 2, walks, first);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1055,12 +1223,13 @@ module rnc_sequence_tb;
              core_period, link_period, reset_length);
 
     case (case_name)
-      "stale_fill":    run_stale_fill();
-      "config_router": run_config_router();
-      "held_repeat":   run_held_repeat();
-      "port_closure":  run_port_closure();
-      default:         fail($sformatf("unknown case '%s' (+case=stale_fill, held_repeat, config_router or port_closure)",
-                                      case_name));
+      "stale_fill":         run_stale_fill();
+      "config_router":      run_config_router();
+      "held_repeat":        run_held_repeat();
+      "port_closure":       run_port_closure();
+      "generation_restart": run_generation_restart();
+      default:              fail($sformatf("unknown case '%s' (+case=stale_fill, held_repeat, config_router, port_closure or generation_restart)",
+                                           case_name));
     endcase
     core_cycles(10);
     finish_run();
