@@ -64,7 +64,7 @@ ci-bench-rnc:
 	signoff run signoff/rnc.toml --only lock,design,bench
 
 ci-bench-sequence:
-	$(MAKE) bench-sequence SEQ_CASES="stale_fill config_router port_closure held_repeat"
+	$(MAKE) bench-sequence SEQ_CASES="stale_fill config_router port_closure held_repeat generation_restart"
 
 ci-early-rnc_bank:
 	signoff run signoff/rnc_bank.toml --early $(BANK_PLACED_DEF)

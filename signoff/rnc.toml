@@ -42,14 +42,14 @@ model = ["tb/models/fakeram7_64x28.v"]
 # Extra bench
 # -----------------------------------------------------------------------------
 # Directed reset and configuration sequences: configuration flits that a core
-# reset leaves at the router, and the walker ports while a register-1 write
-# waits. Its third case, an old fill after two core resets, fails on the
-# design and is listed in signoff/pending, so it runs only in make
-# bench-sequence.
+# reset leaves at the router, the walker ports while a register-1 write
+# waits, and the miss-table generations across a core reset and a reset of
+# both.
 [[extra_bench]]
 top       = "rnc_sequence_tb"
 files     = ["tb/rnc_sequence_tb.sv"]
-plusargs  = ["+case=stale_fill", "+case=held_repeat", "+case=config_router", "+case=port_closure"]
+plusargs  = ["+case=stale_fill", "+case=held_repeat", "+case=config_router", "+case=port_closure",
+             "+case=generation_restart"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------
