@@ -109,7 +109,7 @@ bench:
 # Sequence bench: directed reset and configuration cases, both simulators
 # ----------------------------------------------------------------------------
 
-SEQ_CASES ?= stale_fill held_repeat config_router port_closure
+SEQ_CASES ?= stale_fill held_repeat config_router port_closure generation_restart
 SEQ_BENCH := tb/rnc_sequence_tb.sv
 SEQ_FILES := $(SIM_RTL) $(SIM_MODELS) $(SEQ_BENCH)
 SEQ_DIR   := $(SIM_BUILD)/sequence
@@ -146,7 +146,7 @@ bench-sequence: $(SEQ_BIN) $(SEQ_DIR)/poppy/files.f
 	    else \
 	      failed=1; verdict=$$(grep -m1 '^BENCH FAIL' $$log || echo "BENCH FAIL: exit $$code, last line: $$last"); \
 	    fi; \
-	    printf '%-10s %-14s %6.2f s  %s %s\n' $$sim $$name $$(echo "$$t1 - $$t0" | bc) "$$verdict" \
+	    printf '%-10s %-19s %6.2f s  %s %s\n' $$sim $$name $$(echo "$$t1 - $$t0" | bc) "$$verdict" \
 	      "$$(grep -E '^FIGURE ' $$log | tr '\n' ' ')"; \
 	  done; \
 	done; \
