@@ -43,6 +43,21 @@ files     = ["tb/rnc_tb_pkg.sv", "tb/rnc_bank_tb.sv"]
 plusargs  = ["+test=status", "+test=limits"]
 timescale = "1ns/1ps"
 
+# The top's directed reset and configuration sequences, with this partition's
+# RTL in all eight banks. The top's bench accepts any generation after a reset
+# of both, and generation_restart checks that every entry restarts there.
+[[extra_bench]]
+top       = "rnc_sequence_tb"
+files     = ["rtl/rnc_async_fifo.sv", "rtl/rnc_config.sv", "rtl/rnc_fill_assembler.sv",
+             "rtl/rnc_link_in.sv", "rtl/rnc_link_out.sv", "rtl/rnc_miss_arbiter.sv",
+             "rtl/rnc_own_queue.sv", "rtl/rnc_port_in.sv", "rtl/rnc_req_arbiter.sv",
+             "rtl/rnc_reset_ctrl.sv", "rtl/rnc_retry_queue.sv", "rtl/rnc_rsp_lane.sv",
+             "rtl/rnc_rsp_queue.sv", "rtl/rnc_slot_tracker.sv", "rtl/rnc.sv",
+             "tb/rnc_sequence_tb.sv"]
+plusargs  = ["+case=stale_fill", "+case=held_repeat", "+case=config_router", "+case=port_closure",
+             "+case=generation_restart"]
+timescale = "1ns/1ps"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
