@@ -267,7 +267,7 @@ def main():
             print(f"FAIL {name}: no run that must fail")
             failed += 1
         with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-            results = [pool.submit(runner, name, spec, run, options.build, options.limit)
+            results = [pool.submit(runner, name, spec, run, options.build, run.get("limit", options.limit))
                        for run, runner, spec in runs]
         for (run, _, _), result in zip(runs, results):
             verdict, detail, seconds = result.result()
