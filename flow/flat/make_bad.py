@@ -41,11 +41,16 @@ def layer(def_file, out, layer_name):
     out.write_text(text[:match.start(1)] + layer_name + text[match.end(1):])
 
 
-def spef(spef_file, out, net):
-    # The partition's SPEF loses the wires of one net with loads.
+def spef(spef_file, out, pattern):
+    # The partition's SPEF loses the wires of one net with loads, the first
+    # whose name matches pattern, since the tree's net names change with
+    # each layout.
     text = Path(spef_file).read_text()
-    mapped = re.search(rf"^\*(\d+) {re.escape(net)}$", text, re.M)
-    name = f"*{mapped.group(1)}" if mapped else net
+    mapped = re.search(rf"^\*(\d+) ({pattern})$", text, re.M)
+    if not mapped:
+        raise ValueError(f"no net named like {pattern} in {spef_file}")
+    net = mapped.group(2)
+    name = f"*{mapped.group(1)}"
     block = re.search(rf"^\*D_NET {re.escape(name)} .*?^\*END\n", text, re.M | re.S)
     if not block:
         raise ValueError(f"no parasitics of {net} in {spef_file}")
@@ -122,7 +127,7 @@ def main():
         (layer, args.partition_def, "signal_on_m7.def", ("M7",)),
         (drop, args.partition_report, "partition_drop.json", (0.62,)),
         (drop, args.partition_report, "top_drop.json", (1.95,)),
-        (spef, args.partition_spef, "partition_slow.spef", ("clknet_0_core_clk",)),
+        (spef, args.partition_spef, "partition_slow.spef", (r"clknet_\S+_core_clk",)),
         (missing_group, args.port_sides, "sides_missing_group.txt", ()),
         (untimed_pin, args.port_sides, "sides_untimed_pin.txt", ()),
         (unparsed_line, args.port_sides, "sides_unparsed_line.txt", ()),
