@@ -6,11 +6,14 @@ Klangor-RNC release notes
 ==============
 
 Version 1.4 of Klangor-RNC keeps the miss-table generation across a core
-reset. It is built and checked by run FIGURE-TBD, ``make signoff`` from a
-clean checkout of commit FIGURE-TBD with an empty build folder. Its design
+reset. It is built and checked by run C18, ``make signoff`` from a
+clean checkout of commit 836c0b9 with an empty build folder. Its design
 differs from version 1.3 (run C16, commit d136726) in the miss table and in
 the top's drive of the partitions' ``cfg_resend`` (commit 0ff865f), which
-mend the old fill that version 1.3 could take after core resets. The ports
+mend the old fill that version 1.3 could take after core resets. Both
+levels pass sign-off in C18, but its ``make signoff`` exited 2 on the
+project's ``core_clk`` insertion check (section 1.4), so version 1.4 is
+not declared a release. The ports
 of both levels are unchanged. Version 1.3's notes follow in section 2.
 
 1.1 Changes since 1.3
@@ -34,7 +37,7 @@ core resets
 The sequence testbench's case                  Counterexample L7 had no directed test          tb/sequence.rst,
 ``held_repeat``, the held register-0 repeat                                                    V_reset_sequences.rst,
 after a link reset. CI and the top's                                                           section 7
-sign-off configuration run all four cases
+sign-off configuration run every case
 The conditions of use count a fill's           The generation now tells fills apart across     integration notes,
 lifetime for each entry across core resets,    core resets, and a reset of both still          sections 11.2 and 11.3
 and need the network free of the block's       restarts it
@@ -42,49 +45,96 @@ fills at a reset of both
 The link messages model and the reference      They restarted the generation at every core     protocol models,
 model keep the generation across a core        reset; the model's counterexample L7 now        sections 3 and 5
 reset and restart it at a reset of both        passes
+The sequence testbench's case                  Partition mutant 19, whose entry 9 never        tb/sequence.rst
+``generation_restart``: every entry of a bank  restarts its generation, was caught by no
+continues after a core reset and restarts at   test
+1 after a reset of both. The partition's
+sign-off runs the sequence testbench as an
+extra bench
+The top's routed ECO routes again only the     In run C17 the reroute of all 149 nets that     C17_generation_keep.rst,
+nets that run far round and are over the       run far round left four scan and test port      section 2
+slew limit, and its SLVT recovery keeps a      nets with no wire and 40 nets open, and the
+group that leaves a slack already under the    recovery kept no group with setup at 32.8 ps
+margin as it was
+The flat sweep of the port-budget check        The timer's reconvergence pruning shifted a     flow/flat README,
+measures output pins near their group's        vertex's required time, and the fill outputs    section 2.5
+longest top side again from their worst        read 19.2 ps short at the fast corner in C16
+paths
 =============================================  ==============================================  =========================
 
 1.2 Sign-off results
 --------------------
 
-The table below gives the main figures of run FIGURE-TBD, beside those of
+The table below gives the main figures of run C18, beside those of
 run C16 of version 1.3.
 
 =========================================  ======================  ======================  ==============
 Figure                                     ``rnc_bank``            ``rnc``                 ``rnc``, C16
 =========================================  ======================  ======================  ==============
-sign-off verdict                           FIGURE-TBD              FIGURE-TBD              PASS, 29
-setup slack, worst mode and corner         FIGURE-TBD              FIGURE-TBD              +40.2 ps
-hold slack, worst mode and corner          FIGURE-TBD              FIGURE-TBD              +9.6 ps
-power on the workload (typical corner)     FIGURE-TBD              FIGURE-TBD              261.2 mW
-``core_clk`` insertion at port registers,  FIGURE-TBD              FIGURE-TBD              427.9 ps
+sign-off verdict                           PASS, 28                PASS, 29                PASS, 29
+setup slack, worst mode and corner         +7.6 ps                 +20.2 ps                +40.2 ps
+hold slack, worst mode and corner          +1.5 ps                 +9.4 ps                 +9.6 ps
+power on the workload (typical corner)     30.30 mW                261.4 mW                261.2 mW
+``core_clk`` insertion at port registers,  n/a                     424.4 ps                427.9 ps
 slow corner
-static drop, worst rail                    FIGURE-TBD              FIGURE-TBD              1.116 %
-cells from synthesis                       FIGURE-TBD              FIGURE-TBD              31,615
-line and branch coverage                   FIGURE-TBD              FIGURE-TBD              99.5 %, 99.0 %
-mutants caught, all and control logic      FIGURE-TBD              FIGURE-TBD              28 of 30, 16 of 20
+static drop, worst rail                    0.227 %                 1.116 %                 1.116 %
+cells from synthesis                       12,917                  31,569                  31,615
+line and branch coverage                   98.9 %, 98.1 %          99.5 %, 99.0 %          99.5 %, 99.0 %
+mutants caught, all and control logic      29 of 30, 18 of 20      28 of 30, 16 of 20      28 of 30, 16 of 20
 =========================================  ======================  ======================  ==============
 
-The bench measures FIGURE-TBD nodes per cycle and a hit latency of
-FIGURE-TBD cycles. The four cases of the sequence testbench pass in both
-simulators on commit f3bc925 (run record V, section 7), and at the
-version's commit FIGURE-TBD. The project's own checks give FIGURE-TBD.
+The bench measures 3.18 nodes per cycle and a hit latency of 6 cycles.
+The five cases of the sequence testbench pass in both simulators at commit
+38b089c, which CI ran, and the sign-off's coverage check ran them with
+the extra benches. The project's own checks in C18 pass but two: the
+``core_clk`` insertion at the top's port registers reads 462.0 ps against
+the bound of 456.8 ps, and the flat checks' self-test could not make its
+bad SPEF, because the new partition's tree has no net
+``clknet_0_core_clk``. With that generator mended (commit 130f10b) the
+self-test passes on C18's build. Flat timing passes in all four sessions
+(worst setup +17.8 ps, worst hold +9.4 ps), and the port-budget check
+passes at both corners with the mended sweep. The SLVT share is 7.5 % in
+the partition, 4.5 % in the top and 6.7 % in all, and the drop share is
+1.074 % on VDD and 1.343 % on VSS.
 
 1.3 Release runs
 ----------------
 
-FIGURE-TBD: the verdicts of ``signoff run --release`` on each level.
+``signoff run --release`` was run on C18's build at commit d87087e, after
+its ``make signoff`` had passed the sign-off of both levels, each level into
+a folder of its own, the partition first. Commit d87087e adds to 836c0b9
+the sequence testbench's case ``generation_restart``, the partition's extra
+bench, a proof's time limit and the recorded figures, and no input of the
+layout. Both passed with the record compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS rnc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rnc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release runs read each level's own testbench alone for coverage and
+mutants. The partition's caught 28 of 30 mutants (16 of 20 in control
+logic). Of its survivors, 8, 101 and 104 are caught by the top's testbench
+and 19 by the sequence testbench, which the make signoff run counts, 90 is
+proved equivalent, and 98 stays open (section 1.4).
 
 1.4 Open items
 --------------
 
 The open items of version 1.3 (section 2.4) stand, except the old fill
-after core resets, which this version mends. Their figures are those of
-run C16 until run FIGURE-TBD gives them again. The port-budget check's
-verdict in that run is FIGURE-TBD. Two items are new:
+after core resets, which this version mends, and the port-budget check's
+fast-corner comparison, which passes in C18. The README gives their C18
+figures. These items are new:
 
-* Partition mutant 97 (98 in the mutant check's numbering on the current
-  RTL) adds one to entry 6's generation on a resend in the first cycle of
+* The project's ``core_clk`` insertion check at the top's port registers
+  reads 462.0 ps in C18, over the bound of 456.8 ps that the partition's
+  193.7 ps gives (C16: 463.5 ps against 467.0 ps). Sign-off reads
+  424.4 ps. No attempt on it was made in this version.
+* The partition's setup slack fell from +21.0 to +7.6 ps and its hold
+  slack from +3.0 to +1.5 ps, and the top's flow put in 4,712 hold buffers
+  before the routed ECO, which took 3,033 out. Neither was analysed.
+* The top's routed ECO ends 2.2 ps under its 35 ps setup margin.
+* Partition mutant 98 (97 in version 1.3's draw) adds one to entry 6's generation on a resend in the first cycle of
   a reset. ``make proofs`` proves it equivalent only where ``cfg_resend``
   is low after a reset's first cycle, as the partition's testbench drives
   it. The top holds ``cfg_resend`` high through a core reset alone, and

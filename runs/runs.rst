@@ -168,6 +168,10 @@ V1    rnc_bank     whole sign-off       +21.0     0           +3.0        1 edge
 V1    rnc          whole sign-off       +40.2     0           +9.6        7 edges        268      220,581      V_reset_sequences.rst
 C16   rnc_bank     make signoff         +21.0     0           +3.0        1 edge         0        10,524       C12_clean_checkout.rst
 C16   rnc          make signoff         +40.2     0           +9.6        7 edges        268      220,581      C12_clean_checkout.rst
+C17   rnc_bank     make signoff         +7.6      0           +1.5        0              0        10,524       C17_generation_keep.rst
+C17   rnc          routed ECO, stopped  +33.7     0           +4.4        10 edges       n/a      220,581      C17_generation_keep.rst
+C18   rnc_bank     make signoff         +7.6      0           +1.5        0              0        10,524       C17_generation_keep.rst
+C18   rnc          make signoff         +20.2     0           +9.4        10 edges       268      220,581      C17_generation_keep.rst
 ====  ===========  ===================  ========  ==========  ==========  =============  =======  ===========  ==========================
 
 2. Pool size
