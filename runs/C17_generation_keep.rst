@@ -34,10 +34,11 @@ On the RTL before the change, the top bench's ``reset_core`` run fails
 ``reset_link`` and ``reset_both`` pass.
 
 The directed cases, on the RTL before (1cbc02d) and after (0ff865f) the
-change, are given below. Each was run with ``make bench-sequence``.
+change, are given below, in Verilator and in the four-state simulator.
+Each was run with ``make bench-sequence``.
 
 =================  ====================  ====================  ====================  ====================
-Case               Verilator, before     Poppy, before         Verilator, after      Poppy, after
+Case               Verilator, before     four-state, before    Verilator, after      four-state, after
 =================  ====================  ====================  ====================  ====================
 ``stale_fill``     FAIL, old fill taken  FAIL, old fill taken  PASS                  PASS
 ``held_repeat``    FAIL, old fill taken  FAIL, old fill taken  PASS                  PASS
