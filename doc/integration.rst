@@ -559,7 +559,8 @@ leaves the block deadlocked.
 The network and the home chip must deliver or drop every fill before its
 miss-table entry has been allocated or resent eight more times
 (specification, section 4.2). The count is kept for each entry and runs on
-across core resets, because a core reset keeps every entry's generation.
+across core resets alone, because a core reset alone keeps every entry's
+generation.
 The generation has 3 bits, so a fill that breaks the bound can carry the
 generation of the entry's current request. If its epoch and pointer also
 match, it is taken as the fill, and the walks parked on the entry receive

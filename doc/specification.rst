@@ -266,13 +266,13 @@ past the entry's last flit on the link, plus one for every allocation or
 resend whose flit a reset or a later resend overtook before it left the
 block. Generations on the link can skip values in this way, but no request
 flit of an entry carries the generation of a flit that the entry sent
-within its last seven allocations or resends, whatever core resets came
-between them.
+within its last seven allocations or resends, whatever core resets alone
+came between them.
 
 Fills requested before a core reset are therefore dropped. A stale fill is
 accepted only if it arrives after eight further allocations or resends of
-its entry, counted across core resets, and only if its epoch is also the
-one in use. The link must deliver or drop every fill within that time,
+its entry, counted across core resets alone, and only if its epoch is also
+the one in use. The link must deliver or drop every fill within that time,
 which the home chip's bounded service time ensures, and no fill for the
 block may be in the network at a reset of both (integration notes,
 sections 11.2 and 11.3).

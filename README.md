@@ -258,5 +258,5 @@ names the team's tools.
 - doc/memory_note.rst: SRAM shapes before and after the withdrawal
 - doc/design_review.rst: review findings and what covers each
 - doc/integration.rst: the integration notes, with the hand-off views
-- doc/release_notes.rst: version 1.4 (its changes, figures to come from its sign-off run), version 1.3 and releases 1.2, 1.1 and 1.0, their changes, sign-off results and open items
+- doc/release_notes.rst: version 1.4, version 1.3 and releases 1.2, 1.1 and 1.0, their changes, sign-off results and open items
 - runs/runs.rst: the run table and records
