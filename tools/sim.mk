@@ -106,10 +106,10 @@ bench:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Sequence bench: directed reset and configuration cases, both simulators
+# Sequence bench: directed reset, configuration and contention cases, both simulators
 # ----------------------------------------------------------------------------
 
-SEQ_CASES ?= stale_fill held_repeat config_router port_closure generation_restart
+SEQ_CASES ?= stale_fill held_repeat config_router port_closure generation_restart round_robin
 SEQ_BENCH := tb/rnc_sequence_tb.sv
 SEQ_FILES := $(SIM_RTL) $(SIM_MODELS) $(SEQ_BENCH)
 SEQ_DIR   := $(SIM_BUILD)/sequence
