@@ -24,7 +24,7 @@ help:
 	@echo "make proofs      equivalence proofs of surviving mutants"
 	@echo "make exception-proofs  formal proofs of the timing exceptions inside one clock"
 	@echo "make bench       testbench runs in the simulators"
-	@echo "make bench-sequence  directed reset and configuration cases in the simulators"
+	@echo "make bench-sequence  directed reset, configuration and contention cases in the simulators"
 	@echo "make signoff     both levels from a clean checkout to GDS, then sign-off"
 	@echo "make views       hand-off views of both levels under build/views"
 
@@ -64,7 +64,7 @@ ci-bench-rnc:
 	signoff run signoff/rnc.toml --only lock,design,bench
 
 ci-bench-sequence:
-	$(MAKE) bench-sequence SEQ_CASES="stale_fill config_router port_closure held_repeat generation_restart"
+	$(MAKE) bench-sequence SEQ_CASES="stale_fill config_router port_closure held_repeat generation_restart round_robin"
 
 ci-early-rnc_bank:
 	signoff run signoff/rnc_bank.toml --early $(BANK_PLACED_DEF)

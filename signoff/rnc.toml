@@ -44,12 +44,12 @@ model = ["tb/models/fakeram7_64x28.v"]
 # Directed reset and configuration sequences: configuration flits that a core
 # reset leaves at the router, the walker ports while a register-1 write
 # waits, and the miss-table generations across a core reset and a reset of
-# both.
+# both; and the round-robin order of a bank's grants to the four ports.
 [[extra_bench]]
 top       = "rnc_sequence_tb"
 files     = ["tb/rnc_sequence_tb.sv"]
 plusargs  = ["+case=stale_fill", "+case=held_repeat", "+case=config_router", "+case=port_closure",
-             "+case=generation_restart"]
+             "+case=generation_restart", "+case=round_robin"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------

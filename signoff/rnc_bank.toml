@@ -43,9 +43,10 @@ files     = ["tb/rnc_tb_pkg.sv", "tb/rnc_bank_tb.sv"]
 plusargs  = ["+test=status", "+test=limits"]
 timescale = "1ns/1ps"
 
-# The top's directed reset and configuration sequences, with this partition's
-# RTL in all eight banks. The top's bench accepts any generation after a reset
-# of both, and generation_restart checks that every entry restarts there.
+# The top's directed reset, configuration and contention sequences, with this
+# partition's RTL in all eight banks. The top's bench accepts any generation
+# after a reset of both, and generation_restart checks that every entry
+# restarts there.
 [[extra_bench]]
 top       = "rnc_sequence_tb"
 files     = ["rtl/rnc_async_fifo.sv", "rtl/rnc_config.sv", "rtl/rnc_fill_assembler.sv",
@@ -55,7 +56,7 @@ files     = ["rtl/rnc_async_fifo.sv", "rtl/rnc_config.sv", "rtl/rnc_fill_assembl
              "rtl/rnc_rsp_queue.sv", "rtl/rnc_slot_tracker.sv", "rtl/rnc.sv",
              "tb/rnc_sequence_tb.sv"]
 plusargs  = ["+case=stale_fill", "+case=held_repeat", "+case=config_router", "+case=port_closure",
-             "+case=generation_restart"]
+             "+case=generation_restart", "+case=round_robin"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------

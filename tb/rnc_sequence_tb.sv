@@ -1,5 +1,5 @@
 // ============================================================================
-// rnc_sequence_tb.sv : directed reset and configuration sequences of rnc
+// rnc_sequence_tb.sv : directed reset, configuration and contention sequences of rnc
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -173,6 +173,7 @@ module rnc_sequence_tb;
   logic [15:0]  walk_tag           [MAX_WALKS];
   int           walk_state         [MAX_WALKS];
   longint       walk_accept_cycle  [MAX_WALKS];
+  longint       walk_return_cycle  [MAX_WALKS];
   int           walk_responses     [MAX_WALKS];
   int           walk_version       [MAX_WALKS];
   int           walk_expected      [MAX_WALKS];
@@ -269,6 +270,7 @@ module rnc_sequence_tb;
           walk_responses[w]++;
           if (walk_responses[w] == 1) begin
             walk_state[w]        = WALK_RETURNED;
+            walk_return_cycle[w] = core_edges;
             walk_expected[w]     = latest_version.exists(walk_ptr[w]) ? latest_version[walk_ptr[w]] : -1;
             walk_version[w]      = -1;
             for (int v = 0; v <= tree_version; v++)
@@ -1207,6 +1209,112 @@ module rnc_sequence_tb;
   endtask
 
   // ==========================================================================
+  // Case round_robin
+  // ==========================================================================
+
+  // Each bank picks among the ports' eligible candidates round-robin,
+  // starting after the last port it granted (interface manual, sections 6.3
+  // and 6.7). Hits of one bank pass the same pipeline after their grants, so
+  // their responses leave in grant order, and a hit without contention takes
+  // exactly six cycles (section 6.2).
+  localparam logic [2:0] CONTEND_BANK = 3'd6;
+  localparam int         HIT_CYCLES   = 6;
+
+  // one line of the bank for each port, each in a set of its own
+  function automatic logic [35:0] contend_pointer(input int port);
+    logic [2:0] high;
+    high = 3'(port + 1);
+    return {24'h5e1700 + 24'(port), high, 6'(9 + 13 * port), high ^ CONTEND_BANK};
+  endfunction
+
+  task automatic run_round_robin();
+    localparam logic [7:0] CHIP = 8'h3b;
+    int     fetch [4];
+    int     walks [4];
+    int     solo;
+    int     port;
+    int     previous;
+    longint accepted;
+    string  expected;
+    string  seen;
+
+    configure(CHIP, 4'd7);
+    answer_requests = 1'b1;
+    answer_delay    = 20;
+
+    // the four lines, fetched one port at a time
+    for (int p = 0; p < 4; p++) begin
+      present(p, contend_pointer(p), fetch[p]);
+      wait_walks(fetch[p], fetch[p], core_edges + 2000);
+      if (walk_state[fetch[p]] != WALK_RETURNED) begin
+        fail($sformatf("round_robin: the fetch of ptr %h on port %0d did not return within 2000 core cycles",
+                       contend_pointer(p), p));
+        return;
+      end
+    end
+    check_walks(fetch[0], fetch[3]);
+    core_cycles(20);
+
+    for (int last = 0; last < 4; last++) begin
+      // port last alone, so that the bank's last grant is that port's
+      present(last, contend_pointer(last), solo);
+      wait_walks(solo, solo, core_edges + 200);
+      if (walk_state[solo] != WALK_RETURNED
+          || walk_return_cycle[solo] - walk_accept_cycle[solo] != HIT_CYCLES) begin
+        fail($sformatf("round_robin: round %0d, the hit of port %0d alone (ptr %h) %s, expected %0d cycles after its acceptance",
+                       last, last, contend_pointer(last),
+                       walk_state[solo] == WALK_RETURNED
+                       ? $sformatf("returned after %0d cycles",
+                                   walk_return_cycle[solo] - walk_accept_cycle[solo])
+                       : "did not return", HIT_CYCLES));
+        return;
+      end
+      core_cycles(10);
+
+      // every port at once
+      for (int p = 0; p < 4; p++)
+        present(p, contend_pointer(p), walks[p]);
+      wait_walks(walks[0], walks[3], core_edges + 400);
+      check_walks(walks[0], walks[3]);
+      accepted = walk_accept_cycle[walks[0]];
+      for (int p = 0; p < 4; p++) begin
+        if (walk_state[walks[p]] != WALK_RETURNED) begin
+          fail($sformatf("round_robin: round %0d, the hit of port %0d did not return within 400 core cycles",
+                         last, p));
+          return;
+        end
+        if (walk_accept_cycle[walks[p]] != accepted) begin
+          fail($sformatf("round_robin: round %0d, port %0d accepted at edge %0d and port 0 at %0d, not at one edge",
+                         last, p, walk_accept_cycle[walks[p]], accepted));
+          return;
+        end
+      end
+
+      // grant order: the ports after last, in turn, and last at the end
+      expected = "";
+      seen     = "";
+      for (int k = 0; k < 4; k++) begin
+        port     = (last + 1 + k) % 4;
+        expected = {expected, $sformatf(" %0d", port)};
+        seen     = {seen, $sformatf(" port %0d at +%0d", port,
+                                    walk_return_cycle[walks[port]] - accepted)};
+      end
+      $display("round_robin: round %0d, after port %0d alone, hits of all four ports accepted at edge %0d returned:%s",
+               last, last, accepted, seen);
+      for (int k = 1; k < 4; k++) begin
+        port   = (last + 1 + k) % 4;
+        previous = (last + k) % 4;
+        if (walk_return_cycle[walks[port]] <= walk_return_cycle[walks[previous]]) begin
+          fail($sformatf("round_robin: round %0d, after port %0d alone the bank's grants did not follow the ports%s in turn; returned:%s",
+                         last, last, expected, seen));
+          break;
+        end
+      end
+      core_cycles(10);
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1228,7 +1336,8 @@ module rnc_sequence_tb;
       "held_repeat":        run_held_repeat();
       "port_closure":       run_port_closure();
       "generation_restart": run_generation_restart();
-      default:              fail($sformatf("unknown case '%s' (+case=stale_fill, held_repeat, config_router, port_closure or generation_restart)",
+      "round_robin":        run_round_robin();
+      default:              fail($sformatf("unknown case '%s' (+case=stale_fill, held_repeat, config_router, port_closure, generation_restart or round_robin)",
                                            case_name));
     endcase
     core_cycles(10);

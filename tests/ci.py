@@ -12,7 +12,7 @@ import time
 STEPS = [
     ("sign-off lock, design and bench, partition", "ci-bench-rnc_bank"),
     ("sign-off lock, design and bench, top", "ci-bench-rnc"),
-    ("sequence testbench, reset and configuration cases", "ci-bench-sequence"),
+    ("sequence testbench, reset, configuration and contention cases", "ci-bench-sequence"),
     ("sign-off coverage, partition", "ci-coverage-rnc_bank"),
     ("sign-off coverage, top", "ci-coverage-rnc"),
     ("withdrawn-shape check fails on a bad netlist", "check-withdrawn-selftest"),
