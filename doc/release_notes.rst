@@ -60,6 +60,11 @@ The flat sweep of the port-budget check        The timer's reconvergence pruning
 measures output pins near their group's        vertex's required time, and the fill outputs    section 2.5
 longest top side again from their worst        read 19.2 ps short at the fast corner in C16
 paths
+The sequence testbench's case                  A request arbiter whose round-robin state       tb/sequence.rst
+``round_robin``: after each port alone, the    stays at its reset value, so that the port
+hits of all four ports presented at one edge   with the lowest number always wins, passed
+return in the rotation that starts after it.   every test of CI
+CI and both sign-off configurations run it
 =============================================  ==============================================  =========================
 
 1.2 Sign-off results

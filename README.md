@@ -86,6 +86,7 @@ column.
 | Mutants, all modules | 26 of 30 | make signoff: partition 29 and top 28; release runs: partition 28 (own bench alone; survivors 8 and 19, and 90, 98, 101 and 104 among the control draw), top 28 (survivors 14 and 16, and 98, 99, 105 and 106 among the control draw, as in make signoff); top 98, 99, 105 and 106 proved equivalent by `make proofs`, top 16 proved on the bank only, top 14 open; partition 90 proved equivalent, partition 98 proved only under the partition bench's drive and not equivalent at the top, partition 19 caught by the sequence testbench's `generation_restart` but not by the own bench that the release reads | C18 | met |
 | Top outline | the L of the statement of work: the 664.2 um by 332.1 um rectangle without its northeast quarter (integration notes, section 2) | the final DEF's die area has exactly the six corners (own check; sign-off's goal reads the box's area, 220,581 um2) | C16 | met |
 | Reset and configuration sequences | every accepted walk answered, with the current tree's node (interface manual 2.2, specification 4.2); the ports closed while a register-1 write waits (interface manual 6.6); generations kept across a core reset and restarted by a reset of both (specification 4.2) | all five cases of the sequence testbench pass in both simulators: router-held configuration flits across two core resets, the port closure (five cycles after the flit), an old fill after two core resets with the epoch back (`stale_fill`) and one after a held register-0 repeat (`held_repeat`), both dropped, and every entry of a bank continuing after a core reset and at 1 after a reset of both (`generation_restart`) | sequence testbench, commit 38b089c (tb/sequence.rst) | met |
+| Round-robin grant at a bank | a bank grants the ports' eligible candidates round-robin, starting after the last port granted (interface manual 6.3 and 6.7) | the case `round_robin` of the sequence testbench passes in both simulators: after each port alone, the hits of all four ports presented at one edge return in the rotation that starts after it, 6 to 9 cycles after their acceptance | sequence testbench, commit 1d31731 (tb/sequence.rst) | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release run PASS, 29 checks, record compared | C18 | met |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run PASS, 30 checks, record compared | C18 | met |
 
@@ -204,9 +205,10 @@ equivalence check of the placed partition, the top's floorplan and placement
 on the provisional partition views with the check of its notched outline,
 the early sign-off of both levels, the project's own checks and their
 failure cases, and the mutants.
-`make bench-sequence` runs the five directed reset and configuration
-cases of the sequence testbench in both simulators (tb/sequence.rst), and
-CI runs all five. `make model` runs the two Murphi protocol models
+`make bench-sequence` runs the six directed cases of the sequence
+testbench in both simulators, five of resets and configuration writes and
+one of the round-robin grant at a bank (tb/sequence.rst), and CI runs all
+six. `make model` runs the two Murphi protocol models
 (outside CI).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
